@@ -1,0 +1,293 @@
+Charente-CE specification
+=========================
+
+Charente-CE is the frequency-domain joint MMSE midamble channel estimator of the TD-SCDMA/GSM handset modem. For each of the 128 bins of a slot it builds a Hermitian system over up to eight cells from the cells' midamble spectra, summed over a cyclic nine-bin window, loads each diagonal with the noise figure over that cell's profile power, factors the system by LDL^H and solves it for both receive antennas. The estimates leave on a valid/ready stream to the joint detector and the tap denoiser, and the denoiser returns profile powers and a noise figure that the block smooths into its profile store.
+
+The block is hardened as one flat level, ``charente_ce``, on IHP SG13G2 at 133.12 MHz (7.512 ns, 104 times the 1.28 Mcps chip rate). Ports, registers and transfer rules are given in the interface description (Charente-CE interface). This document gives the arithmetic, the units, the schedule, the memories, clocking and reset, test, and the floorplan.
+
+Data flow
+---------
+
+1. The FFT engine sends the 128 bins of a slot on the ``rx_`` stream, one beat a bin with both antennas. The intake writes each beat as two words of the received-spectrum memory and accepts at most one beat every second cycle.
+2. Once a slot is complete, the system builder computes, for each bin k, the window sums over the bins k-4 to k+4 (modulo 128): the Gram matrix of the midamble spectra and the matched-filter vector of each antenna. The first bin of a slot sums all nine bins; every later bin adds the entering bin k+4 and subtracts the leaving bin k-5 in full-width integer arithmetic.
+3. The diagonal loader reads each cell's profile power for bin k, takes its reciprocal, multiplies it by the noise figure and adds the result to that cell's Gram diagonal.
+4. Entries of cells at or above the bin's cell count are cleared. The normalizer finds one block exponent over the whole system and writes it, shifted to 16 bits, into the idle bank of the solver's working register file. The diagonal of each cleared cell is then written as the identity value.
+5. The solver factors the system by LDL^H and solves it for both antennas by forward substitution, diagonal scaling and back substitution. Its schedule always covers eight cells.
+6. The output stage sends the estimates of the configured cells on the ``est_`` stream, cell ``count-1`` first and cell 0 last, each cell as antenna 0 then antenna 1.
+7. The profile smoother averages every power returned on the ``prof_`` stream into the profile memory, and the noise figure into the noise register.
+
+Arithmetic
+----------
+
+All arithmetic is on two's-complement integers and is bit-exact to the reference model (``model/charente_model.py``). Two helpers are used throughout:
+
+* ``rshr(v, n)``: round half up by n bits, ``(v + 2**(n-1)) >> n`` with an arithmetic shift (floor); ``rshr(v, 0) = v``.
+* ``sat(v, w)``: saturate to w-bit two's complement, ``[-2**(w-1), 2**(w-1) - 1]``.
+
+A complex value has a real part (I) and an imaginary part (Q). ``conj`` negates Q. A complex product is ``(ar*br - aq*bq, ar*bq + aq*br)`` and is never rounded between its partial products. ``sat`` and ``rshr`` apply to I and Q separately.
+
+Inputs
+~~~~~~
+
+The midamble spectrum ``m[c][n]`` of cell c (0 to 7) at bin n (0 to 127) and the received spectrum ``r[a][n]`` of antenna a (0, 1) are 16-bit complex values. Profile powers ``P[c][n]`` and the noise figure ``N`` are 16-bit unsigned.
+
+Window sums
+~~~~~~~~~~~
+
+For bin k, with n running over the nine bins ``(k-4) mod 128`` to ``(k+4) mod 128``:
+
+* ``G[i][i] = sum(mI[i][n]**2 + mQ[i][n]**2)``, unsigned, 35 bits.
+* ``G[i][j] = sum(m[i][n] * conj(m[j][n]))`` for i > j, each part signed, 36 bits. In parts: I is ``mI[i]mI[j] + mQ[i]mQ[j]``, Q is ``mQ[i]mI[j] - mI[i]mQ[j]``.
+* ``B[a][i] = sum(conj(m[i][n]) * r[a][n])``, each part signed, 36 bits. I is ``mI[i]rI + mQ[i]rQ``, Q is ``mI[i]rQ - mQ[i]rI``.
+
+These widths hold every sum of nine terms exactly, so the running update (add the entering bin, subtract the leaving bin) equals the direct nine-term sum at every bin, and no sum saturates.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(x)`` takes a 16-bit unsigned x (an x of 0 is taken as 1) and returns a mantissa y and a shift p, with ``1/x`` close to ``y * 2**-(15+p)``:
+
+1. p is the position of the leading one of x (0 to 15), and ``f = x << (15 - p)`` lies in ``[2**15, 2**16)``.
+2. Seed: ``y0 = floor(2**22 / (129 + 2*t))`` with ``t = f[14:9]`` (a 64-entry table, 16-bit values).
+3. ``e = (2**31 - f*y0) >> 14``, a 17-bit unsigned value.
+4. ``y = min(rshr(y0 * e, 16), 32768)``, 16-bit unsigned.
+
+Both copies of the reciprocal unit (loader and solver) compute exactly this.
+
+Diagonal loading
+~~~~~~~~~~~~~~~~
+
+For cell c of bin k, with ``(y, p) = recip(P[c][k])``, ``load[c] = ((N * y) << 4) >> p``, 36 bits unsigned. The loaded diagonal is ``D[c] = G[c][c] + load[c]``, 37 bits unsigned. The noise figure N is the value of the noise register when the loader samples it (see Schedule).
+
+Clearing and block exponent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let K be the bin's cell count (1 to 8). For every cell c >= K, ``D[c]``, ``G[c][j]``, ``G[i][c]`` and ``B[a][c]`` are taken as 0. Over the remaining parts v (each diagonal, both parts of each off-diagonal entry and of each right-hand side, 100 values), ``w(v)`` is the smallest w >= 0 with ``-2**w <= v < 2**w``, and ``W`` the largest ``w(v)``. The block exponent is ``s = max(0, W - 14)``, and each part becomes ``sat(rshr(v, s), 16)``. The normalized diagonal of a cleared cell is then set to 16384.
+
+The result is the normalized system: ``a[i][i]`` (16-bit, 0 to 32767), ``a[i][j]`` for i > j (16-bit complex) and ``b[a][i]`` (16-bit complex). The estimates do not depend on s, because the matrix and both right-hand sides are shifted alike, so s is not passed on.
+
+Factorization
+~~~~~~~~~~~~~
+
+Columns j = 0 to 7 in order. Accumulators are 24 bits per part and saturate at each step. ``l`` entries are Q4.12 (16-bit complex), ``d`` entries are 16-bit in the units of ``a``.
+
+::
+
+    for j in 0..7:
+        acc = a[j][j]
+        for k in 0..j-1:
+            q   = sat(rshr(lI[j][k]**2 + lQ[j][k]**2, 12), 16)
+            acc = sat(acc - rshr(q * d[k], 12), 24)
+        d[j] = max(sat(acc, 16), 1)
+        (ym[j], p[j]) = recip(d[j])
+        for i in j+1..7:
+            acc = a[i][j]                                  # complex
+            for k in 0..j-1:
+                q   = sat(rshr(l[i][k] * conj(l[j][k]), 12), 16)
+                acc = sat(acc - rshr(q * d[k], 12), 24)    # real scale on both parts
+            l[i][j] = sat(rshr(sat(acc, 16) * ym[j], 3 + p[j]), 16)
+
+The order of the k terms is part of the arithmetic, because every step saturates. The solver keeps this order.
+
+Substitution
+~~~~~~~~~~~~
+
+For each antenna a, with ``u`` in the units of ``b`` and ``z``, ``x`` in Q4.12:
+
+::
+
+    for i in 0..7:                                         # forward
+        acc = b[a][i]
+        for k in 0..i-1:
+            acc = sat(acc - rshr(l[i][k] * u[k], 12), 24)
+        u[i] = sat(acc, 16)
+        z[i] = sat(rshr(u[i] * ym[i], 3 + p[i]), 16)
+    for i in 7..0:                                         # back
+        acc = z[i]
+        for k in i+1..7:
+            acc = sat(acc - rshr(conj(l[k][i]) * x[k], 12), 24)
+        x[i] = sat(acc, 16)
+
+The estimate of cell i and antenna a is ``x[i]``, Q4.12, sent as ``{Q, I}`` on ``est_data``. A cleared cell gives ``x = 0`` and is not sent.
+
+Profile smoothing
+~~~~~~~~~~~~~~~~~
+
+A returned power R for cell c and bin n updates the store as ``P = P + ((R - P) >>> S)``, where S is the smoothing shift (0 to 7) and ``>>>`` is the arithmetic shift of the 17-bit signed difference. A returned noise figure updates the noise register in the same way. After every core reset all 256 words of both profile memories hold 4096 in both halves, and the noise register holds 64.
+
+Units
+-----
+
+========================  =====  ==============================================================
+module                    clock  contents
+========================  =====  ==============================================================
+``charente_ce``           both   units, received-spectrum and profile memories, reset synchronizers, scan ports
+``apb_regs``              both   APB3 slave, request/acknowledge bridge, core-side register file
+``slot_ctrl``             clk    slot sequence, frame timer, configuration sampled at slot start
+``rx_intake``             clk    ``rx_`` stream, slot framing, received-spectrum writes
+``midamble_store``        clk    four midamble memories, builder reads, APB load port
+``system_builder``        clk    window sums, complex multiplier, received-spectrum reads
+``diag_loader``           clk    profile reads (port A), reciprocal, noise product
+``block_normalizer``      clk    clearing, block exponent, shift, round, saturate, bank writes
+``ldl_solver``            clk    working register file (two banks), sequencer, lanes, pivot reciprocal
+``mac_lane``              clk    complex multiply, rounding, real scale, saturating accumulate
+``recip_unit``            clk    table seed and one Newton step (two copies)
+``estimate_out``          clk    output buffer and ``est_`` stream
+``profile_smoother``      clk    ``prof_`` stream, port-B read-modify-write, bypass, init sweep, noise register
+``sram_sp_256x32``        clk    single-port macro, tie-offs, read capture flip-flops
+``sram_tp_256x32``        clk    two-port macro, tie-offs, read capture flip-flops
+``clock_gate``            any    ``sg13g2_slgcp_1``
+``sync_cell``             any    two-stage synchronizer
+``reset_sync``            any    two-stage reset synchronizer
+========================  =====  ==============================================================
+
+LANES is a parameter of ``charente_ce`` (2 or 3). It sets the frame length T (170 cycles at two lanes, 120 at three) and the number of prefix frames F (3 at two lanes, 4 at three).
+
+Schedule
+--------
+
+Frames
+~~~~~~
+
+``slot_ctrl`` runs a frame timer. A frame lasts exactly T cycles, and every unit of the bin pipeline works at fixed offsets from the frame's first cycle (offset 0, the cycle in which ``frame_start`` is high). A slot is processed as F prefix frames followed by 128 bin frames:
+
+* prefix frames: the builder clears the window sums and adds the nine bins 124 to 127 and 0 to 4, ending with bin 4 at the same offsets at which it ends a bin frame.
+* bin frame k (0 to 127): the loader and normalizer turn the sums of bin k into the solver's system, the solver starts bin k at offset ``NORM_DONE``, and the builder updates the sums to bin k+1 (except in frame 127).
+
+The solver takes exactly T cycles for a bin, so its bin k runs from offset ``NORM_DONE`` of frame k to offset ``NORM_DONE`` of frame k+1. Frames follow each other without a gap while the slot runs. A frame starts only when the output buffer has room for the estimates of the bin it starts (see Output buffer), so backpressure on ``est_`` stretches the gap between frames and changes no offset inside a frame.
+
+A slot starts at the first cycle at which the slot is complete in the received-spectrum memory, the enable is set, the profile sweep has ended, the output buffer has room, and the builder has done its last read of the previous slot. The cell count and smoothing shift are sampled at that cycle. The count travels with each bin as a tag to the output stage.
+
+Offsets
+~~~~~~~
+
+The offsets below are fixed by the RTL and copied into the reference model (``model/schedule.py``). Each is counted in clk cycles from the cycle in which the accepted ``rx_last`` beat is sampled (cycle 0) when the pipeline is idle and ``est_ready`` is high.
+
+=============================  ===========================================================
+constant                       meaning
+=============================  ===========================================================
+``T``                          frame length
+``F``                          prefix frames
+``SLOT_START``                 first prefix frame's offset 0
+``RX_READ_LAST``               offset, in a frame, of the builder's last received-spectrum read (the read of the entering bin, antenna 1)
+``PROF_READ``                  offset, in bin frame k, of the loader's port-A read of the word of cells 0 and 1 of bin k (the other words follow at +0 and +1, see Diagonal loader)
+``NOISE_SAMPLE``               offset, in bin frame k, at which the loader samples the noise register
+``NORM_DONE``                  offset, in bin frame k, at which the solver starts bin k
+``EST_LAST``                   cycles from the solver's start of a bin to the cycle in which its last estimate (cell 0, antenna 1) is on the port with ``est_valid`` high
+=============================  ===========================================================
+
+The last received-spectrum read of bin k is in frame k-1 for k >= 1 and in the last prefix frame for k = 0, at offset ``RX_READ_LAST`` in both cases. The bin latency is therefore the same for every bin and every cell count: ``T - RX_READ_LAST + NORM_DONE + EST_LAST`` cycles, which must not exceed 256.
+
+The values at two lanes are given in the table of schedule values below, with the run that measured them.
+
+.. include:: schedule_values.rst
+
+Throughput
+~~~~~~~~~~
+
+A slot of 128 bins at two lanes takes 256 cycles of intake (one beat every second cycle), F prefix frames, 128 bin frames and the pipeline tail: about 256 + 3*170 + 128*170 + 230 = 22,756 cycles, within the 23,961 cycles of the 180 us slot schedule.
+
+System builder
+~~~~~~~~~~~~~~
+
+The builder has one complex multiplier (four 16 by 16 multipliers) and the window-sum registers (8 of 35 bits, 28 complex and 16 complex of 36 bits a part). In a bin frame it first leaves the sums of bin k unchanged until the normalizer has read them, then subtracts the 52 products of the leaving bin and adds the 52 products of the entering bin, the right-hand-side products last, so that the last received-spectrum read is as late in the frame as the frame allows. Reads come from the four midamble memories in parallel (two cells each) and from the received-spectrum memory, two cycles before their data is used.
+
+Diagonal loader
+~~~~~~~~~~~~~~~
+
+The loader reads the four profile words of bin k on port A of the two profile memories (cells 0 and 1 and cells 4 and 5 at ``PROF_READ``, cells 2 and 3 and cells 6 and 7 one cycle later), takes eight reciprocals through one pipelined ``recip_unit``, multiplies each by the noise figure sampled at ``NOISE_SAMPLE`` and hands the eight loads to the normalizer before it needs them.
+
+Normalizer
+~~~~~~~~~~
+
+The normalizer clears the entries of cells at or above the bin's count, adds the loads, finds the block exponent over the 100 parts, and writes the 52 entries (8 diagonals, 28 off-diagonals, 16 right-hand sides) into the idle bank at four entries a cycle. The bank it writes is the one the solver will use for bin k. The solver never reads a bank that is being written.
+
+Solver
+~~~~~~
+
+The working register file holds two banks of the normalized system, 1,536 bits each (8 diagonals of 16 bits, 28 off-diagonals and 16 right-hand sides of 32 bits). The solver also keeps d, ym, p, l, u, z and x of the bin in its own registers. LANES ``mac_lane`` copies perform the multiply-accumulate steps, and one ``recip_unit`` gives each pivot's reciprocal. The sequencer's step and select registers and the pivot broadcast are copied once per lane in the RTL, because each drives hundreds of loads; synthesis keeps the copies. Operand selection from the register file is registered before the multipliers. The order of the k terms of every accumulation is that of the Arithmetic section.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The output buffer holds 32 estimates with their tags. A frame starts only when at least 16 entries are free, counting those reserved by bins whose estimates are still to come. With ``est_ready`` high the buffer never holds more than one bin.
+
+Profile memories and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port A of each profile memory belongs to the loader and port B to the smoother. ``prof_ready`` is high only in every second cycle, on one phase of a free-running bit, so returns are accepted on edges of one parity. A return accepted at edge E is read on port B at edge E+1 and written, with the bit mask selecting its half, at edge E+4. Port B therefore reads only on edges of one parity and writes only on the other, whatever the gaps between returns.
+
+A return accepted at edge E+2 to the same cell and bin as the return accepted at E reads the word before E's write, so the smoother takes E's new value in place of the read data. A port-A read at edge E+4 of the word being written takes the new value from a bypass. The profile latency, the smallest lead from a return's acceptance to the loader's read of that word at which the bin uses the new power, is therefore 4 cycles, within the specification's 6. A noise figure accepted at edge E is in the noise register from edge E+1.
+
+Memories
+--------
+
+================  ===================================  ==========================================  ==========================
+instance          macro                                contents                                    address and word
+================  ===================================  ==========================================  ==========================
+``u_mid0..3``     RM_IHPSG13_1P_256x32_c2_bm_bist      midamble spectra, cells 2m and 2m+1          {cell bit, bin}, {Q, I}
+``u_rx``          RM_IHPSG13_1P_256x32_c2_bm_bist      received spectrum of one slot               {bin, antenna}, {Q, I}
+``u_prof0``       RM_IHPSG13_2P_256x32_c2_bm_bist      profile powers, cells 0 to 3                 {cell bit 1, bin}, {odd cell, even cell}
+``u_prof1``       RM_IHPSG13_2P_256x32_c2_bm_bist      profile powers, cells 4 to 7                 {cell bit 1, bin}, {odd cell, even cell}
+================  ===================================  ==========================================  ==========================
+
+Every wrapper ties the BIST inputs inactive and ``A_DLY``/``B_DLY`` to 1, and captures the read data in flip-flops at the macro's pins (``rdata`` is valid in the second cycle after the cycle in which the request is on the macro's inputs). Every macro input is driven directly by a flip-flop without an asynchronous reset, with no logic between them. The read access is 5.1 to 5.4 ns at the slow corner, so no logic may follow the macro output ahead of the capture flip-flops.
+
+The received-spectrum memory is free for the next slot once the builder has done its last read of the current slot (the read of bin 3 in frame 126). The midamble memories are written and read from APB only while the core is idle with the enable clear.
+
+Clocking and reset
+------------------
+
+=========  =======  ===========================  =============================
+clock      port     period                       domain
+=========  =======  ===========================  =============================
+``clk``    clk      7.512 ns (func), 50 ns       everything but the APB side
+``pclk``   pclk     20 ns (func), 50 ns          APB side of ``apb_regs``
+=========  =======  ===========================  =============================
+
+The two clocks are asynchronous. The only crossings are the request/acknowledge bridge of ``apb_regs`` and single-bit status synchronizers.
+
+Resets
+~~~~~~
+
+=================  =======  ===================================================  ============================================
+reset              clock    source                                               assertion and release
+=================  =======  ===================================================  ============================================
+``core_rst_n``     clk      ``rst_n``                                            both through two flip-flops (synchronous)
+``cbridge_rst_n``  clk      ``rst_n`` and ``presetn``                            both through two flip-flops (synchronous)
+``prst_n``         pclk     ``presetn``                                          asynchronous assertion, two-stage release
+``pbridge_rst_n``  pclk     ``presetn`` and ``rst_n``                            asynchronous assertion, two-stage release
+=================  =======  ===================================================  ============================================
+
+The core reset is asserted synchronously, at the second rising edge of clk after ``rst_n`` falls, and released at the second after it rises. This keeps every macro input flip-flop out of an asynchronous event: the control logic that feeds those flip-flops changes only after a clock edge, so a write already on a macro's inputs completes with consistent address and data, and the next edge puts the macro idle. ``rst_n`` must therefore be held low for at least three clk cycles with clk running. The pclk domain has no macro, so its resets assert asynchronously. In ``test_mode`` every synchronized reset is taken from its pin.
+
+Each side of the bridge is reset by the combination of both resets, so a reset of either domain clears the request and acknowledge flip-flops of both sides and no request survives to be performed later. The held address, data and direction have no reset.
+
+Clock gates
+~~~~~~~~~~~
+
+Register groups with one write enable (register-file entries, window sums, output buffer entries) are clocked through ``clock_gate`` (``sg13g2_slgcp_1``), whose test input is ``scan_en``.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first global placement into eight chains: chains 0 to 6 on clk, chain 7 on pclk. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 20 MHz. The scan ports exist in the RTL, with ``scan_out`` tied low until stitching.
+
+Floorplan
+---------
+
+The outline is a rectangle of 3:2, width to height, sized for 53% utilization of standard cells and macros over the core. The macros cover 439,976 um2 (five single-port macros of 416.64 by 118.78 um and two two-port macros of 702.83 by 136.97 um). The core size follows from the first synthesis; the derivation and the figure are given in the flow's floorplan report and in the run records.
+
+================  ====================================================  ===============================
+macro             place                                                 pins face
+================  ====================================================  ===============================
+``u_mid0..3``     one row along the south core edge, west to east       north
+``u_rx``          north-west corner                                     south
+``u_prof1``       over ``u_prof0``, against the east core edge,         north
+                  centred on its height
+``u_prof0``       under ``u_prof1``                                     south
+================  ====================================================  ===============================
+
+The west edge carries the ``rx_`` pins below ``u_rx``. The east edge carries the ``est_`` pins above the profile pair and the ``prof_`` pins below it. The north edge between ``u_rx`` and the east corner carries APB, clock, reset and test pins. The intake sits under ``u_rx``, the builder above the midamble row toward the west, the solver in the centre, the loader and smoother beside the profile pair, and the output stage at the east edge.
+
+Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes.
