@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - A core reset clears the core's acknowledge while the APB request toggle stays set, so the core performs after the reset a write that was reported as failed; an APB reset alone makes the core perform a request that nobody issued.
+     - serious
+     - Both sides' request and acknowledge flip-flops are reset by either reset, each side through its own synchronizer. Held address and data have no reset.
+     - ``test=core_reset``, ``test=apb_reset``
+   * - R2
+     - A core reset in mid-slot restarts the bin count at 0 while the FFT engine keeps sending, so every later slot is offset.
+     - serious
+     - Slots are framed by ``rx_last``. After a core reset the intake discards beats up to the first ``rx_last``. A slot whose ``rx_last`` is early, late or missing is dropped and sets FRAME_ERROR.
+     - ``test=core_reset``, ``test=framing``
+   * - R3
+     - Stale spectra of switched-off cells set the block exponent and shift the configured cells' entries.
+     - serious
+     - Entries of cells at or above the count are cleared before the exponent is found, and their identity diagonal is written afterwards.
+     - ``test=extremes`` (one and four cells with strong stale spectra)
+   * - R4
+     - The profile store holds power-up contents until the first return, so estimates differ from start to start.
+     - serious
+     - A sweep writes 4096 into every profile power after every core reset, with ``prof_ready`` low, and the noise register resets to 64.
+     - ``test=latency1`` (first slot after reset against the model); gate simulation from random and all-ones starts
+   * - R5
+     - A new cell count reaches bins of the previous slot still in flight.
+     - serious
+     - The count is sampled at slot start and travels with each bin as a tag.
+     - ``test=backpressure``
+   * - R6
+     - Back-to-back returns need a port-B read and write on one edge.
+     - serious
+     - See S1, which replaced this fix.
+     - ``test=prof_collide``, ``test=latency8``
+   * - R7
+     - The plan's standard-cell estimate was about half the register and multiplier count, so the core would start near 69% utilization.
+     - serious
+     - The outline is derived from the synthesized area at 53%.
+     - first synthesis and the floorplan generator's utilization figure
+   * - R8
+     - The sign-off command's latency figure is a mean over registers and leaves out macro clock pins, so an insertion over 2.7 ns could pass.
+     - serious
+     - An own script measures the insertion delay to every flip-flop and macro clock pin at the slow corner.
+     - insertion-delay script on every clock-tree and routed database
+   * - R9
+     - The locked cell ceiling is twice the planned count.
+     - raised as serious
+     - Not changed. The ceiling is a bound on synthesis settings; the count against 32,000 is reported with LANES chosen by it.
+     - first synthesis
+   * - R10
+     - The latency figures were defined at internal events.
+     - minor
+     - Both are fixed offsets from the accepted ``rx_last`` beat (Schedule, Offsets), and the bench measures from port events.
+     - ``test=latency1``, ``test=latency4``, ``test=latency8``
+   * - R11
+     - The macro hold requirement was understated.
+     - minor
+     - The macro clock branch leads, and delay cells cover the rest.
+     - clock-tree and routed timing reports
+   * - R12
+     - Slot overhead and the normalizer were missing from the budgets.
+     - minor
+     - The frame schedule counts them.
+     - ``test=workload`` (``slot_cycles``)
+   * - R13
+     - The clock gates' test input was tied to ``test_mode``.
+     - minor
+     - The test input is ``scan_en``.
+     - scan shift simulation
+   * - R14
+     - Synthesis merges the per-lane register copies.
+     - minor
+     - Registers are kept by policy in synthesis.
+     - synthesis report
+   * - R15
+     - An asynchronous reset on a macro-input flip-flop can cut a write.
+     - minor
+     - Macro-input flip-flops have no reset (see also S2).
+     - structure of the wrappers' drivers
+   * - R16
+     - Three lanes may not reach 115 cycles a bin.
+     - minor
+     - Noted. The frame at three lanes is 120 cycles, which still fits the slot.
+     - first synthesis
+   * - S1
+     - Return A accepted at edge 0 is read at 1 and written at 3, and return B accepted at 2 is read at 3, so port B needs a read and a write on one edge. Moving the write to 4 fails for a return at 3.
+     - serious
+     - ``prof_ready`` is high only on one phase of a free-running bit, so returns are accepted on even edges, read on odd edges and written on even edges (read plus three). A return two cycles later to the same word takes the pending value, and a loader read on the write edge takes a bypass. The profile latency is 4 cycles.
+     - ``test=prof_collide``
+   * - S2
+     - An asynchronous reset clears control flip-flops just before an edge, so the unreset flip-flops that drive a macro can capture a mix of old and new values and write a wrong word.
+     - serious
+     - The core reset is asserted synchronously, two clk edges after ``rst_n`` falls, and the core-side bridge reset likewise, so every macro input changes only after a clock edge.
+     - ``test=core_reset`` (midamble write in flight); reset recovery and removal timing
+   * - S3
+     - A core reset clears both toggles so that they compare equal, and the APB side reports a lost write as done; a short reset pulse between two pclk edges is never seen by a plain synchronizer.
+     - serious
+     - The APB side sees the bridge reset through an asynchronously asserted synchronizer, so any pulse holds it for at least one pclk edge, and a waiting access that sees it ends with ``pslverr`` before a toggle comparison can report it done.
+     - ``test=core_reset``
