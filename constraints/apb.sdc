@@ -1,0 +1,5 @@
+# apb
+set_input_delay {*}$::pclk_reference -max 10.0 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_input_delay {*}$::pclk_reference -min 0.0 [get_ports {psel penable pwrite paddr[*] pwdata[*]}]
+set_output_delay {*}$::pclk_reference -max 10.0 [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$::pclk_reference -min 0.0 [get_ports {prdata[*] pready pslverr}]
