@@ -1,0 +1,272 @@
+module profile_smoother (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        prof_valid,
+    output logic        prof_ready,
+    input  logic [15:0] prof_data,
+    input  logic [2:0]  prof_cell,
+    input  logic [6:0]  prof_bin,
+    input  logic        prof_noise,
+
+    output logic        pb0_men,
+    output logic        pb0_wen,
+    output logic        pb0_ren,
+    output logic [7:0]  pb0_addr,
+    output logic [31:0] pb0_wdata,
+    output logic [31:0] pb0_bmask,
+    input  logic [31:0] pb0_rdata,
+
+    output logic        pb1_men,
+    output logic        pb1_wen,
+    output logic        pb1_ren,
+    output logic [7:0]  pb1_addr,
+    output logic [31:0] pb1_wdata,
+    output logic [31:0] pb1_bmask,
+    input  logic [31:0] pb1_rdata,
+
+    output logic        pbw_en,
+    output logic        pbw_mem,
+    output logic [7:0]  pbw_addr,
+    output logic [31:0] pbw_data,
+    output logic [31:0] pbw_mask,
+
+    input  logic [2:0]  smooth_shift,
+    output logic [15:0] noise,
+    output logic        prof_init_done
+);
+
+    localparam logic [15:0] INITIAL_POWER = 16'd4096;
+    localparam logic [15:0] INITIAL_NOISE = 16'd64;
+
+    logic        phase_q;
+    logic        ready_q;
+    logic        accept;
+
+    logic        sweep_active_q;
+    logic        sweep_done_q;
+    logic [7:0]  sweep_addr_q;
+
+    logic        capture_valid_q;
+    logic        capture_noise_q;
+    logic [2:0]  capture_cell_q;
+    logic [6:0]  capture_bin_q;
+    logic [15:0] capture_data_q;
+    logic [2:0]  capture_shift_q;
+
+    logic        update_valid_q;
+    logic [2:0]  update_cell_q;
+    logic [6:0]  update_bin_q;
+    logic [15:0] update_data_q;
+    logic [2:0]  update_shift_q;
+
+    logic [31:0] read_word;
+    logic [15:0] read_power;
+    logic        forward;
+    logic [15:0] old_power;
+    logic [15:0] new_power;
+    logic [15:0] new_noise;
+    logic [15:0] noise_q;
+
+    logic [1:0]  port_men_q;
+    logic [1:0]  port_wen_q;
+    logic [1:0]  port_ren_q;
+    logic [7:0]  port_addr_q [2];
+    logic [15:0] port_word_q [2];
+    logic [1:0]  port_upper_q;
+    logic [1:0]  port_lower_q;
+
+    logic        notice_en_q;
+    logic        notice_mem_q;
+    logic [7:0]  notice_addr_q;
+    logic [15:0] notice_word_q;
+    logic        notice_upper_q;
+    logic        notice_held_q;
+
+    // P + ((R - P) >>> S) on a 17-bit difference; the sum always lies between P and R, so 16 bits hold it
+    function automatic logic [15:0] smooth(input logic [15:0] stored, input logic [15:0] returned,
+                                           input logic [2:0] shift);
+        logic signed [16:0] difference;
+        logic signed [16:0] step;
+        difference = $signed({1'b0, returned}) - $signed({1'b0, stored});
+        step = difference >>> shift;
+        return stored + step[15:0];
+    endfunction
+
+    // Returns are accepted only at edges where phase_q is high. Port B then reads on the edge after an
+    // acceptance edge and writes on the edge after a phase_q low edge, so a read and a write never need the
+    // same edge whatever the gaps between returns.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_q <= 1'b0;
+            ready_q <= 1'b0;
+        end else begin
+            phase_q <= !phase_q;
+            ready_q <= !phase_q && sweep_done_q;
+        end
+    end
+
+    assign accept = prof_valid && ready_q;
+
+    // init sweep after every core reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active_q <= 1'b0;
+            sweep_done_q <= 1'b0;
+            sweep_addr_q <= 8'd0;
+        end else begin
+            if (!sweep_active_q && !sweep_done_q) begin
+                sweep_active_q <= 1'b1;
+            end
+            if (sweep_active_q) begin
+                sweep_addr_q <= sweep_addr_q + 8'd1;
+                if (sweep_addr_q == 8'hff) begin
+                    sweep_active_q <= 1'b0;
+                    sweep_done_q <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // return capture, with the smoothing shift in force at acceptance
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_valid_q <= 1'b0;
+            capture_noise_q <= 1'b0;
+        end else if (phase_q) begin
+            capture_valid_q <= accept;
+            capture_noise_q <= prof_noise;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            capture_cell_q <= prof_cell;
+            capture_bin_q <= prof_bin;
+            capture_data_q <= prof_data;
+            capture_shift_q <= smooth_shift;
+        end
+    end
+
+    // noise register
+    assign new_noise = smooth(noise_q, capture_data_q, capture_shift_q);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            noise_q <= INITIAL_NOISE;
+        end else if (!phase_q && capture_valid_q && capture_noise_q) begin
+            noise_q <= new_noise;
+        end
+    end
+
+    // power update stage, two cycles behind the capture
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_valid_q <= 1'b0;
+        end else if (phase_q) begin
+            update_valid_q <= capture_valid_q && !capture_noise_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase_q && capture_valid_q && !capture_noise_q) begin
+            update_cell_q <= capture_cell_q;
+            update_bin_q <= capture_bin_q;
+            update_data_q <= capture_data_q;
+            update_shift_q <= capture_shift_q;
+        end
+    end
+
+    // read data of the update's cell
+    assign read_word = update_cell_q[2] ? pb1_rdata : pb0_rdata;
+    assign read_power = update_cell_q[0] ? read_word[31:16] : read_word[15:0];
+
+    // A return two cycles behind another to the same cell and bin read the word before that write landed,
+    // so it takes the written value from the notice flip-flops, which hold the last write.
+    assign forward = notice_held_q
+                  && notice_mem_q == update_cell_q[2]
+                  && notice_addr_q == {update_cell_q[1], update_bin_q}
+                  && notice_upper_q == update_cell_q[0];
+
+    assign old_power = forward ? notice_word_q : read_power;
+    assign new_power = smooth(old_power, update_data_q, update_shift_q);
+
+    // port b input flip-flops, one set beside each memory
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < 2; p++) begin
+            port_men_q[p] <= 1'b0;
+            port_wen_q[p] <= 1'b0;
+            port_ren_q[p] <= 1'b0;
+            if (sweep_active_q) begin
+                port_men_q[p] <= 1'b1;
+                port_wen_q[p] <= 1'b1;
+                port_addr_q[p] <= sweep_addr_q;
+                port_word_q[p] <= INITIAL_POWER;
+                port_upper_q[p] <= 1'b1;
+                port_lower_q[p] <= 1'b1;
+            end else if (phase_q) begin
+                if (accept && !prof_noise && prof_cell[2] == 1'(p)) begin
+                    port_men_q[p] <= 1'b1;
+                    port_ren_q[p] <= 1'b1;
+                    port_addr_q[p] <= {prof_cell[1], prof_bin};
+                end
+            end else begin
+                if (update_valid_q && update_cell_q[2] == 1'(p)) begin
+                    port_men_q[p] <= 1'b1;
+                    port_wen_q[p] <= 1'b1;
+                    port_addr_q[p] <= {update_cell_q[1], update_bin_q};
+                    port_word_q[p] <= new_power;
+                    port_upper_q[p] <= update_cell_q[0];
+                    port_lower_q[p] <= !update_cell_q[0];
+                end
+            end
+        end
+    end
+
+    assign pb0_men = port_men_q[0];
+    assign pb0_wen = port_wen_q[0];
+    assign pb0_ren = port_ren_q[0];
+    assign pb0_addr = port_addr_q[0];
+    assign pb0_wdata = {port_word_q[0], port_word_q[0]};
+    assign pb0_bmask = {{16{port_upper_q[0]}}, {16{port_lower_q[0]}}};
+
+    assign pb1_men = port_men_q[1];
+    assign pb1_wen = port_wen_q[1];
+    assign pb1_ren = port_ren_q[1];
+    assign pb1_addr = port_addr_q[1];
+    assign pb1_wdata = {port_word_q[1], port_word_q[1]};
+    assign pb1_bmask = {{16{port_upper_q[1]}}, {16{port_lower_q[1]}}};
+
+    // write notice for the loader bypass, loaded with the port b write flip-flops
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            notice_en_q <= 1'b0;
+            notice_held_q <= 1'b0;
+        end else begin
+            notice_en_q <= !phase_q && update_valid_q;
+            if (!phase_q && update_valid_q) begin
+                notice_held_q <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!phase_q && update_valid_q) begin
+            notice_mem_q <= update_cell_q[2];
+            notice_addr_q <= {update_cell_q[1], update_bin_q};
+            notice_word_q <= new_power;
+            notice_upper_q <= update_cell_q[0];
+        end
+    end
+
+    assign pbw_en = notice_en_q;
+    assign pbw_mem = notice_mem_q;
+    assign pbw_addr = notice_addr_q;
+    assign pbw_data = {notice_word_q, notice_word_q};
+    assign pbw_mask = {{16{notice_upper_q}}, {16{!notice_upper_q}}};
+
+    assign prof_ready = ready_q;
+    assign noise = noise_q;
+    assign prof_init_done = sweep_done_q;
+
+endmodule
