@@ -1,0 +1,519 @@
+module system_builder #(
+    parameter int LANES = 2
+) (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          scan_en,
+
+    input  logic          frame_start,
+    input  logic          frame_prefix,
+    input  logic          frame_first,
+    input  logic [6:0]    frame_bin,
+
+    output logic          midrd_en,
+    output logic [7:0]    midrd_addr,
+    input  logic [127:0]  midrd_data,
+
+    output logic          rxrd_en,
+    output logic [7:0]    rxrd_addr,
+    input  logic [31:0]   rxrd_data,
+
+    output logic          rx_free,
+
+    output logic [3743:0] window_sums
+);
+
+    localparam int FRAME = (LANES == 2) ? 170 : 120;
+    localparam int PREFIX = (LANES == 2) ? 3 : 4;
+
+    localparam int ENTRIES = 52;
+    localparam int PASS = 52;
+
+    // A run reads one bin a block of 52 cycles and leaves its last five products in the next block. The
+    // bin frame's run starts 100 cycles before the frame ends, so its last received-spectrum read reaches
+    // the macro in the frame's last cycle.
+    localparam int BIN_TRIGGER = FRAME - 100;
+
+    // The nine prefix passes run back to back and end where a bin frame's run ends. A prefix frame
+    // starts a run at its first pass whose trigger falls in the frame, at offset 1 or later.
+    localparam int PREFIX_BASE = PREFIX * FRAME - 464;
+
+    function automatic int prefix_first(input int f);
+        int first;
+        first = 9;
+        for (int g = 8; g >= 0; g--) begin
+            if (PREFIX_BASE + PASS * g - f * FRAME >= 1 && PREFIX_BASE + PASS * g - f * FRAME < FRAME) begin
+                first = g;
+            end
+        end
+        return first;
+    endfunction
+
+    function automatic int prefix_trigger(input int f);
+        return PREFIX_BASE + PASS * prefix_first(f) - f * FRAME;
+    endfunction
+
+    function automatic int prefix_passes(input int f);
+        if (f == PREFIX - 1) begin
+            return 9 - prefix_first(f);
+        end
+        return prefix_first(f + 1) - prefix_first(f);
+    endfunction
+
+    localparam logic [7:0] PREFIX_TRIGGER_0 = 8'(prefix_trigger(0));
+    localparam logic [7:0] PREFIX_TRIGGER_1 = 8'(prefix_trigger(1));
+    localparam logic [7:0] PREFIX_TRIGGER_2 = 8'(prefix_trigger(2));
+    localparam logic [7:0] PREFIX_TRIGGER_3 = (PREFIX > 3) ? 8'(prefix_trigger(3)) : 8'hff;
+    localparam logic [1:0] PREFIX_PASSES_0 = 2'(prefix_passes(0));
+    localparam logic [1:0] PREFIX_PASSES_1 = 2'(prefix_passes(1));
+    localparam logic [1:0] PREFIX_PASSES_2 = 2'(prefix_passes(2));
+    localparam logic [1:0] PREFIX_PASSES_3 = (PREFIX > 3) ? 2'(prefix_passes(3)) : 2'd0;
+
+    // cells of product x: a = m[i], b = m[j], r0 (8) or r1 (9)
+    function automatic logic [6:0] product_cells(input int x);
+        logic [2:0] i;
+        logic [3:0] j;
+        int n;
+        i = 3'd0;
+        j = 4'd0;
+        if (x < 8) begin
+            i = 3'(x);
+            j = 4'(x);
+        end else if (x < 36) begin
+            n = 8;
+            for (int row = 1; row < 8; row++) begin
+                for (int col = 0; col < row; col++) begin
+                    if (n == x) begin
+                        i = 3'(row);
+                        j = 4'(col);
+                    end
+                    n++;
+                end
+            end
+        end else if (x < 44) begin
+            i = 3'(x - 36);
+            j = 4'd8;
+        end else begin
+            i = 3'(x - 44);
+            j = 4'd9;
+        end
+        return {i, j};
+    endfunction
+
+    logic [7:0]  offset;
+    logic        frame_run;
+    logic        frame_is_prefix;
+    logic [1:0]  prefix_index;
+    logic [6:0]  frame_bin_q;
+
+    logic [7:0]  trigger_offset;
+    logic [1:0]  trigger_passes;
+    logic        trigger;
+
+    logic        sequencing;
+    logic [5:0]  phase;
+    logic [1:0]  passes_left;
+    logic        block_start;
+    logic        block_has_pass;
+    logic [6:0]  next_bin;
+    logic [6:0]  bin_step;
+    logic        next_subtract;
+    logic        fresh_pending;
+    logic        last_slot_run;
+    logic [6:0]  read_bin;
+    logic        read_subtract;
+    logic        read_fresh;
+    logic        read_last;
+
+    logic [2:0]  mid_valid_pipe;
+    logic [2:0]  mid_odd_pipe;
+    logic [2:0]  rx_valid_pipe;
+    logic [2:0]  rx_antenna_pipe;
+    logic        rx_last_pipe;
+    logic        rx_last_request;
+
+    logic [31:0] midamble [8];
+    logic [31:0] received [2];
+
+    logic        product_active;
+    logic [5:0]  product;
+    logic        product_subtract;
+    logic        product_fresh;
+    logic [6:0]  cells;
+
+    logic        select_valid;
+    logic [5:0]  select_index;
+    logic        select_rhs;
+    logic        select_subtract;
+    logic        select_fresh;
+    logic [15:0] a_i;
+    logic [15:0] a_q;
+    logic [15:0] b_i;
+    logic [15:0] b_q;
+
+    logic        multiply_valid;
+    logic [5:0]  multiply_index;
+    logic        multiply_rhs;
+    logic        multiply_subtract;
+    logic        multiply_fresh;
+    logic signed [31:0] product_ii;
+    logic signed [31:0] product_qq;
+    logic signed [31:0] product_qi;
+    logic signed [31:0] product_iq;
+
+    logic        add_valid;
+    logic [5:0]  add_index;
+    logic        add_subtract;
+    logic signed [32:0] term_i;
+    logic signed [32:0] term_q;
+    logic signed [35:0] old_i;
+    logic signed [35:0] old_q;
+    logic signed [35:0] new_i;
+    logic signed [35:0] new_q;
+
+    logic [ENTRIES-1:0] entry_write;
+    logic [ENTRIES-1:0] entry_clock;
+
+    // frame offset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset <= 8'hff;
+            frame_run <= 1'b0;
+            frame_is_prefix <= 1'b0;
+            prefix_index <= 2'd0;
+            frame_bin_q <= 7'd0;
+        end else begin
+            if (frame_start) begin
+                offset <= 8'd1;
+                frame_run <= frame_prefix || (frame_bin != 7'd127);
+                frame_is_prefix <= frame_prefix;
+                frame_bin_q <= frame_bin;
+                if (frame_first) begin
+                    prefix_index <= 2'd0;
+                end else if (frame_prefix) begin
+                    prefix_index <= prefix_index + 2'd1;
+                end
+            end else if (offset != 8'hff) begin
+                offset <= offset + 8'd1;
+            end
+        end
+    end
+
+    // run trigger
+    always_comb begin
+        trigger_offset = 8'(BIN_TRIGGER);
+        trigger_passes = 2'd2;
+        if (frame_is_prefix) begin
+            case (prefix_index)
+                2'd0: begin
+                    trigger_offset = PREFIX_TRIGGER_0;
+                    trigger_passes = PREFIX_PASSES_0;
+                end
+                2'd1: begin
+                    trigger_offset = PREFIX_TRIGGER_1;
+                    trigger_passes = PREFIX_PASSES_1;
+                end
+                2'd2: begin
+                    trigger_offset = PREFIX_TRIGGER_2;
+                    trigger_passes = PREFIX_PASSES_2;
+                end
+                default: begin
+                    trigger_offset = PREFIX_TRIGGER_3;
+                    trigger_passes = PREFIX_PASSES_3;
+                end
+            endcase
+        end
+    end
+
+    assign trigger = frame_run && (offset == trigger_offset);
+
+    // block sequencer
+    assign block_start = sequencing && (phase == 6'd0) && (passes_left != 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sequencing <= 1'b0;
+            phase <= 6'd0;
+            passes_left <= 2'd0;
+            block_has_pass <= 1'b0;
+            next_bin <= 7'd0;
+            bin_step <= 7'd0;
+            next_subtract <= 1'b0;
+            fresh_pending <= 1'b0;
+            last_slot_run <= 1'b0;
+            read_bin <= 7'd0;
+            read_subtract <= 1'b0;
+            read_fresh <= 1'b0;
+            read_last <= 1'b0;
+        end else begin
+            if (trigger) begin
+                sequencing <= 1'b1;
+                phase <= 6'd0;
+                passes_left <= trigger_passes;
+                if (frame_is_prefix) begin
+                    bin_step <= 7'd1;
+                    next_subtract <= 1'b0;
+                    last_slot_run <= 1'b0;
+                    if (prefix_index == 2'd0) begin
+                        next_bin <= 7'd124;
+                        fresh_pending <= 1'b1;
+                    end
+                end else begin
+                    next_bin <= frame_bin_q - 7'd4;
+                    bin_step <= 7'd9;
+                    next_subtract <= 1'b1;
+                    last_slot_run <= (frame_bin_q == 7'd126);
+                end
+            end else if (sequencing) begin
+                if (phase == 6'(PASS - 1)) begin
+                    phase <= 6'd0;
+                    if (passes_left == 2'd0) begin
+                        sequencing <= 1'b0;
+                    end
+                end else begin
+                    phase <= phase + 6'd1;
+                end
+                if (block_start) begin
+                    passes_left <= passes_left - 2'd1;
+                    next_bin <= next_bin + bin_step;
+                    next_subtract <= 1'b0;
+                    fresh_pending <= 1'b0;
+                end
+            end
+            if (sequencing && phase == 6'd0) begin
+                block_has_pass <= block_start;
+                if (block_start) begin
+                    read_bin <= next_bin;
+                    read_subtract <= next_subtract;
+                    read_fresh <= fresh_pending;
+                    read_last <= last_slot_run && (passes_left == 2'd1);
+                end
+            end
+        end
+    end
+
+    // memory requests
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            midrd_en <= 1'b0;
+            midrd_addr <= 8'd0;
+            rxrd_en <= 1'b0;
+            rxrd_addr <= 8'd0;
+            rx_last_request <= 1'b0;
+        end else begin
+            midrd_en <= 1'b0;
+            rxrd_en <= 1'b0;
+            rx_last_request <= 1'b0;
+            if (block_start) begin
+                midrd_en <= 1'b1;
+                midrd_addr <= {1'b0, next_bin};
+            end
+            if (sequencing && block_has_pass && phase == 6'd1) begin
+                midrd_en <= 1'b1;
+                midrd_addr <= {1'b1, read_bin};
+            end
+            if (sequencing && block_has_pass && phase == 6'd36) begin
+                rxrd_en <= 1'b1;
+                rxrd_addr <= {read_bin, 1'b0};
+            end
+            if (sequencing && block_has_pass && phase == 6'd44) begin
+                rxrd_en <= 1'b1;
+                rxrd_addr <= {read_bin, 1'b1};
+                rx_last_request <= read_last;
+            end
+        end
+    end
+
+    // read data arrival, three cycles after the request
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mid_valid_pipe <= 3'd0;
+            mid_odd_pipe <= 3'd0;
+            rx_valid_pipe <= 3'd0;
+            rx_antenna_pipe <= 3'd0;
+            rx_last_pipe <= 1'b0;
+            rx_free <= 1'b0;
+        end else begin
+            mid_valid_pipe <= {mid_valid_pipe[1:0], midrd_en};
+            mid_odd_pipe <= {mid_odd_pipe[1:0], midrd_addr[7]};
+            rx_valid_pipe <= {rx_valid_pipe[1:0], rxrd_en};
+            rx_antenna_pipe <= {rx_antenna_pipe[1:0], rxrd_addr[0]};
+            rx_last_pipe <= rx_last_request;
+            rx_free <= rx_last_pipe;
+        end
+    end
+
+    // operand registers
+    always_ff @(posedge clk) begin
+        if (mid_valid_pipe[2]) begin
+            for (int m = 0; m < 4; m++) begin
+                if (mid_odd_pipe[2]) begin
+                    midamble[2 * m + 1] <= midrd_data[32 * m +: 32];
+                end else begin
+                    midamble[2 * m] <= midrd_data[32 * m +: 32];
+                end
+            end
+        end
+        if (rx_valid_pipe[2]) begin
+            received[rx_antenna_pipe[2]] <= rxrd_data;
+        end
+    end
+
+    // product counter
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_active <= 1'b0;
+            product <= 6'd0;
+            product_subtract <= 1'b0;
+            product_fresh <= 1'b0;
+        end else begin
+            if (sequencing && block_has_pass && phase == 6'd4) begin
+                product_active <= 1'b1;
+                product <= 6'd0;
+                product_subtract <= read_subtract;
+                product_fresh <= read_fresh;
+            end else if (product_active) begin
+                if (product == 6'(PASS - 1)) begin
+                    product_active <= 1'b0;
+                end
+                product <= product + 6'd1;
+            end
+        end
+    end
+
+    // operand select
+    always_comb begin
+        cells = 7'd0;
+        for (int x = 0; x < ENTRIES; x++) begin
+            if (product == 6'(x)) begin
+                cells = product_cells(x);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        a_i <= midamble[cells[6:4]][15:0];
+        a_q <= midamble[cells[6:4]][31:16];
+        if (cells[3]) begin
+            b_i <= received[cells[0]][15:0];
+            b_q <= received[cells[0]][31:16];
+        end else begin
+            b_i <= midamble[cells[2:0]][15:0];
+            b_q <= midamble[cells[2:0]][31:16];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_valid <= 1'b0;
+            select_index <= 6'd0;
+            select_rhs <= 1'b0;
+            select_subtract <= 1'b0;
+            select_fresh <= 1'b0;
+        end else begin
+            select_valid <= product_active;
+            select_index <= product;
+            select_rhs <= cells[3];
+            select_subtract <= product_subtract;
+            select_fresh <= product_fresh;
+        end
+    end
+
+    // partial products
+    always_ff @(posedge clk) begin
+        product_ii <= $signed(a_i) * $signed(b_i);
+        product_qq <= $signed(a_q) * $signed(b_q);
+        product_qi <= $signed(a_q) * $signed(b_i);
+        product_iq <= $signed(a_i) * $signed(b_q);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            multiply_valid <= 1'b0;
+            multiply_index <= 6'd0;
+            multiply_rhs <= 1'b0;
+            multiply_subtract <= 1'b0;
+            multiply_fresh <= 1'b0;
+        end else begin
+            multiply_valid <= select_valid;
+            multiply_index <= select_index;
+            multiply_rhs <= select_rhs;
+            multiply_subtract <= select_subtract;
+            multiply_fresh <= select_fresh;
+        end
+    end
+
+    // complex terms and old sum
+    // The right-hand side takes conj(m) * r, so its imaginary part swaps the order of the cross products.
+    always_ff @(posedge clk) begin
+        term_i <= 33'(product_ii) + 33'(product_qq);
+        if (multiply_rhs) begin
+            term_q <= 33'(product_iq) - 33'(product_qi);
+        end else begin
+            term_q <= 33'(product_qi) - 33'(product_iq);
+        end
+        if (multiply_fresh) begin
+            old_i <= 36'd0;
+            old_q <= 36'd0;
+        end else begin
+            old_i <= window_sums[72 * multiply_index +: 36];
+            old_q <= window_sums[72 * multiply_index + 36 +: 36];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_valid <= 1'b0;
+            add_index <= 6'd0;
+            add_subtract <= 1'b0;
+        end else begin
+            add_valid <= multiply_valid;
+            add_index <= multiply_index;
+            add_subtract <= multiply_subtract;
+        end
+    end
+
+    // accumulate
+    always_comb begin
+        if (add_subtract) begin
+            new_i = old_i - 36'(term_i);
+            new_q = old_q - 36'(term_q);
+        end else begin
+            new_i = old_i + 36'(term_i);
+            new_q = old_q + 36'(term_q);
+        end
+    end
+
+    // window sums, one clock gate an entry
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        assign entry_write[e] = add_valid && (add_index == 6'(e));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (entry_write[e]),
+            .test_enable (scan_en),
+            .gclk        (entry_clock[e])
+        );
+
+        if (e < 8) begin : g_diagonal
+            logic [34:0] sum_i;
+
+            always_ff @(posedge entry_clock[e]) begin
+                sum_i <= new_i[34:0];
+            end
+
+            assign window_sums[72 * e +: 72] = {37'd0, sum_i};
+        end else begin : g_complex
+            logic [35:0] sum_i;
+            logic [35:0] sum_q;
+
+            always_ff @(posedge entry_clock[e]) begin
+                sum_i <= new_i;
+                sum_q <= new_q;
+            end
+
+            assign window_sums[72 * e +: 72] = {sum_q, sum_i};
+        end
+    end
+
+endmodule
