@@ -1,0 +1,1174 @@
+`timescale 1ns/1ps
+
+module charente_ce_tb;
+
+    localparam int MAX_SLOTS = 4;
+    localparam int MAX_PROBES = 15;
+    localparam int MAX_RETURNS = 2304;
+    localparam int WATCHDOG_CYCLES = 400000;
+    localparam int APB_TIMEOUT = 2000;
+
+    localparam logic [12:0] CTRL = 13'h000;
+    localparam logic [12:0] STATUS = 13'h004;
+    localparam logic [12:0] NOISE = 13'h008;
+    localparam logic [12:0] SLOT_COUNT = 13'h00C;
+    localparam logic [12:0] MIDAMBLE = 13'h1000;
+
+    // clocks
+
+    real clk_period = 7.512;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", clk_period));
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    initial forever #10.0 pclk = ~pclk;
+
+    // ports
+
+    logic        rst_n = 1'b1;
+    logic        presetn = 1'b1;
+    logic        psel = 1'b0;
+    logic        penable = 1'b0;
+    logic        pwrite = 1'b0;
+    logic [12:0] paddr = '0;
+    logic [31:0] pwdata = '0;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+    logic        rx_valid = 1'b0;
+    logic        rx_last = 1'b0;
+    logic [63:0] rx_data = '0;
+    logic        rx_ready;
+    logic        est_valid;
+    logic        est_ready = 1'b1;
+    logic [31:0] est_data;
+    logic [2:0]  est_cell;
+    logic        est_ant;
+    logic [6:0]  est_bin;
+    logic        prof_valid = 1'b0;
+    logic        prof_noise = 1'b0;
+    logic [15:0] prof_data = '0;
+    logic [2:0]  prof_cell = '0;
+    logic [6:0]  prof_bin = '0;
+    logic        prof_ready;
+    logic [7:0]  scan_out;
+
+    charente_ce dut (
+        .clk(clk),
+        .rst_n(rst_n),
+        .pclk(pclk),
+        .presetn(presetn),
+        .scan_en(1'b0),
+        .test_mode(1'b0),
+        .scan_in(8'h00),
+        .scan_out(scan_out),
+        .psel(psel),
+        .penable(penable),
+        .pwrite(pwrite),
+        .paddr(paddr),
+        .pwdata(pwdata),
+        .prdata(prdata),
+        .pready(pready),
+        .pslverr(pslverr),
+        .rx_valid(rx_valid),
+        .rx_ready(rx_ready),
+        .rx_data(rx_data),
+        .rx_last(rx_last),
+        .est_valid(est_valid),
+        .est_ready(est_ready),
+        .est_data(est_data),
+        .est_cell(est_cell),
+        .est_ant(est_ant),
+        .est_bin(est_bin),
+        .prof_valid(prof_valid),
+        .prof_ready(prof_ready),
+        .prof_data(prof_data),
+        .prof_cell(prof_cell),
+        .prof_bin(prof_bin),
+        .prof_noise(prof_noise)
+    );
+
+    // cases
+
+    string test_name;
+    logic [31:0] sched [0:15];
+    logic [31:0] cfg [0:31];
+    logic [31:0] mid_mem [0:1023];
+    logic [63:0] rx_mem [0:MAX_SLOTS*128-1];
+    logic [31:0] exp0 [0:MAX_SLOTS*2048-1];
+    logic [31:0] exp1 [0:MAX_SLOTS*2048-1];
+    logic [31:0] alt0 [0:(MAX_PROBES+1)*16-1];
+    logic [31:0] alt1 [0:(MAX_PROBES+1)*16-1];
+    logic [63:0] ret0 [0:MAX_RETURNS-1];
+    logic [63:0] ret1 [0:MAX_RETURNS-1];
+
+    int T, F, SLOT_START, RX_READ_LAST, PROF_READ, NOISE_SAMPLE, NORM_DONE, EST_LAST;
+    int BIN_LATENCY, PROFILE_LATENCY;
+    int nslots;
+    int slot_count [0:MAX_SLOTS-1];
+
+    // probes, by phase
+    int probe_of_bin [0:1][0:MAX_SLOTS-1][0:127];
+    int probe_lead [0:1][0:MAX_PROBES];
+    int probe_slot [0:1][0:MAX_PROBES];
+    int probe_bin [0:1][0:MAX_PROBES];
+    bit probe_tested [0:MAX_PROBES];
+    bit probe_new [0:MAX_PROBES];
+
+    // bookkeeping
+
+    int errors = 0;
+    longint cyc = 0;
+    int phase = 0;
+    bit phase_known = 1'b0;
+    int timed_slot = -1;
+
+    longint first_beat_edge [0:MAX_SLOTS-1];
+    longint rxlast_edge [0:MAX_SLOTS-1];
+    bit rxlast_known [0:MAX_SLOTS-1];
+    bit slot_idle [0:MAX_SLOTS-1];
+    longint done_edge [0:MAX_SLOTS-1][0:127];
+    bit done_flag [0:MAX_SLOTS-1][0:127];
+    int cur_slot = 0;
+    int cur_bin = 0;
+    int cur_idx = 0;
+    int slots_done = 0;
+    int bins_seen [0:MAX_SLOTS-1];
+    bit bin_exp_ok = 1'b1;
+    bit bin_alt_ok = 1'b1;
+    int lat_min = 1 << 30;
+    int lat_max = -1;
+    int lat_bins = 0;
+
+    typedef struct {
+        logic [63:0] data;
+        bit last;
+        int slot;
+        int beat;
+    } beat_t;
+    beat_t rx_queue [$];
+    bit rx_hold = 1'b0;
+    int rx_accepted = 0;
+    int rx_accepted_junk = 0;
+
+    int ret_idx = 0;
+    bit ret_presenting = 1'b0;
+    bit ret_exact = 1'b0;
+    longint ret_target = 0;
+    longint last_accept_edge = 0;
+    int prep_slot = -1;
+    bit prof_ready_seen = 1'b0;
+    bit prof_ready_parity = 1'b0;
+    bit prev_prof_ready = 1'b0;
+    bit prev_rx_ready = 1'b0;
+
+    int est_mode = 0;
+    longint est_stall_until = 0;
+    bit prev_est_hold = 1'b0;
+    logic [42:0] prev_est_payload = '0;
+
+    int rst_low_edges = 0;
+    int rst_high_edges = 0;
+    bit out_of_reset = 1'b0;
+    longint sweep_from = -1;
+    bit sweep_checked = 1'b1;
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 30)
+            $display("[%0t] cycle %0d: %s", $time, cyc, message);
+    endfunction
+
+    function automatic logic [63:0] ret_entry(int index);
+        return phase != 0 ? ret1[index] : ret0[index];
+    endfunction
+
+    function automatic logic [31:0] expected_word(int index);
+        return phase != 0 ? exp1[index] : exp0[index];
+    endfunction
+
+    function automatic logic [31:0] alternative_word(int index);
+        return phase != 0 ? alt1[index] : alt0[index];
+    endfunction
+
+    function automatic int signed16(logic [15:0] value);
+        return int'($signed(value));
+    endfunction
+
+    function automatic longint lead_target(logic [63:0] entry);
+        int slot = int'(entry[59:56]);
+        int bin = int'(entry[22:16]);
+        int word = int'(entry[29]);
+        int lead = signed16(entry[47:32]);
+        return rxlast_edge[slot] + SLOT_START + (F + bin) * T + PROF_READ + word - lead;
+    endfunction
+
+    // every clk edge: monitors, estimate check and stream drivers
+
+    always @(posedge clk) begin : tick
+        longint edge_now;
+        logic [63:0] entry;
+        int kind;
+        int slot;
+        bit go;
+        longint target;
+
+        edge_now = cyc;
+        cyc = cyc + 1;
+
+        // core reset window
+        if (rst_n !== 1'b1) begin
+            if (rst_high_edges > 0)
+                rst_low_edges = 0;
+            rst_low_edges++;
+            rst_high_edges = 0;
+        end else begin
+            rst_high_edges++;
+        end
+        if (rst_n === 1'b1 && rst_high_edges == 2 && rst_low_edges >= 3) begin
+            sweep_from = edge_now;
+            sweep_checked = 1'b0;
+        end
+        if ((rst_n !== 1'b1 && rst_low_edges >= 3) || (rst_n === 1'b1 && rst_high_edges <= 2 && rst_low_edges >= 3)) begin
+            if (rx_ready !== 1'b0 || prof_ready !== 1'b0 || est_valid !== 1'b0)
+                fail($sformatf("core reset: rx_ready %b prof_ready %b est_valid %b, expected all low", rx_ready, prof_ready, est_valid));
+        end
+        if (rst_n === 1'b1 && rst_high_edges == 3)
+            out_of_reset = 1'b1;
+        if (rst_n !== 1'b1)
+            out_of_reset = 1'b0;
+        if (out_of_reset && $isunknown({rx_ready, prof_ready, est_valid}))
+            fail("unknown level on rx_ready, prof_ready or est_valid after reset");
+
+        // one transfer every second cycle at most
+        if (out_of_reset && rx_ready === 1'b1 && prev_rx_ready)
+            fail("rx_ready high in two consecutive cycles");
+        if (out_of_reset && prof_ready === 1'b1 && prev_prof_ready)
+            fail("prof_ready high in two consecutive cycles");
+        prev_rx_ready = rx_ready === 1'b1;
+        prev_prof_ready = prof_ready === 1'b1;
+        if (prof_ready === 1'b1) begin
+            prof_ready_seen = 1'b1;
+            prof_ready_parity = edge_now[0];
+            if (!sweep_checked && sweep_from >= 0) begin
+                sweep_checked = 1'b1;
+                if (edge_now - sweep_from < 256)
+                    fail($sformatf("prof_ready high %0d cycles after the core reset ended, before the 256-cycle sweep", edge_now - sweep_from));
+                else if (edge_now - sweep_from > 256 + 16)
+                    fail($sformatf("prof_ready first high %0d cycles after the core reset ended", edge_now - sweep_from));
+            end
+        end
+
+        // received spectrum
+        if (rx_valid && rx_ready === 1'b1) begin
+            beat_t beat;
+            beat = rx_queue.pop_front();
+            rx_accepted++;
+            if (beat.slot < 0)
+                rx_accepted_junk++;
+            else begin
+                if (beat.beat == 0)
+                    first_beat_edge[beat.slot] = edge_now;
+                if (beat.last) begin
+                    rxlast_edge[beat.slot] = edge_now;
+                    rxlast_known[beat.slot] = 1'b1;
+                    if (beat.slot == timed_slot) begin
+                        if (!prof_ready_seen)
+                            fail("prof_ready never seen high before the timed slot");
+                        phase = int'((rxlast_edge[beat.slot] + SLOT_START + F * T + PROF_READ - prof_ready_parity) & 1);
+                        phase_known = 1'b1;
+                    end
+                end
+            end
+        end
+        if (rx_valid && rx_ready !== 1'b1) begin
+            // held beat
+        end else if (rx_queue.size() > 0 && !rx_hold) begin
+            rx_valid <= 1'b1;
+            rx_data <= rx_queue[0].data;
+            rx_last <= rx_queue[0].last;
+        end else begin
+            rx_valid <= 1'b0;
+            rx_last <= 1'b0;
+        end
+
+        // estimates
+        if (prev_est_hold) begin
+            if (est_valid !== 1'b1 || {est_data, est_cell, est_ant, est_bin} !== prev_est_payload)
+                fail("est_ payload changed or est_valid fell before the estimate was accepted");
+        end
+        prev_est_hold = est_valid === 1'b1 && !est_ready;
+        prev_est_payload = {est_data, est_cell, est_ant, est_bin};
+        if (est_valid === 1'b1 && est_ready)
+            check_estimate(edge_now);
+
+        // profile returns
+        if (prof_valid && prof_ready === 1'b1) begin
+            if (ret_exact && edge_now != ret_target)
+                fail($sformatf("return %0d accepted at cycle %0d, targeted at %0d", ret_idx, edge_now, ret_target));
+            last_accept_edge = edge_now;
+            ret_idx++;
+            ret_presenting = 1'b0;
+            prof_valid <= 1'b0;
+        end else if (ret_presenting && ret_exact && edge_now >= ret_target) begin
+            fail($sformatf("return %0d not accepted at its target cycle %0d (prof_ready %b)", ret_idx, ret_target, prof_ready));
+            ret_exact = 1'b0;
+        end
+        if (!ret_presenting && ret_idx < MAX_RETURNS) begin
+            entry = ret_entry(ret_idx);
+            kind = int'(entry[63:60]);
+            slot = int'(entry[59:56]);
+            go = 1'b0;
+            target = 0;
+            case (kind)
+                1: if (done_flag[slot][entry[54:48]]) begin
+                    target = done_edge[slot][entry[54:48]] + signed16(entry[47:32]);
+                    go = 1'b1;
+                end
+                2: if (prep_slot >= slot) begin
+                    target = edge_now + 1;
+                    go = 1'b1;
+                end
+                3: if (rxlast_known[slot] && phase_known) begin
+                    target = lead_target(entry);
+                    go = 1'b1;
+                end
+                4: begin
+                    target = last_accept_edge + signed16(entry[47:32]);
+                    go = 1'b1;
+                end
+                default: ;
+            endcase
+            if (go && target <= edge_now + 1) begin
+                if (target < edge_now + 1 && entry[23])
+                    fail($sformatf("return %0d could not be placed at cycle %0d", ret_idx, target));
+                ret_presenting = 1'b1;
+                ret_exact = entry[23];
+                ret_target = edge_now + 1 > target ? edge_now + 1 : target;
+                prof_valid <= 1'b1;
+                prof_noise <= entry[31];
+                prof_cell <= entry[30:28];
+                prof_bin <= entry[22:16];
+                prof_data <= entry[15:0];
+            end
+        end
+
+        // estimate backpressure
+        if (est_mode == 0)
+            est_ready <= 1'b1;
+        else if (edge_now < est_stall_until)
+            est_ready <= 1'b0;
+        else
+            est_ready <= ($urandom % 100) < 55;
+    end
+
+    task automatic check_estimate(longint edge_now);
+        int count;
+        int expected_cell;
+        int expected_ant;
+        int index;
+        int probe;
+        logic [31:0] expected;
+        logic [31:0] other;
+
+        if (cur_slot >= nslots) begin
+            fail($sformatf("estimate beyond the expected slots: bin %0d expected_cell %0d antenna %0d", est_bin, est_cell, est_ant));
+            return;
+        end
+        count = slot_count[cur_slot];
+        expected_cell = count - 1 - cur_idx / 2;
+        expected_ant = cur_idx % 2;
+        if (int'(est_bin) != cur_bin || int'(est_cell) != expected_cell || int'(est_ant) != expected_ant)
+            fail($sformatf("slot %0d: estimate tagged bin %0d expected_cell %0d antenna %0d, expected bin %0d expected_cell %0d antenna %0d",
+                           cur_slot, est_bin, est_cell, est_ant, cur_bin, expected_cell, expected_ant));
+        index = ((cur_slot * 128 + cur_bin) * 8 + expected_cell) * 2 + expected_ant;
+        expected = expected_word(index);
+        probe = probe_of_bin[phase][cur_slot][cur_bin];
+        if (probe != 0) begin
+            other = alternative_word(probe * 16 + expected_cell * 2 + expected_ant);
+            if (est_data !== expected)
+                bin_exp_ok = 1'b0;
+            if (est_data !== other)
+                bin_alt_ok = 1'b0;
+        end else if (est_data !== expected) begin
+            fail($sformatf("slot %0d bin %0d expected_cell %0d antenna %0d: estimate %08h, model %08h",
+                           cur_slot, cur_bin, expected_cell, expected_ant, est_data, expected));
+        end
+
+        cur_idx++;
+        if (cur_idx < 2 * count)
+            return;
+
+        done_edge[cur_slot][cur_bin] = edge_now;
+        done_flag[cur_slot][cur_bin] = 1'b1;
+        bins_seen[cur_slot]++;
+        if (probe != 0)
+            judge_probe(probe);
+        if (slot_idle[cur_slot] && rxlast_known[cur_slot]) begin
+            longint latency;
+            latency = edge_now - (rxlast_edge[cur_slot] + SLOT_START + (F + cur_bin - 1) * T + RX_READ_LAST);
+            lat_bins++;
+            if (int'(latency) < lat_min)
+                lat_min = int'(latency);
+            if (int'(latency) > lat_max)
+                lat_max = int'(latency);
+            if (latency != BIN_LATENCY)
+                fail($sformatf("slot %0d bin %0d: bin latency %0d, model %0d", cur_slot, cur_bin, latency, BIN_LATENCY));
+        end
+        cur_idx = 0;
+        bin_exp_ok = 1'b1;
+        bin_alt_ok = 1'b1;
+        cur_bin++;
+        if (cur_bin == 128) begin
+            cur_bin = 0;
+            cur_slot++;
+            slots_done++;
+        end
+    endtask
+
+    task automatic judge_probe(int probe);
+        int lead;
+        bit model_new;
+        lead = probe_lead[phase][probe];
+        model_new = lead >= PROFILE_LATENCY;
+        probe_tested[probe] = 1'b1;
+        if (bin_exp_ok)
+            probe_new[probe] = model_new;
+        else if (bin_alt_ok) begin
+            probe_new[probe] = !model_new;
+            fail($sformatf("bin %0d: return placed %0d cycles before the loader's read was %s, the model says %s",
+                           probe_bin[phase][probe], lead, model_new ? "not used" : "used", model_new ? "used" : "not used"));
+        end else
+            fail($sformatf("bin %0d: estimates match neither the old nor the new power of the return placed %0d cycles before the read",
+                           probe_bin[phase][probe], lead));
+    endtask
+
+    // APB side checks
+
+    int preset_low_edges = 0;
+    int preset_high_edges = 1000;
+
+    always @(posedge pclk) begin
+        if (presetn !== 1'b1) begin
+            preset_low_edges++;
+            preset_high_edges = 0;
+        end else
+            preset_high_edges++;
+        if ((presetn !== 1'b1 || preset_high_edges <= 2) && preset_low_edges > 0 && pready !== 1'b0)
+            fail($sformatf("pready %b during the APB reset", pready));
+        if (presetn === 1'b1 && preset_high_edges > 3 && $isunknown({pready, psel && pready ? pslverr : 1'b0}))
+            fail("unknown level on pready or pslverr");
+    end
+
+    // APB master
+
+    bit apb_abort = 1'b0;
+
+    task automatic apb(input bit write, input logic [12:0] address, input logic [31:0] wdata,
+                       output logic [31:0] rdata, output bit error, input bit now = 1'b0);
+        int waited = 0;
+        if (!now)
+            @(posedge pclk);
+        psel <= 1'b1;
+        penable <= 1'b0;
+        pwrite <= write;
+        paddr <= address;
+        pwdata <= wdata;
+        @(posedge pclk);
+        penable <= 1'b1;
+        forever begin
+            @(posedge pclk);
+            if (presetn !== 1'b1) begin
+                rdata = 'x;
+                error = 1'b1;
+                apb_abort = 1'b1;
+                break;
+            end
+            if (pready === 1'b1) begin
+                rdata = prdata;
+                error = pslverr === 1'b1;
+                break;
+            end
+            waited++;
+            if (waited > APB_TIMEOUT) begin
+                fail($sformatf("APB access to %04h never ended", address));
+                rdata = 'x;
+                error = 1'b1;
+                break;
+            end
+        end
+        psel <= 1'b0;
+        penable <= 1'b0;
+        pwrite <= 1'b0;
+    endtask
+
+    task automatic apb_write(logic [12:0] address, logic [31:0] data, bit expect_error = 1'b0);
+        logic [31:0] ignored;
+        bit error;
+        apb(1'b1, address, data, ignored, error);
+        if (error != expect_error)
+            fail($sformatf("APB write %04h = %08h: pslverr %0d, expected %0d", address, data, error, expect_error));
+    endtask
+
+    task automatic apb_read(logic [12:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+        bit error;
+        apb(1'b0, address, 32'h0, data, error);
+        if (error != expect_error)
+            fail($sformatf("APB read %04h: pslverr %0d, expected %0d", address, error, expect_error));
+    endtask
+
+    task automatic apb_expect(logic [12:0] address, logic [31:0] value, logic [31:0] mask = 32'hFFFFFFFF);
+        logic [31:0] data;
+        apb_read(address, data);
+        if ((data & mask) !== (value & mask))
+            fail($sformatf("APB read %04h = %08h, expected %08h (mask %08h)", address, data, value, mask));
+    endtask
+
+    function automatic logic [12:0] mid_address(int cell_index, int bin);
+        return MIDAMBLE + 13'(4 * (128 * cell_index + bin));
+    endfunction
+
+    function automatic logic [31:0] ctrl_value(bit enable, int count, int smooth);
+        return {13'h0, 3'(smooth), 5'h0, 3'(count - 1), 7'h0, enable};
+    endfunction
+
+    // sequences
+
+    task automatic wait_clk(int cycles);
+        repeat (cycles) @(posedge clk);
+    endtask
+
+    task automatic reset_both();
+        #1.0;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        wait_clk(12);
+        @(negedge pclk);
+        presetn = 1'b1;
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_clk(4);
+        repeat (4) @(posedge pclk);
+    endtask
+
+    task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit = 5000);
+        logic [31:0] data;
+        int polls = 0;
+        forever begin
+            apb_read(STATUS, data);
+            if ((data & mask) == value)
+                break;
+            polls++;
+            if (polls > limit) begin
+                fail($sformatf("STATUS stayed %08h, waiting for %08h under %08h", data, value, mask));
+                break;
+            end
+            wait_clk(20);
+        end
+    endtask
+
+    task automatic wait_profile_ready();
+        wait_status(32'h7, 32'h4);
+    endtask
+
+    task automatic wait_idle();
+        wait_status(32'h7, 32'h4);
+    endtask
+
+    task automatic load_midamble();
+        for (int i = 0; i < 1024; i++)
+            apb_write(mid_address(i / 128, i % 128), mid_mem[i]);
+    endtask
+
+    task automatic set_ctrl(bit enable, int count, int smooth);
+        apb_write(CTRL, ctrl_value(enable, count, smooth));
+    endtask
+
+    task automatic push_beat(logic [63:0] data, bit last, int slot, int beat);
+        beat_t item;
+        item.data = data;
+        item.last = last;
+        item.slot = slot;
+        item.beat = beat;
+        rx_queue.push_back(item);
+    endtask
+
+    task automatic send_flush();
+        push_beat({$urandom, $urandom}, 1'b1, -1, 0);
+    endtask
+
+    task automatic send_slot(int slot, bit idle = 1'b0);
+        slot_idle[slot] = idle;
+        for (int k = 0; k < 128; k++)
+            push_beat(rx_mem[slot * 128 + k], k == 127, slot, k);
+    endtask
+
+    task automatic send_junk(int beats, int last_at);
+        for (int k = 1; k <= beats; k++)
+            push_beat({$urandom, $urandom}, k == last_at, -1, k);
+    endtask
+
+    task automatic wait_rx_drained(int limit = 60000);
+        int waited = 0;
+        while (rx_queue.size() > 0 && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (rx_queue.size() > 0)
+            fail($sformatf("%0d received-spectrum beats never accepted", rx_queue.size()));
+    endtask
+
+    task automatic wait_slot_done(int slot, int limit = 120000);
+        int waited = 0;
+        while (slots_done <= slot && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (slots_done <= slot)
+            fail($sformatf("slot %0d not complete: %0d bins out", slot, bins_seen[slot]));
+    endtask
+
+    task automatic wait_bin_done(int slot, int bin, int limit = 120000);
+        int waited = 0;
+        while (!done_flag[slot][bin] && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (!done_flag[slot][bin])
+            fail($sformatf("bin %0d of slot %0d never left", bin, slot));
+    endtask
+
+    task automatic prepare_slot(int slot);
+        int waited = 0;
+        prep_slot = slot;
+        forever begin
+            logic [63:0] entry;
+            entry = ret_entry(ret_idx);
+            if (!ret_presenting && !(entry[63:60] == 4'd2 && int'(entry[59:56]) <= slot))
+                break;
+            @(posedge clk);
+            waited++;
+            if (waited > 20000) begin
+                fail("returns before the slot never accepted");
+                break;
+            end
+        end
+    endtask
+
+    task automatic start_common(int count, int smooth);
+        reset_both();
+        wait_profile_ready();
+        load_midamble();
+        prepare_slot(0);
+        set_ctrl(1'b1, count, smooth);
+        send_flush();
+    endtask
+
+    task automatic check_returns_done();
+        logic [63:0] entry;
+        entry = ret_entry(ret_idx);
+        if (entry[63:60] != 4'd0 || ret_presenting)
+            fail($sformatf("profile returns left unsent from entry %0d", ret_idx));
+    endtask
+
+    task automatic abandon_slot(int next_slot);
+        cur_slot = next_slot;
+        cur_bin = 0;
+        cur_idx = 0;
+        slots_done = next_slot;
+        bin_exp_ok = 1'b1;
+        bin_alt_ok = 1'b1;
+    endtask
+
+    // core reset timed against the clock: falls now, rises after `cycles` edges,
+    // and returns at the edge at which the reset ends
+    task automatic pulse_core_reset(int cycles);
+        rst_n = 1'b0;
+        wait_clk(cycles);
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(posedge clk);
+        @(posedge clk);
+    endtask
+
+    // runs
+
+    task automatic run_workload();
+        start_common(slot_count[0], int'(cfg[2]));
+        send_slot(0, 1'b1);
+        send_slot(1);
+        send_slot(2);
+        wait_slot_done(2, 90000);
+        check_returns_done();
+        apb_expect(NOISE, cfg[6]);
+        apb_expect(SLOT_COUNT, 3);
+        apb_expect(STATUS, 32'h4, 32'h107);
+        if (done_flag[0][127])
+            $display("FIGURE slot_cycles %0d", done_edge[0][127] - first_beat_edge[0]);
+    endtask
+
+    task automatic run_latency();
+        int measured;
+        int expected;
+        bit boundary_tested;
+        start_common(slot_count[0], int'(cfg[2]));
+        send_slot(0, 1'b1);
+        wait_slot_done(0);
+        check_returns_done();
+
+        if (lat_bins != 128)
+            fail($sformatf("bin latency measured on %0d bins", lat_bins));
+        else if (lat_min != lat_max)
+            fail($sformatf("bin latency varies from %0d to %0d cycles", lat_min, lat_max));
+        if (lat_bins > 0)
+            $display("FIGURE bin_latency %0d", lat_max);
+        $display("bin latency %0d to %0d cycles over %0d bins, model %0d", lat_min, lat_max, lat_bins, BIN_LATENCY);
+
+        measured = 1 << 30;
+        expected = 1 << 30;
+        boundary_tested = 1'b0;
+        for (int p = 1; p <= MAX_PROBES; p++) begin
+            if (!probe_tested[p])
+                continue;
+            $display("return %0d cycles before the loader's read: %s", probe_lead[phase][p], probe_new[p] ? "used" : "not used");
+            if (probe_new[p] && probe_lead[phase][p] < measured)
+                measured = probe_lead[phase][p];
+            if (probe_lead[phase][p] >= PROFILE_LATENCY && probe_lead[phase][p] < expected)
+                expected = probe_lead[phase][p];
+            if (probe_lead[phase][p] == PROFILE_LATENCY)
+                boundary_tested = 1'b1;
+        end
+        for (int p = 1; p <= MAX_PROBES; p++)
+            if (probe_tested[p] && !probe_new[p] && probe_lead[phase][p] > measured)
+                fail($sformatf("return %0d cycles ahead not used although %0d cycles ahead was", probe_lead[phase][p], measured));
+        if (measured == 1 << 30)
+            fail("no return was used by the loader");
+        else begin
+            $display("FIGURE profile_latency %0d", measured);
+            if (measured != expected)
+                fail($sformatf("profile latency %0d, model %0d", measured, expected));
+        end
+        if (!boundary_tested)
+            $display("note: no return could be placed exactly %0d cycles ahead in this run", PROFILE_LATENCY);
+    endtask
+
+    task automatic run_core_reset();
+        logic [31:0] data;
+        logic [31:0] original;
+        logic [31:0] found;
+        bit midamble_error;
+        bit ctrl_error;
+        logic [31:0] ignored;
+
+        start_common(slot_count[0], int'(cfg[2]));
+        send_slot(0, 1'b1);
+        send_junk(128, 128);
+
+        // reset in mid-slot: intake mid-stream, last bins in flight, midamble write waiting
+        wait (rx_accepted_junk >= 61);
+        fork
+            apb(1'b1, mid_address(5, 9), ~mid_mem[5 * 128 + 9], ignored, midamble_error);
+            begin
+                wait (psel && penable);
+                #2.0;
+                check_returns_done();
+                if (bins_seen[0] < 100 || bins_seen[0] >= 128)
+                    fail($sformatf("core reset came with %0d bins of the slot out", bins_seen[0]));
+                pulse_core_reset(10);
+            end
+        join
+        if (!midamble_error)
+            fail("midamble write cut by the core reset ended without pslverr");
+
+        // first access after the reset ends
+        apb(1'b1, CTRL, ctrl_value(1'b1, 8, 1), ignored, ctrl_error, 1'b1);
+        if (!ctrl_error)
+            fail("CTRL write in the first cycle after the core reset ended without pslverr");
+        abandon_slot(1);
+        rx_hold = 1'b1;
+        repeat (4) @(posedge pclk);
+        apb_expect(CTRL, 0);
+        wait_profile_ready();
+        apb_expect(NOISE, 64);
+        apb_expect(SLOT_COUNT, 0);
+        apb_expect(mid_address(5, 9), mid_mem[5 * 128 + 9]);
+
+        // the rest of the cut slot is discarded and the next one taken
+        set_ctrl(1'b1, slot_count[1], int'(cfg[2]));
+        rx_hold = 1'b0;
+        send_slot(1, 1'b1);
+        wait_slot_done(1);
+        apb_expect(STATUS, 32'h4, 32'h107);
+        apb_expect(SLOT_COUNT, 1);
+        apb_expect(NOISE, 64);
+
+        // a midamble write that the core may take, cut by a core reset
+        set_ctrl(1'b0, 8, 0);
+        wait_idle();
+        apb_read(mid_address(6, 77), original);
+        send_junk(128, 128);
+        wait (rx_accepted_junk >= 128 + 30 + 1);
+        fork
+            apb(1'b1, mid_address(6, 77), 32'h5A5A_A5A5, ignored, midamble_error);
+            begin
+                wait (psel && penable);
+                #1.0;
+                pulse_core_reset(4);
+            end
+        join
+        apb(1'b0, STATUS, 0, data, ctrl_error, 1'b1);
+        if (ctrl_error)
+            fail("STATUS read in the first cycle after the core reset ended with pslverr");
+        if (!midamble_error)
+            fail("midamble write cut by the core reset ended without pslverr");
+        wait_rx_drained();
+        wait_profile_ready();
+        apb_read(mid_address(6, 77), found);
+        if (found !== original && found !== 32'h5A5A_A5A5)
+            fail($sformatf("midamble word %08h after a cut write, expected %08h or 5a5aa5a5", found, original));
+        wait_clk(300);
+        apb_expect(mid_address(6, 77), found);
+        apb_expect(SLOT_COUNT, 0);
+        apb_expect(CTRL, 0);
+    endtask
+
+    task automatic run_apb_reset();
+        logic [31:0] first;
+        logic [31:0] ignored;
+        bit error;
+        logic [31:0] original;
+        logic [31:0] word;
+
+        start_common(slot_count[0], int'(cfg[2]));
+        send_slot(0, 1'b1);
+        send_slot(1);
+
+        // APB reset with a CTRL write waiting for the core
+        wait_bin_done(0, 20);
+        fork
+            apb(1'b1, CTRL, ctrl_value(1'b1, 4, int'(cfg[2])), ignored, error);
+            begin
+                wait (psel && penable);
+                #2.0;
+                presetn = 1'b0;
+                repeat (5) @(posedge pclk);
+                @(negedge pclk);
+                presetn = 1'b1;
+                @(posedge pclk);
+            end
+        join
+        apb_abort = 1'b0;
+
+        // first access: setup in the cycle after the reset ends
+        apb(1'b0, CTRL, 0, first, error);
+        if (error)
+            fail("CTRL read in the first cycle after the APB reset ended with pslverr");
+        if (first !== ctrl_value(1'b1, 8, int'(cfg[2])) && first !== ctrl_value(1'b1, 4, int'(cfg[2])))
+            fail($sformatf("CTRL %08h after an APB reset cut its write", first));
+        wait_clk(200);
+        apb_expect(CTRL, first);
+        set_ctrl(1'b1, slot_count[1], int'(cfg[2]));
+        wait_slot_done(1);
+        check_returns_done();
+        apb_expect(SLOT_COUNT, 2);
+
+        // APB reset with a midamble write waiting, core idle
+        set_ctrl(1'b0, 8, 0);
+        wait_idle();
+        apb_read(mid_address(3, 100), original);
+        fork
+            apb(1'b1, mid_address(3, 100), 32'h1234_8765, ignored, error);
+            begin
+                wait (psel && penable);
+                #1.0;
+                presetn = 1'b0;
+                repeat (3) @(posedge pclk);
+                @(negedge pclk);
+                presetn = 1'b1;
+                @(posedge pclk);
+            end
+        join
+        apb_abort = 1'b0;
+        apb(1'b0, mid_address(3, 100), 0, word, error);
+        if (error)
+            fail("midamble read in the first cycle after the APB reset ended with pslverr");
+        if (word !== original && word !== 32'h1234_8765)
+            fail($sformatf("midamble word %08h after an APB reset cut its write", word));
+        wait_clk(300);
+        apb_expect(mid_address(3, 100), word);
+        apb_expect(CTRL, ctrl_value(1'b0, 8, 0));
+        apb_expect(SLOT_COUNT, 2);
+    endtask
+
+    task automatic run_backpressure();
+        start_common(slot_count[0], int'(cfg[2]));
+        est_mode = 1;
+        send_slot(0);
+        send_slot(1);
+        send_slot(2);
+        wait_bin_done(0, 0);
+        set_ctrl(1'b1, slot_count[1], int'(cfg[2]));
+        wait_bin_done(0, 50);
+        est_stall_until = cyc + 2500;
+        wait_bin_done(1, 0);
+        set_ctrl(1'b1, slot_count[2], int'(cfg[2]));
+        wait_bin_done(1, 90);
+        est_stall_until = cyc + 3000;
+        wait_slot_done(2, 150000);
+        check_returns_done();
+        apb_expect(SLOT_COUNT, 3);
+    endtask
+
+    task automatic run_prof_collide();
+        start_common(slot_count[0], int'(cfg[2]));
+        send_slot(0, 1'b1);
+        wait_slot_done(0);
+        wait_idle();
+        prepare_slot(1);
+        send_slot(1, 1'b1);
+        wait_slot_done(1);
+        check_returns_done();
+        apb_expect(NOISE, cfg[6]);
+    endtask
+
+    task automatic run_apb_errors();
+        logic [31:0] data;
+
+        // midamble access while the profile sweep keeps the core busy
+        reset_both();
+        apb_write(mid_address(0, 0), 32'h0, 1'b1);
+        apb_read(mid_address(0, 1), data, 1'b1);
+        wait_profile_ready();
+        load_midamble();
+        for (int i = 0; i < 1024; i += 131)
+            apb_expect(mid_address(i / 128, i % 128), mid_mem[i]);
+
+        // byte lanes of the address are ignored
+        apb_expect(mid_address(0, 5) + 13'd3, mid_mem[5]);
+        apb_write(mid_address(1, 7) + 13'd2, 32'hCAFE_F00D);
+        apb_expect(mid_address(1, 7), 32'hCAFE_F00D);
+        apb_write(mid_address(1, 7), mid_mem[128 + 7]);
+
+        // unmapped addresses and read-only registers
+        apb_read(13'h010, data, 1'b1);
+        apb_write(13'h014, 32'hFFFF_FFFF, 1'b1);
+        apb_read(13'h0FFC, data, 1'b1);
+        apb_write(13'h0800, 32'h1, 1'b1);
+        apb_write(NOISE, 32'h1234, 1'b1);
+        apb_expect(NOISE, 64);
+        apb_write(SLOT_COUNT, 32'h55, 1'b1);
+        apb_expect(SLOT_COUNT, 0);
+
+        // reserved bits
+        apb_write(CTRL, 32'hFFFF_FFFE);
+        apb_expect(CTRL, 32'h0007_0700);
+        apb_write(STATUS, 32'hFFFF_FEFF);
+        apb_expect(STATUS, 32'h4);
+
+        // midamble access with the enable set
+        set_ctrl(1'b1, slot_count[0], int'(cfg[2]));
+        apb_write(mid_address(2, 50), 32'h0BAD_0BAD, 1'b1);
+        apb_read(mid_address(2, 50), data, 1'b1);
+
+        // midamble access while a slot runs
+        prepare_slot(0);
+        send_flush();
+        send_slot(0, 1'b1);
+        wait_bin_done(0, 10);
+        apb_expect(STATUS, 32'h6, 32'h7);
+        apb_write(mid_address(2, 50), 32'h0BAD_0BAD, 1'b1);
+        apb_read(mid_address(2, 51), data, 1'b1);
+        set_ctrl(1'b1, slot_count[0], int'(cfg[2]));
+        wait_slot_done(0);
+        set_ctrl(1'b0, slot_count[0], int'(cfg[2]));
+        wait_idle();
+        apb_expect(mid_address(2, 50), mid_mem[2 * 128 + 50]);
+        apb_expect(SLOT_COUNT, 1);
+
+        // accesses during a core reset
+        rst_n = 1'b0;
+        repeat (6) @(posedge pclk);
+        apb_write(CTRL, ctrl_value(1'b1, 2, 0), 1'b1);
+        apb_read(CTRL, data, 1'b1);
+        apb_read(NOISE, data, 1'b1);
+        apb_read(mid_address(0, 0), data, 1'b1);
+        apb_write(STATUS, 32'h100, 1'b1);
+        apb_expect(STATUS, 32'h1, 32'h1);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_clk(4);
+        repeat (4) @(posedge pclk);
+        wait_profile_ready();
+        apb_expect(CTRL, 0);
+        apb_expect(SLOT_COUNT, 0);
+    endtask
+
+    task automatic run_framing();
+        reset_both();
+        wait_profile_ready();
+        load_midamble();
+        send_flush();
+
+        // a good slot with the enable clear is dropped without error
+        set_ctrl(1'b0, slot_count[0], 0);
+        send_junk(128, 128);
+        wait_rx_drained();
+        wait_clk(1000);
+        apb_expect(STATUS, 32'h4, 32'h107);
+
+        // early rx_last, then a good slot right behind it
+        set_ctrl(1'b1, slot_count[0], 0);
+        send_junk(60, 60);
+        send_slot(0, 1'b1);
+        wait (rx_accepted_junk >= 1 + 128 + 60);
+        wait_clk(50);
+        apb_expect(STATUS, 32'h100, 32'h100);
+        apb_write(STATUS, 32'h100);
+        apb_expect(STATUS, 32'h0, 32'h100);
+        wait_slot_done(0);
+
+        // late rx_last
+        send_junk(130, 130);
+        wait_rx_drained();
+        wait_clk(50);
+        apb_expect(STATUS, 32'h104, 32'h107);
+        apb_write(STATUS, 32'h100);
+        apb_expect(STATUS, 32'h4, 32'h107);
+
+        // missing rx_last: the next slot is lost with it
+        send_junk(128, 0);
+        send_junk(128, 128);
+        send_slot(1, 1'b1);
+        wait_slot_done(1);
+        apb_expect(STATUS, 32'h104, 32'h107);
+        apb_write(STATUS, 32'h100);
+        apb_expect(STATUS, 32'h4, 32'h107);
+        apb_expect(SLOT_COUNT, 2);
+    endtask
+
+    task automatic run_extremes();
+        start_common(slot_count[0], int'(cfg[2]));
+        send_slot(0, 1'b1);
+        wait_slot_done(0);
+        for (int s = 1; s < nslots; s++) begin
+            wait_idle();
+            set_ctrl(1'b1, slot_count[s], int'(cfg[2]));
+            prepare_slot(s);
+            send_slot(s, 1'b1);
+            wait_slot_done(s);
+        end
+        check_returns_done();
+        apb_expect(NOISE, cfg[6]);
+        apb_expect(SLOT_COUNT, nslots);
+    endtask
+
+    // set-up
+
+    task automatic read_cases();
+        string base;
+        string mid_file;
+        base = {"tests/cases/", test_name};
+        $readmemh("tests/cases/schedule.hex", sched);
+        $readmemh({base, "_cfg.hex"}, cfg);
+        mid_file = $sformatf("tests/cases/mid%0d.hex", cfg[1]);
+        $readmemh(mid_file, mid_mem);
+        $readmemh({base, "_rx.hex"}, rx_mem);
+        $readmemh({base, "_exp0.hex"}, exp0);
+        $readmemh({base, "_ret0.hex"}, ret0);
+        if (cfg[3] != 0) begin
+            $readmemh({base, "_exp1.hex"}, exp1);
+            $readmemh({base, "_ret1.hex"}, ret1);
+            $readmemh({base, "_alt0.hex"}, alt0);
+            $readmemh({base, "_alt1.hex"}, alt1);
+        end
+
+        T = int'(sched[0]);
+        F = int'(sched[1]);
+        SLOT_START = int'(sched[2]);
+        RX_READ_LAST = int'(sched[3]);
+        PROF_READ = int'(sched[4]);
+        NOISE_SAMPLE = int'(sched[5]);
+        NORM_DONE = int'(sched[6]);
+        EST_LAST = int'(sched[7]);
+        BIN_LATENCY = int'(sched[8]);
+        PROFILE_LATENCY = int'(sched[9]);
+        if (sched[10] != 0)
+            $display("note: the schedule holds stand-in offsets, so every latency check is void");
+
+        nslots = int'(cfg[0]);
+        if (nslots < 1 || nslots > MAX_SLOTS)
+            fail($sformatf("case file %s_cfg.hex gives %0d slots", test_name, nslots));
+        for (int s = 0; s < MAX_SLOTS; s++)
+            slot_count[s] = int'(cfg[8 + s]);
+        timed_slot = cfg[4] == 32'hFFFF_FFFF ? -1 : int'(cfg[4]);
+        if (timed_slot < 0) begin
+            phase_known = 1'b1;
+            phase = 0;
+        end
+
+        for (int p = 0; p < 2; p++) begin
+            for (int s = 0; s < MAX_SLOTS; s++)
+                for (int k = 0; k < 128; k++)
+                    probe_of_bin[p][s][k] = 0;
+            for (int i = 0; i < MAX_RETURNS; i++) begin
+                logic [63:0] entry;
+                int id;
+                entry = p != 0 ? ret1[i] : ret0[i];
+                if (entry[63:60] == 4'd0)
+                    break;
+                id = int'(entry[27:24]);
+                if (id != 0) begin
+                    probe_lead[p][id] = signed16(entry[47:32]);
+                    probe_slot[p][id] = int'(entry[59:56]);
+                    probe_bin[p][id] = int'(entry[22:16]);
+                    probe_of_bin[p][int'(entry[59:56])][int'(entry[22:16])] = id;
+                end
+            end
+        end
+    endtask
+
+    initial begin : watchdog
+        wait_clk(WATCHDOG_CYCLES);
+        fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+        $display("BENCH FAIL");
+        $error("charente_ce_tb: watchdog");
+        $finish;
+    end
+
+    initial begin : main
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        $display("run %s, clk period %0.3f ns", test_name, clk_period);
+        read_cases();
+
+        case (test_name)
+            "workload": run_workload();
+            "latency1", "latency4", "latency8": run_latency();
+            "core_reset": run_core_reset();
+            "apb_reset": run_apb_reset();
+            "backpressure": run_backpressure();
+            "prof_collide": run_prof_collide();
+            "apb_errors": run_apb_errors();
+            "framing": run_framing();
+            "extremes": run_extremes();
+            default: fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        wait_clk(20);
+        if (cur_slot != nslots)
+            fail($sformatf("%0d of %0d slots of estimates received", cur_slot, nslots));
+        if (errors == 0)
+            $display("BENCH PASS");
+        else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+            $error("charente_ce_tb: %0d errors", errors);
+        end
+        $finish;
+    end
+
+endmodule
