@@ -1,0 +1,118 @@
+module midamble_store (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         midrd_en,
+    input  logic [7:0]   midrd_addr,
+    output logic [127:0] midrd_data,
+
+    input  logic         mapb_en,
+    input  logic         mapb_wr,
+    input  logic [2:0]   mapb_cell,
+    input  logic [6:0]   mapb_bin,
+    input  logic [31:0]  mapb_wdata,
+    output logic [31:0]  mapb_rdata
+);
+
+    logic [3:0]  apb_hit;
+
+    logic [3:0]  mem_men_q;
+    logic [3:0]  mem_wen_q;
+    logic [3:0]  mem_ren_q;
+    logic [7:0]  mem_addr_q [4];
+    logic [31:0] mem_wdata_q [4];
+    logic [31:0] mem_rdata [4];
+
+    logic [1:0]  select_1_q;
+    logic [1:0]  select_2_q;
+    logic [1:0]  select_3_q;
+
+    // memory m holds cells 2m and 2m+1
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            apb_hit[m] = mapb_en && mapb_cell[2:1] == 2'(m);
+        end
+    end
+
+    // Each memory has its own input flip-flops beside its pins, and an idle memory keeps its address and data.
+    // Builder reads win over the APB port, which apb_regs opens only while the core is idle.
+    always_ff @(posedge clk) begin
+        for (int m = 0; m < 4; m++) begin
+            mem_men_q[m] <= midrd_en || apb_hit[m];
+            mem_wen_q[m] <= !midrd_en && apb_hit[m] && mapb_wr;
+            mem_ren_q[m] <= midrd_en || (apb_hit[m] && !mapb_wr);
+            if (midrd_en) begin
+                mem_addr_q[m] <= midrd_addr;
+            end else if (apb_hit[m]) begin
+                mem_addr_q[m] <= {mapb_cell[0], mapb_bin};
+            end
+            if (apb_hit[m] && mapb_wr) begin
+                mem_wdata_q[m] <= mapb_wdata;
+            end
+        end
+    end
+
+    // memories
+    sram_sp_256x32 u_mid0 (
+        .clk   (clk),
+        .men   (mem_men_q[0]),
+        .wen   (mem_wen_q[0]),
+        .ren   (mem_ren_q[0]),
+        .addr  (mem_addr_q[0]),
+        .wdata (mem_wdata_q[0]),
+        .bmask (32'hffff_ffff),
+        .rdata (mem_rdata[0])
+    );
+
+    sram_sp_256x32 u_mid1 (
+        .clk   (clk),
+        .men   (mem_men_q[1]),
+        .wen   (mem_wen_q[1]),
+        .ren   (mem_ren_q[1]),
+        .addr  (mem_addr_q[1]),
+        .wdata (mem_wdata_q[1]),
+        .bmask (32'hffff_ffff),
+        .rdata (mem_rdata[1])
+    );
+
+    sram_sp_256x32 u_mid2 (
+        .clk   (clk),
+        .men   (mem_men_q[2]),
+        .wen   (mem_wen_q[2]),
+        .ren   (mem_ren_q[2]),
+        .addr  (mem_addr_q[2]),
+        .wdata (mem_wdata_q[2]),
+        .bmask (32'hffff_ffff),
+        .rdata (mem_rdata[2])
+    );
+
+    sram_sp_256x32 u_mid3 (
+        .clk   (clk),
+        .men   (mem_men_q[3]),
+        .wen   (mem_wen_q[3]),
+        .ren   (mem_ren_q[3]),
+        .addr  (mem_addr_q[3]),
+        .wdata (mem_wdata_q[3]),
+        .bmask (32'hffff_ffff),
+        .rdata (mem_rdata[3])
+    );
+
+    // builder read data
+    assign midrd_data = {mem_rdata[3], mem_rdata[2], mem_rdata[1], mem_rdata[0]};
+
+    // apb read select, three cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_1_q <= 2'd0;
+            select_2_q <= 2'd0;
+            select_3_q <= 2'd0;
+        end else begin
+            select_1_q <= mapb_cell[2:1];
+            select_2_q <= select_1_q;
+            select_3_q <= select_2_q;
+        end
+    end
+
+    assign mapb_rdata = mem_rdata[select_3_q];
+
+endmodule
