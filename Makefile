@@ -1,0 +1,153 @@
+include tools/tools.mk
+
+DESIGN := charente_ce
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+PYTHON ?= python3
+
+SOURCES ?= $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv 2>/dev/null; fi)
+SDC ?= constraints/func.sdc
+SDC_DIRS ?= constraints /opt/signoff
+PARAMETERS ?=
+CONSTRAINT_FILES = $(SDC) $(wildcard constraints/*.sdc)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base
+RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
+
+.PHONY: all synth floorplan globalplace place pictures ci-flow check-floorplan test-check-floorplan equivalence clean
+all: place pictures check-floorplan
+
+# a stage is redone when the hash of its inputs changes, not their dates
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stage $(notdir $@): inputs changed"; fi
+endef
+
+FORCE:
+
+# synthesis
+SYNTH_OUT := $(BUILD)/synth
+SYNTH_SETTINGS = top=$(DESIGN) parameters=$(PARAMETERS) sources=$(SOURCES) sdc=$(SDC) threads=$(SYNTH_THREADS)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SOURCES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk flow/synth_report.py,$(SYNTH_SETTINGS))
+
+$(SYNTH_OUT)/$(DESIGN).v: $(STAMPS)/synth
+	@test -n "$(SOURCES)" || { echo "synthesis: no RTL sources"; exit 1; }
+	@test -f $(SDC) || { echo "synthesis: no constraints $(SDC)"; exit 1; }
+	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT) $(REPORTS)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_OUT) SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(SDC) \
+	SYNTH_SDC_DIRS="$(SDC_DIRS)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	cp $(SDC) $(SYNTH_OUT)/$(DESIGN).sdc
+	$(PYTHON) flow/synth_report.py --cell-usage $(SYNTH_OUT)/cell_usage.txt --netlist $@ \
+	    --report $(REPORTS)/synth_area.txt --synchronizers $(SYNTH_OUT)/synchronizers.txt
+	@grep -E '^(cells|registers|area|worst slack|total negative)' $(SYNTH_OUT)/results.txt
+
+synth: $(SYNTH_OUT)/$(DESIGN).v
+
+# floorplan: outline, macros, pins, scan swap, power grid
+FLOORPLAN_OUT := $(BUILD)/floorplan
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/$(DESIGN).sdc $(SYNTH_OUT)/cell_usage.txt \
+    flow/config.mk flow/floorplan.py flow/place_macros.tcl flow/tracks.tcl flow/fastroute.tcl \
+    flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+
+$(STAMPS)/floorplan: $(SYNTH_OUT)/$(DESIGN).v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	mkdir -p $(FLOORPLAN_OUT) $(REPORTS)
+	$(PYTHON) flow/floorplan.py --cell-usage $(SYNTH_OUT)/cell_usage.txt \
+	    --single-port-lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	    --two-port-lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	    --out $(FLOORPLAN_OUT) | tee $(REPORTS)/floorplan_size.txt
+	rm -rf $(RESULTS) $(LOGS)
+	$(LAYOUT) do-yosys do-1_synth do-floorplan > $(FLOORPLAN_OUT)/layout.log 2>&1 \
+	    || { tail -30 $(FLOORPLAN_OUT)/layout.log; exit 1; }
+	@grep -h '^floorplan:\|^scan:' $(LOGS)/2_*.log
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# global placement, with the scan chains stitched after a first placement
+$(STAMPS)/globalplace: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/first_place.tcl flow/scan_stitch.tcl)
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/globalplace
+	mkdir -p $(REPORTS)
+	rm -f $(RESULTS)/3_*
+	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(BUILD)/globalplace.log 2>&1 \
+	    || { tail -30 $(BUILD)/globalplace.log; exit 1; }
+	@cat $(REPORTS)/scan_chains.txt
+
+globalplace: $(RESULTS)/3_3_place_gp.odb
+
+# repair and detailed placement, then the slow corner's timing
+PLACE_OUT := $(BUILD)/place
+
+$(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/config.mk flow/report_timing.tcl)
+
+$(PLACE_OUT)/$(DESIGN).def: $(STAMPS)/place
+	mkdir -p $(PLACE_OUT) $(REPORTS)
+	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(PLACE_OUT)/layout.log 2>&1 \
+	    || { tail -30 $(PLACE_OUT)/layout.log; exit 1; }
+	DATABASE=$(RESULTS)/3_place.odb SDC_FILE=$(RESULTS)/3_place.sdc DEF_FILE=$@ \
+	TIMING_REPORT=$(REPORTS)/place_timing.txt LIB_FILES="$(PLACE_SLOW_LIBS)" \
+	$(ROUTER_RUN) flow/report_timing.tcl > $(PLACE_OUT)/timing.log 2>&1 \
+	    || { tail -30 $(PLACE_OUT)/timing.log; exit 1; }
+	@sed -n '1,/^Startpoint/p' $(REPORTS)/place_timing.txt | head -40
+
+PLACE_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+place: $(PLACE_OUT)/$(DESIGN).def
+
+# picture of the placed layout
+pictures: $(REPORTS)/placed.png
+
+$(REPORTS)/placed.png: $(PLACE_OUT)/$(DESIGN).def flow/picture.tcl
+	DEF_FILE=$< IMAGE=$@ LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# floorplan and scan targets held against the placed layout
+CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(SYNTH_OUT)/cell_usage.txt \
+    $(addprefix --lef ,$(CHECK_LEFS)) --synchronizers $(SYNTH_OUT)/synchronizers.txt
+
+check-floorplan: $(PLACE_OUT)/$(DESIGN).def
+	$(PYTHON) scripts/check_floorplan.py --def $< $(CHECK_ARGUMENTS)
+
+CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+test-check-floorplan: $(PLACE_OUT)/$(DESIGN).def
+	scripts/test_check_floorplan.sh $< $(CHECK_ARGUMENTS)
+
+# the CI subset: synthesis to global placement, with its checks and the placed DEF
+CI_OUT := $(BUILD)/ci
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(CI_OUT)
+	DATABASE=$< SDC_FILE=$(SDC) DEF_FILE=$(CI_OUT)/$(DESIGN).def NETLIST=$(CI_OUT)/$(DESIGN).v \
+	LIB_FILES="$(PLACE_SLOW_LIBS)" CHECK_REPORT=$(CI_OUT)/checks.txt \
+	$(ROUTER_RUN) flow/ci_checks.tcl > $(CI_OUT)/checks.log 2>&1 || { tail -40 $(CI_OUT)/checks.log; exit 1; }
+	@cat $(CI_OUT)/checks.txt
+	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(CI_OUT)/checks.log | grep -iE 'warning|error'; then \
+	    echo "ci: the constraints name something that is not in the design"; exit 1; fi
+	@grep -q '^ci: constraints read' $(CI_OUT)/checks.log || { echo "ci: the constraints were not read"; exit 1; }
+
+equivalence: ci-flow
+	$(EQUIVALENCE_RUN) $(DESIGN) $(CI_OUT)/$(DESIGN).v "$(SOURCES)" "$(PARAMETERS)" $(SYNTH_OUT)/stages
+
+clean:
+	rm -rf $(BUILD)

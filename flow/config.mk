@@ -1,0 +1,54 @@
+export DESIGN_NAME = charente_ce
+export DESIGN_NICKNAME = charente_ce
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+BUILD_FLOW ?= $(abspath $(FLOW_DIR)/../build/flow)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export NUM_CORES ?= 4
+
+# netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(BUILD_FLOW)/synth/charente_ce.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(BUILD_FLOW)/synth/charente_ce.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7512
+
+# corners, memories in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 \
+    sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+
+# floorplan
+-include $(BUILD_FLOW)/floorplan/floorplan.mk
+export MAKE_TRACKS = $(FLOW_DIR)tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(BUILD_FLOW)/floorplan/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)first_place.tcl
+export SCAN_SYNCHRONIZERS = $(BUILD_FLOW)/synth/synchronizers.txt
+export SCAN_REPORT = $(BUILD_FLOW)/reports/scan_chains.txt
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree: the library's fanout limit of 8 holds for the leaves too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
