@@ -287,7 +287,7 @@ module apb_regs (
     // core decode
     assign core_window = core_addr_q[10];
     assign core_index = core_addr_q[9:0];
-    assign midamble_allowed = !core_busy && !ctrl_enable;
+    assign midamble_allowed = !core_busy && prof_init_done && !ctrl_enable;
     assign ctrl_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_CTRL);
     assign status_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_STATUS);
 
