@@ -50,7 +50,9 @@ cp -r "$root/$stages" "$work/in/stages"
 
 quoted_libraries=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
-input_paths: [['in/reference.v', 'in/reference.v.boxes'], ['in/netlist.v', 'in/reference.v.boxes']]
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
 verilog_design1_top: $top
 verilog_design2_top: $top
 liberty_files: [${quoted_libraries%, }]
