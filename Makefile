@@ -93,13 +93,13 @@ globalplace: $(RESULTS)/3_3_place_gp.odb
 PLACE_OUT := $(BUILD)/place
 
 $(STAMPS)/place: $(RESULTS)/3_3_place_gp.odb FORCE
-	$(call stamp,$(RESULTS)/3_3_place_gp.odb flow/config.mk flow/report_timing.tcl)
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(CONSTRAINT_FILES) flow/config.mk flow/report_timing.tcl)
 
 $(PLACE_OUT)/$(DESIGN).def: $(STAMPS)/place
 	mkdir -p $(PLACE_OUT) $(REPORTS)
 	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(PLACE_OUT)/layout.log 2>&1 \
 	    || { tail -30 $(PLACE_OUT)/layout.log; exit 1; }
-	DATABASE=$(RESULTS)/3_place.odb SDC_FILE=$(RESULTS)/3_place.sdc DEF_FILE=$@ \
+	DATABASE=$(RESULTS)/3_place.odb SDC_FILE=$(SDC) DEF_FILE=$@ \
 	TIMING_REPORT=$(REPORTS)/place_timing.txt LIB_FILES="$(PLACE_SLOW_LIBS)" \
 	$(ROUTER_RUN) flow/report_timing.tcl > $(PLACE_OUT)/timing.log 2>&1 \
 	    || { tail -30 $(PLACE_OUT)/timing.log; exit 1; }
@@ -138,7 +138,7 @@ CI_OUT := $(BUILD)/ci
 
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	mkdir -p $(CI_OUT)
-	DATABASE=$< SDC_FILE=$(SDC) DEF_FILE=$(CI_OUT)/$(DESIGN).def NETLIST=$(CI_OUT)/$(DESIGN).v \
+	TEST_INPUTS_FREE=1 DATABASE=$< SDC_FILE=$(SDC) DEF_FILE=$(CI_OUT)/$(DESIGN).def NETLIST=$(CI_OUT)/$(DESIGN).v \
 	LIB_FILES="$(PLACE_SLOW_LIBS)" CHECK_REPORT=$(CI_OUT)/checks.txt \
 	$(ROUTER_RUN) flow/ci_checks.tcl > $(CI_OUT)/checks.log 2>&1 || { tail -40 $(CI_OUT)/checks.log; exit 1; }
 	@cat $(CI_OUT)/checks.txt

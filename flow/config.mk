@@ -13,6 +13,9 @@ export NUM_CORES ?= 4
 export SYNTH_NETLIST_FILES = $(BUILD_FLOW)/synth/charente_ce.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(BUILD_FLOW)/synth/charente_ce.sdc
+
+# layout sees the shift paths too; sign-off holds the test inputs by case analysis
+export TEST_INPUTS_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7512
 
 # corners, memories in both

@@ -8,7 +8,7 @@ estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)
 set channel [open $report w]
-puts $channel "slow corner, placed, estimated wires, ideal clocks"
+puts $channel "slow corner, functional mode, placed, wires estimated from placement, ideal clocks"
 puts $channel [format "worst setup slack %.3f ns" [sta::worst_slack -max]]
 puts $channel [format "total negative setup slack %.3f ns" [sta::total_negative_slack -max]]
 puts $channel [format "setup endpoints failing %d" [sta::endpoint_violation_count max]]
