@@ -153,23 +153,38 @@ module system_builder #(
 
     logic        multiply_valid;
     logic [5:0]  multiply_index;
-    logic        multiply_rhs;
+    logic        multiply_swap;
     logic        multiply_subtract;
     logic        multiply_fresh;
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_qq;
-    logic signed [31:0] product_qi;
-    logic signed [31:0] product_iq;
+    logic signed [23:0] ii_high;
+    logic signed [23:0] ii_low;
+    logic signed [23:0] qq_high;
+    logic signed [23:0] qq_low;
+    logic signed [23:0] qi_high;
+    logic signed [23:0] qi_low;
+    logic signed [23:0] iq_high;
+    logic signed [23:0] iq_low;
+
+    logic signed [32:0] row_ii;
+    logic signed [32:0] row_qq;
+    logic signed [32:0] low_ii;
+    logic signed [32:0] low_qq;
+    logic signed [32:0] plus_high;
+    logic signed [32:0] plus_low;
+    logic signed [32:0] minus_high;
+    logic signed [32:0] minus_low;
 
     logic        add_valid;
     logic [5:0]  add_index;
-    logic        add_subtract;
     logic signed [32:0] term_i;
     logic signed [32:0] term_q;
     logic signed [35:0] old_i;
     logic signed [35:0] old_q;
-    logic signed [35:0] new_i;
-    logic signed [35:0] new_q;
+
+    logic        write_valid;
+    logic [5:0]  write_index;
+    logic signed [35:0] write_i;
+    logic signed [35:0] write_q;
 
     logic [ENTRIES-1:0] entry_write;
     logic [ENTRIES-1:0] entry_clock;
@@ -420,44 +435,74 @@ module system_builder #(
     end
 
     // partial products
+    // Each product is taken in two halves of the second operand, low byte unsigned, so the multiplier
+    // stage holds half a tree and the halves are added with the complex terms in the next stage.
     always_ff @(posedge clk) begin
-        product_ii <= $signed(a_i) * $signed(b_i);
-        product_qq <= $signed(a_q) * $signed(b_q);
-        product_qi <= $signed(a_q) * $signed(b_i);
-        product_iq <= $signed(a_i) * $signed(b_q);
+        ii_high <= $signed(a_i) * $signed(b_i[15:8]);
+        ii_low <= $signed(a_i) * $signed({1'b0, b_i[7:0]});
+        qq_high <= $signed(a_q) * $signed(b_q[15:8]);
+        qq_low <= $signed(a_q) * $signed({1'b0, b_q[7:0]});
+        qi_high <= $signed(a_q) * $signed(b_i[15:8]);
+        qi_low <= $signed(a_q) * $signed({1'b0, b_i[7:0]});
+        iq_high <= $signed(a_i) * $signed(b_q[15:8]);
+        iq_low <= $signed(a_i) * $signed({1'b0, b_q[7:0]});
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             multiply_valid <= 1'b0;
             multiply_index <= 6'd0;
-            multiply_rhs <= 1'b0;
+            multiply_swap <= 1'b0;
             multiply_subtract <= 1'b0;
             multiply_fresh <= 1'b0;
         end else begin
             multiply_valid <= select_valid;
             multiply_index <= select_index;
-            multiply_rhs <= select_rhs;
+            multiply_swap <= select_rhs ^ select_subtract;
             multiply_subtract <= select_subtract;
             multiply_fresh <= select_fresh;
         end
     end
 
-    // complex terms and old sum
-    // The right-hand side takes conj(m) * r, so its imaginary part swaps the order of the cross products.
-    always_ff @(posedge clk) begin
-        term_i <= 33'(product_ii) + 33'(product_qq);
-        if (multiply_rhs) begin
-            term_q <= 33'(product_iq) - 33'(product_qi);
+    // signed complex terms
+    // The right-hand side takes conj(m) * r, so its imaginary part swaps the order of the cross products,
+    // and a subtraction swaps it back. The real part of a subtraction is negated row by row.
+    always_comb begin
+        row_ii = {{1{ii_high[23]}}, ii_high, 8'd0};
+        row_qq = {{1{qq_high[23]}}, qq_high, 8'd0};
+        low_ii = 33'(ii_low);
+        low_qq = 33'(qq_low);
+        if (multiply_swap) begin
+            plus_high = {{1{iq_high[23]}}, iq_high, 8'd0};
+            plus_low = 33'(iq_low);
+            minus_high = {{1{qi_high[23]}}, qi_high, 8'd0};
+            minus_low = 33'(qi_low);
         end else begin
-            term_q <= 33'(product_qi) - 33'(product_iq);
+            plus_high = {{1{qi_high[23]}}, qi_high, 8'd0};
+            plus_low = 33'(qi_low);
+            minus_high = {{1{iq_high[23]}}, iq_high, 8'd0};
+            minus_low = 33'(iq_low);
         end
-        if (multiply_fresh) begin
-            old_i <= 36'd0;
-            old_q <= 36'd0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (multiply_subtract) begin
+            term_i <= ~row_ii + ~low_ii + ~row_qq + ~low_qq + 33'sd4;
         end else begin
-            old_i <= window_sums[72 * multiply_index +: 36];
-            old_q <= window_sums[72 * multiply_index + 36 +: 36];
+            term_i <= row_ii + low_ii + row_qq + low_qq;
+        end
+        term_q <= plus_high + plus_low + ~minus_high + ~minus_low + 33'sd2;
+    end
+
+    // old sum, or zero for the first pass of a slot
+    always_ff @(posedge clk) begin
+        old_i <= '0;
+        old_q <= '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (multiply_index == 6'(e) && !multiply_fresh) begin
+                old_i <= window_sums[72 * e +: 36];
+                old_q <= window_sums[72 * e + 36 +: 36];
+            end
         end
     end
 
@@ -465,28 +510,31 @@ module system_builder #(
         if (!rst_n) begin
             add_valid <= 1'b0;
             add_index <= 6'd0;
-            add_subtract <= 1'b0;
         end else begin
             add_valid <= multiply_valid;
             add_index <= multiply_index;
-            add_subtract <= multiply_subtract;
         end
     end
 
     // accumulate
-    always_comb begin
-        if (add_subtract) begin
-            new_i = old_i - 36'(term_i);
-            new_q = old_q - 36'(term_q);
+    always_ff @(posedge clk) begin
+        write_i <= old_i + 36'(term_i);
+        write_q <= old_q + 36'(term_q);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_valid <= 1'b0;
+            write_index <= 6'd0;
         end else begin
-            new_i = old_i + 36'(term_i);
-            new_q = old_q + 36'(term_q);
+            write_valid <= add_valid;
+            write_index <= add_index;
         end
     end
 
     // window sums, one clock gate an entry
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-        assign entry_write[e] = add_valid && (add_index == 6'(e));
+        assign entry_write[e] = write_valid && (write_index == 6'(e));
 
         clock_gate u_gate (
             .clk         (clk),
@@ -499,7 +547,7 @@ module system_builder #(
             logic [34:0] sum_i;
 
             always_ff @(posedge entry_clock[e]) begin
-                sum_i <= new_i[34:0];
+                sum_i <= write_i[34:0];
             end
 
             assign window_sums[72 * e +: 72] = {37'd0, sum_i};
@@ -508,8 +556,8 @@ module system_builder #(
             logic [35:0] sum_q;
 
             always_ff @(posedge entry_clock[e]) begin
-                sum_i <= new_i;
-                sum_q <= new_q;
+                sum_i <= write_i;
+                sum_q <= write_q;
             end
 
             assign window_sums[72 * e +: 72] = {sum_q, sum_i};
