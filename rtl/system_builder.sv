@@ -125,13 +125,15 @@ module system_builder #(
     logic        read_fresh;
     logic        read_last;
 
-    logic [2:0]  mid_valid_pipe;
-    logic [2:0]  mid_odd_pipe;
+    logic [2:0]  midamble_valid_pipe;
+    logic [2:0]  midamble_odd_pipe;
     logic [2:0]  rx_valid_pipe;
     logic [2:0]  rx_antenna_pipe;
     logic        rx_last_pipe;
     logic        rx_last_request;
 
+    logic [3:0]  operand_write;
+    logic [3:0]  operand_clock;
     logic [31:0] midamble [8];
     logic [31:0] received [2];
 
@@ -342,15 +344,15 @@ module system_builder #(
     // read data arrival, three cycles after the request
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            mid_valid_pipe <= 3'd0;
-            mid_odd_pipe <= 3'd0;
+            midamble_valid_pipe <= 3'd0;
+            midamble_odd_pipe <= 3'd0;
             rx_valid_pipe <= 3'd0;
             rx_antenna_pipe <= 3'd0;
             rx_last_pipe <= 1'b0;
             rx_free <= 1'b0;
         end else begin
-            mid_valid_pipe <= {mid_valid_pipe[1:0], midrd_en};
-            mid_odd_pipe <= {mid_odd_pipe[1:0], midrd_addr[7]};
+            midamble_valid_pipe <= {midamble_valid_pipe[1:0], midrd_en};
+            midamble_odd_pipe <= {midamble_odd_pipe[1:0], midrd_addr[7]};
             rx_valid_pipe <= {rx_valid_pipe[1:0], rxrd_en};
             rx_antenna_pipe <= {rx_antenna_pipe[1:0], rxrd_addr[0]};
             rx_last_pipe <= rx_last_request;
@@ -358,20 +360,45 @@ module system_builder #(
         end
     end
 
-    // operand registers
-    always_ff @(posedge clk) begin
-        if (mid_valid_pipe[2]) begin
-            for (int m = 0; m < 4; m++) begin
-                if (mid_odd_pipe[2]) begin
-                    midamble[2 * m + 1] <= midrd_data[32 * m +: 32];
-                end else begin
-                    midamble[2 * m] <= midrd_data[32 * m +: 32];
-                end
-            end
+    // operand registers, even cells, odd cells and each antenna behind their own clock gate
+    assign operand_write[0] = midamble_valid_pipe[2] && !midamble_odd_pipe[2];
+    assign operand_write[1] = midamble_valid_pipe[2] && midamble_odd_pipe[2];
+    assign operand_write[2] = rx_valid_pipe[2] && !rx_antenna_pipe[2];
+    assign operand_write[3] = rx_valid_pipe[2] && rx_antenna_pipe[2];
+
+    for (genvar g = 0; g < 4; g++) begin : g_operand_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (operand_write[g]),
+            .test_enable (scan_en),
+            .gclk        (operand_clock[g])
+        );
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_midamble
+        logic [31:0] even_word;
+        logic [31:0] odd_word;
+
+        always_ff @(posedge operand_clock[0]) begin
+            even_word <= midrd_data[32 * m +: 32];
         end
-        if (rx_valid_pipe[2]) begin
-            received[rx_antenna_pipe[2]] <= rxrd_data;
+
+        always_ff @(posedge operand_clock[1]) begin
+            odd_word <= midrd_data[32 * m +: 32];
         end
+
+        assign midamble[2 * m] = even_word;
+        assign midamble[2 * m + 1] = odd_word;
+    end
+
+    for (genvar a = 0; a < 2; a++) begin : g_received
+        logic [31:0] word;
+
+        always_ff @(posedge operand_clock[2 + a]) begin
+            word <= rxrd_data;
+        end
+
+        assign received[a] = word;
     end
 
     // product counter
