@@ -34,9 +34,10 @@ module system_builder #(
     // the macro in the frame's last cycle.
     localparam int BIN_TRIGGER = FRAME - 100;
 
-    // The nine prefix passes run back to back and end where a bin frame's run ends. A prefix frame
-    // starts a run at its first pass whose trigger falls in the frame, at offset 1 or later.
-    localparam int PREFIX_BASE = PREFIX * FRAME - 464;
+    // The nine prefix passes run back to back, and passes 7 and 8 fall where a bin frame's run has its
+    // two. A prefix frame starts a run at its first pass whose trigger falls in the frame, at offset 1 or
+    // later, and the run goes on into the next frame where needed.
+    localparam int PREFIX_BASE = (PREFIX - 1) * FRAME + BIN_TRIGGER - 7 * PASS;
 
     function automatic int prefix_first(input int f);
         int first;
