@@ -1,0 +1,1134 @@
+module ldl_solver #(
+    parameter int LANES = 2
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic [3:0]   rf_wr_en,
+    input  logic         rf_wr_bank,
+    input  logic [23:0]  rf_wr_index,
+    input  logic [127:0] rf_wr_data,
+    input  logic         solv_start,
+    input  logic         solv_bank,
+    input  logic [6:0]   solv_bin,
+    input  logic [3:0]   solv_count,
+    output logic         sol_valid,
+    output logic [31:0]  sol_data,
+    output logic [2:0]   sol_cell,
+    output logic         sol_ant,
+    output logic [6:0]   sol_bin,
+    output logic [3:0]   sol_count
+);
+
+    // cycles a bin holds the solver, from solv_start to the next possible solv_start
+    // Three lanes cannot reach the frame of 120 cycles, because the column chain and the back substitution
+    // alone take 151 cycles at lane and reciprocal depths of 4.
+    localparam int INTERVAL = (LANES == 2) ? 170 : 151;
+
+    // op word
+    localparam int OP_WIDTH = 40;
+    localparam logic [1:0] FACTOR = 2'd0;
+    localparam logic [1:0] FORWARD = 2'd1;
+    localparam logic [1:0] BACK = 2'd2;
+    localparam logic [1:0] SCALING = 2'd3;
+
+    localparam logic [5:0] NONE = 6'b000000;
+    localparam logic [5:0] FIRST = 6'b100000;
+    localparam logic [5:0] LAST = 6'b010000;
+    localparam logic [5:0] SLOT1 = 6'b001000;
+    localparam logic [5:0] A_DIRECT = 6'b000100;
+    localparam logic [5:0] B_DIRECT = 6'b000010;
+    localparam logic [5:0] PIVOT = 6'b000001;
+
+    localparam logic [6:0] OWN_ACC = {2'd3, 5'd0};
+    localparam logic [6:0] OWN_SCALED = {2'd3, 5'd1};
+    localparam logic [6:0] NO_SOURCE = {2'd3, 5'd31};
+    localparam logic [6:0] NO_INIT = {2'd0, 5'd0};
+    localparam logic [6:0] NO_DEST = {2'd3, 5'd31};
+
+    // operand sources
+    function automatic logic [6:0] from_l(input int row, input int column);
+        return {2'd0, 5'(row * (row - 1) / 2 + column)};
+    endfunction
+
+    function automatic logic [6:0] from_column(input int row);
+        return {2'd1, 5'(row)};
+    endfunction
+
+    function automatic logic [6:0] from_v(input int antenna, input int row);
+        return {2'd2, 5'(antenna * 8 + row)};
+    endfunction
+
+    function automatic logic [6:0] from_b(input int antenna);
+        return {2'd3, 5'(2 + antenna)};
+    endfunction
+
+    function automatic logic [6:0] from_ym(input int column);
+        return {2'd3, 5'(8 + column)};
+    endfunction
+
+    // accumulator starting values
+    function automatic logic [6:0] init_off(input int row, input int column);
+        return {2'd0, 5'(row * (row - 1) / 2 + column)};
+    endfunction
+
+    function automatic logic [6:0] init_diag(input int row);
+        return {2'd1, 5'(row)};
+    endfunction
+
+    function automatic logic [6:0] init_b(input int antenna, input int row);
+        return {2'd2, 5'(antenna * 8 + row)};
+    endfunction
+
+    function automatic logic [6:0] init_v(input int antenna, input int row);
+        return {2'd3, 5'(antenna * 8 + row)};
+    endfunction
+
+    // result destinations
+    function automatic logic [6:0] to_l(input int row, input int column);
+        return {2'd0, 5'(row * (row - 1) / 2 + column)};
+    endfunction
+
+    function automatic logic [6:0] to_d(input int column);
+        return {2'd1, 5'(column)};
+    endfunction
+
+    function automatic logic [6:0] to_v(input int antenna, input int row);
+        return {2'd2, 5'(antenna * 8 + row)};
+    endfunction
+
+    // op kinds
+    function automatic logic [OP_WIDTH-1:0] op_factor(input logic [6:0] a, input logic [6:0] b, input int column,
+                                                      input logic [6:0] init, input logic [6:0] dest,
+                                                      input logic [5:0] flags);
+        return {1'b1, FACTOR, flags, a, b, 3'(column), init, dest};
+    endfunction
+
+    function automatic logic [OP_WIDTH-1:0] op_forward(input logic [6:0] a, input logic [6:0] b, input int column,
+                                                       input logic [6:0] init, input logic [6:0] dest,
+                                                       input logic [5:0] flags);
+        return {1'b1, FORWARD, flags, a, b, 3'(column), init, dest};
+    endfunction
+
+    function automatic logic [OP_WIDTH-1:0] op_back(input logic [6:0] a, input logic [6:0] b, input int column,
+                                                    input logic [6:0] init, input logic [6:0] dest,
+                                                    input logic [5:0] flags);
+        return {1'b1, BACK, flags, a, b, 3'(column), init, dest};
+    endfunction
+
+    function automatic logic [OP_WIDTH-1:0] op_scale(input logic [6:0] a, input logic [6:0] ym, input int column,
+                                                     input logic [6:0] dest, input logic [5:0] flags);
+        return {1'b1, SCALING, flags, a, ym, 3'(column), NO_INIT, dest};
+    endfunction
+
+    function automatic logic [4:0] out_entry(input int row, input int antenna);
+        return {1'b1, 3'(row), 1'(antenna)};
+    endfunction
+
+    // lane schedule, one op per lane and step, issued two cycles after its step
+    // Written for lane and reciprocal depths of 4: changing either depth needs a new table.
+    function automatic logic [OP_WIDTH-1:0] schedule_entry(input int lane, input logic [7:0] step);
+        logic [OP_WIDTH-1:0] entry;
+        entry = '0;
+        if (LANES == 2) begin
+            case ({2'(lane), step})
+                {2'd0, 8'd4}: entry = op_scale(from_column(1), NO_SOURCE, 0, to_l(1, 0), PIVOT);
+                {2'd0, 8'd5}: entry = op_scale(from_column(3), NO_SOURCE, 0, to_l(3, 0), PIVOT);
+                {2'd0, 8'd6}: entry = op_scale(from_column(5), NO_SOURCE, 0, to_l(5, 0), PIVOT);
+                {2'd0, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd8}: entry = op_scale(from_column(7), NO_SOURCE, 0, to_l(7, 0), PIVOT);
+                {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
+                {2'd0, 8'd10}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
+                {2'd0, 8'd11}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
+                {2'd0, 8'd12}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
+                {2'd0, 8'd13}: entry = op_scale(from_b(1), NO_SOURCE, 0, to_v(1, 0), PIVOT);
+                {2'd0, 8'd16}: entry = op_scale(from_l(3, 1), NO_SOURCE, 0, to_l(3, 1), PIVOT);
+                {2'd0, 8'd17}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd18}: entry = op_scale(from_l(5, 1), NO_SOURCE, 0, to_l(5, 1), PIVOT);
+                {2'd0, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, NO_DEST, SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd20}: entry = op_scale(from_l(7, 1), NO_SOURCE, 0, to_l(7, 1), PIVOT);
+                {2'd0, 8'd21}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST);
+                {2'd0, 8'd22}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST);
+                {2'd0, 8'd23}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST);
+                {2'd0, 8'd24}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST);
+                {2'd0, 8'd25}: entry = op_forward(from_l(2, 0), from_b(0), 0, init_b(0, 2), NO_DEST, FIRST);
+                {2'd0, 8'd26}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd0, 8'd28}: entry = op_scale(from_l(3, 2), NO_SOURCE, 0, to_l(3, 2), PIVOT);
+                {2'd0, 8'd29}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST);
+                {2'd0, 8'd30}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd31}: entry = op_factor(NO_SOURCE, NO_SOURCE, 2, NO_INIT, to_d(3), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd32}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, init_off(4, 3), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd33}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd34}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd35}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST | SLOT1);
+                {2'd0, 8'd36}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd37}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd38}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
+                {2'd0, 8'd39}: entry = op_forward(from_l(3, 0), from_b(1), 0, init_b(1, 3), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd40}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(4, 3), PIVOT);
+                {2'd0, 8'd41}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd42}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST | SLOT1);
+                {2'd0, 8'd43}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd44}: entry = op_scale(from_l(6, 3), NO_SOURCE, 0, to_l(6, 3), PIVOT);
+                {2'd0, 8'd45}: entry = op_scale(from_l(7, 3), NO_SOURCE, 0, to_l(7, 3), PIVOT);
+                {2'd0, 8'd46}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
+                {2'd0, 8'd47}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd48}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd49}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
+                {2'd0, 8'd50}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST);
+                {2'd0, 8'd51}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd52}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd53}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST);
+                {2'd0, 8'd54}: entry = op_forward(from_l(4, 0), from_b(1), 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd0, 8'd55}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, init_diag(6), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd56}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd57}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd58}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd59}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd60}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd61}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd62}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd0, 8'd63}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
+                {2'd0, 8'd64}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd65}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd66}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd67}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, NO_INIT, to_l(7, 5), LAST);
+                {2'd0, 8'd68}: entry = op_scale(from_l(6, 5), NO_SOURCE, 0, to_l(6, 5), PIVOT);
+                {2'd0, 8'd69}: entry = op_forward(from_l(6, 0), from_b(0), 0, init_b(0, 6), NO_DEST, FIRST);
+                {2'd0, 8'd70}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd71}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd72}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(7, 5), PIVOT);
+                {2'd0, 8'd73}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd74}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd75}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd76}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd77}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd78}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST | SLOT1);
+                {2'd0, 8'd79}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd80}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd81}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd82}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
+                {2'd0, 8'd85}: entry = op_forward(from_l(7, 0), from_b(0), 0, init_b(0, 7), NO_DEST, FIRST);
+                {2'd0, 8'd86}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd87}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd88}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd89}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd90}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd91}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
+                {2'd0, 8'd92}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
+                {2'd0, 8'd93}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
+                {2'd0, 8'd94}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
+                {2'd0, 8'd95}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
+                {2'd0, 8'd96}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(0, 7), PIVOT);
+                {2'd0, 8'd97}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
+                {2'd0, 8'd98}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
+                {2'd0, 8'd99}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
+                {2'd0, 8'd104}: entry = op_back(from_l(7, 6), from_v(0, 7), 0, init_v(0, 6), to_v(0, 6), FIRST | LAST);
+                {2'd0, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(0, 5), NO_DEST, FIRST);
+                {2'd0, 8'd110}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd0, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(0, 4), NO_DEST, FIRST);
+                {2'd0, 8'd116}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd117}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd0, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(0, 3), NO_DEST, FIRST);
+                {2'd0, 8'd123}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd124}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd125}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
+                {2'd0, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(0, 2), NO_DEST, FIRST);
+                {2'd0, 8'd131}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd132}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd133}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd134}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd0, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(0, 1), NO_DEST, FIRST);
+                {2'd0, 8'd140}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd141}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd142}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd143}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd144}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
+                {2'd0, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(0, 0), NO_DEST, FIRST);
+                {2'd0, 8'd150}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd151}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd152}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd153}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd154}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd155}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
+                {2'd1, 8'd4}: entry = op_scale(from_column(2), NO_SOURCE, 0, to_l(2, 0), PIVOT);
+                {2'd1, 8'd5}: entry = op_scale(from_column(4), NO_SOURCE, 0, to_l(4, 0), PIVOT);
+                {2'd1, 8'd6}: entry = op_scale(from_column(6), NO_SOURCE, 0, to_l(6, 0), PIVOT);
+                {2'd1, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd8}: entry = op_scale(from_b(0), NO_SOURCE, 0, to_v(0, 0), PIVOT);
+                {2'd1, 8'd9}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
+                {2'd1, 8'd10}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
+                {2'd1, 8'd11}: entry = op_forward(from_l(1, 0), from_b(0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
+                {2'd1, 8'd12}: entry = op_forward(from_l(1, 0), from_b(1), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
+                {2'd1, 8'd16}: entry = op_scale(from_l(2, 1), NO_SOURCE, 0, to_l(2, 1), PIVOT);
+                {2'd1, 8'd17}: entry = op_scale(from_l(4, 1), NO_SOURCE, 0, to_l(4, 1), PIVOT);
+                {2'd1, 8'd18}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
+                {2'd1, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd20}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
+                {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
+                {2'd1, 8'd22}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
+                {2'd1, 8'd23}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
+                {2'd1, 8'd24}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST);
+                {2'd1, 8'd25}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST);
+                {2'd1, 8'd26}: entry = op_forward(from_l(2, 0), from_b(1), 0, init_b(1, 2), NO_DEST, FIRST);
+                {2'd1, 8'd27}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd1, 8'd28}: entry = op_scale(from_l(4, 2), NO_SOURCE, 0, to_l(4, 2), PIVOT);
+                {2'd1, 8'd29}: entry = op_scale(from_l(5, 2), NO_SOURCE, 0, to_l(5, 2), PIVOT);
+                {2'd1, 8'd30}: entry = op_scale(from_l(6, 2), NO_SOURCE, 0, to_l(6, 2), PIVOT);
+                {2'd1, 8'd31}: entry = op_scale(from_l(7, 2), NO_SOURCE, 0, to_l(7, 2), PIVOT);
+                {2'd1, 8'd32}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
+                {2'd1, 8'd33}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
+                {2'd1, 8'd35}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
+                {2'd1, 8'd36}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd37}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, NO_INIT, to_l(6, 3), LAST);
+                {2'd1, 8'd38}: entry = op_forward(from_l(3, 0), from_b(0), 0, init_b(0, 3), NO_DEST, FIRST);
+                {2'd1, 8'd39}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd40}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
+                {2'd1, 8'd41}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, init_diag(5), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd42}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd43}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd44}: entry = op_factor(OWN_SCALED, OWN_SCALED, 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd45}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST);
+                {2'd1, 8'd46}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
+                {2'd1, 8'd47}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd48}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd49}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
+                {2'd1, 8'd50}: entry = op_forward(from_l(4, 0), from_b(0), 0, init_b(0, 4), NO_DEST, FIRST);
+                {2'd1, 8'd51}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd52}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd53}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd1, 8'd54}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(6, 4), PIVOT);
+                {2'd1, 8'd55}: entry = op_scale(from_l(5, 4), NO_SOURCE, 0, to_l(5, 4), PIVOT);
+                {2'd1, 8'd56}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
+                {2'd1, 8'd57}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd58}: entry = op_factor(NO_SOURCE, NO_SOURCE, 4, NO_INIT, to_d(5), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd59}: entry = op_scale(from_l(7, 4), NO_SOURCE, 0, to_l(7, 4), PIVOT);
+                {2'd1, 8'd60}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd61}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd62}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
+                {2'd1, 8'd63}: entry = op_forward(from_l(5, 0), from_b(0), 0, init_b(0, 5), NO_DEST, FIRST);
+                {2'd1, 8'd64}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd65}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd66}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd67}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd1, 8'd68}: entry = op_forward(from_l(5, 0), from_b(1), 0, init_b(1, 5), NO_DEST, FIRST);
+                {2'd1, 8'd69}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd70}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd71}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd72}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd73}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd74}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd75}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd76}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd77}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd78}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd1, 8'd79}: entry = op_forward(from_l(6, 0), from_b(1), 0, init_b(1, 6), NO_DEST, FIRST);
+                {2'd1, 8'd80}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd81}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd82}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd83}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd84}: entry = op_scale(from_l(7, 6), NO_SOURCE, 0, to_l(7, 6), PIVOT);
+                {2'd1, 8'd85}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
+                {2'd1, 8'd86}: entry = op_forward(from_l(7, 0), from_b(1), 0, init_b(1, 7), NO_DEST, FIRST);
+                {2'd1, 8'd87}: entry = op_factor(NO_SOURCE, NO_SOURCE, 6, NO_INIT, to_d(7), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd88}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd89}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd90}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd91}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd92}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd93}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
+                {2'd1, 8'd94}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
+                {2'd1, 8'd95}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
+                {2'd1, 8'd96}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
+                {2'd1, 8'd97}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
+                {2'd1, 8'd98}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(1, 7), PIVOT);
+                {2'd1, 8'd99}: entry = op_scale(from_v(1, 6), from_ym(6), 6, to_v(1, 6), NONE);
+                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), from_v(1, 7), 0, init_v(1, 6), to_v(1, 6), FIRST | LAST);
+                {2'd1, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(1, 5), NO_DEST, FIRST);
+                {2'd1, 8'd110}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd1, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(1, 4), NO_DEST, FIRST);
+                {2'd1, 8'd116}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd117}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd1, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(1, 3), NO_DEST, FIRST);
+                {2'd1, 8'd123}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd124}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd125}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd1, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(1, 2), NO_DEST, FIRST);
+                {2'd1, 8'd131}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd132}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd133}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd134}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd1, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(1, 1), NO_DEST, FIRST);
+                {2'd1, 8'd140}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd141}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd142}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd143}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd144}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
+                {2'd1, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(1, 0), NO_DEST, FIRST);
+                {2'd1, 8'd150}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd151}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd152}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd153}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd154}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd155}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                default: entry = '0;
+            endcase
+        end else begin
+            case ({2'(lane), step})
+                {2'd0, 8'd4}: entry = op_scale(from_column(1), NO_SOURCE, 0, to_l(1, 0), PIVOT);
+                {2'd0, 8'd5}: entry = op_scale(from_column(4), NO_SOURCE, 0, to_l(4, 0), PIVOT);
+                {2'd0, 8'd6}: entry = op_scale(from_column(7), NO_SOURCE, 0, to_l(7, 0), PIVOT);
+                {2'd0, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd8}: entry = op_factor(NO_SOURCE, OWN_SCALED, 0, init_off(4, 1), to_l(4, 1), FIRST | LAST | A_DIRECT);
+                {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
+                {2'd0, 8'd10}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
+                {2'd0, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
+                {2'd0, 8'd16}: entry = op_scale(from_l(3, 1), NO_SOURCE, 0, to_l(3, 1), PIVOT);
+                {2'd0, 8'd17}: entry = op_scale(from_l(4, 1), NO_SOURCE, 0, to_l(4, 1), PIVOT);
+                {2'd0, 8'd18}: entry = op_scale(from_l(7, 1), NO_SOURCE, 0, to_l(7, 1), PIVOT);
+                {2'd0, 8'd19}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
+                {2'd0, 8'd20}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd22}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
+                {2'd0, 8'd23}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST | SLOT1);
+                {2'd0, 8'd28}: entry = op_scale(from_l(4, 2), NO_SOURCE, 0, to_l(4, 2), PIVOT);
+                {2'd0, 8'd29}: entry = op_scale(from_l(5, 2), NO_SOURCE, 0, to_l(5, 2), PIVOT);
+                {2'd0, 8'd30}: entry = op_scale(from_l(7, 2), NO_SOURCE, 0, to_l(7, 2), PIVOT);
+                {2'd0, 8'd31}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
+                {2'd0, 8'd32}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd33}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd34}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, NO_INIT, to_l(6, 3), LAST);
+                {2'd0, 8'd35}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd36}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
+                {2'd0, 8'd40}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
+                {2'd0, 8'd41}: entry = op_scale(from_l(6, 3), NO_SOURCE, 0, to_l(6, 3), PIVOT);
+                {2'd0, 8'd42}: entry = op_scale(from_l(7, 3), NO_SOURCE, 0, to_l(7, 3), PIVOT);
+                {2'd0, 8'd43}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
+                {2'd0, 8'd44}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd45}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd46}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
+                {2'd0, 8'd47}: entry = op_forward(from_l(4, 0), from_b(1), 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd0, 8'd48}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd49}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd50}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd0, 8'd52}: entry = op_scale(from_l(6, 4), NO_SOURCE, 0, to_l(6, 4), PIVOT);
+                {2'd0, 8'd53}: entry = op_scale(from_l(7, 4), NO_SOURCE, 0, to_l(7, 4), PIVOT);
+                {2'd0, 8'd54}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
+                {2'd0, 8'd55}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd56}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd57}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd58}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, NO_INIT, to_l(7, 5), LAST);
+                {2'd0, 8'd59}: entry = op_forward(from_l(5, 0), from_b(1), 0, init_b(1, 5), NO_DEST, FIRST);
+                {2'd0, 8'd60}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd61}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd62}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd63}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd0, 8'd64}: entry = op_scale(from_l(7, 5), NO_SOURCE, 0, to_l(7, 5), PIVOT);
+                {2'd0, 8'd65}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
+                {2'd0, 8'd66}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd67}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd68}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd69}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd70}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST);
+                {2'd0, 8'd77}: entry = op_forward(from_l(7, 0), from_b(0), 0, init_b(0, 7), NO_DEST, FIRST);
+                {2'd0, 8'd78}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd79}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd80}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd81}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd82}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd83}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
+                {2'd0, 8'd84}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
+                {2'd0, 8'd85}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
+                {2'd0, 8'd86}: entry = op_scale(from_v(1, 6), NO_SOURCE, 0, to_v(1, 6), PIVOT);
+                {2'd0, 8'd88}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(0, 7), PIVOT);
+                {2'd0, 8'd91}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_v(0, 6), to_v(0, 6), FIRST | LAST | B_DIRECT);
+                {2'd0, 8'd96}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(0, 5), NO_DEST, FIRST);
+                {2'd0, 8'd97}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd0, 8'd102}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(0, 4), NO_DEST, FIRST);
+                {2'd0, 8'd103}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd104}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd0, 8'd109}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(0, 3), NO_DEST, FIRST);
+                {2'd0, 8'd110}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd111}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd112}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
+                {2'd0, 8'd117}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(0, 2), NO_DEST, FIRST);
+                {2'd0, 8'd118}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd119}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd120}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd121}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd0, 8'd126}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(0, 1), NO_DEST, FIRST);
+                {2'd0, 8'd127}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd128}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd129}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd130}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd131}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
+                {2'd0, 8'd136}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(0, 0), NO_DEST, FIRST);
+                {2'd0, 8'd137}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd138}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd139}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd140}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd141}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd142}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
+                {2'd1, 8'd4}: entry = op_scale(from_column(2), NO_SOURCE, 0, to_l(2, 0), PIVOT);
+                {2'd1, 8'd5}: entry = op_scale(from_column(5), NO_SOURCE, 0, to_l(5, 0), PIVOT);
+                {2'd1, 8'd6}: entry = op_scale(from_b(0), NO_SOURCE, 0, to_v(0, 0), PIVOT);
+                {2'd1, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd9}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
+                {2'd1, 8'd10}: entry = op_forward(from_l(1, 0), from_b(0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
+                {2'd1, 8'd16}: entry = op_scale(from_l(2, 1), NO_SOURCE, 0, to_l(2, 1), PIVOT);
+                {2'd1, 8'd17}: entry = op_scale(from_l(5, 1), NO_SOURCE, 0, to_l(5, 1), PIVOT);
+                {2'd1, 8'd18}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
+                {2'd1, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd20}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
+                {2'd1, 8'd22}: entry = op_forward(from_l(2, 0), from_b(0), 0, init_b(0, 2), NO_DEST, FIRST);
+                {2'd1, 8'd23}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST | SLOT1);
+                {2'd1, 8'd24}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd1, 8'd28}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd29}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd30}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, init_off(4, 3), NO_DEST, FIRST);
+                {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd33}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd34}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST);
+                {2'd1, 8'd35}: entry = op_forward(from_l(3, 0), from_b(1), 0, init_b(1, 3), NO_DEST, FIRST);
+                {2'd1, 8'd36}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd37}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd1, 8'd40}: entry = op_scale(from_l(4, 3), NO_SOURCE, 0, to_l(4, 3), PIVOT);
+                {2'd1, 8'd41}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
+                {2'd1, 8'd42}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd43}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd44}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd45}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
+                {2'd1, 8'd46}: entry = op_forward(from_l(4, 0), from_b(0), 0, init_b(0, 4), NO_DEST, FIRST);
+                {2'd1, 8'd47}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd48}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd49}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd1, 8'd52}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, init_diag(6), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd53}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd54}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd55}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd56}: entry = op_forward(from_l(5, 0), from_b(0), 0, init_b(0, 5), NO_DEST, FIRST);
+                {2'd1, 8'd57}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd58}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd59}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd60}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd61}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd1, 8'd64}: entry = op_scale(from_l(6, 5), NO_SOURCE, 0, to_l(6, 5), PIVOT);
+                {2'd1, 8'd65}: entry = op_forward(from_l(6, 0), from_b(0), 0, init_b(0, 6), NO_DEST, FIRST);
+                {2'd1, 8'd66}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd67}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd68}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd69}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd70}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd71}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
+                {2'd1, 8'd77}: entry = op_forward(from_l(7, 0), from_b(1), 0, init_b(1, 7), NO_DEST, FIRST);
+                {2'd1, 8'd78}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd79}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd80}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd81}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd82}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd83}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
+                {2'd1, 8'd84}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
+                {2'd1, 8'd85}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
+                {2'd1, 8'd88}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(1, 7), PIVOT);
+                {2'd1, 8'd91}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_v(1, 6), to_v(1, 6), FIRST | LAST | B_DIRECT);
+                {2'd1, 8'd96}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(1, 5), NO_DEST, FIRST);
+                {2'd1, 8'd97}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd1, 8'd102}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(1, 4), NO_DEST, FIRST);
+                {2'd1, 8'd103}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd104}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd1, 8'd109}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(1, 3), NO_DEST, FIRST);
+                {2'd1, 8'd110}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd111}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd112}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd1, 8'd117}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(1, 2), NO_DEST, FIRST);
+                {2'd1, 8'd118}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd119}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd120}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd121}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd1, 8'd126}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(1, 1), NO_DEST, FIRST);
+                {2'd1, 8'd127}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd128}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd129}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd130}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd131}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
+                {2'd1, 8'd136}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(1, 0), NO_DEST, FIRST);
+                {2'd1, 8'd137}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd138}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd139}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd140}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd141}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd142}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                {2'd2, 8'd4}: entry = op_scale(from_column(3), NO_SOURCE, 0, to_l(3, 0), PIVOT);
+                {2'd2, 8'd5}: entry = op_scale(from_column(6), NO_SOURCE, 0, to_l(6, 0), PIVOT);
+                {2'd2, 8'd6}: entry = op_scale(from_b(1), NO_SOURCE, 0, to_v(1, 0), PIVOT);
+                {2'd2, 8'd9}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
+                {2'd2, 8'd10}: entry = op_forward(from_l(1, 0), from_b(1), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
+                {2'd2, 8'd16}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
+                {2'd2, 8'd17}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
+                {2'd2, 8'd18}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST);
+                {2'd2, 8'd21}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd22}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST);
+                {2'd2, 8'd23}: entry = op_forward(from_l(2, 0), from_b(1), 0, init_b(1, 2), NO_DEST, FIRST);
+                {2'd2, 8'd24}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd2, 8'd28}: entry = op_scale(from_l(3, 2), NO_SOURCE, 0, to_l(3, 2), PIVOT);
+                {2'd2, 8'd29}: entry = op_scale(from_l(6, 2), NO_SOURCE, 0, to_l(6, 2), PIVOT);
+                {2'd2, 8'd30}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
+                {2'd2, 8'd31}: entry = op_factor(NO_SOURCE, NO_SOURCE, 2, NO_INIT, to_d(3), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd2, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd33}: entry = op_forward(from_l(3, 0), from_b(0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
+                {2'd2, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
+                {2'd2, 8'd35}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd36}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST | SLOT1);
+                {2'd2, 8'd40}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, init_diag(5), NO_DEST, FIRST | SLOT1);
+                {2'd2, 8'd41}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd42}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd43}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST);
+                {2'd2, 8'd44}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd45}: entry = op_factor(from_l(5, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd46}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd47}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST);
+                {2'd2, 8'd52}: entry = op_scale(from_l(5, 4), NO_SOURCE, 0, to_l(5, 4), PIVOT);
+                {2'd2, 8'd53}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
+                {2'd2, 8'd54}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd55}: entry = op_factor(NO_SOURCE, NO_SOURCE, 4, NO_INIT, to_d(5), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd2, 8'd56}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd57}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd58}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
+                {2'd2, 8'd64}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
+                {2'd2, 8'd65}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd66}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd67}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd68}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd69}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
+                {2'd2, 8'd70}: entry = op_forward(from_l(6, 0), from_b(1), 0, init_b(1, 6), NO_DEST, FIRST);
+                {2'd2, 8'd71}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd72}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd73}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd74}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd75}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
+                {2'd2, 8'd76}: entry = op_scale(from_l(7, 6), NO_SOURCE, 0, to_l(7, 6), PIVOT);
+                {2'd2, 8'd78}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
+                {2'd2, 8'd79}: entry = op_factor(NO_SOURCE, NO_SOURCE, 6, NO_INIT, to_d(7), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd2, 8'd80}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
+                {2'd2, 8'd81}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
+                {2'd2, 8'd82}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
+                {2'd2, 8'd83}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
+                {2'd2, 8'd84}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
+                {2'd2, 8'd85}: entry = op_scale(from_v(0, 6), NO_SOURCE, 0, to_v(0, 6), PIVOT);
+                default: entry = '0;
+            endcase
+        end
+        return entry;
+    endfunction
+
+    // estimate order, cell 7 to 0 and antenna 0 then 1
+    function automatic logic [4:0] output_entry(input logic [7:0] step);
+        logic [4:0] entry;
+        entry = '0;
+        if (LANES == 2) begin
+            case (step)
+                8'd101: entry = out_entry(7, 0);
+                8'd103: entry = out_entry(7, 1);
+                8'd110: entry = out_entry(6, 0);
+                8'd111: entry = out_entry(6, 1);
+                8'd116: entry = out_entry(5, 0);
+                8'd117: entry = out_entry(5, 1);
+                8'd123: entry = out_entry(4, 0);
+                8'd124: entry = out_entry(4, 1);
+                8'd131: entry = out_entry(3, 0);
+                8'd132: entry = out_entry(3, 1);
+                8'd140: entry = out_entry(2, 0);
+                8'd141: entry = out_entry(2, 1);
+                8'd150: entry = out_entry(1, 0);
+                8'd151: entry = out_entry(1, 1);
+                8'd161: entry = out_entry(0, 0);
+                8'd162: entry = out_entry(0, 1);
+                default: entry = '0;
+            endcase
+        end else begin
+            case (step)
+                8'd93: entry = out_entry(7, 0);
+                8'd94: entry = out_entry(7, 1);
+                8'd97: entry = out_entry(6, 0);
+                8'd98: entry = out_entry(6, 1);
+                8'd103: entry = out_entry(5, 0);
+                8'd104: entry = out_entry(5, 1);
+                8'd110: entry = out_entry(4, 0);
+                8'd111: entry = out_entry(4, 1);
+                8'd118: entry = out_entry(3, 0);
+                8'd119: entry = out_entry(3, 1);
+                8'd127: entry = out_entry(2, 0);
+                8'd128: entry = out_entry(2, 1);
+                8'd137: entry = out_entry(1, 0);
+                8'd138: entry = out_entry(1, 1);
+                8'd148: entry = out_entry(0, 0);
+                8'd149: entry = out_entry(0, 1);
+                default: entry = '0;
+            endcase
+        end
+        return entry;
+    endfunction
+
+    logic        bank_select;
+    logic [6:0]  bin_held;
+    logic [3:0]  count_held;
+    logic        start_delayed;
+
+    logic [15:0] diag_view [8];
+    logic [31:0] off_view [32];
+    logic [31:0] column_view [8];
+    logic [31:0] rhs_view [16];
+
+    logic [31:0] l_value [32];
+    logic [31:0] v_value [16];
+    logic [15:0] d_value [8];
+    logic [15:0] ym_value [8];
+    logic [3:0]  p_value [8];
+
+    logic        lane_scale_valid [LANES];
+    logic [6:0]  lane_scale_tag [LANES];
+    logic [31:0] lane_scale_data [LANES];
+    logic        lane_acc_valid [LANES];
+    logic [6:0]  lane_acc_tag [LANES];
+    logic [31:0] lane_acc_data [LANES];
+
+    logic        pivot_valid;
+    logic [15:0] pivot_value;
+    logic [2:0]  pivot_column;
+    logic        recip_valid;
+    logic [15:0] recip_mantissa;
+    logic [3:0]  recip_shift;
+    logic [2:0]  recip_column;
+
+    logic [7:0]  control_step;
+    logic [4:0]  output_select;
+
+    // bin tags
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_select <= 1'b0;
+            bin_held <= 7'd0;
+            count_held <= 4'd0;
+            start_delayed <= 1'b0;
+        end else begin
+            start_delayed <= solv_start;
+            if (solv_start) begin
+                bank_select <= solv_bank;
+                bin_held <= solv_bin;
+                count_held <= solv_count;
+            end
+        end
+    end
+
+    // working register file
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+        logic [31:0] entry_value [52];
+
+        for (genvar entry = 0; entry < 52; entry++) begin : g_entry
+            logic        write;
+            logic [31:0] write_data;
+            logic        entry_clock;
+
+            always_comb begin
+                write = 1'b0;
+                write_data = rf_wr_data[31:0];
+                for (int port = 0; port < 4; port++) begin
+                    if (rf_wr_en[port] && (rf_wr_bank == 1'(bank)) && (rf_wr_index[6*port +: 6] == 6'(entry))) begin
+                        write = 1'b1;
+                        write_data = rf_wr_data[32*port +: 32];
+                    end
+                end
+            end
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write),
+                .test_enable (scan_en),
+                .gclk        (entry_clock)
+            );
+
+            if (entry < 8) begin : g_diag
+                logic [15:0] stored;
+
+                always_ff @(posedge entry_clock) begin
+                    stored <= write_data[15:0];
+                end
+
+                assign entry_value[entry] = {16'd0, stored};
+            end else begin : g_wide
+                logic [31:0] stored;
+
+                always_ff @(posedge entry_clock) begin
+                    stored <= write_data;
+                end
+
+                assign entry_value[entry] = stored;
+            end
+        end
+    end
+
+    // bank of the running bin
+    for (genvar entry = 0; entry < 8; entry++) begin : g_diag_view
+        assign diag_view[entry] = bank_select ? g_bank[1].entry_value[entry][15:0] : g_bank[0].entry_value[entry][15:0];
+    end
+
+    for (genvar entry = 0; entry < 32; entry++) begin : g_off_view
+        if (entry < 28) begin : g_used
+            assign off_view[entry] = bank_select ? g_bank[1].entry_value[8 + entry] : g_bank[0].entry_value[8 + entry];
+        end else begin : g_unused
+            assign off_view[entry] = 32'd0;
+        end
+    end
+
+    for (genvar entry = 0; entry < 16; entry++) begin : g_rhs_view
+        assign rhs_view[entry] = bank_select ? g_bank[1].entry_value[36 + entry] : g_bank[0].entry_value[36 + entry];
+    end
+
+    for (genvar row = 0; row < 8; row++) begin : g_column_view
+        assign column_view[row] = off_view[row * (row - 1) / 2];
+    end
+
+    // factor and substitution registers
+    for (genvar entry = 0; entry < 32; entry++) begin : g_l
+        if (entry < 28) begin : g_used
+            logic        write;
+            logic [31:0] write_data;
+            logic        entry_clock;
+
+            always_comb begin
+                write = 1'b0;
+                write_data = lane_acc_data[0];
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (lane_acc_valid[lane] && (lane_acc_tag[lane] == {2'd0, 5'(entry)})) begin
+                        write = 1'b1;
+                        write_data = lane_acc_data[lane];
+                    end
+                    if (lane_scale_valid[lane] && (lane_scale_tag[lane] == {2'd0, 5'(entry)})) begin
+                        write = 1'b1;
+                        write_data = lane_scale_data[lane];
+                    end
+                end
+            end
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (write),
+                .test_enable (scan_en),
+                .gclk        (entry_clock)
+            );
+
+            logic [31:0] stored;
+
+            always_ff @(posedge entry_clock) begin
+                stored <= write_data;
+            end
+
+            assign l_value[entry] = stored;
+        end else begin : g_unused
+            assign l_value[entry] = 32'd0;
+        end
+    end
+
+    for (genvar entry = 0; entry < 16; entry++) begin : g_v
+        logic        write;
+        logic [31:0] write_data;
+        logic        entry_clock;
+
+        always_comb begin
+            write = 1'b0;
+            write_data = lane_acc_data[0];
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane_acc_valid[lane] && (lane_acc_tag[lane] == {2'd2, 5'(entry)})) begin
+                    write = 1'b1;
+                    write_data = lane_acc_data[lane];
+                end
+                if (lane_scale_valid[lane] && (lane_scale_tag[lane] == {2'd2, 5'(entry)})) begin
+                    write = 1'b1;
+                    write_data = lane_scale_data[lane];
+                end
+            end
+        end
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (write),
+            .test_enable (scan_en),
+            .gclk        (entry_clock)
+        );
+
+        logic [31:0] stored;
+
+        always_ff @(posedge entry_clock) begin
+            stored <= write_data;
+        end
+
+        assign v_value[entry] = stored;
+    end
+
+    // pivot into the reciprocal
+    // The pivot of column 0 comes straight from the register file one cycle after solv_start, the others
+    // from the accumulator that finished the diagonal.
+    always_comb begin
+        pivot_valid = start_delayed;
+        pivot_column = 3'd0;
+        pivot_value = (diag_view[0] == 16'd0) ? 16'd1 : diag_view[0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_acc_valid[lane] && (lane_acc_tag[lane][6:5] == 2'd1)) begin
+                pivot_valid = 1'b1;
+                pivot_column = lane_acc_tag[lane][2:0];
+                pivot_value = ($signed(lane_acc_data[lane][15:0]) < 16'sd1) ? 16'd1 : lane_acc_data[lane][15:0];
+            end
+        end
+    end
+
+    for (genvar column = 0; column < 8; column++) begin : g_d
+        logic entry_clock;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (pivot_valid && (pivot_column == 3'(column))),
+            .test_enable (scan_en),
+            .gclk        (entry_clock)
+        );
+
+        logic [15:0] stored;
+
+        always_ff @(posedge entry_clock) begin
+            stored <= pivot_value;
+        end
+
+        assign d_value[column] = stored;
+    end
+
+    recip_unit u_recip (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .in_valid     (pivot_valid),
+        .in_value     (pivot_value),
+        .out_valid    (recip_valid),
+        .out_mantissa (recip_mantissa),
+        .out_shift    (recip_shift)
+    );
+
+    // reciprocal store, one column per result
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recip_column <= 3'd0;
+        end else if (solv_start) begin
+            recip_column <= 3'd0;
+        end else if (recip_valid) begin
+            recip_column <= recip_column + 3'd1;
+        end
+    end
+
+    for (genvar column = 0; column < 8; column++) begin : g_ym
+        logic entry_clock;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (recip_valid && (recip_column == 3'(column))),
+            .test_enable (scan_en),
+            .gclk        (entry_clock)
+        );
+
+        logic [15:0] stored_mantissa;
+        logic [3:0]  stored_shift;
+
+        always_ff @(posedge entry_clock) begin
+            stored_mantissa <= recip_mantissa;
+            stored_shift <= recip_shift;
+        end
+
+        assign ym_value[column] = stored_mantissa;
+        assign p_value[column] = stored_shift;
+    end
+
+    // lanes with their own step, select and operand registers
+    for (genvar n = 0; n < LANES; n++) begin : g_lane
+        logic [7:0]          step;
+        logic [OP_WIDTH-1:0] op;
+
+        logic [31:0] a_next;
+        logic [31:0] b_next;
+        logic [31:0] init_next;
+
+        logic        issue;
+        logic [1:0]  kind;
+        logic [5:0]  flags;
+        logic [31:0] a_operand;
+        logic [31:0] b_operand;
+        logic [15:0] scale;
+        logic [3:0]  shift;
+        logic [31:0] init;
+        logic [6:0]  tag;
+
+        // step counter copy
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                step <= 8'd0;
+            end else if (solv_start) begin
+                step <= 8'd1;
+            end else if (step == 8'(INTERVAL - 1)) begin
+                step <= 8'd0;
+            end else if (step != 8'd0) begin
+                step <= step + 8'd1;
+            end
+        end
+
+        // select register copy
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                op <= '0;
+            end else if (solv_start || (step != 8'd0)) begin
+                op <= schedule_entry(n, step);
+            end else begin
+                op <= '0;
+            end
+        end
+
+        // operand selection
+        always_comb begin
+            case (op[30:29])
+                2'd0: a_next = l_value[op[28:24]];
+                2'd1: a_next = column_view[op[26:24]];
+                2'd2: a_next = v_value[op[27:24]];
+                default: begin
+                    case (op[28:24])
+                        5'd0: a_next = lane_acc_data[n];
+                        5'd1: a_next = lane_scale_data[n];
+                        5'd2: a_next = rhs_view[0];
+                        5'd3: a_next = rhs_view[8];
+                        default: a_next = 32'd0;
+                    endcase
+                end
+            endcase
+        end
+
+        always_comb begin
+            case (op[23:22])
+                2'd0: b_next = l_value[op[21:17]];
+                2'd2: b_next = v_value[op[20:17]];
+                2'd3: begin
+                    case (op[21:17])
+                        5'd0: b_next = lane_acc_data[n];
+                        5'd1: b_next = lane_scale_data[n];
+                        5'd2: b_next = rhs_view[0];
+                        5'd3: b_next = rhs_view[8];
+                        5'd8: b_next = {16'd0, ym_value[0]};
+                        5'd9: b_next = {16'd0, ym_value[1]};
+                        5'd10: b_next = {16'd0, ym_value[2]};
+                        5'd11: b_next = {16'd0, ym_value[3]};
+                        5'd12: b_next = {16'd0, ym_value[4]};
+                        5'd13: b_next = {16'd0, ym_value[5]};
+                        5'd14: b_next = {16'd0, ym_value[6]};
+                        5'd15: b_next = {16'd0, ym_value[7]};
+                        default: b_next = 32'd0;
+                    endcase
+                end
+                default: b_next = 32'd0;
+            endcase
+        end
+
+        always_comb begin
+            case (op[13:12])
+                2'd0: init_next = off_view[op[11:7]];
+                2'd1: init_next = {16'd0, diag_view[op[9:7]]};
+                2'd2: init_next = rhs_view[op[10:7]];
+                default: init_next = v_value[op[10:7]];
+            endcase
+        end
+
+        // operand registers
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                issue <= 1'b0;
+            end else begin
+                issue <= op[39];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            kind <= op[38:37];
+            flags <= op[36:31];
+            a_operand <= a_next;
+            b_operand <= b_next;
+            scale <= d_value[op[16:14]];
+            shift <= p_value[op[16:14]];
+            init <= init_next;
+            tag <= op[6:0];
+        end
+
+        mac_lane u_lane (
+            .clk            (clk),
+            .rst_n          (rst_n),
+            .issue          (issue),
+            .kind           (kind),
+            .first          (flags[5]),
+            .last           (flags[4]),
+            .slot           (flags[3]),
+            .a_direct       (flags[2]),
+            .b_direct       (flags[1]),
+            .use_pivot      (flags[0]),
+            .a_operand      (a_operand),
+            .b_operand      (b_operand),
+            .scale          (scale),
+            .shift          (shift),
+            .init           (init),
+            .tag            (tag),
+            .pivot_load     (recip_valid),
+            .pivot_mantissa (recip_mantissa),
+            .pivot_shift    (recip_shift),
+            .scale_valid    (lane_scale_valid[n]),
+            .scale_tag      (lane_scale_tag[n]),
+            .scale_data     (lane_scale_data[n]),
+            .acc_valid      (lane_acc_valid[n]),
+            .acc_tag        (lane_acc_tag[n]),
+            .acc_data       (lane_acc_data[n])
+        );
+    end
+
+    // estimate sequence
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            control_step <= 8'd0;
+        end else if (solv_start) begin
+            control_step <= 8'd1;
+        end else if (control_step == 8'(INTERVAL - 1)) begin
+            control_step <= 8'd0;
+        end else if (control_step != 8'd0) begin
+            control_step <= control_step + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_select <= 5'd0;
+        end else if (control_step != 8'd0) begin
+            output_select <= output_entry(control_step);
+        end else begin
+            output_select <= 5'd0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sol_valid <= 1'b0;
+            sol_data <= 32'd0;
+            sol_cell <= 3'd0;
+            sol_ant <= 1'b0;
+            sol_bin <= 7'd0;
+            sol_count <= 4'd0;
+        end else begin
+            sol_valid <= output_select[4];
+            if (output_select[4]) begin
+                sol_data <= v_value[{output_select[0], output_select[3:1]}];
+                sol_cell <= output_select[3:1];
+                sol_ant <= output_select[0];
+                sol_bin <= bin_held;
+                sol_count <= count_held;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,315 @@
+module mac_lane (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        issue,
+    input  logic [1:0]  kind,
+    input  logic        first,
+    input  logic        last,
+    input  logic        slot,
+    input  logic        a_direct,
+    input  logic        b_direct,
+    input  logic        use_pivot,
+    input  logic [31:0] a_operand,
+    input  logic [31:0] b_operand,
+    input  logic [15:0] scale,
+    input  logic [3:0]  shift,
+    input  logic [31:0] init,
+    input  logic [6:0]  tag,
+    input  logic        pivot_load,
+    input  logic [15:0] pivot_mantissa,
+    input  logic [3:0]  pivot_shift,
+    output logic        scale_valid,
+    output logic [6:0]  scale_tag,
+    output logic [31:0] scale_data,
+    output logic        acc_valid,
+    output logic [6:0]  acc_tag,
+    output logic [31:0] acc_data
+);
+
+    // An op issued in cycle c has its accumulator updated for cycle c+4 and a scaled result in cycle c+3.
+    // The solver's schedule counts these depths.
+
+    localparam logic [1:0] FACTOR = 2'd0;
+    localparam logic [1:0] FORWARD = 2'd1;
+    localparam logic [1:0] BACK = 2'd2;
+    localparam logic [1:0] SCALING = 2'd3;
+
+    logic [15:0] pivot_value;
+    logic [3:0]  pivot_exponent;
+
+    logic [31:0] a_word;
+    logic [31:0] b_word;
+    logic [3:0]  shift_used;
+
+    logic               valid_1;
+    logic [1:0]         kind_1;
+    logic               first_1;
+    logic               last_1;
+    logic               slot_1;
+    logic [6:0]         tag_1;
+    logic [15:0]        scale_1;
+    logic [3:0]         shift_1;
+    logic [31:0]        init_1;
+    logic signed [31:0] product_rr;
+    logic signed [31:0] product_ii;
+    logic signed [31:0] product_ri;
+    logic signed [31:0] product_ir;
+
+    logic signed [32:0] sum_real;
+    logic signed [32:0] sum_imag;
+    logic signed [20:0] rounded_real;
+    logic signed [20:0] rounded_imag;
+    logic signed [29:0] shifted_real;
+    logic signed [29:0] shifted_imag;
+    logic signed [29:0] value_real;
+    logic signed [29:0] value_imag;
+
+    logic               valid_2;
+    logic [1:0]         kind_2;
+    logic               first_2;
+    logic               last_2;
+    logic               slot_2;
+    logic [6:0]         tag_2;
+    logic [15:0]        scale_2;
+    logic [31:0]        init_2;
+    logic signed [29:0] value_real_2;
+    logic signed [29:0] value_imag_2;
+
+    logic signed [31:0] weighted_real;
+    logic signed [31:0] weighted_imag;
+    logic signed [20:0] delta_real;
+    logic signed [20:0] delta_imag;
+
+    logic               valid_3;
+    logic [1:0]         kind_3;
+    logic               first_3;
+    logic               last_3;
+    logic               slot_3;
+    logic [6:0]         tag_3;
+    logic [31:0]        init_3;
+    logic signed [20:0] delta_real_3;
+    logic signed [20:0] delta_imag_3;
+    logic [31:0]        result_3;
+
+    logic signed [23:0] base_real;
+    logic signed [23:0] base_imag;
+    logic signed [23:0] next_real;
+    logic signed [23:0] next_imag;
+    logic signed [23:0] acc_real [2];
+    logic signed [23:0] acc_imag [2];
+    logic               final_slot;
+
+    function automatic logic signed [15:0] saturate_16(input logic signed [31:0] value);
+        if (value > 32'sd32767) begin
+            return 16'sh7fff;
+        end
+        if (value < -32'sd32768) begin
+            return 16'sh8000;
+        end
+        return value[15:0];
+    endfunction
+
+    function automatic logic signed [23:0] saturate_24(input logic signed [24:0] value);
+        if (value > 25'sd8388607) begin
+            return 24'sh7fffff;
+        end
+        if (value < -25'sd8388608) begin
+            return 24'sh800000;
+        end
+        return value[23:0];
+    endfunction
+
+    // pivot broadcast copy
+    always_ff @(posedge clk) begin
+        if (pivot_load) begin
+            pivot_value <= pivot_mantissa;
+            pivot_exponent <= pivot_shift;
+        end
+    end
+
+    // operand bypass
+    // A scaled result can enter the multipliers straight from the last stage, so that the step after a
+    // pivot does not wait for the operand registers.
+    always_comb begin
+        a_word = a_operand;
+        if (a_direct) begin
+            a_word = result_3;
+        end
+        b_word = b_operand;
+        if (b_direct) begin
+            b_word = result_3;
+        end
+        if (use_pivot) begin
+            b_word = {16'd0, pivot_value};
+        end
+        shift_used = use_pivot ? pivot_exponent : shift;
+    end
+
+    // partial products
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_1 <= 1'b0;
+        end else begin
+            valid_1 <= issue;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        kind_1 <= kind;
+        first_1 <= first;
+        last_1 <= last;
+        slot_1 <= slot;
+        tag_1 <= tag;
+        scale_1 <= scale;
+        shift_1 <= shift_used;
+        init_1 <= init;
+        product_rr <= $signed(a_word[15:0]) * $signed(b_word[15:0]);
+        product_ii <= $signed(a_word[31:16]) * $signed(b_word[31:16]);
+        product_ri <= $signed(a_word[15:0]) * $signed(b_word[31:16]);
+        product_ir <= $signed(a_word[31:16]) * $signed(b_word[15:0]);
+    end
+
+    // complex sums and rounding
+    always_comb begin
+        case (kind_1)
+            FORWARD: begin
+                sum_real = 33'(product_rr) - 33'(product_ii);
+                sum_imag = 33'(product_ri) + 33'(product_ir);
+            end
+            BACK: begin
+                sum_real = 33'(product_rr) + 33'(product_ii);
+                sum_imag = 33'(product_ri) - 33'(product_ir);
+            end
+            default: begin
+                sum_real = 33'(product_rr) + 33'(product_ii);
+                sum_imag = 33'(product_ir) - 33'(product_ri);
+            end
+        endcase
+        rounded_real = 21'((sum_real + 33'sd2048) >>> 12);
+        rounded_imag = 21'((sum_imag + 33'sd2048) >>> 12);
+    end
+
+    // scaling shift by 2 + p, the last bit of 3 + p is rounded in the next stage
+    assign shifted_real = 30'(product_rr >>> (5'd2 + 5'(shift_1)));
+    assign shifted_imag = 30'(product_ir >>> (5'd2 + 5'(shift_1)));
+
+    always_comb begin
+        case (kind_1)
+            FACTOR: begin
+                value_real = 30'(saturate_16(32'(rounded_real)));
+                value_imag = 30'(saturate_16(32'(rounded_imag)));
+            end
+            SCALING: begin
+                value_real = shifted_real;
+                value_imag = shifted_imag;
+            end
+            default: begin
+                value_real = 30'(rounded_real);
+                value_imag = 30'(rounded_imag);
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_2 <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        kind_2 <= kind_1;
+        first_2 <= first_1;
+        last_2 <= last_1;
+        slot_2 <= slot_1;
+        tag_2 <= tag_1;
+        scale_2 <= scale_1;
+        init_2 <= init_1;
+        value_real_2 <= value_real;
+        value_imag_2 <= value_imag;
+    end
+
+    // real scale by d
+    assign weighted_real = 32'($signed(value_real_2[15:0]) * $signed(scale_2) + 32'sd2048);
+    assign weighted_imag = 32'($signed(value_imag_2[15:0]) * $signed(scale_2) + 32'sd2048);
+
+    always_comb begin
+        case (kind_2)
+            FACTOR: begin
+                delta_real = 21'(weighted_real >>> 12);
+                delta_imag = 21'(weighted_imag >>> 12);
+            end
+            SCALING: begin
+                delta_real = 21'(saturate_16((32'(value_real_2) + 32'sd1) >>> 1));
+                delta_imag = 21'(saturate_16((32'(value_imag_2) + 32'sd1) >>> 1));
+            end
+            default: begin
+                delta_real = value_real_2[20:0];
+                delta_imag = value_imag_2[20:0];
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_3 <= 1'b0;
+        end else begin
+            valid_3 <= valid_2;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        kind_3 <= kind_2;
+        first_3 <= first_2;
+        last_3 <= last_2;
+        slot_3 <= slot_2;
+        tag_3 <= tag_2;
+        init_3 <= init_2;
+        delta_real_3 <= delta_real;
+        delta_imag_3 <= delta_imag;
+    end
+
+    assign result_3 = {delta_imag_3[15:0], delta_real_3[15:0]};
+
+    // scaled result
+    assign scale_valid = valid_3 && (kind_3 == SCALING);
+    assign scale_tag = tag_3;
+    assign scale_data = result_3;
+
+    // saturating accumulate
+    always_comb begin
+        base_real = acc_real[slot_3];
+        base_imag = acc_imag[slot_3];
+        if (first_3) begin
+            base_real = 24'($signed(init_3[15:0]));
+            base_imag = 24'($signed(init_3[31:16]));
+        end
+        next_real = saturate_24(25'(base_real) - 25'(delta_real_3));
+        next_imag = saturate_24(25'(base_imag) - 25'(delta_imag_3));
+    end
+
+    always_ff @(posedge clk) begin
+        if (valid_3 && (kind_3 != SCALING)) begin
+            acc_real[slot_3] <= next_real;
+            acc_imag[slot_3] <= next_imag;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_valid <= 1'b0;
+        end else begin
+            acc_valid <= valid_3 && (kind_3 != SCALING) && last_3;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        acc_tag <= tag_3;
+        final_slot <= slot_3;
+    end
+
+    // finished accumulation
+    assign acc_data = {saturate_16(32'(acc_imag[final_slot])), saturate_16(32'(acc_real[final_slot]))};
+
+endmodule
