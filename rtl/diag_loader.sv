@@ -1,7 +1,6 @@
 module diag_loader (
     input  logic          clk,
     input  logic          rst_n,
-    input  logic          scan_en,
 
     input  logic          frame_start,
     input  logic          frame_prefix,
@@ -42,8 +41,6 @@ module diag_loader (
     logic [31:0] merged0;
     logic [31:0] merged1;
 
-    logic [1:0]  hold_write;
-    logic [1:0]  hold_clock;
     logic [47:0] hold_first;
     logic [63:0] hold_second;
 
@@ -64,8 +61,6 @@ module diag_loader (
     logic [3:0]  scaled_shift;
     logic [30:0] scaled;
     logic [34:0] load_value;
-    logic [7:0]  load_write;
-    logic [7:0]  load_clock;
 
     // frame offset
     always_ff @(posedge clk or negedge rst_n) begin
@@ -140,24 +135,13 @@ module diag_loader (
     end
 
     // words held for the reciprocal, cells 1, 4, 5 then 2, 3, 6, 7
-    assign hold_write[0] = arrive_valid[1] && !arrive_second[1];
-    assign hold_write[1] = arrive_valid[1] && arrive_second[1];
-
-    for (genvar h = 0; h < 2; h++) begin : g_hold_gate
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (hold_write[h]),
-            .test_enable (scan_en),
-            .gclk        (hold_clock[h])
-        );
-    end
-
-    always_ff @(posedge hold_clock[0]) begin
-        hold_first <= {merged1, merged0[31:16]};
-    end
-
-    always_ff @(posedge hold_clock[1]) begin
-        hold_second <= {merged1, merged0};
+    always_ff @(posedge clk) begin
+        if (arrive_valid[1] && !arrive_second[1]) begin
+            hold_first <= {merged1, merged0[31:16]};
+        end
+        if (arrive_valid[1] && arrive_second[1]) begin
+            hold_second <= {merged1, merged0};
+        end
     end
 
     // reciprocal feed, one cell a cycle from cell 0
@@ -235,23 +219,16 @@ module diag_loader (
         scaled <= 31'(32'(noise_sample) * 32'(recip_mantissa));
     end
 
-    // load = ((N * y) << 4) >> p, one clock gate a cell
+    // load = ((N * y) << 4) >> p
     assign load_value = {scaled, 4'd0} >> scaled_shift;
 
     for (genvar c = 0; c < 8; c++) begin : g_load
-        assign load_write[c] = scaled_valid && (scaled_cell == 3'(c));
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (load_write[c]),
-            .test_enable (scan_en),
-            .gclk        (load_clock[c])
-        );
-
         logic [34:0] value;
 
-        always_ff @(posedge load_clock[c]) begin
-            value <= load_value;
+        always_ff @(posedge clk) begin
+            if (scaled_valid && scaled_cell == 3'(c)) begin
+                value <= load_value;
+            end
         end
 
         assign loads[35 * c +: 35] = value;
