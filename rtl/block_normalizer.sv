@@ -84,7 +84,7 @@ module block_normalizer (
 
     logic [35:0] magnitude;
     logic [35:0] exponent_bits;
-    logic [4:0]  width;
+    logic [4:0]  exponent;
     logic [4:0]  shift_floor;
     logic        round_enable;
 
@@ -243,10 +243,10 @@ module block_normalizer (
 
     // block exponent
     always_comb begin
-        width = 5'd0;
+        exponent = 5'd0;
         for (int b = 0; b < 36; b++) begin
             if (exponent_bits[b] && b >= 14) begin
-                width = 5'(b - 13);
+                exponent = 5'(b - 13);
             end
         end
     end
@@ -256,9 +256,9 @@ module block_normalizer (
             shift_floor <= 5'd0;
             round_enable <= 1'b0;
         end else begin
-            round_enable <= (width != 5'd0);
-            if (width != 5'd0) begin
-                shift_floor <= width - 5'd1;
+            round_enable <= (exponent != 5'd0);
+            if (exponent != 5'd0) begin
+                shift_floor <= exponent - 5'd1;
             end else begin
                 shift_floor <= 5'd0;
             end
