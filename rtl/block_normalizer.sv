@@ -119,7 +119,7 @@ module block_normalizer (
         end
     end
 
-    // read sequence
+    // read sequence, first pass groups 2 to 12 then 0 and 1, second pass 0 to 12
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= 1'b0;
