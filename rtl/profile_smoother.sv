@@ -52,21 +52,26 @@ module profile_smoother (
     logic [2:0]  capture_cell_q;
     logic [6:0]  capture_bin_q;
     logic [15:0] capture_data_q;
-    logic [2:0]  capture_shift_q;
+    logic [7:0]  capture_select_q;
+    logic [6:0]  capture_mask_q;
 
     logic        update_valid_q;
     logic [2:0]  update_cell_q;
     logic [6:0]  update_bin_q;
-    logic [15:0] update_data_q;
-    logic [2:0]  update_shift_q;
+    logic [15:0] update_high_q;
+    logic [6:0]  update_low_q;
+    logic [6:0]  update_mask_q;
+    logic [7:0]  update_select_q;
+    logic [4:0]  update_pick_q;
 
-    logic [31:0] read_word;
-    logic [15:0] read_power;
     logic        forward;
+    logic [15:0] capture_high;
     logic [15:0] old_power;
     logic [15:0] new_power;
     logic [15:0] new_noise;
     logic [15:0] noise_q;
+    logic [15:0] noise_shifted_q;
+    logic [6:0]  noise_low_q;
 
     logic [1:0]  port_men_q;
     logic [1:0]  port_wen_q;
@@ -81,16 +86,26 @@ module profile_smoother (
     logic [7:0]  notice_addr_q;
     logic [15:0] notice_word_q;
     logic        notice_upper_q;
-    logic        notice_held_q;
 
-    // P + ((R - P) >>> S) on a 17-bit difference; the sum always lies between P and R, so 16 bits hold it
-    function automatic logic [15:0] smooth(input logic [15:0] stored, input logic [15:0] returned,
-                                           input logic [2:0] shift);
-        logic signed [16:0] difference;
-        logic signed [16:0] step;
-        difference = $signed({1'b0, returned}) - $signed({1'b0, stored});
-        step = difference >>> shift;
-        return stored + step[15:0];
+    // The update P + ((R - P) >>> S) is built as P - (P >> S) + (R >> S) - (R mod 2**S < P mod 2**S), which is
+    // equal. Every term of R and S is registered ahead, so one adder tree follows the late stored power P.
+    function automatic logic [15:0] shift_right(input logic [15:0] value, input logic [7:0] select);
+        logic [15:0] shifted;
+        shifted = 16'd0;
+        for (int i = 0; i < 8; i++) begin
+            shifted = shifted | (select[i] ? value >> i : 16'd0);
+        end
+        return shifted;
+    endfunction
+
+    // The low parts sit below a fixed point of 7 bits, so their difference borrows from the upper sum inside one
+    // adder tree.
+    function automatic logic [15:0] smooth(input logic [15:0] stored, input logic [15:0] stored_shifted,
+                                           input logic [6:0] stored_low, input logic [15:0] high,
+                                           input logic [6:0] low);
+        logic [22:0] total;
+        total = {stored, 7'd0} - {stored_shifted, 7'd0} + {high, 7'd0} + 23'(low) - 23'(stored_low);
+        return total[22:7];
     endfunction
 
     // Returns are accepted only at edges where phase_q is high. Port B then reads on the edge after an
@@ -140,16 +155,26 @@ module profile_smoother (
     end
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (phase_q) begin
             capture_cell_q <= prof_cell;
             capture_bin_q <= prof_bin;
             capture_data_q <= prof_data;
-            capture_shift_q <= smooth_shift;
+            capture_select_q <= 8'd1 << smooth_shift;
+            capture_mask_q <= 7'((8'd1 << smooth_shift) - 8'd1);
         end
     end
 
-    // noise register
-    assign new_noise = smooth(noise_q, capture_data_q, capture_shift_q);
+    // noise register, its own terms taken at the acceptance edge
+    always_ff @(posedge clk) begin
+        if (phase_q) begin
+            noise_shifted_q <= noise_q >> smooth_shift;
+            noise_low_q <= noise_q[6:0] & 7'((8'd1 << smooth_shift) - 8'd1);
+        end
+    end
+
+    assign capture_high = shift_right(capture_data_q, capture_select_q);
+    assign new_noise = smooth(noise_q, noise_shifted_q, noise_low_q, capture_high,
+                              capture_data_q[6:0] & capture_mask_q);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,28 +193,40 @@ module profile_smoother (
         end
     end
 
+    // A return two cycles behind another to the same cell and bin reads the word before that write lands, so it
+    // takes the written value from the notice flip-flops instead.
+    assign forward = update_valid_q && capture_cell_q == update_cell_q && capture_bin_q == update_bin_q;
+
+    // read data of the update's cell, as one-hot picks
+    always_ff @(posedge clk) begin
+        if (phase_q) begin
+            update_pick_q[0] <= !forward && capture_cell_q[2] == 1'b0 && capture_cell_q[0] == 1'b0;
+            update_pick_q[1] <= !forward && capture_cell_q[2] == 1'b0 && capture_cell_q[0] == 1'b1;
+            update_pick_q[2] <= !forward && capture_cell_q[2] == 1'b1 && capture_cell_q[0] == 1'b0;
+            update_pick_q[3] <= !forward && capture_cell_q[2] == 1'b1 && capture_cell_q[0] == 1'b1;
+            update_pick_q[4] <= forward;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (phase_q && capture_valid_q && !capture_noise_q) begin
             update_cell_q <= capture_cell_q;
             update_bin_q <= capture_bin_q;
-            update_data_q <= capture_data_q;
-            update_shift_q <= capture_shift_q;
+            update_high_q <= capture_high;
+            update_low_q <= capture_data_q[6:0] & capture_mask_q;
+            update_mask_q <= capture_mask_q;
+            update_select_q <= capture_select_q;
         end
     end
 
-    // read data of the update's cell
-    assign read_word = update_cell_q[2] ? pb1_rdata : pb0_rdata;
-    assign read_power = update_cell_q[0] ? read_word[31:16] : read_word[15:0];
+    assign old_power = ({16{update_pick_q[0]}} & pb0_rdata[15:0])
+                     | ({16{update_pick_q[1]}} & pb0_rdata[31:16])
+                     | ({16{update_pick_q[2]}} & pb1_rdata[15:0])
+                     | ({16{update_pick_q[3]}} & pb1_rdata[31:16])
+                     | ({16{update_pick_q[4]}} & notice_word_q);
 
-    // A return two cycles behind another to the same cell and bin read the word before that write landed,
-    // so it takes the written value from the notice flip-flops, which hold the last write.
-    assign forward = notice_held_q
-                  && notice_mem_q == update_cell_q[2]
-                  && notice_addr_q == {update_cell_q[1], update_bin_q}
-                  && notice_upper_q == update_cell_q[0];
-
-    assign old_power = forward ? notice_word_q : read_power;
-    assign new_power = smooth(old_power, update_data_q, update_shift_q);
+    assign new_power = smooth(old_power, shift_right(old_power, update_select_q), old_power[6:0] & update_mask_q,
+                              update_high_q, update_low_q);
 
     // port b input flip-flops, one set beside each memory
     always_ff @(posedge clk) begin
@@ -205,11 +242,9 @@ module profile_smoother (
                 port_upper_q[p] <= 1'b1;
                 port_lower_q[p] <= 1'b1;
             end else if (phase_q) begin
-                if (accept && !prof_noise && prof_cell[2] == 1'(p)) begin
-                    port_men_q[p] <= 1'b1;
-                    port_ren_q[p] <= 1'b1;
-                    port_addr_q[p] <= {prof_cell[1], prof_bin};
-                end
+                port_men_q[p] <= accept && !prof_noise && prof_cell[2] == 1'(p);
+                port_ren_q[p] <= accept && !prof_noise && prof_cell[2] == 1'(p);
+                port_addr_q[p] <= {prof_cell[1], prof_bin};
             end else begin
                 if (update_valid_q && update_cell_q[2] == 1'(p)) begin
                     port_men_q[p] <= 1'b1;
@@ -241,12 +276,8 @@ module profile_smoother (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             notice_en_q <= 1'b0;
-            notice_held_q <= 1'b0;
         end else begin
             notice_en_q <= !phase_q && update_valid_q;
-            if (!phase_q && update_valid_q) begin
-                notice_held_q <= 1'b1;
-            end
         end
     end
 
