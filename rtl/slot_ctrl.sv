@@ -17,6 +17,11 @@ module slot_ctrl #(
 
     input  logic       out_room,
     output logic       out_reserve,
+    input  logic       est_valid,
+    input  logic       est_ready,
+    input  logic [2:0] est_cell,
+    input  logic       est_ant,
+    input  logic [6:0] est_bin,
 
     output logic       frame_start,
     output logic       frame_prefix,
@@ -31,10 +36,6 @@ module slot_ctrl #(
     localparam int FRAME_CYCLES = (LANES == 3) ? 120 : 170;
     localparam int PREFIX_FRAMES = (LANES == 3) ? 4 : 3;
 
-    // The solver and the output stage still work on the last bin after its frame ends. The bin latency limit of
-    // 256 cycles, less the frame in which the bin's last spectrum read falls, bounds that tail well below 128.
-    localparam int TAIL_CYCLES = 128;
-
     typedef enum logic [1:0] {
         IDLE,
         RUN,
@@ -45,8 +46,9 @@ module slot_ctrl #(
     state_t     state;
     logic [7:0] frame_timer;
     logic [2:0] prefix_left;
-    logic [7:0] tail_timer;
-    logic       tail_active;
+    logic [1:0] slots_open;
+    logic [1:0] slots_next;
+    logic       last_estimate;
 
     logic       frame_end;
     logic       last_frame;
@@ -158,33 +160,29 @@ module slot_ctrl #(
         end
     end
 
-    // tail of the last bin and slot completion
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tail_active <= 1'b0;
-            tail_timer <= 8'd0;
-            slot_done <= 1'b0;
-        end else begin
-            slot_done <= 1'b0;
-            if (frame_end && (prefix_left == 3'd0) && last_frame) begin
-                tail_active <= 1'b1;
-                tail_timer <= 8'(TAIL_CYCLES - 1);
-            end else if (tail_active) begin
-                tail_timer <= tail_timer - 8'd1;
-                if (tail_timer == 8'd0) begin
-                    tail_active <= 1'b0;
-                    slot_done <= 1'b1;
-                end
-            end
+    // A slot is complete when its last estimate (bin 127, cell 0, antenna 1) leaves the port. Every slot ends
+    // on that estimate whatever its count, and backpressure on the port only delays it.
+    assign last_estimate = est_valid && est_ready && (est_bin == 7'd127) && (est_cell == 3'd0) && est_ant;
+
+    // slots started and not yet complete
+    always_comb begin
+        slots_next = slots_open;
+        if (start_slot && !last_estimate) begin
+            slots_next = slots_open + 2'd1;
+        end else if (last_estimate && !start_slot) begin
+            slots_next = slots_open - 2'd1;
         end
     end
 
-    // busy from slot start to the end of the tail
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            slots_open <= 2'd0;
+            slot_done <= 1'b0;
             core_busy <= 1'b0;
         end else begin
-            core_busy <= start_slot || (state == RUN) || (state == WAIT_ROOM) || tail_active;
+            slots_open <= slots_next;
+            slot_done <= last_estimate;
+            core_busy <= slots_next != 2'd0;
         end
     end
 
