@@ -33,9 +33,7 @@ module estimate_out (
     logic [4:0]       write_pointer_q;
     logic [4:0]       read_next_q;
     logic [5:0]       held_q;
-    logic [5:0]       held_d;
     logic [5:0]       committed_q;
-    logic [5:0]       committed_d;
     logic             room_q;
 
     logic [DEPTH-1:0] entry_write;
@@ -45,6 +43,12 @@ module estimate_out (
 
     logic             valid_q;
     logic [WIDTH-1:0] port_q;
+    logic             refill_valid;
+    logic [WIDTH-1:0] refill_word;
+    logic             stay_valid;
+    logic [WIDTH-1:0] stay_word;
+    logic [5:0]       held_stay;
+    logic [5:0]       committed_stay;
 
     // estimates of cells at or above the bin's count are dropped
     assign keep = {1'b0, sol_cell} < sol_count;
@@ -80,25 +84,28 @@ module estimate_out (
 
     // The port register holds a copy of the oldest entry, which stays counted until it is accepted. An empty
     // buffer passes an estimate straight to the port register, one cycle after sol_valid.
+    assign refill_valid = held_q > 6'd1 || push;
+    assign refill_word = held_q > 6'd1 ? next_entry : incoming;
+    assign stay_valid = valid_q || push;
+    assign stay_word = valid_q ? port_q : incoming;
+
+    // Every register that a transfer changes has both next values ready, because est_ready comes late from the
+    // port and only picks one of them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_q <= 1'b0;
             port_q <= '0;
         end else if (pop) begin
-            valid_q <= held_q > 6'd1 || push;
-            if (held_q > 6'd1) begin
-                port_q <= next_entry;
-            end else if (push) begin
-                port_q <= incoming;
-            end
-        end else if (!valid_q && push) begin
-            valid_q <= 1'b1;
-            port_q <= incoming;
+            valid_q <= refill_valid;
+            port_q <= refill_word;
+        end else begin
+            valid_q <= stay_valid;
+            port_q <= stay_word;
         end
     end
 
     // pointers and fill level
-    assign held_d = held_q + 6'(push) - 6'(pop);
+    assign held_stay = held_q + 6'(push);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -106,30 +113,32 @@ module estimate_out (
             read_next_q <= 5'd1;
             held_q <= 6'd0;
         end else begin
-            held_q <= held_d;
             if (push) begin
                 write_pointer_q <= write_pointer_q + 5'd1;
             end
             if (pop) begin
+                held_q <= held_stay - 6'd1;
                 read_next_q <= read_next_q + 5'd1;
+            end else begin
+                held_q <= held_stay;
             end
         end
     end
 
     // Entries held plus entries reserved for estimates still to come. A dropped estimate returns its
     // reservation at once, a kept one when it leaves the port.
-    assign committed_d = committed_q
-                       + (out_reserve ? BIN_ENTRIES : 6'd0)
-                       - 6'(sol_valid && !keep)
-                       - 6'(pop);
+    assign committed_stay = committed_q + (out_reserve ? BIN_ENTRIES : 6'd0) - 6'(sol_valid && !keep);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             committed_q <= 6'd0;
             room_q <= 1'b1;
+        end else if (pop) begin
+            committed_q <= committed_stay - 6'd1;
+            room_q <= committed_stay <= 6'(DEPTH) - BIN_ENTRIES + 6'd1;
         end else begin
-            committed_q <= committed_d;
-            room_q <= committed_d <= 6'(DEPTH) - BIN_ENTRIES;
+            committed_q <= committed_stay;
+            room_q <= committed_stay <= 6'(DEPTH) - BIN_ENTRIES;
         end
     end
 

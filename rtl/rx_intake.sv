@@ -121,9 +121,10 @@ module rx_intake (
         end
     end
 
-    // beat capture
+    // The beat register loads in every ready cycle, so rx_valid reaches only the control flip-flops. A load
+    // without a transfer is never written, and a taken beat stays for its two writes.
     always_ff @(posedge clk) begin
-        if (transfer) begin
+        if (ready_q) begin
             beat_q <= rx_data;
             beat_bin_q <= bin_q;
         end
