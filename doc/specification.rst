@@ -161,7 +161,7 @@ A slot starts at the first cycle at which the slot is complete in the received-s
 Offsets
 ~~~~~~~
 
-The offsets below are fixed by the RTL and copied into the reference model (``model/schedule.py``). Each is counted in clk cycles from the cycle in which the accepted ``rx_last`` beat is sampled (cycle 0) when the pipeline is idle and ``est_ready`` is high.
+The offsets below are fixed by the RTL, and the reference model reads them from the table of schedule values (``model/schedule.py``). A memory read is counted in the cycle in which its request is on the macro's inputs. Each is counted in clk cycles from the cycle in which the accepted ``rx_last`` beat is sampled (cycle 0) when the pipeline is idle and ``est_ready`` is high.
 
 =============================  ===========================================================
 constant                       meaning
@@ -190,7 +190,7 @@ A slot of 128 bins at two lanes takes 256 cycles of intake (one beat every secon
 System builder
 ~~~~~~~~~~~~~~
 
-The builder has one complex multiplier (four 16 by 16 multipliers) and the window-sum registers (8 of 35 bits, 28 complex and 16 complex of 36 bits a part). In a bin frame it first leaves the sums of bin k unchanged until the normalizer has read them, then subtracts the 52 products of the leaving bin and adds the 52 products of the entering bin, the right-hand-side products last, so that the last received-spectrum read is as late in the frame as the frame allows. Reads come from the four midamble memories in parallel (two cells each) and from the received-spectrum memory, two cycles before their data is used.
+The builder has one complex multiplier (four 16 by 16 multipliers) and the window-sum registers (8 of 35 bits, 28 complex and 16 complex of 36 bits a part). In a bin frame it first leaves the sums of bin k unchanged until the normalizer has read them, then subtracts the 52 products of the leaving bin and adds the 52 products of the entering bin, the right-hand-side products last, so that the last received-spectrum read is as late in the frame as the frame allows. Reads come from the four midamble memories in parallel (two cells each) and from the received-spectrum memory. A read is requested three cycles before its data is used: the owner of the memory port registers the request onto the macro's inputs, the macro samples it, and the wrapper captures the word.
 
 Diagonal loader
 ~~~~~~~~~~~~~~~
