@@ -189,7 +189,7 @@ module apb_regs (
                         if (!needs_core) begin
                             apb_state <= P_DONE;
                             pready <= 1'b1;
-                            pslverr <= apb_window || (apb_index != INDEX_STATUS) || pwrite;
+                            pslverr <= apb_index != INDEX_STATUS;
                             prdata <= status_word;
                         end else if (!core_up) begin
                             apb_state <= P_DONE;
@@ -291,6 +291,7 @@ module apb_regs (
     assign ctrl_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_CTRL);
     assign status_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_STATUS);
 
+    // The APB side answers STATUS reads and writes to read-only registers, so they never reach the core.
     always_comb begin
         register_data = 32'd0;
         register_error = 1'b0;
@@ -299,15 +300,13 @@ module apb_regs (
                 register_data = {13'd0, ctrl_smooth, 5'd0, ctrl_count_m1, 7'd0, ctrl_enable};
             end
             INDEX_STATUS: begin
-                register_data = {23'd0, frame_error_q, 5'd0, status_ready_q, status_busy_q, 1'b0};
+                register_data = 32'd0;
             end
             INDEX_NOISE: begin
                 register_data = {16'd0, noise};
-                register_error = core_write_q;
             end
             INDEX_SLOT_COUNT: begin
                 register_data = {16'd0, slot_count_q};
-                register_error = core_write_q;
             end
             default: begin
                 register_error = 1'b1;
