@@ -105,7 +105,7 @@ module profile_smoother (
                                            input logic [6:0] low);
         logic [22:0] total;
         total = {stored, 7'd0} - {stored_shifted, 7'd0} + {high, 7'd0} + 23'(low) - 23'(stored_low);
-        return total[22:7];
+        return 16'(total >> 7);
     endfunction
 
     // Returns are accepted only at edges where phase_q is high. Port B then reads on the edge after an
