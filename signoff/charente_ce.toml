@@ -29,3 +29,49 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 
 [power]
 workload = "test=workload"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "rst_n and presetn are asynchronous pins; each domain takes them only through its own two-stage reset synchronizer (u_core_reset, u_cbridge_reset, u_apb_reset, u_pbridge_reset, u_apb.u_core_up)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode every reset synchronizer passes its pin straight through, so the scan shift controls the resets from the pins; both clocks run at one period there"
+
+# clk side of the bridge reset takes the pclk side's
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pbridge_reset.stage2_q"]
+reason = "the pclk bridge reset enters clk only through the two stages of u_cbridge_reset, so a presetn pulse of any length clears the core's toggles"
+
+# apb request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q"]
+reason = "APB request toggle, through u_apb.u_request_sync into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge_q"]
+reason = "core acknowledge toggle, through u_apb.u_acknowledge_sync into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr_q", "u_apb.hold_wdata_q", "u_apb.hold_write_q"]
+reason = "held address, data and direction of a request, stable until the acknowledge returns; the core captures them on core_start, which follows u_apb.u_request_sync. The cell count, smoothing shift and enable reach CTRL this way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data_q", "u_apb.response_error_q"]
+reason = "response held by the core from before the acknowledge toggles until the next request; prdata and pslverr take it after u_apb.u_acknowledge_sync"
+
+# status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.status_busy_q", "u_apb.status_ready_q", "u_apb.frame_error_q"]
+reason = "single-bit status levels for STATUS, each through its own two-stage synchronizer into pclk"
