@@ -148,19 +148,23 @@ module profile_smoother (
         if (!rst_n) begin
             capture_valid_q <= 1'b0;
             capture_noise_q <= 1'b0;
+            capture_cell_q <= 3'd0;
+            capture_bin_q <= 7'd0;
+            capture_select_q <= 8'd1;
+            capture_mask_q <= 7'd0;
         end else if (phase_q) begin
             capture_valid_q <= accept;
             capture_noise_q <= prof_noise;
+            capture_cell_q <= prof_cell;
+            capture_bin_q <= prof_bin;
+            capture_select_q <= 8'd1 << smooth_shift;
+            capture_mask_q <= 7'((8'd1 << smooth_shift) - 8'd1);
         end
     end
 
     always_ff @(posedge clk) begin
         if (phase_q) begin
-            capture_cell_q <= prof_cell;
-            capture_bin_q <= prof_bin;
             capture_data_q <= prof_data;
-            capture_select_q <= 8'd1 << smooth_shift;
-            capture_mask_q <= 7'((8'd1 << smooth_shift) - 8'd1);
         end
     end
 
@@ -198,8 +202,10 @@ module profile_smoother (
     assign forward = update_valid_q && capture_cell_q == update_cell_q && capture_bin_q == update_bin_q;
 
     // read data of the update's cell, as one-hot picks
-    always_ff @(posedge clk) begin
-        if (phase_q) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_pick_q <= 5'd0;
+        end else if (phase_q) begin
             update_pick_q[0] <= !forward && capture_cell_q[2] == 1'b0 && capture_cell_q[0] == 1'b0;
             update_pick_q[1] <= !forward && capture_cell_q[2] == 1'b0 && capture_cell_q[0] == 1'b1;
             update_pick_q[2] <= !forward && capture_cell_q[2] == 1'b1 && capture_cell_q[0] == 1'b0;
@@ -208,14 +214,24 @@ module profile_smoother (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (phase_q && capture_valid_q && !capture_noise_q) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_cell_q <= 3'd0;
+            update_bin_q <= 7'd0;
+            update_mask_q <= 7'd0;
+            update_select_q <= 8'd1;
+        end else if (phase_q && capture_valid_q && !capture_noise_q) begin
             update_cell_q <= capture_cell_q;
             update_bin_q <= capture_bin_q;
-            update_high_q <= capture_high;
-            update_low_q <= capture_data_q[6:0] & capture_mask_q;
             update_mask_q <= capture_mask_q;
             update_select_q <= capture_select_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (phase_q && capture_valid_q && !capture_noise_q) begin
+            update_high_q <= capture_high;
+            update_low_q <= capture_data_q[6:0] & capture_mask_q;
         end
     end
 
@@ -276,17 +292,18 @@ module profile_smoother (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             notice_en_q <= 1'b0;
+            notice_mem_q <= 1'b0;
+            notice_addr_q <= 8'd0;
+            notice_word_q <= 16'd0;
+            notice_upper_q <= 1'b0;
         end else begin
             notice_en_q <= !phase_q && update_valid_q;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!phase_q && update_valid_q) begin
-            notice_mem_q <= update_cell_q[2];
-            notice_addr_q <= {update_cell_q[1], update_bin_q};
-            notice_word_q <= new_power;
-            notice_upper_q <= update_cell_q[0];
+            if (!phase_q && update_valid_q) begin
+                notice_mem_q <= update_cell_q[2];
+                notice_addr_q <= {update_cell_q[1], update_bin_q};
+                notice_word_q <= new_power;
+                notice_upper_q <= update_cell_q[0];
+            end
         end
     end
 
