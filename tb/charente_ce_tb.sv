@@ -3,7 +3,7 @@
 module charente_ce_tb;
 
     localparam int MAX_SLOTS = 4;
-    localparam int MAX_PROBES = 15;
+    localparam int MAX_PROBES = 63;
     localparam int MAX_RETURNS = 2304;
     localparam int WATCHDOG_CYCLES = 400000;
     localparam int APB_TIMEOUT = 2000;
@@ -128,6 +128,11 @@ module charente_ce_tb;
     int timed_slot = -1;
 
     longint first_beat_edge [0:MAX_SLOTS-1];
+    int anchor_mode [0:MAX_SLOTS-1];
+    bit anchor_known [0:MAX_SLOTS-1];
+    longint anchor_base [0:MAX_SLOTS-1];
+    bit probe_placed [0:MAX_SLOTS-1][0:127];
+    int probes_skipped = 0;
     longint rxlast_edge [0:MAX_SLOTS-1];
     bit rxlast_known [0:MAX_SLOTS-1];
     bit slot_idle [0:MAX_SLOTS-1];
@@ -195,16 +200,34 @@ module charente_ce_tb;
         return phase != 0 ? alt1[index] : alt0[index];
     endfunction
 
-    function automatic int signed16(logic [15:0] value);
-        return int'($signed(value));
+    // fields of a return entry
+    function automatic int entry_kind(logic [63:0] entry);
+        return int'(entry[63:60]);
     endfunction
 
+    function automatic int entry_probe(logic [63:0] entry);
+        return int'(entry[59:54]);
+    endfunction
+
+    function automatic int entry_slot(logic [63:0] entry);
+        return int'(entry[53:52]);
+    endfunction
+
+    function automatic int entry_trigger(logic [63:0] entry);
+        return int'(entry[50:44]);
+    endfunction
+
+    function automatic int entry_delay(logic [63:0] entry);
+        return int'($signed(entry[43:32]));
+    endfunction
+
+    function automatic int entry_bin(logic [63:0] entry);
+        return int'(entry[22:16]);
+    endfunction
+
+    // the loader reads cells 0, 1, 4 and 5 at PROF_READ and the other cells a cycle later
     function automatic longint lead_target(logic [63:0] entry);
-        int slot = int'(entry[59:56]);
-        int bin = int'(entry[22:16]);
-        int word = int'(entry[29]);
-        int lead = signed16(entry[47:32]);
-        return rxlast_edge[slot] + SLOT_START + (F + bin) * T + PROF_READ + word - lead;
+        return anchor_base[entry_slot(entry)] + longint'(entry_bin(entry) * T + PROF_READ + int'(entry[29]) - entry_delay(entry));
     endfunction
 
     // every clk edge: monitors, estimate check and stream drivers
@@ -276,10 +299,14 @@ module charente_ce_tb;
                 if (beat.last) begin
                     rxlast_edge[beat.slot] = edge_now;
                     rxlast_known[beat.slot] = 1'b1;
+                    if (anchor_mode[beat.slot] == 0) begin
+                        anchor_base[beat.slot] = edge_now + SLOT_START + F * T;
+                        anchor_known[beat.slot] = 1'b1;
+                    end
                     if (beat.slot == timed_slot) begin
                         if (!prof_ready_seen)
                             fail("prof_ready never seen high before the timed slot");
-                        phase = int'((rxlast_edge[beat.slot] + SLOT_START + F * T + PROF_READ - prof_ready_parity) & 1);
+                        phase = int'((anchor_base[beat.slot] + PROF_READ - prof_ready_parity) & 1);
                         phase_known = 1'b1;
                     end
                 end
@@ -320,34 +347,46 @@ module charente_ce_tb;
         end
         if (!ret_presenting && ret_idx < MAX_RETURNS) begin
             entry = ret_entry(ret_idx);
-            kind = int'(entry[63:60]);
-            slot = int'(entry[59:56]);
+            kind = entry_kind(entry);
+            slot = entry_slot(entry);
             go = 1'b0;
             target = 0;
             case (kind)
-                1: if (done_flag[slot][entry[54:48]]) begin
-                    target = done_edge[slot][entry[54:48]] + signed16(entry[47:32]);
+                1: if (done_flag[slot][entry_trigger(entry)]) begin
+                    target = done_edge[slot][entry_trigger(entry)] + entry_delay(entry);
                     go = 1'b1;
                 end
                 2: if (prep_slot >= slot) begin
                     target = edge_now + 1;
                     go = 1'b1;
                 end
-                3: if (rxlast_known[slot] && phase_known) begin
+                3: if (anchor_known[slot] && phase_known) begin
                     target = lead_target(entry);
                     go = 1'b1;
+
+                    // A probe whose edge has the wrong phase of prof_ready, or whose bin already has one, is
+                    // left out. Runs with phased cases are built so that this never happens.
+                    if (cfg[3] == 0 && (target <= edge_now || target[0] != prof_ready_parity || probe_placed[slot][entry_bin(entry)])) begin
+                        go = 1'b0;
+                        probes_skipped++;
+                        ret_idx++;
+                    end
                 end
                 4: begin
-                    target = last_accept_edge + signed16(entry[47:32]);
+                    target = last_accept_edge + entry_delay(entry);
                     go = 1'b1;
                 end
                 default: ;
             endcase
             if (go && target <= edge_now + 1) begin
-                if (target < edge_now + 1 && entry[23])
+                if (target < edge_now + 1 && entry[51])
                     fail($sformatf("return %0d could not be placed at cycle %0d", ret_idx, target));
+                if (kind == 3 && cfg[3] == 0) begin
+                    probe_placed[slot][entry_bin(entry)] = 1'b1;
+                    probe_of_bin[0][slot][entry_bin(entry)] = entry_probe(entry);
+                end
                 ret_presenting = 1'b1;
-                ret_exact = entry[23];
+                ret_exact = entry[51];
                 ret_target = edge_now + 1 > target ? edge_now + 1 : target;
                 prof_valid <= 1'b1;
                 prof_noise <= entry[31];
@@ -390,12 +429,20 @@ module charente_ce_tb;
         probe = probe_of_bin[phase][cur_slot][cur_bin];
         if (probe != 0) begin
             other = alternative_word(probe * 16 + expected_cell * 2 + expected_ant);
+
+            // unphased cases give the bin without the return and, as the alternative, with it
+            if (cfg[3] == 0 && probe_lead[0][probe] >= PROFILE_LATENCY) begin
+                logic [31:0] swap;
+                swap = expected;
+                expected = other;
+                other = swap;
+            end
             if (est_data !== expected)
                 bin_exp_ok = 1'b0;
             if (est_data !== other)
                 bin_alt_ok = 1'b0;
         end else if (est_data !== expected) begin
-            fail($sformatf("slot %0d bin %0d expected_cell %0d antenna %0d: estimate %08h, model %08h",
+            fail($sformatf("slot %0d bin %0d cell %0d antenna %0d: estimate %08h, model %08h",
                            cur_slot, cur_bin, expected_cell, expected_ant, est_data, expected));
         end
 
@@ -471,15 +518,19 @@ module charente_ce_tb;
     task automatic apb(input bit write, input logic [12:0] address, input logic [31:0] wdata,
                        output logic [31:0] rdata, output bit error, input bit now = 1'b0);
         int waited = 0;
+
+        // inputs change 1 ns after the edge, so no simulator sees them at the edge itself
         if (!now)
             @(posedge pclk);
-        psel <= 1'b1;
-        penable <= 1'b0;
-        pwrite <= write;
-        paddr <= address;
-        pwdata <= wdata;
+        #1.0;
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = write;
+        paddr = address;
+        pwdata = wdata;
         @(posedge pclk);
-        penable <= 1'b1;
+        #1.0;
+        penable = 1'b1;
         forever begin
             @(posedge pclk);
             if (presetn !== 1'b1) begin
@@ -501,9 +552,10 @@ module charente_ce_tb;
                 break;
             end
         end
-        psel <= 1'b0;
-        penable <= 1'b0;
-        pwrite <= 1'b0;
+        #1.0;
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
     endtask
 
     task automatic apb_write(logic [12:0] address, logic [31:0] data, bit expect_error = 1'b0);
@@ -569,6 +621,11 @@ module charente_ce_tb;
             end
             wait_clk(20);
         end
+    endtask
+
+    // STATUS comes through synchronizers and lags the core by up to three pclk cycles
+    task automatic settle();
+        repeat (5) @(posedge pclk);
     endtask
 
     task automatic wait_profile_ready();
@@ -648,7 +705,7 @@ module charente_ce_tb;
         forever begin
             logic [63:0] entry;
             entry = ret_entry(ret_idx);
-            if (!ret_presenting && !(entry[63:60] == 4'd2 && int'(entry[59:56]) <= slot))
+            if (!ret_presenting && !(entry_kind(entry) == 2 && entry_slot(entry) <= slot))
                 break;
             @(posedge clk);
             waited++;
@@ -671,7 +728,7 @@ module charente_ce_tb;
     task automatic check_returns_done();
         logic [63:0] entry;
         entry = ret_entry(ret_idx);
-        if (entry[63:60] != 4'd0 || ret_presenting)
+        if (entry_kind(entry) != 0 || ret_presenting)
             fail($sformatf("profile returns left unsent from entry %0d", ret_idx));
     endtask
 
@@ -704,11 +761,52 @@ module charente_ce_tb;
         send_slot(2);
         wait_slot_done(2, 90000);
         check_returns_done();
+        settle();
         apb_expect(NOISE, cfg[6]);
         apb_expect(SLOT_COUNT, 3);
         apb_expect(STATUS, 32'h4, 32'h107);
         if (done_flag[0][127])
             $display("FIGURE slot_cycles %0d", done_edge[0][127] - first_beat_edge[0]);
+    endtask
+
+    // The frames of a slot are moved by one cycle against prof_ready, so that returns can be placed at the
+    // leads that the first slot's phase rules out. The estimates are held back until the frames stop, and
+    // released one edge later on each further attempt until the frames come back on the other phase.
+    task automatic shifted_slot(int slot);
+        longint release_edge;
+        longint base;
+        int bin;
+        bit last_parity;
+        est_stall_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        est_mode = 1;
+        send_slot(slot);
+        wait (rxlast_known[slot]);
+        for (int attempt = 0; attempt < 3; attempt++) begin
+            wait_clk(2400);
+            if (attempt > 0 && cyc[0] == last_parity)
+                wait_clk(1);
+            last_parity = cyc[0];
+            est_mode = 0;
+            release_edge = cyc;
+            bin = 0;
+            forever begin
+                wait_bin_done(slot, bin);
+                if (done_edge[slot][bin] >= release_edge + 3 * T || !done_flag[slot][bin])
+                    break;
+                bin++;
+            end
+            base = done_edge[slot][bin] - NORM_DONE - EST_LAST - longint'(bin * T);
+            $display("slot %0d: frames resumed with bin %0d, %0s phase", slot, bin,
+                     ((base - anchor_base[0]) & 1) != 0 ? "other" : "same");
+            if (((base - anchor_base[0]) & 1) != 0 || attempt == 2) begin
+                anchor_base[slot] = base;
+                anchor_known[slot] = 1'b1;
+                break;
+            end
+            est_stall_until = 64'h7FFF_FFFF_FFFF_FFFF;
+            est_mode = 1;
+        end
+        wait_slot_done(slot);
     endtask
 
     task automatic run_latency();
@@ -718,8 +816,14 @@ module charente_ce_tb;
         start_common(slot_count[0], int'(cfg[2]));
         send_slot(0, 1'b1);
         wait_slot_done(0);
+        if (nslots > 1) begin
+            wait_idle();
+            prepare_slot(1);
+            shifted_slot(1);
+        end
         check_returns_done();
 
+        $display("%0d probe candidates left out for the phase of prof_ready", probes_skipped);
         if (lat_bins != 128)
             fail($sformatf("bin latency measured on %0d bins", lat_bins));
         else if (lat_min != lat_max)
@@ -802,6 +906,7 @@ module charente_ce_tb;
         rx_hold = 1'b0;
         send_slot(1, 1'b1);
         wait_slot_done(1);
+        settle();
         apb_expect(STATUS, 32'h4, 32'h107);
         apb_expect(SLOT_COUNT, 1);
         apb_expect(NOISE, 64);
@@ -1044,6 +1149,7 @@ module charente_ce_tb;
         send_junk(128, 128);
         send_slot(1, 1'b1);
         wait_slot_done(1);
+        settle();
         apb_expect(STATUS, 32'h104, 32'h107);
         apb_write(STATUS, 32'h100);
         apb_expect(STATUS, 32'h4, 32'h107);
@@ -1079,10 +1185,10 @@ module charente_ce_tb;
         $readmemh({base, "_rx.hex"}, rx_mem);
         $readmemh({base, "_exp0.hex"}, exp0);
         $readmemh({base, "_ret0.hex"}, ret0);
+        $readmemh({base, "_alt0.hex"}, alt0);
         if (cfg[3] != 0) begin
             $readmemh({base, "_exp1.hex"}, exp1);
             $readmemh({base, "_ret1.hex"}, ret1);
-            $readmemh({base, "_alt0.hex"}, alt0);
             $readmemh({base, "_alt1.hex"}, alt1);
         end
 
@@ -1102,9 +1208,11 @@ module charente_ce_tb;
         nslots = int'(cfg[0]);
         if (nslots < 1 || nslots > MAX_SLOTS)
             fail($sformatf("case file %s_cfg.hex gives %0d slots", test_name, nslots));
-        for (int s = 0; s < MAX_SLOTS; s++)
+        for (int s = 0; s < MAX_SLOTS; s++) begin
             slot_count[s] = int'(cfg[8 + s]);
-        timed_slot = cfg[4] == 32'hFFFF_FFFF ? -1 : int'(cfg[4]);
+            anchor_mode[s] = int'(cfg[12 + s]);
+        end
+        timed_slot = cfg[3] == 0 || cfg[4] == 32'hFFFF_FFFF ? -1 : int'(cfg[4]);
         if (timed_slot < 0) begin
             phase_known = 1'b1;
             phase = 0;
@@ -1118,14 +1226,15 @@ module charente_ce_tb;
                 logic [63:0] entry;
                 int id;
                 entry = p != 0 ? ret1[i] : ret0[i];
-                if (entry[63:60] == 4'd0)
+                if (entry_kind(entry) == 0)
                     break;
-                id = int'(entry[27:24]);
+                id = entry_probe(entry);
                 if (id != 0) begin
-                    probe_lead[p][id] = signed16(entry[47:32]);
-                    probe_slot[p][id] = int'(entry[59:56]);
-                    probe_bin[p][id] = int'(entry[22:16]);
-                    probe_of_bin[p][int'(entry[59:56])][int'(entry[22:16])] = id;
+                    probe_lead[p][id] = entry_delay(entry);
+                    probe_slot[p][id] = entry_slot(entry);
+                    probe_bin[p][id] = entry_bin(entry);
+                    if (cfg[3] != 0)
+                        probe_of_bin[p][entry_slot(entry)][entry_bin(entry)] = id;
                 end
             end
         end
