@@ -124,10 +124,11 @@ module apb_regs (
     reset_sync #(
         .ASYNC_ASSERT (1'b1)
     ) u_core_up (
-        .clk       (pclk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_up)
+        .clk        (pclk),
+        .rst_in_n   (rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n),
+        .rst_out_n  (core_up)
     );
 
     // bridge reset seen from pclk

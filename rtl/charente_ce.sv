@@ -140,9 +140,10 @@ module charente_ce #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_reset (
         .clk       (clk),
-        .rst_in_n  (rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_rst_n)
+        .rst_in_n   (rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n),
+        .rst_out_n  (core_rst_n)
     );
 
     // apb reset
@@ -150,9 +151,10 @@ module charente_ce #(
         .ASYNC_ASSERT (1'b1)
     ) u_apb_reset (
         .clk       (pclk),
-        .rst_in_n  (presetn),
-        .test_mode (test_mode),
-        .rst_out_n (prst_n)
+        .rst_in_n   (presetn),
+        .test_mode  (test_mode),
+        .test_rst_n (presetn),
+        .rst_out_n  (prst_n)
     );
 
     // bridge resets, either pin on both sides
@@ -160,20 +162,23 @@ module charente_ce #(
         .ASYNC_ASSERT (1'b1)
     ) u_pbridge_reset (
         .clk       (pclk),
-        .rst_in_n  (presetn & rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (pbridge_rst_n)
+        .rst_in_n   (presetn & rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (presetn & rst_n),
+        .rst_out_n  (pbridge_rst_n)
     );
 
     // The clk side takes presetn through the pclk-side bridge reset, which stays low for at least a pclk period
     // after any pulse on either pin, so a presetn pulse shorter than two clk cycles still clears the core's toggles.
+    // Test mode takes the pins alone, so that test_mode reaches this reset by one way only.
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_cbridge_reset (
-        .clk       (clk),
-        .rst_in_n  (rst_n & pbridge_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (cbridge_rst_n)
+        .clk        (clk),
+        .rst_in_n   (rst_n & pbridge_rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (rst_n & presetn),
+        .rst_out_n  (cbridge_rst_n)
     );
 
     // apb slave and registers

@@ -4,6 +4,7 @@ module reset_sync #(
     input  logic clk,
     input  logic rst_in_n,
     input  logic test_mode,
+    input  logic test_rst_n,
     output logic rst_out_n
 );
 
@@ -32,7 +33,7 @@ module reset_sync #(
         end
     endgenerate
 
-    // test mode takes the reset from the pin
-    assign rst_out_n = test_mode ? rst_in_n : stage2_q;
+    // test mode takes the reset from the pins
+    assign rst_out_n = test_mode ? test_rst_n : stage2_q;
 
 endmodule
