@@ -8,9 +8,9 @@ PYTHON ?= python3
 
 SOURCES ?= $(shell if [ -f design.json ]; then $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv 2>/dev/null; fi)
 SDC ?= constraints/func.sdc
-SDC_DIRS ?= constraints /opt/signoff
+SDC_DIRS ?= $(dir $(SDC)) /opt/signoff
 PARAMETERS ?=
-CONSTRAINT_FILES = $(SDC) $(wildcard constraints/*.sdc)
+CONSTRAINT_FILES = $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -42,25 +42,29 @@ $(STAMPS)/synth: FORCE
 $(SYNTH_OUT)/$(DESIGN).v: $(STAMPS)/synth
 	@test -n "$(SOURCES)" || { echo "synthesis: no RTL sources"; exit 1; }
 	@test -f $(SDC) || { echo "synthesis: no constraints $(SDC)"; exit 1; }
-	rm -rf $(SYNTH_OUT) && mkdir -p $(SYNTH_OUT) $(REPORTS)
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_OUT) SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(SDC) \
+	rm -rf $(SYNTH_OUT).new && mkdir -p $(SYNTH_OUT).new $(REPORTS)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_OUT).new SYNTH_SOURCES="$(SOURCES)" SYNTH_SDC=$(SDC) \
 	SYNTH_SDC_DIRS="$(SDC_DIRS)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
-	cp $(SDC) $(SYNTH_OUT)/$(DESIGN).sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_RUN) > $(SYNTH_OUT).new/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_OUT).new/synth.log; exit 1; }
+	rm -rf $(SYNTH_OUT) && mv $(SYNTH_OUT).new $(SYNTH_OUT)
 	$(PYTHON) flow/synth_report.py --cell-usage $(SYNTH_OUT)/cell_usage.txt --netlist $@ \
 	    --report $(REPORTS)/synth_area.txt --synchronizers $(SYNTH_OUT)/synchronizers.txt
 	@grep -E '^(cells|registers|area|worst slack|total negative)' $(SYNTH_OUT)/results.txt
 
-synth: $(SYNTH_OUT)/$(DESIGN).v
+# the constraints source their parts from their own folder, so the layout reads them where they stand
+$(SYNTH_OUT)/$(DESIGN).sdc: $(SYNTH_OUT)/$(DESIGN).v
+	echo 'source $(abspath $(SDC))' > $@
+
+synth: $(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/$(DESIGN).sdc
 
 # floorplan: outline, macros, pins, scan swap, power grid
 FLOORPLAN_OUT := $(BUILD)/floorplan
-FLOORPLAN_INPUTS = $(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/$(DESIGN).sdc $(SYNTH_OUT)/cell_usage.txt \
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/$(DESIGN).sdc $(CONSTRAINT_FILES) $(SYNTH_OUT)/cell_usage.txt \
     flow/config.mk flow/floorplan.py flow/place_macros.tcl flow/tracks.tcl flow/fastroute.tcl \
     flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
 
-$(STAMPS)/floorplan: $(SYNTH_OUT)/$(DESIGN).v FORCE
+$(STAMPS)/floorplan: $(SYNTH_OUT)/$(DESIGN).v $(SYNTH_OUT)/$(DESIGN).sdc FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
@@ -103,13 +107,32 @@ $(PLACE_OUT)/$(DESIGN).def: $(STAMPS)/place
 	TIMING_REPORT=$(REPORTS)/place_timing.txt LIB_FILES="$(PLACE_SLOW_LIBS)" \
 	$(ROUTER_RUN) flow/report_timing.tcl > $(PLACE_OUT)/timing.log 2>&1 \
 	    || { tail -30 $(PLACE_OUT)/timing.log; exit 1; }
-	@sed -n '1,/^Startpoint/p' $(REPORTS)/place_timing.txt | head -40
+	@sed -n '1,/^Startpoint/p' $(REPORTS)/place_timing.txt | head -30
 
 PLACE_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 place: $(PLACE_OUT)/$(DESIGN).def
+
+# clock tree, routing, final reports and GDS
+define layout_stage
+$$(STAMPS)/$(1): $(2) FORCE
+	$$(call stamp,$(2) $$(CONSTRAINT_FILES) flow/config.mk $(3))
+
+$(4): $$(STAMPS)/$(1)
+	$$(LAYOUT) $(5) > $$(BUILD)/$(1).log 2>&1 || { tail -30 $$(BUILD)/$(1).log; exit 1; }
+
+$(1): $(4)
+endef
+
+.PHONY: cts route final gds
+$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts.tcl,$(RESULTS)/4_cts.odb,do-cts))
+$(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,flow/global_route.tcl,$(RESULTS)/5_route.odb,do-route))
+$(eval $(call layout_stage,final,$(RESULTS)/5_route.odb,,$(RESULTS)/6_final.odb,do-finish))
+$(eval $(call layout_stage,gds,$(RESULTS)/6_final.odb,,$(RESULTS)/6_final.gds,do-gds))
+
+$(RESULTS)/3_place.odb: $(PLACE_OUT)/$(DESIGN).def
 
 # picture of the placed layout
 pictures: $(REPORTS)/placed.png

@@ -55,3 +55,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # clock tree: the library's fanout limit of 8 holds for the leaves too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
+export CONSTRAINTS_SDC ?= $(abspath $(FLOW_DIR)/../constraints/func.sdc)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
+
+# finishing: fill cells only, as decap cells break Metal1 rules
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

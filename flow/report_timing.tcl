@@ -13,6 +13,7 @@ puts $channel [format "worst setup slack %.3f ns" [sta::worst_slack -max]]
 puts $channel [format "total negative setup slack %.3f ns" [sta::total_negative_slack -max]]
 puts $channel [format "setup endpoints failing %d" [sta::endpoint_violation_count max]]
 close $channel
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 >> $report
 
 write_def $::env(DEF_FILE)
