@@ -1,10 +1,10 @@
-include = "signoff/charente_ce.limits.toml"
+include = ["signoff/charente_ce.limits.toml", "signoff/charente_ce.feed_points.toml"]
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/charente_ce/base/1_2_yosys.v"
-def = "build/flow/results/ihp-sg13g2/charente_ce/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/charente_ce/base/6_final.gds"
+synth = "build/flow/synth/charente_ce.v"
+def = "build/flow/orfs/results/ihp-sg13g2/charente_ce/base/6_final.def"
+gds = "build/flow/orfs/results/ihp-sg13g2/charente_ce/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -75,3 +75,8 @@ reason = "response held by the core from before the acknowledge toggles until th
 scheme = "synchroniser"
 from = ["u_apb.status_busy_q", "u_apb.status_ready_q", "u_apb.frame_error_q"]
 reason = "single-bit status levels for STATUS, each through its own two-stage synchronizer into pclk"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the interface ignores the two low address bits"
