@@ -1,13 +1,10 @@
-# usage: DEF=routed.def SPEF=slow.spef [RESULT=file] openroad -no_init -exit scripts/insertion_delay.tcl
-# (ODB=routed.odb in place of DEF for a database that OpenROAD wrote)
-
 proc fail {message} {
     puts "insertion_delay: FAIL: $message"
     exit 1
 }
 
 proc input {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set (DEF or ODB, and SPEF, name the routed layout)" }
     if {![file readable $::env($name)]} { fail "$name: cannot read $::env($name)" }
     return $::env($name)
 }
