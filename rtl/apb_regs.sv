@@ -42,6 +42,7 @@ module apb_regs (
     typedef enum logic [2:0] {
         P_IDLE,
         P_WAIT_BRIDGE,
+        P_SENT,
         P_REQUEST,
         P_CONFIRM,
         P_DONE
@@ -64,6 +65,9 @@ module apb_regs (
     logic        acknowledge_sync;
     logic        bridge_up;
     logic        core_up;
+    logic        core_up_q;
+    logic        bridge_up_q;
+    logic        acknowledged_q;
 
     logic        request_sync;
     logic        request_seen_q;
@@ -118,7 +122,7 @@ module apb_regs (
     end
 
     // status seen from pclk
-    assign status_word = {23'd0, frame_error_p, 5'd0, ready_p, busy_p, !core_up};
+    assign status_word = {23'd0, frame_error_p, 5'd0, ready_p, busy_p, !core_up_q};
 
     // core reset seen from pclk, asserted at once
     reset_sync #(
@@ -170,11 +174,20 @@ module apb_regs (
         .q     (frame_error_p)
     );
 
-    // A bridge reset clears the request and acknowledge toggles together, so they can compare equal although the
-    // core never acknowledged. Every such reset holds bridge_up low from the edge at which it first clears a
-    // toggle until at least two edges after it ends, however short the reset pulse. A completion seen at edge E is
-    // therefore reported only at E+1, and only if bridge_up is still high there; a reset that made the toggles
-    // equal at E shows as bridge_up low at E+1, and the access ends with pslverr.
+    // A bridge reset asserts at any time, so the toggles, bridge_up and core_up can change close to a pclk edge.
+    // The state machine sees them only through these flip-flops, which have a cycle to settle, and no decision
+    // rests on a single sample taken at the moment of a reset.
+    always_ff @(posedge pclk) begin
+        core_up_q <= core_up;
+        bridge_up_q <= bridge_up;
+        acknowledged_q <= acknowledge_sync == request_q;
+    end
+
+    // A bridge reset clears both toggles, so they can compare equal although the core never acknowledged. It also
+    // holds bridge_up low from before the first edge that samples the cleared toggles until at least two edges
+    // after the reset ends, however short the pulse. An equality sampled into acknowledged_q at edge E moves the
+    // machine to P_CONFIRM at E+1, and the access is reported good at E+2 only if bridge_up_q, sampled at E+1,
+    // is high; after such a reset it is low there, and the access ends with pslverr.
     always_ff @(posedge pclk or negedge prst_n) begin
         if (!prst_n) begin
             apb_state <= P_IDLE;
@@ -192,35 +205,40 @@ module apb_regs (
                             pready <= 1'b1;
                             pslverr <= apb_index != INDEX_STATUS;
                             prdata <= status_word;
-                        end else if (!core_up) begin
+                        end else if (!core_up_q) begin
                             apb_state <= P_DONE;
                             pready <= 1'b1;
                             pslverr <= 1'b1;
-                        end else if (!bridge_up) begin
+                        end else if (!bridge_up_q) begin
                             apb_state <= P_WAIT_BRIDGE;
                         end else begin
-                            apb_state <= P_REQUEST;
+                            apb_state <= P_SENT;
                         end
                     end
                 end
 
                 // first access after an apb reset waits for the bridge
                 P_WAIT_BRIDGE: begin
-                    if (!core_up) begin
+                    if (!core_up_q) begin
                         apb_state <= P_DONE;
                         pready <= 1'b1;
                         pslverr <= 1'b1;
-                    end else if (bridge_up) begin
-                        apb_state <= P_REQUEST;
+                    end else if (bridge_up_q) begin
+                        apb_state <= P_SENT;
                     end
                 end
 
+                // acknowledged_q still holds the comparison from before the toggle
+                P_SENT: begin
+                    apb_state <= P_REQUEST;
+                end
+
                 P_REQUEST: begin
-                    if (!bridge_up) begin
+                    if (!bridge_up_q) begin
                         apb_state <= P_DONE;
                         pready <= 1'b1;
                         pslverr <= 1'b1;
-                    end else if (acknowledge_sync == request_q) begin
+                    end else if (acknowledged_q) begin
                         apb_state <= P_CONFIRM;
                     end
                 end
@@ -228,7 +246,7 @@ module apb_regs (
                 P_CONFIRM: begin
                     apb_state <= P_DONE;
                     pready <= 1'b1;
-                    if (!bridge_up) begin
+                    if (!bridge_up_q) begin
                         pslverr <= 1'b1;
                     end else begin
                         pslverr <= response_error_q;
@@ -252,8 +270,8 @@ module apb_regs (
     end
 
     // request toggle
-    assign issue = ((apb_state == P_IDLE) && psel && needs_core && core_up && bridge_up)
-                || ((apb_state == P_WAIT_BRIDGE) && core_up && bridge_up);
+    assign issue = ((apb_state == P_IDLE) && psel && needs_core && core_up_q && bridge_up_q)
+                || ((apb_state == P_WAIT_BRIDGE) && core_up_q && bridge_up_q);
 
     always_ff @(posedge pclk or negedge pbridge_rst_n) begin
         if (!pbridge_rst_n) begin
