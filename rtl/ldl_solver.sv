@@ -22,8 +22,8 @@ module ldl_solver #(
 
     // cycles a bin holds the solver, from solv_start to the next possible solv_start
     // Three lanes cannot reach the frame of 120 cycles, because the column chain and the back substitution
-    // alone take 151 cycles at lane and reciprocal depths of 4.
-    localparam int INTERVAL = (LANES == 2) ? 170 : 151;
+    // alone take 153 cycles at lane and reciprocal depths of 4.
+    localparam int INTERVAL = (LANES == 2) ? 170 : 153;
 
     // op word
     localparam int OP_WIDTH = 40;
@@ -51,16 +51,8 @@ module ldl_solver #(
         return {2'd0, 5'(row * (row - 1) / 2 + column)};
     endfunction
 
-    function automatic logic [6:0] from_column(input int row);
-        return {2'd1, 5'(row)};
-    endfunction
-
     function automatic logic [6:0] from_v(input int antenna, input int row);
         return {2'd2, 5'(antenna * 8 + row)};
-    endfunction
-
-    function automatic logic [6:0] from_b(input int antenna);
-        return {2'd3, 5'(2 + antenna)};
     endfunction
 
     function automatic logic [6:0] from_ym(input int column);
@@ -78,10 +70,6 @@ module ldl_solver #(
 
     function automatic logic [6:0] init_b(input int antenna, input int row);
         return {2'd2, 5'(antenna * 8 + row)};
-    endfunction
-
-    function automatic logic [6:0] init_v(input int antenna, input int row);
-        return {2'd3, 5'(antenna * 8 + row)};
     endfunction
 
     // result destinations
@@ -132,268 +120,268 @@ module ldl_solver #(
         entry = '0;
         if (LANES == 2) begin
             case ({2'(lane), step})
-                {2'd0, 8'd4}: entry = op_scale(from_column(1), NO_SOURCE, 0, to_l(1, 0), PIVOT);
-                {2'd0, 8'd5}: entry = op_scale(from_column(3), NO_SOURCE, 0, to_l(3, 0), PIVOT);
-                {2'd0, 8'd6}: entry = op_scale(from_column(5), NO_SOURCE, 0, to_l(5, 0), PIVOT);
+                {2'd0, 8'd4}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
+                {2'd0, 8'd5}: entry = op_scale(from_l(6, 0), from_ym(0), 0, to_l(6, 0), NONE);
+                {2'd0, 8'd6}: entry = op_scale(from_l(3, 0), from_ym(0), 0, to_l(3, 0), NONE);
                 {2'd0, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd0, 8'd8}: entry = op_scale(from_column(7), NO_SOURCE, 0, to_l(7, 0), PIVOT);
-                {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
-                {2'd0, 8'd10}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
-                {2'd0, 8'd11}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
-                {2'd0, 8'd12}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
-                {2'd0, 8'd13}: entry = op_scale(from_b(1), NO_SOURCE, 0, to_v(1, 0), PIVOT);
-                {2'd0, 8'd16}: entry = op_scale(from_l(3, 1), NO_SOURCE, 0, to_l(3, 1), PIVOT);
-                {2'd0, 8'd17}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd18}: entry = op_scale(from_l(5, 1), NO_SOURCE, 0, to_l(5, 1), PIVOT);
-                {2'd0, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, NO_DEST, SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd0, 8'd20}: entry = op_scale(from_l(7, 1), NO_SOURCE, 0, to_l(7, 1), PIVOT);
-                {2'd0, 8'd21}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST);
-                {2'd0, 8'd22}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST);
-                {2'd0, 8'd23}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST);
-                {2'd0, 8'd24}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST);
-                {2'd0, 8'd25}: entry = op_forward(from_l(2, 0), from_b(0), 0, init_b(0, 2), NO_DEST, FIRST);
-                {2'd0, 8'd26}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd0, 8'd28}: entry = op_scale(from_l(3, 2), NO_SOURCE, 0, to_l(3, 2), PIVOT);
-                {2'd0, 8'd29}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST);
-                {2'd0, 8'd30}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd31}: entry = op_factor(NO_SOURCE, NO_SOURCE, 2, NO_INIT, to_d(3), LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd0, 8'd32}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, init_off(4, 3), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd33}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd34}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd35}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST | SLOT1);
-                {2'd0, 8'd36}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd37}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd38}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
-                {2'd0, 8'd39}: entry = op_forward(from_l(3, 0), from_b(1), 0, init_b(1, 3), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd40}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(4, 3), PIVOT);
-                {2'd0, 8'd41}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd42}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST | SLOT1);
-                {2'd0, 8'd43}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | A_DIRECT | B_DIRECT);
-                {2'd0, 8'd44}: entry = op_scale(from_l(6, 3), NO_SOURCE, 0, to_l(6, 3), PIVOT);
-                {2'd0, 8'd45}: entry = op_scale(from_l(7, 3), NO_SOURCE, 0, to_l(7, 3), PIVOT);
-                {2'd0, 8'd46}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
-                {2'd0, 8'd47}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd48}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd49}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
-                {2'd0, 8'd50}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST);
-                {2'd0, 8'd51}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd52}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd53}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST);
-                {2'd0, 8'd54}: entry = op_forward(from_l(4, 0), from_b(1), 0, init_b(1, 4), NO_DEST, FIRST);
-                {2'd0, 8'd55}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, init_diag(6), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd56}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd57}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd58}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd59}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd60}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd61}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd62}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
-                {2'd0, 8'd63}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
+                {2'd0, 8'd8}: entry = op_factor(NO_SOURCE, OWN_SCALED, 0, init_off(6, 1), to_l(6, 1), FIRST | LAST | A_DIRECT);
+                {2'd0, 8'd9}: entry = op_factor(NO_SOURCE, from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST | A_DIRECT);
+                {2'd0, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
+                {2'd0, 8'd11}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
+                {2'd0, 8'd12}: entry = op_factor(from_l(4, 0), from_l(1, 0), 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
+                {2'd0, 8'd16}: entry = op_scale(from_l(5, 1), NO_SOURCE, 0, to_l(5, 1), PIVOT);
+                {2'd0, 8'd17}: entry = op_scale(OWN_ACC, from_ym(1), 1, to_l(4, 1), NONE);
+                {2'd0, 8'd18}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, init_b(0, 2), NO_DEST, FIRST);
+                {2'd0, 8'd19}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd20}: entry = op_scale(from_l(3, 1), from_ym(1), 1, to_l(3, 1), NONE);
+                {2'd0, 8'd22}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd0, 8'd23}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
+                {2'd0, 8'd24}: entry = op_factor(OWN_SCALED, from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
+                {2'd0, 8'd25}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST | SLOT1);
+                {2'd0, 8'd26}: entry = op_forward(from_l(2, 0), from_v(1, 0), 0, init_b(1, 2), NO_DEST, FIRST);
+                {2'd0, 8'd27}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd0, 8'd29}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(3, 2), PIVOT);
+                {2'd0, 8'd30}: entry = op_scale(OWN_ACC, from_ym(2), 2, to_l(4, 2), NONE);
+                {2'd0, 8'd31}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
+                {2'd0, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd33}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, init_off(4, 3), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
+                {2'd0, 8'd35}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
+                {2'd0, 8'd36}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd37}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd38}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, NO_INIT, to_l(6, 3), LAST);
+                {2'd0, 8'd39}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST | SLOT1);
+                {2'd0, 8'd40}: entry = op_forward(from_l(3, 0), from_v(1, 0), 0, init_b(1, 3), NO_DEST, FIRST);
+                {2'd0, 8'd41}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd42}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd0, 8'd44}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, init_diag(5), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd45}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd46}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd47}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
+                {2'd0, 8'd48}: entry = op_factor(from_l(5, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd49}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd50}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd51}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
+                {2'd0, 8'd52}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
+                {2'd0, 8'd53}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd54}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd55}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
+                {2'd0, 8'd56}: entry = op_forward(from_l(4, 0), from_v(1, 0), 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd0, 8'd57}: entry = op_scale(from_l(7, 4), NO_SOURCE, 0, to_l(7, 4), PIVOT);
+                {2'd0, 8'd58}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd59}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd60}: entry = op_scale(OWN_ACC, from_ym(4), 4, to_l(5, 4), NONE);
+                {2'd0, 8'd61}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd0, 8'd62}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
+                {2'd0, 8'd63}: entry = op_factor(NO_SOURCE, NO_SOURCE, 4, NO_INIT, to_d(5), LAST | SLOT1 | A_DIRECT | B_DIRECT);
                 {2'd0, 8'd64}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd65}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd66}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd67}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, NO_INIT, to_l(7, 5), LAST);
-                {2'd0, 8'd68}: entry = op_scale(from_l(6, 5), NO_SOURCE, 0, to_l(6, 5), PIVOT);
-                {2'd0, 8'd69}: entry = op_forward(from_l(6, 0), from_b(0), 0, init_b(0, 6), NO_DEST, FIRST);
-                {2'd0, 8'd70}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd71}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd68}: entry = op_forward(from_l(5, 0), from_v(0, 0), 0, init_b(0, 5), NO_DEST, FIRST);
+                {2'd0, 8'd69}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd70}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd71}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd72}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(7, 5), PIVOT);
-                {2'd0, 8'd73}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd74}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd75}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd76}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd77}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd78}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST | SLOT1);
-                {2'd0, 8'd79}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd80}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd81}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd82}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
-                {2'd0, 8'd85}: entry = op_forward(from_l(7, 0), from_b(0), 0, init_b(0, 7), NO_DEST, FIRST);
-                {2'd0, 8'd86}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd87}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd88}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd89}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd90}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd91}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
-                {2'd0, 8'd92}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
-                {2'd0, 8'd93}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
-                {2'd0, 8'd94}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
-                {2'd0, 8'd95}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
-                {2'd0, 8'd96}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(0, 7), PIVOT);
-                {2'd0, 8'd97}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
-                {2'd0, 8'd98}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
-                {2'd0, 8'd99}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
-                {2'd0, 8'd104}: entry = op_back(from_l(7, 6), from_v(0, 7), 0, init_v(0, 6), to_v(0, 6), FIRST | LAST);
-                {2'd0, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(0, 5), NO_DEST, FIRST);
-                {2'd0, 8'd110}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
-                {2'd0, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(0, 4), NO_DEST, FIRST);
-                {2'd0, 8'd116}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd117}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
-                {2'd0, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(0, 3), NO_DEST, FIRST);
-                {2'd0, 8'd123}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd124}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd125}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
-                {2'd0, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(0, 2), NO_DEST, FIRST);
-                {2'd0, 8'd131}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd132}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd133}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd134}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd0, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(0, 1), NO_DEST, FIRST);
-                {2'd0, 8'd140}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd141}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd142}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd143}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd144}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
-                {2'd0, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(0, 0), NO_DEST, FIRST);
-                {2'd0, 8'd150}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd151}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd152}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd153}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd154}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd155}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
-                {2'd1, 8'd4}: entry = op_scale(from_column(2), NO_SOURCE, 0, to_l(2, 0), PIVOT);
-                {2'd1, 8'd5}: entry = op_scale(from_column(4), NO_SOURCE, 0, to_l(4, 0), PIVOT);
-                {2'd1, 8'd6}: entry = op_scale(from_column(6), NO_SOURCE, 0, to_l(6, 0), PIVOT);
-                {2'd1, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd1, 8'd8}: entry = op_scale(from_b(0), NO_SOURCE, 0, to_v(0, 0), PIVOT);
-                {2'd1, 8'd9}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
-                {2'd1, 8'd10}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
-                {2'd1, 8'd11}: entry = op_forward(from_l(1, 0), from_b(0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
-                {2'd1, 8'd12}: entry = op_forward(from_l(1, 0), from_b(1), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
-                {2'd1, 8'd16}: entry = op_scale(from_l(2, 1), NO_SOURCE, 0, to_l(2, 1), PIVOT);
-                {2'd1, 8'd17}: entry = op_scale(from_l(4, 1), NO_SOURCE, 0, to_l(4, 1), PIVOT);
-                {2'd1, 8'd18}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
-                {2'd1, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd1, 8'd20}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
-                {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
-                {2'd1, 8'd22}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
-                {2'd1, 8'd23}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
-                {2'd1, 8'd24}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST);
-                {2'd1, 8'd25}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST);
-                {2'd1, 8'd26}: entry = op_forward(from_l(2, 0), from_b(1), 0, init_b(1, 2), NO_DEST, FIRST);
-                {2'd1, 8'd27}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
-                {2'd1, 8'd28}: entry = op_scale(from_l(4, 2), NO_SOURCE, 0, to_l(4, 2), PIVOT);
-                {2'd1, 8'd29}: entry = op_scale(from_l(5, 2), NO_SOURCE, 0, to_l(5, 2), PIVOT);
-                {2'd1, 8'd30}: entry = op_scale(from_l(6, 2), NO_SOURCE, 0, to_l(6, 2), PIVOT);
-                {2'd1, 8'd31}: entry = op_scale(from_l(7, 2), NO_SOURCE, 0, to_l(7, 2), PIVOT);
-                {2'd1, 8'd32}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
-                {2'd1, 8'd33}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
-                {2'd1, 8'd35}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
-                {2'd1, 8'd36}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd37}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, NO_INIT, to_l(6, 3), LAST);
-                {2'd1, 8'd38}: entry = op_forward(from_l(3, 0), from_b(0), 0, init_b(0, 3), NO_DEST, FIRST);
-                {2'd1, 8'd39}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd40}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
-                {2'd1, 8'd41}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, init_diag(5), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd42}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd43}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd44}: entry = op_factor(OWN_SCALED, OWN_SCALED, 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd45}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST);
-                {2'd1, 8'd46}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
-                {2'd1, 8'd47}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd48}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd49}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
-                {2'd1, 8'd50}: entry = op_forward(from_l(4, 0), from_b(0), 0, init_b(0, 4), NO_DEST, FIRST);
-                {2'd1, 8'd51}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd52}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd53}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
-                {2'd1, 8'd54}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(6, 4), PIVOT);
-                {2'd1, 8'd55}: entry = op_scale(from_l(5, 4), NO_SOURCE, 0, to_l(5, 4), PIVOT);
-                {2'd1, 8'd56}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
-                {2'd1, 8'd57}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd58}: entry = op_factor(NO_SOURCE, NO_SOURCE, 4, NO_INIT, to_d(5), LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd1, 8'd59}: entry = op_scale(from_l(7, 4), NO_SOURCE, 0, to_l(7, 4), PIVOT);
-                {2'd1, 8'd60}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd61}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd62}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
-                {2'd1, 8'd63}: entry = op_forward(from_l(5, 0), from_b(0), 0, init_b(0, 5), NO_DEST, FIRST);
-                {2'd1, 8'd64}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd65}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd66}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd67}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
-                {2'd1, 8'd68}: entry = op_forward(from_l(5, 0), from_b(1), 0, init_b(1, 5), NO_DEST, FIRST);
+                {2'd0, 8'd73}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd74}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd75}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd76}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd77}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd78}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd79}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd0, 8'd80}: entry = op_forward(from_l(6, 0), from_v(1, 0), 0, init_b(1, 6), NO_DEST, FIRST);
+                {2'd0, 8'd81}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd82}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd83}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd84}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd85}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
+                {2'd0, 8'd86}: entry = op_forward(from_l(7, 0), from_v(1, 0), 0, init_b(1, 7), NO_DEST, FIRST);
+                {2'd0, 8'd87}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd88}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd89}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd90}: entry = op_factor(from_l(7, 6), from_l(7, 6), 6, NO_INIT, to_d(7), LAST | SLOT1);
+                {2'd0, 8'd91}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd92}: entry = op_scale(from_v(0, 0), from_ym(0), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd93}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd94}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
+                {2'd0, 8'd96}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
+                {2'd0, 8'd97}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
+                {2'd0, 8'd98}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
+                {2'd0, 8'd99}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(1, 7), PIVOT);
+                {2'd0, 8'd100}: entry = op_scale(from_v(1, 6), from_ym(6), 6, to_v(1, 6), NONE);
+                {2'd0, 8'd101}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
+                {2'd0, 8'd102}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
+                {2'd0, 8'd103}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
+                {2'd0, 8'd105}: entry = op_back(from_l(7, 6), from_v(1, 7), 0, init_b(1, 6), to_v(1, 6), FIRST | LAST);
+                {2'd0, 8'd110}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(1, 5), NO_DEST, FIRST);
+                {2'd0, 8'd111}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd0, 8'd116}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd0, 8'd117}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd118}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd0, 8'd123}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(1, 3), NO_DEST, FIRST);
+                {2'd0, 8'd124}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd125}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd126}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd0, 8'd131}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(1, 2), NO_DEST, FIRST);
+                {2'd0, 8'd132}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd133}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd134}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd135}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd0, 8'd140}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(1, 1), NO_DEST, FIRST);
+                {2'd0, 8'd141}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd142}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd143}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd144}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd145}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
+                {2'd0, 8'd150}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(1, 0), NO_DEST, FIRST);
+                {2'd0, 8'd151}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd152}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd153}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd154}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd155}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd156}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                {2'd1, 8'd4}: entry = op_scale(from_l(7, 0), NO_SOURCE, 0, to_l(7, 0), PIVOT);
+                {2'd1, 8'd5}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
+                {2'd1, 8'd6}: entry = op_scale(from_l(2, 0), from_ym(0), 0, to_l(2, 0), NONE);
+                {2'd1, 8'd7}: entry = op_scale(from_l(5, 0), from_ym(0), 0, to_l(5, 0), NONE);
+                {2'd1, 8'd9}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd10}: entry = op_factor(NO_SOURCE, from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST | A_DIRECT);
+                {2'd1, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
+                {2'd1, 8'd12}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
+                {2'd1, 8'd16}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
+                {2'd1, 8'd17}: entry = op_scale(from_l(2, 1), from_ym(1), 1, to_l(2, 1), NONE);
+                {2'd1, 8'd18}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST);
+                {2'd1, 8'd19}: entry = op_scale(from_l(7, 1), from_ym(1), 1, to_l(7, 1), NONE);
+                {2'd1, 8'd20}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd21}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd22}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST);
+                {2'd1, 8'd23}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
+                {2'd1, 8'd24}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
+                {2'd1, 8'd25}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd26}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST);
+                {2'd1, 8'd27}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST);
+                {2'd1, 8'd29}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(5, 2), PIVOT);
+                {2'd1, 8'd30}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST);
+                {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd32}: entry = op_scale(OWN_ACC, from_ym(2), 2, to_l(7, 2), NONE);
+                {2'd1, 8'd33}: entry = op_scale(from_l(6, 2), from_ym(2), 2, to_l(6, 2), NONE);
+                {2'd1, 8'd34}: entry = op_factor(from_l(3, 2), from_l(3, 2), 2, NO_INIT, to_d(3), LAST | SLOT1);
+                {2'd1, 8'd35}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd36}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd37}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd38}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST | SLOT1);
+                {2'd1, 8'd39}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd40}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd41}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
+                {2'd1, 8'd43}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
+                {2'd1, 8'd44}: entry = op_scale(from_l(6, 3), from_ym(3), 3, to_l(6, 3), NONE);
+                {2'd1, 8'd45}: entry = op_scale(from_l(4, 3), from_ym(3), 3, to_l(4, 3), NONE);
+                {2'd1, 8'd46}: entry = op_scale(OWN_ACC, from_ym(3), 3, to_l(7, 3), NONE);
+                {2'd1, 8'd47}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd48}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd49}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd50}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd51}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST | SLOT1);
+                {2'd1, 8'd52}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, init_b(0, 4), NO_DEST, FIRST);
+                {2'd1, 8'd53}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd54}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd55}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd1, 8'd57}: entry = op_scale(from_l(6, 4), NO_SOURCE, 0, to_l(6, 4), PIVOT);
+                {2'd1, 8'd58}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, init_diag(6), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd59}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd60}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd61}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd62}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd1, 8'd63}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
+                {2'd1, 8'd64}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd65}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd66}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd67}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
+                {2'd1, 8'd68}: entry = op_forward(from_l(5, 0), from_v(1, 0), 0, init_b(1, 5), NO_DEST, FIRST);
                 {2'd1, 8'd69}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd70}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd71}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd72}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd73}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd74}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd75}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd76}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd77}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd78}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd1, 8'd79}: entry = op_forward(from_l(6, 0), from_b(1), 0, init_b(1, 6), NO_DEST, FIRST);
-                {2'd1, 8'd80}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd81}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd82}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd83}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd84}: entry = op_scale(from_l(7, 6), NO_SOURCE, 0, to_l(7, 6), PIVOT);
-                {2'd1, 8'd85}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
-                {2'd1, 8'd86}: entry = op_forward(from_l(7, 0), from_b(1), 0, init_b(1, 7), NO_DEST, FIRST);
-                {2'd1, 8'd87}: entry = op_factor(NO_SOURCE, NO_SOURCE, 6, NO_INIT, to_d(7), LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd1, 8'd88}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd89}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd90}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd91}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd92}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd93}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
-                {2'd1, 8'd94}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
-                {2'd1, 8'd95}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
-                {2'd1, 8'd96}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
-                {2'd1, 8'd97}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
-                {2'd1, 8'd98}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(1, 7), PIVOT);
-                {2'd1, 8'd99}: entry = op_scale(from_v(1, 6), from_ym(6), 6, to_v(1, 6), NONE);
-                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), from_v(1, 7), 0, init_v(1, 6), to_v(1, 6), FIRST | LAST);
-                {2'd1, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(1, 5), NO_DEST, FIRST);
-                {2'd1, 8'd110}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd1, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(1, 4), NO_DEST, FIRST);
-                {2'd1, 8'd116}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd117}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
-                {2'd1, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(1, 3), NO_DEST, FIRST);
-                {2'd1, 8'd123}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd124}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd125}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
-                {2'd1, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(1, 2), NO_DEST, FIRST);
-                {2'd1, 8'd131}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd132}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd133}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd134}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
-                {2'd1, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(1, 1), NO_DEST, FIRST);
-                {2'd1, 8'd140}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd141}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd142}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd143}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd144}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
-                {2'd1, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(1, 0), NO_DEST, FIRST);
-                {2'd1, 8'd150}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd151}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd152}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd153}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd154}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd155}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                {2'd1, 8'd72}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(6, 5), PIVOT);
+                {2'd1, 8'd73}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd1, 8'd74}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
+                {2'd1, 8'd75}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd76}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd77}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd78}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd79}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd80}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST);
+                {2'd1, 8'd81}: entry = op_forward(from_l(6, 0), from_v(0, 0), 0, init_b(0, 6), NO_DEST, FIRST);
+                {2'd1, 8'd82}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd83}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd84}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd85}: entry = op_scale(OWN_ACC, from_ym(6), 6, to_l(7, 6), NONE);
+                {2'd1, 8'd86}: entry = op_scale(from_v(1, 0), from_ym(0), 0, to_v(1, 0), NONE);
+                {2'd1, 8'd87}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd88}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
+                {2'd1, 8'd89}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
+                {2'd1, 8'd90}: entry = op_forward(from_l(7, 0), from_v(0, 0), 0, init_b(0, 7), NO_DEST, FIRST);
+                {2'd1, 8'd91}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd92}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd93}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd94}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd95}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd96}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
+                {2'd1, 8'd98}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
+                {2'd1, 8'd99}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
+                {2'd1, 8'd100}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
+                {2'd1, 8'd101}: entry = op_scale(OWN_ACC, from_ym(7), 7, to_v(0, 7), NONE);
+                {2'd1, 8'd102}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
+                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST | B_DIRECT);
+                {2'd1, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(0, 5), NO_DEST, FIRST);
+                {2'd1, 8'd110}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd1, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(0, 4), NO_DEST, FIRST);
+                {2'd1, 8'd116}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd117}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd1, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(0, 3), NO_DEST, FIRST);
+                {2'd1, 8'd123}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd124}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd125}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
+                {2'd1, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(0, 2), NO_DEST, FIRST);
+                {2'd1, 8'd131}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd132}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd133}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd134}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd1, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(0, 1), NO_DEST, FIRST);
+                {2'd1, 8'd140}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd141}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd142}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd143}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd144}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
+                {2'd1, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(0, 0), NO_DEST, FIRST);
+                {2'd1, 8'd150}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd151}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd152}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd153}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd154}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd155}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
                 default: entry = '0;
             endcase
         end else begin
             case ({2'(lane), step})
-                {2'd0, 8'd4}: entry = op_scale(from_column(1), NO_SOURCE, 0, to_l(1, 0), PIVOT);
-                {2'd0, 8'd5}: entry = op_scale(from_column(4), NO_SOURCE, 0, to_l(4, 0), PIVOT);
-                {2'd0, 8'd6}: entry = op_scale(from_column(7), NO_SOURCE, 0, to_l(7, 0), PIVOT);
+                {2'd0, 8'd4}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
+                {2'd0, 8'd5}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
+                {2'd0, 8'd6}: entry = op_scale(from_l(7, 0), from_ym(0), 0, to_l(7, 0), NONE);
                 {2'd0, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1 | A_DIRECT | B_DIRECT);
                 {2'd0, 8'd8}: entry = op_factor(NO_SOURCE, OWN_SCALED, 0, init_off(4, 1), to_l(4, 1), FIRST | LAST | A_DIRECT);
                 {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
                 {2'd0, 8'd10}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
                 {2'd0, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
                 {2'd0, 8'd16}: entry = op_scale(from_l(3, 1), NO_SOURCE, 0, to_l(3, 1), PIVOT);
-                {2'd0, 8'd17}: entry = op_scale(from_l(4, 1), NO_SOURCE, 0, to_l(4, 1), PIVOT);
-                {2'd0, 8'd18}: entry = op_scale(from_l(7, 1), NO_SOURCE, 0, to_l(7, 1), PIVOT);
+                {2'd0, 8'd17}: entry = op_scale(from_l(4, 1), from_ym(1), 1, to_l(4, 1), NONE);
+                {2'd0, 8'd18}: entry = op_scale(from_l(7, 1), from_ym(1), 1, to_l(7, 1), NONE);
                 {2'd0, 8'd19}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
                 {2'd0, 8'd20}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST | SLOT1);
                 {2'd0, 8'd22}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
                 {2'd0, 8'd23}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST | SLOT1);
                 {2'd0, 8'd28}: entry = op_scale(from_l(4, 2), NO_SOURCE, 0, to_l(4, 2), PIVOT);
-                {2'd0, 8'd29}: entry = op_scale(from_l(5, 2), NO_SOURCE, 0, to_l(5, 2), PIVOT);
-                {2'd0, 8'd30}: entry = op_scale(from_l(7, 2), NO_SOURCE, 0, to_l(7, 2), PIVOT);
+                {2'd0, 8'd29}: entry = op_scale(from_l(5, 2), from_ym(2), 2, to_l(5, 2), NONE);
+                {2'd0, 8'd30}: entry = op_scale(from_l(7, 2), from_ym(2), 2, to_l(7, 2), NONE);
                 {2'd0, 8'd31}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
                 {2'd0, 8'd32}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd33}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
@@ -401,87 +389,91 @@ module ldl_solver #(
                 {2'd0, 8'd35}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
                 {2'd0, 8'd36}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
                 {2'd0, 8'd40}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
-                {2'd0, 8'd41}: entry = op_scale(from_l(6, 3), NO_SOURCE, 0, to_l(6, 3), PIVOT);
-                {2'd0, 8'd42}: entry = op_scale(from_l(7, 3), NO_SOURCE, 0, to_l(7, 3), PIVOT);
+                {2'd0, 8'd41}: entry = op_scale(from_l(6, 3), from_ym(3), 3, to_l(6, 3), NONE);
+                {2'd0, 8'd42}: entry = op_scale(from_l(7, 3), from_ym(3), 3, to_l(7, 3), NONE);
                 {2'd0, 8'd43}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
                 {2'd0, 8'd44}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd45}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd46}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
-                {2'd0, 8'd47}: entry = op_forward(from_l(4, 0), from_b(1), 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd0, 8'd47}: entry = op_forward(from_l(4, 0), from_v(1, 0), 0, init_b(1, 4), NO_DEST, FIRST);
                 {2'd0, 8'd48}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd49}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd50}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
                 {2'd0, 8'd52}: entry = op_scale(from_l(6, 4), NO_SOURCE, 0, to_l(6, 4), PIVOT);
-                {2'd0, 8'd53}: entry = op_scale(from_l(7, 4), NO_SOURCE, 0, to_l(7, 4), PIVOT);
+                {2'd0, 8'd53}: entry = op_scale(from_l(7, 4), from_ym(4), 4, to_l(7, 4), NONE);
                 {2'd0, 8'd54}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
                 {2'd0, 8'd55}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd56}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd57}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd58}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, NO_INIT, to_l(7, 5), LAST);
-                {2'd0, 8'd59}: entry = op_forward(from_l(5, 0), from_b(1), 0, init_b(1, 5), NO_DEST, FIRST);
+                {2'd0, 8'd59}: entry = op_forward(from_l(5, 0), from_v(1, 0), 0, init_b(1, 5), NO_DEST, FIRST);
                 {2'd0, 8'd60}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd61}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd62}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd63}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd0, 8'd64}: entry = op_scale(from_l(7, 5), NO_SOURCE, 0, to_l(7, 5), PIVOT);
-                {2'd0, 8'd65}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
-                {2'd0, 8'd66}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd67}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd68}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd69}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd70}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST);
-                {2'd0, 8'd77}: entry = op_forward(from_l(7, 0), from_b(0), 0, init_b(0, 7), NO_DEST, FIRST);
-                {2'd0, 8'd78}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd79}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd80}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd81}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd82}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd83}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
-                {2'd0, 8'd84}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
-                {2'd0, 8'd85}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
-                {2'd0, 8'd86}: entry = op_scale(from_v(1, 6), NO_SOURCE, 0, to_v(1, 6), PIVOT);
-                {2'd0, 8'd88}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(0, 7), PIVOT);
-                {2'd0, 8'd91}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_v(0, 6), to_v(0, 6), FIRST | LAST | B_DIRECT);
-                {2'd0, 8'd96}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(0, 5), NO_DEST, FIRST);
-                {2'd0, 8'd97}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
-                {2'd0, 8'd102}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(0, 4), NO_DEST, FIRST);
-                {2'd0, 8'd103}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd104}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
-                {2'd0, 8'd109}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(0, 3), NO_DEST, FIRST);
-                {2'd0, 8'd110}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd111}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd112}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
-                {2'd0, 8'd117}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(0, 2), NO_DEST, FIRST);
-                {2'd0, 8'd118}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd119}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd120}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd121}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd0, 8'd126}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(0, 1), NO_DEST, FIRST);
-                {2'd0, 8'd127}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd128}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd129}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd130}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd131}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
-                {2'd0, 8'd136}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(0, 0), NO_DEST, FIRST);
-                {2'd0, 8'd137}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd138}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd139}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd140}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd141}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd142}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
-                {2'd1, 8'd4}: entry = op_scale(from_column(2), NO_SOURCE, 0, to_l(2, 0), PIVOT);
-                {2'd1, 8'd5}: entry = op_scale(from_column(5), NO_SOURCE, 0, to_l(5, 0), PIVOT);
-                {2'd1, 8'd6}: entry = op_scale(from_b(0), NO_SOURCE, 0, to_v(0, 0), PIVOT);
+                {2'd0, 8'd65}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd66}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd67}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd68}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd69}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd70}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
+                {2'd0, 8'd71}: entry = op_forward(from_l(6, 0), from_v(1, 0), 0, init_b(1, 6), NO_DEST, FIRST);
+                {2'd0, 8'd72}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd73}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd74}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd75}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd76}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
+                {2'd0, 8'd78}: entry = op_scale(from_l(7, 6), from_ym(6), 6, to_l(7, 6), NONE);
+                {2'd0, 8'd79}: entry = op_scale(from_v(0, 0), from_ym(0), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd80}: entry = op_scale(from_v(1, 0), from_ym(0), 0, to_v(1, 0), NONE);
+                {2'd0, 8'd81}: entry = op_factor(NO_SOURCE, NO_SOURCE, 6, NO_INIT, to_d(7), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd83}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
+                {2'd0, 8'd84}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
+                {2'd0, 8'd85}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
+                {2'd0, 8'd86}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
+                {2'd0, 8'd87}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
+                {2'd0, 8'd88}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
+                {2'd0, 8'd90}: entry = op_scale(from_v(0, 7), NO_SOURCE, 0, to_v(0, 7), PIVOT);
+                {2'd0, 8'd93}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST | B_DIRECT);
+                {2'd0, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(0, 5), NO_DEST, FIRST);
+                {2'd0, 8'd99}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd0, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(0, 4), NO_DEST, FIRST);
+                {2'd0, 8'd105}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd106}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd0, 8'd111}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(0, 3), NO_DEST, FIRST);
+                {2'd0, 8'd112}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd113}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd114}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
+                {2'd0, 8'd119}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(0, 2), NO_DEST, FIRST);
+                {2'd0, 8'd120}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd121}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd122}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd123}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
+                {2'd0, 8'd128}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(0, 1), NO_DEST, FIRST);
+                {2'd0, 8'd129}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd130}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd131}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd132}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd133}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
+                {2'd0, 8'd138}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(0, 0), NO_DEST, FIRST);
+                {2'd0, 8'd139}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd140}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd141}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd142}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd143}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd144}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
+                {2'd1, 8'd4}: entry = op_scale(from_l(2, 0), NO_SOURCE, 0, to_l(2, 0), PIVOT);
+                {2'd1, 8'd5}: entry = op_scale(from_l(5, 0), from_ym(0), 0, to_l(5, 0), NONE);
                 {2'd1, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
                 {2'd1, 8'd9}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
-                {2'd1, 8'd10}: entry = op_forward(from_l(1, 0), from_b(0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
+                {2'd1, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
                 {2'd1, 8'd16}: entry = op_scale(from_l(2, 1), NO_SOURCE, 0, to_l(2, 1), PIVOT);
-                {2'd1, 8'd17}: entry = op_scale(from_l(5, 1), NO_SOURCE, 0, to_l(5, 1), PIVOT);
+                {2'd1, 8'd17}: entry = op_scale(from_l(5, 1), from_ym(1), 1, to_l(5, 1), NONE);
                 {2'd1, 8'd18}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
                 {2'd1, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
                 {2'd1, 8'd20}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST | SLOT1);
                 {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
-                {2'd1, 8'd22}: entry = op_forward(from_l(2, 0), from_b(0), 0, init_b(0, 2), NO_DEST, FIRST);
+                {2'd1, 8'd22}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, init_b(0, 2), NO_DEST, FIRST);
                 {2'd1, 8'd23}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST | SLOT1);
                 {2'd1, 8'd24}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
                 {2'd1, 8'd28}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST | SLOT1);
@@ -490,7 +482,7 @@ module ldl_solver #(
                 {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd33}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, SLOT1);
                 {2'd1, 8'd34}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST);
-                {2'd1, 8'd35}: entry = op_forward(from_l(3, 0), from_b(1), 0, init_b(1, 3), NO_DEST, FIRST);
+                {2'd1, 8'd35}: entry = op_forward(from_l(3, 0), from_v(1, 0), 0, init_b(1, 3), NO_DEST, FIRST);
                 {2'd1, 8'd36}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd37}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST);
                 {2'd1, 8'd40}: entry = op_scale(from_l(4, 3), NO_SOURCE, 0, to_l(4, 3), PIVOT);
@@ -499,7 +491,7 @@ module ldl_solver #(
                 {2'd1, 8'd43}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | SLOT1 | A_DIRECT | B_DIRECT);
                 {2'd1, 8'd44}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd45}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
-                {2'd1, 8'd46}: entry = op_forward(from_l(4, 0), from_b(0), 0, init_b(0, 4), NO_DEST, FIRST);
+                {2'd1, 8'd46}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, init_b(0, 4), NO_DEST, FIRST);
                 {2'd1, 8'd47}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd48}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd49}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
@@ -507,76 +499,76 @@ module ldl_solver #(
                 {2'd1, 8'd53}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
                 {2'd1, 8'd54}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
                 {2'd1, 8'd55}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd56}: entry = op_forward(from_l(5, 0), from_b(0), 0, init_b(0, 5), NO_DEST, FIRST);
+                {2'd1, 8'd56}: entry = op_forward(from_l(5, 0), from_v(0, 0), 0, init_b(0, 5), NO_DEST, FIRST);
                 {2'd1, 8'd57}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
                 {2'd1, 8'd58}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd59}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd60}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd61}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
                 {2'd1, 8'd64}: entry = op_scale(from_l(6, 5), NO_SOURCE, 0, to_l(6, 5), PIVOT);
-                {2'd1, 8'd65}: entry = op_forward(from_l(6, 0), from_b(0), 0, init_b(0, 6), NO_DEST, FIRST);
-                {2'd1, 8'd66}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd65}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
+                {2'd1, 8'd66}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd67}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd1, 8'd68}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd69}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd70}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd71}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
-                {2'd1, 8'd77}: entry = op_forward(from_l(7, 0), from_b(1), 0, init_b(1, 7), NO_DEST, FIRST);
-                {2'd1, 8'd78}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd79}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd80}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd81}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd82}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd83}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
-                {2'd1, 8'd84}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
-                {2'd1, 8'd85}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
-                {2'd1, 8'd88}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_v(1, 7), PIVOT);
-                {2'd1, 8'd91}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_v(1, 6), to_v(1, 6), FIRST | LAST | B_DIRECT);
-                {2'd1, 8'd96}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_v(1, 5), NO_DEST, FIRST);
-                {2'd1, 8'd97}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd1, 8'd102}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_v(1, 4), NO_DEST, FIRST);
-                {2'd1, 8'd103}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd104}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
-                {2'd1, 8'd109}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_v(1, 3), NO_DEST, FIRST);
-                {2'd1, 8'd110}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd111}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd112}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
-                {2'd1, 8'd117}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_v(1, 2), NO_DEST, FIRST);
-                {2'd1, 8'd118}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd119}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd120}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd121}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
-                {2'd1, 8'd126}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_v(1, 1), NO_DEST, FIRST);
-                {2'd1, 8'd127}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd128}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd129}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd130}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd131}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
-                {2'd1, 8'd136}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_v(1, 0), NO_DEST, FIRST);
-                {2'd1, 8'd137}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd138}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd139}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd140}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd141}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd142}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
-                {2'd2, 8'd4}: entry = op_scale(from_column(3), NO_SOURCE, 0, to_l(3, 0), PIVOT);
-                {2'd2, 8'd5}: entry = op_scale(from_column(6), NO_SOURCE, 0, to_l(6, 0), PIVOT);
-                {2'd2, 8'd6}: entry = op_scale(from_b(1), NO_SOURCE, 0, to_v(1, 0), PIVOT);
+                {2'd1, 8'd68}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd69}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd70}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd71}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST);
+                {2'd1, 8'd78}: entry = op_forward(from_l(7, 0), from_v(0, 0), 0, init_b(0, 7), NO_DEST, FIRST);
+                {2'd1, 8'd79}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd80}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd81}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd82}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd83}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd84}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
+                {2'd1, 8'd86}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
+                {2'd1, 8'd87}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
+                {2'd1, 8'd88}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
+                {2'd1, 8'd90}: entry = op_scale(from_v(1, 7), NO_SOURCE, 0, to_v(1, 7), PIVOT);
+                {2'd1, 8'd93}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_b(1, 6), to_v(1, 6), FIRST | LAST | B_DIRECT);
+                {2'd1, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(1, 5), NO_DEST, FIRST);
+                {2'd1, 8'd99}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
+                {2'd1, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd1, 8'd105}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd106}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd1, 8'd111}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(1, 3), NO_DEST, FIRST);
+                {2'd1, 8'd112}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd113}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd114}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd1, 8'd119}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(1, 2), NO_DEST, FIRST);
+                {2'd1, 8'd120}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd121}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd122}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd123}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd1, 8'd128}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(1, 1), NO_DEST, FIRST);
+                {2'd1, 8'd129}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd130}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd131}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd132}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd133}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
+                {2'd1, 8'd138}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(1, 0), NO_DEST, FIRST);
+                {2'd1, 8'd139}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd140}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd141}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd142}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd143}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd144}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                {2'd2, 8'd4}: entry = op_scale(from_l(3, 0), NO_SOURCE, 0, to_l(3, 0), PIVOT);
+                {2'd2, 8'd5}: entry = op_scale(from_l(6, 0), from_ym(0), 0, to_l(6, 0), NONE);
                 {2'd2, 8'd9}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
-                {2'd2, 8'd10}: entry = op_forward(from_l(1, 0), from_b(1), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
+                {2'd2, 8'd10}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
                 {2'd2, 8'd16}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
-                {2'd2, 8'd17}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
+                {2'd2, 8'd17}: entry = op_scale(from_l(6, 1), from_ym(1), 1, to_l(6, 1), NONE);
                 {2'd2, 8'd18}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST);
                 {2'd2, 8'd21}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
                 {2'd2, 8'd22}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST);
-                {2'd2, 8'd23}: entry = op_forward(from_l(2, 0), from_b(1), 0, init_b(1, 2), NO_DEST, FIRST);
+                {2'd2, 8'd23}: entry = op_forward(from_l(2, 0), from_v(1, 0), 0, init_b(1, 2), NO_DEST, FIRST);
                 {2'd2, 8'd24}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
                 {2'd2, 8'd28}: entry = op_scale(from_l(3, 2), NO_SOURCE, 0, to_l(3, 2), PIVOT);
-                {2'd2, 8'd29}: entry = op_scale(from_l(6, 2), NO_SOURCE, 0, to_l(6, 2), PIVOT);
+                {2'd2, 8'd29}: entry = op_scale(from_l(6, 2), from_ym(2), 2, to_l(6, 2), NONE);
                 {2'd2, 8'd30}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
                 {2'd2, 8'd31}: entry = op_factor(NO_SOURCE, NO_SOURCE, 2, NO_INIT, to_d(3), LAST | SLOT1 | A_DIRECT | B_DIRECT);
                 {2'd2, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd33}: entry = op_forward(from_l(3, 0), from_b(0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
+                {2'd2, 8'd33}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
                 {2'd2, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
                 {2'd2, 8'd35}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, SLOT1);
                 {2'd2, 8'd36}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST | SLOT1);
@@ -595,27 +587,23 @@ module ldl_solver #(
                 {2'd2, 8'd56}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd2, 8'd57}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
                 {2'd2, 8'd58}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
-                {2'd2, 8'd64}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
-                {2'd2, 8'd65}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd66}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd67}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd68}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd69}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd70}: entry = op_forward(from_l(6, 0), from_b(1), 0, init_b(1, 6), NO_DEST, FIRST);
-                {2'd2, 8'd71}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd72}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd73}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd74}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd75}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
-                {2'd2, 8'd76}: entry = op_scale(from_l(7, 6), NO_SOURCE, 0, to_l(7, 6), PIVOT);
-                {2'd2, 8'd78}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
-                {2'd2, 8'd79}: entry = op_factor(NO_SOURCE, NO_SOURCE, 6, NO_INIT, to_d(7), LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd2, 8'd80}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
-                {2'd2, 8'd81}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
-                {2'd2, 8'd82}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
-                {2'd2, 8'd83}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
-                {2'd2, 8'd84}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
-                {2'd2, 8'd85}: entry = op_scale(from_v(0, 6), NO_SOURCE, 0, to_v(0, 6), PIVOT);
+                {2'd2, 8'd64}: entry = op_scale(from_l(7, 5), NO_SOURCE, 0, to_l(7, 5), PIVOT);
+                {2'd2, 8'd65}: entry = op_forward(from_l(6, 0), from_v(0, 0), 0, init_b(0, 6), NO_DEST, FIRST);
+                {2'd2, 8'd66}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd67}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd68}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd69}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd70}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
+                {2'd2, 8'd78}: entry = op_forward(from_l(7, 0), from_v(1, 0), 0, init_b(1, 7), NO_DEST, FIRST);
+                {2'd2, 8'd79}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd80}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd81}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd82}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd83}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
+                {2'd2, 8'd84}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
+                {2'd2, 8'd86}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
+                {2'd2, 8'd87}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
+                {2'd2, 8'd88}: entry = op_scale(from_v(1, 6), from_ym(6), 6, to_v(1, 6), NONE);
                 default: entry = '0;
             endcase
         end
@@ -628,8 +616,8 @@ module ldl_solver #(
         entry = '0;
         if (LANES == 2) begin
             case (step)
-                8'd101: entry = out_entry(7, 0);
-                8'd103: entry = out_entry(7, 1);
+                8'd106: entry = out_entry(7, 0);
+                8'd107: entry = out_entry(7, 1);
                 8'd110: entry = out_entry(6, 0);
                 8'd111: entry = out_entry(6, 1);
                 8'd116: entry = out_entry(5, 0);
@@ -648,22 +636,22 @@ module ldl_solver #(
             endcase
         end else begin
             case (step)
-                8'd93: entry = out_entry(7, 0);
-                8'd94: entry = out_entry(7, 1);
-                8'd97: entry = out_entry(6, 0);
-                8'd98: entry = out_entry(6, 1);
-                8'd103: entry = out_entry(5, 0);
-                8'd104: entry = out_entry(5, 1);
-                8'd110: entry = out_entry(4, 0);
-                8'd111: entry = out_entry(4, 1);
-                8'd118: entry = out_entry(3, 0);
-                8'd119: entry = out_entry(3, 1);
-                8'd127: entry = out_entry(2, 0);
-                8'd128: entry = out_entry(2, 1);
-                8'd137: entry = out_entry(1, 0);
-                8'd138: entry = out_entry(1, 1);
-                8'd148: entry = out_entry(0, 0);
-                8'd149: entry = out_entry(0, 1);
+                8'd95: entry = out_entry(7, 0);
+                8'd96: entry = out_entry(7, 1);
+                8'd99: entry = out_entry(6, 0);
+                8'd100: entry = out_entry(6, 1);
+                8'd105: entry = out_entry(5, 0);
+                8'd106: entry = out_entry(5, 1);
+                8'd112: entry = out_entry(4, 0);
+                8'd113: entry = out_entry(4, 1);
+                8'd120: entry = out_entry(3, 0);
+                8'd121: entry = out_entry(3, 1);
+                8'd129: entry = out_entry(2, 0);
+                8'd130: entry = out_entry(2, 1);
+                8'd139: entry = out_entry(1, 0);
+                8'd140: entry = out_entry(1, 1);
+                8'd150: entry = out_entry(0, 0);
+                8'd151: entry = out_entry(0, 1);
                 default: entry = '0;
             endcase
         end
@@ -677,21 +665,16 @@ module ldl_solver #(
 
     logic [15:0] diag_view [8];
     logic [31:0] off_view [32];
-    logic [31:0] column_view [8];
     logic [31:0] rhs_view [16];
-
-    logic [31:0] l_value [32];
-    logic [31:0] v_value [16];
-    logic [15:0] d_value [8];
     logic [15:0] ym_value [8];
     logic [3:0]  p_value [8];
 
-    logic        lane_scale_valid [LANES];
-    logic [6:0]  lane_scale_tag [LANES];
     logic [31:0] lane_scale_data [LANES];
     logic        lane_acc_valid [LANES];
-    logic [6:0]  lane_acc_tag [LANES];
     logic [31:0] lane_acc_data [LANES];
+    logic        lane_result_valid [LANES];
+    logic [6:0]  lane_result_tag [LANES];
+    logic [31:0] lane_result_data [LANES];
 
     logic        pivot_valid;
     logic [15:0] pivot_value;
@@ -721,25 +704,59 @@ module ldl_solver #(
         end
     end
 
-    // working register file
-    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-        logic [31:0] entry_value [52];
+    // pivot into the reciprocal
+    // The pivot of column 0 comes from the register file one cycle after solv_start, the others from the
+    // accumulator that finished the diagonal.
+    always_comb begin
+        pivot_valid = start_delayed;
+        pivot_column = 3'd0;
+        pivot_value = (diag_view[0] == 16'd0) ? 16'd1 : diag_view[0];
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_acc_valid[lane] && (lane_result_tag[lane][6:5] == 2'd1)) begin
+                pivot_valid = 1'b1;
+                pivot_column = lane_result_tag[lane][2:0];
+                pivot_value = ($signed(lane_acc_data[lane][15:0]) < 16'sd1) ? 16'd1 : lane_acc_data[lane][15:0];
+            end
+        end
+    end
 
-        for (genvar entry = 0; entry < 52; entry++) begin : g_entry
+    // working register file
+    // Entry e is written by the normalizer only from write port e mod 4, the order in which it sends a group
+    // of four. The solver writes d, l, u, z and x in place of the entries they replace, in its own bank.
+    for (genvar entry = 0; entry < 52; entry++) begin : g_entry
+        localparam int PORT = entry % 4;
+
+        logic        solver_write;
+        logic [31:0] solver_data;
+        logic [31:0] stored_value [2];
+
+        if (entry < 8) begin : g_pivot
+            assign solver_write = pivot_valid && (pivot_column == 3'(entry));
+            assign solver_data = {16'd0, pivot_value};
+        end else begin : g_result
+            localparam logic [6:0] TAG = (entry < 36) ? {2'd0, 5'(entry - 8)} : {2'd2, 5'(entry - 36)};
+
+            always_comb begin
+                solver_write = 1'b0;
+                solver_data = lane_result_data[0];
+                for (int lane = 0; lane < LANES; lane++) begin
+                    if (lane_result_valid[lane] && (lane_result_tag[lane] == TAG)) begin
+                        solver_write = 1'b1;
+                        solver_data = lane_result_data[lane];
+                    end
+                end
+            end
+        end
+
+        for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+            logic        normalizer_write;
             logic        write;
             logic [31:0] write_data;
             logic        entry_clock;
 
-            always_comb begin
-                write = 1'b0;
-                write_data = rf_wr_data[31:0];
-                for (int port = 0; port < 4; port++) begin
-                    if (rf_wr_en[port] && (rf_wr_bank == 1'(bank)) && (rf_wr_index[6*port +: 6] == 6'(entry))) begin
-                        write = 1'b1;
-                        write_data = rf_wr_data[32*port +: 32];
-                    end
-                end
-            end
+            assign normalizer_write = rf_wr_en[PORT] && (rf_wr_bank == 1'(bank)) && (rf_wr_index[6*PORT +: 6] == 6'(entry));
+            assign write = normalizer_write || (solver_write && (bank_select == 1'(bank)));
+            assign write_data = normalizer_write ? rf_wr_data[32*PORT +: 32] : solver_data;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -755,7 +772,7 @@ module ldl_solver #(
                     stored <= write_data[15:0];
                 end
 
-                assign entry_value[entry] = {16'd0, stored};
+                assign stored_value[bank] = {16'd0, stored};
             end else begin : g_wide
                 logic [31:0] stored;
 
@@ -763,142 +780,22 @@ module ldl_solver #(
                     stored <= write_data;
                 end
 
-                assign entry_value[entry] = stored;
-            end
-        end
-    end
-
-    // bank of the running bin
-    for (genvar entry = 0; entry < 8; entry++) begin : g_diag_view
-        assign diag_view[entry] = bank_select ? g_bank[1].entry_value[entry][15:0] : g_bank[0].entry_value[entry][15:0];
-    end
-
-    for (genvar entry = 0; entry < 32; entry++) begin : g_off_view
-        if (entry < 28) begin : g_used
-            assign off_view[entry] = bank_select ? g_bank[1].entry_value[8 + entry] : g_bank[0].entry_value[8 + entry];
-        end else begin : g_unused
-            assign off_view[entry] = 32'd0;
-        end
-    end
-
-    for (genvar entry = 0; entry < 16; entry++) begin : g_rhs_view
-        assign rhs_view[entry] = bank_select ? g_bank[1].entry_value[36 + entry] : g_bank[0].entry_value[36 + entry];
-    end
-
-    for (genvar row = 0; row < 8; row++) begin : g_column_view
-        assign column_view[row] = off_view[row * (row - 1) / 2];
-    end
-
-    // factor and substitution registers
-    for (genvar entry = 0; entry < 32; entry++) begin : g_l
-        if (entry < 28) begin : g_used
-            logic        write;
-            logic [31:0] write_data;
-            logic        entry_clock;
-
-            always_comb begin
-                write = 1'b0;
-                write_data = lane_acc_data[0];
-                for (int lane = 0; lane < LANES; lane++) begin
-                    if (lane_acc_valid[lane] && (lane_acc_tag[lane] == {2'd0, 5'(entry)})) begin
-                        write = 1'b1;
-                        write_data = lane_acc_data[lane];
-                    end
-                    if (lane_scale_valid[lane] && (lane_scale_tag[lane] == {2'd0, 5'(entry)})) begin
-                        write = 1'b1;
-                        write_data = lane_scale_data[lane];
-                    end
-                end
-            end
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (write),
-                .test_enable (scan_en),
-                .gclk        (entry_clock)
-            );
-
-            logic [31:0] stored;
-
-            always_ff @(posedge entry_clock) begin
-                stored <= write_data;
-            end
-
-            assign l_value[entry] = stored;
-        end else begin : g_unused
-            assign l_value[entry] = 32'd0;
-        end
-    end
-
-    for (genvar entry = 0; entry < 16; entry++) begin : g_v
-        logic        write;
-        logic [31:0] write_data;
-        logic        entry_clock;
-
-        always_comb begin
-            write = 1'b0;
-            write_data = lane_acc_data[0];
-            for (int lane = 0; lane < LANES; lane++) begin
-                if (lane_acc_valid[lane] && (lane_acc_tag[lane] == {2'd2, 5'(entry)})) begin
-                    write = 1'b1;
-                    write_data = lane_acc_data[lane];
-                end
-                if (lane_scale_valid[lane] && (lane_scale_tag[lane] == {2'd2, 5'(entry)})) begin
-                    write = 1'b1;
-                    write_data = lane_scale_data[lane];
-                end
+                assign stored_value[bank] = stored;
             end
         end
 
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (write),
-            .test_enable (scan_en),
-            .gclk        (entry_clock)
-        );
-
-        logic [31:0] stored;
-
-        always_ff @(posedge entry_clock) begin
-            stored <= write_data;
-        end
-
-        assign v_value[entry] = stored;
-    end
-
-    // pivot into the reciprocal
-    // The pivot of column 0 comes straight from the register file one cycle after solv_start, the others
-    // from the accumulator that finished the diagonal.
-    always_comb begin
-        pivot_valid = start_delayed;
-        pivot_column = 3'd0;
-        pivot_value = (diag_view[0] == 16'd0) ? 16'd1 : diag_view[0];
-        for (int lane = 0; lane < LANES; lane++) begin
-            if (lane_acc_valid[lane] && (lane_acc_tag[lane][6:5] == 2'd1)) begin
-                pivot_valid = 1'b1;
-                pivot_column = lane_acc_tag[lane][2:0];
-                pivot_value = ($signed(lane_acc_data[lane][15:0]) < 16'sd1) ? 16'd1 : lane_acc_data[lane][15:0];
-            end
+        // bank of the running bin
+        if (entry < 8) begin : g_diag_view
+            assign diag_view[entry] = bank_select ? stored_value[1][15:0] : stored_value[0][15:0];
+        end else if (entry < 36) begin : g_off_view
+            assign off_view[entry - 8] = bank_select ? stored_value[1] : stored_value[0];
+        end else begin : g_rhs_view
+            assign rhs_view[entry - 36] = bank_select ? stored_value[1] : stored_value[0];
         end
     end
 
-    for (genvar column = 0; column < 8; column++) begin : g_d
-        logic entry_clock;
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (pivot_valid && (pivot_column == 3'(column))),
-            .test_enable (scan_en),
-            .gclk        (entry_clock)
-        );
-
-        logic [15:0] stored;
-
-        always_ff @(posedge entry_clock) begin
-            stored <= pivot_value;
-        end
-
-        assign d_value[column] = stored;
+    for (genvar entry = 28; entry < 32; entry++) begin : g_off_pad
+        assign off_view[entry] = 32'd0;
     end
 
     recip_unit u_recip (
@@ -923,7 +820,9 @@ module ldl_solver #(
     end
 
     for (genvar column = 0; column < 8; column++) begin : g_ym
-        logic entry_clock;
+        logic        entry_clock;
+        logic [15:0] stored_mantissa;
+        logic [3:0]  stored_shift;
 
         clock_gate u_gate (
             .clk         (clk),
@@ -931,9 +830,6 @@ module ldl_solver #(
             .test_enable (scan_en),
             .gclk        (entry_clock)
         );
-
-        logic [15:0] stored_mantissa;
-        logic [3:0]  stored_shift;
 
         always_ff @(posedge entry_clock) begin
             stored_mantissa <= recip_mantissa;
@@ -955,13 +851,18 @@ module ldl_solver #(
 
         logic        issue;
         logic [1:0]  kind;
-        logic [5:0]  flags;
+        logic [4:0]  flags;
         logic [31:0] a_operand;
         logic [31:0] b_operand;
         logic [15:0] scale;
         logic [3:0]  shift;
         logic [31:0] init;
         logic [6:0]  tag;
+
+        logic        scale_valid;
+        logic [6:0]  scale_tag;
+        logic        acc_valid;
+        logic [6:0]  acc_tag;
 
         // step counter copy
         always_ff @(posedge clk or negedge rst_n) begin
@@ -990,41 +891,23 @@ module ldl_solver #(
         // operand selection
         always_comb begin
             case (op[30:29])
-                2'd0: a_next = l_value[op[28:24]];
-                2'd1: a_next = column_view[op[26:24]];
-                2'd2: a_next = v_value[op[27:24]];
-                default: begin
-                    case (op[28:24])
-                        5'd0: a_next = lane_acc_data[n];
-                        5'd1: a_next = lane_scale_data[n];
-                        5'd2: a_next = rhs_view[0];
-                        5'd3: a_next = rhs_view[8];
-                        default: a_next = 32'd0;
-                    endcase
-                end
+                2'd0: a_next = off_view[op[28:24]];
+                2'd2: a_next = rhs_view[op[27:24]];
+                2'd3: a_next = op[24] ? lane_scale_data[n] : lane_acc_data[n];
+                default: a_next = 32'd0;
             endcase
         end
 
         always_comb begin
             case (op[23:22])
-                2'd0: b_next = l_value[op[21:17]];
-                2'd2: b_next = v_value[op[20:17]];
+                2'd0: b_next = off_view[op[21:17]];
+                2'd2: b_next = rhs_view[op[20:17]];
                 2'd3: begin
-                    case (op[21:17])
-                        5'd0: b_next = lane_acc_data[n];
-                        5'd1: b_next = lane_scale_data[n];
-                        5'd2: b_next = rhs_view[0];
-                        5'd3: b_next = rhs_view[8];
-                        5'd8: b_next = {16'd0, ym_value[0]};
-                        5'd9: b_next = {16'd0, ym_value[1]};
-                        5'd10: b_next = {16'd0, ym_value[2]};
-                        5'd11: b_next = {16'd0, ym_value[3]};
-                        5'd12: b_next = {16'd0, ym_value[4]};
-                        5'd13: b_next = {16'd0, ym_value[5]};
-                        5'd14: b_next = {16'd0, ym_value[6]};
-                        5'd15: b_next = {16'd0, ym_value[7]};
-                        default: b_next = 32'd0;
-                    endcase
+                    if (op[20]) begin
+                        b_next = {16'd0, ym_value[op[19:17]]};
+                    end else begin
+                        b_next = op[17] ? lane_scale_data[n] : lane_acc_data[n];
+                    end
                 end
                 default: b_next = 32'd0;
             endcase
@@ -1034,8 +917,7 @@ module ldl_solver #(
             case (op[13:12])
                 2'd0: init_next = off_view[op[11:7]];
                 2'd1: init_next = {16'd0, diag_view[op[9:7]]};
-                2'd2: init_next = rhs_view[op[10:7]];
-                default: init_next = v_value[op[10:7]];
+                default: init_next = rhs_view[op[10:7]];
             endcase
         end
 
@@ -1050,13 +932,24 @@ module ldl_solver #(
 
         always_ff @(posedge clk) begin
             kind <= op[38:37];
-            flags <= op[36:31];
+            flags <= op[36:32];
             a_operand <= a_next;
-            b_operand <= b_next;
-            scale <= d_value[op[16:14]];
-            shift <= p_value[op[16:14]];
+            scale <= diag_view[op[16:14]];
             init <= init_next;
             tag <= op[6:0];
+        end
+
+        // pivot broadcast copy
+        // A scaling by the newest pivot takes the reciprocal straight into the lane's own operand register in
+        // the one cycle the reciprocal output is valid.
+        always_ff @(posedge clk) begin
+            if (op[31]) begin
+                b_operand <= {16'd0, recip_mantissa};
+                shift <= recip_shift;
+            end else begin
+                b_operand <= b_next;
+                shift <= p_value[op[16:14]];
+            end
         end
 
         mac_lane u_lane (
@@ -1064,28 +957,30 @@ module ldl_solver #(
             .rst_n          (rst_n),
             .issue          (issue),
             .kind           (kind),
-            .first          (flags[5]),
-            .last           (flags[4]),
-            .slot           (flags[3]),
-            .a_direct       (flags[2]),
-            .b_direct       (flags[1]),
-            .use_pivot      (flags[0]),
+            .first          (flags[4]),
+            .last           (flags[3]),
+            .slot           (flags[2]),
+            .a_direct       (flags[1]),
+            .b_direct       (flags[0]),
             .a_operand      (a_operand),
             .b_operand      (b_operand),
             .scale          (scale),
             .shift          (shift),
             .init           (init),
             .tag            (tag),
-            .pivot_load     (recip_valid),
-            .pivot_mantissa (recip_mantissa),
-            .pivot_shift    (recip_shift),
-            .scale_valid    (lane_scale_valid[n]),
-            .scale_tag      (lane_scale_tag[n]),
+            .scale_valid    (scale_valid),
+            .scale_tag      (scale_tag),
             .scale_data     (lane_scale_data[n]),
-            .acc_valid      (lane_acc_valid[n]),
-            .acc_tag        (lane_acc_tag[n]),
+            .acc_valid      (acc_valid),
+            .acc_tag        (acc_tag),
             .acc_data       (lane_acc_data[n])
         );
+
+        // one result a cycle, kept apart by the schedule
+        assign lane_acc_valid[n] = acc_valid;
+        assign lane_result_valid[n] = scale_valid || acc_valid;
+        assign lane_result_tag[n] = scale_valid ? scale_tag : acc_tag;
+        assign lane_result_data[n] = scale_valid ? lane_scale_data[n] : lane_acc_data[n];
     end
 
     // estimate sequence
@@ -1122,7 +1017,7 @@ module ldl_solver #(
         end else begin
             sol_valid <= output_select[4];
             if (output_select[4]) begin
-                sol_data <= v_value[{output_select[0], output_select[3:1]}];
+                sol_data <= rhs_view[{output_select[0], output_select[3:1]}];
                 sol_cell <= output_select[3:1];
                 sol_ant <= output_select[0];
                 sol_bin <= bin_held;

@@ -8,16 +8,12 @@ module mac_lane (
     input  logic        slot,
     input  logic        a_direct,
     input  logic        b_direct,
-    input  logic        use_pivot,
     input  logic [31:0] a_operand,
     input  logic [31:0] b_operand,
     input  logic [15:0] scale,
     input  logic [3:0]  shift,
     input  logic [31:0] init,
     input  logic [6:0]  tag,
-    input  logic        pivot_load,
-    input  logic [15:0] pivot_mantissa,
-    input  logic [3:0]  pivot_shift,
     output logic        scale_valid,
     output logic [6:0]  scale_tag,
     output logic [31:0] scale_data,
@@ -34,12 +30,8 @@ module mac_lane (
     localparam logic [1:0] BACK = 2'd2;
     localparam logic [1:0] SCALING = 2'd3;
 
-    logic [15:0] pivot_value;
-    logic [3:0]  pivot_exponent;
-
     logic [31:0] a_word;
     logic [31:0] b_word;
-    logic [3:0]  shift_used;
 
     logic               valid_1;
     logic [1:0]         kind_1;
@@ -99,33 +91,20 @@ module mac_lane (
     logic signed [23:0] acc_imag [2];
     logic               final_slot;
 
+    // saturation by the sign bits, which keeps a comparator chain off the stage
     function automatic logic signed [15:0] saturate_16(input logic signed [31:0] value);
-        if (value > 32'sd32767) begin
-            return 16'sh7fff;
+        if (value[31:15] == {17{value[31]}}) begin
+            return value[15:0];
         end
-        if (value < -32'sd32768) begin
-            return 16'sh8000;
-        end
-        return value[15:0];
+        return value[31] ? 16'sh8000 : 16'sh7fff;
     endfunction
 
     function automatic logic signed [23:0] saturate_24(input logic signed [24:0] value);
-        if (value > 25'sd8388607) begin
-            return 24'sh7fffff;
+        if (value[24:23] == {2{value[24]}}) begin
+            return value[23:0];
         end
-        if (value < -25'sd8388608) begin
-            return 24'sh800000;
-        end
-        return value[23:0];
+        return value[24] ? 24'sh800000 : 24'sh7fffff;
     endfunction
-
-    // pivot broadcast copy
-    always_ff @(posedge clk) begin
-        if (pivot_load) begin
-            pivot_value <= pivot_mantissa;
-            pivot_exponent <= pivot_shift;
-        end
-    end
 
     // operand bypass
     // A scaled result can enter the multipliers straight from the last stage, so that the step after a
@@ -139,10 +118,6 @@ module mac_lane (
         if (b_direct) begin
             b_word = result_3;
         end
-        if (use_pivot) begin
-            b_word = {16'd0, pivot_value};
-        end
-        shift_used = use_pivot ? pivot_exponent : shift;
     end
 
     // partial products
@@ -161,7 +136,7 @@ module mac_lane (
         slot_1 <= slot;
         tag_1 <= tag;
         scale_1 <= scale;
-        shift_1 <= shift_used;
+        shift_1 <= shift;
         init_1 <= init;
         product_rr <= $signed(a_word[15:0]) * $signed(b_word[15:0]);
         product_ii <= $signed(a_word[31:16]) * $signed(b_word[31:16]);
@@ -173,20 +148,20 @@ module mac_lane (
     always_comb begin
         case (kind_1)
             FORWARD: begin
-                sum_real = 33'(product_rr) - 33'(product_ii);
-                sum_imag = 33'(product_ri) + 33'(product_ir);
+                sum_real = 33'(product_rr) - 33'(product_ii) + 33'sd2048;
+                sum_imag = 33'(product_ri) + 33'(product_ir) + 33'sd2048;
             end
             BACK: begin
-                sum_real = 33'(product_rr) + 33'(product_ii);
-                sum_imag = 33'(product_ri) - 33'(product_ir);
+                sum_real = 33'(product_rr) + 33'(product_ii) + 33'sd2048;
+                sum_imag = 33'(product_ri) - 33'(product_ir) + 33'sd2048;
             end
             default: begin
-                sum_real = 33'(product_rr) + 33'(product_ii);
-                sum_imag = 33'(product_ir) - 33'(product_ri);
+                sum_real = 33'(product_rr) + 33'(product_ii) + 33'sd2048;
+                sum_imag = 33'(product_ir) - 33'(product_ri) + 33'sd2048;
             end
         endcase
-        rounded_real = 21'((sum_real + 33'sd2048) >>> 12);
-        rounded_imag = 21'((sum_imag + 33'sd2048) >>> 12);
+        rounded_real = 21'(sum_real >>> 12);
+        rounded_imag = 21'(sum_imag >>> 12);
     end
 
     // scaling shift by 2 + p, the last bit of 3 + p is rounded in the next stage

@@ -21,16 +21,17 @@ module recip_unit (
     logic [15:0] seed_1;
     logic [3:0]  shift_1;
 
-    logic [16:0] error_ceiling;
+    logic [30:0] error_product;
     logic [16:0] error_2;
+    logic        exact_2;
     logic [15:0] seed_2;
     logic [3:0]  shift_2;
 
-    logic [16:0] error_inverse;
-    logic [16:0] refined;
-    logic [16:0] refined_3;
+    logic [32:0] refined_3;
+    logic [15:0] addend_3;
     logic [3:0]  shift_3;
 
+    logic [16:0] refined;
     logic [15:0] rounded;
 
     // zero taken as one
@@ -142,29 +143,31 @@ module recip_unit (
     end
 
     // newton error term
-    // The ceiling of f*y0 / 2**14 is kept, so that e = 2**17 - X and the next stage multiplies by the
-    // complement of X plus one seed, which keeps the subtraction out of the multiplier's path.
-    assign error_ceiling = 17'((32'(normal_1 * seed_1) + 32'd16383) >> 14);
+    // e = (2**31 - f*y0) >> 14 is the complement of f*y0 bits 30 to 14, plus one when bits 13 to 0 are zero.
+    // The plus one is carried to the next stage as an extra seed in the sum, to keep adders off the multipliers.
+    assign error_product = 31'(normal_1 * seed_1);
 
     always_ff @(posedge clk) begin
-        error_2 <= error_ceiling;
+        error_2 <= ~error_product[30:14];
+        exact_2 <= (error_product[13:0] == 14'd0);
         seed_2 <= seed_1;
         shift_2 <= shift_1;
     end
 
-    // newton product with rounding
-    assign error_inverse = ~error_2;
-    assign refined = 17'((33'(seed_2 * error_inverse) + 33'(seed_2) + 33'd32768) >> 16);
-
+    // newton product
     always_ff @(posedge clk) begin
-        refined_3 <= refined;
+        refined_3 <= seed_2 * error_2;
+        addend_3 <= exact_2 ? seed_2 : 16'd0;
         shift_3 <= shift_2;
     end
 
+    // rounding
+    assign refined = 17'((refined_3 + 33'(addend_3) + 33'd32768) >> 16);
+
     // limit to 2**15
     always_comb begin
-        rounded = refined_3[15:0];
-        if (refined_3 > 17'd32768) begin
+        rounded = refined[15:0];
+        if (refined > 17'd32768) begin
             rounded = 16'd32768;
         end
     end
