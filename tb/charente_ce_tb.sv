@@ -422,7 +422,7 @@ module charente_ce_tb;
         expected_cell = count - 1 - cur_idx / 2;
         expected_ant = cur_idx % 2;
         if (int'(est_bin) != cur_bin || int'(est_cell) != expected_cell || int'(est_ant) != expected_ant)
-            fail($sformatf("slot %0d: estimate tagged bin %0d expected_cell %0d antenna %0d, expected bin %0d expected_cell %0d antenna %0d",
+            fail($sformatf("slot %0d: estimate tagged bin %0d cell %0d antenna %0d, expected bin %0d cell %0d antenna %0d",
                            cur_slot, est_bin, est_cell, est_ant, cur_bin, expected_cell, expected_ant));
         index = ((cur_slot * 128 + cur_bin) * 8 + expected_cell) * 2 + expected_ant;
         expected = expected_word(index);
@@ -939,6 +939,38 @@ module charente_ce_tb;
         apb_expect(mid_address(6, 77), found);
         apb_expect(SLOT_COUNT, 0);
         apb_expect(CTRL, 0);
+
+        // A CTRL write cut by a core reset must not reach CTRL after the reset, which clears it.
+        fork
+            apb(1'b1, CTRL, ctrl_value(1'b1, 3, 2), ignored, ctrl_error);
+            begin
+                wait (psel && penable);
+                #1.0;
+                pulse_core_reset(4);
+            end
+        join
+        if (!ctrl_error)
+            fail("CTRL write cut by the core reset ended without pslverr");
+        apb(1'b0, CTRL, 0, data, ctrl_error, 1'b1);
+        if (!ctrl_error)
+            fail("CTRL read in the first cycle after the core reset ended without pslverr");
+        wait_profile_ready();
+        apb_expect(CTRL, 0);
+        wait_clk(300);
+        apb_expect(CTRL, 0);
+
+        // With no access in flight, a core reset after exactly one bridged access since the last reset
+        // leaves the toggles set; a bridge that kept the APB side's toggle would replay the held CTRL write.
+        pulse_core_reset(4);
+        repeat (4) @(posedge pclk);
+        wait_profile_ready();
+        set_ctrl(1'b0, 5, 3);
+        wait_clk(40);
+        pulse_core_reset(4);
+        repeat (4) @(posedge pclk);
+        wait_profile_ready();
+        wait_clk(100);
+        apb_expect(CTRL, 0);
     endtask
 
     task automatic run_apb_reset();
@@ -1007,6 +1039,34 @@ module charente_ce_tb;
         apb_expect(mid_address(3, 100), word);
         apb_expect(CTRL, ctrl_value(1'b0, 8, 0));
         apb_expect(SLOT_COUNT, 2);
+
+        // With no access in flight, an APB reset after exactly one bridged access since the last one leaves
+        // the toggles set; a bridge that kept the core's acknowledge would replay the held write-one-to-clear.
+        apb_reset_pulse();
+        send_junk(10, 10);
+        wait_rx_drained();
+        wait_clk(40);
+        apb_expect(STATUS, 32'h100, 32'h100);
+        apb_write(STATUS, 32'h100);
+        settle();
+        apb_expect(STATUS, 32'h0, 32'h100);
+        send_junk(10, 10);
+        wait_rx_drained();
+        wait_clk(40);
+        apb_expect(STATUS, 32'h100, 32'h100);
+        apb_reset_pulse();
+        wait_clk(200);
+        apb_expect(STATUS, 32'h104, 32'h107);
+    endtask
+
+    task automatic apb_reset_pulse();
+        @(posedge pclk);
+        #3.0;
+        presetn = 1'b0;
+        repeat (3) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+        repeat (3) @(posedge pclk);
     endtask
 
     task automatic run_backpressure();
