@@ -169,8 +169,14 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	    echo "ci: the constraints name something that is not in the design"; exit 1; fi
 	@grep -q '^ci: constraints read' $(CI_OUT)/checks.log || { echo "ci: the constraints were not read"; exit 1; }
 
-equivalence: ci-flow
-	$(EQUIVALENCE_RUN) $(DESIGN) $(CI_OUT)/$(DESIGN).v "$(SOURCES)" "$(PARAMETERS)" $(SYNTH_OUT)/stages
+# the netlist of the CI flow, scan stitched, against the RTL
+$(CI_OUT)/$(DESIGN).global_place.v: $(RESULTS)/3_3_place_gp.odb flow/write_netlist.tcl
+	mkdir -p $(CI_OUT)
+	DATABASE=$< NETLIST=$@ $(ROUTER_RUN) flow/write_netlist.tcl > $(CI_OUT)/write_netlist.log 2>&1 \
+	    || { tail -20 $(CI_OUT)/write_netlist.log; exit 1; }
+
+equivalence: $(CI_OUT)/$(DESIGN).global_place.v
+	$(EQUIVALENCE_RUN) $(DESIGN) $< "$(SOURCES)" "$(PARAMETERS)" $(SYNTH_OUT)/stages
 
 clean:
 	rm -rf $(BUILD)
