@@ -26,22 +26,21 @@ module ldl_solver #(
     localparam int INTERVAL = (LANES == 2) ? 170 : 153;
 
     // op word
-    localparam int OP_WIDTH = 40;
+    localparam int OP_WIDTH = 38;
     localparam logic [1:0] FACTOR = 2'd0;
     localparam logic [1:0] FORWARD = 2'd1;
     localparam logic [1:0] BACK = 2'd2;
     localparam logic [1:0] SCALING = 2'd3;
 
-    localparam logic [5:0] NONE = 6'b000000;
-    localparam logic [5:0] FIRST = 6'b100000;
-    localparam logic [5:0] LAST = 6'b010000;
-    localparam logic [5:0] SLOT1 = 6'b001000;
-    localparam logic [5:0] A_DIRECT = 6'b000100;
-    localparam logic [5:0] B_DIRECT = 6'b000010;
-    localparam logic [5:0] PIVOT = 6'b000001;
+    localparam logic [3:0] NONE = 4'b0000;
+    localparam logic [3:0] FIRST = 4'b1000;
+    localparam logic [3:0] LAST = 4'b0100;
+    localparam logic [3:0] SLOT1 = 4'b0010;
+    localparam logic [3:0] PIVOT = 4'b0001;
 
     localparam logic [6:0] OWN_ACC = {2'd3, 5'd0};
     localparam logic [6:0] OWN_SCALED = {2'd3, 5'd1};
+    localparam logic [6:0] OWN_SCALING = {2'd3, 5'd2};
     localparam logic [6:0] NO_SOURCE = {2'd3, 5'd31};
     localparam logic [6:0] NO_INIT = {2'd0, 5'd0};
     localparam logic [6:0] NO_DEST = {2'd3, 5'd31};
@@ -88,24 +87,24 @@ module ldl_solver #(
     // op kinds
     function automatic logic [OP_WIDTH-1:0] op_factor(input logic [6:0] a, input logic [6:0] b, input int column,
                                                       input logic [6:0] init, input logic [6:0] dest,
-                                                      input logic [5:0] flags);
+                                                      input logic [3:0] flags);
         return {1'b1, FACTOR, flags, a, b, 3'(column), init, dest};
     endfunction
 
     function automatic logic [OP_WIDTH-1:0] op_forward(input logic [6:0] a, input logic [6:0] b, input int column,
                                                        input logic [6:0] init, input logic [6:0] dest,
-                                                       input logic [5:0] flags);
+                                                       input logic [3:0] flags);
         return {1'b1, FORWARD, flags, a, b, 3'(column), init, dest};
     endfunction
 
     function automatic logic [OP_WIDTH-1:0] op_back(input logic [6:0] a, input logic [6:0] b, input int column,
                                                     input logic [6:0] init, input logic [6:0] dest,
-                                                    input logic [5:0] flags);
+                                                    input logic [3:0] flags);
         return {1'b1, BACK, flags, a, b, 3'(column), init, dest};
     endfunction
 
     function automatic logic [OP_WIDTH-1:0] op_scale(input logic [6:0] a, input logic [6:0] ym, input int column,
-                                                     input logic [6:0] dest, input logic [5:0] flags);
+                                                     input logic [6:0] dest, input logic [3:0] flags);
         return {1'b1, SCALING, flags, a, ym, 3'(column), NO_INIT, dest};
     endfunction
 
@@ -123,9 +122,9 @@ module ldl_solver #(
                 {2'd0, 8'd4}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
                 {2'd0, 8'd5}: entry = op_scale(from_l(6, 0), from_ym(0), 0, to_l(6, 0), NONE);
                 {2'd0, 8'd6}: entry = op_scale(from_l(3, 0), from_ym(0), 0, to_l(3, 0), NONE);
-                {2'd0, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd0, 8'd8}: entry = op_factor(NO_SOURCE, OWN_SCALED, 0, init_off(6, 1), to_l(6, 1), FIRST | LAST | A_DIRECT);
-                {2'd0, 8'd9}: entry = op_factor(NO_SOURCE, from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST | A_DIRECT);
+                {2'd0, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1);
+                {2'd0, 8'd8}: entry = op_factor(OWN_SCALING, OWN_SCALED, 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
+                {2'd0, 8'd9}: entry = op_factor(OWN_SCALING, from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
                 {2'd0, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
                 {2'd0, 8'd11}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
                 {2'd0, 8'd12}: entry = op_factor(from_l(4, 0), from_l(1, 0), 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
@@ -173,7 +172,7 @@ module ldl_solver #(
                 {2'd0, 8'd60}: entry = op_scale(OWN_ACC, from_ym(4), 4, to_l(5, 4), NONE);
                 {2'd0, 8'd61}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
                 {2'd0, 8'd62}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
-                {2'd0, 8'd63}: entry = op_factor(NO_SOURCE, NO_SOURCE, 4, NO_INIT, to_d(5), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd63}: entry = op_factor(OWN_SCALING, OWN_SCALING, 4, NO_INIT, to_d(5), LAST | SLOT1);
                 {2'd0, 8'd64}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd65}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd0, 8'd66}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
@@ -245,15 +244,15 @@ module ldl_solver #(
                 {2'd1, 8'd5}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
                 {2'd1, 8'd6}: entry = op_scale(from_l(2, 0), from_ym(0), 0, to_l(2, 0), NONE);
                 {2'd1, 8'd7}: entry = op_scale(from_l(5, 0), from_ym(0), 0, to_l(5, 0), NONE);
-                {2'd1, 8'd9}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd1, 8'd10}: entry = op_factor(NO_SOURCE, from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST | A_DIRECT);
+                {2'd1, 8'd9}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(2), NO_DEST, FIRST | SLOT1);
+                {2'd1, 8'd10}: entry = op_factor(OWN_SCALING, from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
                 {2'd1, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
                 {2'd1, 8'd12}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
                 {2'd1, 8'd16}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
                 {2'd1, 8'd17}: entry = op_scale(from_l(2, 1), from_ym(1), 1, to_l(2, 1), NONE);
                 {2'd1, 8'd18}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST);
                 {2'd1, 8'd19}: entry = op_scale(from_l(7, 1), from_ym(1), 1, to_l(7, 1), NONE);
-                {2'd1, 8'd20}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd20}: entry = op_factor(OWN_SCALING, OWN_SCALING, 1, NO_INIT, to_d(2), LAST | SLOT1);
                 {2'd1, 8'd21}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
                 {2'd1, 8'd22}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST);
                 {2'd1, 8'd23}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
@@ -279,7 +278,7 @@ module ldl_solver #(
                 {2'd1, 8'd45}: entry = op_scale(from_l(4, 3), from_ym(3), 3, to_l(4, 3), NONE);
                 {2'd1, 8'd46}: entry = op_scale(OWN_ACC, from_ym(3), 3, to_l(7, 3), NONE);
                 {2'd1, 8'd47}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd48}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd48}: entry = op_factor(OWN_SCALING, OWN_SCALING, 3, NO_INIT, to_d(4), LAST);
                 {2'd1, 8'd49}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, SLOT1);
                 {2'd1, 8'd50}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, SLOT1);
                 {2'd1, 8'd51}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST | SLOT1);
@@ -305,7 +304,7 @@ module ldl_solver #(
                 {2'd1, 8'd72}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(6, 5), PIVOT);
                 {2'd1, 8'd73}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
                 {2'd1, 8'd74}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
-                {2'd1, 8'd75}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd75}: entry = op_factor(OWN_SCALING, OWN_SCALING, 5, NO_INIT, to_d(6), LAST | SLOT1);
                 {2'd1, 8'd76}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd77}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd78}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
@@ -332,7 +331,7 @@ module ldl_solver #(
                 {2'd1, 8'd100}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
                 {2'd1, 8'd101}: entry = op_scale(OWN_ACC, from_ym(7), 7, to_v(0, 7), NONE);
                 {2'd1, 8'd102}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
-                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST | B_DIRECT);
+                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST);
                 {2'd1, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(0, 5), NO_DEST, FIRST);
                 {2'd1, 8'd110}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
                 {2'd1, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(0, 4), NO_DEST, FIRST);
@@ -367,8 +366,8 @@ module ldl_solver #(
                 {2'd0, 8'd4}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
                 {2'd0, 8'd5}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
                 {2'd0, 8'd6}: entry = op_scale(from_l(7, 0), from_ym(0), 0, to_l(7, 0), NONE);
-                {2'd0, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1 | A_DIRECT | B_DIRECT);
-                {2'd0, 8'd8}: entry = op_factor(NO_SOURCE, OWN_SCALED, 0, init_off(4, 1), to_l(4, 1), FIRST | LAST | A_DIRECT);
+                {2'd0, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1);
+                {2'd0, 8'd8}: entry = op_factor(OWN_SCALING, OWN_SCALED, 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
                 {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
                 {2'd0, 8'd10}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
                 {2'd0, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
@@ -426,7 +425,7 @@ module ldl_solver #(
                 {2'd0, 8'd78}: entry = op_scale(from_l(7, 6), from_ym(6), 6, to_l(7, 6), NONE);
                 {2'd0, 8'd79}: entry = op_scale(from_v(0, 0), from_ym(0), 0, to_v(0, 0), NONE);
                 {2'd0, 8'd80}: entry = op_scale(from_v(1, 0), from_ym(0), 0, to_v(1, 0), NONE);
-                {2'd0, 8'd81}: entry = op_factor(NO_SOURCE, NO_SOURCE, 6, NO_INIT, to_d(7), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd0, 8'd81}: entry = op_factor(OWN_SCALING, OWN_SCALING, 6, NO_INIT, to_d(7), LAST | SLOT1);
                 {2'd0, 8'd83}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
                 {2'd0, 8'd84}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
                 {2'd0, 8'd85}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
@@ -434,7 +433,7 @@ module ldl_solver #(
                 {2'd0, 8'd87}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
                 {2'd0, 8'd88}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
                 {2'd0, 8'd90}: entry = op_scale(from_v(0, 7), NO_SOURCE, 0, to_v(0, 7), PIVOT);
-                {2'd0, 8'd93}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST | B_DIRECT);
+                {2'd0, 8'd93}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST);
                 {2'd0, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(0, 5), NO_DEST, FIRST);
                 {2'd0, 8'd99}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
                 {2'd0, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(0, 4), NO_DEST, FIRST);
@@ -464,13 +463,13 @@ module ldl_solver #(
                 {2'd0, 8'd144}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
                 {2'd1, 8'd4}: entry = op_scale(from_l(2, 0), NO_SOURCE, 0, to_l(2, 0), PIVOT);
                 {2'd1, 8'd5}: entry = op_scale(from_l(5, 0), from_ym(0), 0, to_l(5, 0), NONE);
-                {2'd1, 8'd7}: entry = op_factor(NO_SOURCE, NO_SOURCE, 0, init_diag(2), NO_DEST, FIRST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(2), NO_DEST, FIRST | SLOT1);
                 {2'd1, 8'd9}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
                 {2'd1, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
                 {2'd1, 8'd16}: entry = op_scale(from_l(2, 1), NO_SOURCE, 0, to_l(2, 1), PIVOT);
                 {2'd1, 8'd17}: entry = op_scale(from_l(5, 1), from_ym(1), 1, to_l(5, 1), NONE);
                 {2'd1, 8'd18}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
-                {2'd1, 8'd19}: entry = op_factor(NO_SOURCE, NO_SOURCE, 1, NO_INIT, to_d(2), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd19}: entry = op_factor(OWN_SCALING, OWN_SCALING, 1, NO_INIT, to_d(2), LAST | SLOT1);
                 {2'd1, 8'd20}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST | SLOT1);
                 {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
                 {2'd1, 8'd22}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, init_b(0, 2), NO_DEST, FIRST);
@@ -488,7 +487,7 @@ module ldl_solver #(
                 {2'd1, 8'd40}: entry = op_scale(from_l(4, 3), NO_SOURCE, 0, to_l(4, 3), PIVOT);
                 {2'd1, 8'd41}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
                 {2'd1, 8'd42}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd43}: entry = op_factor(NO_SOURCE, NO_SOURCE, 3, NO_INIT, to_d(4), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd43}: entry = op_factor(OWN_SCALING, OWN_SCALING, 3, NO_INIT, to_d(4), LAST | SLOT1);
                 {2'd1, 8'd44}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd45}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
                 {2'd1, 8'd46}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, init_b(0, 4), NO_DEST, FIRST);
@@ -508,7 +507,7 @@ module ldl_solver #(
                 {2'd1, 8'd64}: entry = op_scale(from_l(6, 5), NO_SOURCE, 0, to_l(6, 5), PIVOT);
                 {2'd1, 8'd65}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
                 {2'd1, 8'd66}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd67}: entry = op_factor(NO_SOURCE, NO_SOURCE, 5, NO_INIT, to_d(6), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd1, 8'd67}: entry = op_factor(OWN_SCALING, OWN_SCALING, 5, NO_INIT, to_d(6), LAST | SLOT1);
                 {2'd1, 8'd68}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd69}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
                 {2'd1, 8'd70}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
@@ -524,7 +523,7 @@ module ldl_solver #(
                 {2'd1, 8'd87}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
                 {2'd1, 8'd88}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
                 {2'd1, 8'd90}: entry = op_scale(from_v(1, 7), NO_SOURCE, 0, to_v(1, 7), PIVOT);
-                {2'd1, 8'd93}: entry = op_back(from_l(7, 6), NO_SOURCE, 0, init_b(1, 6), to_v(1, 6), FIRST | LAST | B_DIRECT);
+                {2'd1, 8'd93}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, init_b(1, 6), to_v(1, 6), FIRST | LAST);
                 {2'd1, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(1, 5), NO_DEST, FIRST);
                 {2'd1, 8'd99}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
                 {2'd1, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(1, 4), NO_DEST, FIRST);
@@ -566,7 +565,7 @@ module ldl_solver #(
                 {2'd2, 8'd28}: entry = op_scale(from_l(3, 2), NO_SOURCE, 0, to_l(3, 2), PIVOT);
                 {2'd2, 8'd29}: entry = op_scale(from_l(6, 2), from_ym(2), 2, to_l(6, 2), NONE);
                 {2'd2, 8'd30}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
-                {2'd2, 8'd31}: entry = op_factor(NO_SOURCE, NO_SOURCE, 2, NO_INIT, to_d(3), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd2, 8'd31}: entry = op_factor(OWN_SCALING, OWN_SCALING, 2, NO_INIT, to_d(3), LAST | SLOT1);
                 {2'd2, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
                 {2'd2, 8'd33}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
                 {2'd2, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
@@ -583,7 +582,7 @@ module ldl_solver #(
                 {2'd2, 8'd52}: entry = op_scale(from_l(5, 4), NO_SOURCE, 0, to_l(5, 4), PIVOT);
                 {2'd2, 8'd53}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
                 {2'd2, 8'd54}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd55}: entry = op_factor(NO_SOURCE, NO_SOURCE, 4, NO_INIT, to_d(5), LAST | SLOT1 | A_DIRECT | B_DIRECT);
+                {2'd2, 8'd55}: entry = op_factor(OWN_SCALING, OWN_SCALING, 4, NO_INIT, to_d(5), LAST | SLOT1);
                 {2'd2, 8'd56}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
                 {2'd2, 8'd57}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
                 {2'd2, 8'd58}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
@@ -670,8 +669,10 @@ module ldl_solver #(
     logic [3:0]  p_value [8];
 
     logic [31:0] lane_scale_data [LANES];
+    logic [31:0] lane_scale_next [LANES];
     logic        lane_acc_valid [LANES];
     logic [31:0] lane_acc_data [LANES];
+    logic [15:0] lane_pivot_data [LANES];
     logic        lane_result_valid [LANES];
     logic [6:0]  lane_result_tag [LANES];
     logic [31:0] lane_result_data [LANES];
@@ -715,7 +716,7 @@ module ldl_solver #(
             if (lane_acc_valid[lane] && (lane_result_tag[lane][6:5] == 2'd1)) begin
                 pivot_valid = 1'b1;
                 pivot_column = lane_result_tag[lane][2:0];
-                pivot_value = ($signed(lane_acc_data[lane][15:0]) < 16'sd1) ? 16'd1 : lane_acc_data[lane][15:0];
+                pivot_value = lane_pivot_data[lane];
             end
         end
     end
@@ -851,7 +852,7 @@ module ldl_solver #(
 
         logic        issue;
         logic [1:0]  kind;
-        logic [4:0]  flags;
+        logic [2:0]  flags;
         logic [31:0] a_operand;
         logic [31:0] b_operand;
         logic [15:0] scale;
@@ -893,7 +894,13 @@ module ldl_solver #(
             case (op[30:29])
                 2'd0: a_next = off_view[op[28:24]];
                 2'd2: a_next = rhs_view[op[27:24]];
-                2'd3: a_next = op[24] ? lane_scale_data[n] : lane_acc_data[n];
+                2'd3: begin
+                    case (op[25:24])
+                        2'd0: a_next = lane_acc_data[n];
+                        2'd1: a_next = lane_scale_data[n];
+                        default: a_next = lane_scale_next[n];
+                    endcase
+                end
                 default: a_next = 32'd0;
             endcase
         end
@@ -906,7 +913,11 @@ module ldl_solver #(
                     if (op[20]) begin
                         b_next = {16'd0, ym_value[op[19:17]]};
                     end else begin
-                        b_next = op[17] ? lane_scale_data[n] : lane_acc_data[n];
+                        case (op[18:17])
+                            2'd0: b_next = lane_acc_data[n];
+                            2'd1: b_next = lane_scale_data[n];
+                            default: b_next = lane_scale_next[n];
+                        endcase
                     end
                 end
                 default: b_next = 32'd0;
@@ -926,13 +937,13 @@ module ldl_solver #(
             if (!rst_n) begin
                 issue <= 1'b0;
             end else begin
-                issue <= op[39];
+                issue <= op[37];
             end
         end
 
         always_ff @(posedge clk) begin
-            kind <= op[38:37];
-            flags <= op[36:32];
+            kind <= op[36:35];
+            flags <= op[34:32];
             a_operand <= a_next;
             scale <= diag_view[op[16:14]];
             init <= init_next;
@@ -957,11 +968,9 @@ module ldl_solver #(
             .rst_n          (rst_n),
             .issue          (issue),
             .kind           (kind),
-            .first          (flags[4]),
-            .last           (flags[3]),
-            .slot           (flags[2]),
-            .a_direct       (flags[1]),
-            .b_direct       (flags[0]),
+            .first          (flags[2]),
+            .last           (flags[1]),
+            .slot           (flags[0]),
             .a_operand      (a_operand),
             .b_operand      (b_operand),
             .scale          (scale),
@@ -971,9 +980,11 @@ module ldl_solver #(
             .scale_valid    (scale_valid),
             .scale_tag      (scale_tag),
             .scale_data     (lane_scale_data[n]),
+            .scale_next     (lane_scale_next[n]),
             .acc_valid      (acc_valid),
             .acc_tag        (acc_tag),
-            .acc_data       (lane_acc_data[n])
+            .acc_data       (lane_acc_data[n]),
+            .pivot_data     (lane_pivot_data[n])
         );
 
         // one result a cycle, kept apart by the schedule

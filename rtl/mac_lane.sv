@@ -6,8 +6,6 @@ module mac_lane (
     input  logic        first,
     input  logic        last,
     input  logic        slot,
-    input  logic        a_direct,
-    input  logic        b_direct,
     input  logic [31:0] a_operand,
     input  logic [31:0] b_operand,
     input  logic [15:0] scale,
@@ -17,9 +15,11 @@ module mac_lane (
     output logic        scale_valid,
     output logic [6:0]  scale_tag,
     output logic [31:0] scale_data,
+    output logic [31:0] scale_next,
     output logic        acc_valid,
     output logic [6:0]  acc_tag,
-    output logic [31:0] acc_data
+    output logic [31:0] acc_data,
+    output logic [15:0] pivot_data
 );
 
     // An op issued in cycle c has its accumulator updated for cycle c+4 and a scaled result in cycle c+3.
@@ -29,9 +29,6 @@ module mac_lane (
     localparam logic [1:0] FORWARD = 2'd1;
     localparam logic [1:0] BACK = 2'd2;
     localparam logic [1:0] SCALING = 2'd3;
-
-    logic [31:0] a_word;
-    logic [31:0] b_word;
 
     logic               valid_1;
     logic [1:0]         kind_1;
@@ -81,12 +78,15 @@ module mac_lane (
     logic [31:0]        init_3;
     logic signed [20:0] delta_real_3;
     logic signed [20:0] delta_imag_3;
-    logic [31:0]        result_3;
 
     logic signed [23:0] base_real;
     logic signed [23:0] base_imag;
+    logic signed [24:0] difference_real;
+    logic signed [24:0] difference_imag;
     logic signed [23:0] next_real;
     logic signed [23:0] next_imag;
+    logic signed [15:0] pivot_saturated;
+    logic [15:0]        pivot_next;
     logic signed [23:0] acc_real [2];
     logic signed [23:0] acc_imag [2];
     logic               final_slot;
@@ -106,20 +106,6 @@ module mac_lane (
         return value[24] ? 24'sh800000 : 24'sh7fffff;
     endfunction
 
-    // operand bypass
-    // A scaled result can enter the multipliers straight from the last stage, so that the step after a
-    // pivot does not wait for the operand registers.
-    always_comb begin
-        a_word = a_operand;
-        if (a_direct) begin
-            a_word = result_3;
-        end
-        b_word = b_operand;
-        if (b_direct) begin
-            b_word = result_3;
-        end
-    end
-
     // partial products
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,10 +124,10 @@ module mac_lane (
         scale_1 <= scale;
         shift_1 <= shift;
         init_1 <= init;
-        product_rr <= $signed(a_word[15:0]) * $signed(b_word[15:0]);
-        product_ii <= $signed(a_word[31:16]) * $signed(b_word[31:16]);
-        product_ri <= $signed(a_word[15:0]) * $signed(b_word[31:16]);
-        product_ir <= $signed(a_word[31:16]) * $signed(b_word[15:0]);
+        product_rr <= $signed(a_operand[15:0]) * $signed(b_operand[15:0]);
+        product_ii <= $signed(a_operand[31:16]) * $signed(b_operand[31:16]);
+        product_ri <= $signed(a_operand[15:0]) * $signed(b_operand[31:16]);
+        product_ir <= $signed(a_operand[31:16]) * $signed(b_operand[15:0]);
     end
 
     // complex sums and rounding
@@ -245,12 +231,11 @@ module mac_lane (
         delta_imag_3 <= delta_imag;
     end
 
-    assign result_3 = {delta_imag_3[15:0], delta_real_3[15:0]};
-
-    // scaled result
+    // scaled result, and the one being formed for the operand registers
     assign scale_valid = valid_3 && (kind_3 == SCALING);
     assign scale_tag = tag_3;
-    assign scale_data = result_3;
+    assign scale_data = {delta_imag_3[15:0], delta_real_3[15:0]};
+    assign scale_next = {delta_imag[15:0], delta_real[15:0]};
 
     // saturating accumulate
     always_comb begin
@@ -260,8 +245,19 @@ module mac_lane (
             base_real = 24'($signed(init_3[15:0]));
             base_imag = 24'($signed(init_3[31:16]));
         end
-        next_real = saturate_24(25'(base_real) - 25'(delta_real_3));
-        next_imag = saturate_24(25'(base_imag) - 25'(delta_imag_3));
+        difference_real = 25'(base_real) - 25'(delta_real_3);
+        difference_imag = 25'(base_imag) - 25'(delta_imag_3);
+        next_real = saturate_24(difference_real);
+        next_imag = saturate_24(difference_imag);
+    end
+
+    // pivot of a finished diagonal, max(sat16(acc), 1), formed beside the accumulator
+    always_comb begin
+        pivot_saturated = saturate_16(32'(difference_real));
+        pivot_next = pivot_saturated;
+        if (pivot_saturated[15] || (pivot_saturated == 16'sd0)) begin
+            pivot_next = 16'd1;
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -282,6 +278,7 @@ module mac_lane (
     always_ff @(posedge clk) begin
         acc_tag <= tag_3;
         final_slot <= slot_3;
+        pivot_data <= pivot_next;
     end
 
     // finished accumulation
