@@ -17,12 +17,37 @@ set lines {}
 
 # every endpoint constrained, every register clocked
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
 set setup_report [string trim [sta::redirect_string_end]]
 if {$setup_report ne ""} {
     lappend failures "check_setup:\n$setup_report"
 }
 lappend lines "check_setup: [expr {$setup_report eq {} ? {clean} : {findings}}]"
+
+# The timer lists an endpoint that only a set_max_delay from an unclocked port reaches (a reset synchronizer's
+# first stage) as unconstrained, so each listed endpoint counts as constrained when a timed path ends there.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_report [sta::redirect_string_end]
+set unconstrained {}
+foreach line [split $endpoint_report "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning:*" $pin]} {
+        continue
+    }
+    set objects [get_pins -quiet $pin]
+    if {[llength $objects] == 0} {
+        set objects [get_ports -quiet $pin]
+    }
+    if {[catch {find_timing_paths -to $objects -path_delay max} paths] || [llength $paths] == 0
+        || [[lindex $paths 0] slack] > 1e29} {
+        lappend unconstrained $pin
+    }
+}
+if {[llength $unconstrained]} {
+    lappend failures "unconstrained endpoints: [lrange $unconstrained 0 19]"
+}
+lappend lines "unconstrained endpoints: [llength $unconstrained]"
 
 # macros placed, fixed, inside the core, on the manufacturing grid, apart
 set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
