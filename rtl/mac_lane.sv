@@ -66,6 +66,8 @@ module mac_lane (
 
     logic signed [31:0] weighted_real;
     logic signed [31:0] weighted_imag;
+    logic signed [15:0] scaled_real;
+    logic signed [15:0] scaled_imag;
     logic signed [20:0] delta_real;
     logic signed [20:0] delta_imag;
 
@@ -195,6 +197,10 @@ module mac_lane (
     assign weighted_real = 32'($signed(value_real_2[15:0]) * $signed(scale_2) + 32'sd2048);
     assign weighted_imag = 32'($signed(value_imag_2[15:0]) * $signed(scale_2) + 32'sd2048);
 
+    // last rounding bit of a scaling
+    assign scaled_real = saturate_16((32'(value_real_2) + 32'sd1) >>> 1);
+    assign scaled_imag = saturate_16((32'(value_imag_2) + 32'sd1) >>> 1);
+
     always_comb begin
         case (kind_2)
             FACTOR: begin
@@ -202,8 +208,8 @@ module mac_lane (
                 delta_imag = 21'(weighted_imag >>> 12);
             end
             SCALING: begin
-                delta_real = 21'(saturate_16((32'(value_real_2) + 32'sd1) >>> 1));
-                delta_imag = 21'(saturate_16((32'(value_imag_2) + 32'sd1) >>> 1));
+                delta_real = 21'(scaled_real);
+                delta_imag = 21'(scaled_imag);
             end
             default: begin
                 delta_real = value_real_2[20:0];
@@ -235,7 +241,7 @@ module mac_lane (
     assign scale_valid = valid_3 && (kind_3 == SCALING);
     assign scale_tag = tag_3;
     assign scale_data = {delta_imag_3[15:0], delta_real_3[15:0]};
-    assign scale_next = {delta_imag[15:0], delta_real[15:0]};
+    assign scale_next = {scaled_imag, scaled_real};
 
     // saturating accumulate
     always_comb begin
