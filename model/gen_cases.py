@@ -124,6 +124,19 @@ def noise_first_bin(trigger_bin, delay):
     return None
 
 
+def noise_near_sample(run, slot, trigger_bin, value, side):
+    """A noise return accepted a few cycles after a bin's noise sample (side 'after'),
+    which that bin must not see, or a few cycles before it ('before'), which it must."""
+    for later in range(0, 8):
+        sample = later * schedule.T + ESTIMATE_TO_SAMPLE
+        delay = sample + 3 if side == "after" else sample - 5
+        if delay >= 2:
+            break
+    first = trigger_bin + later + (1 if side == "after" else 0)
+    add(run, Return(AFTER_ESTIMATE, slot, value, noise=True, trigger=trigger_bin, delay=delay))
+    run.slots[slot].noise_changes.append((first, value))
+
+
 def safe_noise_delay(trigger_bin, wanted=2):
     for delay in range(wanted, wanted + schedule.T):
         first = noise_first_bin(trigger_bin, delay)
@@ -381,9 +394,13 @@ def run_workload(mid):
     add(run, Return(BEFORE_SLOT, 0, 180, noise=True))
     for s in range(2):
         if s == 1:
-            returns_after_bins(run, rng, s, range(0, 60), power_values)
+            returns_after_bins(run, rng, s, range(0, 30), power_values)
+            noise_near_sample(run, s, 30, 3000, "after")
+            returns_after_bins(run, rng, s, range(30, 60), power_values)
             noise_in_slot(run, s, 60, 900)
-            returns_after_bins(run, rng, s, range(60, 128), power_values)
+            returns_after_bins(run, rng, s, range(60, 90), power_values)
+            noise_near_sample(run, s, 90, 12000, "before")
+            returns_after_bins(run, rng, s, range(90, 128), power_values)
         else:
             returns_after_bins(run, rng, s, range(128), power_values)
     return run
@@ -521,6 +538,8 @@ def run_framing(mid):
 
 def extreme_midamble(rng):
     mid = normal_midamble(rng, sigma=150)
+    for c in range(1, 4):
+        mid[c] = [(clip16(rng.gauss(0, 6000)), clip16(rng.gauss(0, 6000))) for n in range(model.BINS)]
     for c in range(4, 8):
         mid[c] = [(clip16(rng.choice([-1, 1]) * rng.randint(20000, 32768)), clip16(rng.choice([-1, 1]) * rng.randint(20000, 32768))) for n in range(model.BINS)]
     for n in range(20, 32):
