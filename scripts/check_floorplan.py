@@ -206,17 +206,15 @@ def main():
                    f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (target {ASPECT:g})")
     failures.check(inside(core, design["die"]), "core inside the die")
 
-    macro_area = 0.0
-    standard_area = None
+    # cells and macros as synthesized, over the core
+    synthesized_area = None
     for line in Path(args.cell_usage).read_text().splitlines():
         fields = line.split()
         if len(fields) == 3 and fields[2] == "cells":
-            standard_area = float(fields[1])
-        elif len(fields) == 3 and fields[2].startswith("RM_IHPSG13_"):
-            macro_area += float(fields[1])
-    if standard_area is None:
+            synthesized_area = float(fields[1])
+    if synthesized_area is None:
         sys.exit(f"check_floorplan: no cell total in {args.cell_usage}")
-    start = standard_area / (width * height)
+    start = synthesized_area / (width * height)
     failures.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"starting utilization {start:.1%} of the core (target {UTILIZATION:.0%})")
     placed_area = 0.0
