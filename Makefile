@@ -16,7 +16,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base
+    WORK_HOME=$(CURDIR)/$(BUILD)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base CONSTRAINTS_SDC=$(abspath $(SDC))
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
 
