@@ -89,6 +89,7 @@ module apb_regs (
 
     logic [9:0]  apb_index;
     logic        apb_window;
+    logic        access;
     logic        needs_core;
     logic        issue;
     logic [31:0] status_word;
@@ -103,6 +104,7 @@ module apb_regs (
     logic        register_error;
 
     // apb decode
+    assign access = psel && penable;
     assign apb_window = paddr[12];
     assign apb_index = paddr[11:2];
 
@@ -196,10 +198,11 @@ module apb_regs (
             prdata <= 32'd0;
         end else begin
             case (apb_state)
+                // An access is taken in its first access cycle, so one that a reset cut in half is still answered.
                 P_IDLE: begin
                     pready <= 1'b0;
                     pslverr <= 1'b0;
-                    if (psel) begin
+                    if (access) begin
                         if (!needs_core) begin
                             apb_state <= P_DONE;
                             pready <= 1'b1;
@@ -270,7 +273,7 @@ module apb_regs (
     end
 
     // request toggle
-    assign issue = ((apb_state == P_IDLE) && psel && needs_core && core_up_q && bridge_up_q)
+    assign issue = ((apb_state == P_IDLE) && access && needs_core && core_up_q && bridge_up_q)
                 || ((apb_state == P_WAIT_BRIDGE) && core_up_q && bridge_up_q);
 
     always_ff @(posedge pclk or negedge pbridge_rst_n) begin
