@@ -139,7 +139,7 @@ module charente_ce #(
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
     ) u_core_reset (
-        .clk       (clk),
+        .clk        (clk),
         .rst_in_n   (rst_n),
         .test_mode  (test_mode),
         .test_rst_n (rst_n),
@@ -150,7 +150,7 @@ module charente_ce #(
     reset_sync #(
         .ASYNC_ASSERT (1'b1)
     ) u_apb_reset (
-        .clk       (pclk),
+        .clk        (pclk),
         .rst_in_n   (presetn),
         .test_mode  (test_mode),
         .test_rst_n (presetn),
@@ -161,7 +161,7 @@ module charente_ce #(
     reset_sync #(
         .ASYNC_ASSERT (1'b1)
     ) u_pbridge_reset (
-        .clk       (pclk),
+        .clk        (pclk),
         .rst_in_n   (presetn & rst_n),
         .test_mode  (test_mode),
         .test_rst_n (presetn & rst_n),
