@@ -846,7 +846,11 @@ module ldl_solver #(
         logic [7:0]          step;
         logic [OP_WIDTH-1:0] op;
 
+        logic [31:0] a_stored;
+        logic [31:0] a_own;
         logic [31:0] a_next;
+        logic [31:0] b_stored;
+        logic [31:0] b_own;
         logic [31:0] b_next;
         logic [31:0] init_next;
 
@@ -890,38 +894,34 @@ module ldl_solver #(
         end
 
         // operand selection
+        // The lane's own results enter at the last level, because the scaled result being formed arrives late
+        // in the cycle.
         always_comb begin
             case (op[30:29])
-                2'd0: a_next = off_view[op[28:24]];
-                2'd2: a_next = rhs_view[op[27:24]];
-                2'd3: begin
-                    case (op[25:24])
-                        2'd0: a_next = lane_acc_data[n];
-                        2'd1: a_next = lane_scale_data[n];
-                        default: a_next = lane_scale_next[n];
-                    endcase
-                end
-                default: a_next = 32'd0;
+                2'd0: a_stored = off_view[op[28:24]];
+                2'd2: a_stored = rhs_view[op[27:24]];
+                default: a_stored = 32'd0;
             endcase
+            case (op[25:24])
+                2'd0: a_own = lane_acc_data[n];
+                2'd1: a_own = lane_scale_data[n];
+                default: a_own = lane_scale_next[n];
+            endcase
+            a_next = (op[30:29] == 2'd3) ? a_own : a_stored;
         end
 
         always_comb begin
             case (op[23:22])
-                2'd0: b_next = off_view[op[21:17]];
-                2'd2: b_next = rhs_view[op[20:17]];
-                2'd3: begin
-                    if (op[20]) begin
-                        b_next = {16'd0, ym_value[op[19:17]]};
-                    end else begin
-                        case (op[18:17])
-                            2'd0: b_next = lane_acc_data[n];
-                            2'd1: b_next = lane_scale_data[n];
-                            default: b_next = lane_scale_next[n];
-                        endcase
-                    end
-                end
-                default: b_next = 32'd0;
+                2'd0: b_stored = off_view[op[21:17]];
+                2'd2: b_stored = rhs_view[op[20:17]];
+                default: b_stored = {16'd0, ym_value[op[19:17]]};
             endcase
+            case (op[18:17])
+                2'd0: b_own = lane_acc_data[n];
+                2'd1: b_own = lane_scale_data[n];
+                default: b_own = lane_scale_next[n];
+            endcase
+            b_next = ((op[23:22] == 2'd3) && !op[20]) ? b_own : b_stored;
         end
 
         always_comb begin
