@@ -386,10 +386,6 @@ module apb_regs (
                     core_state <= C_IDLE;
                     acknowledge_q <= !acknowledge_q;
                 end
-
-                default: begin
-                    core_state <= C_IDLE;
-                end
             endcase
         end
     end

@@ -143,10 +143,6 @@ module slot_ctrl #(
                 DROP: begin
                     state <= IDLE;
                 end
-
-                default: begin
-                    state <= IDLE;
-                end
             endcase
         end
     end
