@@ -936,18 +936,21 @@ module ldl_solver #(
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 issue <= 1'b0;
+                kind <= 2'd0;
+                flags <= 3'd0;
+                tag <= 7'd0;
             end else begin
                 issue <= op[37];
+                kind <= op[36:35];
+                flags <= op[34:32];
+                tag <= op[6:0];
             end
         end
 
         always_ff @(posedge clk) begin
-            kind <= op[36:35];
-            flags <= op[34:32];
             a_operand <= a_next;
             scale <= diag_view[op[16:14]];
             init <= init_next;
-            tag <= op[6:0];
         end
 
         // pivot broadcast copy

@@ -112,17 +112,22 @@ module mac_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
+            kind_1 <= FACTOR;
+            first_1 <= 1'b0;
+            last_1 <= 1'b0;
+            slot_1 <= 1'b0;
+            tag_1 <= 7'd0;
         end else begin
             valid_1 <= issue;
+            kind_1 <= kind;
+            first_1 <= first;
+            last_1 <= last;
+            slot_1 <= slot;
+            tag_1 <= tag;
         end
     end
 
     always_ff @(posedge clk) begin
-        kind_1 <= kind;
-        first_1 <= first;
-        last_1 <= last;
-        slot_1 <= slot;
-        tag_1 <= tag;
         scale_1 <= scale;
         shift_1 <= shift;
         init_1 <= init;
@@ -176,17 +181,22 @@ module mac_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_2 <= 1'b0;
+            kind_2 <= FACTOR;
+            first_2 <= 1'b0;
+            last_2 <= 1'b0;
+            slot_2 <= 1'b0;
+            tag_2 <= 7'd0;
         end else begin
             valid_2 <= valid_1;
+            kind_2 <= kind_1;
+            first_2 <= first_1;
+            last_2 <= last_1;
+            slot_2 <= slot_1;
+            tag_2 <= tag_1;
         end
     end
 
     always_ff @(posedge clk) begin
-        kind_2 <= kind_1;
-        first_2 <= first_1;
-        last_2 <= last_1;
-        slot_2 <= slot_1;
-        tag_2 <= tag_1;
         scale_2 <= scale_1;
         init_2 <= init_1;
         value_real_2 <= value_real;
@@ -221,17 +231,22 @@ module mac_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_3 <= 1'b0;
+            kind_3 <= FACTOR;
+            first_3 <= 1'b0;
+            last_3 <= 1'b0;
+            slot_3 <= 1'b0;
+            tag_3 <= 7'd0;
         end else begin
             valid_3 <= valid_2;
+            kind_3 <= kind_2;
+            first_3 <= first_2;
+            last_3 <= last_2;
+            slot_3 <= slot_2;
+            tag_3 <= tag_2;
         end
     end
 
     always_ff @(posedge clk) begin
-        kind_3 <= kind_2;
-        first_3 <= first_2;
-        last_3 <= last_2;
-        slot_3 <= slot_2;
-        tag_3 <= tag_2;
         init_3 <= init_2;
         delta_real_3 <= delta_real;
         delta_imag_3 <= delta_imag;
@@ -276,14 +291,16 @@ module mac_lane (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_valid <= 1'b0;
+            acc_tag <= 7'd0;
+            final_slot <= 1'b0;
         end else begin
             acc_valid <= valid_3 && (kind_3 != SCALING) && last_3;
+            acc_tag <= tag_3;
+            final_slot <= slot_3;
         end
     end
 
     always_ff @(posedge clk) begin
-        acc_tag <= tag_3;
-        final_slot <= slot_3;
         pivot_data <= pivot_next;
     end
 
