@@ -24,7 +24,8 @@ foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_12
 if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
     read_db [input ODB]
 } else {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+    # the flow's technology LEF, whose via rules the routed DEF names
+    read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
     foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
     read_def [input DEF]
@@ -65,6 +66,7 @@ foreach name $macro_cells {
 }
 
 set sinks {}
+set kinds {}
 set clocked {}
 set flops 0
 set rams 0
@@ -80,6 +82,7 @@ dict for {name pin} $clock_pins {
         incr flops
     }
     lappend sinks [list [expr {$arrival - $source}] $name]
+    dict lappend kinds [expr {$cell in $macro_cells ? "macro" : "flip-flop"}] [expr {$arrival - $source}]
 }
 
 if {![llength $sinks]} { fail "no clock pin is reached by clk" }
@@ -93,6 +96,9 @@ lassign [lindex $sinks end] maximum last
 puts [format "clk insertion delay, late at the slow corner, to %d flip-flop and %d macro clock pins" $flops $rams]
 puts [format "  minimum %.3f ns at %s" $minimum $first]
 puts [format "  maximum %.3f ns at %s" $maximum $last]
+dict for {kind delays} $kinds {
+    puts [format "  %s clock pins from %.3f to %.3f ns" $kind [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+}
 set over [lmap sink $sinks { expr {[lindex $sink 0] > $limit ? $sink : [continue]} }]
 foreach sink [lrange [lreverse $over] 0 9] {
     puts [format "  over %.1f ns: %.3f ns at %s" $limit {*}$sink]
