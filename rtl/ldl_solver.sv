@@ -657,7 +657,6 @@ module ldl_solver #(
         return entry;
     endfunction
 
-    logic        bank_select;
     logic [6:0]  bin_held;
     logic [3:0]  count_held;
     logic        start_delayed;
@@ -691,14 +690,12 @@ module ldl_solver #(
     // bin tags
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_select <= 1'b0;
             bin_held <= 7'd0;
             count_held <= 4'd0;
             start_delayed <= 1'b0;
         end else begin
             start_delayed <= solv_start;
             if (solv_start) begin
-                bank_select <= solv_bank;
                 bin_held <= solv_bin;
                 count_held <= solv_count;
             end
@@ -722,14 +719,35 @@ module ldl_solver #(
     end
 
     // working register file
-    // Entry e is written by the normalizer only from write port e mod 4, the order in which it sends a group
-    // of four. The solver writes d, l, u, z and x in place of the entries they replace, in its own bank.
+    // The normalizer fills the input bank, and solv_start copies it into the working bank in one cycle, so the
+    // lanes read a single bank and the normalizer can fill the next system at once. Entry e is written only
+    // from write port e mod 4, the order in which the normalizer sends a group of four. The solver writes d, l,
+    // u, z and x over the working entries they replace.
     for (genvar entry = 0; entry < 52; entry++) begin : g_entry
         localparam int PORT = entry % 4;
+        localparam int WIDTH = (entry < 8) ? 16 : 32;
 
-        logic        solver_write;
-        logic [31:0] solver_data;
-        logic [31:0] stored_value [2];
+        logic             input_write;
+        logic             input_clock;
+        logic [WIDTH-1:0] input_value;
+        logic             solver_write;
+        logic [31:0]      solver_data;
+        logic             working_write;
+        logic             working_clock;
+        logic [WIDTH-1:0] working_value;
+
+        assign input_write = rf_wr_en[PORT] && (rf_wr_index[6*PORT +: 6] == 6'(entry));
+
+        clock_gate u_input_gate (
+            .clk         (clk),
+            .enable      (input_write),
+            .test_enable (scan_en),
+            .gclk        (input_clock)
+        );
+
+        always_ff @(posedge input_clock) begin
+            input_value <= rf_wr_data[32*PORT +: WIDTH];
+        end
 
         if (entry < 8) begin : g_pivot
             assign solver_write = pivot_valid && (pivot_column == 3'(entry));
@@ -749,49 +767,29 @@ module ldl_solver #(
             end
         end
 
-        for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-            logic        normalizer_write;
-            logic        write;
-            logic [31:0] write_data;
-            logic        entry_clock;
+        assign working_write = solv_start || solver_write;
 
-            assign normalizer_write = rf_wr_en[PORT] && (rf_wr_bank == 1'(bank)) && (rf_wr_index[6*PORT +: 6] == 6'(entry));
-            assign write = normalizer_write || (solver_write && (bank_select == 1'(bank)));
-            assign write_data = normalizer_write ? rf_wr_data[32*PORT +: 32] : solver_data;
+        clock_gate u_working_gate (
+            .clk         (clk),
+            .enable      (working_write),
+            .test_enable (scan_en),
+            .gclk        (working_clock)
+        );
 
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (write),
-                .test_enable (scan_en),
-                .gclk        (entry_clock)
-            );
-
-            if (entry < 8) begin : g_diag
-                logic [15:0] stored;
-
-                always_ff @(posedge entry_clock) begin
-                    stored <= write_data[15:0];
-                end
-
-                assign stored_value[bank] = {16'd0, stored};
-            end else begin : g_wide
-                logic [31:0] stored;
-
-                always_ff @(posedge entry_clock) begin
-                    stored <= write_data;
-                end
-
-                assign stored_value[bank] = stored;
+        always_ff @(posedge working_clock) begin
+            if (solv_start) begin
+                working_value <= input_value;
+            end else begin
+                working_value <= solver_data[WIDTH-1:0];
             end
         end
 
-        // bank of the running bin
         if (entry < 8) begin : g_diag_view
-            assign diag_view[entry] = bank_select ? stored_value[1][15:0] : stored_value[0][15:0];
+            assign diag_view[entry] = working_value;
         end else if (entry < 36) begin : g_off_view
-            assign off_view[entry - 8] = bank_select ? stored_value[1] : stored_value[0];
+            assign off_view[entry - 8] = working_value;
         end else begin : g_rhs_view
-            assign rhs_view[entry - 36] = bank_select ? stored_value[1] : stored_value[0];
+            assign rhs_view[entry - 36] = working_value;
         end
     end
 
