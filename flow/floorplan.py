@@ -20,6 +20,9 @@ HALO = 10.0
 USEFUL_ROW = 30.0
 MID_GAP = 10.0
 PAIR_GAP = 4.0
+
+# below this core width u_mid3 leaves the south row for the north-east corner; the row of four needs 1,696.56 um
+NARROW_CORE = 1700.0
 PIN_MARGIN = 10.0
 HORIZONTAL_PIN_LAYER = "Metal3"
 VERTICAL_PIN_LAYER = "Metal2"
@@ -110,7 +113,6 @@ def main():
 
     # the macro arrangement sets a floor under the outline
     row_length = 4 * single["width"] + 3 * MID_GAP
-    narrow = width < row_length
     least_width = max(3 * single["width"] + 2 * MID_GAP, single["width"] + double["width"] + 2 * USEFUL_ROW)
     least_height = 2 * single["height"] + 2 * double["height"] + PAIR_GAP + 4 * USEFUL_ROW
     bound = "utilization"
@@ -118,6 +120,7 @@ def main():
         width = snap(max(least_width, least_height * ASPECT), SITE_WIDTH)
         height = snap(width / ASPECT, ROW_HEIGHT)
         bound = "macros"
+    narrow = width < max(NARROW_CORE, row_length)
 
     core = [MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height]
     die = [0.0, 0.0, round(width + 2 * MARGIN_X, 3), round(height + 2 * MARGIN_Y, 3)]
