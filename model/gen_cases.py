@@ -566,6 +566,11 @@ def run_extremes():
     for k in range(8, 24):
         add(run, Return(BEFORE_SLOT, 0, 0, cell=0, bin=k))
         add(run, Return(BEFORE_SLOT, 0, 0xFFFF, cell=1, bin=k))
+    # the largest loads on the cleared cells, the smallest on the configured one
+    for k in range(30, 51):
+        add(run, Return(BEFORE_SLOT, 0, 0xFFFF, cell=0, bin=k))
+        for cell in range(1, 8):
+            add(run, Return(BEFORE_SLOT, 0, 0, cell=cell, bin=k))
     add(run, Return(BEFORE_SLOT, 1, 0, noise=True))
     for k in range(40, 64):
         for cell in range(4):

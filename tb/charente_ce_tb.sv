@@ -960,16 +960,19 @@ module charente_ce_tb;
 
         // With no access in flight, a core reset after exactly one bridged access since the last reset
         // leaves the toggles set; a bridge that kept the APB side's toggle would replay the held CTRL write.
-        pulse_core_reset(4);
-        repeat (4) @(posedge pclk);
-        wait_profile_ready();
-        set_ctrl(1'b0, 5, 3);
-        wait_clk(40);
-        pulse_core_reset(4);
-        repeat (4) @(posedge pclk);
-        wait_profile_ready();
-        wait_clk(100);
-        apb_expect(CTRL, 0);
+        for (int attempt = 0; attempt < 6; attempt++) begin
+            pulse_core_reset(4);
+            repeat (4) @(posedge pclk);
+            wait_profile_ready();
+            set_ctrl(1'b0, 5, 3);
+            wait_clk(40 + attempt);
+            #(1.1 * attempt);
+            pulse_core_reset(4);
+            repeat (4) @(posedge pclk);
+            wait_profile_ready();
+            wait_clk(100);
+            apb_expect(CTRL, 0);
+        end
     endtask
 
     task automatic run_apb_reset();
@@ -1041,26 +1044,28 @@ module charente_ce_tb;
 
         // With no access in flight, an APB reset after exactly one bridged access since the last one leaves
         // the toggles set; a bridge that kept the core's acknowledge would replay the held write-one-to-clear.
-        apb_reset_pulse();
-        send_junk(10, 10);
-        wait_rx_drained();
-        wait_clk(40);
-        apb_expect(STATUS, 32'h100, 32'h100);
-        apb_write(STATUS, 32'h100);
-        settle();
-        apb_expect(STATUS, 32'h0, 32'h100);
-        send_junk(10, 10);
-        wait_rx_drained();
-        wait_clk(40);
-        apb_expect(STATUS, 32'h100, 32'h100);
-        apb_reset_pulse();
-        wait_clk(200);
-        apb_expect(STATUS, 32'h104, 32'h107);
+        // The reset falls at a different point of both clocks each time.
+        apb_reset_pulse(3.0);
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            send_junk(10, 10);
+            wait_rx_drained();
+            wait_clk(40);
+            apb_write(STATUS, 32'h100);
+            settle();
+            apb_expect(STATUS, 32'h0, 32'h100);
+            send_junk(10, 10);
+            wait_rx_drained();
+            wait_clk(40 + attempt);
+            apb_expect(STATUS, 32'h100, 32'h100);
+            apb_reset_pulse(0.5 + 2.5 * attempt);
+            wait_clk(200);
+            apb_expect(STATUS, 32'h104, 32'h107);
+        end
     endtask
 
-    task automatic apb_reset_pulse();
+    task automatic apb_reset_pulse(real offset);
         @(posedge pclk);
-        #3.0;
+        #(offset);
         presetn = 1'b0;
         repeat (3) @(posedge pclk);
         @(negedge pclk);
