@@ -26,7 +26,7 @@ module ldl_solver #(
     localparam int INTERVAL = (LANES == 2) ? 170 : 153;
 
     // op word
-    localparam int OP_WIDTH = 38;
+    localparam int OP_WIDTH = 31;
     localparam logic [1:0] FACTOR = 2'd0;
     localparam logic [1:0] FORWARD = 2'd1;
     localparam logic [1:0] BACK = 2'd2;
@@ -42,8 +42,6 @@ module ldl_solver #(
     localparam logic [6:0] OWN_SCALED = {2'd3, 5'd1};
     localparam logic [6:0] OWN_SCALING = {2'd3, 5'd2};
     localparam logic [6:0] NO_SOURCE = {2'd3, 5'd31};
-    localparam logic [6:0] NO_INIT = {2'd0, 5'd0};
-    localparam logic [6:0] NO_DEST = {2'd3, 5'd31};
 
     // operand sources
     function automatic logic [6:0] from_l(input int row, input int column);
@@ -56,19 +54,6 @@ module ldl_solver #(
 
     function automatic logic [6:0] from_ym(input int column);
         return {2'd3, 5'(8 + column)};
-    endfunction
-
-    // accumulator starting values
-    function automatic logic [6:0] init_off(input int row, input int column);
-        return {2'd0, 5'(row * (row - 1) / 2 + column)};
-    endfunction
-
-    function automatic logic [6:0] init_diag(input int row);
-        return {2'd1, 5'(row)};
-    endfunction
-
-    function automatic logic [6:0] init_b(input int antenna, input int row);
-        return {2'd2, 5'(antenna * 8 + row)};
     endfunction
 
     // result destinations
@@ -86,26 +71,23 @@ module ldl_solver #(
 
     // op kinds
     function automatic logic [OP_WIDTH-1:0] op_factor(input logic [6:0] a, input logic [6:0] b, input int column,
-                                                      input logic [6:0] init, input logic [6:0] dest,
-                                                      input logic [3:0] flags);
-        return {1'b1, FACTOR, flags, a, b, 3'(column), init, dest};
+                                                      input logic [6:0] dest, input logic [3:0] flags);
+        return {1'b1, FACTOR, flags, a, b, 3'(column), dest};
     endfunction
 
     function automatic logic [OP_WIDTH-1:0] op_forward(input logic [6:0] a, input logic [6:0] b, input int column,
-                                                       input logic [6:0] init, input logic [6:0] dest,
-                                                       input logic [3:0] flags);
-        return {1'b1, FORWARD, flags, a, b, 3'(column), init, dest};
+                                                       input logic [6:0] dest, input logic [3:0] flags);
+        return {1'b1, FORWARD, flags, a, b, 3'(column), dest};
     endfunction
 
     function automatic logic [OP_WIDTH-1:0] op_back(input logic [6:0] a, input logic [6:0] b, input int column,
-                                                    input logic [6:0] init, input logic [6:0] dest,
-                                                    input logic [3:0] flags);
-        return {1'b1, BACK, flags, a, b, 3'(column), init, dest};
+                                                    input logic [6:0] dest, input logic [3:0] flags);
+        return {1'b1, BACK, flags, a, b, 3'(column), dest};
     endfunction
 
     function automatic logic [OP_WIDTH-1:0] op_scale(input logic [6:0] a, input logic [6:0] ym, input int column,
                                                      input logic [6:0] dest, input logic [3:0] flags);
-        return {1'b1, SCALING, flags, a, ym, 3'(column), NO_INIT, dest};
+        return {1'b1, SCALING, flags, a, ym, 3'(column), dest};
     endfunction
 
     function automatic logic [4:0] out_entry(input int row, input int antenna);
@@ -122,88 +104,88 @@ module ldl_solver #(
                 {2'd0, 8'd4}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
                 {2'd0, 8'd5}: entry = op_scale(from_l(6, 0), from_ym(0), 0, to_l(6, 0), NONE);
                 {2'd0, 8'd6}: entry = op_scale(from_l(3, 0), from_ym(0), 0, to_l(3, 0), NONE);
-                {2'd0, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1);
-                {2'd0, 8'd8}: entry = op_factor(OWN_SCALING, OWN_SCALED, 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
-                {2'd0, 8'd9}: entry = op_factor(OWN_SCALING, from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
-                {2'd0, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
-                {2'd0, 8'd11}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
-                {2'd0, 8'd12}: entry = op_factor(from_l(4, 0), from_l(1, 0), 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
+                {2'd0, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, to_d(1), FIRST | LAST | SLOT1);
+                {2'd0, 8'd8}: entry = op_factor(OWN_SCALING, OWN_SCALED, 0, to_l(6, 1), FIRST | LAST);
+                {2'd0, 8'd9}: entry = op_factor(OWN_SCALING, from_l(1, 0), 0, to_l(3, 1), FIRST | LAST);
+                {2'd0, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, to_v(0, 1), FIRST | LAST);
+                {2'd0, 8'd11}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, to_l(2, 1), FIRST | LAST);
+                {2'd0, 8'd12}: entry = op_factor(from_l(4, 0), from_l(1, 0), 0, to_l(4, 1), FIRST | LAST);
                 {2'd0, 8'd16}: entry = op_scale(from_l(5, 1), NO_SOURCE, 0, to_l(5, 1), PIVOT);
                 {2'd0, 8'd17}: entry = op_scale(OWN_ACC, from_ym(1), 1, to_l(4, 1), NONE);
-                {2'd0, 8'd18}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, init_b(0, 2), NO_DEST, FIRST);
-                {2'd0, 8'd19}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST | SLOT1);
+                {2'd0, 8'd18}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, to_v(0, 2), FIRST);
+                {2'd0, 8'd19}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, to_l(4, 2), FIRST | SLOT1);
                 {2'd0, 8'd20}: entry = op_scale(from_l(3, 1), from_ym(1), 1, to_l(3, 1), NONE);
-                {2'd0, 8'd22}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd0, 8'd23}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
-                {2'd0, 8'd24}: entry = op_factor(OWN_SCALED, from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
-                {2'd0, 8'd25}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST | SLOT1);
-                {2'd0, 8'd26}: entry = op_forward(from_l(2, 0), from_v(1, 0), 0, init_b(1, 2), NO_DEST, FIRST);
-                {2'd0, 8'd27}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd0, 8'd22}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, to_v(0, 2), LAST);
+                {2'd0, 8'd23}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, to_l(3, 2), FIRST);
+                {2'd0, 8'd24}: entry = op_factor(OWN_SCALED, from_l(2, 1), 1, to_l(3, 2), LAST);
+                {2'd0, 8'd25}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, to_l(4, 2), LAST | SLOT1);
+                {2'd0, 8'd26}: entry = op_forward(from_l(2, 0), from_v(1, 0), 0, to_v(1, 2), FIRST);
+                {2'd0, 8'd27}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, to_v(1, 2), LAST);
                 {2'd0, 8'd29}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(3, 2), PIVOT);
                 {2'd0, 8'd30}: entry = op_scale(OWN_ACC, from_ym(2), 2, to_l(4, 2), NONE);
-                {2'd0, 8'd31}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
-                {2'd0, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd33}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, init_off(4, 3), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
-                {2'd0, 8'd35}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
-                {2'd0, 8'd36}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd37}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd38}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, NO_INIT, to_l(6, 3), LAST);
-                {2'd0, 8'd39}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST | SLOT1);
-                {2'd0, 8'd40}: entry = op_forward(from_l(3, 0), from_v(1, 0), 0, init_b(1, 3), NO_DEST, FIRST);
-                {2'd0, 8'd41}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd42}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST);
-                {2'd0, 8'd44}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, init_diag(5), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd45}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd46}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd47}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
-                {2'd0, 8'd48}: entry = op_factor(from_l(5, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd49}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd50}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd51}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
-                {2'd0, 8'd52}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
-                {2'd0, 8'd53}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd54}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd55}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
-                {2'd0, 8'd56}: entry = op_forward(from_l(4, 0), from_v(1, 0), 0, init_b(1, 4), NO_DEST, FIRST);
+                {2'd0, 8'd31}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, to_l(5, 3), FIRST);
+                {2'd0, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, to_l(5, 3), NONE);
+                {2'd0, 8'd33}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, to_l(4, 3), FIRST | SLOT1);
+                {2'd0, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, to_l(5, 3), LAST);
+                {2'd0, 8'd35}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, to_l(6, 3), FIRST);
+                {2'd0, 8'd36}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, to_l(6, 3), NONE);
+                {2'd0, 8'd37}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, to_l(4, 3), SLOT1);
+                {2'd0, 8'd38}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, to_l(6, 3), LAST);
+                {2'd0, 8'd39}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, to_l(4, 3), LAST | SLOT1);
+                {2'd0, 8'd40}: entry = op_forward(from_l(3, 0), from_v(1, 0), 0, to_v(1, 3), FIRST);
+                {2'd0, 8'd41}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, to_v(1, 3), NONE);
+                {2'd0, 8'd42}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, to_v(1, 3), LAST);
+                {2'd0, 8'd44}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, to_d(5), FIRST | SLOT1);
+                {2'd0, 8'd45}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, to_d(5), SLOT1);
+                {2'd0, 8'd46}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, to_d(5), SLOT1);
+                {2'd0, 8'd47}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, to_l(6, 4), FIRST);
+                {2'd0, 8'd48}: entry = op_factor(from_l(5, 3), from_l(5, 3), 3, to_d(5), SLOT1);
+                {2'd0, 8'd49}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, to_l(6, 4), NONE);
+                {2'd0, 8'd50}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, to_l(6, 4), NONE);
+                {2'd0, 8'd51}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, to_l(6, 4), LAST);
+                {2'd0, 8'd52}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, to_l(5, 4), FIRST);
+                {2'd0, 8'd53}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, to_l(5, 4), NONE);
+                {2'd0, 8'd54}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, to_l(5, 4), NONE);
+                {2'd0, 8'd55}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, to_l(5, 4), LAST);
+                {2'd0, 8'd56}: entry = op_forward(from_l(4, 0), from_v(1, 0), 0, to_v(1, 4), FIRST);
                 {2'd0, 8'd57}: entry = op_scale(from_l(7, 4), NO_SOURCE, 0, to_l(7, 4), PIVOT);
-                {2'd0, 8'd58}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd59}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd58}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, to_v(1, 4), NONE);
+                {2'd0, 8'd59}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, to_v(1, 4), NONE);
                 {2'd0, 8'd60}: entry = op_scale(OWN_ACC, from_ym(4), 4, to_l(5, 4), NONE);
-                {2'd0, 8'd61}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
-                {2'd0, 8'd62}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
-                {2'd0, 8'd63}: entry = op_factor(OWN_SCALING, OWN_SCALING, 4, NO_INIT, to_d(5), LAST | SLOT1);
-                {2'd0, 8'd64}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd65}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd66}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd67}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, NO_INIT, to_l(7, 5), LAST);
-                {2'd0, 8'd68}: entry = op_forward(from_l(5, 0), from_v(0, 0), 0, init_b(0, 5), NO_DEST, FIRST);
-                {2'd0, 8'd69}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd70}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd71}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd61}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, to_v(1, 4), LAST);
+                {2'd0, 8'd62}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, to_l(7, 5), FIRST);
+                {2'd0, 8'd63}: entry = op_factor(OWN_SCALING, OWN_SCALING, 4, to_d(5), LAST | SLOT1);
+                {2'd0, 8'd64}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, to_l(7, 5), NONE);
+                {2'd0, 8'd65}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, to_l(7, 5), NONE);
+                {2'd0, 8'd66}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, to_l(7, 5), NONE);
+                {2'd0, 8'd67}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, to_l(7, 5), LAST);
+                {2'd0, 8'd68}: entry = op_forward(from_l(5, 0), from_v(0, 0), 0, to_v(0, 5), FIRST);
+                {2'd0, 8'd69}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, to_v(0, 5), NONE);
+                {2'd0, 8'd70}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, to_v(0, 5), NONE);
+                {2'd0, 8'd71}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, to_v(0, 5), NONE);
                 {2'd0, 8'd72}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(7, 5), PIVOT);
-                {2'd0, 8'd73}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd74}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd75}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd76}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd77}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd78}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd79}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
-                {2'd0, 8'd80}: entry = op_forward(from_l(6, 0), from_v(1, 0), 0, init_b(1, 6), NO_DEST, FIRST);
-                {2'd0, 8'd81}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd82}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd83}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd84}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd85}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
-                {2'd0, 8'd86}: entry = op_forward(from_l(7, 0), from_v(1, 0), 0, init_b(1, 7), NO_DEST, FIRST);
-                {2'd0, 8'd87}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd88}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd89}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd90}: entry = op_factor(from_l(7, 6), from_l(7, 6), 6, NO_INIT, to_d(7), LAST | SLOT1);
-                {2'd0, 8'd91}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd0, 8'd73}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, to_d(7), FIRST | SLOT1);
+                {2'd0, 8'd74}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, to_d(7), SLOT1);
+                {2'd0, 8'd75}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, to_d(7), SLOT1);
+                {2'd0, 8'd76}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, to_d(7), SLOT1);
+                {2'd0, 8'd77}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, to_d(7), SLOT1);
+                {2'd0, 8'd78}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, to_d(7), SLOT1);
+                {2'd0, 8'd79}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, to_v(0, 5), LAST);
+                {2'd0, 8'd80}: entry = op_forward(from_l(6, 0), from_v(1, 0), 0, to_v(1, 6), FIRST);
+                {2'd0, 8'd81}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd82}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd83}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd84}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd85}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, to_v(1, 6), LAST);
+                {2'd0, 8'd86}: entry = op_forward(from_l(7, 0), from_v(1, 0), 0, to_v(1, 7), FIRST);
+                {2'd0, 8'd87}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, to_v(1, 7), NONE);
+                {2'd0, 8'd88}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, to_v(1, 7), NONE);
+                {2'd0, 8'd89}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, to_v(1, 7), NONE);
+                {2'd0, 8'd90}: entry = op_factor(from_l(7, 6), from_l(7, 6), 6, to_d(7), LAST | SLOT1);
+                {2'd0, 8'd91}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, to_v(1, 7), NONE);
                 {2'd0, 8'd92}: entry = op_scale(from_v(0, 0), from_ym(0), 0, to_v(0, 0), NONE);
-                {2'd0, 8'd93}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd94}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
+                {2'd0, 8'd93}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, to_v(1, 7), NONE);
+                {2'd0, 8'd94}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, to_v(1, 7), LAST);
                 {2'd0, 8'd96}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
                 {2'd0, 8'd97}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
                 {2'd0, 8'd98}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
@@ -212,153 +194,153 @@ module ldl_solver #(
                 {2'd0, 8'd101}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
                 {2'd0, 8'd102}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
                 {2'd0, 8'd103}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
-                {2'd0, 8'd105}: entry = op_back(from_l(7, 6), from_v(1, 7), 0, init_b(1, 6), to_v(1, 6), FIRST | LAST);
-                {2'd0, 8'd110}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(1, 5), NO_DEST, FIRST);
-                {2'd0, 8'd111}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd0, 8'd116}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(1, 4), NO_DEST, FIRST);
-                {2'd0, 8'd117}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd118}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
-                {2'd0, 8'd123}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(1, 3), NO_DEST, FIRST);
-                {2'd0, 8'd124}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd125}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd126}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
-                {2'd0, 8'd131}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(1, 2), NO_DEST, FIRST);
-                {2'd0, 8'd132}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd133}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd134}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd135}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
-                {2'd0, 8'd140}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(1, 1), NO_DEST, FIRST);
-                {2'd0, 8'd141}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd142}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd143}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd144}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd145}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
-                {2'd0, 8'd150}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(1, 0), NO_DEST, FIRST);
-                {2'd0, 8'd151}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd152}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd153}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd154}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd155}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd156}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                {2'd0, 8'd105}: entry = op_back(from_l(7, 6), from_v(1, 7), 0, to_v(1, 6), FIRST | LAST);
+                {2'd0, 8'd110}: entry = op_back(from_l(6, 5), OWN_ACC, 0, to_v(1, 5), FIRST);
+                {2'd0, 8'd111}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, to_v(1, 5), LAST);
+                {2'd0, 8'd116}: entry = op_back(from_l(5, 4), OWN_ACC, 0, to_v(1, 4), FIRST);
+                {2'd0, 8'd117}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, to_v(1, 4), NONE);
+                {2'd0, 8'd118}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, to_v(1, 4), LAST);
+                {2'd0, 8'd123}: entry = op_back(from_l(4, 3), OWN_ACC, 0, to_v(1, 3), FIRST);
+                {2'd0, 8'd124}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, to_v(1, 3), NONE);
+                {2'd0, 8'd125}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, to_v(1, 3), NONE);
+                {2'd0, 8'd126}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, to_v(1, 3), LAST);
+                {2'd0, 8'd131}: entry = op_back(from_l(3, 2), OWN_ACC, 0, to_v(1, 2), FIRST);
+                {2'd0, 8'd132}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, to_v(1, 2), NONE);
+                {2'd0, 8'd133}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, to_v(1, 2), NONE);
+                {2'd0, 8'd134}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, to_v(1, 2), NONE);
+                {2'd0, 8'd135}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, to_v(1, 2), LAST);
+                {2'd0, 8'd140}: entry = op_back(from_l(2, 1), OWN_ACC, 0, to_v(1, 1), FIRST);
+                {2'd0, 8'd141}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, to_v(1, 1), NONE);
+                {2'd0, 8'd142}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, to_v(1, 1), NONE);
+                {2'd0, 8'd143}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, to_v(1, 1), NONE);
+                {2'd0, 8'd144}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, to_v(1, 1), NONE);
+                {2'd0, 8'd145}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, to_v(1, 1), LAST);
+                {2'd0, 8'd150}: entry = op_back(from_l(1, 0), OWN_ACC, 0, to_v(1, 0), FIRST);
+                {2'd0, 8'd151}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, to_v(1, 0), NONE);
+                {2'd0, 8'd152}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, to_v(1, 0), NONE);
+                {2'd0, 8'd153}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, to_v(1, 0), NONE);
+                {2'd0, 8'd154}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, to_v(1, 0), NONE);
+                {2'd0, 8'd155}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, to_v(1, 0), NONE);
+                {2'd0, 8'd156}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, to_v(1, 0), LAST);
                 {2'd1, 8'd4}: entry = op_scale(from_l(7, 0), NO_SOURCE, 0, to_l(7, 0), PIVOT);
                 {2'd1, 8'd5}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
                 {2'd1, 8'd6}: entry = op_scale(from_l(2, 0), from_ym(0), 0, to_l(2, 0), NONE);
                 {2'd1, 8'd7}: entry = op_scale(from_l(5, 0), from_ym(0), 0, to_l(5, 0), NONE);
-                {2'd1, 8'd9}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(2), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd10}: entry = op_factor(OWN_SCALING, from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
-                {2'd1, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
-                {2'd1, 8'd12}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
+                {2'd1, 8'd9}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, to_d(2), FIRST | SLOT1);
+                {2'd1, 8'd10}: entry = op_factor(OWN_SCALING, from_l(1, 0), 0, to_l(5, 1), FIRST | LAST);
+                {2'd1, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, to_l(7, 1), FIRST | LAST);
+                {2'd1, 8'd12}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, to_v(1, 1), FIRST | LAST);
                 {2'd1, 8'd16}: entry = op_scale(from_l(6, 1), NO_SOURCE, 0, to_l(6, 1), PIVOT);
                 {2'd1, 8'd17}: entry = op_scale(from_l(2, 1), from_ym(1), 1, to_l(2, 1), NONE);
-                {2'd1, 8'd18}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST);
+                {2'd1, 8'd18}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, to_l(6, 2), FIRST);
                 {2'd1, 8'd19}: entry = op_scale(from_l(7, 1), from_ym(1), 1, to_l(7, 1), NONE);
-                {2'd1, 8'd20}: entry = op_factor(OWN_SCALING, OWN_SCALING, 1, NO_INIT, to_d(2), LAST | SLOT1);
-                {2'd1, 8'd21}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd22}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST);
-                {2'd1, 8'd23}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
-                {2'd1, 8'd24}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
-                {2'd1, 8'd25}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd26}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST);
-                {2'd1, 8'd27}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST);
+                {2'd1, 8'd20}: entry = op_factor(OWN_SCALING, OWN_SCALING, 1, to_d(2), LAST | SLOT1);
+                {2'd1, 8'd21}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, to_d(3), FIRST | SLOT1);
+                {2'd1, 8'd22}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, to_l(6, 2), LAST);
+                {2'd1, 8'd23}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, to_l(5, 2), FIRST);
+                {2'd1, 8'd24}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, to_l(5, 2), LAST);
+                {2'd1, 8'd25}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, to_d(3), SLOT1);
+                {2'd1, 8'd26}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, to_l(7, 2), FIRST);
+                {2'd1, 8'd27}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, to_l(7, 2), LAST);
                 {2'd1, 8'd29}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(5, 2), PIVOT);
-                {2'd1, 8'd30}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST);
-                {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd30}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, to_d(4), FIRST);
+                {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, to_d(4), NONE);
                 {2'd1, 8'd32}: entry = op_scale(OWN_ACC, from_ym(2), 2, to_l(7, 2), NONE);
                 {2'd1, 8'd33}: entry = op_scale(from_l(6, 2), from_ym(2), 2, to_l(6, 2), NONE);
-                {2'd1, 8'd34}: entry = op_factor(from_l(3, 2), from_l(3, 2), 2, NO_INIT, to_d(3), LAST | SLOT1);
-                {2'd1, 8'd35}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd36}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd37}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd38}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST | SLOT1);
-                {2'd1, 8'd39}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd40}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd41}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
+                {2'd1, 8'd34}: entry = op_factor(from_l(3, 2), from_l(3, 2), 2, to_d(3), LAST | SLOT1);
+                {2'd1, 8'd35}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, to_d(4), NONE);
+                {2'd1, 8'd36}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, to_v(0, 3), FIRST | SLOT1);
+                {2'd1, 8'd37}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, to_v(0, 3), SLOT1);
+                {2'd1, 8'd38}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, to_v(0, 3), LAST | SLOT1);
+                {2'd1, 8'd39}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, to_l(7, 3), FIRST | SLOT1);
+                {2'd1, 8'd40}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, to_l(7, 3), SLOT1);
+                {2'd1, 8'd41}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, to_l(7, 3), LAST | SLOT1);
                 {2'd1, 8'd43}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
                 {2'd1, 8'd44}: entry = op_scale(from_l(6, 3), from_ym(3), 3, to_l(6, 3), NONE);
                 {2'd1, 8'd45}: entry = op_scale(from_l(4, 3), from_ym(3), 3, to_l(4, 3), NONE);
                 {2'd1, 8'd46}: entry = op_scale(OWN_ACC, from_ym(3), 3, to_l(7, 3), NONE);
-                {2'd1, 8'd47}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd48}: entry = op_factor(OWN_SCALING, OWN_SCALING, 3, NO_INIT, to_d(4), LAST);
-                {2'd1, 8'd49}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd50}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd51}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST | SLOT1);
-                {2'd1, 8'd52}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, init_b(0, 4), NO_DEST, FIRST);
-                {2'd1, 8'd53}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd54}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd55}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
+                {2'd1, 8'd47}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, to_l(7, 4), FIRST | SLOT1);
+                {2'd1, 8'd48}: entry = op_factor(OWN_SCALING, OWN_SCALING, 3, to_d(4), LAST);
+                {2'd1, 8'd49}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, to_l(7, 4), SLOT1);
+                {2'd1, 8'd50}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, to_l(7, 4), SLOT1);
+                {2'd1, 8'd51}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, to_l(7, 4), LAST | SLOT1);
+                {2'd1, 8'd52}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, to_v(0, 4), FIRST);
+                {2'd1, 8'd53}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, to_v(0, 4), NONE);
+                {2'd1, 8'd54}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, to_v(0, 4), NONE);
+                {2'd1, 8'd55}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, to_v(0, 4), LAST);
                 {2'd1, 8'd57}: entry = op_scale(from_l(6, 4), NO_SOURCE, 0, to_l(6, 4), PIVOT);
-                {2'd1, 8'd58}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, init_diag(6), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd59}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd60}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd61}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd62}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd63}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
-                {2'd1, 8'd64}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd65}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd66}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd67}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
-                {2'd1, 8'd68}: entry = op_forward(from_l(5, 0), from_v(1, 0), 0, init_b(1, 5), NO_DEST, FIRST);
-                {2'd1, 8'd69}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd70}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd71}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd58}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, to_d(6), FIRST | SLOT1);
+                {2'd1, 8'd59}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, to_d(6), SLOT1);
+                {2'd1, 8'd60}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, to_d(6), SLOT1);
+                {2'd1, 8'd61}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, to_d(6), SLOT1);
+                {2'd1, 8'd62}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, to_d(6), SLOT1);
+                {2'd1, 8'd63}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, to_l(6, 5), FIRST);
+                {2'd1, 8'd64}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, to_l(6, 5), NONE);
+                {2'd1, 8'd65}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, to_l(6, 5), NONE);
+                {2'd1, 8'd66}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, to_l(6, 5), NONE);
+                {2'd1, 8'd67}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, to_l(6, 5), LAST);
+                {2'd1, 8'd68}: entry = op_forward(from_l(5, 0), from_v(1, 0), 0, to_v(1, 5), FIRST);
+                {2'd1, 8'd69}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, to_v(1, 5), NONE);
+                {2'd1, 8'd70}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, to_v(1, 5), NONE);
+                {2'd1, 8'd71}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, to_v(1, 5), NONE);
                 {2'd1, 8'd72}: entry = op_scale(OWN_ACC, NO_SOURCE, 0, to_l(6, 5), PIVOT);
-                {2'd1, 8'd73}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd1, 8'd74}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
-                {2'd1, 8'd75}: entry = op_factor(OWN_SCALING, OWN_SCALING, 5, NO_INIT, to_d(6), LAST | SLOT1);
-                {2'd1, 8'd76}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd77}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd78}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd79}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd80}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST);
-                {2'd1, 8'd81}: entry = op_forward(from_l(6, 0), from_v(0, 0), 0, init_b(0, 6), NO_DEST, FIRST);
-                {2'd1, 8'd82}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd83}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd84}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd73}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, to_v(1, 5), LAST);
+                {2'd1, 8'd74}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, to_l(7, 6), FIRST);
+                {2'd1, 8'd75}: entry = op_factor(OWN_SCALING, OWN_SCALING, 5, to_d(6), LAST | SLOT1);
+                {2'd1, 8'd76}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, to_l(7, 6), NONE);
+                {2'd1, 8'd77}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, to_l(7, 6), NONE);
+                {2'd1, 8'd78}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, to_l(7, 6), NONE);
+                {2'd1, 8'd79}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, to_l(7, 6), NONE);
+                {2'd1, 8'd80}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, to_l(7, 6), LAST);
+                {2'd1, 8'd81}: entry = op_forward(from_l(6, 0), from_v(0, 0), 0, to_v(0, 6), FIRST);
+                {2'd1, 8'd82}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, to_v(0, 6), NONE);
+                {2'd1, 8'd83}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, to_v(0, 6), NONE);
+                {2'd1, 8'd84}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, to_v(0, 6), NONE);
                 {2'd1, 8'd85}: entry = op_scale(OWN_ACC, from_ym(6), 6, to_l(7, 6), NONE);
                 {2'd1, 8'd86}: entry = op_scale(from_v(1, 0), from_ym(0), 0, to_v(1, 0), NONE);
-                {2'd1, 8'd87}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
+                {2'd1, 8'd87}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, to_v(0, 6), NONE);
                 {2'd1, 8'd88}: entry = op_scale(from_v(1, 2), from_ym(2), 2, to_v(1, 2), NONE);
-                {2'd1, 8'd89}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
-                {2'd1, 8'd90}: entry = op_forward(from_l(7, 0), from_v(0, 0), 0, init_b(0, 7), NO_DEST, FIRST);
-                {2'd1, 8'd91}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd92}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd93}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd94}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd95}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd96}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
+                {2'd1, 8'd89}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, to_v(0, 6), LAST);
+                {2'd1, 8'd90}: entry = op_forward(from_l(7, 0), from_v(0, 0), 0, to_v(0, 7), FIRST);
+                {2'd1, 8'd91}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd92}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd93}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd94}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd95}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd96}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, to_v(0, 7), LAST);
                 {2'd1, 8'd98}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
                 {2'd1, 8'd99}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
                 {2'd1, 8'd100}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
                 {2'd1, 8'd101}: entry = op_scale(OWN_ACC, from_ym(7), 7, to_v(0, 7), NONE);
                 {2'd1, 8'd102}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
-                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST);
-                {2'd1, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(0, 5), NO_DEST, FIRST);
-                {2'd1, 8'd110}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
-                {2'd1, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(0, 4), NO_DEST, FIRST);
-                {2'd1, 8'd116}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd117}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
-                {2'd1, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(0, 3), NO_DEST, FIRST);
-                {2'd1, 8'd123}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd124}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd125}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
-                {2'd1, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(0, 2), NO_DEST, FIRST);
-                {2'd1, 8'd131}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd132}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd133}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd134}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd1, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(0, 1), NO_DEST, FIRST);
-                {2'd1, 8'd140}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd141}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd142}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd143}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd144}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
-                {2'd1, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(0, 0), NO_DEST, FIRST);
-                {2'd1, 8'd150}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd151}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd152}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd153}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd154}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd155}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
+                {2'd1, 8'd104}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, to_v(0, 6), FIRST | LAST);
+                {2'd1, 8'd109}: entry = op_back(from_l(6, 5), OWN_ACC, 0, to_v(0, 5), FIRST);
+                {2'd1, 8'd110}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, to_v(0, 5), LAST);
+                {2'd1, 8'd115}: entry = op_back(from_l(5, 4), OWN_ACC, 0, to_v(0, 4), FIRST);
+                {2'd1, 8'd116}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, to_v(0, 4), NONE);
+                {2'd1, 8'd117}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, to_v(0, 4), LAST);
+                {2'd1, 8'd122}: entry = op_back(from_l(4, 3), OWN_ACC, 0, to_v(0, 3), FIRST);
+                {2'd1, 8'd123}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, to_v(0, 3), NONE);
+                {2'd1, 8'd124}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, to_v(0, 3), NONE);
+                {2'd1, 8'd125}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, to_v(0, 3), LAST);
+                {2'd1, 8'd130}: entry = op_back(from_l(3, 2), OWN_ACC, 0, to_v(0, 2), FIRST);
+                {2'd1, 8'd131}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, to_v(0, 2), NONE);
+                {2'd1, 8'd132}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, to_v(0, 2), NONE);
+                {2'd1, 8'd133}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, to_v(0, 2), NONE);
+                {2'd1, 8'd134}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, to_v(0, 2), LAST);
+                {2'd1, 8'd139}: entry = op_back(from_l(2, 1), OWN_ACC, 0, to_v(0, 1), FIRST);
+                {2'd1, 8'd140}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, to_v(0, 1), NONE);
+                {2'd1, 8'd141}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, to_v(0, 1), NONE);
+                {2'd1, 8'd142}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, to_v(0, 1), NONE);
+                {2'd1, 8'd143}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, to_v(0, 1), NONE);
+                {2'd1, 8'd144}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, to_v(0, 1), LAST);
+                {2'd1, 8'd149}: entry = op_back(from_l(1, 0), OWN_ACC, 0, to_v(0, 0), FIRST);
+                {2'd1, 8'd150}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, to_v(0, 0), NONE);
+                {2'd1, 8'd151}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, to_v(0, 0), NONE);
+                {2'd1, 8'd152}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, to_v(0, 0), NONE);
+                {2'd1, 8'd153}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, to_v(0, 0), NONE);
+                {2'd1, 8'd154}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, to_v(0, 0), NONE);
+                {2'd1, 8'd155}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, to_v(0, 0), LAST);
                 default: entry = '0;
             endcase
         end else begin
@@ -366,66 +348,66 @@ module ldl_solver #(
                 {2'd0, 8'd4}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
                 {2'd0, 8'd5}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
                 {2'd0, 8'd6}: entry = op_scale(from_l(7, 0), from_ym(0), 0, to_l(7, 0), NONE);
-                {2'd0, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(1), to_d(1), FIRST | LAST | SLOT1);
-                {2'd0, 8'd8}: entry = op_factor(OWN_SCALING, OWN_SCALED, 0, init_off(4, 1), to_l(4, 1), FIRST | LAST);
-                {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, init_off(2, 1), to_l(2, 1), FIRST | LAST);
-                {2'd0, 8'd10}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, init_off(5, 1), to_l(5, 1), FIRST | LAST);
-                {2'd0, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, init_off(7, 1), to_l(7, 1), FIRST | LAST);
+                {2'd0, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, to_d(1), FIRST | LAST | SLOT1);
+                {2'd0, 8'd8}: entry = op_factor(OWN_SCALING, OWN_SCALED, 0, to_l(4, 1), FIRST | LAST);
+                {2'd0, 8'd9}: entry = op_factor(from_l(2, 0), from_l(1, 0), 0, to_l(2, 1), FIRST | LAST);
+                {2'd0, 8'd10}: entry = op_factor(from_l(5, 0), from_l(1, 0), 0, to_l(5, 1), FIRST | LAST);
+                {2'd0, 8'd11}: entry = op_factor(from_l(7, 0), from_l(1, 0), 0, to_l(7, 1), FIRST | LAST);
                 {2'd0, 8'd16}: entry = op_scale(from_l(3, 1), NO_SOURCE, 0, to_l(3, 1), PIVOT);
                 {2'd0, 8'd17}: entry = op_scale(from_l(4, 1), from_ym(1), 1, to_l(4, 1), NONE);
                 {2'd0, 8'd18}: entry = op_scale(from_l(7, 1), from_ym(1), 1, to_l(7, 1), NONE);
-                {2'd0, 8'd19}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, init_off(5, 2), NO_DEST, FIRST);
-                {2'd0, 8'd20}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, init_off(6, 2), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd22}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, NO_INIT, to_l(5, 2), LAST);
-                {2'd0, 8'd23}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, NO_INIT, to_l(6, 2), LAST | SLOT1);
+                {2'd0, 8'd19}: entry = op_factor(from_l(5, 0), from_l(2, 0), 0, to_l(5, 2), FIRST);
+                {2'd0, 8'd20}: entry = op_factor(from_l(6, 0), from_l(2, 0), 0, to_l(6, 2), FIRST | SLOT1);
+                {2'd0, 8'd22}: entry = op_factor(from_l(5, 1), from_l(2, 1), 1, to_l(5, 2), LAST);
+                {2'd0, 8'd23}: entry = op_factor(from_l(6, 1), from_l(2, 1), 1, to_l(6, 2), LAST | SLOT1);
                 {2'd0, 8'd28}: entry = op_scale(from_l(4, 2), NO_SOURCE, 0, to_l(4, 2), PIVOT);
                 {2'd0, 8'd29}: entry = op_scale(from_l(5, 2), from_ym(2), 2, to_l(5, 2), NONE);
                 {2'd0, 8'd30}: entry = op_scale(from_l(7, 2), from_ym(2), 2, to_l(7, 2), NONE);
-                {2'd0, 8'd31}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, init_off(6, 3), NO_DEST, FIRST);
-                {2'd0, 8'd32}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd33}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, init_off(7, 3), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd34}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, NO_INIT, to_l(6, 3), LAST);
-                {2'd0, 8'd35}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd36}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, NO_INIT, to_l(7, 3), LAST | SLOT1);
+                {2'd0, 8'd31}: entry = op_factor(from_l(6, 0), from_l(3, 0), 0, to_l(6, 3), FIRST);
+                {2'd0, 8'd32}: entry = op_factor(from_l(6, 1), from_l(3, 1), 1, to_l(6, 3), NONE);
+                {2'd0, 8'd33}: entry = op_factor(from_l(7, 0), from_l(3, 0), 0, to_l(7, 3), FIRST | SLOT1);
+                {2'd0, 8'd34}: entry = op_factor(from_l(6, 2), from_l(3, 2), 2, to_l(6, 3), LAST);
+                {2'd0, 8'd35}: entry = op_factor(from_l(7, 1), from_l(3, 1), 1, to_l(7, 3), SLOT1);
+                {2'd0, 8'd36}: entry = op_factor(from_l(7, 2), from_l(3, 2), 2, to_l(7, 3), LAST | SLOT1);
                 {2'd0, 8'd40}: entry = op_scale(from_l(5, 3), NO_SOURCE, 0, to_l(5, 3), PIVOT);
                 {2'd0, 8'd41}: entry = op_scale(from_l(6, 3), from_ym(3), 3, to_l(6, 3), NONE);
                 {2'd0, 8'd42}: entry = op_scale(from_l(7, 3), from_ym(3), 3, to_l(7, 3), NONE);
-                {2'd0, 8'd43}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, init_off(6, 4), NO_DEST, FIRST);
-                {2'd0, 8'd44}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd45}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd46}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, NO_INIT, to_l(6, 4), LAST);
-                {2'd0, 8'd47}: entry = op_forward(from_l(4, 0), from_v(1, 0), 0, init_b(1, 4), NO_DEST, FIRST);
-                {2'd0, 8'd48}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd49}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd50}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, NO_INIT, to_v(1, 4), LAST);
+                {2'd0, 8'd43}: entry = op_factor(from_l(6, 0), from_l(4, 0), 0, to_l(6, 4), FIRST);
+                {2'd0, 8'd44}: entry = op_factor(from_l(6, 1), from_l(4, 1), 1, to_l(6, 4), NONE);
+                {2'd0, 8'd45}: entry = op_factor(from_l(6, 2), from_l(4, 2), 2, to_l(6, 4), NONE);
+                {2'd0, 8'd46}: entry = op_factor(from_l(6, 3), from_l(4, 3), 3, to_l(6, 4), LAST);
+                {2'd0, 8'd47}: entry = op_forward(from_l(4, 0), from_v(1, 0), 0, to_v(1, 4), FIRST);
+                {2'd0, 8'd48}: entry = op_forward(from_l(4, 1), from_v(1, 1), 0, to_v(1, 4), NONE);
+                {2'd0, 8'd49}: entry = op_forward(from_l(4, 2), from_v(1, 2), 0, to_v(1, 4), NONE);
+                {2'd0, 8'd50}: entry = op_forward(from_l(4, 3), from_v(1, 3), 0, to_v(1, 4), LAST);
                 {2'd0, 8'd52}: entry = op_scale(from_l(6, 4), NO_SOURCE, 0, to_l(6, 4), PIVOT);
                 {2'd0, 8'd53}: entry = op_scale(from_l(7, 4), from_ym(4), 4, to_l(7, 4), NONE);
-                {2'd0, 8'd54}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, init_off(7, 5), NO_DEST, FIRST);
-                {2'd0, 8'd55}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd56}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd57}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd58}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, NO_INIT, to_l(7, 5), LAST);
-                {2'd0, 8'd59}: entry = op_forward(from_l(5, 0), from_v(1, 0), 0, init_b(1, 5), NO_DEST, FIRST);
-                {2'd0, 8'd60}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd61}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd62}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd63}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd0, 8'd65}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, init_diag(7), NO_DEST, FIRST | SLOT1);
-                {2'd0, 8'd66}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd67}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd68}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd69}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd70}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, NO_INIT, NO_DEST, SLOT1);
-                {2'd0, 8'd71}: entry = op_forward(from_l(6, 0), from_v(1, 0), 0, init_b(1, 6), NO_DEST, FIRST);
-                {2'd0, 8'd72}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd73}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd74}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd75}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd76}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, NO_INIT, to_v(1, 6), LAST);
+                {2'd0, 8'd54}: entry = op_factor(from_l(7, 0), from_l(5, 0), 0, to_l(7, 5), FIRST);
+                {2'd0, 8'd55}: entry = op_factor(from_l(7, 1), from_l(5, 1), 1, to_l(7, 5), NONE);
+                {2'd0, 8'd56}: entry = op_factor(from_l(7, 2), from_l(5, 2), 2, to_l(7, 5), NONE);
+                {2'd0, 8'd57}: entry = op_factor(from_l(7, 3), from_l(5, 3), 3, to_l(7, 5), NONE);
+                {2'd0, 8'd58}: entry = op_factor(from_l(7, 4), from_l(5, 4), 4, to_l(7, 5), LAST);
+                {2'd0, 8'd59}: entry = op_forward(from_l(5, 0), from_v(1, 0), 0, to_v(1, 5), FIRST);
+                {2'd0, 8'd60}: entry = op_forward(from_l(5, 1), from_v(1, 1), 0, to_v(1, 5), NONE);
+                {2'd0, 8'd61}: entry = op_forward(from_l(5, 2), from_v(1, 2), 0, to_v(1, 5), NONE);
+                {2'd0, 8'd62}: entry = op_forward(from_l(5, 3), from_v(1, 3), 0, to_v(1, 5), NONE);
+                {2'd0, 8'd63}: entry = op_forward(from_l(5, 4), from_v(1, 4), 0, to_v(1, 5), LAST);
+                {2'd0, 8'd65}: entry = op_factor(from_l(7, 0), from_l(7, 0), 0, to_d(7), FIRST | SLOT1);
+                {2'd0, 8'd66}: entry = op_factor(from_l(7, 1), from_l(7, 1), 1, to_d(7), SLOT1);
+                {2'd0, 8'd67}: entry = op_factor(from_l(7, 2), from_l(7, 2), 2, to_d(7), SLOT1);
+                {2'd0, 8'd68}: entry = op_factor(from_l(7, 3), from_l(7, 3), 3, to_d(7), SLOT1);
+                {2'd0, 8'd69}: entry = op_factor(from_l(7, 4), from_l(7, 4), 4, to_d(7), SLOT1);
+                {2'd0, 8'd70}: entry = op_factor(from_l(7, 5), from_l(7, 5), 5, to_d(7), SLOT1);
+                {2'd0, 8'd71}: entry = op_forward(from_l(6, 0), from_v(1, 0), 0, to_v(1, 6), FIRST);
+                {2'd0, 8'd72}: entry = op_forward(from_l(6, 1), from_v(1, 1), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd73}: entry = op_forward(from_l(6, 2), from_v(1, 2), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd74}: entry = op_forward(from_l(6, 3), from_v(1, 3), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd75}: entry = op_forward(from_l(6, 4), from_v(1, 4), 0, to_v(1, 6), NONE);
+                {2'd0, 8'd76}: entry = op_forward(from_l(6, 5), from_v(1, 5), 0, to_v(1, 6), LAST);
                 {2'd0, 8'd78}: entry = op_scale(from_l(7, 6), from_ym(6), 6, to_l(7, 6), NONE);
                 {2'd0, 8'd79}: entry = op_scale(from_v(0, 0), from_ym(0), 0, to_v(0, 0), NONE);
                 {2'd0, 8'd80}: entry = op_scale(from_v(1, 0), from_ym(0), 0, to_v(1, 0), NONE);
-                {2'd0, 8'd81}: entry = op_factor(OWN_SCALING, OWN_SCALING, 6, NO_INIT, to_d(7), LAST | SLOT1);
+                {2'd0, 8'd81}: entry = op_factor(OWN_SCALING, OWN_SCALING, 6, to_d(7), LAST | SLOT1);
                 {2'd0, 8'd83}: entry = op_scale(from_v(0, 1), from_ym(1), 1, to_v(0, 1), NONE);
                 {2'd0, 8'd84}: entry = op_scale(from_v(1, 1), from_ym(1), 1, to_v(1, 1), NONE);
                 {2'd0, 8'd85}: entry = op_scale(from_v(0, 2), from_ym(2), 2, to_v(0, 2), NONE);
@@ -433,173 +415,173 @@ module ldl_solver #(
                 {2'd0, 8'd87}: entry = op_scale(from_v(0, 4), from_ym(4), 4, to_v(0, 4), NONE);
                 {2'd0, 8'd88}: entry = op_scale(from_v(1, 5), from_ym(5), 5, to_v(1, 5), NONE);
                 {2'd0, 8'd90}: entry = op_scale(from_v(0, 7), NO_SOURCE, 0, to_v(0, 7), PIVOT);
-                {2'd0, 8'd93}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, init_b(0, 6), to_v(0, 6), FIRST | LAST);
-                {2'd0, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(0, 5), NO_DEST, FIRST);
-                {2'd0, 8'd99}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, NO_INIT, to_v(0, 5), LAST);
-                {2'd0, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(0, 4), NO_DEST, FIRST);
-                {2'd0, 8'd105}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd106}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, NO_INIT, to_v(0, 4), LAST);
-                {2'd0, 8'd111}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(0, 3), NO_DEST, FIRST);
-                {2'd0, 8'd112}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd113}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd114}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, NO_INIT, to_v(0, 3), LAST);
-                {2'd0, 8'd119}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(0, 2), NO_DEST, FIRST);
-                {2'd0, 8'd120}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd121}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd122}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd123}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd0, 8'd128}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(0, 1), NO_DEST, FIRST);
-                {2'd0, 8'd129}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd130}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd131}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd132}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd133}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, NO_INIT, to_v(0, 1), LAST);
-                {2'd0, 8'd138}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(0, 0), NO_DEST, FIRST);
-                {2'd0, 8'd139}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd140}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd141}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd142}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd143}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd0, 8'd144}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, NO_INIT, to_v(0, 0), LAST);
+                {2'd0, 8'd93}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, to_v(0, 6), FIRST | LAST);
+                {2'd0, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, to_v(0, 5), FIRST);
+                {2'd0, 8'd99}: entry = op_back(from_l(7, 5), from_v(0, 7), 0, to_v(0, 5), LAST);
+                {2'd0, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, to_v(0, 4), FIRST);
+                {2'd0, 8'd105}: entry = op_back(from_l(6, 4), from_v(0, 6), 0, to_v(0, 4), NONE);
+                {2'd0, 8'd106}: entry = op_back(from_l(7, 4), from_v(0, 7), 0, to_v(0, 4), LAST);
+                {2'd0, 8'd111}: entry = op_back(from_l(4, 3), OWN_ACC, 0, to_v(0, 3), FIRST);
+                {2'd0, 8'd112}: entry = op_back(from_l(5, 3), from_v(0, 5), 0, to_v(0, 3), NONE);
+                {2'd0, 8'd113}: entry = op_back(from_l(6, 3), from_v(0, 6), 0, to_v(0, 3), NONE);
+                {2'd0, 8'd114}: entry = op_back(from_l(7, 3), from_v(0, 7), 0, to_v(0, 3), LAST);
+                {2'd0, 8'd119}: entry = op_back(from_l(3, 2), OWN_ACC, 0, to_v(0, 2), FIRST);
+                {2'd0, 8'd120}: entry = op_back(from_l(4, 2), from_v(0, 4), 0, to_v(0, 2), NONE);
+                {2'd0, 8'd121}: entry = op_back(from_l(5, 2), from_v(0, 5), 0, to_v(0, 2), NONE);
+                {2'd0, 8'd122}: entry = op_back(from_l(6, 2), from_v(0, 6), 0, to_v(0, 2), NONE);
+                {2'd0, 8'd123}: entry = op_back(from_l(7, 2), from_v(0, 7), 0, to_v(0, 2), LAST);
+                {2'd0, 8'd128}: entry = op_back(from_l(2, 1), OWN_ACC, 0, to_v(0, 1), FIRST);
+                {2'd0, 8'd129}: entry = op_back(from_l(3, 1), from_v(0, 3), 0, to_v(0, 1), NONE);
+                {2'd0, 8'd130}: entry = op_back(from_l(4, 1), from_v(0, 4), 0, to_v(0, 1), NONE);
+                {2'd0, 8'd131}: entry = op_back(from_l(5, 1), from_v(0, 5), 0, to_v(0, 1), NONE);
+                {2'd0, 8'd132}: entry = op_back(from_l(6, 1), from_v(0, 6), 0, to_v(0, 1), NONE);
+                {2'd0, 8'd133}: entry = op_back(from_l(7, 1), from_v(0, 7), 0, to_v(0, 1), LAST);
+                {2'd0, 8'd138}: entry = op_back(from_l(1, 0), OWN_ACC, 0, to_v(0, 0), FIRST);
+                {2'd0, 8'd139}: entry = op_back(from_l(2, 0), from_v(0, 2), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd140}: entry = op_back(from_l(3, 0), from_v(0, 3), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd141}: entry = op_back(from_l(4, 0), from_v(0, 4), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd142}: entry = op_back(from_l(5, 0), from_v(0, 5), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd143}: entry = op_back(from_l(6, 0), from_v(0, 6), 0, to_v(0, 0), NONE);
+                {2'd0, 8'd144}: entry = op_back(from_l(7, 0), from_v(0, 7), 0, to_v(0, 0), LAST);
                 {2'd1, 8'd4}: entry = op_scale(from_l(2, 0), NO_SOURCE, 0, to_l(2, 0), PIVOT);
                 {2'd1, 8'd5}: entry = op_scale(from_l(5, 0), from_ym(0), 0, to_l(5, 0), NONE);
-                {2'd1, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, init_diag(2), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd9}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, init_off(3, 1), to_l(3, 1), FIRST | LAST);
-                {2'd1, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, init_b(0, 1), to_v(0, 1), FIRST | LAST);
+                {2'd1, 8'd7}: entry = op_factor(OWN_SCALING, OWN_SCALING, 0, to_d(2), FIRST | SLOT1);
+                {2'd1, 8'd9}: entry = op_factor(from_l(3, 0), from_l(1, 0), 0, to_l(3, 1), FIRST | LAST);
+                {2'd1, 8'd10}: entry = op_forward(from_l(1, 0), from_v(0, 0), 0, to_v(0, 1), FIRST | LAST);
                 {2'd1, 8'd16}: entry = op_scale(from_l(2, 1), NO_SOURCE, 0, to_l(2, 1), PIVOT);
                 {2'd1, 8'd17}: entry = op_scale(from_l(5, 1), from_ym(1), 1, to_l(5, 1), NONE);
-                {2'd1, 8'd18}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, init_off(3, 2), NO_DEST, FIRST);
-                {2'd1, 8'd19}: entry = op_factor(OWN_SCALING, OWN_SCALING, 1, NO_INIT, to_d(2), LAST | SLOT1);
-                {2'd1, 8'd20}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, init_off(7, 2), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, NO_INIT, to_l(3, 2), LAST);
-                {2'd1, 8'd22}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, init_b(0, 2), NO_DEST, FIRST);
-                {2'd1, 8'd23}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, NO_INIT, to_l(7, 2), LAST | SLOT1);
-                {2'd1, 8'd24}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, NO_INIT, to_v(0, 2), LAST);
-                {2'd1, 8'd28}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, init_diag(4), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd29}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd30}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, init_off(4, 3), NO_DEST, FIRST);
-                {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd33}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd34}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, NO_INIT, to_l(4, 3), LAST);
-                {2'd1, 8'd35}: entry = op_forward(from_l(3, 0), from_v(1, 0), 0, init_b(1, 3), NO_DEST, FIRST);
-                {2'd1, 8'd36}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd37}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, NO_INIT, to_v(1, 3), LAST);
+                {2'd1, 8'd18}: entry = op_factor(from_l(3, 0), from_l(2, 0), 0, to_l(3, 2), FIRST);
+                {2'd1, 8'd19}: entry = op_factor(OWN_SCALING, OWN_SCALING, 1, to_d(2), LAST | SLOT1);
+                {2'd1, 8'd20}: entry = op_factor(from_l(7, 0), from_l(2, 0), 0, to_l(7, 2), FIRST | SLOT1);
+                {2'd1, 8'd21}: entry = op_factor(from_l(3, 1), from_l(2, 1), 1, to_l(3, 2), LAST);
+                {2'd1, 8'd22}: entry = op_forward(from_l(2, 0), from_v(0, 0), 0, to_v(0, 2), FIRST);
+                {2'd1, 8'd23}: entry = op_factor(from_l(7, 1), from_l(2, 1), 1, to_l(7, 2), LAST | SLOT1);
+                {2'd1, 8'd24}: entry = op_forward(from_l(2, 1), from_v(0, 1), 0, to_v(0, 2), LAST);
+                {2'd1, 8'd28}: entry = op_factor(from_l(4, 0), from_l(4, 0), 0, to_d(4), FIRST | SLOT1);
+                {2'd1, 8'd29}: entry = op_factor(from_l(4, 1), from_l(4, 1), 1, to_d(4), SLOT1);
+                {2'd1, 8'd30}: entry = op_factor(from_l(4, 0), from_l(3, 0), 0, to_l(4, 3), FIRST);
+                {2'd1, 8'd31}: entry = op_factor(from_l(4, 1), from_l(3, 1), 1, to_l(4, 3), NONE);
+                {2'd1, 8'd33}: entry = op_factor(from_l(4, 2), from_l(4, 2), 2, to_d(4), SLOT1);
+                {2'd1, 8'd34}: entry = op_factor(from_l(4, 2), from_l(3, 2), 2, to_l(4, 3), LAST);
+                {2'd1, 8'd35}: entry = op_forward(from_l(3, 0), from_v(1, 0), 0, to_v(1, 3), FIRST);
+                {2'd1, 8'd36}: entry = op_forward(from_l(3, 1), from_v(1, 1), 0, to_v(1, 3), NONE);
+                {2'd1, 8'd37}: entry = op_forward(from_l(3, 2), from_v(1, 2), 0, to_v(1, 3), LAST);
                 {2'd1, 8'd40}: entry = op_scale(from_l(4, 3), NO_SOURCE, 0, to_l(4, 3), PIVOT);
-                {2'd1, 8'd41}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, init_off(5, 4), NO_DEST, FIRST);
-                {2'd1, 8'd42}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd43}: entry = op_factor(OWN_SCALING, OWN_SCALING, 3, NO_INIT, to_d(4), LAST | SLOT1);
-                {2'd1, 8'd44}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd45}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, NO_INIT, to_l(5, 4), LAST);
-                {2'd1, 8'd46}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, init_b(0, 4), NO_DEST, FIRST);
-                {2'd1, 8'd47}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd48}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd49}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, NO_INIT, to_v(0, 4), LAST);
-                {2'd1, 8'd52}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, init_diag(6), NO_DEST, FIRST | SLOT1);
-                {2'd1, 8'd53}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd54}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd55}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd56}: entry = op_forward(from_l(5, 0), from_v(0, 0), 0, init_b(0, 5), NO_DEST, FIRST);
-                {2'd1, 8'd57}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, SLOT1);
-                {2'd1, 8'd58}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd59}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd60}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd61}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, NO_INIT, to_v(0, 5), LAST);
+                {2'd1, 8'd41}: entry = op_factor(from_l(5, 0), from_l(4, 0), 0, to_l(5, 4), FIRST);
+                {2'd1, 8'd42}: entry = op_factor(from_l(5, 1), from_l(4, 1), 1, to_l(5, 4), NONE);
+                {2'd1, 8'd43}: entry = op_factor(OWN_SCALING, OWN_SCALING, 3, to_d(4), LAST | SLOT1);
+                {2'd1, 8'd44}: entry = op_factor(from_l(5, 2), from_l(4, 2), 2, to_l(5, 4), NONE);
+                {2'd1, 8'd45}: entry = op_factor(from_l(5, 3), from_l(4, 3), 3, to_l(5, 4), LAST);
+                {2'd1, 8'd46}: entry = op_forward(from_l(4, 0), from_v(0, 0), 0, to_v(0, 4), FIRST);
+                {2'd1, 8'd47}: entry = op_forward(from_l(4, 1), from_v(0, 1), 0, to_v(0, 4), NONE);
+                {2'd1, 8'd48}: entry = op_forward(from_l(4, 2), from_v(0, 2), 0, to_v(0, 4), NONE);
+                {2'd1, 8'd49}: entry = op_forward(from_l(4, 3), from_v(0, 3), 0, to_v(0, 4), LAST);
+                {2'd1, 8'd52}: entry = op_factor(from_l(6, 0), from_l(6, 0), 0, to_d(6), FIRST | SLOT1);
+                {2'd1, 8'd53}: entry = op_factor(from_l(6, 1), from_l(6, 1), 1, to_d(6), SLOT1);
+                {2'd1, 8'd54}: entry = op_factor(from_l(6, 2), from_l(6, 2), 2, to_d(6), SLOT1);
+                {2'd1, 8'd55}: entry = op_factor(from_l(6, 3), from_l(6, 3), 3, to_d(6), SLOT1);
+                {2'd1, 8'd56}: entry = op_forward(from_l(5, 0), from_v(0, 0), 0, to_v(0, 5), FIRST);
+                {2'd1, 8'd57}: entry = op_factor(from_l(6, 4), from_l(6, 4), 4, to_d(6), SLOT1);
+                {2'd1, 8'd58}: entry = op_forward(from_l(5, 1), from_v(0, 1), 0, to_v(0, 5), NONE);
+                {2'd1, 8'd59}: entry = op_forward(from_l(5, 2), from_v(0, 2), 0, to_v(0, 5), NONE);
+                {2'd1, 8'd60}: entry = op_forward(from_l(5, 3), from_v(0, 3), 0, to_v(0, 5), NONE);
+                {2'd1, 8'd61}: entry = op_forward(from_l(5, 4), from_v(0, 4), 0, to_v(0, 5), LAST);
                 {2'd1, 8'd64}: entry = op_scale(from_l(6, 5), NO_SOURCE, 0, to_l(6, 5), PIVOT);
-                {2'd1, 8'd65}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, init_off(7, 6), NO_DEST, FIRST);
-                {2'd1, 8'd66}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd67}: entry = op_factor(OWN_SCALING, OWN_SCALING, 5, NO_INIT, to_d(6), LAST | SLOT1);
-                {2'd1, 8'd68}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd69}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd70}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd71}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, NO_INIT, to_l(7, 6), LAST);
-                {2'd1, 8'd78}: entry = op_forward(from_l(7, 0), from_v(0, 0), 0, init_b(0, 7), NO_DEST, FIRST);
-                {2'd1, 8'd79}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd80}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd81}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd82}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd83}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd84}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, NO_INIT, to_v(0, 7), LAST);
+                {2'd1, 8'd65}: entry = op_factor(from_l(7, 0), from_l(6, 0), 0, to_l(7, 6), FIRST);
+                {2'd1, 8'd66}: entry = op_factor(from_l(7, 1), from_l(6, 1), 1, to_l(7, 6), NONE);
+                {2'd1, 8'd67}: entry = op_factor(OWN_SCALING, OWN_SCALING, 5, to_d(6), LAST | SLOT1);
+                {2'd1, 8'd68}: entry = op_factor(from_l(7, 2), from_l(6, 2), 2, to_l(7, 6), NONE);
+                {2'd1, 8'd69}: entry = op_factor(from_l(7, 3), from_l(6, 3), 3, to_l(7, 6), NONE);
+                {2'd1, 8'd70}: entry = op_factor(from_l(7, 4), from_l(6, 4), 4, to_l(7, 6), NONE);
+                {2'd1, 8'd71}: entry = op_factor(from_l(7, 5), from_l(6, 5), 5, to_l(7, 6), LAST);
+                {2'd1, 8'd78}: entry = op_forward(from_l(7, 0), from_v(0, 0), 0, to_v(0, 7), FIRST);
+                {2'd1, 8'd79}: entry = op_forward(from_l(7, 1), from_v(0, 1), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd80}: entry = op_forward(from_l(7, 2), from_v(0, 2), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd81}: entry = op_forward(from_l(7, 3), from_v(0, 3), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd82}: entry = op_forward(from_l(7, 4), from_v(0, 4), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd83}: entry = op_forward(from_l(7, 5), from_v(0, 5), 0, to_v(0, 7), NONE);
+                {2'd1, 8'd84}: entry = op_forward(from_l(7, 6), from_v(0, 6), 0, to_v(0, 7), LAST);
                 {2'd1, 8'd86}: entry = op_scale(from_v(0, 3), from_ym(3), 3, to_v(0, 3), NONE);
                 {2'd1, 8'd87}: entry = op_scale(from_v(1, 4), from_ym(4), 4, to_v(1, 4), NONE);
                 {2'd1, 8'd88}: entry = op_scale(from_v(0, 6), from_ym(6), 6, to_v(0, 6), NONE);
                 {2'd1, 8'd90}: entry = op_scale(from_v(1, 7), NO_SOURCE, 0, to_v(1, 7), PIVOT);
-                {2'd1, 8'd93}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, init_b(1, 6), to_v(1, 6), FIRST | LAST);
-                {2'd1, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, init_b(1, 5), NO_DEST, FIRST);
-                {2'd1, 8'd99}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, NO_INIT, to_v(1, 5), LAST);
-                {2'd1, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, init_b(1, 4), NO_DEST, FIRST);
-                {2'd1, 8'd105}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd106}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, NO_INIT, to_v(1, 4), LAST);
-                {2'd1, 8'd111}: entry = op_back(from_l(4, 3), OWN_ACC, 0, init_b(1, 3), NO_DEST, FIRST);
-                {2'd1, 8'd112}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd113}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd114}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, NO_INIT, to_v(1, 3), LAST);
-                {2'd1, 8'd119}: entry = op_back(from_l(3, 2), OWN_ACC, 0, init_b(1, 2), NO_DEST, FIRST);
-                {2'd1, 8'd120}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd121}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd122}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd123}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, NO_INIT, to_v(1, 2), LAST);
-                {2'd1, 8'd128}: entry = op_back(from_l(2, 1), OWN_ACC, 0, init_b(1, 1), NO_DEST, FIRST);
-                {2'd1, 8'd129}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd130}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd131}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd132}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd133}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, NO_INIT, to_v(1, 1), LAST);
-                {2'd1, 8'd138}: entry = op_back(from_l(1, 0), OWN_ACC, 0, init_b(1, 0), NO_DEST, FIRST);
-                {2'd1, 8'd139}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd140}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd141}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd142}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd143}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, NO_INIT, NO_DEST, NONE);
-                {2'd1, 8'd144}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, NO_INIT, to_v(1, 0), LAST);
+                {2'd1, 8'd93}: entry = op_back(from_l(7, 6), OWN_SCALING, 0, to_v(1, 6), FIRST | LAST);
+                {2'd1, 8'd98}: entry = op_back(from_l(6, 5), OWN_ACC, 0, to_v(1, 5), FIRST);
+                {2'd1, 8'd99}: entry = op_back(from_l(7, 5), from_v(1, 7), 0, to_v(1, 5), LAST);
+                {2'd1, 8'd104}: entry = op_back(from_l(5, 4), OWN_ACC, 0, to_v(1, 4), FIRST);
+                {2'd1, 8'd105}: entry = op_back(from_l(6, 4), from_v(1, 6), 0, to_v(1, 4), NONE);
+                {2'd1, 8'd106}: entry = op_back(from_l(7, 4), from_v(1, 7), 0, to_v(1, 4), LAST);
+                {2'd1, 8'd111}: entry = op_back(from_l(4, 3), OWN_ACC, 0, to_v(1, 3), FIRST);
+                {2'd1, 8'd112}: entry = op_back(from_l(5, 3), from_v(1, 5), 0, to_v(1, 3), NONE);
+                {2'd1, 8'd113}: entry = op_back(from_l(6, 3), from_v(1, 6), 0, to_v(1, 3), NONE);
+                {2'd1, 8'd114}: entry = op_back(from_l(7, 3), from_v(1, 7), 0, to_v(1, 3), LAST);
+                {2'd1, 8'd119}: entry = op_back(from_l(3, 2), OWN_ACC, 0, to_v(1, 2), FIRST);
+                {2'd1, 8'd120}: entry = op_back(from_l(4, 2), from_v(1, 4), 0, to_v(1, 2), NONE);
+                {2'd1, 8'd121}: entry = op_back(from_l(5, 2), from_v(1, 5), 0, to_v(1, 2), NONE);
+                {2'd1, 8'd122}: entry = op_back(from_l(6, 2), from_v(1, 6), 0, to_v(1, 2), NONE);
+                {2'd1, 8'd123}: entry = op_back(from_l(7, 2), from_v(1, 7), 0, to_v(1, 2), LAST);
+                {2'd1, 8'd128}: entry = op_back(from_l(2, 1), OWN_ACC, 0, to_v(1, 1), FIRST);
+                {2'd1, 8'd129}: entry = op_back(from_l(3, 1), from_v(1, 3), 0, to_v(1, 1), NONE);
+                {2'd1, 8'd130}: entry = op_back(from_l(4, 1), from_v(1, 4), 0, to_v(1, 1), NONE);
+                {2'd1, 8'd131}: entry = op_back(from_l(5, 1), from_v(1, 5), 0, to_v(1, 1), NONE);
+                {2'd1, 8'd132}: entry = op_back(from_l(6, 1), from_v(1, 6), 0, to_v(1, 1), NONE);
+                {2'd1, 8'd133}: entry = op_back(from_l(7, 1), from_v(1, 7), 0, to_v(1, 1), LAST);
+                {2'd1, 8'd138}: entry = op_back(from_l(1, 0), OWN_ACC, 0, to_v(1, 0), FIRST);
+                {2'd1, 8'd139}: entry = op_back(from_l(2, 0), from_v(1, 2), 0, to_v(1, 0), NONE);
+                {2'd1, 8'd140}: entry = op_back(from_l(3, 0), from_v(1, 3), 0, to_v(1, 0), NONE);
+                {2'd1, 8'd141}: entry = op_back(from_l(4, 0), from_v(1, 4), 0, to_v(1, 0), NONE);
+                {2'd1, 8'd142}: entry = op_back(from_l(5, 0), from_v(1, 5), 0, to_v(1, 0), NONE);
+                {2'd1, 8'd143}: entry = op_back(from_l(6, 0), from_v(1, 6), 0, to_v(1, 0), NONE);
+                {2'd1, 8'd144}: entry = op_back(from_l(7, 0), from_v(1, 7), 0, to_v(1, 0), LAST);
                 {2'd2, 8'd4}: entry = op_scale(from_l(3, 0), NO_SOURCE, 0, to_l(3, 0), PIVOT);
                 {2'd2, 8'd5}: entry = op_scale(from_l(6, 0), from_ym(0), 0, to_l(6, 0), NONE);
-                {2'd2, 8'd9}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, init_off(6, 1), to_l(6, 1), FIRST | LAST);
-                {2'd2, 8'd10}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, init_b(1, 1), to_v(1, 1), FIRST | LAST);
-                {2'd2, 8'd16}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, init_diag(3), NO_DEST, FIRST | SLOT1);
+                {2'd2, 8'd9}: entry = op_factor(OWN_SCALED, from_l(1, 0), 0, to_l(6, 1), FIRST | LAST);
+                {2'd2, 8'd10}: entry = op_forward(from_l(1, 0), from_v(1, 0), 0, to_v(1, 1), FIRST | LAST);
+                {2'd2, 8'd16}: entry = op_factor(from_l(3, 0), from_l(3, 0), 0, to_d(3), FIRST | SLOT1);
                 {2'd2, 8'd17}: entry = op_scale(from_l(6, 1), from_ym(1), 1, to_l(6, 1), NONE);
-                {2'd2, 8'd18}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, init_off(4, 2), NO_DEST, FIRST);
-                {2'd2, 8'd21}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd22}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, NO_INIT, to_l(4, 2), LAST);
-                {2'd2, 8'd23}: entry = op_forward(from_l(2, 0), from_v(1, 0), 0, init_b(1, 2), NO_DEST, FIRST);
-                {2'd2, 8'd24}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, NO_INIT, to_v(1, 2), LAST);
+                {2'd2, 8'd18}: entry = op_factor(from_l(4, 0), from_l(2, 0), 0, to_l(4, 2), FIRST);
+                {2'd2, 8'd21}: entry = op_factor(from_l(3, 1), from_l(3, 1), 1, to_d(3), SLOT1);
+                {2'd2, 8'd22}: entry = op_factor(from_l(4, 1), from_l(2, 1), 1, to_l(4, 2), LAST);
+                {2'd2, 8'd23}: entry = op_forward(from_l(2, 0), from_v(1, 0), 0, to_v(1, 2), FIRST);
+                {2'd2, 8'd24}: entry = op_forward(from_l(2, 1), from_v(1, 1), 0, to_v(1, 2), LAST);
                 {2'd2, 8'd28}: entry = op_scale(from_l(3, 2), NO_SOURCE, 0, to_l(3, 2), PIVOT);
                 {2'd2, 8'd29}: entry = op_scale(from_l(6, 2), from_ym(2), 2, to_l(6, 2), NONE);
-                {2'd2, 8'd30}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, init_off(5, 3), NO_DEST, FIRST);
-                {2'd2, 8'd31}: entry = op_factor(OWN_SCALING, OWN_SCALING, 2, NO_INIT, to_d(3), LAST | SLOT1);
-                {2'd2, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd33}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, init_b(0, 3), NO_DEST, FIRST | SLOT1);
-                {2'd2, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, NO_INIT, to_l(5, 3), LAST);
-                {2'd2, 8'd35}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd36}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, NO_INIT, to_v(0, 3), LAST | SLOT1);
-                {2'd2, 8'd40}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, init_diag(5), NO_DEST, FIRST | SLOT1);
-                {2'd2, 8'd41}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd42}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd43}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, init_off(7, 4), NO_DEST, FIRST);
-                {2'd2, 8'd44}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd45}: entry = op_factor(from_l(5, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, SLOT1);
-                {2'd2, 8'd46}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd47}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, NO_INIT, to_l(7, 4), LAST);
+                {2'd2, 8'd30}: entry = op_factor(from_l(5, 0), from_l(3, 0), 0, to_l(5, 3), FIRST);
+                {2'd2, 8'd31}: entry = op_factor(OWN_SCALING, OWN_SCALING, 2, to_d(3), LAST | SLOT1);
+                {2'd2, 8'd32}: entry = op_factor(from_l(5, 1), from_l(3, 1), 1, to_l(5, 3), NONE);
+                {2'd2, 8'd33}: entry = op_forward(from_l(3, 0), from_v(0, 0), 0, to_v(0, 3), FIRST | SLOT1);
+                {2'd2, 8'd34}: entry = op_factor(from_l(5, 2), from_l(3, 2), 2, to_l(5, 3), LAST);
+                {2'd2, 8'd35}: entry = op_forward(from_l(3, 1), from_v(0, 1), 0, to_v(0, 3), SLOT1);
+                {2'd2, 8'd36}: entry = op_forward(from_l(3, 2), from_v(0, 2), 0, to_v(0, 3), LAST | SLOT1);
+                {2'd2, 8'd40}: entry = op_factor(from_l(5, 0), from_l(5, 0), 0, to_d(5), FIRST | SLOT1);
+                {2'd2, 8'd41}: entry = op_factor(from_l(5, 1), from_l(5, 1), 1, to_d(5), SLOT1);
+                {2'd2, 8'd42}: entry = op_factor(from_l(5, 2), from_l(5, 2), 2, to_d(5), SLOT1);
+                {2'd2, 8'd43}: entry = op_factor(from_l(7, 0), from_l(4, 0), 0, to_l(7, 4), FIRST);
+                {2'd2, 8'd44}: entry = op_factor(from_l(7, 1), from_l(4, 1), 1, to_l(7, 4), NONE);
+                {2'd2, 8'd45}: entry = op_factor(from_l(5, 3), from_l(5, 3), 3, to_d(5), SLOT1);
+                {2'd2, 8'd46}: entry = op_factor(from_l(7, 2), from_l(4, 2), 2, to_l(7, 4), NONE);
+                {2'd2, 8'd47}: entry = op_factor(from_l(7, 3), from_l(4, 3), 3, to_l(7, 4), LAST);
                 {2'd2, 8'd52}: entry = op_scale(from_l(5, 4), NO_SOURCE, 0, to_l(5, 4), PIVOT);
-                {2'd2, 8'd53}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, init_off(6, 5), NO_DEST, FIRST);
-                {2'd2, 8'd54}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd55}: entry = op_factor(OWN_SCALING, OWN_SCALING, 4, NO_INIT, to_d(5), LAST | SLOT1);
-                {2'd2, 8'd56}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd57}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd58}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, NO_INIT, to_l(6, 5), LAST);
+                {2'd2, 8'd53}: entry = op_factor(from_l(6, 0), from_l(5, 0), 0, to_l(6, 5), FIRST);
+                {2'd2, 8'd54}: entry = op_factor(from_l(6, 1), from_l(5, 1), 1, to_l(6, 5), NONE);
+                {2'd2, 8'd55}: entry = op_factor(OWN_SCALING, OWN_SCALING, 4, to_d(5), LAST | SLOT1);
+                {2'd2, 8'd56}: entry = op_factor(from_l(6, 2), from_l(5, 2), 2, to_l(6, 5), NONE);
+                {2'd2, 8'd57}: entry = op_factor(from_l(6, 3), from_l(5, 3), 3, to_l(6, 5), NONE);
+                {2'd2, 8'd58}: entry = op_factor(from_l(6, 4), from_l(5, 4), 4, to_l(6, 5), LAST);
                 {2'd2, 8'd64}: entry = op_scale(from_l(7, 5), NO_SOURCE, 0, to_l(7, 5), PIVOT);
-                {2'd2, 8'd65}: entry = op_forward(from_l(6, 0), from_v(0, 0), 0, init_b(0, 6), NO_DEST, FIRST);
-                {2'd2, 8'd66}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd67}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd68}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd69}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd70}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, NO_INIT, to_v(0, 6), LAST);
-                {2'd2, 8'd78}: entry = op_forward(from_l(7, 0), from_v(1, 0), 0, init_b(1, 7), NO_DEST, FIRST);
-                {2'd2, 8'd79}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd80}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd81}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd82}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd83}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, NO_INIT, NO_DEST, NONE);
-                {2'd2, 8'd84}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, NO_INIT, to_v(1, 7), LAST);
+                {2'd2, 8'd65}: entry = op_forward(from_l(6, 0), from_v(0, 0), 0, to_v(0, 6), FIRST);
+                {2'd2, 8'd66}: entry = op_forward(from_l(6, 1), from_v(0, 1), 0, to_v(0, 6), NONE);
+                {2'd2, 8'd67}: entry = op_forward(from_l(6, 2), from_v(0, 2), 0, to_v(0, 6), NONE);
+                {2'd2, 8'd68}: entry = op_forward(from_l(6, 3), from_v(0, 3), 0, to_v(0, 6), NONE);
+                {2'd2, 8'd69}: entry = op_forward(from_l(6, 4), from_v(0, 4), 0, to_v(0, 6), NONE);
+                {2'd2, 8'd70}: entry = op_forward(from_l(6, 5), from_v(0, 5), 0, to_v(0, 6), LAST);
+                {2'd2, 8'd78}: entry = op_forward(from_l(7, 0), from_v(1, 0), 0, to_v(1, 7), FIRST);
+                {2'd2, 8'd79}: entry = op_forward(from_l(7, 1), from_v(1, 1), 0, to_v(1, 7), NONE);
+                {2'd2, 8'd80}: entry = op_forward(from_l(7, 2), from_v(1, 2), 0, to_v(1, 7), NONE);
+                {2'd2, 8'd81}: entry = op_forward(from_l(7, 3), from_v(1, 3), 0, to_v(1, 7), NONE);
+                {2'd2, 8'd82}: entry = op_forward(from_l(7, 4), from_v(1, 4), 0, to_v(1, 7), NONE);
+                {2'd2, 8'd83}: entry = op_forward(from_l(7, 5), from_v(1, 5), 0, to_v(1, 7), NONE);
+                {2'd2, 8'd84}: entry = op_forward(from_l(7, 6), from_v(1, 6), 0, to_v(1, 7), LAST);
                 {2'd2, 8'd86}: entry = op_scale(from_v(1, 3), from_ym(3), 3, to_v(1, 3), NONE);
                 {2'd2, 8'd87}: entry = op_scale(from_v(0, 5), from_ym(5), 5, to_v(0, 5), NONE);
                 {2'd2, 8'd88}: entry = op_scale(from_v(1, 6), from_ym(6), 6, to_v(1, 6), NONE);
@@ -844,13 +826,23 @@ module ldl_solver #(
         logic [7:0]          step;
         logic [OP_WIDTH-1:0] op;
 
+        logic        op_valid;
+        logic [1:0]  op_kind;
+        logic        op_first;
+        logic        op_last;
+        logic        op_slot;
+        logic        op_pivot;
+        logic [6:0]  op_a;
+        logic [6:0]  op_b;
+        logic [2:0]  op_column;
+        logic [6:0]  op_dest;
+
         logic [31:0] a_stored;
         logic [31:0] a_own;
         logic [31:0] a_next;
         logic [31:0] b_stored;
         logic [31:0] b_own;
         logic [31:0] b_next;
-        logic [31:0] init_next;
 
         logic        issue;
         logic [1:0]  kind;
@@ -859,8 +851,8 @@ module ldl_solver #(
         logic [31:0] b_operand;
         logic [15:0] scale;
         logic [3:0]  shift;
-        logic [31:0] init;
         logic [6:0]  tag;
+        logic [31:0] init;
 
         logic        scale_valid;
         logic [6:0]  scale_tag;
@@ -891,43 +883,37 @@ module ldl_solver #(
             end
         end
 
+        assign {op_valid, op_kind, op_first, op_last, op_slot, op_pivot, op_a, op_b, op_column, op_dest} = op;
+
         // operand selection
         // The lane's own results enter at the last level, because the scaled result being formed arrives late
         // in the cycle.
         always_comb begin
-            case (op[30:29])
-                2'd0: a_stored = off_view[op[28:24]];
-                2'd2: a_stored = rhs_view[op[27:24]];
+            case (op_a[6:5])
+                2'd0: a_stored = off_view[op_a[4:0]];
+                2'd2: a_stored = rhs_view[op_a[3:0]];
                 default: a_stored = 32'd0;
             endcase
-            case (op[25:24])
+            case (op_a[1:0])
                 2'd0: a_own = lane_acc_data[n];
                 2'd1: a_own = lane_scale_data[n];
                 default: a_own = lane_scale_next[n];
             endcase
-            a_next = (op[30:29] == 2'd3) ? a_own : a_stored;
+            a_next = (op_a[6:5] == 2'd3) ? a_own : a_stored;
         end
 
         always_comb begin
-            case (op[23:22])
-                2'd0: b_stored = off_view[op[21:17]];
-                2'd2: b_stored = rhs_view[op[20:17]];
-                default: b_stored = {16'd0, ym_value[op[19:17]]};
+            case (op_b[6:5])
+                2'd0: b_stored = off_view[op_b[4:0]];
+                2'd2: b_stored = rhs_view[op_b[3:0]];
+                default: b_stored = {16'd0, ym_value[op_b[2:0]]};
             endcase
-            case (op[18:17])
+            case (op_b[1:0])
                 2'd0: b_own = lane_acc_data[n];
                 2'd1: b_own = lane_scale_data[n];
                 default: b_own = lane_scale_next[n];
             endcase
-            b_next = ((op[23:22] == 2'd3) && !op[20]) ? b_own : b_stored;
-        end
-
-        always_comb begin
-            case (op[13:12])
-                2'd0: init_next = off_view[op[11:7]];
-                2'd1: init_next = {16'd0, diag_view[op[9:7]]};
-                default: init_next = rhs_view[op[10:7]];
-            endcase
+            b_next = ((op_b[6:5] == 2'd3) && !op_b[3]) ? b_own : b_stored;
         end
 
         // operand registers
@@ -938,30 +924,39 @@ module ldl_solver #(
                 flags <= 3'd0;
                 tag <= 7'd0;
             end else begin
-                issue <= op[37];
-                kind <= op[36:35];
-                flags <= op[34:32];
-                tag <= op[6:0];
+                issue <= op_valid;
+                kind <= op_kind;
+                flags <= {op_first, op_last, op_slot};
+                tag <= op_dest;
             end
         end
 
         always_ff @(posedge clk) begin
             a_operand <= a_next;
-            scale <= diag_view[op[16:14]];
-            init <= init_next;
+            scale <= diag_view[op_column];
         end
 
         // pivot broadcast copy
         // A scaling by the newest pivot takes the reciprocal straight into the lane's own operand register in
         // the one cycle the reciprocal output is valid.
         always_ff @(posedge clk) begin
-            if (op[31]) begin
+            if (op_pivot) begin
                 b_operand <= {16'd0, recip_mantissa};
                 shift <= recip_shift;
             end else begin
                 b_operand <= b_next;
-                shift <= p_value[op[16:14]];
+                shift <= p_value[op_column];
             end
+        end
+
+        // accumulator start
+        // A sum starts from the entry it will replace, read when its first term reaches the accumulator.
+        always_comb begin
+            case (scale_tag[6:5])
+                2'd0: init = off_view[scale_tag[4:0]];
+                2'd1: init = {16'd0, diag_view[scale_tag[2:0]]};
+                default: init = rhs_view[scale_tag[3:0]];
+            endcase
         end
 
         mac_lane u_lane (
@@ -976,8 +971,8 @@ module ldl_solver #(
             .b_operand      (b_operand),
             .scale          (scale),
             .shift          (shift),
-            .init           (init),
             .tag            (tag),
+            .init           (init),
             .scale_valid    (scale_valid),
             .scale_tag      (scale_tag),
             .scale_data     (lane_scale_data[n]),

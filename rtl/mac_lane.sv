@@ -10,8 +10,8 @@ module mac_lane (
     input  logic [31:0] b_operand,
     input  logic [15:0] scale,
     input  logic [3:0]  shift,
-    input  logic [31:0] init,
     input  logic [6:0]  tag,
+    input  logic [31:0] init,
     output logic        scale_valid,
     output logic [6:0]  scale_tag,
     output logic [31:0] scale_data,
@@ -23,7 +23,8 @@ module mac_lane (
 );
 
     // An op issued in cycle c has its accumulator updated for cycle c+4 and a scaled result in cycle c+3.
-    // The solver's schedule counts these depths.
+    // The solver's schedule counts these depths. The starting value of a sum is an input in the cycle its
+    // first term is in the last stage (c+3), selected by the tag of that stage.
 
     localparam logic [1:0] FACTOR = 2'd0;
     localparam logic [1:0] FORWARD = 2'd1;
@@ -38,7 +39,6 @@ module mac_lane (
     logic [6:0]         tag_1;
     logic [15:0]        scale_1;
     logic [3:0]         shift_1;
-    logic [31:0]        init_1;
     logic signed [31:0] product_rr;
     logic signed [31:0] product_ii;
     logic signed [31:0] product_ri;
@@ -60,7 +60,6 @@ module mac_lane (
     logic               slot_2;
     logic [6:0]         tag_2;
     logic [15:0]        scale_2;
-    logic [31:0]        init_2;
     logic signed [29:0] value_real_2;
     logic signed [29:0] value_imag_2;
 
@@ -77,7 +76,6 @@ module mac_lane (
     logic               last_3;
     logic               slot_3;
     logic [6:0]         tag_3;
-    logic [31:0]        init_3;
     logic signed [20:0] delta_real_3;
     logic signed [20:0] delta_imag_3;
 
@@ -130,7 +128,6 @@ module mac_lane (
     always_ff @(posedge clk) begin
         scale_1 <= scale;
         shift_1 <= shift;
-        init_1 <= init;
         product_rr <= $signed(a_operand[15:0]) * $signed(b_operand[15:0]);
         product_ii <= $signed(a_operand[31:16]) * $signed(b_operand[31:16]);
         product_ri <= $signed(a_operand[15:0]) * $signed(b_operand[31:16]);
@@ -198,7 +195,6 @@ module mac_lane (
 
     always_ff @(posedge clk) begin
         scale_2 <= scale_1;
-        init_2 <= init_1;
         value_real_2 <= value_real;
         value_imag_2 <= value_imag;
     end
@@ -247,7 +243,6 @@ module mac_lane (
     end
 
     always_ff @(posedge clk) begin
-        init_3 <= init_2;
         delta_real_3 <= delta_real;
         delta_imag_3 <= delta_imag;
     end
@@ -263,8 +258,8 @@ module mac_lane (
         base_real = acc_real[slot_3];
         base_imag = acc_imag[slot_3];
         if (first_3) begin
-            base_real = 24'($signed(init_3[15:0]));
-            base_imag = 24'($signed(init_3[31:16]));
+            base_real = 24'($signed(init[15:0]));
+            base_imag = 24'($signed(init[31:16]));
         end
         difference_real = 25'(base_real) - 25'(delta_real_3);
         difference_imag = 25'(base_imag) - 25'(delta_imag_3);
