@@ -824,6 +824,7 @@ module ldl_solver #(
     // lanes with their own step, select and operand registers
     for (genvar n = 0; n < LANES; n++) begin : g_lane
         logic [7:0]          step;
+        logic [OP_WIDTH-1:0] op_early;
         logic [OP_WIDTH-1:0] op;
 
         logic        op_valid;
@@ -873,13 +874,19 @@ module ldl_solver #(
         end
 
         // select register copy
+        // The table is read a step ahead and registered twice to keep its decoding apart from the operand
+        // selection. Its first four steps are empty, so nothing is lost at solv_start.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
+                op_early <= '0;
                 op <= '0;
-            end else if (solv_start || (step != 8'd0)) begin
-                op <= schedule_entry(n, step);
             end else begin
-                op <= '0;
+                op <= op_early;
+                if (solv_start || (step != 8'd0)) begin
+                    op_early <= schedule_entry(n, step + 8'd1);
+                end else begin
+                    op_early <= '0;
+                end
             end
         end
 
