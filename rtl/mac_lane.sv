@@ -107,6 +107,8 @@ module mac_lane (
     endfunction
 
     // partial products
+    // A scaling multiplies by the reciprocal mantissa in b_operand[15:0], which never exceeds 32766 and so
+    // enters the signed multipliers as a positive operand.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
