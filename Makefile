@@ -20,7 +20,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(C
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
 
-.PHONY: all synth floorplan globalplace place pictures ci-flow check-floorplan test-check-floorplan equivalence clean
+.PHONY: all synth floorplan globalplace place pictures ci-flow check-floorplan test-check-floorplan equivalence ci ci-bench ci-early clean
 all: place pictures check-floorplan
 
 # a stage is redone when the hash of its inputs changes, not their dates
@@ -177,6 +177,21 @@ $(CI_OUT)/$(DESIGN).global_place.v: $(RESULTS)/3_3_place_gp.odb flow/write_netli
 
 equivalence: $(CI_OUT)/$(DESIGN).global_place.v
 	$(EQUIVALENCE_RUN) $(DESIGN) $< "$(SOURCES)" "$(PARAMETERS)" $(SYNTH_OUT)/stages
+
+# the checks that every landing runs: bench and mutants on the RTL, the flow through global placement
+# with its checks, the proof of its netlist, the constraints on the placed layout, and the floorplan targets
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+
+ci: ci-bench ci-flow equivalence ci-early
+	$(PYTHON) scripts/check_floorplan.py --def $(CI_OUT)/$(DESIGN).def $(CHECK_ARGUMENTS)
+	scripts/test_check_floorplan.sh $(CI_OUT)/$(DESIGN).def $(CHECK_ARGUMENTS)
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,mutants
+
+ci-early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(CI_OUT)/$(DESIGN).def
 
 clean:
 	rm -rf $(BUILD)
