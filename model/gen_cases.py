@@ -53,9 +53,11 @@ class Return:
 
 
 class Slot:
-    def __init__(self, count, rx):
+    def __init__(self, count, rx, smooth=None):
         self.count = count
         self.rx = rx
+        # smoothing shift written to CTRL for this slot; the run's own when None
+        self.smooth = smooth
         # timed returns that the loader may see in this slot: (bin, cell, value, lead)
         self.timed = []
         # noise changes inside the slot: (first bin that sees it, value)
@@ -197,7 +199,7 @@ def evaluate(run, phase):
         for entry in entries:
             if entry.kind == BEFORE_SLOT and entry.slot == index:
                 apply(entry)
-        shift = run.smooth
+        shift = run.smooth if slot.smooth is None else slot.smooth
 
         noise_of_bin = [noise] * model.BINS
         for first, value in slot.noise_changes:
@@ -287,6 +289,7 @@ def write_run(run):
     for index, slot in enumerate(run.slots):
         config[8 + index] = slot.count
         config[12 + index] = slot.anchor
+        config[16 + index] = run.smooth if slot.smooth is None else slot.smooth
     write_words(OUT / f"{run.name}_cfg.hex", config, 8)
 
 
@@ -491,7 +494,7 @@ def run_core_reset(mid):
     rng = random.Random(400)
     run = Run("core_reset", 0, mid, smooth=1)
     run.slots.append(Slot(8, received(rng, mid, 8)))
-    after = Slot(8, received(rng, mid, 8))
+    after = Slot(2, received(rng, mid, 2))
     after.reset_before = True
     run.slots.append(after)
     add(run, Return(BEFORE_SLOT, 0, 1000, noise=True))
@@ -513,11 +516,13 @@ def run_apb_reset(mid):
 def run_backpressure(mid):
     rng = random.Random(600)
     run = Run("backpressure", 0, mid, smooth=3)
-    for count in (8, 3, 6):
-        run.slots.append(Slot(count, received(rng, mid, count)))
+    for count, shift in ((8, 3), (3, 1), (6, 5)):
+        run.slots.append(Slot(count, received(rng, mid, count), smooth=shift))
     add(run, Return(BEFORE_SLOT, 0, 500, noise=True))
+
+    # returns stop short of the next slot's start, so each takes its own slot's shift
     for s in range(2):
-        returns_after_bins(run, rng, s, range(128), power_values)
+        returns_after_bins(run, rng, s, range(120), power_values)
     return run
 
 
@@ -531,8 +536,8 @@ def run_apb_errors(mid):
 def run_framing(mid):
     rng = random.Random(800)
     run = Run("framing", 0, mid, smooth=0)
-    run.slots.append(Slot(4, received(rng, mid, 4)))
-    run.slots.append(Slot(4, received(rng, mid, 4)))
+    run.slots.append(Slot(5, received(rng, mid, 5)))
+    run.slots.append(Slot(7, received(rng, mid, 7)))
     return run
 
 

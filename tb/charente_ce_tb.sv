@@ -110,6 +110,7 @@ module charente_ce_tb;
     int BIN_LATENCY, PROFILE_LATENCY;
     int nslots;
     int slot_count [0:MAX_SLOTS-1];
+    int slot_smooth [0:MAX_SLOTS-1];
 
     // probes, by phase
     int probe_of_bin [0:1][0:MAX_SLOTS-1][0:127];
@@ -755,7 +756,7 @@ module charente_ce_tb;
     // runs
 
     task automatic run_workload();
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         send_slot(0, 1'b1);
         send_slot(1);
         send_slot(2);
@@ -813,7 +814,7 @@ module charente_ce_tb;
         int measured;
         int expected;
         bit boundary_tested;
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         send_slot(0, 1'b1);
         wait_slot_done(0);
         if (nslots > 1) begin
@@ -868,7 +869,7 @@ module charente_ce_tb;
         bit ctrl_error;
         logic [31:0] ignored;
 
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         send_slot(0, 1'b1);
         send_junk(128, 128);
 
@@ -901,7 +902,7 @@ module charente_ce_tb;
         apb_expect(mid_address(5, 9), mid_mem[5 * 128 + 9]);
 
         // the rest of the cut slot is discarded and the next one taken
-        set_ctrl(1'b1, slot_count[1], int'(cfg[2]));
+        set_ctrl(1'b1, slot_count[1], slot_smooth[1]);
         rx_hold = 1'b0;
         send_slot(1, 1'b1);
         wait_slot_done(1);
@@ -982,7 +983,7 @@ module charente_ce_tb;
         logic [31:0] original;
         logic [31:0] word;
 
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         send_slot(0, 1'b1);
         send_slot(1);
 
@@ -1074,17 +1075,17 @@ module charente_ce_tb;
     endtask
 
     task automatic run_backpressure();
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         est_mode = 1;
         send_slot(0);
         send_slot(1);
         send_slot(2);
         wait_bin_done(0, 0);
-        set_ctrl(1'b1, slot_count[1], int'(cfg[2]));
+        set_ctrl(1'b1, slot_count[1], slot_smooth[1]);
         wait_bin_done(0, 50);
         est_stall_until = cyc + 2500;
         wait_bin_done(1, 0);
-        set_ctrl(1'b1, slot_count[2], int'(cfg[2]));
+        set_ctrl(1'b1, slot_count[2], slot_smooth[2]);
         wait_bin_done(1, 90);
         est_stall_until = cyc + 3000;
         wait_slot_done(2, 150000);
@@ -1093,7 +1094,7 @@ module charente_ce_tb;
     endtask
 
     task automatic run_prof_collide();
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         send_slot(0, 1'b1);
         wait_slot_done(0);
         wait_idle();
@@ -1209,6 +1210,7 @@ module charente_ce_tb;
         apb_expect(STATUS, 32'h4, 32'h107);
 
         // missing rx_last: the next slot is lost with it
+        set_ctrl(1'b1, slot_count[1], 0);
         send_junk(128, 0);
         send_junk(128, 128);
         send_slot(1, 1'b1);
@@ -1221,12 +1223,12 @@ module charente_ce_tb;
     endtask
 
     task automatic run_extremes();
-        start_common(slot_count[0], int'(cfg[2]));
+        start_common(slot_count[0], slot_smooth[0]);
         send_slot(0, 1'b1);
         wait_slot_done(0);
         for (int s = 1; s < nslots; s++) begin
             wait_idle();
-            set_ctrl(1'b1, slot_count[s], int'(cfg[2]));
+            set_ctrl(1'b1, slot_count[s], slot_smooth[s]);
             prepare_slot(s);
             send_slot(s, 1'b1);
             wait_slot_done(s);
@@ -1275,6 +1277,7 @@ module charente_ce_tb;
         for (int s = 0; s < MAX_SLOTS; s++) begin
             slot_count[s] = int'(cfg[8 + s]);
             anchor_mode[s] = int'(cfg[12 + s]);
+            slot_smooth[s] = int'(cfg[16 + s]);
         end
         timed_slot = cfg[3] == 0 || cfg[4] == 32'hFFFF_FFFF ? -1 : int'(cfg[4]);
         if (timed_slot < 0) begin
