@@ -115,7 +115,6 @@ module charente_ce_tb;
     // probes, by phase
     int probe_of_bin [0:1][0:MAX_SLOTS-1][0:127];
     int probe_lead [0:1][0:MAX_PROBES];
-    int probe_slot [0:1][0:MAX_PROBES];
     int probe_bin [0:1][0:MAX_PROBES];
     bit probe_tested [0:MAX_PROBES];
     bit probe_new [0:MAX_PROBES];
@@ -158,7 +157,6 @@ module charente_ce_tb;
     } beat_t;
     beat_t rx_queue [$];
     bit rx_hold = 1'b0;
-    int rx_accepted = 0;
     int rx_accepted_junk = 0;
 
     int ret_idx = 0;
@@ -291,7 +289,6 @@ module charente_ce_tb;
         if (rx_valid && rx_ready === 1'b1) begin
             beat_t beat;
             beat = rx_queue.pop_front();
-            rx_accepted++;
             if (beat.slot < 0)
                 rx_accepted_junk++;
             else begin
@@ -313,15 +310,17 @@ module charente_ce_tb;
                 end
             end
         end
-        if (rx_valid && rx_ready !== 1'b1) begin
-            // held beat
-        end else if (rx_queue.size() > 0 && !rx_hold) begin
-            rx_valid <= 1'b1;
-            rx_data <= rx_queue[0].data;
-            rx_last <= rx_queue[0].last;
-        end else begin
-            rx_valid <= 1'b0;
-            rx_last <= 1'b0;
+
+        // a presented beat stays until it is taken
+        if (!(rx_valid && rx_ready !== 1'b1)) begin
+            if (rx_queue.size() > 0 && !rx_hold) begin
+                rx_valid <= 1'b1;
+                rx_data <= rx_queue[0].data;
+                rx_last <= rx_queue[0].last;
+            end else begin
+                rx_valid <= 1'b0;
+                rx_last <= 1'b0;
+            end
         end
 
         // estimates
@@ -1298,7 +1297,6 @@ module charente_ce_tb;
                 id = entry_probe(entry);
                 if (id != 0) begin
                     probe_lead[p][id] = entry_delay(entry);
-                    probe_slot[p][id] = entry_slot(entry);
                     probe_bin[p][id] = entry_bin(entry);
                     if (cfg[3] != 0)
                         probe_of_bin[p][entry_slot(entry)][entry_bin(entry)] = id;
