@@ -58,8 +58,6 @@ class Slot:
         self.rx = rx
         # smoothing shift written to CTRL for this slot; the run's own when None
         self.smooth = smooth
-        # timed returns that the loader may see in this slot: (bin, cell, value, lead)
-        self.timed = []
         # noise changes inside the slot: (first bin that sees it, value)
         self.noise_changes = []
         self.reset_before = False
