@@ -304,7 +304,14 @@ def write_schedule():
 
 # return helpers
 
+NOISE_TAGS = random.Random(55)
+
+
 def add(run, entry, phases=(0, 1)):
+    # cell and bin of a noise return are ignored, so they are filled with anything
+    if entry.noise:
+        entry.cell = NOISE_TAGS.randrange(8)
+        entry.bin = NOISE_TAGS.randrange(128)
     for phase in phases:
         run.returns[phase].append(entry)
 
