@@ -141,7 +141,9 @@ module                    clock  contents
 ``reset_sync``            any    two-stage reset synchronizer
 ========================  =====  ==============================================================
 
-LANES is a parameter of ``charente_ce`` (2 or 3). It sets the frame length T (170 cycles at two lanes, 120 at three) and the number of prefix frames F (3 at two lanes, 4 at three).
+LANES is a parameter of ``charente_ce`` and is set to 2. It sets the frame length T (170 cycles) and the number of prefix frames F (3).
+
+The plan allowed 2 or 3 lanes, to be chosen by the cell count nearest 32,000 once the schedule meets the slot. At two lanes the block already synthesizes to about 86,000 cells, and the solver alone grows from about 40,500 cells at two lanes to about 59,100 at three (trial synthesis of the solver at the slow corner), which would take the block past the size ceiling. The three-lane schedule also needs 153 cycles a bin, not 120, so the slot control and builder timing written for 120 would have to change. Two lanes is therefore the value, and a three-lane build is not supported.
 
 Schedule
 --------
@@ -153,6 +155,8 @@ Frames
 
 * prefix frames: the builder clears the window sums and adds the nine bins 124 to 127 and 0 to 4, ending with bin 4 at the same offsets at which it ends a bin frame.
 * bin frame k (0 to 127): the loader and normalizer turn the sums of bin k into the solver's system, the solver starts bin k at offset ``NORM_DONE``, and the builder updates the sums to bin k+1 (except in frame 127).
+
+The solver's lane schedule is a fixed table for lane and reciprocal depths of 4, written into the RTL by ``model/solver_schedule.py``.
 
 The solver takes exactly T cycles for a bin, so its bin k runs from offset ``NORM_DONE`` of frame k to offset ``NORM_DONE`` of frame k+1. Frames follow each other without a gap while the slot runs. A frame starts only when the output buffer has room for the estimates of the bin it starts (see Output buffer), so backpressure on ``est_`` stretches the gap between frames and changes no offset inside a frame.
 
@@ -200,12 +204,12 @@ The loader reads the four profile words of bin k on port A of the two profile me
 Normalizer
 ~~~~~~~~~~
 
-The normalizer clears the entries of cells at or above the bin's count, adds the loads, finds the block exponent over the 100 parts, and writes the 52 entries (8 diagonals, 28 off-diagonals, 16 right-hand sides) into the idle bank at four entries a cycle. The bank it writes is the one the solver will use for bin k. The solver never reads a bank that is being written.
+The normalizer clears the entries of cells at or above the bin's count, adds the loads, finds the block exponent over the 100 parts, and writes the 52 entries (8 diagonals, 28 off-diagonals, 16 right-hand sides) into the solver's input bank at four entries a cycle, at offsets 22 to 34 of bin frame k. The solver copies that bank at ``NORM_DONE``, so it never reads a bank that is being written.
 
 Solver
 ~~~~~~
 
-The working register file holds two banks of the normalized system, 1,536 bits each (8 diagonals of 16 bits, 28 off-diagonals and 16 right-hand sides of 32 bits). The solver also keeps d, ym, p, l, u, z and x of the bin in its own registers. LANES ``mac_lane`` copies perform the multiply-accumulate steps, and one ``recip_unit`` gives each pivot's reciprocal. The sequencer's step and select registers and the pivot broadcast are copied once per lane in the RTL, because each drives hundreds of loads; synthesis keeps the copies. Operand selection from the register file is registered before the multipliers. The order of the k terms of every accumulation is that of the Arithmetic section.
+The working register file holds two banks of the normalized system, 1,536 bits each (8 diagonals of 16 bits, 28 off-diagonals and 16 right-hand sides of 32 bits). The normalizer fills the input bank, writing entry e through its write port e mod 4, and the solver copies the input bank into the working bank when it starts a bin. The solver then keeps d, l, u, z and x in place of the entries they replace, so the lanes read one bank without a bank multiplexer. The reciprocal's mantissa and shift of each pivot are kept in registers of their own. LANES ``mac_lane`` copies perform the multiply-accumulate steps, and one ``recip_unit`` gives each pivot's reciprocal. The sequencer's step and select registers and the pivot broadcast are copied once per lane in the RTL, because each drives hundreds of loads; synthesis keeps the copies. Operand selection from the register file is registered before the multipliers. The order of the k terms of every accumulation is that of the Arithmetic section.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -254,14 +258,14 @@ Resets
 reset              clock    source                                               assertion and release
 =================  =======  ===================================================  ============================================
 ``core_rst_n``     clk      ``rst_n``                                            both through two flip-flops (synchronous)
-``cbridge_rst_n``  clk      ``rst_n`` and ``presetn``                            both through two flip-flops (synchronous)
+``cbridge_rst_n``  clk      ``rst_n`` and ``pbridge_rst_n``                      both through two flip-flops (synchronous)
 ``prst_n``         pclk     ``presetn``                                          asynchronous assertion, two-stage release
 ``pbridge_rst_n``  pclk     ``presetn`` and ``rst_n``                            asynchronous assertion, two-stage release
 =================  =======  ===================================================  ============================================
 
 The core reset is asserted synchronously, at the second rising edge of clk after ``rst_n`` falls, and released at the second after it rises. This keeps every macro input flip-flop out of an asynchronous event: the control logic that feeds those flip-flops changes only after a clock edge, so a write already on a macro's inputs completes with consistent address and data, and the next edge puts the macro idle. ``rst_n`` must therefore be held low for at least three clk cycles with clk running. The pclk domain has no macro, so its resets assert asynchronously. In ``test_mode`` every synchronized reset is taken from its pin.
 
-Each side of the bridge is reset by the combination of both resets, so a reset of either domain clears the request and acknowledge flip-flops of both sides and no request survives to be performed later. The held address, data and direction have no reset.
+The clk side takes the APB reset through the pclk-side bridge reset, which stays low for at least one pclk period after a pulse of any length on either pin, so even a ``presetn`` pulse shorter than two clk cycles clears the core's toggles. Each side of the bridge is reset by the combination of both resets, so a reset of either domain clears the request and acknowledge flip-flops of both sides and no request survives to be performed later. The held address, data and direction have no reset.
 
 Clock gates
 ~~~~~~~~~~~
