@@ -1242,6 +1242,30 @@ module charente_ce_tb;
     task automatic read_cases();
         string base;
         string mid_file;
+
+        // every bookkeeping array starts cleared, whatever a simulator fills them with
+        for (int s = 0; s < MAX_SLOTS; s++) begin
+            first_beat_edge[s] = 0;
+            rxlast_edge[s] = 0;
+            rxlast_known[s] = 1'b0;
+            anchor_known[s] = 1'b0;
+            anchor_base[s] = 0;
+            slot_idle[s] = 1'b0;
+            bins_seen[s] = 0;
+            for (int k = 0; k < 128; k++) begin
+                done_edge[s][k] = 0;
+                done_flag[s][k] = 1'b0;
+                probe_placed[s][k] = 1'b0;
+            end
+        end
+        for (int p = 0; p <= MAX_PROBES; p++) begin
+            probe_tested[p] = 1'b0;
+            probe_new[p] = 1'b0;
+            probe_lead[0][p] = 0;
+            probe_lead[1][p] = 0;
+            probe_bin[0][p] = 0;
+            probe_bin[1][p] = 0;
+        end
         base = {"tests/cases/", test_name};
         $readmemh("tests/cases/schedule.hex", sched);
         $readmemh({base, "_cfg.hex"}, cfg);
