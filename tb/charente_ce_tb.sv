@@ -1057,18 +1057,24 @@ module charente_ce_tb;
             wait_rx_drained();
             wait_clk(40 + attempt);
             apb_expect(STATUS, 32'h100, 32'h100);
-            apb_reset_pulse(0.5 + 2.5 * attempt);
+            // odd attempts give pulses shorter than a clk cycle
+            apb_reset_pulse(0.5 + 2.5 * attempt, attempt % 2 != 0 ? 1.0 + 1.5 * attempt : 0.0);
             wait_clk(200);
             apb_expect(STATUS, 32'h104, 32'h107);
         end
     endtask
 
-    task automatic apb_reset_pulse(real offset);
+    // a width of 0 holds the reset for three pclk cycles
+    task automatic apb_reset_pulse(real offset, real width = 0.0);
         @(posedge pclk);
         #(offset);
         presetn = 1'b0;
-        repeat (3) @(posedge pclk);
-        @(negedge pclk);
+        if (width > 0.0)
+            #(width);
+        else begin
+            repeat (3) @(posedge pclk);
+            @(negedge pclk);
+        end
         presetn = 1'b1;
         repeat (3) @(posedge pclk);
     endtask
