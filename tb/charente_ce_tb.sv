@@ -323,14 +323,14 @@ module charente_ce_tb;
             end
         end
 
-        // estimates
-        if (prev_est_hold) begin
+        // estimates, judged only once the core reset has acted
+        if (prev_est_hold && out_of_reset) begin
             if (est_valid !== 1'b1 || {est_data, est_cell, est_ant, est_bin} !== prev_est_payload)
                 fail("est_ payload changed or est_valid fell before the estimate was accepted");
         end
-        prev_est_hold = est_valid === 1'b1 && !est_ready;
+        prev_est_hold = out_of_reset && est_valid === 1'b1 && !est_ready;
         prev_est_payload = {est_data, est_cell, est_ant, est_bin};
-        if (est_valid === 1'b1 && est_ready)
+        if (out_of_reset && est_valid === 1'b1 && est_ready)
             check_estimate(edge_now);
 
         // profile returns
@@ -498,14 +498,22 @@ module charente_ce_tb;
 
     int preset_low_edges = 0;
     int preset_high_edges = 1000;
+    bit apb_started = 1'b0;
 
+    // The first APB reset is judged from its second edge, because flip-flops that power up low see no
+    // falling reset. Later resets must hold pready low from the first edge.
     always @(posedge pclk) begin
         if (presetn !== 1'b1) begin
+            if (preset_high_edges > 0)
+                preset_low_edges = 0;
             preset_low_edges++;
             preset_high_edges = 0;
-        end else
+        end else begin
             preset_high_edges++;
-        if ((presetn !== 1'b1 || preset_high_edges <= 2) && preset_low_edges > 0 && pready !== 1'b0)
+            if (preset_high_edges > 2 && preset_low_edges > 0)
+                apb_started = 1'b1;
+        end
+        if ((presetn !== 1'b1 || preset_high_edges <= 2) && preset_low_edges > (apb_started ? 0 : 1) && pready !== 1'b0)
             fail($sformatf("pready %b during the APB reset", pready));
         if (presetn === 1'b1 && preset_high_edges > 3 && $isunknown({pready, psel && pready ? pslverr : 1'b0}))
             fail("unknown level on pready or pslverr");
