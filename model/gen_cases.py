@@ -298,7 +298,7 @@ def write_midamble(mid_id, mid):
 
 def write_schedule():
     words = [schedule.VALUES[name] for name in schedule.NAMES]
-    words += [schedule.BIN_LATENCY, schedule.PROFILE_LATENCY, int(bool(schedule.MISSING))]
+    words += [schedule.BIN_LATENCY, schedule.PROFILE_LATENCY]
     write_words(OUT / "schedule.hex", words, 8)
 
 
@@ -594,8 +594,6 @@ def run_extremes():
 
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
-    if schedule.MISSING:
-        print("note: schedule stand-ins used for " + ", ".join(schedule.MISSING))
     write_schedule()
     mid = normal_midamble(random.Random(7))
     write_midamble(0, mid)

@@ -5,17 +5,6 @@ TABLE = pathlib.Path(__file__).resolve().parent.parent / "doc" / "schedule_value
 
 NAMES = ("T", "F", "SLOT_START", "RX_READ_LAST", "PROF_READ", "NOISE_SAMPLE", "NORM_DONE", "EST_LAST")
 
-# Stand-ins for offsets that the schedule table does not give yet. They keep the
-# generator and the bench running, and every figure measured against them is void.
-PLACEHOLDERS = {
-    "SLOT_START": 8,
-    "RX_READ_LAST": 150,
-    "PROF_READ": 4,
-    "NOISE_SAMPLE": 4,
-    "NORM_DONE": 40,
-    "EST_LAST": 153,
-}
-
 # smoother: a return accepted at edge E is written at E+4, and the loader's read on
 # that edge takes it from the bypass
 PROFILE_WRITE = 4
@@ -38,14 +27,12 @@ def read_table(path=TABLE):
 def load():
     values = read_table()
     missing = [name for name in NAMES if name not in values]
-    for name in missing:
-        if name not in PLACEHOLDERS:
-            raise SystemExit(f"schedule table has no value for {name}")
-        values[name] = PLACEHOLDERS[name]
-    return values, missing
+    if missing:
+        raise SystemExit(f"the schedule table gives no value for {', '.join(missing)}")
+    return values
 
 
-VALUES, MISSING = load()
+VALUES = load()
 globals().update(VALUES)
 
 BIN_LATENCY = T - RX_READ_LAST + NORM_DONE + EST_LAST
@@ -76,7 +63,6 @@ def last_estimate(k):
 
 if __name__ == "__main__":
     for name in NAMES:
-        mark = "  (placeholder)" if name in MISSING else ""
-        print(f"{name:13s} {VALUES[name]:6d}{mark}")
+        print(f"{name:13s} {VALUES[name]:6d}")
     print(f"{'BIN_LATENCY':13s} {BIN_LATENCY:6d}")
     print(f"{'PROFILE_LATENCY':13s} {PROFILE_LATENCY:4d}")
