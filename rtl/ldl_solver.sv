@@ -100,6 +100,7 @@ module ldl_solver #(
         logic [OP_WIDTH-1:0] entry;
         entry = '0;
         if (LANES == 2) begin
+            // written by model/solver_schedule.py 2
             case ({2'(lane), step})
                 {2'd0, 8'd3}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
                 {2'd0, 8'd4}: entry = op_scale(from_l(6, 0), from_ym(0), 0, to_l(6, 0), NONE);
@@ -344,6 +345,7 @@ module ldl_solver #(
                 default: entry = '0;
             endcase
         end else begin
+            // written by model/solver_schedule.py 3
             case ({2'(lane), step})
                 {2'd0, 8'd3}: entry = op_scale(from_l(1, 0), NO_SOURCE, 0, to_l(1, 0), PIVOT);
                 {2'd0, 8'd4}: entry = op_scale(from_l(4, 0), from_ym(0), 0, to_l(4, 0), NONE);
@@ -596,6 +598,7 @@ module ldl_solver #(
         logic [4:0] entry;
         entry = '0;
         if (LANES == 2) begin
+            // written by model/solver_schedule.py 2
             case (step)
                 8'd106: entry = out_entry(7, 0);
                 8'd107: entry = out_entry(7, 1);
@@ -616,6 +619,7 @@ module ldl_solver #(
                 default: entry = '0;
             endcase
         end else begin
+            // written by model/solver_schedule.py 3
             case (step)
                 8'd95: entry = out_entry(7, 0);
                 8'd96: entry = out_entry(7, 1);
