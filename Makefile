@@ -193,5 +193,10 @@ ci-bench:
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(CI_OUT)/$(DESIGN).def
 
+# the solver's generated tables against their generator
+.PHONY: solver-table-check
+solver-table-check:
+	$(PYTHON) model/solver_schedule.py --check rtl/ldl_solver.sv
+
 clean:
 	rm -rf $(BUILD)
