@@ -128,6 +128,7 @@ module charente_ce_tb;
     int timed_slot = -1;
 
     longint first_beat_edge [0:MAX_SLOTS-1];
+    realtime first_beat_time [0:MAX_SLOTS-1];
     int anchor_mode [0:MAX_SLOTS-1];
     bit anchor_known [0:MAX_SLOTS-1];
     longint anchor_base [0:MAX_SLOTS-1];
@@ -292,8 +293,10 @@ module charente_ce_tb;
             if (beat.slot < 0)
                 rx_accepted_junk++;
             else begin
-                if (beat.beat == 0)
+                if (beat.beat == 0) begin
                     first_beat_edge[beat.slot] = edge_now;
+                    first_beat_time[beat.slot] = $realtime;
+                end
                 if (beat.last) begin
                     rxlast_edge[beat.slot] = edge_now;
                     rxlast_known[beat.slot] = 1'b1;
@@ -768,6 +771,10 @@ module charente_ce_tb;
         send_slot(1);
         send_slot(2);
         wait_slot_done(2, 90000);
+
+        // the stretch in which the slots run, as a window for the power figure
+        $display("FIGURE busy_from_ns %0d", longint'(first_beat_time[0]));
+        $display("FIGURE busy_to_ns %0d", longint'($realtime));
         check_returns_done();
         settle();
         apb_expect(NOISE, cfg[6]);
