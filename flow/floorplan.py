@@ -188,7 +188,10 @@ def main():
         "place_interface west {^rx_} {}",
         "place_interface east {^est_} above",
         "place_interface east {^prof_} below",
-        "place_interface north {^(clk|rst_n|pclk|presetn)$ ^(scan_en|test_mode)$ ^scan_ ^p(sel|enable|write|addr|wdata|rdata|ready|slverr)} {}",
+        # the clocks come a third of the way along, near the middle of the core, which shortens both the register
+        # tree and the early memory branch
+        "place_interface north {^p(sel|enable|write|addr) ^scan_ ^test_mode$ ^(rst_n|presetn)$ ^(clk|pclk)$ "
+        "^p(wdata|rdata|ready|slverr)} {}",
         "check_all_pins_placed",
     ]
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
