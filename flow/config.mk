@@ -52,10 +52,11 @@ export SCAN_SYNCHRONIZERS = $(BUILD_FLOW)/synth/synchronizers.txt
 export SCAN_REPORT = $(BUILD_FLOW)/reports/scan_chains.txt
 export HOLD_SLACK_MARGIN = 0.1
 
-# clock tree: the library's fanout limit of 8 holds for the leaves too
+# clock tree: the library's fanout limit of 8 holds for the leaves too. Without a distance between buffers the
+# tree is 10 to 12 levels deep, against 32 at 100 um, and its latency and skew are lower.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
 export CONSTRAINTS_SDC ?= $(abspath $(FLOW_DIR)/../constraints/func.sdc)
 
@@ -64,3 +65,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)global_route.tcl
 
 # finishing: fill cells only, as decap cells break Metal1 rules
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO on the routed design: the stage after routing copies 5_route.odb to 6_1_fill.odb, and eco.tcl repairs that copy.
+# The stage clears the flow's own hold margin and fill list, so they come under names of their own.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)eco.tcl
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_FILL_CELLS = $(FILL_CELLS)

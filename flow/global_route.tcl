@@ -3,3 +3,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# the early memory branch keeps to the upper layers, as the tree assumed
+set_net_routing -layers Metal4-Metal5 [get_nets clk_memory_*]
