@@ -20,7 +20,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(C
 RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/$(DESIGN)/base
 
-.PHONY: all synth floorplan globalplace place pictures ci-flow check-floorplan test-check-floorplan equivalence ci ci-bench ci-early clean
+.PHONY: all synth floorplan globalplace place pictures routed-picture signoff ci-flow check-floorplan test-check-floorplan equivalence ci ci-bench ci-early clean
 all: place pictures check-floorplan
 
 # a stage is redone when the hash of its inputs changes, not their dates
@@ -115,21 +115,24 @@ PLACE_SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 place: $(PLACE_OUT)/$(DESIGN).def
 
-# clock tree, routing, final reports and GDS
+# clock tree, routing, ECO, final reports and GDS, with a DEF of each stage's database
 define layout_stage
 $$(STAMPS)/$(1): $(2) FORCE
 	$$(call stamp,$(2) $$(CONSTRAINT_FILES) flow/config.mk $(3))
 
 $(4): $$(STAMPS)/$(1)
 	$$(LAYOUT) $(5) > $$(BUILD)/$(1).log 2>&1 || { tail -30 $$(BUILD)/$(1).log; exit 1; }
+	$$(if $(6),DATABASE=$(4) DEF_FILE=$(6) $$(ROUTER_RUN) flow/write_def.tcl > $$(BUILD)/$(1).def.log 2>&1 \
+	    || { tail -20 $$(BUILD)/$(1).def.log; exit 1; })
 
 $(1): $(4)
 endef
 
-.PHONY: cts route final gds
-$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts.tcl,$(RESULTS)/4_cts.odb,do-cts))
-$(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,flow/global_route.tcl,$(RESULTS)/5_route.odb,do-route))
-$(eval $(call layout_stage,final,$(RESULTS)/5_route.odb,,$(RESULTS)/6_final.odb,do-finish))
+.PHONY: cts route eco final gds
+$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl,$(RESULTS)/4_cts.odb,do-cts,$(RESULTS)/4_cts.def))
+$(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,flow/global_route.tcl,$(RESULTS)/5_route.odb,do-route,$(RESULTS)/5_route.def))
+$(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,flow/eco.tcl flow/clock_report.tcl,$(RESULTS)/6_1_fill.odb,do-6_1_fill do-6_1_fill.sdc,$(RESULTS)/6_1_fill.def))
+$(eval $(call layout_stage,final,$(RESULTS)/6_1_fill.odb,,$(RESULTS)/6_final.odb,do-6_final.sdc do-6_report))
 $(eval $(call layout_stage,gds,$(RESULTS)/6_final.odb,,$(RESULTS)/6_final.gds,do-gds))
 
 $(RESULTS)/3_place.odb: $(PLACE_OUT)/$(DESIGN).def
@@ -142,6 +145,43 @@ $(REPORTS)/placed.png: $(PLACE_OUT)/$(DESIGN).def flow/picture.tcl
 	    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# picture of the routed layout, small enough to keep with the run records
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+routed-picture: runs/routed.png
+
+runs/routed.png: $(RESULTS)/6_final.def flow/picture.tcl
+	DEF_FILE=$< IMAGE=$@ IMAGE_WIDTH=800 LEF_FILES="$(PICTURE_LEFS)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
+
+# the whole sign-off of the routed layout and the project's own checks, each with its log in build/checks;
+# every check runs, and the target fails if any of them failed
+CHECKS := build/checks
+FINAL_DEF := $(RESULTS)/6_final.def
+
+signoff: gds
+	mkdir -p $(CHECKS)
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	DEF=$(FINAL_DEF) SPEF=$(RESULTS)/6_final.spef RESULT=$(CHECKS)/insertion_delay.txt \
+	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
+	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --result $(CHECKS)/utilization.txt \
+	    > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) $(CHECK_ARGUMENTS) \
+	    > $(CHECKS)/check_floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
+	scripts/test_check_floorplan.sh $(FINAL_DEF) $(CHECK_ARGUMENTS) \
+	    > $(CHECKS)/test_check_floorplan.log 2>&1 || failed="$$failed test_check_floorplan"; \
+	{ $(PYTHON) scripts/ir_feed_points.py $(FINAL_DEF) -o $(CHECKS)/feed_points.toml \
+	    && diff -I '^#' $(SIGNOFF_FEED_POINTS) $(CHECKS)/feed_points.toml; } \
+	    > $(CHECKS)/ir_feed_points.log 2>&1 || failed="$$failed ir_feed_points"; \
+	for check in signoff insertion_delay utilization check_floorplan test_check_floorplan ir_feed_points; do \
+	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+SIGNOFF_FEED_POINTS := signoff/$(DESIGN).feed_points.toml
 
 # floorplan and scan targets held against the placed layout
 CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(SYNTH_OUT)/cell_usage.txt \
