@@ -21,3 +21,7 @@ ROUTER_RUN = $(ROUTER) -no_init -no_splash -exit -threads $(ROUTER_THREADS)
 
 # proof of a netlist against the RTL
 EQUIVALENCE_RUN = tools/equivalence.sh
+
+# the router's own commands, in hooks that the layout's scripts source
+export ROUTE_LAYERS_HOOK := $(CURDIR)/tools/route_layers.tcl
+export ROUTED_REPAIR_HOOK := $(CURDIR)/tools/routed_repair.tcl
