@@ -86,7 +86,7 @@ puts [format "clock: memory branch of %d chains, %d stages each after the root" 
 
 global_connect
 set_dont_touch [get_cells clk_memory_*]
-set_net_routing -layers Metal4-Metal5 [get_nets clk_memory_*]
+source $::env(ROUTE_LAYERS_HOOK)
 detailed_placement
 
 # port budgets count from the built tree, so the constraints are read again before repair

@@ -1,12 +1,12 @@
 # The stage after routing has copied 5_route.odb to 6_1_fill.odb; this hook repairs what the extracted routed design
 # still misses and writes the result over that copy.
 source [file join [file dirname [info script]] clock_report.tcl]
+source $::env(ROUTED_REPAIR_HOOK)
 
 set_propagated_clock [all_clocks]
-set extraction [list -ext_model_file $::env(RCX_RULES)]
 
 # timing before
-extract_parasitics {*}$extraction -for_timing
+::extract_for_timing
 set before [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
     [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
 
@@ -65,13 +65,13 @@ if {[llength $bypassed]} {
 
 # fillers come out so that repair has room, and go back after the last route
 remove_fillers
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args $extraction -more_rounds
+::repair_routed $::env(ECO_HOLD_MARGIN)
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 
 # timing after
-extract_parasitics {*}$extraction -for_timing
+::extract_for_timing
 set after [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
     [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
 

@@ -5,4 +5,4 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # the early memory branch keeps to the upper layers, as the tree assumed
-set_net_routing -layers Metal4-Metal5 [get_nets clk_memory_*]
+source $::env(ROUTE_LAYERS_HOOK)
