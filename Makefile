@@ -153,7 +153,7 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 routed-picture: runs/routed.png
 
 runs/routed.png: $(RESULTS)/6_final.def flow/picture.tcl
-	DEF_FILE=$< IMAGE=$@ IMAGE_WIDTH=800 LEF_FILES="$(PICTURE_LEFS)" \
+	DEF_FILE=$< IMAGE=$@ IMAGE_WIDTH=480 LEF_FILES="$(PICTURE_LEFS)" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
 
@@ -165,7 +165,7 @@ FINAL_DEF := $(RESULTS)/6_final.def
 signoff: gds
 	mkdir -p $(CHECKS)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	DEF=$(FINAL_DEF) SPEF=$(RESULTS)/6_final.spef RESULT=$(CHECKS)/insertion_delay.txt \
 	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --result $(CHECKS)/utilization.txt \

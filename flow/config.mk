@@ -52,6 +52,13 @@ export SCAN_SYNCHRONIZERS = $(BUILD_FLOW)/synth/synchronizers.txt
 export SCAN_REPORT = $(BUILD_FLOW)/reports/scan_chains.txt
 export HOLD_SLACK_MARGIN = 0.1
 
+# Repairs keep margins for sign-off, whose slow corner takes 12% more capacitance than the flow's extraction. The
+# first routed layout met setup by 0.19 ns here and missed it by 0.38 ns there, and broke slew and load limits by 7%
+# and 2%.
+export SETUP_SLACK_MARGIN = 0.3
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # clock tree: the library's fanout limit of 8 holds for the leaves too. Without a distance between buffers the
 # tree is 10 to 12 levels deep, against 32 at 100 um, and its latency and skew are lower.
 export CTS_CLUSTER_SIZE = 8
@@ -70,4 +77,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stage clears the flow's own hold margin and fill list, so they come under names of their own.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ECO_LIMIT_MARGIN = $(SLEW_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)

@@ -65,7 +65,7 @@ if {[llength $bypassed]} {
 
 # fillers come out so that repair has room, and go back after the last route
 remove_fillers
-::repair_routed $::env(ECO_HOLD_MARGIN)
+::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN)
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
