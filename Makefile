@@ -166,7 +166,7 @@ signoff: gds
 	mkdir -p $(CHECKS)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
-	DEF=$(FINAL_DEF) SPEF=$(RESULTS)/6_final.spef RESULT=$(CHECKS)/insertion_delay.txt \
+	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(CHECKS)/insertion_delay.txt \
 	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --result $(CHECKS)/utilization.txt \
 	    > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
@@ -182,6 +182,9 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 SIGNOFF_FEED_POINTS := signoff/$(DESIGN).feed_points.toml
+
+# the insertion delay is read on sign-off's own parasitics of the slow corner
+SIGNOFF_SLOW_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
 
 # floorplan and scan targets held against the placed layout
 CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(SYNTH_OUT)/cell_usage.txt \

@@ -12,11 +12,12 @@ set before [list [worst_slack -max -scene slow] [total_negative_slack -max -scen
 
 # insertion cap
 # Where routing has taken a register past the specification's cap of 2.7 ns, the delay cells at the root of the
-# register tree come out, the last first, until the latest register should keep 0.05 ns below the cap. The memories'
-# hold margin that this takes is restored by hold repair below.
+# register tree come out, the last first. The flow's extraction reads the latest register about 0.25 ns earlier than
+# sign-off's slow corner does, so the cells come out until it stands at 2.45 ns here. The memories' hold margin that
+# this takes is restored by hold repair below.
 set block [ord::get_db_block]
 set routed [::report_clock_arrivals "routed"]
-set excess [expr {[dict get $routed register_latest] - 2.65}]
+set excess [expr {[dict get $routed register_latest] - 2.45}]
 set bypassed {}
 if {$excess > 0} {
     source [file join [file dirname [info script]] fastroute.tcl]
