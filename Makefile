@@ -226,7 +226,7 @@ equivalence: $(CI_OUT)/$(DESIGN).global_place.v
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-ci: ci-bench ci-flow equivalence ci-early
+ci: solver-table-check ci-bench ci-flow equivalence ci-early
 	$(PYTHON) scripts/check_floorplan.py --def $(CI_OUT)/$(DESIGN).def $(CHECK_ARGUMENTS)
 	scripts/test_check_floorplan.sh $(CI_OUT)/$(DESIGN).def $(CHECK_ARGUMENTS)
 
