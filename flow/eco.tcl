@@ -64,6 +64,11 @@ if {[llength $bypassed]} {
     puts "eco: [llength $bypassed] register tree delay cells taken out: $bypassed"
 }
 
+# Slews over 0.75 ns leave the library's tables, where the flow's timer and sign-off's part by up to 0.8 ns on one
+# gate (a buf_2 into 0.53 pF of wire round the profile memories, then a nand2_1 of 1.3 or 2.1 ns). The repair holds
+# every net of the routed design under that, well inside the library's own limit of 2.5 ns.
+set_max_transition 0.75 [current_design]
+
 # fillers come out so that repair has room, and go back after the last route
 remove_fillers
 ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN)
