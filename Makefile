@@ -226,9 +226,9 @@ equivalence: $(CI_OUT)/$(DESIGN).global_place.v
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
 
-ci: solver-table-check ci-bench ci-flow equivalence ci-early
-	$(PYTHON) scripts/check_floorplan.py --def $(CI_OUT)/$(DESIGN).def $(CHECK_ARGUMENTS)
-	scripts/test_check_floorplan.sh $(CI_OUT)/$(DESIGN).def $(CHECK_ARGUMENTS)
+# the floorplan targets are held on the legalized placement, since global placement may still
+# leave cells in the macros' halos
+ci: solver-table-check ci-bench ci-flow equivalence ci-early check-floorplan test-check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,mutants
