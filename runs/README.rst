@@ -1,0 +1,26 @@
+Layout runs
+===========
+
+Each run below was made with ``make`` from synthesis onwards on the RTL of the commit given, copied out of the repository (``git archive``) so that no half-edited file went in. Setup figures are the worst slack and total negative slack at the slow corner, and hold the worst slack at the fast corner, on the router's extraction of the routed design. Overflow counts the global route's tracks over the derated capacity of its gcell edges. No edge of any run had more demand than tracks. DRC is the router's count after detailed routing. Area is that of the standard cells and macros, without fill.
+
+=====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
+run    RTL      flow     stage      WNS (ns)  TNS      hold      overflow (tracks,       DRC    area (mm2)   insertion
+                                                       (ns)      edges)                                      (ns)
+=====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
+0      0bd1e96  fa1f5ae  GDS        +0.03     0.00     +0.066    1,601 on 1,272          0      2.152        3.207
+1      65e2d2e  cbde945  GDS        +0.187    0.00     +0.131    2,580 on 2,102          0      2.057        2.051
+t1     65e2d2e  fe39f65  ECO        +0.086    0.00     +0.129    2,072 on 1,638          0      --           2.555
+2      fc9a069  78cac22  GDS        +0.336    0.00     +0.128    2,957 on 2,248          0      2.072        2.487
+3      fc9a069  efdc352  GDS        +0.343    0.00     +0.128    2,957 on 2,248          0      2.082        2.467
+=====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
+
+Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner (the specification's cap is 2.7 ns). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns, and is the layout that was signed off.
+
+Records
+-------
+
+- ``clock_tree.rst``: the tree, the memory branch and the insertion cap (runs 0, 1 and t1).
+- ``signoff_1.rst``: the first whole sign-off run, on run 1, stopped before DRC and LVS, which set the repair margins.
+- ``final.rst``: runs 2 and 3 and the sign-off of run 3.
+
+The picture ``routed.png`` is made by ``make routed-picture`` from the final DEF of the last run in the table.
