@@ -231,7 +231,7 @@ SIGNOFF_CORES ?= 8
 ci: solver-table-check ci-bench ci-flow equivalence ci-early check-floorplan test-check-floorplan
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,coverage,mutants
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-early --early $(CI_OUT)/$(DESIGN).def
