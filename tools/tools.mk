@@ -25,3 +25,6 @@ EQUIVALENCE_RUN = tools/equivalence.sh
 # the router's own commands, in hooks that the layout's scripts source
 export ROUTE_LAYERS_HOOK := $(CURDIR)/tools/route_layers.tcl
 export ROUTED_REPAIR_HOOK := $(CURDIR)/tools/routed_repair.tcl
+
+# four-state X check of the RTL after reset
+XCHECK_RUN = tools/xcheck.sh
