@@ -177,7 +177,17 @@ signoff: gds
 	{ $(PYTHON) scripts/ir_feed_points.py $(FINAL_DEF) -o $(CHECKS)/feed_points.toml \
 	    && diff -I '^#' $(SIGNOFF_FEED_POINTS) $(CHECKS)/feed_points.toml; } \
 	    > $(CHECKS)/ir_feed_points.log 2>&1 || failed="$$failed ir_feed_points"; \
-	for check in signoff insertion_delay utilization check_floorplan test_check_floorplan ir_feed_points; do \
+	{ $(MAKE) --no-print-directory $(SCAN_NETLIST) && $(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
+	    --work $(OWN)/scan_flush --result $(CHECKS)/scan_flush.txt $(SCAN_FLUSH_ARGUMENTS); } \
+	    > $(CHECKS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
+	scripts/test_scan_flush.sh $(OWN)/scan_flush_test $(SCAN_NETLIST) $(SCAN_FLUSH_ARGUMENTS) \
+	    > $(CHECKS)/test_scan_flush.log 2>&1 || failed="$$failed test_scan_flush"; \
+	$(XCHECK_RUN) $(OWN)/xcheck tb/charente_ce_xcheck_tb.sv $(SOURCES) \
+	    > $(CHECKS)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
+	scripts/test_xcheck.sh "$(XCHECK_RUN)" $(OWN)/xcheck_test tb/charente_ce_xcheck_tb.sv $(SOURCES) \
+	    > $(CHECKS)/test_xcheck.log 2>&1 || failed="$$failed test_xcheck"; \
+	for check in signoff insertion_delay utilization check_floorplan test_check_floorplan ir_feed_points \
+	        scan_flush test_scan_flush xcheck test_xcheck; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -240,6 +250,43 @@ ci-early: ci-flow
 .PHONY: solver-table-check
 solver-table-check:
 	$(PYTHON) model/solver_schedule.py --check rtl/ldl_solver.sv
+
+# own checks: a shift through every scan chain of the routed netlist, and no unknown control output after reset
+OWN := build/own_checks
+SCAN_NETLIST := $(OWN)/$(DESIGN).routed.v
+STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+
+SCAN_FLUSH_ARGUMENTS = --chains $(REPORTS)/scan_chains.txt \
+    --liberty $(STDCELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    --macro-liberty $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+    --clock-gate tb/sg13g2_slgcp_1.v --testbench tb/scan_flush_tb.sv
+
+.PHONY: scan-flush test-scan-flush xcheck test-xcheck
+
+# the flow's netlist of the final layout, or one written from its database where the flow left none or an older one
+$(SCAN_NETLIST): FORCE
+	@mkdir -p $(OWN)
+	@test -f $(RESULTS)/6_final.odb || { echo "scan flush: no final layout $(RESULTS)/6_final.odb"; exit 1; }
+	@if [ -f $(RESULTS)/6_final.v ] && [ ! $(RESULTS)/6_final.v -ot $(RESULTS)/6_final.odb ]; then \
+	    cp $(RESULTS)/6_final.v $@; \
+	else \
+	    DATABASE=$(RESULTS)/6_final.odb NETLIST=$@ $(ROUTER_RUN) flow/write_netlist.tcl > $(OWN)/write_netlist.log 2>&1 \
+	        || { tail -20 $(OWN)/write_netlist.log; exit 1; }; \
+	fi
+
+scan-flush: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --netlist $< --work $(OWN)/scan_flush --result $(OWN)/scan_flush.txt \
+	    $(SCAN_FLUSH_ARGUMENTS)
+
+test-scan-flush: $(SCAN_NETLIST)
+	scripts/test_scan_flush.sh $(OWN)/scan_flush_test $< $(SCAN_FLUSH_ARGUMENTS)
+
+xcheck:
+	$(XCHECK_RUN) $(OWN)/xcheck tb/charente_ce_xcheck_tb.sv $(SOURCES)
+
+test-xcheck:
+	scripts/test_xcheck.sh "$(XCHECK_RUN)" $(OWN)/xcheck_test tb/charente_ce_xcheck_tb.sv $(SOURCES)
 
 clean:
 	rm -rf $(BUILD)
