@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Shift a pattern through every scan chain of a routed netlist and check each scan_out against it."""
 
 import argparse
 import random
@@ -111,7 +110,7 @@ def build_models(args, work):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a routed netlist.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="scan chain report of the stitch")
     parser.add_argument("--liberty", required=True, help="standard cell Liberty")
@@ -175,6 +174,7 @@ def main():
     compile_seconds = time.time() - compile_start
 
     response = work / "scan_out.txt"
+    response.unlink(missing_ok=True)
     run_command = [str(binary_dir / "scan_flush"), "+verilator+rand+reset+2", "+verilator+seed+7",
                    f"+stimulus={stimulus}", f"+response={response}", f"+cycles={cycles}"]
     run_start = time.time()
@@ -219,7 +219,8 @@ def main():
     for fault in structure_faults:
         print(f"structure: {fault}")
     total = sum(length for _, length in expected.values())
-    summary = (f"scan flush: {'FAIL' if failures else 'PASS'} {CHAINS - sum(1 for l in lines if l.endswith('FAIL'))} "
+    shifting = sum(1 for line in lines if line.endswith("pass"))
+    summary = (f"scan flush: {'FAIL' if failures else 'PASS'} {shifting} "
                f"of {CHAINS} chains shift, {total} scan flip-flops, {cycles} edges a clock, "
                f"compile {compile_seconds:.0f} s, run {run_seconds:.1f} s, total {time.time() - start:.0f} s")
     print(summary)

@@ -1,9 +1,5 @@
 `timescale 1ns/1ps
 
-// Four-state run from an unknown start: every input is held at a known value, both resets are applied with
-// the clocks running, and the control outputs must be 0 or 1 at every edge after the core reset has taken
-// effect. The estimate payload and prdata are left out, since they carry no meaning while their valid or
-// pready is low.
 module charente_ce_xcheck_tb;
 
     localparam int RESET_CYCLES = 16;
@@ -70,7 +66,8 @@ module charente_ce_xcheck_tb;
         .prof_bin   (7'd0)
     );
 
-    // checks from the edge at which both resets have taken effect
+    // Control outputs are checked from the third clk edge in reset, once the core reset has taken effect.
+    // The estimate payload and prdata are left out, since they carry no meaning while est_valid or pready is low.
     bit checking = 1'b0;
     int unknowns = 0;
     int clk_checks = 0;
