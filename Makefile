@@ -177,7 +177,7 @@ signoff: gds
 	{ $(PYTHON) scripts/ir_feed_points.py $(FINAL_DEF) -o $(CHECKS)/feed_points.toml \
 	    && diff -I '^#' $(SIGNOFF_FEED_POINTS) $(CHECKS)/feed_points.toml; } \
 	    > $(CHECKS)/ir_feed_points.log 2>&1 || failed="$$failed ir_feed_points"; \
-	{ $(MAKE) --no-print-directory $(SCAN_NETLIST) && $(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
+	{ $(WRITE_SCAN_NETLIST) && $(PYTHON) scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
 	    --work $(OWN)/scan_flush --result $(CHECKS)/scan_flush.txt $(SCAN_FLUSH_ARGUMENTS); } \
 	    > $(CHECKS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
 	scripts/test_scan_flush.sh $(OWN)/scan_flush_test $(SCAN_NETLIST) $(SCAN_FLUSH_ARGUMENTS) \
@@ -264,16 +264,18 @@ SCAN_FLUSH_ARGUMENTS = --chains $(REPORTS)/scan_chains.txt \
 
 .PHONY: scan-flush test-scan-flush xcheck test-xcheck
 
-# the flow's netlist of the final layout, or one written from its database where the flow left none or an older one
+# the flow's netlist of the final layout, or one written from its database where the flow left none or an older
+# one; a shell command and not a sub-make, so that make -n signoff runs nothing
+WRITE_SCAN_NETLIST = ( mkdir -p $(OWN) && test -f $(RESULTS)/6_final.odb \
+    && if [ -f $(RESULTS)/6_final.v ] && [ ! $(RESULTS)/6_final.v -ot $(RESULTS)/6_final.odb ]; then \
+        cp $(RESULTS)/6_final.v $(SCAN_NETLIST); \
+    else \
+        DATABASE=$(RESULTS)/6_final.odb NETLIST=$(SCAN_NETLIST) $(ROUTER_RUN) flow/write_netlist.tcl \
+            > $(OWN)/write_netlist.log 2>&1; \
+    fi )
+
 $(SCAN_NETLIST): FORCE
-	@mkdir -p $(OWN)
-	@test -f $(RESULTS)/6_final.odb || { echo "scan flush: no final layout $(RESULTS)/6_final.odb"; exit 1; }
-	@if [ -f $(RESULTS)/6_final.v ] && [ ! $(RESULTS)/6_final.v -ot $(RESULTS)/6_final.odb ]; then \
-	    cp $(RESULTS)/6_final.v $@; \
-	else \
-	    DATABASE=$(RESULTS)/6_final.odb NETLIST=$@ $(ROUTER_RUN) flow/write_netlist.tcl > $(OWN)/write_netlist.log 2>&1 \
-	        || { tail -20 $(OWN)/write_netlist.log; exit 1; }; \
-	fi
+	@$(WRITE_SCAN_NETLIST) || { echo "scan flush: no netlist of $(RESULTS)/6_final.odb"; exit 1; }
 
 scan-flush: $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_flush.py --netlist $< --work $(OWN)/scan_flush --result $(OWN)/scan_flush.txt \
