@@ -123,7 +123,7 @@ Resets
 A reset of one domain alone does the following.
 
 Core reset (``rst_n`` low)
-    Takes effect at the second rising edge of clk after ``rst_n`` falls and ends at the second after it rises; ``rst_n`` must be low for at least three clk cycles. All processing stops. ``rx_ready``, ``prof_ready`` and ``est_valid`` are low from that edge until the reset ends, and estimates in flight are lost. CTRL is cleared, so the enable must be set again. After the reset the intake discards beats up to and including the first ``rx_last``, and the smoother writes 4096 into every profile power (256 cycles, ``prof_ready`` low) and sets the noise register to 64. The midamble memories keep their contents. On the APB side, a waiting access ends with ``pslverr`` and later accesses that need the core end with ``pslverr`` until two pclk cycles after the reset ends.
+    Takes effect at the second rising edge of clk after ``rst_n`` falls and ends at the second after it rises; ``rst_n`` must be low for at least three clk cycles. All processing stops. ``rx_ready``, ``prof_ready`` and ``est_valid`` are low from that edge until the reset ends, and estimates in flight are lost. CTRL is cleared, so the enable must be set again. After the reset the intake discards beats up to and including the first ``rx_last``, and the smoother writes 4096 into every profile power (256 cycles, ``prof_ready`` low) and sets the noise register to 64. The midamble memories keep their contents. On the APB side, a waiting access ends with ``pslverr`` and later accesses that need the core end with ``pslverr`` while the core is in reset. An access that starts within two pclk cycles after the reset ends may go either way: it ends with ``pslverr`` and has no effect, or it completes normally with its effect. It never reports one outcome and does the other.
 
 APB reset (``presetn`` low)
     Asserts asynchronously and ends at the second rising edge of pclk after ``presetn`` rises. ``pready`` is low throughout. The bridge's request and acknowledge flip-flops of both sides are cleared, so no request is performed after the reset. The core keeps processing with its CTRL unchanged.

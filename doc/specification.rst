@@ -62,7 +62,7 @@ For cell c of bin k, with ``(y, p) = recip(P[c][k])``, ``load[c] = ((N * y) << 4
 Clearing and block exponent
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Let K be the bin's cell count (1 to 8). For every cell c >= K, ``D[c]``, ``G[c][j]``, ``G[i][c]`` and ``B[a][c]`` are taken as 0. Over the remaining parts v (each diagonal, both parts of each off-diagonal entry and of each right-hand side, 100 values), ``w(v)`` is the smallest w >= 0 with ``-2**w <= v < 2**w``, and ``W`` the largest ``w(v)``. The block exponent is ``s = max(0, W - 14)``, and each part becomes ``sat(rshr(v, s), 16)``. The normalized diagonal of a cleared cell is then set to 16384.
+Let K be the bin's cell count (1 to 8). For every cell c >= K, ``D[c]``, ``G[c][j]``, ``G[i][c]`` and ``B[a][c]`` are taken as 0. Over the remaining parts v (each diagonal, both parts of each off-diagonal entry and of each right-hand side, 96 values), ``w(v)`` is the smallest w >= 0 with ``-2**w <= v < 2**w``, and ``W`` the largest ``w(v)``. The block exponent is ``s = max(0, W - 14)``, and each part becomes ``sat(rshr(v, s), 16)``. The normalized diagonal of a cleared cell is then set to 16384.
 
 The result is the normalized system: ``a[i][i]`` (16-bit, 0 to 32767), ``a[i][j]`` for i > j (16-bit complex) and ``b[a][i]`` (16-bit complex). The estimates do not depend on s, because the matrix and both right-hand sides are shifted alike, so s is not passed on.
 
@@ -204,7 +204,7 @@ The loader reads the four profile words of bin k on port A of the two profile me
 Normalizer
 ~~~~~~~~~~
 
-The normalizer clears the entries of cells at or above the bin's count, adds the loads, finds the block exponent over the 100 parts, and writes the 52 entries (8 diagonals, 28 off-diagonals, 16 right-hand sides) into the solver's input bank at four entries a cycle, at offsets 22 to 34 of bin frame k. The solver copies that bank at ``NORM_DONE``, so it never reads a bank that is being written.
+The normalizer clears the entries of cells at or above the bin's count, adds the loads, finds the block exponent over the 96 parts, and writes the 52 entries (8 diagonals, 28 off-diagonals, 16 right-hand sides) into the solver's input bank at four entries a cycle, at offsets 22 to 34 of bin frame k. The solver copies that bank at ``NORM_DONE``, so it never reads a bank that is being written.
 
 Solver
 ~~~~~~
