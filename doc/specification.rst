@@ -294,4 +294,4 @@ macro             place                                                 pins fac
 
 The west edge carries the ``rx_`` pins below ``u_rx``. The east edge carries the ``est_`` pins above the profile pair and the ``prof_`` pins below it. The north edge between ``u_rx`` and the east corner carries APB, clock, reset and test pins. The intake sits under ``u_rx``, the builder above the midamble row toward the west, the solver in the centre, the loader and smoother beside the profile pair, and the output stage at the east edge.
 
-Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes.
+Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.
