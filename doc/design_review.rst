@@ -46,17 +46,17 @@ The plan was reviewed against the requirements by working concrete cases through
      - The plan's standard-cell estimate was about half the register and multiplier count, so the core would start near 69% utilization.
      - serious
      - The outline is derived from the synthesized area at 53%.
-     - first synthesis and the floorplan generator's utilization figure
+     - first synthesis (85,992 cells, 1.35 mm2 of standard cells at commit 0bd1e96) and the floorplan generator's 52.9%
    * - R8
      - The sign-off command's latency figure is a mean over registers and leaves out macro clock pins, so an insertion over 2.7 ns could pass.
      - serious
      - An own script measures the insertion delay to every flip-flop and macro clock pin at the slow corner.
-     - insertion-delay script on every clock-tree and routed database
+     - ``scripts/insertion_delay.tcl``: 3.575 ns on the first routed layout, 2.662 ns on run 3 (``runs/final.rst``)
    * - R9
      - The locked cell ceiling is twice the planned count.
      - raised as serious
      - Not changed. The ceiling is a bound on synthesis settings; the count against 32,000 is reported with LANES chosen by it.
-     - first synthesis
+     - trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - R10
      - The latency figures were defined at internal events.
      - minor
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The macro hold requirement was understated.
      - minor
      - The macro clock branch leads, and delay cells cover the rest.
-     - clock-tree and routed timing reports
+     - memory clock branch about 1.3 ns ahead of the register tree; hold met at both corners in sign-off's timing of run 3
    * - R12
      - Slot overhead and the normalizer were missing from the budgets.
      - minor
@@ -76,12 +76,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - The clock gates' test input was tied to ``test_mode``.
      - minor
      - The test input is ``scan_en``.
-     - scan shift simulation
+     - ``make scan-flush`` on the routed netlist
    * - R14
      - Synthesis merges the per-lane register copies.
      - minor
      - Registers are kept by policy in synthesis.
-     - synthesis report
+     - synthesis with registers kept by policy (``tools/README.rst``); equivalence proof
    * - R15
      - An asynchronous reset on a macro-input flip-flop can cut a write.
      - minor
@@ -91,7 +91,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Three lanes may not reach 115 cycles a bin.
      - minor
      - Noted. The frame at three lanes is 120 cycles, which still fits the slot.
-     - first synthesis
+     - trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - S1
      - Return A accepted at edge 0 is read at 1 and written at 3, and return B accepted at 2 is read at 3, so port B needs a read and a write on one edge. Moving the write to 4 fails for a return at 3.
      - serious
