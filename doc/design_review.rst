@@ -90,7 +90,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R16
      - Three lanes may not reach 115 cycles a bin.
      - minor
-     - Noted. The frame at three lanes is 120 cycles, which still fits the slot.
+     - Confirmed. Three lanes need 153 cycles a bin and about 18,600 more cells in the solver, so LANES stays at two (specification, Units).
      - trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - S1
      - Return A accepted at edge 0 is read at 1 and written at 3, and return B accepted at 2 is read at 3, so port B needs a read and a write on one edge. Moving the write to 4 fails for a return at 3.
