@@ -72,3 +72,32 @@ antenna violations                  0          0
 ==================================  =========  =========
 
 Run 3 has 94,114 standard cells (13,697 repair buffers) and 1,642,420 um2 of them, 2,082,390 um2 with the memories, at 64.9% of the core. Wire length is 7,251,396 um with 829,012 vias. Its insertion delay on the flow's SPEF is 2.105 to 2.467 ns at the flip-flops and 0.770 to 0.924 ns at the memories.
+
+Sign-off of run 3
+-----------------
+
+``make signoff`` ran the whole sign-off of run 3 with ``-j 8`` from 19:17. Every check but DRC had reported within 47 minutes. Only setup at the slow corner of the functional mode fails::
+
+    OPEN  slack        38 of 39 items passed
+      fail setup/func/slow_1p08V_125C: -0.1684 ns (at least 0), u_solver.g_lane[1].u_lane.tag_3[0]$_DFF_PN0_/Q
+           to u_solver.g_lane[1].u_lane.acc_imag[1][4]$_DFFE_PP_/D; 27 of 27146 endpoints miss, by 2.116 ns in all
+    FAIL  electrical   19 of 20 items passed
+    FAIL  ir           2 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  lvs          11 of 12 items passed
+
+Electrical, IR drop, LVS and the other checks that read FAIL failed only on pending rows under which nothing failed any more (``nothing fails under the pending row ...: remove the row``). The worst static drop on VDD was 0.07%. The router's checker left no marker (``routing/violations.txt`` is empty). Worst slacks from the check's own tables:
+
+==========================  =========  =========
+slack (ns)                  slow       fast
+==========================  =========  =========
+setup, func                 -0.168     +2.263
+hold, func                  +0.343     +0.095
+hold, shift                            +0.095
+==========================  =========  =========
+
+The failing path is the operand and accumulator control of MAC lane 1. On it ``load_slew40912`` (sg13g2_buf_8) drives 0.42 pF of wire to a nand2b_2, which the same timer reads at 0.453 ns on the flow's extraction and at 0.761 ns on sign-off's; over the whole path the two differ by 0.64 ns (+0.244 against -0.395 on that endpoint). The flow's repair margin of 0.3 ns is not enough where long wires go round the profile memories. An ECO round on sign-off's own parasitics, as the closing notes of the sign-off tool describe, is the next step and was not run.
+
+The insertion delay on sign-off's slow parasitics is 2.234 to 2.662 ns at the flip-flops and 0.804 to 1.011 ns at the memories (``scripts/insertion_delay.tcl``: PASS), so the memories lead the mean register arrival by about 1.3 ns. ``scripts/utilization.py`` reads 64.92% on the final DEF, against the 53% of the starting floorplan, and ``scripts/ir_feed_points.py`` writes the same feed points as the committed ones.
+
+The result lines of macros, power, clocks, routing, sdc, exceptions and constrained were lost from the run's log, which another make call truncated while the run went on. Their folders show no fault, and in the stopped runs of layouts 1 and 2 they failed only on stale pending rows.
