@@ -14,7 +14,7 @@ clock     period       notes
 both      50 ns        scan shift
 ========  ===========  ====================================================================
 
-The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. The port budgets are counted from the mean clock arrival at the block's registers:
+The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. On run 3 (``runs/final.rst``), on the sign-off command's slow parasitics, it is 2.234 to 2.662 ns at the flip-flops and 0.804 to 1.011 ns at the memories, whose clock pins are fed by an early branch of their own. The registers at the stream ports lie within 0.09 ns of the mean register arrival. The port budgets are counted from the mean clock arrival at the block's registers:
 
 ==============  ==========  ==========
 ports           input max   output max
