@@ -1,7 +1,7 @@
 Layout runs
 ===========
 
-Each run below was made with ``make`` from synthesis onwards on the RTL of the commit given, copied out of the repository (``git archive``) so that no half-edited file went in. Setup figures are the worst slack and total negative slack at the slow corner, and hold the worst slack at the fast corner, on the router's extraction of the routed design. Overflow counts the global route's tracks over the derated capacity of its gcell edges. No edge of any run had more demand than tracks. DRC is the router's count after detailed routing. Area is that of the standard cells and macros, without fill.
+Each run below was made with ``make`` from synthesis onwards on the RTL of the commit given, copied out of the repository (``git archive``) so that no half-edited file went in. Setup figures are the worst slack and total negative slack at the slow corner, and hold the worst slack at the fast corner, on the router's extraction of the routed design. Overflow counts the global route's tracks over the derated capacity of its gcell edges. No edge of any run had more demand than tracks. DRC is the router's count after detailed routing; on run 3 KLayout's main deck found none as well, and its extra decks did not finish. Area is that of the standard cells and macros, without fill.
 
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 run    RTL      flow     stage      WNS (ns)  TNS      hold      overflow (tracks,       DRC    area (mm2)   insertion

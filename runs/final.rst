@@ -101,3 +101,5 @@ The failing path is the operand and accumulator control of MAC lane 1. On it ``l
 The insertion delay on sign-off's slow parasitics is 2.234 to 2.662 ns at the flip-flops and 0.804 to 1.011 ns at the memories (``scripts/insertion_delay.tcl``: PASS), so the memories lead the mean register arrival by about 1.3 ns. ``scripts/utilization.py`` reads 64.92% on the final DEF, against the 53% of the starting floorplan, and ``scripts/ir_feed_points.py`` writes the same feed points as the committed ones.
 
 The result lines of macros, power, clocks, routing, sdc, exceptions and constrained were lost from the run's log, which another make call truncated while the run went on. Their folders show no fault, and in the stopped runs of layouts 1 and 2 they failed only on stale pending rows.
+
+DRC did not finish. The run was stopped after 96 minutes so that it would end before the time set for it. By then KLayout's main deck and the extra decks 1 and 2 had found no violation, while the extra decks 0 and 4 had run for 72 minutes, deck 5 for 25, the well checks for 15, and deck 3 had not started. The verdict line and ``report.json`` were therefore not written, and the figures were not recorded. The project's own checks ran after it: ``insertion_delay`` passed (2.662 ns), ``utilization`` read 64.92%, and ``ir_feed_points`` matched the committed points. ``check_floorplan`` missed 12 of 127 items on the final DEF, because it traces the scan chains from flip-flop to flip-flop and the final netlist has buffers on the scan ports and on some scan paths, and ``test_check_floorplan`` stopped on that. The chains themselves were not traced through those buffers, so scan on the final layout is unchecked.
