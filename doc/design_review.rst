@@ -31,7 +31,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The profile store holds power-up contents until the first return, so estimates differ from start to start.
      - serious
      - A sweep writes 4096 into every profile power after every core reset, with ``prof_ready`` low, and the noise register resets to 64.
-     - ``test=latency1`` (first slot after reset against the model); gate simulation from random and all-ones starts
+     - ``test=latency1`` (first slot after reset against the model); every run in gate simulation of the synthesized and routed netlists of run 3 from three random starts and all ones, in sign-off's gatesim check
    * - R5
      - A new cell count reaches bins of the previous slot still in flight.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Back-to-back returns need a port-B read and write on one edge.
      - serious
      - See S1, which replaced this fix.
-     - ``test=prof_collide``, ``test=latency8``
+     - ``test=prof_collide``, ``test=latency8``, also in gate simulation of run 3
    * - R7
      - The plan's standard-cell estimate was about half the register and multiplier count, so the core would start near 69% utilization.
      - serious
