@@ -131,7 +131,7 @@ endef
 .PHONY: cts route eco final gds
 $(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl tools/route_layers.tcl,$(RESULTS)/4_cts.odb,do-cts,$(RESULTS)/4_cts.def))
 $(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,flow/global_route.tcl tools/route_layers.tcl,$(RESULTS)/5_route.odb,do-route,$(RESULTS)/5_route.def))
-$(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,flow/eco.tcl flow/clock_report.tcl tools/routed_repair.tcl,$(RESULTS)/6_1_fill.odb,do-6_1_fill do-6_1_fill.sdc,$(RESULTS)/6_1_fill.def))
+$(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,flow/eco.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl,$(RESULTS)/6_1_fill.odb,do-6_1_fill do-6_1_fill.sdc,$(RESULTS)/6_1_fill.def))
 $(eval $(call layout_stage,final,$(RESULTS)/6_1_fill.odb,,$(RESULTS)/6_final.odb,do-6_final.sdc do-6_report))
 $(eval $(call layout_stage,gds,$(RESULTS)/6_final.odb,,$(RESULTS)/6_final.gds,do-gds))
 

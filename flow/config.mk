@@ -77,6 +77,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The stage clears the flow's own hold margin and fill list, so they come under names of their own.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)eco.tcl
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ECO_SLOW_SCALE = 1.12
+export ECO_FAST_SCALE = 0.88
+
+# The ECO reads setup as sign-off does, and the router's timer reads the same parasitics about 0.2 ns more
+# pessimistically than sign-off's, so a small margin is kept here.
+export ECO_SETUP_MARGIN = 0.05
 export ECO_LIMIT_MARGIN = $(SLEW_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)

@@ -5,19 +5,53 @@ source $::env(ROUTED_REPAIR_HOOK)
 
 set_propagated_clock [all_clocks]
 
+# cut resistances
+# The platform's RC script sets every via to 2 ohms, a tenth of the kit's. Sign-off extracts with the technology
+# LEF's values, so they are put back before any extraction.
+set layer ""
+set stream [open $::env(TECH_LEF)]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} continue
+    if {[regexp {^\s*END\s} $line]} {
+        set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        set cut [[ord::get_db_tech] findLayer $layer]
+        if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+            puts "eco: $layer at $ohms ohms a cut"
+            $cut setResistance $ohms
+        }
+    }
+}
+close $stream
+
+# rules for each corner
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast corner on 0.88 times, so
+# setup is read and repaired on rules scaled up, and hold checked on rules scaled down.
+foreach {corner factor} [list slow $::env(ECO_SLOW_SCALE) fast $::env(ECO_FAST_SCALE)] {
+    set ::rules($corner) $::env(OBJECTS_DIR)/rcx_$corner.rules
+    puts [exec python3 [file join [file dirname [info script]] scale_rules.py] $::env(RCX_RULES) $::rules($corner) \
+        --factor $factor]
+}
+
+proc ::read_corners {} {
+    ::extract_for_timing $::rules(slow)
+    set setup [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -min -scene slow]]
+    ::extract_for_timing $::rules(fast)
+    set hold [worst_slack -min -scene fast]
+    ::extract_for_timing $::rules(slow)
+    return [linsert $setup 2 $hold]
+}
+
 # timing before
-::extract_for_timing
-set before [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
-    [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
+set before [::read_corners]
 
 # insertion cap
 # Where routing has taken a register past the specification's cap of 2.7 ns, the delay cells at the root of the
-# register tree come out, the last first. The flow's extraction reads the latest register about 0.25 ns earlier than
-# sign-off's slow corner does, so the cells come out until it stands at 2.45 ns here. The memories' hold margin that
-# this takes is restored by hold repair below.
+# register tree come out, the last first, until the latest register stands 20 ps under the cap. The memories' hold
+# margin that this takes is restored by hold repair below.
 set block [ord::get_db_block]
 set routed [::report_clock_arrivals "routed"]
-set excess [expr {[dict get $routed register_latest] - 2.45}]
+set excess [expr {[dict get $routed register_latest] - 2.68}]
 set bypassed {}
 if {$excess > 0} {
     source [file join [file dirname [info script]] fastroute.tcl]
@@ -71,18 +105,22 @@ set_max_transition 0.75 [current_design]
 
 # fillers come out so that repair has room, and go back after the last route
 remove_fillers
-::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN)
+::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(slow)
+
+# hold at the fast corner, on its own smaller capacitance
+::extract_for_timing $::rules(fast)
+if {[worst_slack -min -scene fast] < $::env(ECO_HOLD_MARGIN)} {
+    ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(fast)
+}
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 
 # timing after
-::extract_for_timing
-set after [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
-    [worst_slack -min -scene fast] [worst_slack -min -scene slow]]
+set after [::read_corners]
 
 set stream [open $::env(REPORTS_DIR)/eco.rpt w]
-puts $stream "extracted routed design, before and after the ECO"
+puts $stream "extracted routed design, before and after the ECO, capacitance scaled for each corner as sign-off does"
 foreach label {"setup slack, slow" "total negative setup slack, slow" "hold slack, fast" "hold slack, slow"} \
     first $before second $after {
     puts $stream [format "  %-34s %8.3f %8.3f ns" $label $first $second]
