@@ -441,12 +441,12 @@ def main():
         master = components[driver[0]]["master"]
         if "gcp" in master:
             return clock_source(net_of.get((driver[0], "CLK")), depth + 1)
-        if re.match(r"sg13g2_(buf|inv)_", master):
+        if re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_", master):
             return clock_source(net_of.get((driver[0], "A")), depth + 1)
         return None
 
     def follow(net, inverted=False, depth=0):
-        # scan data passes buffers and inverters on its way to the next SCD or port
+        # scan data passes buffers, hold delay cells and inverters on its way to the next SCD or port
         found = []
         if depth > 32:
             return found
@@ -454,7 +454,7 @@ def main():
             master = components[inst]["master"]
             if inst in flops and pin == "SCD":
                 found.append(("flop", inst, inverted))
-            elif re.match(r"sg13g2_buf_", master) and pin == "A":
+            elif re.match(r"sg13g2_(buf|dlygate4sd\d)_", master) and pin == "A":
                 found += follow(net_of.get((inst, "X")), inverted, depth + 1)
             elif re.match(r"sg13g2_inv_", master) and pin == "A":
                 found += follow(net_of.get((inst, "Y")), not inverted, depth + 1)
@@ -515,8 +515,8 @@ def main():
             master = components[inst]["master"]
             if pin == "SCE":
                 reached += 1
-            elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
-                tree_nets.append(net_of.get((inst, "X" if "buf" in master else "Y")))
+            elif re.match(r"sg13g2_(buf|inv|dlygate4sd\d)_", master) and pin == "A":
+                tree_nets.append(net_of.get((inst, "Y" if "inv" in master else "X")))
     enables = len(flops) + sum(1 for component in components.values() if "gcp" in component["master"])
     failures.check(reached >= enables and widest <= 8,
                    f"scan_en tree reaches {reached} of {enables} SCE pins, at most {widest} loads a net")
