@@ -1,0 +1,83 @@
+Charente-CE solver timing
+=========================
+
+The solver's column chain has no room for further pipeline stages, so its timing rests on two choices made in the RTL. Registers that drive loads across the whole solver are held once per MAC lane, and the work between registers is split into stages of similar depth. Two scripts of the project's own measure both on the layout, with the router's timer at the slow corner (1.08 V, 125 C, 5% OCV) in the functional mode.
+
+Register copies
+---------------
+
+The step counter (``step``), the select registers (``op_early``, ``op``) and the pivot broadcast (``b_operand``, ``shift``) are held once per lane under ``u_solver.g_lane[n]``, and synthesis keeps every copy. ``scripts/register_copies.tcl`` reads the placed database with ideal clocks and wires estimated from placement. It finds every bit of these registers in each lane by name and counts the loads of each copy through buffers and inverters. The fanout before copying is the sum of the loads of one bit over its copies, and the fanout after is that of its largest copy. It also lists every register that starts one of the 200 worst setup paths and drives more than 32 loads without a copy.
+
+The check fails when one of the five registers is not copied in every lane, and when the database, a library or the constraints cannot be read. It reads the placed database and not a DEF of it, because the DEF does not carry the layers that the floorplan closes to signal wires. Without them the wire estimate read 0.65 ns more slack on the worst placed path.
+
+Placed layout of run 3:
+
+==============  ===========  ===============  ==============  ===========
+register        bits copied  largest before   largest after   worst slack
+==============  ===========  ===============  ==============  ===========
+``step``        8            123              66              1.107 ns
+``op_early``    31           4                2               5.381 ns
+``op``          31           58               29              0.354 ns
+``b_operand``   32           123              66              -0.238 ns
+``shift``       4            4                2               6.140 ns
+==============  ===========  ===============  ==============  ===========
+
+The loads include the scan input of the next flip-flop on the chain. No register outside the copies drives more than 32 loads from the start of one of the 200 worst paths (worst slack -0.548 ns), so placed timing called for no further copy. Besides the ``b_operand`` copies, those paths start at the memories, at flag, operand, scale and stage-2 registers of the MAC lanes and at stages of both reciprocal units, with 3 to 29 loads. The flow's repair after the clock tree closes them.
+
+Stage slacks
+------------
+
+=========================  =================================================================
+stage                      registers
+=========================  =================================================================
+sequencer step and select  ``step``, ``op_early`` and ``op`` of each lane, ``control_step``, ``output_select``
+operand registers          ``a_operand``, ``b_operand``, ``scale``, ``shift`` and the op fields of each lane
+lane products              the four partial products and stage 1 of each MAC lane
+lane sums and rounding     stage 2 of each MAC lane (``value_*_2``, ``scale_2``)
+lane scaling               stage 3 of each MAC lane (``delta_*_3``)
+lane accumulators          ``acc_real``, ``acc_imag``, ``pivot_data`` and the result flags
+reciprocal seed            stage 1 of the solver's reciprocal (``normal_1``, ``seed_1``)
+reciprocal error           stage 2 (``error_2``, ``seed_2``)
+reciprocal product         stage 3 (``refined_3``)
+reciprocal rounding        ``out_mantissa``, ``out_shift`` and the valid pipeline
+pivot store                the reciprocal mantissa and shift of each column and their clock gates
+working register file      ``working_value`` of every entry and its clock gate
+=========================  =================================================================
+
+``scripts/solver_stages.tcl`` reads the routed DEF with the sign-off command's slow parasitics and propagated clocks. It takes the worst setup slack over the data pins of each stage (D of a flip-flop, GATE of a clock gate) and the spread between the largest and the smallest of these. The input bank, the bin tags and the output registers start or end their paths in other units, so they are listed with their slacks but kept out of the spread. The check passes when the spread is at most 1.5 ns. It fails when a stage matches no register, when the SPEF is missing, or when it leaves a driven net of the layout without parasitics, as a SPEF of another layout does.
+
+Run 3, final DEF and sign-off's slow SPEF:
+
+=========================  =========  ===========
+stage                      endpoints  worst slack
+=========================  =========  ===========
+sequencer step and select  153        0.889 ns
+operand registers          194        -0.012 ns
+lane products              322        -0.006 ns
+lane sums and rounding     178        0.374 ns
+lane scaling               110        0.181 ns
+lane accumulators          240        -0.395 ns
+reciprocal seed            33         0.187 ns
+reciprocal error           38         0.514 ns
+reciprocal product         53         0.372 ns
+reciprocal rounding        24         1.412 ns
+pivot store                171        2.279 ns
+working register file      1588       0.211 ns
+=========================  =========  ===========
+
+The spread is 2.674 ns, over the 1.5 ns limit, so the check fails on run 3. Lane 1's accumulators are the worst stage. The pivot store, whose worst endpoint is the column counter, and the reciprocal's rounding stage have the most slack, and without the pivot store the spread would still be 1.807 ns. Note that the router's timer reads the same parasitics about 0.2 ns below the sign-off command at the accumulators (-0.392 ns against -0.168 ns at ``acc_imag[1][4]``).
+
+Checks
+------
+
+=============================  ==========================================================  ==============================================
+script                         passes on                                                   seen failing on
+=============================  ==========================================================  ==============================================
+``register_copies.tcl``        every bit of the five registers found in every lane         the lane-1 ``step``, ``op_early`` and ``op``
+                                                                                           merged into lane 0, a missing database
+``solver_stages.tcl``          every stage found, the SPEF matching, a spread of at        a missing SPEF, a SPEF without 100 nets, the
+                               most 1.5 ns                                                 reciprocal renamed, a 2 ns bound on the
+                                                                                           reciprocal's rounding stage
+=============================  ==========================================================  ==============================================
+
+``scripts/test_register_copies.sh`` and ``scripts/test_solver_stages.sh`` build these bad inputs from the layout under test and require each run to fail for its own reason.
