@@ -292,3 +292,59 @@ test-xcheck:
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views of the final layout, each Liberty view in a router session with its own corner's libraries alone
+# The views are made from the final database and GDS as they stand, and the layout is built first only where one of
+# them is missing, so that making the views never starts the layout stages again.
+.PHONY: views test-views-check
+
+VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_LAYOUT := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+VIEWS_SCRIPTS := flow/views_layout.tcl flow/views_cuts.tcl flow/views_timing.tcl flow/views_sdc.tcl \
+    flow/views_check.py flow/scale_rules.py tools/routed_repair.tcl
+
+# corners and the capacitance scale of each, as sign-off extracts them
+SLOW_CORNER := slow_1p08V_125C
+TYPICAL_CORNER := typ_1p20V_25C
+FAST_CORNER := fast_1p32V_m40C
+VIEWS_SCALES := $(SLOW_CORNER) 1.12 $(TYPICAL_CORNER) 1.0 $(FAST_CORNER) 0.88
+
+VIEWS_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+VIEWS_ENVIRONMENT = DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(SDC) \
+    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+$(STAMPS)/views: $(if $(filter-out $(wildcard $(VIEWS_LAYOUT)),$(VIEWS_LAYOUT)),$(RESULTS)/6_final.gds) FORCE
+	$(call stamp,$(VIEWS_LAYOUT) $(CONSTRAINT_FILES) $(VIEWS_SCRIPTS),$(VIEWS_SCALES))
+
+# Liberty view of one corner: name, libraries, further settings
+define views_timing
+	$(VIEWS_ENVIRONMENT) SPEF_FILE=$(VIEWS)/$(DESIGN)_$(1).spef LIB_FILES="$(2)" LIBRARY_NAME=$(DESIGN)_$(1) \
+	LIBERTY_FILE=$(VIEWS)/$(DESIGN)_$(1).lib $(3) \
+	$(ROUTER_RUN) flow/views_timing.tcl > $(VIEWS_WORK)/timing_$(1).log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/timing_$(1).log; exit 1; }
+endef
+
+$(VIEWS_WORK)/check.txt: $(STAMPS)/views
+	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	$(VIEWS_ENVIRONMENT) VIEWS_DIR=$(VIEWS) RULES_DIR=$(VIEWS_WORK) VIEWS_CORNER_SCALES="$(VIEWS_SCALES)" \
+	$(ROUTER_RUN) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 || { tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+	$(call views_timing,$(SLOW_CORNER),$(PLACE_SLOW_LIBS),CHECK_RULES=$(VIEWS_WORK)/rcx_$(SLOW_CORNER).rules CHECK_TOLERANCE=0.001)
+	$(call views_timing,$(FAST_CORNER),$(VIEWS_FAST_LIBS))
+	$(VIEWS_ENVIRONMENT) SPEF_FILE=$(VIEWS)/$(DESIGN)_$(SLOW_CORNER).spef LIB_FILES="$(PLACE_SLOW_LIBS)" \
+	SDC_OUT=$(VIEWS)/$(DESIGN).sdc $(ROUTER_RUN) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/sdc.log; exit 1; }
+	@grep -h '^views:' $(VIEWS_WORK)/*.log | grep -v 'driver left out'
+	$(PYTHON) flow/views_check.py --views $(VIEWS) --def $(RESULTS)/6_final.def --result $@.new
+	mv $@.new $@
+	@ls -l $(VIEWS)
+
+views: $(VIEWS_WORK)/check.txt
+
+# the views check against views spoiled one at a time
+test-views-check: $(VIEWS_WORK)/check.txt
+	flow/views_check_test.sh $(VIEWS) $(RESULTS)/6_final.def $(VIEWS_WORK)/check_test
