@@ -11,6 +11,9 @@ STREAM_INPUTS = re.compile(r"(rx_valid|rx_last|rx_data\[\d+\]|est_ready|prof_val
 STREAM_OUTPUTS = re.compile(r"(rx_ready|est_valid|est_data\[\d+\]|est_cell\[\d+\]|est_ant|est_bin\[\d+\]|prof_ready)$")
 
 
+FAST_SHARE = 0.9
+
+
 class CheckError(Exception):
     pass
 
@@ -234,18 +237,21 @@ def check_liberty(path, design, ports, voltage):
                 faults.append(f"{name} has no clock-to-output arc from clk")
                 continue
             figures["output"][name] = max(table_first(arc, ("cell_rise", "cell_fall")) for arc in output)
-    tree = {}
-    if clock is not None:
+    clocks = {}
+    for name, pin in pins.items():
+        if pin[2].get("clock", ["false"])[0] != "true":
+            continue
+        clocks[name] = {}
         for kind, pick in (("min_clock_tree_path", min), ("max_clock_tree_path", max)):
-            found = arcs(clock, "", (kind,))
+            found = arcs(pin, "", (kind,))
             if found:
-                tree[kind] = table_first(found[0], ("cell_rise", "cell_fall"), pick)
-        period = arcs(clock, "clk", ("minimum_period",))
+                clocks[name][kind] = table_first(found[0], ("cell_rise", "cell_fall"), pick)
+        period = arcs(pin, name, ("minimum_period",))
         if period:
-            tree["minimum_period"] = table_first(period[0], ("rise_constraint", "fall_constraint"))
+            clocks[name]["minimum_period"] = table_first(period[0], ("rise_constraint", "fall_constraint"))
     if not figures["output"] or not figures["setup"]:
         faults.append("no stream port has its arcs")
-    return faults, figures, tree
+    return faults, figures, clocks
 
 
 def check_netlist(path, design, power):
@@ -346,24 +352,33 @@ def main():
             faults += [f"liberty {corner}: {fault}" for fault in found[0]]
             corners[label] = (corner, found[1], found[2])
 
+    # The fast corner's cells take about half the slow corner's time, so a fast figure above nine tenths of the
+    # slow one is a slow delay. A session with both corners loaded wrote the slow minimum periods into the fast
+    # view, and nothing else.
     if len(corners) == 2:
         slow, fast = corners["slow"][1], corners["fast"][1]
         for name in sorted(set(slow["output"]) & set(fast["output"])):
-            if not fast["output"][name] < slow["output"][name]:
+            if not fast["output"][name] < FAST_SHARE * slow["output"][name]:
                 faults.append(f"liberty: {name} clock-to-output {fast['output'][name]:.3f} ns fast, not under "
-                              f"{slow['output'][name]:.3f} ns slow")
+                              f"{FAST_SHARE} of {slow['output'][name]:.3f} ns slow")
+        slow, fast = corners["slow"][2], corners["fast"][2]
+        for name in sorted(set(slow) & set(fast)):
+            for kind in sorted(set(slow[name]) & set(fast[name])):
+                if not fast[name][kind] < FAST_SHARE * slow[name][kind]:
+                    faults.append(f"liberty: {name} {kind} {fast[name][kind]:.3f} ns fast, not under "
+                                  f"{FAST_SHARE} of {slow[name][kind]:.3f} ns slow")
         for label in ("slow", "fast"):
-            corner, figures, tree = corners[label]
+            corner, figures, clocks = corners[label]
             output = figures["output"].get("est_valid")
             setup = figures["setup"].get("rx_valid")
             hold = figures["hold"].get("rx_valid")
             lines.append(f"liberty {corner}: est_valid clock-to-output {output:.3f} ns, rx_valid setup {setup:.3f} ns "
                          f"and hold {hold:.3f} ns, zero slew and least load"
                          if None not in (output, setup, hold) else f"liberty {corner}: no est_valid or rx_valid arcs")
-            if tree:
-                lines.append(f"liberty {corner}: clk tree {tree.get('min_clock_tree_path', float('nan')):.3f} to "
+            for name, tree in sorted(clocks.items()):
+                lines.append(f"liberty {corner}: {name} tree {tree.get('min_clock_tree_path', float('nan')):.3f} to "
                              f"{tree.get('max_clock_tree_path', float('nan')):.3f} ns, "
-                             f"clk minimum period {tree.get('minimum_period', float('nan')):.3f} ns")
+                             f"minimum period {tree.get('minimum_period', float('nan')):.3f} ns")
 
     for name, power in ((f"{design}.v", False), (f"{design}.pg.v", True)):
         found = run(f"netlist {name}", lambda: check_netlist(views / name, design, power))

@@ -74,11 +74,21 @@ fresh
 spoil $slow sed 's/timing_type : setup_rising/timing_type : setup_falling/'
 expect liberty_setup "rx_valid lacks a setup or hold arc"
 
-# fast view with the slow corner's delays, as a session with both corners loaded writes it
+# fast view with the slow corner's delays throughout
 fresh
 rm "$work/case/$fast"
 sed 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' "$views/$slow" > "$work/case/$fast"
-expect mixed_corners "clock-to-output .* ns fast, not under"
+expect slow_as_fast "clock-to-output .* ns fast, not under"
+
+# fast view with the slow minimum periods, as a session with both corners loaded writes it
+fresh
+rm "$work/case/$fast"
+awk 'FNR == 1 { file++ }
+    /timing_type : minimum_period;/ { inside = 1 }
+    inside && /values\(/ { if (file == 1) period[++slow] = $0; else $0 = period[++fast] }
+    inside && /^      }$/ { inside = 0 }
+    file == 2 { print }' "$views/$slow" "$views/$fast" > "$work/case/$fast"
+expect mixed_corners "minimum_period .* ns fast, not under"
 
 # Liberty cut short
 fresh
