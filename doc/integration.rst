@@ -66,3 +66,41 @@ Test
 ----
 
 Eight scan chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` on clk, ``scan_in[7]`` and ``scan_out[7]`` on pclk. Shift with ``test_mode`` and ``scan_en`` high at 20 MHz on both clocks. In test mode the synchronized resets follow their pins.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/flow/views``. It reads the final database and GDS of the last layout run as they stand, and runs the layout first only where one of them is missing, so ``make gds views`` gives views of the current sources.
+
+====================================  ==========================================================================
+file                                  contents
+====================================  ==========================================================================
+``charente_ce.gds``                   the final layout, memories and standard cells merged
+``charente_ce.lef``                   abstract: outline, every port as a pin on its own layer, VDD and VSS on the
+                                      TopMetal1 stripes, Metal1 to TopMetal1 obstructed over the whole die
+``charente_ce_slow_1p08V_125C.lib``   timing model at the slow corner
+``charente_ce_fast_1p32V_m40C.lib``   timing model at the fast corner
+``charente_ce.v``                     netlist of the final layout without fill cells
+``charente_ce.pg.v``                  the same netlist with its supply connections
+``charente_ce_<corner>.spef``         parasitics of the routed layout at the slow, typical and fast corners
+``charente_ce.sdc``                   functional-mode constraints of the routed block
+====================================  ==========================================================================
+
+Each timing model is written in a session of its own, with only that corner's cell and memory Liberty loaded, because a session with both corners loaded writes the slow minimum periods into the fast model. The constraints are those of the functional mode (``test_mode`` and ``scan_en`` held at 0) with propagated clocks and the corner's own parasitics. The input drivers that the constraints name are left out, so that every arc starts at the block's pin. A model holds setup and hold arcs from every input to its clock, clock-to-output arcs to every output, the clock tree delays of clk and pclk, and a minimum period for each clock. Path exceptions that end on inner pins (the crossing bounds and the synchronizers' hold exceptions) are not carried into the models.
+
+The parasitics are extracted with the technology LEF's cut resistances and with capacitance scaled by 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast, as sign-off reads the layout. The SDC is the functional mode as the timer reads it on the routed block. Its port budgets name a reference register near the mean clock arrival, so it serves flat timing of the block with its netlist and SPEF, while a chip uses the timing models.
+
+The views of the layout made with the flow of commit 516c4df give the figures below, at zero input slew and the least load of each table. The model's minimum period for clk at the slow corner is 0.022 ns over the clock period, although the timer meets the period with 0.096 ns of setup slack (a minimum period of 7.42 ns) in the same session. A chip that checks the model's minimum period therefore flags the block. On the slow parasitics of these views the insertion delay measured by ``scripts/insertion_delay.tcl`` is 0.808 to 1.008 ns at the memories and 2.234 to 2.700 ns at the flip-flops, with the 5% late derate.
+
+===================================  ===========  ===========
+figure (ns)                          slow         fast
+===================================  ===========  ===========
+clk tree, earliest to latest pin     0.696–2.484  0.322–1.099
+pclk tree, earliest to latest pin    0.817–0.848  0.397–0.412
+``est_valid`` clock-to-output        3.212        1.351
+``rx_valid`` setup                   0.370        0.052
+``rx_valid`` hold                    1.022        0.497
+clk minimum period                   7.534        3.194
+===================================  ===========  ===========
+
+``flow/views_check.py`` holds the views against the final DEF: the abstract has the DEF's die and every port on its layer, each model has every port, setup and hold arcs on the stream inputs and clock-to-output arcs on the stream outputs, every fast figure of the clock tree, minimum period and clock-to-output is under nine tenths of the slow one, and both netlists hold the seven memories and no fill. The slow model's session also times the worst setup path on the written SPEF and again on a fresh extraction as the ECO makes it, and fails if the two differ by more than 1 ps. ``make test-views-check`` spoils one view at a time and expects the check to fail on each.
