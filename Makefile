@@ -162,6 +162,9 @@ runs/routed.png: $(RESULTS)/6_final.def flow/picture.tcl
 CHECKS := build/checks
 FINAL_DEF := $(RESULTS)/6_final.def
 
+# the final report writes the DEF beside the database
+$(FINAL_DEF): $(RESULTS)/6_final.odb ;
+
 signoff: gds
 	mkdir -p $(CHECKS)
 	@failed=""; \
@@ -186,12 +189,37 @@ signoff: gds
 	    > $(CHECKS)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
 	scripts/test_xcheck.sh "$(XCHECK_RUN)" $(OWN)/xcheck_test tb/charente_ce_xcheck_tb.sv $(SOURCES) \
 	    > $(CHECKS)/test_xcheck.log 2>&1 || failed="$$failed test_xcheck"; \
+	ODB=$(RESULTS)/3_place.odb RESULT=$(CHECKS)/register_copies.txt \
+	    $(ROUTER_RUN) scripts/register_copies.tcl > $(CHECKS)/register_copies.log 2>&1 || failed="$$failed register_copies"; \
+	ODB=$(RESULTS)/3_place.odb scripts/test_register_copies.sh "$(ROUTER_RUN)" $(TRIAGE)/test_register_copies \
+	    > $(CHECKS)/test_register_copies.log 2>&1 || failed="$$failed test_register_copies"; \
+	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(CHECKS)/solver_stages.txt \
+	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
+	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages \
+	    > $(CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
 	for check in signoff insertion_delay utilization check_floorplan test_check_floorplan ir_feed_points \
-	        scan_flush test_scan_flush xcheck test_xcheck; do \
+	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies solver_stages \
+	        test_solver_stages; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 SIGNOFF_FEED_POINTS := signoff/$(DESIGN).feed_points.toml
+
+# register copies on the placed layout and the solver's stage slacks on the routed one
+TRIAGE := build/triage
+
+.PHONY: register-copies test-register-copies solver-stages test-solver-stages
+register-copies: $(RESULTS)/3_place.odb
+	ODB=$< RESULT=$(TRIAGE)/register_copies.txt $(ROUTER_RUN) scripts/register_copies.tcl
+
+test-register-copies: $(RESULTS)/3_place.odb
+	ODB=$< scripts/test_register_copies.sh "$(ROUTER_RUN)" $(TRIAGE)/test_register_copies
+
+solver-stages: $(FINAL_DEF)
+	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(TRIAGE)/solver_stages.txt $(ROUTER_RUN) scripts/solver_stages.tcl
+
+test-solver-stages: $(FINAL_DEF)
+	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages
 
 # the insertion delay is read on sign-off's own parasitics of the slow corner
 SIGNOFF_SLOW_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
@@ -294,8 +322,6 @@ clean:
 	rm -rf $(BUILD)
 
 # hand-off views of the final layout, each Liberty view in a router session with its own corner's libraries alone
-# The views are made from the final database and GDS as they stand, and the layout is built first only where one of
-# them is missing, so that making the views never starts the layout stages again.
 .PHONY: views test-views-check
 
 VIEWS := $(BUILD)/views
@@ -317,7 +343,7 @@ VIEWS_FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 VIEWS_ENVIRONMENT = DATABASE=$(RESULTS)/6_final.odb SDC_FILE=$(SDC) \
     TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 
-$(STAMPS)/views: $(if $(filter-out $(wildcard $(VIEWS_LAYOUT)),$(VIEWS_LAYOUT)),$(RESULTS)/6_final.gds) FORCE
+$(STAMPS)/views: $(RESULTS)/6_final.gds FORCE
 	$(call stamp,$(VIEWS_LAYOUT) $(CONSTRAINT_FILES) $(VIEWS_SCRIPTS),$(VIEWS_SCALES))
 
 # Liberty view of one corner: name, libraries, further settings

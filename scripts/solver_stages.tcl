@@ -43,9 +43,13 @@ set stages {
     "reciprocal error"           {^u_solver\.u_recip\.[a-z_]+_2(\[|\$)}
     "reciprocal product"         {^u_solver\.u_recip\.[a-z_]+_3(\[|\$)}
     "reciprocal rounding"        {^u_solver\.u_recip\.(out_mantissa|out_shift|valid_pipe)\[}
-    "pivot store"                {^u_solver\.(g_ym\[\d+\]\.(stored_mantissa\[|stored_shift\[|u_gate\.)|recip_column\[)}
+    "reciprocal store"           {^u_solver\.(g_ym\[\d+\]\.(stored_mantissa\[|stored_shift\[|u_gate\.)|recip_column\[)}
     "working register file"      {^u_solver\.g_entry\[\d+\]\.(working_value\[|u_working_gate\.)}
 }
+
+# The two register files hold results between columns, so their write paths are reported with the stages but left
+# out of the spread, which judges the balance of the stages that an operation passes through.
+set storage {"reciprocal store" "working register file"}
 
 set spef [input SPEF]
 
@@ -172,9 +176,14 @@ lappend report ""
 lappend report [format "%-28s %9s %10s  %s" stage endpoints "slack (ns)" "worst endpoint"]
 foreach {stage pattern} $stages {
     lassign [dict get $worst $stage] low endpoints at
-    lappend report [format "%-28s %9d %10.3f  %s" $stage $endpoints $low $at]
+    set note [expr {$stage in $storage ? "  (storage, not in the spread)" : ""}]
+    lappend report [format "%-28s %9d %10.3f  %s%s" $stage $endpoints $low $at $note]
 }
-set ranked [lsort -real -index 1 [lmap {stage entry} $worst { list $stage [lindex $entry 0] }]]
+set ranked {}
+dict for {stage entry} $worst {
+    if {$stage ni $storage} { lappend ranked [list $stage [lindex $entry 0]] }
+}
+set ranked [lsort -real -index 1 $ranked]
 lassign [lindex $ranked 0] lowest smallest
 lassign [lindex $ranked end] highest largest
 set spread [expr {$largest - $smallest}]
@@ -191,6 +200,6 @@ foreach entry [lsort -index 0 $outside] {
 lappend report ""
 
 set text [format "spread %.3f ns over %d stages (limit %.1f ns), from %.3f ns (%s) to %.3f ns (%s)" \
-    $spread [dict size $worst] $limit $smallest $lowest $largest $highest]
+    $spread [llength $ranked] $limit $smallest $lowest $largest $highest]
 if {$spread > $limit} { fail $text }
 finish "solver_stages: PASS: $text"
