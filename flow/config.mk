@@ -80,8 +80,8 @@ export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_SLOW_SCALE = 1.12
 export ECO_FAST_SCALE = 0.88
 
-# The ECO reads setup as sign-off does, and the router's timer reads the same parasitics about 0.2 ns more
-# pessimistically than sign-off's, so a small margin is kept here.
-export ECO_SETUP_MARGIN = 0.05
+# The ECO reads setup as sign-off does. The block's Liberty model takes no credit for the clock paths that launch
+# and capture share (0.12 to 0.15 ns on the worst paths), so its minimum period is met only with that much slack.
+export ECO_SETUP_MARGIN = 0.2
 export ECO_LIMIT_MARGIN = $(SLEW_MARGIN)
 export ECO_FILL_CELLS = $(FILL_CELLS)

@@ -47,11 +47,11 @@ set before [::read_corners]
 
 # insertion cap
 # Where routing has taken a register past the specification's cap of 2.7 ns, the delay cells at the root of the
-# register tree come out, the last first, until the latest register stands 20 ps under the cap. The memories' hold
-# margin that this takes is restored by hold repair below.
+# register tree come out, the last first, until the latest register stands 50 ps under the cap, since the ECO's
+# repair can add about 35 ps to it. The memories' hold margin that this takes is restored by hold repair below.
 set block [ord::get_db_block]
 set routed [::report_clock_arrivals "routed"]
-set excess [expr {[dict get $routed register_latest] - 2.68}]
+set excess [expr {[dict get $routed register_latest] - 2.65}]
 set bypassed {}
 if {$excess > 0} {
     source [file join [file dirname [info script]] fastroute.tcl]
