@@ -1,0 +1,67 @@
+Runs 4 and 5: the ECO on sign-off's parasitics
+===============================================
+
+Run 3 met setup by +0.343 ns on the flow's extraction and missed it by 0.168 ns at sign-off, on 27 endpoints. A margin of 0.3 ns had not covered the difference, so the two extractions were compared on run 3's final database before any further repair.
+
+Cause
+-----
+
+The router's timer read the failing path from ``u_solver.g_lane[1].u_lane.tag_3[0]`` to ``acc_imag[1][4]`` on four sets of parasitics of the same layout, in one session each, at the slow corner:
+
+=====================================================  ==============  ===========  =========
+parasitics                                             load of         arrival at   worst
+                                                       load_slew40912  _119494_/Y   slack
+                                                       (pF)            (ns)         (ns)
+=====================================================  ==============  ===========  =========
+flow's extraction (cuts at 2 ohms, nominal rules)      --              --           +0.065
+cuts at the technology LEF's 20 to 22 ohms             0.372           7.327        -0.086
+cuts restored and rules scaled by 1.12                 0.415           7.686        -0.430
+sign-off's slow SPEF, read by the router's timer       0.417           7.675        -0.394
+=====================================================  ==============  ===========  =========
+
+Two differences account for it. The platform's RC script sets every cut layer to 2 ohms, while the kit's technology LEF, which sign-off extracts with, gives 22 ohms for contacts, 20 for Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2. Sign-off also writes its slow SPEF with a capacitance unit of 1.12 pF and its fast SPEF with 0.88 pF, so the slow corner is timed on 12% more capacitance than was extracted. With both taken into the flow's extraction, the router's timer reads the sign-off SPEF's loads to within 1%. The same timer reads that SPEF 0.23 ns more pessimistically than sign-off does on this path (-0.394 against -0.168 ns).
+
+Fix
+---
+
+The ECO stage (``flow/eco.tcl``) now restores the cut resistances from the technology LEF, writes copies of the rules with every capacitance scaled by 1.12 and by 0.88 (``flow/scale_rules.py``), repairs setup and limits on the first and checks hold at the fast corner on the second, repairing again there if needed. Its setup margin fell from 0.3 to 0.05 ns.
+
+Run 4
+-----
+
+Run 4 is run 3's flow with that ECO (flow 516c4df, RTL dff34d3). Synthesis, placement, the tree and routing came out bit for bit as in run 3 (the same hashes of ``3_place.odb``, ``4_cts.odb`` and ``5_route.odb``), so the ECO alone differs:
+
+==================================  =========  =========
+extracted routed design,            routed     after ECO
+scaled rules
+==================================  =========  =========
+setup slack, slow (ns)              -0.718     +0.081
+total negative setup slack (ns)     -333.5     0.000
+hold slack, fast (ns)               +0.061     +0.119
+hold slack, slow (ns)               +0.290     +0.332
+pins at or over a limit             6,935      0
+==================================  =========  =========
+
+Two rounds of repair took 104 seconds. Run 4 has 94,631 standard cells, 1,648,326 um2 of them, 65% of the core with the memories. The latest register's clock arrival rose from 2.639 to 2.673 ns in the ECO.
+
+The sign-off checks of timing then passed (``signoff run --only slack,electrical,clocks``)::
+
+    PASS  electrical   19 of 19 items passed, 422 s
+    FAIL  slack        39 of 40 items passed, 423 s
+            fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+    PASS  clocks       16 of 16 items passed, 742 s
+    figures: period_ns=7.512 setup_slack_ns=0.1053 hold_slack_ns=0.11051
+
+The only failure was the stale pending row for setup.
+
+The whole sign-off of run 4 (``make signoff``, started at 21:57 on flow 361e1e8's predecessor ee58b34, 35 minutes with ``-j 8``) ended with ``SIGNOFF PASS charente_ce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. KLayout's extra rule decks were left out, as in a release run of a block of over 10,000 cells (``[decks] extra_rules = false``), and its main deck found no violation. The figures went to ``runs/signoff.csv``::
+
+    PASS  lvs          11 of 11 items passed, 1799 s
+    PASS  drc          3 of 3 items passed, 1971 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  ir           2 of 2 items passed, 2042 s
+    figures: ... setup_slack_ns=0.1053 hold_slack_ns=0.11051 ... cell_area_um2=1.6483e+06 power_mw=60.526
+
+The project's own checks passed, except the solver's stage spread: 1.523 ns from the lane accumulators (-0.105 ns on the router's timer) to the reciprocal's rounding stage (1.418 ns), against 1.5 ns. The insertion delay read 2.700 ns at the latest register on the written slow parasitics, on the cap.
+
+Two findings on run 4 called for run 5. The hand-off Liberty view of the slow corner gives clk a minimum period of 7.534 ns, though the same session meets 7.512 ns with 0.096 ns of slack: the model takes no credit for the clock path that launch and capture share, 0.12 to 0.15 ns on the worst paths. A chip that checks the view's minimum period would flag the block. The ECO's setup margin was therefore raised to 0.2 ns, and its insertion guard lowered to 2.65 ns, since the ECO had added 34 ps to the latest register.
