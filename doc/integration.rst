@@ -14,7 +14,7 @@ clock     period       notes
 both      50 ns        scan shift
 ========  ===========  ====================================================================
 
-The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. On run 3 (``runs/final.rst``), on the sign-off command's slow parasitics, it is 2.234 to 2.662 ns at the flip-flops and 0.804 to 1.011 ns at the memories, whose clock pins are fed by an early branch of their own. The registers at the stream ports lie within 0.09 ns of the mean register arrival. The port budgets are counted from the mean clock arrival at the block's registers:
+The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. On run 5 (``runs/extraction.rst``), on the sign-off command's slow parasitics, it is 2.238 to 2.670 ns at the flip-flops and 0.805 to 1.011 ns at the memories, whose clock pins are fed by an early branch of their own. The registers at the stream ports lie within 0.10 ns of the mean register arrival (2.233 ns at the slow corner, 1.424 ns at the typical and 0.966 ns at the fast). The port budgets are counted from the mean clock arrival at the block's registers:
 
 ==============  ==========  ==========
 ports           input max   output max
@@ -70,7 +70,7 @@ Eight scan chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` on clk, ``scan_in[7]``
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into ``build/flow/views``. It reads the final database and GDS of the last layout run as they stand, and runs the layout first only where one of them is missing, so ``make gds views`` gives views of the current sources.
+``make views`` writes the views of the final layout into ``build/flow/views``, after building the layout through GDS where its sources have changed.
 
 ====================================  ==========================================================================
 file                                  contents
@@ -90,17 +90,17 @@ Each timing model is written in a session of its own, with only that corner's ce
 
 The parasitics are extracted with the technology LEF's cut resistances and with capacitance scaled by 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast, as sign-off reads the layout. The SDC is the functional mode as the timer reads it on the routed block. Its port budgets name a reference register near the mean clock arrival, so it serves flat timing of the block with its netlist and SPEF, while a chip uses the timing models.
 
-The views of the layout made with the flow of commit 516c4df give the figures below, at zero input slew and the least load of each table. The model's minimum period for clk at the slow corner is 0.022 ns over the clock period, although the timer meets the period with 0.096 ns of setup slack (a minimum period of 7.42 ns) in the same session. A chip that checks the model's minimum period therefore flags the block. On the slow parasitics of these views the insertion delay measured by ``scripts/insertion_delay.tcl`` is 0.808 to 1.008 ns at the memories and 2.234 to 2.700 ns at the flip-flops, with the 5% late derate.
+The views of run 5 (``runs/extraction.rst``) give the figures below, at zero input slew and the least load of each table. The model's minimum period is the timer's least period without credit for the clock path that launch and capture share, so it stands about 0.12 ns above the flat figure. Run 4, with 0.105 ns of setup slack, gave 7.534 ns at the slow corner and so failed a chip's check against 7.512 ns. Run 5 keeps 0.268 ns and gives 7.314 ns. On the slow parasitics of these views the insertion delay measured by ``scripts/insertion_delay.tcl`` is 0.808 to 1.003 ns at the memories and 2.240 to 2.672 ns at the flip-flops, with the 5% late derate.
 
 ===================================  ===========  ===========
 figure (ns)                          slow         fast
 ===================================  ===========  ===========
-clk tree, earliest to latest pin     0.696–2.484  0.322–1.099
-pclk tree, earliest to latest pin    0.817–0.848  0.397–0.412
-``est_valid`` clock-to-output        3.212        1.351
-``rx_valid`` setup                   0.370        0.052
-``rx_valid`` hold                    1.022        0.497
-clk minimum period                   7.534        3.194
+clk tree, earliest to latest pin     0.696–2.457  0.322–1.084
+pclk tree, earliest to latest pin    0.817–0.847  0.396–0.412
+``est_valid`` clock-to-output        3.192        1.342
+``rx_valid`` setup                   0.362        0.049
+``rx_valid`` hold                    1.031        0.500
+clk minimum period                   7.314        3.226
 ===================================  ===========  ===========
 
 ``flow/views_check.py`` holds the views against the final DEF: the abstract has the DEF's die and every port on its layer, each model has every port, setup and hold arcs on the stream inputs and clock-to-output arcs on the stream outputs, every fast figure of the clock tree, minimum period and clock-to-output is under nine tenths of the slow one, and both netlists hold the seven memories and no fill. The slow model's session also times the worst setup path on the written SPEF and again on a fresh extraction as the ECO makes it, and fails if the two differ by more than 1 ps. ``make test-views-check`` spoils one view at a time and expects the check to fail on each.

@@ -54,7 +54,7 @@ The sign-off checks of timing then passed (``signoff run --only slack,electrical
 
 The only failure was the stale pending row for setup.
 
-The whole sign-off of run 4 (``make signoff``, started at 21:57 on flow 361e1e8's predecessor ee58b34, 35 minutes with ``-j 8``) ended with ``SIGNOFF PASS charente_ce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. KLayout's extra rule decks were left out, as in a release run of a block of over 10,000 cells (``[decks] extra_rules = false``), and its main deck found no violation. The figures went to ``runs/signoff.csv``::
+The whole sign-off of run 4 (``make signoff`` at commit ee58b34, 35 minutes with ``-j 8``) ended with ``SIGNOFF PASS charente_ce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``. KLayout's extra rule decks were left out, as in a release run of a block of over 10,000 cells (``[decks] extra_rules = false``), and its main deck found no violation. The figures went to ``runs/signoff.csv``::
 
     PASS  lvs          11 of 11 items passed, 1799 s
     PASS  drc          3 of 3 items passed, 1971 s
@@ -65,3 +65,54 @@ The whole sign-off of run 4 (``make signoff``, started at 21:57 on flow 361e1e8'
 The project's own checks passed, except the solver's stage spread: 1.523 ns from the lane accumulators (-0.105 ns on the router's timer) to the reciprocal's rounding stage (1.418 ns), against 1.5 ns. The insertion delay read 2.700 ns at the latest register on the written slow parasitics, on the cap.
 
 Two findings on run 4 called for run 5. The hand-off Liberty view of the slow corner gives clk a minimum period of 7.534 ns, though the same session meets 7.512 ns with 0.096 ns of slack: the model takes no credit for the clock path that launch and capture share, 0.12 to 0.15 ns on the worst paths. A chip that checks the view's minimum period would flag the block. The ECO's setup margin was therefore raised to 0.2 ns, and its insertion guard lowered to 2.65 ns, since the ECO had added 34 ps to the latest register.
+
+Run 5
+-----
+
+Run 5 is run 4 with the ECO's setup margin at 0.2 ns and its insertion guard at 2.65 ns (flow 361e1e8). The flow was run from the floorplan on, and again gave run 3's routed database. The guard did not act, since the routed design's latest register stood at 2.639 ns.
+
+==================================  =========  =========  =========
+extracted routed design,            routed     run 4      run 5
+scaled rules                                   after ECO  after ECO
+==================================  =========  =========  =========
+setup slack, slow (ns)              -0.718     +0.081     +0.213
+hold slack, fast (ns)               +0.061     +0.119     +0.120
+hold slack, slow (ns)               +0.290     +0.332     +0.333
+latest register clock (ns)          2.639      2.673      2.644
+standard cells                      --         94,631     94,626
+==================================  =========  =========  =========
+
+The whole sign-off of run 5 (``make signoff``, 40 minutes with ``-j 8``) passed::
+
+    PASS  slack        39 of 39 items passed, 511 s
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+    PASS  lvs          11 of 11 items passed
+            top/charente_ce compared 399053 instances, 95064 nets and 247 ports
+    PASS  ir           2 of 2 items passed, 2461 s
+    figures: ... setup_slack_ns=0.26762 hold_slack_ns=0.11041 ... cell_area_um2=1.6487e+06 power_mw=60.533
+    SIGNOFF PASS charente_ce: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and so did the project's own checks::
+
+    insertion_delay        insertion_delay: PASS
+    utilization            utilization_pct 65.12
+    check_floorplan        129 passed, 0 failed
+    scan_flush             scan flush: PASS 8 of 8 chains shift, 13288 scan flip-flops, 3832 edges a clock
+    register_copies        register_copies: PASS: 106 bits of step, op_early, op, b_operand, shift copied in 2 lanes,
+                           at most 123 loads before and 66 after
+    solver_stages          solver_stages: PASS: spread 1.408 ns over 10 stages (limit 1.5 ns), from 0.010 ns
+                           (lane accumulators) to 1.419 ns (reciprocal rounding)
+
+Sign-off's slack tables of run 5:
+
+==========================  =========  =========  =========
+slack (ns)                  slow       typical    fast
+==========================  =========  =========  =========
+setup, func                 +0.268     +1.677     +2.412
+hold, func                  +0.338     +0.195     +0.110
+hold, shift                 +0.338     +0.195     +0.110
+==========================  =========  =========  =========
+
+The worst setup path is again the accumulator control of MAC lane 1 (``tag_3[0]`` to ``acc_real[1][15]``), and the worst hold path the received-spectrum input ``rx_data[42]`` at the fast corner. The insertion delay on sign-off's slow parasitics is 0.805 to 2.670 ns, the clk port registers lie within 0.097 ns of the mean arrival, and the static drop is 0.073% on VDD and 0.123% on VSS. The slow Liberty view's minimum period for clk is 7.314 ns.
