@@ -29,18 +29,24 @@ Coverage of the RTL by all runs is 99.0% of lines and 98.6% of branches. Mutants
 Own checks
 ----------
 
-=====================  =======================================================================  ===========================================
-check                  what it does                                                             seen failing on
-=====================  =======================================================================  ===========================================
-``make scan-flush``    shifts a pattern through all eight chains of the routed netlist and       two scan inputs swapped between chains 2 and 5
-                       checks each after exactly its stitched length
-``make xcheck``        four-state simulation of the RTL through both resets; every control      an ``est_valid`` flip-flop without reset
-                       output must be 0 or 1
-``insertion_delay``    clk insertion to every flip-flop and macro clock pin, slow corner        a layout over the cap
-``check_floorplan``    outline, utilization, keep-outs, pin sides, macro places and             ``rx_valid`` moved to the north edge
-                       orientation, chains, routing layers
-``solver-table-check`` the solver's schedule table against its generator                        one table entry changed
-=====================  =======================================================================  ===========================================
+========================  =======================================================================  ===========================================
+check                     what it does                                                             seen failing on
+========================  =======================================================================  ===========================================
+``make scan-flush``       shifts a pattern through all eight chains of the routed netlist and      two scan inputs swapped between chains 2 and 5
+                          checks each after exactly its stitched length
+``make xcheck``           four-state simulation of the RTL through both resets; every control      an ``est_valid`` flip-flop without reset
+                          output must be 0 or 1
+``insertion_delay``       clk insertion to every flip-flop and macro clock pin, slow corner        a layout over the cap
+``check_floorplan``       outline, utilization, keep-outs, pin sides, macro places and             ``rx_valid`` moved to the north edge
+                          orientation, chains, routing layers
+``solver-table-check``    the solver's schedule table against its generator                        one table entry changed
+``register_copies``       the lanes' register copies and their loads on the placed layout          lane 1's step and select registers merged
+                          (``doc/timing.rst``)                                                     into lane 0, a missing database
+``solver_stages``         spread of the solver stages' worst setup slacks on the routed layout     a missing or foreign SPEF, a stage renamed,
+                          (``doc/timing.rst``)                                                     a 2 ns bound on the reciprocal's rounding
+``views_check``           the hand-off views against the final DEF (``doc/integration.rst``)       a port or arc removed, the slow model copied
+                                                                                                   as the fast one, a memory missing
+========================  =======================================================================  ===========================================
 
 Known gaps
 ----------
