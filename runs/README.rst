@@ -14,9 +14,10 @@ t1     65e2d2e  fe39f65  ECO        +0.086    0.00     +0.129    2,072 on 1,638 
 3      fc9a069  efdc352  GDS        +0.343    0.00     +0.128    2,957 on 2,248          0      2.082        2.467
 4      dff34d3  516c4df  GDS        +0.081    0.00     +0.119    2,957 on 2,248          0      2.088        2.673
 5      dff34d3  361e1e8  GDS        +0.213    0.00     +0.120    2,957 on 2,248          0      2.089        2.644
+6      6e589c5  6e589c5  GDS        +0.213    0.00     +0.120    2,957 on 2,248          0      2.089        2.644
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
-Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout.
+Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.
 
 Placed timing of run 2, at the slow corner with ideal clocks and wires estimated from placement, before any repair (the flow repairs setup only after the tree): WNS -0.548 ns, TNS -2.144 ns on 14 endpoints, all in the operand selection of the MAC lanes (``build/flow/reports/place_timing.txt``). The repair after the tree and at global route took the same paths to +0.018 ns at detailed route.
 
