@@ -120,4 +120,4 @@ The worst setup path is again the accumulator control of MAC lane 1 (``tag_3[0]`
 Run 6: from a clean checkout
 ----------------------------
 
-``make signoff views`` in a fresh clone of commit 6e589c5, with an empty build folder and no earlier stage to reuse, rebuilt the block from synthesis (75,684 cells) to GDS in 17 minutes with 8 threads. Its ``3_place.odb`` and ``5_route.odb`` have the hashes of runs 3 to 5, its ECO report is run 5's line for line, and its final DEF is byte for byte run 5's. The GDS differs only in the date of its header. The whole sign-off gave ``SIGNOFF PASS charente_ce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, with the lock comparison not applicable in a clone outside the project's folder, and the same figures as run 5. Every own check passed with run 5's figures, and the views check passed on views equal in size to run 5's.
+``make signoff views`` in a fresh clone of commit 6e589c5, with an empty build folder and no earlier stage to reuse, rebuilt the block from synthesis (75,684 cells) to GDS in 14 minutes with 8 threads, while another sign-off run shared the machine. Its ``3_place.odb`` and ``5_route.odb`` have the hashes of runs 3 to 5, its ECO report is run 5's line for line, and its final DEF is byte for byte run 5's. The GDS differs only in the date of its header. The whole sign-off gave ``SIGNOFF PASS charente_ce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, with the lock comparison not applicable in a clone outside the project's folder, and the same figures as run 5. Every own check passed with run 5's figures, and the views check passed on views equal in size to run 5's.
