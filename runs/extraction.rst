@@ -121,3 +121,16 @@ Run 6: from a clean checkout
 ----------------------------
 
 ``make signoff views`` in a fresh clone of commit 6e589c5, with an empty build folder and no earlier stage to reuse, rebuilt the block from synthesis (75,684 cells) to GDS in 14 minutes with 8 threads, while another sign-off run shared the machine. Its ``3_place.odb`` and ``5_route.odb`` have the hashes of runs 3 to 5, its ECO report is run 5's line for line, and its final DEF is byte for byte run 5's. The GDS differs only in the date of its header. The whole sign-off gave ``SIGNOFF PASS charente_ce: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``, with the lock comparison not applicable in a clone outside the project's folder, and the same figures as run 5. Every own check passed with run 5's figures, and the views check passed on views equal in size to run 5's.
+
+From ``report.json`` of run 5's whole sign-off::
+
+    "verdict": "PASS", "release": false, "not_run": []
+    "lines_percent": 99.04, "branches_percent": 98.63, "mutants_percent": 86.67, "control_mutants_percent": 75.0
+    "synth_cells": 75677, "logic_cells": 70457, "registers": 13288, "placed_cells": 94626
+    "cell_area_um2": 1648723.5, "macro_area_um2": 439975.7, "utilisation_pct": 65.12
+    "wire_length_um": 7246748.2, "vias": 832309, "router_violations": 0, "power_mw": 60.53
+    slack  setup/func/slow_1p08V_125C     pass  0.26762 ns (at least 0)
+    slack  recovery/func/slow_1p08V_125C  pass  2.0623 ns (at least 0)
+    ir     drop/VDD                       pass  0.072917 % (at most 3), 0.875 mV at clk_memory_5_0
+    ir     drop/VSS                       pass  0.12283 % (at most 3), 1.47 mV at clkbuf_leaf_499_clk
+    drc    deck                           pass  ran 590 KLayout rules
