@@ -67,6 +67,33 @@ working register file      1588       0.186 ns (storage)
 
 The spread is 1.408 ns, from lane 1's accumulators to the reciprocal's rounding stage, so the check passes on run 5. It failed on run 4 (1.523 ns, accumulators at -0.105 ns) and on run 3 (1.807 ns over these stages, 2.674 ns with the reciprocal store counted), whose ECOs kept less setup margin. With the reciprocal store counted, run 5 would read 2.306 ns. Its worst endpoint is the column counter, a three-bit count whose paths are short by nature. Note that the router's timer reads the same parasitics more pessimistically than the sign-off command, by 0.26 ns at the accumulators on run 5 (0.010 against 0.268 ns).
 
+Repair margins
+--------------
+
+The layout is repaired on the router's own parasitics, and sign-off extracts the layout afresh. The margins below cover the difference between the two and the needs of the hand-off views. The figures behind them are in ``runs/signoff_1.rst``, ``runs/final.rst`` and ``runs/extraction.rst``.
+
+==========================  ===========  ==========================================================================
+margin                      value        reason
+==========================  ===========  ==========================================================================
+setup, placement to route   0.3 ns       run 1 met setup by 0.19 ns on the flow's nominal extraction and missed it
+                                         by 0.38 ns at sign-off, before the ECO read sign-off's parasitics
+slew and capacitance        15%          of each library limit; run 1 broke slew by 7% and load by 2% at sign-off
+ECO slew limit              0.75 ns      beyond the library's tables the two timers part by up to 0.8 ns on one gate
+                                         (run 2)
+ECO parasitics              cuts from    sign-off extracts with the technology LEF's cut resistances and times the
+                            the LEF,     slow corner on 1.12 times the capacitance, the fast one on 0.88 times
+                            C x 1.12
+                            and x 0.88
+ECO setup                   0.2 ns       the Liberty view's minimum period takes no credit for the clock path that
+                                         launch and capture share, 0.12 to 0.15 ns on the worst paths (run 4)
+hold, every stage           0.1 ns       the memories' hold requirement of 1.02 to 1.38 ns at the slow corner leaves
+                                         little after the memory branch's lead
+insertion guard             2.65 ns      50 ps under the cap of 2.7 ns, since the ECO's repair raised the latest
+                                         register by 34 ps on run 4
+==========================  ===========  ==========================================================================
+
+With these margins run 5 met setup at sign-off by 0.268 ns and hold by 0.110 ns, and its slow view's minimum period is 7.314 ns.
+
 Checks
 ------
 
