@@ -134,3 +134,23 @@ From ``report.json`` of run 5's whole sign-off::
     ir     drop/VDD                       pass  0.072917 % (at most 3), 0.875 mV at clk_memory_5_0
     ir     drop/VSS                       pass  0.12283 % (at most 3), 1.47 mV at clkbuf_leaf_499_clk
     drc    deck                           pass  ran 590 KLayout rules
+
+KLayout's extra rule decks on run 5
+-----------------------------------
+
+The whole runs leave KLayout's extra rule decks out (``[decks] extra_rules = false``), as a release run of a block of over 10,000 cells does. They were run once on run 5's GDS by the sign-off command's own drc check, from a copy of the configuration with ``extra_rules = true`` and ``patience = 6`` kept outside the repository (``signoff run --only drc -j 6``, from 23:30). Each extra deck runs on one core:
+
+=============  ==============================  ===========  ==========
+deck           rules                           time (min)   markers
+=============  ==============================  ===========  ==========
+main           front and back end              66           0
+wells          well checks                     41           0
+extra 1        latch-up (one LU rule)          24           0
+extra 2        latch-up (one LU rule)          44           0
+extra 3        latch-up (one LU rule)          40           0
+extra 4        latch-up (LU)                   186          0
+extra 5        slots (Slt), metal fill         24           0
+extra 0        front-end device rules          over 200     not finished
+=============  ==============================  ===========  ==========
+
+Extra deck 0 (wells, implants, gates, contacts, devices and seal ring rules) had not finished after 200 minutes on one core and was stopped at 03:00 so that the work could land, so the run gave no verdict. Every deck that finished found no marker.
