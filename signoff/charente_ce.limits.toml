@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 standard cells planned; the size check allows 1.5 times this ceiling
-cells = 64000
+# The estimate of about 32,000 standard cells was corrected after the first synthesis at the smallest lane count to
+# about 76,000, most of them the window sums, register files and multipliers. The ceiling is twice that, and the
+# size check allows 1.5 times the ceiling.
+cells = 152000
 
 [limits]
 ir_drop_pct = 3.0
@@ -112,3 +114,9 @@ max = 0
 [[goal]]
 figure = "bench_max_profile_latency"
 max = 6
+
+# outline at RTL freeze: 53% starting utilization of the synthesized standard cells and the macros, 3:2
+# (core 2,192.64 by 1,462.86 um, die 2,208.00 by 1,477.98 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3264000
