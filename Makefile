@@ -168,7 +168,7 @@ $(FINAL_DEF): $(RESULTS)/6_final.odb ;
 signoff: gds
 	mkdir -p $(CHECKS)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(CHECKS)/insertion_delay.txt \
 	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --result $(CHECKS)/utilization.txt \
@@ -263,6 +263,9 @@ equivalence: $(CI_OUT)/$(DESIGN).global_place.v
 # with its checks, the proof of its netlist, the constraints on the placed layout, and the floorplan targets
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
+# the record check compares the run's main figures with runs/signoff.csv; SIGNOFF_RECORD=--record renews the file
+# after a change whose reason a run record gives
+SIGNOFF_RECORD ?=
 
 # the floorplan targets are held on the legalized placement, since global placement may still
 # leave cells in the macros' halos
