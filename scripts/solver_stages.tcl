@@ -33,7 +33,7 @@ set limit 1.5
 # pipeline stages of the solver by instance name; an endpoint is the D pin of a flip-flop or the GATE pin of a
 # clock gate
 set stages {
-    "sequencer step and select"  {^u_solver\.(g_lane\[\d+\]\.(step|op_early|op)|control_step|output_select)\[}
+    "sequencer"                  {^u_solver\.(g_lane\[\d+\]\.(step|op_early|op)|control_step|output_select|recip_column)\[}
     "operand registers"          {^u_solver\.g_lane\[\d+\]\.(a_operand|b_operand|scale|shift|issue|kind|flags|tag)(\[|\$)}
     "lane products"              {^u_solver\.g_lane\[\d+\]\.u_lane\.(product_[a-z]+|[a-z_]+_1)(\[|\$)}
     "lane sums and rounding"     {^u_solver\.g_lane\[\d+\]\.u_lane\.[a-z_]+_2(\[|\$)}
@@ -43,7 +43,7 @@ set stages {
     "reciprocal error"           {^u_solver\.u_recip\.[a-z_]+_2(\[|\$)}
     "reciprocal product"         {^u_solver\.u_recip\.[a-z_]+_3(\[|\$)}
     "reciprocal rounding"        {^u_solver\.u_recip\.(out_mantissa|out_shift|valid_pipe)\[}
-    "reciprocal store"           {^u_solver\.(g_ym\[\d+\]\.(stored_mantissa\[|stored_shift\[|u_gate\.)|recip_column\[)}
+    "reciprocal store"           {^u_solver\.g_ym\[\d+\]\.(stored_mantissa\[|stored_shift\[|u_gate\.)}
     "working register file"      {^u_solver\.g_entry\[\d+\]\.(working_value\[|u_working_gate\.)}
 }
 
@@ -180,15 +180,24 @@ foreach {stage pattern} $stages {
     lappend report [format "%-28s %9d %10.3f  %s%s" $stage $endpoints $low $at $note]
 }
 set ranked {}
+set groups {}
 dict for {stage entry} $worst {
+    lappend groups [list $stage [lindex $entry 0]]
     if {$stage ni $storage} { lappend ranked [list $stage [lindex $entry 0]] }
 }
 set ranked [lsort -real -index 1 $ranked]
 lassign [lindex $ranked 0] lowest smallest
 lassign [lindex $ranked end] highest largest
 set spread [expr {$largest - $smallest}]
+set groups [lsort -real -index 1 $groups]
+lassign [lindex $groups 0] group_lowest group_smallest
+lassign [lindex $groups end] group_highest group_largest
+set group_spread [expr {$group_largest - $group_smallest}]
 lappend report ""
-lappend report [format "spread %.3f ns, from %.3f to %.3f ns, limit %.1f ns" $spread $smallest $largest $limit]
+lappend report [format "spread %.3f ns over the %d stages, from %.3f to %.3f ns, limit %.1f ns" \
+    $spread [llength $ranked] $smallest $largest $limit]
+lappend report [format "spread %.3f ns over all %d groups with the storage, from %.3f ns (%s) to %.3f ns (%s), not judged" \
+    $group_spread [llength $groups] $group_smallest $group_lowest $group_largest $group_highest]
 lappend report ""
 lappend report "solver registers in no stage, not in the spread"
 lappend report [format "%-40s %9s %10s" register bits "slack (ns)"]
