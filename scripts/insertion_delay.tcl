@@ -15,11 +15,20 @@ if {[info exists ::env(RESULT)]} { set result $::env(RESULT) }
 set sdc constraints/func.sdc
 if {[info exists ::env(SDC)]} { set sdc $::env(SDC) }
 
-# slow corner views
+# the corner's views, the slow corner unless CORNER names another; the cap holds at every corner
+set corners {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} { set corner $::env(CORNER) }
+if {![dict exists $corners $corner]} { fail "unknown corner $corner (slow, typ or fast)" }
+lassign [dict get $corners $corner] cell_library macro_corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib }
+read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
+foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib }
 
 if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
     read_db [input ODB]
@@ -93,7 +102,7 @@ set sinks [lsort -real -index 0 $sinks]
 lassign [lindex $sinks 0] minimum first
 lassign [lindex $sinks end] maximum last
 
-puts [format "clk insertion delay, late at the slow corner, to %d flip-flop and %d macro clock pins" $flops $rams]
+puts [format "clk insertion delay, late at the %s corner, to %d flip-flop and %d macro clock pins" $corner $flops $rams]
 puts [format "  minimum %.3f ns at %s" $minimum $first]
 puts [format "  maximum %.3f ns at %s" $maximum $last]
 dict for {kind delays} $kinds {
