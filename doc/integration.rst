@@ -14,7 +14,17 @@ clock     period       notes
 both      50 ns        scan shift
 ========  ===========  ====================================================================
 
-The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. On run 5 (``runs/extraction.rst``), on the sign-off command's slow parasitics, it is 2.238 to 2.670 ns at the flip-flops and 0.805 to 1.011 ns at the memories, whose clock pins are fed by an early branch of their own. The registers at the stream ports lie within 0.10 ns of the mean register arrival (2.233 ns at the slow corner, 1.424 ns at the typical and 0.966 ns at the fast). The port budgets are counted from the mean clock arrival at the block's registers:
+The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. The memories' clock pins are fed by an early branch of their own, and the register tree starts with 0.435 ns of delay cells at its root, which set the memories' lead over the registers. On run 5 (``runs/extraction.rst``), measured by ``scripts/insertion_delay.tcl`` on the sign-off command's parasitics of each corner with the 5% late derate:
+
+=======  ===============  ==============  =====================  =========================
+corner   flip-flops       memories        stream-port registers  margin to 2.7 ns
+=======  ===============  ==============  =====================  =========================
+slow     2.238–2.670 ns   0.805–1.011 ns  mean 2.233 ns          0.030 ns
+typical  1.431–1.722 ns   0.522–0.664 ns  mean 1.424 ns          0.978 ns
+fast     0.978–1.181 ns   0.368–0.470 ns  mean 0.966 ns          1.519 ns
+=======  ===============  ==============  =====================  =========================
+
+The figure to balance the neighbours against is the mean arrival at the stream-port registers of the corner, which the port budgets count from. Every one of the 205 registers at the stream ports lies within 0.10 ns of it at the slow corner and within 0.07 ns at the others (sign-off's port skew). The cap is met with 30 ps to spare at the slow corner, and the latest pin is a register of the solver's working register file, not a port register. A later layout that needs more room takes it from the root delay cells, at the cost of the memories' hold margin. The port budgets are counted from the mean clock arrival at the block's registers:
 
 ==============  ==========  ==========
 ports           input max   output max
@@ -59,6 +69,23 @@ Power and physical
 ------------------
 
 The block's supply pins are its vertical TopMetal1 stripes, one of each net every 151.2 um, named VDD and VSS. The chip's horizontal TopMetal2 stripes are expected over them at a pitch of 151.2 um per net, and the block's IR-drop figure is computed with feed points at those crossings. The block's static drop is held within 3% of the supply on each net. In a hierarchy the drop of the chip's grid adds to the block's, so the chip must budget its own share. TopMetal2 is free over the block. Signals route on Metal1 to Metal5.
+
+The sign-off command's power analysis of run 5 takes the activity of the testbench run ``test=workload`` over its whole length (0 to 725,077 ns, back-to-back slots at eight cells from 218,941 ns on, after the profile sweep and the midamble load) at the typical corner (1.20 V, 25 C). Activity comes from a simulation without cell delays, so glitch power is left out.
+
+=====================  ========
+part                   power
+=====================  ========
+total                  60.53 mW
+internal               43.02 mW
+switching              17.49 mW
+leakage                0.02 mW
+clock network          14.80 mW
+registers              33.55 mW
+combinational logic    12.14 mW
+memories               0.04 mW
+=====================  ========
+
+Internal, switching and leakage power add up to the total, and so do the clock network, registers, combinational logic and memories.
 
 Pins are placed by interface: ``rx_`` on the west edge below the received-spectrum memory, ``est_`` on the east edge above the profile memories and ``prof_`` below them, and APB, clocks, resets and test on the north edge.
 

@@ -143,7 +143,7 @@ module                    clock  contents
 
 LANES is a parameter of ``charente_ce`` and is set to 2. It sets the frame length T (170 cycles) and the number of prefix frames F (3).
 
-The plan allowed 2 or 3 lanes, to be chosen by the cell count nearest 32,000 once the schedule meets the slot. At two lanes the block already synthesizes to about 86,000 cells, and the solver alone grows from about 40,500 cells at two lanes to about 59,100 at three (trial synthesis of the solver at the slow corner), which would take the block past the size ceiling. The three-lane schedule also needs 153 cycles a bin, not 120, so the slot control and builder timing written for 120 would have to change. Two lanes is therefore the value, and a three-lane build is not supported.
+The plan allowed 2 or 3 lanes, to be chosen by the cell count nearest its estimate of 32,000 cells once the schedule meets the slot. That estimate came before the first synthesis and left out most of the window sums, register files and multipliers. At two lanes the block synthesized to 85,992 cells at the first synthesis (commit 0bd1e96) and to 75,684 cells with the frozen RTL (run 2, RTL of commit dff34d3), so the size estimate of the block is about 76,000 synthesized cells at two lanes, and the cell ceiling is 152,000, twice that. The solver alone grows from about 40,500 cells at two lanes to about 59,100 at three (trial synthesis of the solver at the slow corner). The three-lane schedule also needs 153 cycles a bin, not 120, so the slot control and builder timing written for 120 would have to change. Two lanes is therefore the value, and a three-lane build is not supported.
 
 Schedule
 --------

@@ -30,7 +30,7 @@ Stage slacks
 =========================  =================================================================
 stage                      registers
 =========================  =================================================================
-sequencer step and select  ``step``, ``op_early`` and ``op`` of each lane, ``control_step``, ``output_select``
+sequencer                  ``step``, ``op_early`` and ``op`` of each lane, ``control_step``, ``output_select``, the column counter ``recip_column``
 operand registers          ``a_operand``, ``b_operand``, ``scale``, ``shift`` and the op fields of each lane
 lane products              the four partial products and stage 1 of each MAC lane
 lane sums and rounding     stage 2 of each MAC lane (``value_*_2``, ``scale_2``)
@@ -51,7 +51,7 @@ Run 5, final DEF and sign-off's slow SPEF (``runs/extraction.rst``):
 =========================  =========  ===========
 stage                      endpoints  worst slack
 =========================  =========  ===========
-sequencer step and select  153        0.863 ns
+sequencer                  156        0.863 ns
 operand registers          194        0.138 ns
 lane products              322        0.034 ns
 lane sums and rounding     178        0.401 ns
@@ -61,11 +61,11 @@ reciprocal seed            33         0.308 ns
 reciprocal error           38         0.505 ns
 reciprocal product         53         0.374 ns
 reciprocal rounding        24         1.419 ns
-reciprocal store           171        2.316 ns (storage)
+reciprocal store           168        4.400 ns (storage)
 working register file      1588       0.186 ns (storage)
 =========================  =========  ===========
 
-The spread is 1.408 ns, from lane 1's accumulators to the reciprocal's rounding stage, so the check passes on run 5. It failed on run 4 (1.523 ns, accumulators at -0.105 ns) and on run 3 (1.807 ns over these stages, 2.674 ns with the reciprocal store counted), whose ECOs kept less setup margin. With the reciprocal store counted, run 5 would read 2.306 ns. Its worst endpoint is the column counter, a three-bit count whose paths are short by nature. Note that the router's timer reads the same parasitics more pessimistically than the sign-off command, by 0.26 ns at the accumulators on run 5 (0.010 against 0.268 ns).
+The spread over the ten stages is 1.408 ns, from lane 1's accumulators to the reciprocal's rounding stage, so the check passes on run 5. It failed on run 4 (1.523 ns, accumulators at -0.105 ns) and on run 3 (1.807 ns), whose ECOs kept less setup margin. The report also gives the spread over all twelve groups with the two register files counted, which is not judged. It is 4.390 ns on run 5, up to the reciprocal store's 4.400 ns, a write of the rounded reciprocal into one column's register with no logic between. Until the column counter joined the sequencer, where it belongs as the count of the column in progress, it was counted with the store, and the spread over all groups read 2.306 ns (its worst path at 2.316 ns). The store's write paths are short by nature, and their slack says nothing about the balance of the chain that the schedule counts, so the judged spread leaves the register files out. The working register file's worst write path (0.186 ns) lies within the range of the ten stages and would not move the spread. Note that the router's timer reads the same parasitics more pessimistically than the sign-off command, by 0.26 ns at the accumulators on run 5 (0.010 against 0.268 ns).
 
 Repair margins
 --------------
