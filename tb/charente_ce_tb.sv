@@ -7,6 +7,7 @@ module charente_ce_tb;
     localparam int MAX_RETURNS = 2304;
     localparam int WATCHDOG_CYCLES = 400000;
     localparam int APB_TIMEOUT = 2000;
+    localparam int RESET_POINTS = 81;
 
     localparam logic [12:0] CTRL = 13'h000;
     localparam logic [12:0] STATUS = 13'h004;
@@ -988,6 +989,41 @@ module charente_ce_tb;
             wait_clk(100);
             apb_expect(CTRL, 0);
         end
+
+        // The core reset falls at points 2.5 ns apart across one access, so that some point lands in every
+        // pclk cycle of it. Whatever the point, the outcome reported must be the one that took place: a CTRL
+        // read reported good returns the value written before the reset, and a midamble write refused for the
+        // enable ends with pslverr and leaves the word unchanged. The STATUS read puts a different word on
+        // prdata ahead of each CTRL read.
+        for (int point = 0; point < RESET_POINTS; point++) begin
+            set_ctrl(1'b1, 6, 5);
+            apb_read(STATUS, data);
+            access_cut(1'b0, CTRL, 32'h0, 2.5 * point, data, ctrl_error);
+            if (!ctrl_error && data !== ctrl_value(1'b1, 6, 5))
+                fail($sformatf("CTRL read with a core reset %0.1f ns after its setup: %08h without pslverr",
+                               2.5 * point, data));
+            set_ctrl(1'b1, 6, 5);
+            access_cut(1'b1, mid_address(4, 33), ~mid_mem[4 * 128 + 33], 2.5 * point, ignored, midamble_error);
+            if (!midamble_error)
+                fail($sformatf("refused midamble write with a core reset %0.1f ns after its setup ended without pslverr",
+                               2.5 * point));
+        end
+        wait_profile_ready();
+        apb_expect(mid_address(4, 33), mid_mem[4 * 128 + 33]);
+    endtask
+
+    // an access with a core reset falling `offset` after its setup cycle begins, then the wait for the core
+    task automatic access_cut(bit write, logic [12:0] address, logic [31:0] wdata, real offset,
+                              output logic [31:0] rdata, output bit error);
+        fork
+            apb(write, address, wdata, rdata, error);
+            begin
+                wait (psel);
+                #(offset);
+                pulse_core_reset(4);
+            end
+        join
+        wait_status(32'h1, 32'h0);
     endtask
 
     task automatic run_apb_reset();
