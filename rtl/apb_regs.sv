@@ -344,7 +344,6 @@ module apb_regs (
             acknowledge_q <= 1'b0;
             mapb_en <= 1'b0;
             read_wait_q <= 2'd0;
-            response_error_q <= 1'b0;
         end else begin
             request_seen_q <= request_sync;
             mapb_en <= 1'b0;
@@ -356,15 +355,10 @@ module apb_regs (
                 end
 
                 C_EXECUTE: begin
-                    if (!core_window) begin
+                    if (!core_window || !midamble_allowed) begin
                         core_state <= C_ACKNOWLEDGE;
-                        response_error_q <= register_error;
-                    end else if (!midamble_allowed) begin
-                        core_state <= C_ACKNOWLEDGE;
-                        response_error_q <= 1'b1;
                     end else begin
                         mapb_en <= 1'b1;
-                        response_error_q <= 1'b0;
                         if (core_write_q) begin
                             core_state <= C_ACKNOWLEDGE;
                         end else begin
@@ -390,12 +384,16 @@ module apb_regs (
         end
     end
 
-    // request capture and read data, no reset
+    // The response has no reset, so that a core reset between the acknowledge and the APB side's confirmation
+    // cannot turn a refused access into a good one.
     always_ff @(posedge clk) begin
         if (core_start) begin
             core_addr_q <= hold_addr_q;
             core_wdata_q <= hold_wdata_q;
             core_write_q <= hold_write_q;
+        end
+        if (core_state == C_EXECUTE) begin
+            response_error_q <= core_window ? !midamble_allowed : register_error;
         end
         if (core_state == C_EXECUTE && !core_window) begin
             response_data_q <= register_data;
