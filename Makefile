@@ -80,6 +80,13 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
+# the floorplan as global placement starts, after the scan swap, for the floorplan check's utilization
+FLOORPLAN_DEF := $(FLOORPLAN_OUT)/$(DESIGN).def
+
+$(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
+	DATABASE=$< DEF_FILE=$@ $(ROUTER_RUN) flow/write_def.tcl > $(FLOORPLAN_OUT)/def.log 2>&1 \
+	    || { tail -20 $(FLOORPLAN_OUT)/def.log; exit 1; }
+
 # global placement, with the scan chains stitched after a first placement
 $(STAMPS)/globalplace: $(RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/first_place.tcl flow/scan_stitch.tcl)
@@ -165,12 +172,19 @@ FINAL_DEF := $(RESULTS)/6_final.def
 # the final report writes the DEF beside the database
 $(FINAL_DEF): $(RESULTS)/6_final.odb ;
 
-signoff: gds
+signoff: gds $(FLOORPLAN_DEF)
 	mkdir -p $(CHECKS)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(CHECKS)/insertion_delay.txt \
 	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
+	for pair in typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; \
+	    CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef \
+	        RESULT=$(CHECKS)/insertion_delay_$$corner.txt \
+	        $(ROUTER_RUN) scripts/insertion_delay.tcl > $(CHECKS)/insertion_delay_$$corner.log 2>&1 \
+	        || failed="$$failed insertion_delay_$$corner"; \
+	done; \
 	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --result $(CHECKS)/utilization.txt \
 	    > $(CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
 	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DEF) $(CHECK_ARGUMENTS) \
@@ -197,7 +211,7 @@ signoff: gds
 	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages \
 	    > $(CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
-	for check in signoff insertion_delay utilization check_floorplan test_check_floorplan ir_feed_points \
+	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
 	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies solver_stages \
 	        test_solver_stages; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
@@ -222,19 +236,20 @@ test-solver-stages: $(FINAL_DEF)
 	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages
 
 # the insertion delay is read on sign-off's own parasitics of the slow corner
-SIGNOFF_SLOW_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SLOW_SPEF := $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
 
 # floorplan and scan targets held against the placed layout
-CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(SYNTH_OUT)/cell_usage.txt \
+CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(SYNTH_OUT)/cell_usage.txt --floorplan-def $(FLOORPLAN_DEF) \
     $(addprefix --lef ,$(CHECK_LEFS)) --synchronizers $(SYNTH_OUT)/synchronizers.txt
 
-check-floorplan: $(PLACE_OUT)/$(DESIGN).def
+check-floorplan: $(PLACE_OUT)/$(DESIGN).def $(FLOORPLAN_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $< $(CHECK_ARGUMENTS)
 
 CHECK_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
     $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-test-check-floorplan: $(PLACE_OUT)/$(DESIGN).def
+test-check-floorplan: $(PLACE_OUT)/$(DESIGN).def $(FLOORPLAN_DEF)
 	scripts/test_check_floorplan.sh $< $(CHECK_ARGUMENTS)
 
 # the CI subset: synthesis to global placement, with its checks and the placed DEF

@@ -176,17 +176,31 @@ def overlap(first, second):
         and second[1] < first[3] - 1e-6
 
 
+def cell_area(design, masters, path):
+    area = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            sys.exit(f"check_floorplan: no LEF for {component['master']} in {path}")
+        if not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            area += master["size"][0] * master["size"][1]
+    if area == 0.0:
+        sys.exit(f"check_floorplan: no cells in {path}")
+    return area
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--cell-usage", required=True, help="synthesis cell usage, for the starting utilization")
+    parser.add_argument("--floorplan-def", required=True, help="the floorplan after the scan swap, as global placement starts")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--synchronizers", required=True)
     parser.add_argument("--flow-dir", default="flow")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.config, args.cell_usage, args.synchronizers, *args.lef]:
+    for path in [args.def_file, args.floorplan_def, args.config, args.cell_usage, args.synchronizers, *args.lef]:
         if not Path(path).is_file():
             sys.exit(f"check_floorplan: missing input {path}")
 
@@ -216,12 +230,10 @@ def main():
         sys.exit(f"check_floorplan: no cell total in {args.cell_usage}")
     start = synthesized_area / (width * height)
     failures.check(abs(start - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"starting utilization {start:.1%} of the core (target {UTILIZATION:.0%})")
-    placed_area = 0.0
-    for component in design["components"].values():
-        master = masters.get(component["master"])
-        if master and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-            placed_area += master["size"][0] * master["size"][1]
+                   f"starting utilization {start:.1%} of the core from the synthesized cells and macros (target {UTILIZATION:.0%})")
+    swapped_area = cell_area(read_def(args.floorplan_def), masters, args.floorplan_def)
+    print(f"  note  utilization {swapped_area / (width * height):.1%} after the scan swap, as global placement starts")
+    placed_area = cell_area(design, masters, args.def_file)
     print(f"  note  placed utilization {placed_area / (width * height):.1%}")
 
     # macros
