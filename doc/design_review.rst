@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3.
+The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3. Each finding whose fix lives in the RTL also has planted faults: patches in ``tests/faults/`` that undo the fix in a copy of the RTL, listed under ``[[fault]]`` in the sign-off configuration with the bench run that must fail, and named here by file.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +16,32 @@ The plan was reviewed against the requirements by working concrete cases through
      - A core reset clears the core's acknowledge while the APB request toggle stays set, so the core performs after the reset a write that was reported as failed; an APB reset alone makes the core perform a request that nobody issued.
      - serious
      - Both sides' request and acknowledge flip-flops are reset by either reset, each side through its own synchronizer. Held address and data have no reset.
-     - ``test=core_reset``, ``test=apb_reset``
+     - ``test=core_reset``, ``test=apb_reset``; fault ``r1_toggles_own_reset.patch``, which both runs catch
    * - R2
      - A core reset in mid-slot restarts the bin count at 0 while the FFT engine keeps sending, so every later slot is offset.
      - serious
      - Slots are framed by ``rx_last``. After a core reset the intake discards beats up to the first ``rx_last``. A slot whose ``rx_last`` is early, late or missing is dropped and sets FRAME_ERROR.
-     - ``test=core_reset``, ``test=framing``
+     - ``test=core_reset``, ``test=framing``; faults ``r2_bins_by_count.patch`` and ``r2_no_discard_after_reset.patch``, both caught by ``test=core_reset``
    * - R3
      - Stale spectra of switched-off cells set the block exponent and shift the configured cells' entries.
      - serious
      - Entries of cells at or above the count are cleared before the exponent is found, and their identity diagonal is written afterwards.
-     - ``test=extremes`` (one and four cells with strong stale spectra)
+     - ``test=extremes`` (one and four cells with strong stale spectra); fault ``r3_exponent_over_all_cells.patch``
    * - R4
      - The profile store holds power-up contents until the first return, so estimates differ from start to start.
      - serious
      - A sweep writes 4096 into every profile power after every core reset, with ``prof_ready`` low, and the noise register resets to 64.
-     - ``test=latency1`` (first slot after reset against the model); every run in gate simulation of the synthesized and routed netlists of runs 3 to 5 from three random starts and all ones, in sign-off's gatesim check
+     - ``test=latency1`` (first slot after reset against the model); every run in gate simulation of the synthesized and routed netlists of runs 3 to 5 from three random starts and all ones, in sign-off's gatesim check; faults ``r4_no_sweep.patch`` and ``r4_sweep_writes_nothing.patch``, both caught by ``test=latency1``
    * - R5
      - A new cell count reaches bins of the previous slot still in flight.
      - serious
      - The count is sampled at slot start and travels with each bin as a tag.
-     - ``test=backpressure``
+     - ``test=backpressure``; fault ``r5_live_count.patch``. Fault ``r5_count_at_output.patch`` passes every run. Estimates of bin 127 leave the solver after the next slot has started only when backpressure holds the frames between bins 126 and 127 until the next slot is in, and no run does that
    * - R6
      - Back-to-back returns need a port-B read and write on one edge.
      - serious
      - See S1, which replaced this fix.
-     - ``test=prof_collide``, ``test=latency8``, also in gate simulation of runs 3 to 5
+     - ``test=prof_collide``, ``test=latency8``, also in gate simulation of runs 3 to 5; faults ``r6_return_every_cycle.patch`` and ``r6_no_loader_bypass.patch``, both caught by ``test=prof_collide``
    * - R7
      - The plan's standard-cell estimate was about half the register and multiplier count, so the core would start near 69% utilization.
      - serious
@@ -55,7 +55,7 @@ The plan was reviewed against the requirements by working concrete cases through
    * - R9
      - The locked cell ceiling is twice the planned count.
      - raised as serious
-     - Not changed. The ceiling is a bound on synthesis settings; the count against 32,000 is reported with LANES chosen by it.
+     - The ceiling was first left as it stood, a bound on synthesis settings, with LANES chosen by the count against 32,000. After the first synthesis the estimate was corrected to about 76,000 synthesized cells at two lanes, and the ceiling became 152,000, twice that (specification, Units).
      - trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - R10
      - The latency figures were defined at internal events.
@@ -96,14 +96,14 @@ The plan was reviewed against the requirements by working concrete cases through
      - Return A accepted at edge 0 is read at 1 and written at 3, and return B accepted at 2 is read at 3, so port B needs a read and a write on one edge. Moving the write to 4 fails for a return at 3.
      - serious
      - ``prof_ready`` is high only on one phase of a free-running bit, so returns are accepted on even edges, read on odd edges and written on even edges (read plus three). A return two cycles later to the same word takes the pending value, and a loader read on the write edge takes a bypass. The profile latency is 4 cycles.
-     - ``test=prof_collide``
+     - ``test=prof_collide``; faults ``s1_ready_after_acceptance.patch`` and ``s1_no_pending_value.patch``
    * - S2
      - An asynchronous reset clears control flip-flops just before an edge, so the unreset flip-flops that drive a macro can capture a mix of old and new values and write a wrong word.
      - serious
      - The core reset is asserted synchronously, two clk edges after ``rst_n`` falls, and the core-side bridge reset likewise, so every macro input changes only after a clock edge.
-     - ``test=core_reset`` (midamble write in flight); reset recovery and removal timing
+     - reset recovery and removal timing. ``test=core_reset`` cuts a midamble write, but fault ``s2_core_reset_async.patch`` passes every run, because no run checks that the ports keep working until the second clk edge after ``rst_n`` falls
    * - S3
      - A core reset clears both toggles so that they compare equal, and the APB side reports a lost write as done; a short reset pulse between two pclk edges is never seen by a plain synchronizer.
      - serious
      - The APB side sees the bridge reset through an asynchronously asserted synchronizer, so any pulse holds it for at least one pclk edge, and a waiting access that sees it ends with ``pslverr`` before a toggle comparison can report it done.
-     - ``test=core_reset``
+     - ``test=core_reset``; fault ``s3_toggles_alone.patch``. Fault ``s3_plain_bridge_sync.patch`` passes every run, because every core reset of ``test=core_reset`` falls before the first pclk edge of the cut access's access phase

@@ -85,3 +85,64 @@ reason = "single-bit status levels for STATUS, each through its own two-stage sy
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32-bit words at byte addresses, and the interface ignores the two low address bits"
+
+# review findings, each fix undone in a copy of the RTL
+[[fault]]
+patch = "tests/faults/r1_toggles_own_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r2_bins_by_count.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r2_no_discard_after_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/r3_exponent_over_all_cells.patch"
+fails = "bench:run/test=extremes"
+
+[[fault]]
+patch = "tests/faults/r4_no_sweep.patch"
+fails = "bench:run/test=latency1"
+
+[[fault]]
+patch = "tests/faults/r4_sweep_writes_nothing.patch"
+fails = "bench:run/test=latency1"
+
+[[fault]]
+patch = "tests/faults/r5_count_at_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r5_live_count.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/r6_return_every_cycle.patch"
+fails = "bench:run/test=prof_collide"
+
+[[fault]]
+patch = "tests/faults/r6_no_loader_bypass.patch"
+fails = "bench:run/test=prof_collide"
+
+[[fault]]
+patch = "tests/faults/s1_ready_after_acceptance.patch"
+fails = "bench:run/test=prof_collide"
+
+[[fault]]
+patch = "tests/faults/s1_no_pending_value.patch"
+fails = "bench:run/test=prof_collide"
+
+[[fault]]
+patch = "tests/faults/s2_core_reset_async.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s3_plain_bridge_sync.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/s3_toggles_alone.patch"
+fails = "bench:run/test=core_reset"
