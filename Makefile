@@ -136,7 +136,7 @@ $(1): $(4)
 endef
 
 .PHONY: cts route eco final gds
-$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl tools/route_layers.tcl,$(RESULTS)/4_cts.odb,do-cts,$(RESULTS)/4_cts.def))
+$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts_prepare.tcl flow/gate_clones.tcl flow/cts.tcl flow/clock_report.tcl tools/route_layers.tcl,$(RESULTS)/4_cts.odb,do-cts,$(RESULTS)/4_cts.def))
 $(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,flow/global_route.tcl tools/route_layers.tcl,$(RESULTS)/5_route.odb,do-route,$(RESULTS)/5_route.def))
 $(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,flow/eco.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl,$(RESULTS)/6_1_fill.odb,do-6_1_fill do-6_1_fill.sdc,$(RESULTS)/6_1_fill.def))
 $(eval $(call layout_stage,final,$(RESULTS)/6_1_fill.odb,,$(RESULTS)/6_final.odb,do-6_final.sdc do-6_report))
@@ -164,14 +164,33 @@ runs/routed.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
 
-# the whole sign-off of the routed layout and the project's own checks, each with its log in build/checks;
-# every check runs, and the target fails if any of them failed
 CHECKS := build/checks
 FINAL_DEF := $(RESULTS)/6_final.def
 
 # the final report writes the DEF beside the database
 $(FINAL_DEF): $(RESULTS)/6_final.odb ;
 
+# picture of the final layout by unit, with the unit table, and the nets that cross or detour round a macro
+.PHONY: unit-picture macro-crossings test-unit-picture
+unit-picture: runs/units.png
+
+runs/units.png: $(FINAL_DEF) scripts/unit_picture.py scripts/layout_units.py
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/unit_picture.py --def $< --image $@ $(addprefix --lef ,$(CHECK_LEFS)) \
+	    > $(REPORTS)/units.txt || { cat $(REPORTS)/units.txt; exit 1; }
+	cat $(REPORTS)/units.txt
+
+macro-crossings: $(FINAL_DEF)
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/macro_crossings.py --def $< $(addprefix --lef ,$(CHECK_LEFS)) > $(REPORTS)/macro_crossings.txt \
+	    || { cat $(REPORTS)/macro_crossings.txt; exit 1; }
+	cat $(REPORTS)/macro_crossings.txt
+
+test-unit-picture: $(FINAL_DEF)
+	scripts/test_unit_picture.sh $<
+
+# the whole sign-off of the routed layout and the project's own checks, each with its log in build/checks;
+# every check runs, and the target fails if any of them failed
 signoff: gds $(FLOORPLAN_DEF)
 	mkdir -p $(CHECKS)
 	@failed=""; \

@@ -16,3 +16,5 @@ if {$moved == 0} {
     error "cts: no memory clock pin on [$clock_net getName]"
 }
 puts "clock: $moved memory clock pins moved to clk_memory"
+
+source [file join [file dirname [info script]] gate_clones.tcl]
