@@ -36,7 +36,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - A new cell count reaches bins of the previous slot still in flight.
      - serious
      - The count is sampled at slot start and travels with each bin as a tag.
-     - ``test=backpressure``; fault ``r5_live_count.patch``. Fault ``r5_count_at_output.patch`` passes every run. Estimates of bin 127 leave the solver after the next slot has started only when backpressure holds the frames between bins 126 and 127 until the next slot is in, and no run does that
+     - ``test=backpressure``, which also holds a six-cell slot's frames between bins 126 and 127 until the next slot, of one cell, is in; faults ``r5_live_count.patch`` and ``r5_count_at_output.patch``, both caught by ``test=backpressure``
    * - R6
      - Back-to-back returns need a port-B read and write on one edge.
      - serious
@@ -101,9 +101,9 @@ The plan was reviewed against the requirements by working concrete cases through
      - An asynchronous reset clears control flip-flops just before an edge, so the unreset flip-flops that drive a macro can capture a mix of old and new values and write a wrong word.
      - serious
      - The core reset is asserted synchronously, two clk edges after ``rst_n`` falls, and the core-side bridge reset likewise, so every macro input changes only after a clock edge.
-     - reset recovery and removal timing. ``test=core_reset`` cuts a midamble write, but fault ``s2_core_reset_async.patch`` passes every run, because no run checks that the ports keep working until the second clk edge after ``rst_n`` falls
+     - reset recovery and removal timing; ``test=core_reset``, which also lets ``rst_n`` fall 1 ns after a clk edge with an estimate waiting, once with ``prof_ready`` high and once low, and checks ``rx_ready``, ``prof_ready`` and the ``est_`` outputs up to the second edge; fault ``s2_core_reset_async.patch``, caught by ``test=core_reset``
    * - S3
      - A core reset clears both toggles so that they compare equal, and the APB side reports a lost write as done; a short reset pulse between two pclk edges is never seen by a plain synchronizer.
      - serious
      - The APB side sees the bridge reset through an asynchronously asserted synchronizer, so any pulse holds it for at least one pclk edge, and a waiting access that sees it ends with ``pslverr`` before a toggle comparison can report it done.
-     - ``test=core_reset``; fault ``s3_toggles_alone.patch``. Fault ``s3_plain_bridge_sync.patch`` passes every run, because every core reset of ``test=core_reset`` falls before the first pclk edge of the cut access's access phase
+     - ``test=core_reset``, whose core resets fall at 81 points 2.5 ns apart across a CTRL read and a refused midamble write; faults ``s3_toggles_alone.patch`` and ``s3_plain_bridge_sync.patch``, both caught by ``test=core_reset``

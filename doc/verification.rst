@@ -13,9 +13,12 @@ run                 what it does
 ``latency1``        bin and profile latency at one cell; a second slot shifts the frames by one cycle so even leads can be placed
 ``latency4``        bin and profile latency at four cells
 ``latency8``        bin and profile latency at eight cells
-``core_reset``      core reset alone in mid-slot with the spectrum stream running and a midamble write in flight, then an access in the first cycle after the reset
+``core_reset``      core reset alone in mid-slot with the spectrum stream running and a midamble write in flight, then an access in the first cycle after the reset;
+                    core resets at 81 points across a CTRL read and a refused midamble write; ``rst_n`` falling 1 ns after a clk edge with an estimate
+                    waiting, the stream outputs checked up to the second edge
 ``apb_reset``       APB reset alone with a write in flight, including pulses shorter than a clk cycle, then an access in the first cycle after it
-``backpressure``    random ``est_ready``, the cell count and smoothing shift changed between back-to-back slots
+``backpressure``    random ``est_ready``, the cell count and smoothing shift changed between back-to-back slots; the frames of a six-cell slot held between
+                    bins 126 and 127 until the next slot, of one cell, is in
 ``prof_collide``    returns back to back to one word, to both halves, at irregular gaps, and on the loader's read edge
 ``apb_errors``      midamble access while busy, enabled or sweeping, unmapped address, write to a read-only register, access during a core reset
 ``framing``         ``rx_last`` early, late and missing

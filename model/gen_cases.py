@@ -528,6 +528,9 @@ def run_backpressure(mid):
     # returns stop short of the next slot's start, so each takes its own slot's shift
     for s in range(2):
         returns_after_bins(run, rng, s, range(120), power_values)
+
+    # one cell right behind the six, which the bench starts while bin 127 of the six is still in the solver
+    run.slots.append(Slot(1, received(rng, mid, 1), smooth=2))
     return run
 
 

@@ -1010,6 +1010,65 @@ module charente_ce_tb;
         end
         wait_profile_ready();
         apb_expect(mid_address(4, 33), mid_mem[4 * 128 + 33]);
+        reset_second_edge();
+    endtask
+
+    // stream outputs seen between clk edges
+    bit edge_watch = 1'b0;
+    realtime last_rise = 0.0;
+
+    always @(posedge clk)
+        last_rise = $realtime;
+
+    always @(rx_ready, prof_ready, est_valid, est_data, est_cell, est_ant, est_bin)
+        if (edge_watch && $realtime != last_rise)
+            fail($sformatf("stream outputs changed %0.3f ns after a clk edge, with rst_n low: rx_ready %b prof_ready %b est_valid %b",
+                           $realtime - last_rise, rx_ready, prof_ready, est_valid));
+
+    // The core reset acts at the second clk edge after rst_n falls. rst_n falls 1 ns after an edge with an
+    // estimate waiting on the port and a slot held, once in a cycle with prof_ready high and once with it low.
+    task automatic reset_second_edge();
+        logic [45:0] at_fall;
+        logic [45:0] at_first;
+        for (int ready = 1; ready >= 0; ready--) begin
+            set_ctrl(1'b1, 2, 0);
+            est_stall_until = 64'h7FFF_FFFF_FFFF_FFFF;
+            est_mode = 1;
+            send_flush();
+            send_junk(128, 128);
+            wait (est_valid === 1'b1);
+            do begin
+                @(posedge clk);
+                #1.0;
+            end while (prof_ready !== 1'(ready));
+            at_fall = {rx_ready, prof_ready, est_valid, est_data, est_cell, est_ant, est_bin};
+            edge_watch = 1'b1;
+            fork
+                pulse_core_reset(4);
+                begin
+                    @(posedge clk);
+                    #0.5;
+                    at_first = {rx_ready, prof_ready, est_valid, est_data, est_cell, est_ant, est_bin};
+                    if (at_first !== {1'b0, !at_fall[44], at_fall[43:0]})
+                        fail($sformatf("first edge after rst_n fell: rx_ready %b prof_ready %b est_valid %b est_ payload %h, expected 0 %b 1 %h",
+                                       at_first[45], at_first[44], at_first[43], at_first[42:0], !at_fall[44], at_fall[42:0]));
+                    @(posedge clk);
+                    #0.5;
+                    edge_watch = 1'b0;
+                    if ({rx_ready, prof_ready, est_valid} !== 3'b000)
+                        fail($sformatf("second edge after rst_n fell: rx_ready %b prof_ready %b est_valid %b, expected all low",
+                                       rx_ready, prof_ready, est_valid));
+                end
+            join
+            if (at_fall[45:43] !== {1'b0, 1'(ready), 1'b1})
+                fail($sformatf("rst_n fell with rx_ready %b prof_ready %b est_valid %b, not the case intended",
+                               at_fall[45], at_fall[44], at_fall[43]));
+            est_mode = 0;
+            wait_rx_drained();
+            wait_profile_ready();
+        end
+        apb_expect(CTRL, 0);
+        apb_expect(SLOT_COUNT, 0);
     endtask
 
     // an access with a core reset falling `offset` after its setup cycle begins, then the wait for the core
@@ -1136,6 +1195,7 @@ module charente_ce_tb;
         send_slot(0);
         send_slot(1);
         send_slot(2);
+        send_slot(3);
         wait_bin_done(0, 0);
         set_ctrl(1'b1, slot_count[1], slot_smooth[1]);
         wait_bin_done(0, 50);
@@ -1144,9 +1204,40 @@ module charente_ce_tb;
         set_ctrl(1'b1, slot_count[2], slot_smooth[2]);
         wait_bin_done(1, 90);
         est_stall_until = cyc + 3000;
-        wait_slot_done(2, 150000);
+        hold_last_bin(2);
+        wait_slot_done(3, 150000);
         check_returns_done();
-        apb_expect(SLOT_COUNT, 3);
+        apb_expect(SLOT_COUNT, nslots);
+    endtask
+
+    // The frames of `slot` are held between bins 126 and 127 until the next slot is in, so that the next slot,
+    // with its own count, starts while bin 127 is still in the solver. Every estimate of bin 127 must still
+    // leave under the count of its own slot.
+    task automatic hold_last_bin(int slot);
+        longint lead;
+        wait_bin_done(slot, 0);
+        set_ctrl(1'b1, slot_count[slot + 1], slot_smooth[slot + 1]);
+
+        // est_ready low from the cycle after the last estimate of bin 124 is accepted
+        do
+            @(negedge clk);
+        while (!(cur_slot == slot && est_valid === 1'b1 && est_ready && est_bin == 7'd124 && est_cell == 3'd0 && est_ant));
+        est_stall_until = 64'h7FFF_FFFF_FFFF_FFFF;
+        est_mode = 1;
+
+        // and high from the cycle after the next slot's last beat is accepted
+        do
+            @(negedge clk);
+        while (!(rx_valid && rx_ready === 1'b1 && rx_last && rx_queue[0].slot == slot + 1));
+        est_mode = 0;
+
+        // the next slot's first frame must begin before bin 127's last estimate leaves
+        wait_bin_done(slot + 1, 0);
+        lead = done_edge[slot + 1][0] - done_edge[slot][127];
+        $display("slot %0d bin 127 last estimate %0d cycles before slot %0d bin 0, %0d at most with the slots overlapping",
+                 slot, lead, slot + 1, F * T + NORM_DONE + EST_LAST - 1);
+        if (lead >= F * T + NORM_DONE + EST_LAST)
+            fail($sformatf("slot %0d started only after bin 127 of slot %0d had left", slot + 1, slot));
     endtask
 
     task automatic run_prof_collide();
