@@ -8,6 +8,8 @@ module charente_ce_tb;
     localparam int WATCHDOG_CYCLES = 400000;
     localparam int APB_TIMEOUT = 2000;
     localparam int RESET_POINTS = 81;
+    localparam int SWEEP_FIRST = 228;
+    localparam int SWEEP_POINTS = 28;
 
     localparam logic [12:0] CTRL = 13'h000;
     localparam logic [12:0] STATUS = 13'h004;
@@ -992,9 +994,9 @@ module charente_ce_tb;
 
         // The core reset falls at points 2.5 ns apart across one access, so that some point lands in every
         // pclk cycle of it. Whatever the point, the outcome reported must be the one that took place: a CTRL
-        // read reported good returns the value written before the reset, and a midamble write refused for the
-        // enable ends with pslverr and leaves the word unchanged. The STATUS read puts a different word on
-        // prdata ahead of each CTRL read.
+        // read reported good returns the value written before the reset, and a midamble write or read refused
+        // for the enable ends with pslverr, the write leaving the word unchanged. The STATUS read puts a
+        // different word on prdata ahead of each CTRL read.
         for (int point = 0; point < RESET_POINTS; point++) begin
             set_ctrl(1'b1, 6, 5);
             apb_read(STATUS, data);
@@ -1006,6 +1008,11 @@ module charente_ce_tb;
             access_cut(1'b1, mid_address(4, 33), ~mid_mem[4 * 128 + 33], 2.5 * point, ignored, midamble_error);
             if (!midamble_error)
                 fail($sformatf("refused midamble write with a core reset %0.1f ns after its setup ended without pslverr",
+                               2.5 * point));
+            set_ctrl(1'b1, 6, 5);
+            access_cut(1'b0, mid_address(4, 33), 32'h0, 2.5 * point, data, midamble_error);
+            if (!midamble_error)
+                fail($sformatf("refused midamble read with a core reset %0.1f ns after its setup ended without pslverr",
                                2.5 * point));
         end
         wait_profile_ready();
@@ -1254,6 +1261,9 @@ module charente_ce_tb;
 
     task automatic run_apb_errors();
         logic [31:0] data;
+        bit error;
+        int refused [2] = '{0, 0};
+        int allowed [2] = '{0, 0};
 
         // midamble access while the profile sweep keeps the core busy
         reset_both();
@@ -1322,6 +1332,50 @@ module charente_ce_tb;
         wait_profile_ready();
         apb_expect(CTRL, 0);
         apb_expect(SLOT_COUNT, 0);
+
+        // The profile sweep after a core reset ends while a midamble access waits for the core, one clk cycle
+        // later at each point. Either outcome holds, but it must be the one reported: a read without pslverr
+        // returns the word, and a write changes the word exactly when it ends without pslverr.
+        for (int point = 0; point < SWEEP_POINTS; point++) begin
+            for (int write = 0; write < 2; write++) begin
+                access_after_reset(write != 0, SWEEP_FIRST + point, 300 + 2 * point + write, error);
+                if (error)
+                    refused[write]++;
+                else
+                    allowed[write]++;
+            end
+        end
+        for (int write = 0; write < 2; write++)
+            if (refused[write] == 0 || allowed[write] == 0)
+                fail($sformatf("midamble %0s across the end of the profile sweep: %0d refused, %0d allowed",
+                               write != 0 ? "writes" : "reads", refused[write], allowed[write]));
+    endtask
+
+    // A midamble access that starts `delay` clk cycles after a core reset ends. The CTRL read ahead of it
+    // leaves 0 as the last response.
+    task automatic access_after_reset(bit write, int delay, int index, output bit error);
+        logic [12:0] address;
+        logic [31:0] data;
+        longint released;
+        address = mid_address(index / 128, index % 128);
+        pulse_core_reset(4);
+        released = cyc;
+        wait_status(32'h1, 32'h0);
+        apb_expect(CTRL, 0);
+        wait (cyc >= released + delay);
+        apb(write, address, ~mid_mem[index], data, error);
+        if (!write) begin
+            if (!error && data !== mid_mem[index])
+                fail($sformatf("midamble read %0d cycles after a core reset: %08h without pslverr, word %08h",
+                               delay, data, mid_mem[index]));
+            return;
+        end
+        wait_profile_ready();
+        apb_read(address, data);
+        if (data !== (error ? mid_mem[index] : ~mid_mem[index]))
+            fail($sformatf("midamble write %0d cycles after a core reset: pslverr %0d, word now %08h", delay, error, data));
+        if (!error)
+            apb_write(address, mid_mem[index]);
     endtask
 
     task automatic run_framing();
