@@ -5,16 +5,16 @@ charente_ce,bench_busy_to_ns,724341
 charente_ce,bench_profile_latency,4
 charente_ce,bench_slot_cycles,22558
 charente_ce,bin_latency_spread,0
-charente_ce,cell_area_um2,1.64872e+06
-charente_ce,core_area_um2,3.20753e+06
-charente_ce,die_area_um2,3.26338e+06
-charente_ce,excepted_endpoints,2726
+charente_ce,cell_area_um2,1.6236e+06
+charente_ce,core_area_um2,3.20612e+06
+charente_ce,die_area_um2,3.26196e+06
+charente_ce,excepted_endpoints,2722
 charente_ce,exceptions,18
-charente_ce,hold_slack_ns,0.110406
+charente_ce,hold_slack_ns,0.095057
 charente_ce,max_delays_ns,57.512
 charente_ce,period_ns,7.512
-charente_ce,power_mw,60.5327
-charente_ce,setup_slack_ns,0.267619
-charente_ce,synth_cells,75677
-charente_ce,timed_endpoints,56783
-charente_ce,wire_length_um,7.24675e+06
+charente_ce,power_mw,60.1981
+charente_ce,setup_slack_ns,0.351829
+charente_ce,synth_cells,75498
+charente_ce,timed_endpoints,56917
+charente_ce,wire_length_um,6.88536e+06
