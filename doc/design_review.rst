@@ -31,7 +31,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The profile store holds power-up contents until the first return, so estimates differ from start to start.
      - serious
      - A sweep writes 4096 into every profile power after every core reset, with ``prof_ready`` low, and the noise register resets to 64.
-     - ``test=latency1`` (first slot after reset against the model); every run in gate simulation of the synthesized and routed netlists of runs 3 to 5 from three random starts and all ones, in sign-off's gatesim check; faults ``r4_no_sweep.patch`` and ``r4_sweep_writes_nothing.patch``, both caught by ``test=latency1``
+     - ``test=latency1`` (first slot after reset against the model); every run in gate simulation of the synthesized and routed netlists of runs 3 to 5 and 8 from three random starts and all ones, in sign-off's gatesim check; faults ``r4_no_sweep.patch`` and ``r4_sweep_writes_nothing.patch``, both caught by ``test=latency1``
    * - R5
      - A new cell count reaches bins of the previous slot still in flight.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - Back-to-back returns need a port-B read and write on one edge.
      - serious
      - See S1, which replaced this fix.
-     - ``test=prof_collide``, ``test=latency8``, also in gate simulation of runs 3 to 5; faults ``r6_return_every_cycle.patch`` and ``r6_no_loader_bypass.patch``, both caught by ``test=prof_collide``
+     - ``test=prof_collide``, ``test=latency8``, also in gate simulation of runs 3 to 5 and 8; faults ``r6_return_every_cycle.patch`` and ``r6_no_loader_bypass.patch``, both caught by ``test=prof_collide``
    * - R7
      - The plan's standard-cell estimate was about half the register and multiplier count, so the core would start near 69% utilization.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The sign-off command's latency figure is a mean over registers and leaves out macro clock pins, so an insertion over 2.7 ns could pass.
      - serious
      - An own script measures the insertion delay to every flip-flop and macro clock pin at the slow corner.
-     - ``scripts/insertion_delay.tcl``: 3.575 ns on the first routed layout, 2.662 ns on run 3 (``runs/final.rst``), 2.670 ns on run 5 (``runs/extraction.rst``)
+     - ``scripts/insertion_delay.tcl``: 3.575 ns on the first routed layout, 2.662 ns on run 3 (``runs/final.rst``), 2.670 ns on run 5 (``runs/extraction.rst``), 2.99 ns on run 7 with the output buffer split by the profile pair and 2.642 ns on run 8 with its clock gates copied (``runs/closure.rst``)
    * - R9
      - The locked cell ceiling is twice the planned count.
      - raised as serious
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - The macro hold requirement was understated.
      - minor
      - The macro clock branch leads, and delay cells cover the rest.
-     - memory clock branch about 1.3 ns ahead of the register tree; hold met at both corners in sign-off's timing of runs 3 to 5
+     - memory clock branch about 1.3 ns ahead of the register tree; hold met at both corners in sign-off's timing of runs 3 to 5 and 8
    * - R12
      - Slot overhead and the normalizer were missing from the budgets.
      - minor

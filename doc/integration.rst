@@ -14,17 +14,17 @@ clock     period       notes
 both      50 ns        scan shift
 ========  ===========  ====================================================================
 
-The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. The memories' clock pins are fed by an early branch of their own, and the register tree starts with 0.435 ns of delay cells at its root, which set the memories' lead over the registers. On run 5 (``runs/extraction.rst``), measured by ``scripts/insertion_delay.tcl`` on the sign-off command's parasitics of each corner with the 5% late derate:
+The ``rx_``, ``est_`` and ``prof_`` streams cross to their neighbours without retiming, so the neighbours and this block must see clk at the same time. The block's core clock insertion delay, from the ``clk`` pin to every flip-flop and macro clock pin, is held to at most 2.7 ns at the slow corner. The memories' clock pins are fed by an early branch of their own, and the register tree starts with 0.445 ns of delay cells at its root (run 8), which set the memories' lead over the registers. On run 8 (``runs/closure.rst``), measured by ``scripts/insertion_delay.tcl`` on the sign-off command's parasitics of each corner with the 5% late derate:
 
 =======  ===============  ==============  =====================  =========================
 corner   flip-flops       memories        stream-port registers  margin to 2.7 ns
 =======  ===============  ==============  =====================  =========================
-slow     2.238–2.670 ns   0.805–1.011 ns  mean 2.233 ns          0.030 ns
-typical  1.431–1.722 ns   0.522–0.664 ns  mean 1.424 ns          0.978 ns
-fast     0.978–1.181 ns   0.368–0.470 ns  mean 0.966 ns          1.519 ns
+slow     2.314–2.642 ns   0.839–1.010 ns  mean 2.292 ns          0.058 ns
+typical  1.504–1.743 ns   0.541–0.656 ns  mean 1.481 ns          0.957 ns
+fast     1.036–1.220 ns   0.378–0.460 ns  mean 1.018 ns          1.480 ns
 =======  ===============  ==============  =====================  =========================
 
-The figure to balance the neighbours against is the mean arrival at the stream-port registers of the corner, which the port budgets count from. Every one of the 205 registers at the stream ports lies within 0.10 ns of it at the slow corner and within 0.07 ns at the others (sign-off's port skew). The cap is met with 30 ps to spare at the slow corner, and the latest pin is a register of the solver's working register file, not a port register. A later layout that needs more room takes it from the root delay cells, at the cost of the memories' hold margin. The port budgets are counted from the mean clock arrival at the block's registers:
+The figure to balance the neighbours against is the mean arrival at the stream-port registers of the corner, which the port budgets count from. Every one of the 205 registers at the stream ports lies within 0.101 ns of it at the slow corner and within 0.061 ns at the others (sign-off's port skew). The cap is met with 58 ps to spare at the slow corner, and the latest pin is a capture register of a profile memory, not a port register. The modem integration may rely on the stream-port means of the table to within the port skew, and on the cap at the slow corner. A later layout that needs more room takes it from the root delay cells, at the cost of the memories' hold margin. The port budgets are counted from the mean clock arrival at the block's registers:
 
 ==============  ==========  ==========
 ports           input max   output max
@@ -70,18 +70,18 @@ Power and physical
 
 The block's supply pins are its vertical TopMetal1 stripes, one of each net every 151.2 um, named VDD and VSS. The chip's horizontal TopMetal2 stripes are expected over them at a pitch of 151.2 um per net, and the block's IR-drop figure is computed with feed points at those crossings. The block's static drop is held within 3% of the supply on each net. In a hierarchy the drop of the chip's grid adds to the block's, so the chip must budget its own share. TopMetal2 is free over the block. Signals route on Metal1 to Metal5.
 
-The sign-off command's power analysis of run 5 takes the activity of the testbench run ``test=workload`` over its whole length (0 to 725,077 ns, back-to-back slots at eight cells from 218,941 ns on, after the profile sweep and the midamble load) at the typical corner (1.20 V, 25 C). Activity comes from a simulation without cell delays, so glitch power is left out.
+The sign-off command's power analysis of run 8 takes the activity of the testbench run ``test=workload`` over its whole length (0 to 725,077 ns, back-to-back slots at eight cells from 218,941 ns on, after the profile sweep and the midamble load) at the typical corner (1.20 V, 25 C). Activity comes from a simulation without cell delays, so glitch power is left out.
 
 =====================  ========
 part                   power
 =====================  ========
-total                  60.53 mW
-internal               43.02 mW
-switching              17.49 mW
+total                  60.20 mW
+internal               43.18 mW
+switching              17.00 mW
 leakage                0.02 mW
-clock network          14.80 mW
-registers              33.55 mW
-combinational logic    12.14 mW
+clock network          15.13 mW
+registers              33.57 mW
+combinational logic    11.46 mW
 memories               0.04 mW
 =====================  ========
 
@@ -93,6 +93,8 @@ Test
 ----
 
 Eight scan chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` on clk, ``scan_in[7]`` and ``scan_out[7]`` on pclk. Shift with ``test_mode`` and ``scan_en`` high at 20 MHz on both clocks. In test mode the synchronized resets follow their pins.
+
+The seven memories are on no scan chain, and their BIST ports are tied inactive inside the block, so the chip cannot reach their built-in test. The four midamble memories can be tested over APB: with ENABLE clear and the block idle, every word of the midamble window can be written and read back, so a march test from the chip's processor covers them at the APB's speed. The received-spectrum memory and the two profile memories are reached only through the data path. A slot with known spectra, midambles and profile returns writes and reads every word of them and is checked through the estimates, but such a functional test does not apply a march pattern to every bit, and no test of the block covers them structurally.
 
 Hand-off views
 --------------
@@ -117,17 +119,17 @@ Each timing model is written in a session of its own, with only that corner's ce
 
 The parasitics are extracted with the technology LEF's cut resistances and with capacitance scaled by 1.12 at the slow corner, 1.0 at the typical and 0.88 at the fast, as sign-off reads the layout. The SDC is the functional mode as the timer reads it on the routed block. Its port budgets name a reference register near the mean clock arrival, so it serves flat timing of the block with its netlist and SPEF, while a chip uses the timing models.
 
-The views of run 5 (``runs/extraction.rst``) give the figures below, at zero input slew and the least load of each table. The model's minimum period is the timer's least period without credit for the clock path that launch and capture share, so it stands about 0.12 ns above the flat figure. Run 4, with 0.105 ns of setup slack, gave 7.534 ns at the slow corner and so failed a chip's check against 7.512 ns. Run 5 keeps 0.268 ns and gives 7.314 ns. On the slow parasitics of these views the insertion delay measured by ``scripts/insertion_delay.tcl`` is 0.808 to 1.003 ns at the memories and 2.240 to 2.672 ns at the flip-flops, with the 5% late derate.
+The views of run 8 (``runs/closure.rst``) give the figures below, at zero input slew and the least load of each table. The model's minimum period is the timer's least period without credit for the clock path that launch and capture share, so it stands about 0.12 ns above the flat figure. Run 4, with 0.105 ns of setup slack, gave 7.534 ns at the slow corner and so failed a chip's check against 7.512 ns. Run 5 kept 0.268 ns and gave 7.314 ns, and run 8 keeps 0.352 ns and gives 7.246 ns. On the slow parasitics of these views the insertion delay measured by ``scripts/insertion_delay.tcl`` is 0.842 to 1.005 ns at the memories and 2.319 to 2.648 ns at the flip-flops, with the 5% late derate. The clock-to-output of ``est_valid`` is 0.9 ns longer than on run 5 (3.192 ns), because part of the output stage lies south of the profile pair and its nets to the ``est_`` pins run round the pair (specification, Placement of the units); the stream's output budget of 3.4 ns after the mean clock arrival still holds, with 0.653 ns to spare at the slow corner in sign-off's timing.
 
 ===================================  ===========  ===========
 figure (ns)                          slow         fast
 ===================================  ===========  ===========
-clk tree, earliest to latest pin     0.696–2.457  0.322–1.084
-pclk tree, earliest to latest pin    0.817–0.847  0.396–0.412
-``est_valid`` clock-to-output        3.192        1.342
-``rx_valid`` setup                   0.362        0.049
-``rx_valid`` hold                    1.031        0.500
-clk minimum period                   7.314        3.226
+clk tree, earliest to latest pin     0.703–2.411  0.325–1.120
+pclk tree, earliest to latest pin    0.747–0.778  0.354–0.371
+``est_valid`` clock-to-output        4.134        1.782
+``rx_valid`` setup                   -0.153       -0.195
+``rx_valid`` hold                    1.556        0.756
+clk minimum period                   7.246        2.965
 ===================================  ===========  ===========
 
 ``flow/views_check.py`` holds the views against the final DEF: the abstract has the DEF's die and every port on its layer, each model has every port, setup and hold arcs on the stream inputs and clock-to-output arcs on the stream outputs, every fast figure of the clock tree, minimum period and clock-to-output is under nine tenths of the slow one, and both netlists hold the seven memories and no fill. The slow model's session also times the worst setup path on the written SPEF and again on a fresh extraction as the ECO makes it, and fails if the two differ by more than 1 ps. ``make test-views-check`` spoils one view at a time and expects the check to fail on each.

@@ -294,4 +294,27 @@ macro             place                                                 pins fac
 
 The west edge carries the ``rx_`` pins below ``u_rx``. The east edge carries the ``est_`` pins above the profile pair and the ``prof_`` pins below it. The north edge between ``u_rx`` and the east corner carries APB, clock, reset and test pins. The intake sits under ``u_rx``, the builder above the midamble row toward the west, the solver in the centre, the loader and smoother beside the profile pair, and the output stage at the east edge.
 
+Placement of the units
+~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/units.png`` shows the final layout of run 8 with every standard cell coloured by its unit, drawn by ``make unit-picture``, which also prints each unit's cells, area, extent and centroid. Cells that synthesis named only by number take the unit of the registers they feed. The builder fills the south-west between the midamble row and the core's middle, with the normalizer north of it and the intake against the west edge under ``u_rx``. The solver's reciprocal lies east of ``u_rx``. The working register file takes the centre, west of the profile pair, with lane 0 north-west of it and lane 1 north-east of it, above the pair. The loader, smoother, APB slave and slot control lie south of the pair, above ``u_mid3``. The output stage lies along the east edge in two parts, one north of the pair beside the ``est_`` pins and one south of it.
+
+=================  ======  =========  ===============  ============
+unit               cells   area um2   centroid um      region
+=================  ======  =========  ===============  ============
+lane 0             12,850  159,041    815, 1,172       north centre
+lane 1             12,900  159,531    1,702, 1,180     north east
+register file      7,466   239,025    1,244, 975       centre
+builder            13,374  367,997    679, 461         south west
+normalizer         7,031   123,201    569, 629         middle west
+loader             5,962   97,602     1,638, 250       south east
+output stage       3,013   108,581    2,074, 619       east edge, both sides of the pair
+=================  ======  =========  ===============  ============
+
+The profile pair stands against the east edge and blocks Metal1 to Metal4, so a net with pins north and south of it is routed round its west end. ``make macro-crossings`` counts such nets on the final DEF: a net crosses a macro when the macro cuts the box of its pins in two. On run 8 no net crosses a midamble memory or ``u_rx``, and 87 signal nets cross the pair, 81 of them round it and 6 over it on Metal5, with 4 more that detour near it. The longest is a select line of the output stage (``read_next_q[4]`` through a buf_16), 2,607 um of route for a half-perimeter of 1,306 um. The crossings come from the two units split by the pair: the output stage (1,298 cells north, 1,715 south), whose own nets make 27 of them, and the wrapper of ``u_prof1``, whose read data goes to capture flip-flops south of the pair (21 nets), although its pins face north. The lanes and the register file are not split: lane 0 lies wholly west of the pair, and lane 1 has 656 of its 12,900 cells south of it.
+
+Every clock gate with registers on both sides of the pair gets a copy on the far side before the tree is built (``flow/gate_clones.tcl``), so that no gated clock crosses the pair. Run 7, the first layout after the APB fix, had no such copies: each output buffer entry had 23 registers south of the pair and 20 north of it, its gated clock was routed 4.3 mm round the pair, and the latest register stood at 2.99 ns against the cap of 2.7 ns. On run 8 the copies serve 850 registers behind 68 gates.
+
+The next layout would keep the output stage north of the pair. The router closes a placement region to every cell outside it, so a region that held only the output stage's registers and gates (the select logic carries synthesis numbers, not the unit's name) pushed the other units out of the north-east corner, drew 2,615 nets across the region's edge and overflowed global routing (trials t2 and t3 in the run records). The fix is to synthesize the output stage with its hierarchy kept, so that its select logic can join its region, and to size the region for the whole unit. Moving the pair 60 um west of the east edge would open a channel of vertical tracks between its two sides as well, at the cost of the east edge's rows beside it. The capture flip-flops of ``u_prof1`` would get a guide at its north face, because the read leaves about 1.2 ns after the 5.4 ns access while the captured word has a whole cycle to reach the loader or the smoother.
+
 Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.

@@ -10,19 +10,19 @@ The step counter (``step``), the select registers (``op_early``, ``op``) and the
 
 The check fails when one of the five registers is not copied in every lane, and when the database, a library or the constraints cannot be read. It reads the placed database and not a DEF of it, because the DEF does not carry the layers that the floorplan closes to signal wires. Without them the wire estimate read 0.65 ns more slack on the worst placed path.
 
-Placed layout of runs 3 to 5, which share one placed database:
+Placed layout of run 8 (``runs/closure.rst``):
 
 ==============  ===========  ===============  ==============  ===========
 register        bits copied  largest before   largest after   worst slack
 ==============  ===========  ===============  ==============  ===========
-``step``        8            123              66              1.107 ns
-``op_early``    31           4                2               5.381 ns
-``op``          31           58               29              0.354 ns
-``b_operand``   32           123              66              -0.238 ns
-``shift``       4            4                2               6.140 ns
+``step``        8            117              61              1.434 ns
+``op_early``    31           4                2               5.317 ns
+``op``          31           65               33              0.400 ns
+``b_operand``   32           115              62              0.560 ns
+``shift``       4            4                2               5.705 ns
 ==============  ===========  ===============  ==============  ===========
 
-The loads include the scan input of the next flip-flop on the chain. No register outside the copies drives more than 32 loads from the start of one of the 200 worst paths (worst slack -0.548 ns), so placed timing called for no further copy. Besides the ``b_operand`` copies, those paths start at the memories, at flag, operand, scale and stage-2 registers of the MAC lanes and at stages of both reciprocal units, with 3 to 29 loads. The flow's repair after the clock tree closes them.
+The loads include the scan input of the next flip-flop on the chain. The 200 worst placed paths (worst slack +0.143 ns) start at three other registers with more than 32 loads: the normalizer's ``solv_start`` (1,676 loads, which starts the copy into the solver's working bank), and two bits of the builder's ``a_i`` (46 and 43 loads). They keep 0.678 ns or more, so placed timing called for no further copy. On runs 3 to 5 the copies had at most 123 loads before and 66 after, and no other register over 32 loads started one of the 200 worst paths (worst slack -0.548 ns).
 
 Stage slacks
 ------------
@@ -46,26 +46,26 @@ working register file      ``working_value`` of every entry and its clock gate
 
 ``scripts/solver_stages.tcl`` reads the routed DEF with the sign-off command's slow parasitics and propagated clocks. It takes the worst setup slack over the data pins of each stage (D of a flip-flop, GATE of a clock gate) and the spread between the largest and the smallest of these. The reciprocal store and the working register file are register files that hold results from one column to the next, so their write paths are listed with the stages but not counted in the spread, which judges the stages that an operation passes through. The input bank, the bin tags and the output registers start or end their paths in other units, so they are listed with their slacks but kept out of the spread too. The check passes when the spread is at most 1.5 ns. It fails when a stage matches no register, when the SPEF is missing, or when it leaves a driven net of the layout without parasitics, as a SPEF of another layout does.
 
-Run 5, final DEF and sign-off's slow SPEF (``runs/extraction.rst``):
+Run 8, final DEF and sign-off's slow SPEF (``runs/closure.rst``):
 
 =========================  =========  ===========
 stage                      endpoints  worst slack
 =========================  =========  ===========
-sequencer                  156        0.863 ns
-operand registers          194        0.138 ns
-lane products              322        0.034 ns
-lane sums and rounding     178        0.401 ns
-lane scaling               110        0.190 ns
-lane accumulators          240        0.010 ns
-reciprocal seed            33         0.308 ns
-reciprocal error           38         0.505 ns
-reciprocal product         53         0.374 ns
-reciprocal rounding        24         1.419 ns
-reciprocal store           168        4.400 ns (storage)
-working register file      1588       0.186 ns (storage)
+sequencer                  156        0.959 ns
+operand registers          194        0.396 ns
+lane products              322        0.432 ns
+lane sums and rounding     178        0.550 ns
+lane scaling               110        0.523 ns
+lane accumulators          240        0.113 ns
+reciprocal seed            33         0.360 ns
+reciprocal error           38         0.592 ns
+reciprocal product         53         0.681 ns
+reciprocal rounding        24         1.376 ns
+reciprocal store           168        4.040 ns (storage)
+working register file      1604       0.413 ns (storage)
 =========================  =========  ===========
 
-The spread over the ten stages is 1.408 ns, from lane 1's accumulators to the reciprocal's rounding stage, so the check passes on run 5. It failed on run 4 (1.523 ns, accumulators at -0.105 ns) and on run 3 (1.807 ns), whose ECOs kept less setup margin. The report also gives the spread over all twelve groups with the two register files counted, which is not judged. It is 4.390 ns on run 5, up to the reciprocal store's 4.400 ns, a write of the rounded reciprocal into one column's register with no logic between. Until the column counter joined the sequencer, where it belongs as the count of the column in progress, it was counted with the store, and the spread over all groups read 2.306 ns (its worst path at 2.316 ns). The store's write paths are short by nature, and their slack says nothing about the balance of the chain that the schedule counts, so the judged spread leaves the register files out. The working register file's worst write path (0.186 ns) lies within the range of the ten stages and would not move the spread. Note that the router's timer reads the same parasitics more pessimistically than the sign-off command, by 0.26 ns at the accumulators on run 5 (0.010 against 0.268 ns).
+The spread over the ten stages is 1.263 ns on run 8, from lane 1's accumulators to the reciprocal's rounding stage, so the check passes. It was 1.408 ns on run 5, and it failed on run 4 (1.523 ns, accumulators at -0.105 ns) and on run 3 (1.807 ns), whose ECOs kept less setup margin. The report also gives the spread over all twelve groups with the two register files counted, which is not judged: 3.927 ns on run 8, up to the reciprocal store's 4.040 ns, a write of the rounded reciprocal into one column's register with no logic between. Until the column counter joined the sequencer, where it belongs as the count of the column in progress, it was counted with the store, and the spread over all groups read 2.306 ns on run 5 (its worst path at 2.316 ns). The store's write paths are short by nature, and their slack says nothing about the balance of the chain that the schedule counts, so the judged spread leaves the register files out. The working register file's worst write path (0.413 ns) lies within the range of the ten stages and would not move the spread. The copies of clock gates beside the profile pair (``flow/gate_clones.tcl``) are listed with the registers in no stage. Note that the router's timer reads the same parasitics more pessimistically than the sign-off command, by 0.24 ns at the accumulators on run 8 (0.113 against 0.352 ns).
 
 Repair margins
 --------------
@@ -92,7 +92,7 @@ insertion guard             2.65 ns      50 ps under the cap of 2.7 ns, since th
                                          register by 34 ps on run 4
 ==========================  ===========  ==========================================================================
 
-With these margins run 5 met setup at sign-off by 0.268 ns and hold by 0.110 ns, and its slow view's minimum period is 7.314 ns.
+With these margins run 5 met setup at sign-off by 0.268 ns and hold by 0.110 ns, with a slow view minimum period of 7.314 ns, and run 8 met them by 0.352 ns and 0.095 ns, with 7.246 ns.
 
 Checks
 ------
