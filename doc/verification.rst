@@ -25,7 +25,7 @@ run                 what it does
 ``extremes``        0x8000 spectra, zero powers, strong stale spectra in unused cells at one and four cells, saturation
 ==================  ================================================================================
 
-All eleven runs pass in the sign-off command's Verilator build, together in 21.5 seconds of simulation, and in gate simulation of the synthesized and routed netlists of run 8 from three random starts and from all ones (sign-off of run 8, ``runs/closure.rst``). They also passed in the four-state simulator on the RTL, by hand on commit fecccd0 with the mutant tests added; that simulator was not run on the final testbench. The figures are 22,558 slot cycles, a bin latency of 201 cycles in every run, and a profile latency of 4 cycles.
+All eleven runs pass in the sign-off command's Verilator build, together in 25.4 seconds of simulation, and in gate simulation of the synthesized and routed netlists from three random starts and from all ones (release run 9, ``runs/closure.rst``). They also passed in the four-state simulator on the RTL, by hand on commit fecccd0 with the mutant tests added; that simulator was not run on the final testbench. The figures are 22,558 slot cycles, a bin latency of 201 cycles in every run, and a profile latency of 4 cycles.
 
 The reset sweep in ``core_reset`` failed on the RTL of commit dff34d3 at 3 of its 81 points. A midamble write refused for the enable ended without ``pslverr`` when the core reset fell in the last pclk cycle before ``pready``, because the bridge reset cleared ``response_error_q`` after the acknowledge and the confirmation state then took the cleared flag::
 
@@ -35,7 +35,7 @@ The reset sweep in ``core_reset`` failed on the RTL of commit dff34d3 at 3 of it
 
 Commit 492c735 loads ``response_error_q`` in ``C_EXECUTE`` alone and gives it no reset, like ``response_data_q``, and the run has passed since. The refused midamble read that has since joined the sweep fails on the RTL of dff34d3 as well.
 
-Coverage of the RTL by all runs is 99.1% of lines (1,748 of 1,763) and 98.8% of branches (798 of 808). Mutants: 27 of 30 drawn over all modules and 16 of 20 in control logic are caught, against bars of 26 and 14. Of the rest, four drawn over all modules are proved equivalent by the command, one of each draw is set aside by its rule for memory pins, and seven survive. These figures come from the coverage and mutants checks of the sign-off of run 8, which gave the same draw and verdicts as a run on commit fecccd0 with the mutant tests alone.
+Coverage of the RTL by all runs is 99.1% of lines (1,748 of 1,763) and 98.8% of branches (798 of 808). Mutants: 27 of 30 drawn over all modules and 16 of 20 in control logic are caught, against bars of 26 and 14. Of the rest, four drawn over all modules are proved equivalent by the command, one of each draw is set aside by its rule for memory pins, and seven survive. These figures come from the coverage and mutants checks of runs 8 and 9, which gave the same draw and verdicts as a run on commit fecccd0 with the mutant tests alone.
 
 Own checks
 ----------

@@ -20,11 +20,12 @@ t2     492c735  fecccd0  placement  -3.045    --       --        --             
 t3     492c735  fecccd0  GRT        -2.753    --       --        failed (GRT-0232)       --     --           2.529
 t4     492c735  fecccd0  GPL        --        --       --        --                      --     --           --
 8      492c735  ee77a49  GDS        +0.266    0.00     +0.108    --                      0      2.064        2.622
+9      492c735  176b6d5  GDS        +0.266    0.00     +0.108    --                      0      2.064        2.622
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
 Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.
 
-Runs 7 and 8 and trials t2 to t4 are the layouts of the RTL of commit 492c735 (``closure.rst``). Their setup and hold figures are the ECO's on the scaled parasitics, and their insertion the ECO's latest flip-flop on the same parasitics; for the trials, which stopped before the ECO, the figures are placed timing before repair and the tree's latest flip-flop. Run 7 split every output buffer entry across the profile pair and put its registers 0.3 ns over the insertion cap. Trials t2 and t3 held the output stage in a placement region north of the pair: t2 reached -3.045 ns before repair and was stopped, t3 overflowed global routing. Trial t4 gave the region every part of the core but the corner south of the pair, and global placement refused it, because the router closes a region to all other cells. Run 8 copies the clock gates instead and is the hand-off layout. Overflow was not counted for runs 7 and 8 in the way of the earlier rows: the global router's last report reads 11,882 tracks on 7,928 gcell edges for run 8 and 12,264 on 8,603 for run 5 by the same measure.
+Runs 7 and 8 and trials t2 to t4 are the layouts of the RTL of commit 492c735 (``closure.rst``). Their setup and hold figures are the ECO's on the scaled parasitics, and their insertion the ECO's latest flip-flop on the same parasitics; for the trials, which stopped before the ECO, the figures are placed timing before repair and the tree's latest flip-flop. Run 7 split every output buffer entry across the profile pair and put its registers 0.3 ns over the insertion cap. Trials t2 and t3 held the output stage in a placement region north of the pair: t2 reached -3.045 ns before repair and was stopped, t3 overflowed global routing. Trial t4 gave the region every part of the core but the corner south of the pair, and global placement refused it, because the router closes a region to all other cells. Run 8 copies the clock gates instead and is the hand-off layout. Run 9 is the release run, ``make signoff views`` from a clean checkout of commit 176b6d5 (tag v1.0) with an empty build folder, and reproduced run 8's databases. Overflow was not counted for runs 7 and 8 in the way of the earlier rows: the global router's last report reads 11,882 tracks on 7,928 gcell edges for run 8 and 12,264 on 8,603 for run 5 by the same measure.
 
 Placed timing of run 2, at the slow corner with ideal clocks and wires estimated from placement, before any repair (the flow repairs setup only after the tree): WNS -0.548 ns, TNS -2.144 ns on 14 endpoints, all in the operand selection of the MAC lanes (``build/flow/reports/place_timing.txt``). The repair after the tree and at global route took the same paths to +0.018 ns at detailed route.
 

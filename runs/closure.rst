@@ -98,4 +98,53 @@ Setup is worst at lane 1's accumulator control (``tag_3[0]`` to ``acc_imag[1][17
 
 The views of run 8 pass ``flow/views_check.py``; the slow view's minimum period is 7.246 ns. The clock-to-output of ``est_valid`` in the slow view rose from 3.192 ns on run 5 to 4.134 ns, because part of the output stage lies south of the pair (specification, Placement of the units).
 
-Not done on run 8: the ``-j 8`` whole run leaves out KLayout's extra decks, and the layout of the output stage and of ``u_prof1``'s capture registers across the pair was not changed.
+The release bars
+----------------
+
+``signoff run signoff/charente_ce.toml --release`` on run 8 (commit 176b6d5, 62 minutes with ``-j 6`` while another run shared the machine) compared the main figures with the renewed ``runs/signoff.csv`` and found all 21 within 2%::
+
+    PASS  faults       15 of 15 items passed, 403 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS charente_ce: 31 passed; not applicable: frozen, rebuilt, levels
+
+Nothing failed, so nothing went to ``signoff/pending``. The release leaves out KLayout's extra decks for a block of over 10,000 cells, as its drc check notes, and it did not check density.
+
+Run 9: release 1.0
+------------------
+
+Run 9 is ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8`` in a fresh clone of commit 176b6d5 (tag v1.0), with an empty build folder. Its synthesis netlist and its placed, routed and final databases, the final DEF, the abstract LEF, both Liberty views, the netlist and the SDC are identical to run 8's, and its GDS differs only in the dates of its library and cell records. The record check compared the main figures with ``runs/signoff.csv`` and found all 21 within 2%::
+
+    signoff                SIGNOFF PASS charente_ce: 30 passed; not applicable: lock, frozen, rebuilt, levels
+    insertion_delay        insertion_delay: PASS
+    insertion_delay_typ    insertion_delay: PASS
+    insertion_delay_fast   insertion_delay: PASS
+    utilization            utilization_pct 64.36
+    check_floorplan        129 passed, 0 failed
+    scan_flush             scan flush: PASS 8 of 8 chains shift, 13288 scan flip-flops
+    xcheck                 xcheck: PASS in 0 s
+    register_copies        register_copies: PASS: 106 bits ... at most 117 loads before and 62 after
+    solver_stages          solver_stages: PASS: spread 1.263 ns over 10 stages (limit 1.5 ns)
+    views: PASS
+
+Every test script of the own checks passed as well. The lock comparison is not applicable outside the project's own folder. The bench's eleven runs took 25.4 seconds of simulation, and the mutants and faults checks gave 27 of 30, 16 of 20 and 15 of 15. The first attempt at run 9 was started beside the release bars and lost its sign-off process to the machine's memory limit after the flow had finished; the second, alone, took 47 minutes from the built layout, and the flow took 13 minutes in the first.
+
+KLayout's extra decks
+---------------------
+
+The extra decks ran on run 8's GDS from a copy of the configuration kept outside the repository, with ``extra_rules = true`` and a patience of 40, as ``signoff run ... --only drc -j 3``, started at 04:25 beside the other runs. At 07:20 the decks that had finished had found no marker:
+
+=========  ============  =======
+deck       finished at   markers
+=========  ============  =======
+extra 1    05:01         0
+extra 2    05:45         0
+extra 3    06:28         0
+extra 5    06:52         0
+wells      07:05         0
+extra 4    running       --
+extra 0    running       --
+=========  ============  =======
+
+Deck 0 (front-end device rules) and deck 4 (latch-up) had then run for 2 hours 55 minutes on one core each, without a verdict. On run 5, deck 4 took 186 minutes and deck 0 had not finished after 200.
+
+Not done on run 8: the whole runs leave out KLayout's extra decks, decks 0 and 4 had no verdict when this was written, and the layout of the output stage and of ``u_prof1``'s capture registers across the pair was not changed.
