@@ -25,7 +25,7 @@ run                 what it does
 ``extremes``        0x8000 spectra, zero powers, strong stale spectra in unused cells at one and four cells, saturation
 ==================  ================================================================================
 
-All eleven runs pass in the sign-off command's Verilator build, together in 25.4 seconds of simulation, and in gate simulation of the synthesized and routed netlists from three random starts and from all ones (release run 9, ``runs/closure.rst``). They also passed in the four-state simulator on the RTL, by hand on commit fecccd0 with the mutant tests added; that simulator was not run on the final testbench. The figures are 22,558 slot cycles, a bin latency of 201 cycles in every run, and a profile latency of 4 cycles.
+All eleven runs pass in the sign-off command's Verilator build, together in 25.4 seconds of simulation, and in gate simulation of the synthesized and routed netlists from three random starts and from all ones (release run 9, ``runs/closure.rst``). They also pass in the four-state simulator on the RTL with the kit's memory models, run by hand on the testbench of release 1.0 (seed 1, 4 to 8 seconds a run); the repository has no target for that run. The figures are 22,558 slot cycles, a bin latency of 201 cycles in every run, and a profile latency of 4 cycles.
 
 The reset sweep in ``core_reset`` failed on the RTL of commit dff34d3 at 3 of its 81 points. A midamble write refused for the enable ended without ``pslverr`` when the core reset fell in the last pclk cycle before ``pready``, because the bridge reset cleared ``response_error_q`` after the acknowledge and the confirmation state then took the cleared flag::
 
