@@ -131,7 +131,7 @@ Every test script of the own checks passed as well. The lock comparison is not a
 KLayout's extra decks
 ---------------------
 
-The extra decks ran on run 8's GDS from a copy of the configuration kept outside the repository, with ``extra_rules = true`` and a patience of 40, as ``signoff run ... --only drc -j 3``, started at 04:25 beside the other runs. At 07:20 the decks that had finished had found no marker:
+The extra decks ran on run 8's GDS from a copy of the configuration kept outside the repository, with ``extra_rules = true`` and a patience of 40, as ``signoff run ... --only drc -j 3``, started at 04:25 beside the other runs. By 08:15 every deck but deck 0 had finished, without a marker:
 
 =========  ============  =======
 deck       finished at   markers
@@ -141,10 +141,11 @@ extra 2    05:45         0
 extra 3    06:28         0
 extra 5    06:52         0
 wells      07:05         0
-extra 4    running       --
+main       07:40         0
+extra 4    07:48         0
 extra 0    running       --
 =========  ============  =======
 
-Deck 0 (front-end device rules) and deck 4 (latch-up) had then run for 2 hours 55 minutes on one core each, without a verdict. On run 5, deck 4 took 186 minutes and deck 0 had not finished after 200.
+Deck 4 (latch-up) took about 3 hours 12 minutes on one core. Deck 0 (front-end device rules) had then run for 3 hours 40 minutes on one core without a verdict; on run 5 it had not finished after 200 minutes either.
 
-Not done on run 8: the whole runs leave out KLayout's extra decks, decks 0 and 4 had no verdict when this was written, and the layout of the output stage and of ``u_prof1``'s capture registers across the pair was not changed.
+Not done on run 8: the whole runs leave out KLayout's extra decks, deck 0 had no verdict when this was written, and the layout of the output stage and of ``u_prof1``'s capture registers across the pair was not changed.
