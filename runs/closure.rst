@@ -131,7 +131,11 @@ Every test script of the own checks passed as well. The lock comparison is not a
 KLayout's extra decks
 ---------------------
 
-The extra decks ran on run 8's GDS from a copy of the configuration kept outside the repository, with ``extra_rules = true`` and a patience of 40, as ``signoff run ... --only drc -j 3``, started at 04:25 beside the other runs. By 08:15 every deck but deck 0 had finished, without a marker:
+The extra decks ran on run 8's GDS from a copy of the configuration kept outside the repository, with ``extra_rules = true`` and a patience of 40, as ``signoff run ... --only drc -j 3``, started at 04:25 beside the other runs. Every deck finished without a marker, and the drc check passed with all 862 rules in 15,002 seconds::
+
+    PASS  drc          3 of 3 items passed, 15002 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
 
 =========  ============  =======
 deck       finished at   markers
@@ -143,9 +147,9 @@ extra 5    06:52         0
 wells      07:05         0
 main       07:40         0
 extra 4    07:48         0
-extra 0    running       --
+extra 0    08:35         0
 =========  ============  =======
 
-Deck 4 (latch-up) took about 3 hours 12 minutes on one core. Deck 0 (front-end device rules) had then run for 3 hours 40 minutes on one core without a verdict; on run 5 it had not finished after 200 minutes either.
+Deck 0 (front-end device rules) took about 4 hours and deck 4 (latch-up) about 3 hours 12 minutes, each on one core. On run 5 deck 0 had been stopped after 200 minutes without a verdict. Density was not checked by this run either.
 
-Not done on run 8: the whole runs leave out KLayout's extra decks, deck 0 had no verdict when this was written, and the layout of the output stage and of ``u_prof1``'s capture registers across the pair was not changed.
+Not done on run 8: the whole runs leave out KLayout's extra decks, which ran apart, density was not checked, and the layout of the output stage and of ``u_prof1``'s capture registers across the pair was not changed.
