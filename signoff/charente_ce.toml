@@ -30,8 +30,9 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 [power]
 workload = "test=workload"
 
-# KLayout's extra rule decks run on one core each and had not finished after 72 minutes on this block, as a
-# release run of a design over 10,000 cells leaves them out too; the main deck still runs
+# KLayout's extra rule decks run on one core each and take hours on this block (deck 0 about four hours on run 8's
+# GDS, where all of them passed apart from this run), and a release run of a design over 10,000 cells leaves them
+# out too; the main deck still runs
 [decks]
 extra_rules = false
 
