@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/eco.mk
 
 DESIGN := charente_ce
 BUILD := build/flow
@@ -191,7 +192,16 @@ test-unit-picture: $(FINAL_DEF)
 
 # the whole sign-off of the routed layout and the project's own checks, each with its log in build/checks;
 # every check runs, and the target fails if any of them failed
-signoff: gds $(FLOORPLAN_DEF)
+# the whole sign-off of both levels, release 1.0's and the ECO's, one after the other, each with the project's own
+# checks in its own folder; every check runs, and the target fails if any of them failed
+.PHONY: signoff-release signoff-eco1
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-release || failed="$$failed $(DESIGN)"; \
+	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed $(DESIGN)_eco1"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+signoff-release: gds $(FLOORPLAN_DEF)
 	mkdir -p $(CHECKS)
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) > $(CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
@@ -411,3 +421,203 @@ views: $(VIEWS_WORK)/check.txt
 # the views check against views spoiled one at a time
 test-views-check: $(VIEWS_WORK)/check.txt
 	flow/views_check_test.sh $(VIEWS) $(RESULTS)/6_final.def $(VIEWS_WORK)/check_test
+
+# release 1.1: memory test access as an ECO on the routed layout of release 1.0. The released RTL and bench stay as
+# they are; the patch is applied to a copy, which is synthesized with the same script and put into the routed
+# design stage by stage, with a database after each.
+ECO := build/eco1
+ECO_STAMPS := $(ECO)/stamps
+ECO_SOURCE := $(ECO)/source
+ECO_DESIGN := eco/design.json
+ECO_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_DATABASES := $(ECO)/databases
+ECO_REPORTS := $(ECO)/reports
+ECO_SDC := constraints/eco1/func.sdc
+ECO_CONSTRAINT_FILES = $(CONSTRAINT_FILES) $(wildcard constraints/eco1/*.sdc)
+
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco stage $(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: eco-source eco-synth eco-patch eco-route eco-repair eco-final eco eco-signoff
+
+$(ECO_STAMPS)/source: FORCE
+	$(call eco_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) eco/memory_test.patch)
+
+$(ECO_SOURCE)/applied: $(ECO_STAMPS)/source
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) < eco/memory_test.patch
+	touch $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# synthesis of the patched copy, with the released design's script and constraints
+ECO_SYNTH := $(ECO)/synth
+
+$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied FORCE
+	$(call eco_stamp,$(ECO_SOURCES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk flow/synth_report.py,threads=$(SYNTH_THREADS))
+
+$(ECO_SYNTH)/$(DESIGN).v: $(ECO_STAMPS)/synth
+	rm -rf $(ECO_SYNTH).new && mkdir -p $(ECO_SYNTH).new $(ECO_REPORTS)
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(ECO_SYNTH).new SYNTH_SOURCES="$(ECO_SOURCES)" SYNTH_SDC=$(SDC) \
+	SYNTH_SDC_DIRS="$(SDC_DIRS)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_RUN) > $(ECO_SYNTH).new/synth.log 2>&1 \
+	    || { tail -20 $(ECO_SYNTH).new/synth.log; exit 1; }
+	rm -rf $(ECO_SYNTH) && mv $(ECO_SYNTH).new $(ECO_SYNTH)
+	$(PYTHON) flow/synth_report.py --cell-usage $(ECO_SYNTH)/cell_usage.txt --netlist $@ \
+	    --report $(ECO_REPORTS)/synth_area.txt --synchronizers $(ECO_SYNTH)/synchronizers.txt
+	@grep -E '^(cells|registers|area|worst slack|total negative)' $(ECO_SYNTH)/results.txt
+
+eco-synth: $(ECO_SYNTH)/$(DESIGN).v
+
+# the functional patch: registers and macro pins whose logic differs between the two synthesized netlists, and the
+# cells that give the layout the new logic
+RELEASED_FINAL := $(RESULTS)/6_final
+ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+ECO_FUNCTIONS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(ECO_STAMPS)/difference: $(ECO_SYNTH)/$(DESIGN).v $(RELEASED_FINAL).odb FORCE
+	$(call eco_stamp,$(SYNTH_OUT)/$(DESIGN).v $(ECO_SYNTH)/$(DESIGN).v $(RELEASED_FINAL).v flow/eco_patch.py)
+
+$(ECO)/patch/patch.tcl: $(ECO_STAMPS)/difference
+	mkdir -p $(ECO)/patch $(ECO_REPORTS)
+	$(PYTHON) flow/eco_patch.py --released $(SYNTH_OUT)/$(DESIGN).v --patched $(ECO_SYNTH)/$(DESIGN).v \
+	    --layout $(RELEASED_FINAL).v --liberty $(ECO_FUNCTIONS) $(addprefix --lef ,$(ECO_LEFS)) \
+	    --out $@.new --report $(ECO_REPORTS)/patch.txt
+	mv $@.new $@
+
+# the patch in the released routed design: fill out, new cells placed beside the locked released ones, new
+# registers on the nearest clock leaf and scan chain, dead logic removed
+$(ECO_STAMPS)/patch: $(ECO)/patch/patch.tcl FORCE
+	$(call eco_stamp,$(ECO)/patch/patch.tcl $(RELEASED_FINAL).odb flow/eco_patch.tcl)
+
+$(ECO_DATABASES)/1_patch.odb: $(ECO_STAMPS)/patch
+	mkdir -p $(ECO_DATABASES) $(ECO_REPORTS)
+	ECO_PATCH=$(ECO)/patch/patch.tcl START_DATABASE=$(RELEASED_FINAL).odb ECO_REPORTS=$(ECO_REPORTS) \
+	PATCHED_DATABASE=$@ \
+	$(ROUTER_RUN) flow/eco_patch.tcl > $(ECO)/patch.log 2>&1 || { tail -30 $(ECO)/patch.log; exit 1; }
+	@grep '^eco:' $(ECO)/patch.log | grep -v 'clocked from\|in the scan chain'
+
+eco-patch: $(ECO_DATABASES)/1_patch.odb
+
+# the changed nets routed again
+$(ECO_STAMPS)/route: $(ECO_DATABASES)/1_patch.odb FORCE
+	$(call eco_stamp,$(ECO_DATABASES)/1_patch.odb flow/eco_route.tcl flow/fastroute.tcl flow/global_route.tcl tools/eco_route.tcl tools/route_layers.tcl)
+
+$(ECO_DATABASES)/2_route.odb: $(ECO_STAMPS)/route
+	PATCHED_DATABASE=$(ECO_DATABASES)/1_patch.odb ROUTED_DATABASE=$@ $(ROUTER_RUN) flow/eco_route.tcl > $(ECO)/route.log 2>&1 \
+	    || { tail -30 $(ECO)/route.log; exit 1; }
+	@grep '^eco:' $(ECO)/route.log
+
+eco-route: $(ECO_DATABASES)/2_route.odb
+
+# repair on the sign-off-scaled parasitics, fill, final reports and GDS, by the flow's own stages in a work folder
+# of the ECO's, from the routed patch and the released design's constraints with the patch's own
+ECO_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(CURDIR)/$(ECO)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base CONSTRAINTS_SDC=$(abspath $(ECO_SDC)) \
+    POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_repair.tcl ECO_NEW_REGISTERS=$(CURDIR)/$(ECO_REPORTS)/new_registers.txt
+
+$(ECO_STAMPS)/repair: $(ECO_DATABASES)/2_route.odb FORCE
+	$(call eco_stamp,$(ECO_DATABASES)/2_route.odb $(RESULTS)/5_route.sdc $(ECO_CONSTRAINT_FILES) flow/config.mk \
+	    flow/eco_repair.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/repair
+	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)
+	cp $(ECO_DATABASES)/2_route.odb $(ECO_RESULTS)/5_route.odb
+	{ cat $(RESULTS)/5_route.sdc; echo 'source $(abspath constraints/eco1/memory_test.sdc)'; } > $(ECO_RESULTS)/5_route.sdc
+	$(ECO_LAYOUT) do-6_1_fill do-6_1_fill.sdc > $(ECO)/repair.log 2>&1 || { tail -30 $(ECO)/repair.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_DATABASES)/3_repair.odb
+	@sed -n '/^extracted patched design/,/antenna/p' $(ECO)/repair.log
+
+eco-repair: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_STAMPS)/final: $(ECO_RESULTS)/6_1_fill.odb FORCE
+	$(call eco_stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_CONSTRAINT_FILES) flow/config.mk)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
+	$(ECO_LAYOUT) do-6_final.sdc do-6_report > $(ECO)/final.log 2>&1 || { tail -30 $(ECO)/final.log; exit 1; }
+	$(ECO_LAYOUT) do-gds > $(ECO)/gds.log 2>&1 || { tail -30 $(ECO)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DATABASES)/4_final.odb
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+eco: eco-final eco-frozen-check
+
+# the ECO level's [frozen] table follows the patch's list of removed cells; the committed copy must equal it
+ECO_FROZEN := signoff/charente_ce_eco1.frozen.toml
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: $(ECO_DATABASES)/1_patch.odb
+	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt --out $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_DATABASES)/1_patch.odb
+	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt --out $(ECO_REPORTS)/frozen.toml
+	@cmp -s $(ECO_REPORTS)/frozen.toml $(ECO_FROZEN) \
+	    || { echo "eco: $(ECO_FROZEN) does not follow the patch; run make eco-frozen"; exit 1; }
+
+# the ECO level's sign-off and own checks, on the patched layout and the patched RTL
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO_CHECKS := $(ECO)/checks
+ECO_OWN := $(ECO)/own_checks
+ECO_TRIAGE := $(ECO)/triage
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+ECO_SIGNOFF_PARASITICS := build/signoff/$(DESIGN)_eco1/parasitics
+ECO_SIGNOFF_SLOW_SPEF := $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
+ECO_SCAN_NETLIST := $(ECO_OWN)/$(DESIGN).routed.v
+ECO_CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(ECO_SYNTH)/cell_usage.txt --floorplan-def $(FLOORPLAN_DEF) \
+    $(addprefix --lef ,$(CHECK_LEFS)) --synchronizers $(ECO_SYNTH)/synchronizers.txt
+ECO_SCAN_FLUSH_ARGUMENTS = $(subst $(REPORTS)/scan_chains.txt,$(ECO_REPORTS)/scan_chains.txt,$(SCAN_FLUSH_ARGUMENTS))
+ECO_WRITE_SCAN_NETLIST = ( mkdir -p $(ECO_OWN) && test -f $(ECO_RESULTS)/6_final.v && cp $(ECO_RESULTS)/6_final.v $(ECO_SCAN_NETLIST) )
+
+$(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.gds ;
+
+signoff-eco1: eco $(FLOORPLAN_DEF)
+	mkdir -p $(ECO_CHECKS)
+	@failed=""; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) > $(ECO_CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) RESULT=$(ECO_CHECKS)/insertion_delay.txt \
+	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(ECO_CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
+	for pair in typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; \
+	    CORNER=$$corner SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_PARASITICS)/$${pair#*:}.spef \
+	        RESULT=$(ECO_CHECKS)/insertion_delay_$$corner.txt \
+	        $(ROUTER_RUN) scripts/insertion_delay.tcl > $(ECO_CHECKS)/insertion_delay_$$corner.log 2>&1 \
+	        || failed="$$failed insertion_delay_$$corner"; \
+	done; \
+	$(PYTHON) scripts/utilization.py $(ECO_FINAL_DEF) --result $(ECO_CHECKS)/utilization.txt \
+	    > $(ECO_CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL_DEF) $(ECO_CHECK_ARGUMENTS) \
+	    > $(ECO_CHECKS)/check_floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
+	scripts/test_check_floorplan.sh $(ECO_FINAL_DEF) $(ECO_CHECK_ARGUMENTS) \
+	    > $(ECO_CHECKS)/test_check_floorplan.log 2>&1 || failed="$$failed test_check_floorplan"; \
+	{ $(PYTHON) scripts/ir_feed_points.py $(ECO_FINAL_DEF) -o $(ECO_CHECKS)/feed_points.toml \
+	    && diff -I '^#' $(SIGNOFF_FEED_POINTS) $(ECO_CHECKS)/feed_points.toml; } \
+	    > $(ECO_CHECKS)/ir_feed_points.log 2>&1 || failed="$$failed ir_feed_points"; \
+	{ $(ECO_WRITE_SCAN_NETLIST) && $(PYTHON) scripts/scan_flush.py --netlist $(ECO_SCAN_NETLIST) \
+	    --work $(ECO_OWN)/scan_flush --result $(ECO_CHECKS)/scan_flush.txt $(ECO_SCAN_FLUSH_ARGUMENTS); } \
+	    > $(ECO_CHECKS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
+	scripts/test_scan_flush.sh $(ECO_OWN)/scan_flush_test $(ECO_SCAN_NETLIST) $(ECO_SCAN_FLUSH_ARGUMENTS) \
+	    > $(ECO_CHECKS)/test_scan_flush.log 2>&1 || failed="$$failed test_scan_flush"; \
+	$(XCHECK_RUN) $(ECO_OWN)/xcheck $(ECO_SOURCE)/tb/charente_ce_xcheck_tb.sv $(ECO_SOURCES) \
+	    > $(ECO_CHECKS)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
+	scripts/test_xcheck.sh "$(XCHECK_RUN)" $(ECO_OWN)/xcheck_test $(ECO_SOURCE)/tb/charente_ce_xcheck_tb.sv $(ECO_SOURCES) \
+	    > $(ECO_CHECKS)/test_xcheck.log 2>&1 || failed="$$failed test_xcheck"; \
+	SDC=$(ECO_SDC) ODB=$(ECO_DATABASES)/1_patch.odb RESULT=$(ECO_CHECKS)/register_copies.txt \
+	    $(ROUTER_RUN) scripts/register_copies.tcl > $(ECO_CHECKS)/register_copies.log 2>&1 || failed="$$failed register_copies"; \
+	SDC=$(ECO_SDC) ODB=$(ECO_DATABASES)/1_patch.odb scripts/test_register_copies.sh "$(ROUTER_RUN)" $(ECO_TRIAGE)/test_register_copies \
+	    > $(ECO_CHECKS)/test_register_copies.log 2>&1 || failed="$$failed test_register_copies"; \
+	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) RESULT=$(ECO_CHECKS)/solver_stages.txt \
+	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(ECO_CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
+	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(ECO_TRIAGE)/test_solver_stages \
+	    > $(ECO_CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
+	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
+	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies solver_stages \
+	        test_solver_stages; do \
+	    printf '%-22s %s\n' $$check "$$(tail -1 $(ECO_CHECKS)/$$check.log)"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+

@@ -1,0 +1,460 @@
+# The functional patch on the released routed design: the patched logic joins the layout beside the released cells,
+# which stay where they are, and the logic that no longer drives anything leaves it.
+source $::env(ECO_PATCH)
+
+read_db $::env(START_DATABASE)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# fill comes out first, so that the new cells find free sites in the rows
+remove_fillers
+
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+
+proc ::reference_net {reference} {
+    set block [ord::get_db_block]
+    lassign $reference kind name pin
+    switch $kind {
+        net {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+            }
+        }
+        port {
+            set net [[$block findBTerm $name] getNet]
+        }
+        inst {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: no instance $name in the layout"
+            }
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "eco1_[string map {/ _ . _ \[ _ \] _ $ _} $name]_$pin"]
+                $iterm connect $net
+            }
+        }
+    }
+    if {$net eq "NULL"} {
+        error "eco: reference $reference has no net"
+    }
+    return $net
+}
+
+# new registers, swapped for their scan twins as the floorplan swapped the released ones
+set scan_enable [[$block findBTerm scan_en] getNet]
+set new_registers {}
+foreach entry $::eco_registers {
+    lassign $entry name master clock outputs inputs
+    set twin [$db findMaster [dict get $scan_twins $master]]
+    set inst [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $outputs {
+        [$inst findITerm $pin] connect [::reference_net [list net $net]]
+    }
+    dict for {pin reference} $inputs {
+        [$inst findITerm $pin] connect [::reference_net $reference]
+    }
+    dict set new_registers $inst $clock
+}
+
+# new logic
+set new_cells {}
+foreach entry $::eco_cells {
+    lassign $entry name master outputs inputs
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    dict for {pin net} $outputs {
+        [$inst findITerm $pin] connect [::reference_net [list net $net]]
+    }
+    dict for {pin reference} $inputs {
+        [$inst findITerm $pin] connect [::reference_net $reference]
+    }
+    lappend new_cells $inst
+}
+
+# tie cells whose macro pin now takes the other constant: the other tie cell in the same place, under the same name
+foreach entry $::eco_reties {
+    lassign $entry name master
+    set old [$block findInst $name]
+    set location [$old getLocation]
+    set orient [$old getOrient]
+    set status [$old getPlacementStatus]
+    set net ""
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $old
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus $status
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+}
+puts "eco: [llength $::eco_reties] tie cells inverted in place"
+
+# changed registers and macro pins take their new logic
+set released_nets {}
+foreach entry $::eco_connections {
+    lassign $entry name pin reference
+    set iterm [[$block findInst $name] findITerm $pin]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [::reference_net $reference]
+    if {$old ne "NULL"} {
+        lappend released_nets [$old getName]
+    }
+}
+puts "eco: [dict size $new_registers] registers and [llength $new_cells] cells added, [llength $::eco_connections] pins reconnected"
+
+# logic left without loads goes, back to the registers; registers and macros stay
+set removed {}
+while {[llength $released_nets]} {
+    set net [$block findNet [lindex $released_nets 0]]
+    set released_nets [lrange $released_nets 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    foreach driver $drivers {
+        set master [$driver getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]} continue
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] eq "SIGNAL"} {
+                lappend released_nets [$input getName]
+            }
+        }
+        lappend removed "[$driver getName] ([$master getName])"
+        odb::dbInst_destroy $driver
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [llength $removed] released cells without loads removed"
+set stream [open $::env(ECO_REPORTS)/removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
+
+# clock tree: the parents of the ungated leaves, where each new group of registers gets a leaf buffer of its own,
+# since the released leaves are full to the fanout limit of eight
+proc ::clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                return [::clock_root [[$inst findITerm A] getNet]]
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+proc ::drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set parents {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads 0
+    set leaf_master ""
+    set other 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        incr loads
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]] && [::drives_registers [[$load findITerm X] getNet]]} {
+            set leaf_master [[$load getMaster] getName]
+        } elseif {![string match sg13g2_antenna* [[$load getMaster] getName]]} {
+            incr other
+        }
+    }
+    if {$driver eq "" || $leaf_master eq "" || $other || $loads >= 8} continue
+    set root [::clock_root $net]
+    if {$root eq ""} continue
+    dict lappend parents $root [list $net $driver $loads $leaf_master]
+}
+dict for {root list} $parents {
+    puts "eco: [llength $list] parents of ungated $root leaves with room for a leaf more"
+}
+
+proc ::distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc ::pin_point {iterm} {
+    set inst [$iterm getInst]
+    if {![$inst isPlaced] && [info exists ::target($inst)]} {
+        return $::target($inst)
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# new cells start at the mean of the pins that they connect to, the released ones fixed and the new ones
+# refined over a few rounds
+set new_insts [concat [dict keys $new_registers] $new_cells]
+foreach inst $new_insts {
+    set ::target($inst) [list 0 0]
+}
+for {set round 0} {$round < 30} {incr round} {
+    foreach inst $new_insts {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > 40} continue
+            foreach other $pins {
+                if {[$other getInst] eq $inst} continue
+                if {![[$other getInst] isPlaced] && ![info exists ::target([$other getInst])]} continue
+                lassign [::pin_point $other] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    set box [$bpin getBBox]
+                    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                    incr count
+                }
+            }
+        }
+        if {$count} {
+            set ::target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+        }
+    }
+}
+
+# new registers in groups of up to eight by place, each group on a new leaf buffer at its centre, driven from the
+# nearest parent net with room
+set groups {}
+dict for {inst clock} $new_registers {
+    dict lappend groups $clock $inst
+}
+set leaf_count 0
+dict for {clock members} $groups {
+    set members [lsort -command {apply {{a b} {
+        expr {[lindex $::target($a) 0] - [lindex $::target($b) 0]}
+    }}} $members]
+    for {set first 0} {$first < [llength $members]} {incr first 8} {
+        set group [lrange $members $first [expr {$first + 7}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            incr sum_x [lindex $::target($inst) 0]
+            incr sum_y [lindex $::target($inst) 1]
+        }
+        set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set best ""
+        foreach parent [dict get $parents $clock] {
+            lassign $parent net driver loads master
+            if {$loads >= 8} continue
+            set distance [::distance $centre [$driver getLocation]]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $parent
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no parent net of $clock leaves has room for a leaf more"
+        }
+        lassign $best parent_net parent_driver loads master
+        set parents [dict map {root list} $parents {
+            lmap entry $list {
+                if {[lindex $entry 0] eq $parent_net} {
+                    lset entry 2 [expr {[lindex $entry 2] + 1}]
+                }
+                set entry
+            }
+        }]
+        incr leaf_count
+        set leaf [odb::dbInst_create $block [$db findMaster $master] eco1_clock_leaf$leaf_count]
+        set ::target($leaf) $centre
+        lappend new_insts $leaf
+        [$leaf findITerm A] connect $parent_net
+        set leaf_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm X] connect $leaf_net
+        foreach inst $group {
+            [$inst findITerm CLK] connect $leaf_net
+            [$inst findITerm SCE] connect $scan_enable
+        }
+        puts "eco: leaf buffer $leaf_count ($master) for [llength $group] registers on [$parent_net getName],\
+            [expr {$best_distance / $dbu}] um from its driver"
+    }
+}
+
+# placement: new cells at their targets, legalized with every released cell locked
+foreach inst $new_insts {
+    $inst setLocation {*}$::target($inst)
+    $inst setPlacementStatus PLACED
+}
+set released_status {}
+foreach inst [$block getInsts] {
+    if {![info exists ::target($inst)]} {
+        dict set released_status $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {inst status} $released_status {
+    $inst setPlacementStatus $status
+}
+check_placement
+
+set moved 0
+foreach inst $new_insts {
+    incr moved [expr {[::distance $::target($inst) [$inst getLocation]] / $dbu}]
+}
+puts "eco: new cells placed, legalization moved them [expr {$moved / max(1, [llength $new_insts])}] um on average"
+
+# scan: each new register joins the chain of its clock right after the nearest released register of that chain
+proc ::successor {inst} {
+    set net [[$inst findITerm Q] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [info exists ::target($inst)]} continue
+    if {[::successor $inst] eq ""} continue
+    set root [::clock_root [[$inst findITerm CLK] getNet]]
+    dict lappend chained $root $inst
+}
+foreach inst [dict keys $new_registers] {
+    set clock [dict get $new_registers $inst]
+    set best ""
+    foreach candidate [dict get $chained $clock] {
+        set distance [::distance [$inst getLocation] [$candidate getLocation]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    set next [::successor $best]
+    $next disconnect
+    $next connect [[$inst findITerm Q] getNet]
+    [$inst findITerm SCD] connect [[$best findITerm Q] getNet]
+    puts "eco: [$inst getName] follows [$best getName] in the scan chain, [expr {$best_distance / $dbu}] um away"
+}
+
+# chains as they now stand, walked from each scan input through the buffers, inverter pairs and delay cells of the
+# scan paths, in the form of the floorplan's report
+proc ::scan_next {net} {
+    set port ""
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                return [list register $inst]
+            }
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                set port [list port [$bterm getName]]
+            }
+        }
+    }
+    return $port
+}
+
+# clock domain of a clock pin, back through the tree's buffers and clock gates
+proc ::clock_domain {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                return [::clock_domain [[$inst findITerm A] getNet]]
+            }
+            if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+                return [::clock_domain [[$inst findITerm CLK] getNet]]
+            }
+        }
+    }
+    return ""
+}
+
+set stream [open $::env(ECO_REPORTS)/scan_chains.txt w]
+set index 0
+while {[set bterm [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+    set members {}
+    set next [::scan_next [$bterm getNet]]
+    while {[lindex $next 0] eq "register"} {
+        lappend members [lindex $next 1]
+        set next [::scan_next [[[lindex $next 1] findITerm Q] getNet]]
+    }
+    if {$next ne [list port "scan_out\[$index\]"] || [llength $members] == 0} {
+        error "eco: chain $index does not run from scan_in to scan_out: $next"
+    }
+    set domain [::clock_domain [[[lindex $members 0] findITerm CLK] getNet]]
+    puts $stream "chain $index $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+    incr index
+}
+close $stream
+
+set stream [open $::env(ECO_REPORTS)/new_registers.txt w]
+foreach inst [dict keys $new_registers] {
+    puts $stream [$inst getName]
+}
+close $stream
+
+write_db $::env(PATCHED_DATABASE)

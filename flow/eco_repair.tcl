@@ -1,0 +1,99 @@
+# Repair of the patched routed design, as the released design's ECO repairs: on parasitics scaled as sign-off scales
+# them. The released cells keep their places and sizes, so only the patch's own nets gain buffers.
+source [file join [file dirname [info script]] clock_report.tcl]
+source $::env(ROUTED_REPAIR_HOOK)
+
+set_propagated_clock [all_clocks]
+
+# cut resistances
+# The platform's RC script sets every via to 2 ohms, a tenth of the kit's. Sign-off extracts with the technology
+# LEF's values, so they are put back before any extraction.
+set layer ""
+set stream [open $::env(TECH_LEF)]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} continue
+    if {[regexp {^\s*END\s} $line]} {
+        set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+        set cut [[ord::get_db_tech] findLayer $layer]
+        if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+            puts "eco: $layer at $ohms ohms a cut"
+            $cut setResistance $ohms
+        }
+    }
+}
+close $stream
+
+# rules for each corner
+# Sign-off times the slow corner on 1.12 times the extracted capacitance and the fast corner on 0.88 times, so
+# setup is read and repaired on rules scaled up, and hold checked on rules scaled down.
+foreach {corner factor} [list slow $::env(ECO_SLOW_SCALE) fast $::env(ECO_FAST_SCALE)] {
+    set ::rules($corner) $::env(OBJECTS_DIR)/rcx_$corner.rules
+    puts [exec python3 [file join [file dirname [info script]] scale_rules.py] $::env(RCX_RULES) $::rules($corner) \
+        --factor $factor]
+}
+
+proc ::read_corners {} {
+    ::extract_for_timing $::rules(slow)
+    set setup [list [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] [worst_slack -min -scene slow]]
+    ::extract_for_timing $::rules(fast)
+    set hold [worst_slack -min -scene fast]
+    ::extract_for_timing $::rules(slow)
+    return [linsert $setup 2 $hold]
+}
+
+# timing before
+set before [::read_corners]
+
+# Slews over 0.75 ns leave the library's tables, where the flow's timer and sign-off's part by up to 0.8 ns on one
+# gate (a buf_2 into 0.53 pF of wire round the profile memories, then a nand2_1 of 1.3 or 2.1 ns). The repair holds
+# every net of the routed design under that, well inside the library's own limit of 2.5 ns.
+set_max_transition 0.75 [current_design]
+
+# released cells stay as they are
+set block [ord::get_db_block]
+set released {}
+foreach inst [$block getInsts] {
+    if {![string match eco1_* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        dict set released $inst [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
+        $inst setPlacementStatus LOCKED
+        $inst setDoNotTouch 1
+    }
+}
+foreach name [split [string trim [exec cat $::env(ECO_NEW_REGISTERS)]] \n] {
+    set inst [$block findInst $name]
+    dict unset released $inst
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+}
+
+::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(slow)
+
+# hold at the fast corner, on its own smaller capacitance
+::extract_for_timing $::rules(fast)
+if {[worst_slack -min -scene fast] < $::env(ECO_HOLD_MARGIN)} {
+    ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(fast)
+}
+dict for {inst status} $released {
+    $inst setPlacementStatus [lindex $status 0]
+    $inst setDoNotTouch [lindex $status 1]
+}
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# timing after
+set after [::read_corners]
+
+set stream [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $stream "extracted patched design, before and after repair, capacitance scaled for each corner as sign-off does"
+foreach label {"setup slack, slow" "total negative setup slack, slow" "hold slack, fast" "hold slack, slow"} \
+    first $before second $after {
+    puts $stream [format "  %-34s %8.3f %8.3f ns" $label $first $second]
+}
+puts $stream [format "  antenna violations %d" [check_antennas]]
+close $stream
+puts [exec cat $::env(REPORTS_DIR)/eco.rpt]
+::report_clock_arrivals "after the patch"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
