@@ -313,7 +313,7 @@ SIGNOFF_RECORD ?=
 
 # the floorplan targets are held on the legalized placement, since global placement may still
 # leave cells in the macros' halos
-ci: solver-table-check ci-bench ci-flow equivalence ci-early check-floorplan test-check-floorplan
+ci: solver-table-check ci-bench ci-bench-eco1 ci-flow equivalence ci-early check-floorplan test-check-floorplan
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,coverage,mutants
@@ -416,7 +416,7 @@ $(VIEWS_WORK)/check.txt: $(STAMPS)/views
 	mv $@.new $@
 	@ls -l $(VIEWS)
 
-views: $(VIEWS_WORK)/check.txt
+views: $(VIEWS_WORK)/check.txt views-eco1
 
 # the views check against views spoiled one at a time
 test-views-check: $(VIEWS_WORK)/check.txt
@@ -518,13 +518,18 @@ eco-route: $(ECO_DATABASES)/2_route.odb
 # repair on the sign-off-scaled parasitics, fill, final reports and GDS, by the flow's own stages in a work folder
 # of the ECO's, from the routed patch and the released design's constraints with the patch's own
 ECO_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+# Hold is repaired with a margin of 0.05 ns, where release 1.0 kept 0.1 ns: the released paths meet hold with 0.087 ns
+# or more on this reading, and with 0.1 ns the repair padded 1,689 released scan paths that no change of the patch
+# had touched.
+ECO_HOLD_MARGIN := 0.05
 ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(ECO)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base CONSTRAINTS_SDC=$(abspath $(ECO_SDC)) \
-    POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_repair.tcl ECO_NEW_REGISTERS=$(CURDIR)/$(ECO_REPORTS)/new_registers.txt
+    POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_repair.tcl ECO_NEW_REGISTERS=$(CURDIR)/$(ECO_REPORTS)/new_registers.txt \
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(ECO_STAMPS)/repair: $(ECO_DATABASES)/2_route.odb FORCE
 	$(call eco_stamp,$(ECO_DATABASES)/2_route.odb $(RESULTS)/5_route.sdc $(ECO_CONSTRAINT_FILES) flow/config.mk \
-	    flow/eco_repair.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl)
+	    flow/eco_repair.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl,hold=$(ECO_HOLD_MARGIN))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/repair
 	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)
@@ -621,3 +626,62 @@ signoff-eco1: eco $(FLOORPLAN_DEF)
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(ECO_CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+
+# the ECO level's bench, coverage and mutants on the patched copy of the RTL and bench
+ci-bench-eco1: $(ECO_SOURCE)/applied
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bench-eco1 \
+	    --only lock,design,bench,coverage,mutants
+
+# hand-off views of the ECO's layout, made as release 1.0's are, and its LEF held to 1.0's, which the chip already
+# places
+.PHONY: views-eco1
+ECO_VIEWS := $(ECO)/views
+ECO_VIEWS_WORK := $(ECO)/views_work
+ECO_VIEWS_LAYOUT := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
+ECO_VIEWS_ENVIRONMENT = DATABASE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) \
+    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+define eco_views_timing
+	$(ECO_VIEWS_ENVIRONMENT) SPEF_FILE=$(ECO_VIEWS)/$(DESIGN)_$(1).spef LIB_FILES="$(2)" LIBRARY_NAME=$(DESIGN)_$(1) \
+	LIBERTY_FILE=$(ECO_VIEWS)/$(DESIGN)_$(1).lib $(3) \
+	$(ROUTER_RUN) flow/views_timing.tcl > $(ECO_VIEWS_WORK)/timing_$(1).log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS_WORK)/timing_$(1).log; exit 1; }
+endef
+
+$(ECO_STAMPS)/views: $(ECO_RESULTS)/6_final.gds $(VIEWS_WORK)/check.txt FORCE
+	$(call eco_stamp,$(ECO_VIEWS_LAYOUT) $(ECO_CONSTRAINT_FILES) $(VIEWS_SCRIPTS),$(VIEWS_SCALES))
+
+$(ECO_VIEWS_WORK)/check.txt: $(ECO_STAMPS)/views
+	rm -rf $(ECO_VIEWS) $(ECO_VIEWS_WORK) && mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_WORK)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/$(DESIGN).gds
+	$(ECO_VIEWS_ENVIRONMENT) VIEWS_DIR=$(ECO_VIEWS) RULES_DIR=$(ECO_VIEWS_WORK) VIEWS_CORNER_SCALES="$(VIEWS_SCALES)" \
+	$(ROUTER_RUN) flow/views_layout.tcl > $(ECO_VIEWS_WORK)/layout.log 2>&1 || { tail -20 $(ECO_VIEWS_WORK)/layout.log; exit 1; }
+	$(call eco_views_timing,$(SLOW_CORNER),$(PLACE_SLOW_LIBS),CHECK_RULES=$(ECO_VIEWS_WORK)/rcx_$(SLOW_CORNER).rules CHECK_TOLERANCE=0.001)
+	$(call eco_views_timing,$(FAST_CORNER),$(VIEWS_FAST_LIBS))
+	$(ECO_VIEWS_ENVIRONMENT) SPEF_FILE=$(ECO_VIEWS)/$(DESIGN)_$(SLOW_CORNER).spef LIB_FILES="$(PLACE_SLOW_LIBS)" \
+	SDC_OUT=$(ECO_VIEWS)/$(DESIGN).sdc $(ROUTER_RUN) flow/views_sdc.tcl > $(ECO_VIEWS_WORK)/sdc.log 2>&1 \
+	    || { tail -20 $(ECO_VIEWS_WORK)/sdc.log; exit 1; }
+	@grep -h '^views:' $(ECO_VIEWS_WORK)/*.log | grep -v 'driver left out'
+	$(PYTHON) flow/views_check.py --views $(ECO_VIEWS) --def $(ECO_RESULTS)/6_final.def --result $@.new
+	mv $@.new $@
+	@ls -l $(ECO_VIEWS)
+	@grep -v ANTENNA $(VIEWS)/$(DESIGN).lef > $(ECO_VIEWS_WORK)/released.lef
+	@grep -v ANTENNA $(ECO_VIEWS)/$(DESIGN).lef > $(ECO_VIEWS_WORK)/patched.lef
+	@if diff $(ECO_VIEWS_WORK)/released.lef $(ECO_VIEWS_WORK)/patched.lef > $(ECO_VIEWS_WORK)/lef.diff; then \
+	    echo "views: the ECO's LEF equals release 1.0's apart from antenna figures"; \
+	    diff $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef > $(ECO_VIEWS_WORK)/antenna.diff \
+	        && echo "views: and the antenna figures are equal too" \
+	        || echo "views: antenna figures differ, see $(ECO_VIEWS_WORK)/antenna.diff"; \
+	else echo "views: the ECO's LEF differs from release 1.0's, see $(ECO_VIEWS_WORK)/lef.diff"; exit 1; fi
+
+views-eco1: $(ECO_VIEWS_WORK)/check.txt
+
+# picture of the ECO's final layout with the cells that the ECO added
+.PHONY: eco-picture
+eco-picture: runs/eco1.png
+
+runs/eco1.png: $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/layout_units.py
+	@mkdir -p $(ECO_REPORTS)
+	$(PYTHON) scripts/eco_picture.py --released $(FINAL_DEF) --eco $< --image $@ $(addprefix --lef ,$(CHECK_LEFS)) \
+	    > $(ECO_REPORTS)/eco_picture.txt || { cat $(ECO_REPORTS)/eco_picture.txt; exit 1; }
+	cat $(ECO_REPORTS)/eco_picture.txt

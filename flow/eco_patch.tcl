@@ -234,38 +234,41 @@ set new_insts [concat [dict keys $new_registers] $new_cells]
 foreach inst $new_insts {
     set ::target($inst) [list 0 0]
 }
-for {set round 0} {$round < 30} {incr round} {
-    foreach inst $new_insts {
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set pins [$net getITerms]
-            if {[llength $pins] > 40} continue
-            foreach other $pins {
-                if {[$other getInst] eq $inst} continue
-                if {![[$other getInst] isPlaced] && ![info exists ::target([$other getInst])]} continue
-                lassign [::pin_point $other] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-            foreach bterm [$net getBTerms] {
-                foreach bpin [$bterm getBPins] {
-                    set box [$bpin getBBox]
-                    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-                    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+proc ::refine_targets {insts rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        foreach inst $insts {
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set pins [$net getITerms]
+                if {[llength $pins] > 40} continue
+                foreach other $pins {
+                    if {[$other getInst] eq $inst} continue
+                    if {![[$other getInst] isPlaced] && ![info exists ::target([$other getInst])]} continue
+                    lassign [::pin_point $other] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
                     incr count
                 }
+                foreach bterm [$net getBTerms] {
+                    foreach bpin [$bterm getBPins] {
+                        set box [$bpin getBBox]
+                        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+                        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+                        incr count
+                    }
+                }
             }
-        }
-        if {$count} {
-            set ::target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+            if {$count} {
+                set ::target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+            }
         }
     }
 }
+::refine_targets $new_insts 30
 
 # new registers in groups of up to eight by place, each group on a new leaf buffer at its centre, driven from the
 # nearest parent net with room
@@ -310,8 +313,15 @@ dict for {clock members} $groups {
             }
         }]
         incr leaf_count
+        # The leaf buffer stands beside the parent's driver, so that the parent's own wire, which its released
+        # leaves share, hardly grows.
+        # The group's registers move beside the leaf buffer too, so that their clock arrives as their neighbours'
+        # does; their data nets, which reach memories all over the block, take the distance instead.
         set leaf [odb::dbInst_create $block [$db findMaster $master] eco1_clock_leaf$leaf_count]
-        set ::target($leaf) $centre
+        set ::target($leaf) [$parent_driver getLocation]
+        foreach inst $group {
+            set ::target($inst) [$parent_driver getLocation]
+        }
         lappend new_insts $leaf
         [$leaf findITerm A] connect $parent_net
         set leaf_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_net]
@@ -322,9 +332,81 @@ dict for {clock members} $groups {
             [$inst findITerm SCE] connect $scan_enable
         }
         puts "eco: leaf buffer $leaf_count ($master) for [llength $group] registers on [$parent_net getName],\
-            [expr {$best_distance / $dbu}] um from its driver"
+            [expr {$best_distance / $dbu}] um from the group"
     }
 }
+
+# the logic follows the registers to their leaves
+::refine_targets $new_cells 10
+
+# A released signal that the new logic reads joins it at the nearest net of its buffer tree with room under the
+# fanout limit, so that a reset, a scan enable or a port keeps its buffers and the root keeps its load.
+proc ::buffer_tree {net} {
+    set tree [list $net]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL" && [lsearch -exact $tree $output] < 0} {
+                    lappend tree $output
+                }
+            }
+        }
+    }
+    return $tree
+}
+
+proc ::net_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return ""
+}
+
+set moved_pins 0
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match eco1_* [$net getName]]} continue
+        set root [$net getName]
+        if {![info exists trees($root)]} {
+            set trees($root) [::buffer_tree $net]
+        }
+        set tree $trees($root)
+        if {[llength $tree] < 2} continue
+        set best ""
+        foreach candidate $tree {
+            set loads 0
+            foreach other [$candidate getITerms] {
+                if {![$other isOutputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= 8 && $candidate ne $net} continue
+            set point [::net_point $candidate]
+            if {$point eq ""} continue
+            set distance [::distance $::target($inst) $point]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best ne "" && $best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved_pins
+        }
+    }
+}
+puts "eco: $moved_pins pins of new cells moved to the nearest net of their signal's buffer tree"
 
 # placement: new cells at their targets, legalized with every released cell locked
 foreach inst $new_insts {

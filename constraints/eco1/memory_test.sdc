@@ -6,7 +6,8 @@
 # clock latency (0.83 ns or more at the slow corner) before the macros take the next edge.
 set bist_enable_pins [get_pins {*/A_BIST_EN */B_BIST_EN}]
 set_max_delay [get_property [get_clocks clk] period] -to $bist_enable_pins
-# The pins must not change before the macros have taken the launching edge: the latest macro clock arrival at the
-# slow corner (1.0 ns) and the hold time of their functional data and mask pins (1.04 ns) give 2.1 ns, which is kept
-# at every corner.
-set_min_delay 2.1 -to $bist_enable_pins
+# The pins must not change before the macros have taken the launching edge. At the fast corner the latest macro
+# clock arrival (under 0.5 ns) and the hold time of the macros' strobe pins (0.37 ns) are under 0.9 ns, so the bound
+# is 1.0 ns at every corner. At the slow corner the same sum (1.0 and 0.93 ns) is met by the register tree's lead of
+# about 1.3 ns over the memory clock branch, since TEST's clock arrives after 2.29 ns there.
+set_min_delay 1.0 -to $bist_enable_pins
