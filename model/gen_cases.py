@@ -61,6 +61,8 @@ class Slot:
         # noise changes inside the slot: (first bin that sees it, value)
         self.noise_changes = []
         self.reset_before = False
+        # the profile sweep after a memory test: powers back to their initial value, noise kept
+        self.sweep_before = False
         # 0: frames counted from the accepted rx_last; 1: from an estimate after the frames were moved
         self.anchor = 0
 
@@ -194,6 +196,8 @@ def evaluate(run, phase):
             profile = model.initial_profile()
             noise = model.NOISE_INIT
             shift = 0
+        if slot.sweep_before:
+            profile = model.initial_profile()
         for entry in entries:
             if entry.kind == BEFORE_SLOT and entry.slot == index:
                 apply(entry)
@@ -549,6 +553,33 @@ def run_framing(mid):
     return run
 
 
+def run_memory_test(mid):
+    rng = random.Random(1000)
+    run = Run("memory_test", 0, mid, smooth=0)
+    run.slots.append(Slot(8, received(rng, mid, 8)))
+    after = Slot(6, received(rng, mid, 6))
+    after.sweep_before = True
+    run.slots.append(after)
+    add(run, Return(BEFORE_SLOT, 0, 1500, noise=True))
+    bins = range(2, 128, 9)
+    returns_after_bins(run, rng, 0, bins, power_values)
+
+    # Returns offered as the test starts may be taken before it or after the sweep that ends it. The first
+    # ones write 4096 at a smoothing shift of 0 into words that slot 0 changed, which leaves the store after
+    # the sweep the same either way, while a read of those words in the test shows whether they were written.
+    for index in range(16):
+        add(run, Return(BEFORE_SLOT, 1, model.PROFILE_INIT, cell=(3 * index) % 8, bin=bins[index % len(bins)]))
+    for index in range(20):
+        add(run, Return(BEFORE_SLOT, 1, rng.choice([30, 700, 20000, 65535]), cell=rng.randrange(8), bin=rng.randrange(128)))
+        if index == 9:
+            add(run, Return(BEFORE_SLOT, 1, 2200, noise=True))
+
+    # offered as the test starts a second time, and cut by the core reset that ends it
+    for index in range(12):
+        add(run, Return(BEFORE_SLOT, 2, rng.randint(100, 9000), cell=rng.randrange(8), bin=rng.randrange(128)))
+    return run
+
+
 def extreme_midamble(rng):
     mid = normal_midamble(rng, sigma=150)
     for c in range(1, 4):
@@ -612,8 +643,9 @@ def main():
         run_apb_errors(mid),
         run_framing(mid),
         run_extremes(),
+        run_memory_test(mid),
     ]
-    write_midamble(1, runs[-1].mid)
+    write_midamble(1, next(run.mid for run in runs if run.name == "extremes"))
     for run in runs:
         write_run(run)
         print(f"{run.name}: {len(run.slots)} slots, {len(run.returns[0])} returns")
