@@ -525,7 +525,7 @@ ECO_HOLD_MARGIN := 0.05
 ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(CURDIR)/$(ECO)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base CONSTRAINTS_SDC=$(abspath $(ECO_SDC)) \
     POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_repair.tcl ECO_NEW_REGISTERS=$(CURDIR)/$(ECO_REPORTS)/new_registers.txt \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REMOVED_DELAYS=$(CURDIR)/$(ECO_REPORTS)/removed_delays.txt
 
 $(ECO_STAMPS)/repair: $(ECO_DATABASES)/2_route.odb FORCE
 	$(call eco_stamp,$(ECO_DATABASES)/2_route.odb $(RESULTS)/5_route.sdc $(ECO_CONSTRAINT_FILES) flow/config.mk \
@@ -551,17 +551,30 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
-eco: eco-final eco-frozen-check
+# the CI flow's checks on the ECO's final layout: every endpoint constrained, the BIST enable pins among them
+.PHONY: eco-check
+eco-check: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_REPORTS)
+	TEST_INPUTS_FREE=1 DATABASE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) DEF_FILE=$(ECO)/checks_final.def \
+	NETLIST=$(ECO)/checks_final.v LIB_FILES="$(PLACE_SLOW_LIBS)" CHECK_REPORT=$(ECO_REPORTS)/checks.txt \
+	$(ROUTER_RUN) flow/ci_checks.tcl > $(ECO)/checks.log 2>&1 || { tail -40 $(ECO)/checks.log; exit 1; }
+	@cat $(ECO_REPORTS)/checks.txt
+	@# the timer notes that paths end at the BIST enable pins, which are macro inputs that no path passes through
+	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log | grep -v 'STA-3441.*BIST_EN' \
+	    | grep -iE 'warning|error'; then echo "eco: the constraints name something that is not in the design"; exit 1; fi
+
+eco: eco-final eco-frozen-check eco-check
 
 # the ECO level's [frozen] table follows the patch's list of removed cells; the committed copy must equal it
 ECO_FROZEN := signoff/charente_ce_eco1.frozen.toml
 
 .PHONY: eco-frozen eco-frozen-check
-eco-frozen: $(ECO_DATABASES)/1_patch.odb
-	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt --out $(ECO_FROZEN)
+eco-frozen: $(ECO_RESULTS)/6_1_fill.odb
+	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt $(ECO_REPORTS)/removed_delays.txt --out $(ECO_FROZEN)
 
-eco-frozen-check: $(ECO_DATABASES)/1_patch.odb
-	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt --out $(ECO_REPORTS)/frozen.toml
+eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb
+	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt $(ECO_REPORTS)/removed_delays.txt \
+	    --out $(ECO_REPORTS)/frozen.toml
 	@cmp -s $(ECO_REPORTS)/frozen.toml $(ECO_FROZEN) \
 	    || { echo "eco: $(ECO_FROZEN) does not follow the patch; run make eco-frozen"; exit 1; }
 

@@ -6,21 +6,25 @@ import re
 START = "build/flow/orfs/results/ihp-sg13g2/charente_ce/base/6_final.def"
 REASON = (
     "The patch starts from the released final layout and keeps its ports, pins, pin order, outline and the place of "
-    "every released cell. Fill comes out so that the new cells find free sites and goes back after repair. The tie "
+    "every released cell. The tie "
     "cells that held the BIST inputs go, as those pins now take the memory test logic, and so do the released cells "
-    "of the changed registers' old fan-in cones, which drive nothing once the new cones are in (each listed by name)."
+    "of the changed registers' old fan-in cones, which drive nothing once the new cones are in, and any delay cell "
+    "at the root of the register tree that repair takes out to keep the insertion cap (each listed by name)."
 )
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--removed", required=True, help="the patch's list of removed released cells")
+    parser.add_argument("--removed", nargs="+", required=True, help="the ECO's lists of removed released cells")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     ties = []
     logic = []
-    for line in open(arguments.removed):
+    lines = []
+    for path in arguments.removed:
+        lines.extend(open(path).read().splitlines())
+    for line in lines:
         line = line.strip()
         if not line:
             continue
@@ -42,7 +46,6 @@ def main():
         print(f'start = "{START}"', file=stream)
         print('keep = ["ports", "pins", "pin_order", "outline", "placement"]', file=stream)
         print("except = [", file=stream)
-        print('    "FILLER_*",', file=stream)
         for pattern in sorted({re.sub(r"_\d+$", "_*", name) for name in ties}):
             print(f'    "{pattern}",', file=stream)
         for name in sorted(logic):

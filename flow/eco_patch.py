@@ -285,7 +285,7 @@ def simulate(design, functions, nets, seed_words):
 
 # ones with a chance of 1/2, 1/4, 3/4, 1/8, 7/8, 1/32, 31/32 and 1/2
 DENSITIES = [(1, False), (2, False), (2, True), (3, False), (3, True), (5, False), (5, True), (1, False)]
-BLOCK = 4096
+BLOCK = 16384
 VECTORS = BLOCK * len(DENSITIES)
 
 
@@ -414,6 +414,14 @@ def main():
         if key[1] in ("CLK", "SCE", "SCD"):
             continue
         if old_values[before[key]] != new_values[after[key]]:
+            changed.add(key)
+    # The bits of a register or macro bus come from the same logic, so where one bit changes, every bit is taken
+    # from the patched netlist, to cover a difference that the vectors reached on some bits only.
+    buses = {(re.sub(r"\[\d+\]$", "", register), re.sub(r"\[\d+\]$", "", pin)) for register, pin in changed}
+    for key in common:
+        if key[1] in ("CLK", "SCE", "SCD"):
+            continue
+        if (re.sub(r"\[\d+\]$", "", key[0]), re.sub(r"\[\d+\]$", "", key[1])) in buses:
             changed.add(key)
     for key, net in after.items():
         if key in before and key not in changed:

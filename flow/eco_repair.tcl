@@ -45,6 +45,67 @@ proc ::read_corners {} {
 # timing before
 set before [::read_corners]
 
+# insertion cap
+# Where the rerouted changed nets have pushed a released clock wire round them and taken a register past the
+# specification's cap of 2.7 ns, the delay cells at the root of the register tree come out, the last first, as in
+# release 1.0's own ECO, until the latest register stands 50 ps under the cap. The memories' hold margin that this
+# takes is restored by hold repair below.
+set block [ord::get_db_block]
+set routed [::report_clock_arrivals "routed"]
+set excess [expr {[dict get $routed register_latest] - 2.65}]
+set bypassed {}
+set bypassed_cells {}
+if {$excess > 0} {
+    source [file join [file dirname [info script]] fastroute.tcl]
+    source [file join [file dirname [info script]] global_route.tcl]
+    global_route -start_incremental
+}
+while {$excess > 0} {
+    set last ""
+    foreach inst [$block getInsts] {
+        if {![string match clk_register_delay* [$inst getName]]} continue
+        set driven 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[string match clk_register_delay* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+                set driven 1
+            }
+        }
+        if {!$driven} {
+            set last $inst
+        }
+    }
+    if {$last eq ""} break
+    set name [$last getName]
+    set delay [expr {[::clock_arrival [get_pins $name/X]] - [::clock_arrival [get_pins $name/A]]}]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $last} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    if {[$input getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input getWire]
+    }
+    $last setDoNotTouch 0
+    lappend bypassed_cells "$name ([[$last getMaster] getName])"
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    lappend bypassed $name
+    set excess [expr {$excess - $delay}]
+}
+if {[llength $bypassed]} {
+    global_route -end_incremental
+    detailed_route
+    puts "eco: [llength $bypassed] register tree delay cells taken out: $bypassed"
+}
+set stream [open $::env(ECO_REMOVED_DELAYS) w]
+foreach line $bypassed_cells {
+    puts $stream $line
+}
+close $stream
+
 # Slews over 0.75 ns leave the library's tables, where the flow's timer and sign-off's part by up to 0.8 ns on one
 # gate (a buf_2 into 0.53 pF of wire round the profile memories, then a nand2_1 of 1.3 or 2.1 ns). The repair holds
 # every net of the routed design under that, well inside the library's own limit of 2.5 ns.
