@@ -384,19 +384,29 @@ foreach inst $new_insts {
         if {[llength $tree] < 2} continue
         set best ""
         foreach candidate $tree {
+            # a port's own net feeds its port buffer alone
+            if {[llength [$candidate getBTerms]]} continue
             set loads 0
             foreach other [$candidate getITerms] {
                 if {![$other isOutputSignal]} {
                     incr loads
                 }
             }
-            if {$loads >= 8 && $candidate ne $net} continue
+            if {$loads >= 8} continue
             set point [::net_point $candidate]
             if {$point eq ""} continue
             set distance [::distance $::target($inst) $point]
             if {$best eq "" || $distance < $best_distance} {
                 set best $candidate
                 set best_distance $distance
+            }
+        }
+        if {$best eq "" && [llength [$net getBTerms]]} {
+            foreach candidate $tree {
+                if {[llength [$candidate getBTerms]] == 0} {
+                    set best $candidate
+                    break
+                }
             }
         }
         if {$best ne "" && $best ne $net} {

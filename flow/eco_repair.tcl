@@ -135,6 +135,15 @@ foreach name [split [string trim [exec cat $::env(ECO_NEW_REGISTERS)]] \n] {
 if {[worst_slack -min -scene fast] < $::env(ECO_HOLD_MARGIN)} {
     ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(fast)
 }
+# The repair's own routing rounds may stop with violations left in the crowded channels; the changed nets are
+# routed again until the detailed route ends clean.
+source $::env(ECO_ROUTE_HOOK)
+set result [::route_changed_nets]
+puts "eco: routed the repaired nets: $result"
+if {[dict get $result violations] > 0} {
+    error "eco: the detailed route after repair left violations"
+}
+
 dict for {inst status} $released {
     $inst setPlacementStatus [lindex $status 0]
     $inst setDoNotTouch [lindex $status 1]
