@@ -3,7 +3,7 @@ Charente-CE specification
 
 Charente-CE is the frequency-domain joint MMSE midamble channel estimator of the TD-SCDMA/GSM handset modem. For each of the 128 bins of a slot it builds a Hermitian system over up to eight cells from the cells' midamble spectra, summed over a cyclic nine-bin window, loads each diagonal with the noise figure over that cell's profile power, factors the system by LDL^H and solves it for both receive antennas. The estimates leave on a valid/ready stream to the joint detector and the tap denoiser, and the denoiser returns profile powers and a noise figure that the block smooths into its profile store.
 
-The block is hardened as one flat level, ``charente_ce``, on IHP SG13G2 at 133.12 MHz (7.512 ns, 104 times the 1.28 Mcps chip rate). Ports, registers and transfer rules are given in the interface description (Charente-CE interface). This document gives the arithmetic, the units, the schedule, the memories, clocking and reset, test, and the floorplan.
+The block is hardened as one flat level, ``charente_ce``, on IHP SG13G2 at 133.12 MHz (7.512 ns, 104 times the 1.28 Mcps chip rate). Ports, registers and transfer rules are given in the interface description (Charente-CE interface). This document gives the arithmetic, the units, the schedule, the memories, clocking and reset, test, and the floorplan. Release 1.1 adds APB access to every memory word through the macros' BIST inputs, built as an ECO on the routed layout of release 1.0 (Memory test unit, Release 1.1 ECO).
 
 Data flow
 ---------
@@ -134,8 +134,9 @@ module                    clock  contents
 ``recip_unit``            clk    table seed and one Newton step (two copies)
 ``estimate_out``          clk    output buffer and ``est_`` stream
 ``profile_smoother``      clk    ``prof_`` stream, port-B read-modify-write, bypass, init sweep, noise register
-``sram_sp_256x32``        clk    single-port macro, tie-offs, read capture flip-flops
-``sram_tp_256x32``        clk    two-port macro, tie-offs, read capture flip-flops
+``memory_test``           clk    release 1.1: MEMTEST, BIST address, data and strobe registers, test read multiplexer
+``sram_sp_256x32``        clk    single-port macro, tie-offs, BIST ports (release 1.1), read capture flip-flops
+``sram_tp_256x32``        clk    two-port macro, tie-offs, BIST ports (release 1.1), read capture flip-flops
 ``clock_gate``            any    ``sg13g2_slgcp_1``
 ``sync_cell``             any    two-stage synchronizer
 ``reset_sync``            any    two-stage reset synchronizer
@@ -235,9 +236,9 @@ instance          macro                                contents                 
 ``u_prof1``       RM_IHPSG13_2P_256x32_c2_bm_bist      profile powers, cells 4 to 7                 {cell bit 1, bin}, {odd cell, even cell}
 ================  ===================================  ==========================================  ==========================
 
-Every wrapper ties the BIST inputs inactive and ``A_DLY``/``B_DLY`` to 1, and captures the read data in flip-flops at the macro's pins (``rdata`` is valid in the second cycle after the cycle in which the request is on the macro's inputs). Every macro input is driven directly by a flip-flop without an asynchronous reset, with no logic between them. The read access is 5.1 to 5.4 ns at the slow corner, so no logic may follow the macro output ahead of the capture flip-flops.
+Every wrapper ties ``A_DLY``/``B_DLY`` to 1. In release 1.0 it ties the BIST inputs inactive, and in release 1.1 it brings them out as ports driven by ``memory_test`` (see Memory test unit). Every wrapper captures the read data in flip-flops at the macro's pins (``rdata`` is valid in the second cycle after the cycle in which the request is on the macro's inputs). Every macro input is driven directly by a flip-flop without an asynchronous reset, with no logic between them. Release 1.1 makes one exception: TEST and the BIST strobes take the synchronously asserted core reset (see Memory test unit). The read access is 5.1 to 5.4 ns at the slow corner, so no logic may follow the macro output ahead of the capture flip-flops.
 
-The received-spectrum memory is free for the next slot once the builder has done its last read of the current slot (the read of bin 3 in frame 126). The midamble memories are written and read from APB only while the core is idle with the enable clear.
+The received-spectrum memory is free for the next slot once the builder has done its last read of the current slot (the read of bin 3 in frame 126). The midamble memories are written and read from APB only while the core is idle with the enable clear, and from release 1.1 with TEST clear.
 
 Clocking and reset
 ------------------
@@ -275,7 +276,64 @@ Register groups with one write enable (register-file entries, window sums, outpu
 Test
 ----
 
-Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first global placement into eight chains: chains 0 to 6 on clk, chain 7 on pclk. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 20 MHz. The scan ports exist in the RTL, with ``scan_out`` tied low until stitching.
+Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first global placement into eight chains: chains 0 to 6 on clk, chain 7 on pclk. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 20 MHz. The scan ports exist in the RTL, with ``scan_out`` tied low until stitching. The flip-flops that release 1.1 adds are scan flip-flops too, and the ECO puts each on the nearest clk chain (see Release 1.1 ECO).
+
+Memory test unit (release 1.1)
+------------------------------
+
+``memory_test`` gives APB access to every word of the nine memory ports through the macros' own BIST inputs, so that a march test reaches all seven memories and no functional path gains a multiplexer. What software sees is given in the interface description (Memory test). Release 1.0 has no such unit, and its wrappers tie the BIST inputs inactive.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The core side of ``apb_regs`` decodes MEMTEST (index 4) and MEMTEST_DATA (indices 0x100 to 0x1FF, so paddr 0x400 to 0x7FC) and hands either to ``memory_test`` as a request held for as long as the bridge stays in its execute state. ``memory_test`` answers with ``done``, ``error`` and the read data, which the bridge loads into its response as it loads any register's, and acknowledges on the next edge. ``memory_test`` takes the request in its idle state and does one of four things:
+
+==========================================  ===========================================================================
+request                                     action
+==========================================  ===========================================================================
+refused (see the interface)                 answers with ``error`` at the next edge, and changes nothing
+MEMTEST read, or write leaving TEST as is   answers at the next edge; a write loads PORT
+MEMTEST write that changes TEST             raises ``hold`` at once, and six edges later loads TEST and PORT and answers
+MEMTEST_DATA read or write                  puts the access on the selected port's BIST inputs for one cycle; the bridge takes the answer two edges after the macro samples it
+==========================================  ===========================================================================
+
+TEST is allowed to rise under the same condition as a midamble access (no slot open, profile sweep ended, ENABLE clear), judged at the edge at which ``memory_test`` takes the request. While TEST is 1, the bridge refuses a CTRL write with bit 0 set and every midamble access. No slot can be open during a test, because none starts without ENABLE.
+
+BIST connections
+~~~~~~~~~~~~~~~~
+
+Both wrappers bring the BIST inputs out as ports, and ``memory_test`` drives them from its own flip-flops, with nothing between a flip-flop and the pins but buffers.
+
+================================================================  ===============================================================
+macro pins                                                        driven by
+================================================================  ===============================================================
+``A_BIST_EN``, ``B_BIST_EN``                                      TEST, on all nine ports
+``A_BIST_MEN``, ``B_BIST_MEN``                                    one strobe flip-flop per port, high only for the selected port
+``A_BIST_WEN``, ``A_BIST_REN``, ``B_BIST_WEN``, ``B_BIST_REN``    direction flip-flops shared by every port
+``A_BIST_ADDR``, ``B_BIST_ADDR``                                  address flip-flops shared by every port (the word index)
+``A_BIST_DIN``, ``B_BIST_DIN``                                    write data flip-flops shared by every port
+``A_BIST_BM``, ``B_BIST_BM``                                      tied high, so a test write writes all 32 bits
+``A_BIST_CLK``, ``B_BIST_CLK``                                    the clock net of the port's own functional clock pin
+================================================================  ===============================================================
+
+Each BIST clock pin is on the same net as its port's functional clock pin. The test therefore runs on clk with the functional insertion delay, the macro's clock select cannot glitch when BIST_EN switches it, and the Liberty arcs from the functional clock pin cover the read data in a test as in function. No new clock, clock tree or clock exception is needed.
+
+A test read is taken from the capture flip-flops that every port already has at its pins, one cycle after the read. The read access (5.1 to 5.4 ns at the slow corner) leaves no room for a multiplexer ahead of those flip-flops. The strobe is on the macro's inputs in the cycle after ``memory_test`` takes the request, the macro samples it at the next edge, the capture flip-flops take the word at the edge after, and a nine-way AND-OR selected by the read's port passes it to the bridge's response register at the edge after that. The bridge therefore moves from its execute state to its acknowledge state in four edges for a test read or write, against five for a midamble read.
+
+Changing TEST
+~~~~~~~~~~~~~
+
+The BIST_EN pins have no setup or hold check in the macros' Liberty, yet each switches every input and the clock select of its port. TEST therefore changes only at an edge after which no strobe of any port, functional or BIST, is on the pins for the next cycle. The wrappers hold this as a bench assertion, one per port, which ``test=memory_test`` exercises.
+
+A MEMTEST write that changes TEST raises ``hold`` at the edge H at which ``memory_test`` takes it. ``hold`` takes ``rx_ready`` and ``prof_ready`` low from edge H+1, so the last beat and the last return can be accepted at H+1. The last strobes they cause are the intake's second word write, sampled by ``u_rx`` at H+4, and the smoother's port-B write of the return, sampled at H+5. TEST changes at H+6, so no strobe is on the pins in the cycle before the change nor in the cycle after it. The same wait comes before TEST falls, although no functional strobe can occur during a test. ``hold`` follows TEST after the change, so the stream ports stay held through the test and are given back at the edge at which TEST falls.
+
+At the edge at which TEST falls, the smoother clears its sweep-done flag and the intake returns to discarding up to the next ``rx_last``. The sweep starts at the next edge, and its first write is on the pins two cycles after the change. A test starts only after a finished sweep, whose address has wrapped to 0, so the restart needs no address reset. The noise register is left as it is.
+
+A core reset clears TEST and the BIST strobe flip-flops, which therefore take the core reset although they drive macro pins. The core reset is asserted on a clk edge (see Resets), so it clears them just after an edge as a clocked change would. A core reset during a test can come in the cycle after a BIST strobe, which the macro samples at the same edge, and the minimum delay below keeps the fall of TEST out of that sample. No functional strobe is on the pins during a test.
+
+The path to the BIST_EN pins is held by a maximum and a minimum delay in the constraints (``constraints/eco1/memory_test.sdc``), on every path that ends on those pins, the one through the clear of TEST included. Both are counted from the launching edge with the launch clock's latency included. The maximum delay is one clock period (7.512 ns in ``func``, 50 ns in ``shift``), so the new value settles at every pin before the macro's next clock edge, which arrives at least 0.83 ns after the ideal edge at the slow corner. That edge samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. The minimum delay keeps the change out of the hold window of the macro's edge at which TEST is launched, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). At the fast corner the latest macro clock arrival (under 0.5 ns) and the hold time of the macros' strobe pins (0.37 ns) add up to under 0.9 ns, so the minimum delay is 1.0 ns, kept at every corner. At the slow corner the same sum (1.0 ns and 0.93 ns) is met by the register tree's lead of about 1.3 ns over the memory clock branch, because TEST's clock arrives after 2.29 ns there.
+
+Every other new path is an ordinary clk path timed at 7.512 ns in ``func``, with no multicycle path. The address, data and direction flip-flops are shared by seven macros spread over the die, so their nets are the longest of the unit, and they have the whole cycle less the macro's setup.
 
 Floorplan
 ---------
@@ -318,3 +376,25 @@ Every clock gate with registers on both sides of the pair gets a copy on the far
 The next layout would keep the output stage north of the pair. The router closes a placement region to every cell outside it, so a region that held only the output stage's registers and gates (the select logic carries synthesis numbers, not the unit's name) pushed the other units out of the north-east corner, drew 2,615 nets across the region's edge and overflowed global routing (trials t2 and t3 in the run records). The fix is to synthesize the output stage with its hierarchy kept, so that its select logic can join its region, and to size the region for the whole unit. Moving the pair 60 um west of the east edge would open a channel of vertical tracks between its two sides as well, at the cost of the east edge's rows beside it. The capture flip-flops of ``u_prof1`` would get a guide at its north face, because the read leaves about 1.2 ns after the 5.4 ns access while the captured word has a whole cycle to reach the loader or the smoother.
 
 Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built as an ECO on the routed layout of release 1.0, because the chip floorplan already holds the 1.0 abstract. The outline, the pins and their order, and the macro places stay exactly as released, and release 1.0 stays buildable as it is.
+
+The RTL and testbench of release 1.0 (``rtl/``, ``tb/``) are not changed and are held by the lock. Every RTL and testbench change of release 1.1 is in one patch, ``eco/memory_test.patch``, which make applies to a copy of both folders. Make then builds the ECO in these stages, with a database after each stage that changes the layout:
+
+1. The final database of release 1.0 is rebuilt from the frozen sources.
+2. The patched copy is synthesized with the synthesis script and constraints of release 1.0 (``make eco-synth``).
+3. The registers, macro pins and ports whose logic differs are found by evaluating both synthesized netlists on the same random values at every register output, port and macro output, 131,072 vectors in blocks of different densities of ones, so that decodes of a whole address or state are reached. Synthesis restructures logic across the whole block when one module changes, so the netlists cannot be compared gate by gate. The fan-in cone of each changed or new endpoint is taken from the patched netlist, reusing any logic of the released layout that computes the same function of the same registers, and makes up the patch (``flow/eco_patch.py``, ``build/eco1/reports/patch.txt``). A difference that the vectors missed would leave the layout unlike the patched netlist, which the sign-off's equivalence check of the final layout against that netlist would show.
+4. In the routed database of release 1.0 the filler cells are removed, the patch's cells are inserted, each changed register's data pin and each BIST pin takes its new logic in place of the tie cell that held it, and the released logic left without loads is removed (``flow/eco_patch.tcl``). The BIST clock pins join their port's functional clock net. The bit-mask pins, tied low in release 1.0, keep their tie cells, which are replaced in place by tie-high cells of the same size under the same names. The new cells start at the mean of the pins they connect to and are legalized in free rows with every released cell locked. A released signal that new logic reads is taken from the nearest net of its buffer tree.
+5. The released clock leaves are full to the library's fanout limit of eight, so the new flip-flops get leaf buffers of their own, one for each group of up to eight, each placed beside the driver of the nearest parent net of the ungated clk leaves that has room. Each new flip-flop joins the clk scan chain of the nearest released flip-flop, right after it.
+6. The changed nets are routed incrementally, globally and then in detail, and every other wire stays (``flow/eco_route.tcl``).
+7. Timing is repaired on parasitics scaled as sign-off scales them, as release 1.0's ECO repairs, with every released cell locked and kept at its size, so that only buffers join released nets, and fill is inserted again (``flow/eco_repair.tcl``).
+8. The final reports and the GDS are written by the flow's own stages.
+
+The ECO is signed off as its own level, ``charente_ce_eco1`` (configuration ``signoff/charente_ce_eco1.toml``), with limits equal to those of release 1.0 (``signoff/charente_ce_eco1.limits.toml``, locked). The function changes no figure of the 1.0 targets, and the ECO must hold every one of them on the changed layout. Its ``[frozen]`` table (``signoff/charente_ce_eco1.frozen.toml``, written by ``make eco-frozen`` from the patch's list of removed cells) starts from the final database of release 1.0 and keeps the ports, pins, pin order, outline and the placement of every released cell. Fill is removed and inserted again, the tie cells that held the BIST inputs go, and the released cells of the changed registers' old fan-in cones go once nothing reads them, so the table lists them under ``except``, the removed logic cell by cell. ``make eco`` fails when the committed table no longer follows the patch.
+
+The patch's synthesized size is the number of cells that synthesis gives the patch: the new registers and the cells of the new and changed fan-in cones that the layout did not already hold, as ``flow/eco_patch.py`` counts them: 72 registers and 923 cells, 995 in all, for the RTL of the patch (``build/eco1/reports/patch.txt``). The patched RTL synthesizes to 75,931 cells, 426 more than release 1.0's 75,505, because the changed registers' old cones leave. The ECO's goal allows at most twice that number of added cells (``cells_added``), and no released cell may move (``cells_moved`` at 0).
+
+The ECO keeps the placement of release 1.0, so the output stage stays split by the profile pair, and the fix given in Placement of the units is left to the next layout that places the block again.

@@ -52,10 +52,12 @@ proc ::reference_net {reference} {
 # new registers, swapped for their scan twins as the floorplan swapped the released ones
 set scan_enable [[$block findBTerm scan_en] getNet]
 set new_registers {}
+# The database keeps the brackets of a register's name escaped, as the released registers have them, so that the
+# netlist and the parasitics name a new register alike.
 foreach entry $::eco_registers {
     lassign $entry name master clock outputs inputs
     set twin [$db findMaster [dict get $scan_twins $master]]
-    set inst [odb::dbInst_create $block $twin $name]
+    set inst [odb::dbInst_create $block $twin [string map {\[ \\\[ \] \\\]} $name]]
     dict for {pin net} $outputs {
         [$inst findITerm $pin] connect [::reference_net [list net $net]]
     }

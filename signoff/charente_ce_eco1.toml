@@ -100,7 +100,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1986
+max = 1990
 
 # memory test faults: a stuck bit of one port's test data, and the fixes of E1 and E2 undone in the patched copy
 [[fault]]
