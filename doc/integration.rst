@@ -48,7 +48,7 @@ Start-up sequence
 3. Write the midamble spectra of the cells in use (one word per cell and bin, 0x1000 upward) while ENABLE is clear.
 4. Write CTRL with the cell count, the smoothing shift and ENABLE.
 
-A midamble update later needs ENABLE cleared and STATUS.BUSY low first, and accesses that break this rule end with ``pslverr``.
+A midamble update later needs ENABLE cleared and STATUS.BUSY low first, and accesses that break this rule end with ``pslverr``. A memory test at start-up (release 1.1) goes between steps 2 and 3, because it leaves the midamble memories undefined.
 
 Timing of the streams
 ---------------------
@@ -94,7 +94,44 @@ Test
 
 Eight scan chains: ``scan_in[6:0]`` and ``scan_out[6:0]`` on clk, ``scan_in[7]`` and ``scan_out[7]`` on pclk. Shift with ``test_mode`` and ``scan_en`` high at 20 MHz on both clocks. In test mode the synchronized resets follow their pins.
 
-The seven memories are on no scan chain, and their BIST ports are tied inactive inside the block, so the chip cannot reach their built-in test. The four midamble memories can be tested over APB: with ENABLE clear and the block idle, every word of the midamble window can be written and read back, so a march test from the chip's processor covers them at the APB's speed. The received-spectrum memory and the two profile memories are reached only through the data path. A slot with known spectra, midambles and profile returns writes and reads every word of them and is checked through the estimates, but such a functional test does not apply a march pattern to every bit, and no test of the block covers them structurally.
+The seven memories are on no scan chain. Release 1.0 ties their BIST inputs inactive inside the block, so the chip can test only the four midamble memories, by a march test through the midamble window, and reaches the received-spectrum and profile memories only through the data path, which applies no march pattern to every bit. Release 1.1 drives the BIST inputs from the APB registers MEMTEST and MEMTEST_DATA, so the chip's processor can run a march test on every port of all seven memories (interface description, Memory test).
+
+Memory test (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test is a March C- on each of the nine ports, with two data backgrounds D, 0x00000000 and 0x55555555, and their complements. With w0 writing D and w1 its complement, and r0 and r1 expecting them, March C- on one port is::
+
+    up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)
+
+over the 256 words at 0x400 + 4 * w (w = 0 to 255), up from w = 0 and down from w = 255. The APB accesses are:
+
+1. Clear CTRL.ENABLE, and wait until STATUS.BUSY is 0 and STATUS.PROFILE_READY is 1.
+2. Write MEMTEST = 0x001 (TEST 1, PORT 0). A ``pslverr`` means that a slot or the profile sweep was still running, and step 1 is repeated.
+3. Run March C- on the selected port with the first background, then with the second. Any read that returns another word, and any ``pslverr``, fails the port.
+4. For PORT p = 1 to 8, write MEMTEST = 0x001 + 256 * p, and repeat step 3.
+5. Write MEMTEST = 0x000 to end the test.
+
+======================================================  ========  ========================================
+accesses                                                count     pclk cycles each, with setup
+======================================================  ========  ========================================
+MEMTEST_DATA, March C- on one port, one background      2,560     11
+MEMTEST_DATA, nine ports, two backgrounds               46,080    11
+MEMTEST writes that set or clear TEST                   2         12, or 13 at some phases of the clocks
+MEMTEST writes that select a port                       8         10
+======================================================  ========  ========================================
+
+A MEMTEST_DATA access has ``pready`` high in the tenth pclk cycle of its access phase, counting the first access cycle as one. The request toggle leaves at the end of the first access cycle and takes nine clk cycles to come back as an acknowledge: three edges through the core's synchronizer and the edge that starts the request, four in the memory test unit (strobe, macro sample, capture, answer) and one to toggle the acknowledge. That is 60 to 68 ns, which always falls between the third and fourth pclk edges after the toggle, so the count is the same at every phase of the two clocks. The acknowledge then takes two pclk synchronizer stages, the comparison flip-flop and the confirmation before ``pready``. A MEMTEST write that changes TEST takes four clk cycles more, because TEST changes six edges after the unit takes the write, and a write that only selects a port takes two fewer. The test takes 46,090 accesses and about 507,000 pclk cycles, 10.14 ms at 50 MHz, plus whatever time the processor spends between accesses.
+
+Each port's BIST path covers every bit of every word of that port: the array as that port reaches it, its decoder, write and read circuits, the BIST input flip-flops, the port's capture flip-flops and the read multiplexer. The two ports of a profile memory reach one array, which is thus tested from each port. Every access runs at the clk period, but consecutive accesses are about 29 clk cycles apart, so faults that show only in back-to-back accesses at clk rate are not targeted, and the test has no retention pause. The macro's functional input selection (its functional address, data and strobe pins) is not covered by the memory test. It is covered only by the functional tests and, for the midamble memories, by the midamble window.
+
+While TEST is 1, ``rx_ready`` and ``prof_ready`` are low, so the FFT engine and the tap denoiser wait on their streams for the whole test, and ``est_valid`` is low. After the test the chip restores the block:
+
+1. Clear TEST (step 5 above).
+2. Wait for STATUS.PROFILE_READY. The sweep rewrites the profile store with its initial powers (256 clk cycles), as after a core reset, and the noise register keeps its value.
+3. Write the midamble spectra of the cells in use again, because the test left the midamble memories undefined. For eight cells these are 1,024 writes, about 0.2 ms at 50 MHz.
+4. Write CTRL with ENABLE set.
+
+The received-spectrum contents are undefined after a test, and the intake discards beats up to and including the first ``rx_last`` after the clear, so the slot in which the clear falls is not processed. A core reset during a test also ends it, with the same restore.
 
 Hand-off views
 --------------

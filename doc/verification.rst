@@ -3,6 +3,8 @@ Charente-CE verification
 
 The block is verified against the reference model (``model/charente_model.py``), which computes the specification's arithmetic bit for bit and takes the schedule offsets from the specification's table of schedule values. ``model/gen_cases.py`` writes the stimulus and the expected estimates of every run into ``tests/cases/``. The top-level testbench (``tb/charente_ce_tb.sv``) drives the ports only, compares every estimate with the model's, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``.
 
+Release 1.1 adds the memory test access. Its testbench is the release testbench as the memory test patch (``eco/memory_test.patch``) changes it, with a twelfth run, ``memory_test``. The patch also holds the RTL changes, and make applies it to a copy of ``rtl/`` and ``tb/``. The testbench in ``tb/`` stays as released and tests release 1.0.
+
 Runs
 ----
 
@@ -23,9 +25,11 @@ run                 what it does
 ``apb_errors``      midamble access while busy, enabled or sweeping, unmapped address, write to a read-only register, access during a core reset; a midamble read and a midamble write started at 28 points one clk cycle apart across the end of the profile sweep after a core reset
 ``framing``         ``rx_last`` early, late and missing
 ``extremes``        0x8000 spectra, zero powers, strong stale spectra in unused cells at one and four cells, saturation
+``memory_test``     release 1.1: March C- on the nine memory ports through MEMTEST_DATA, refused accesses, the streams as TEST
+                    is set and cleared, resets across test accesses, and a slot after the test against the model
 ==================  ================================================================================
 
-All eleven runs pass in the sign-off command's Verilator build, together in 25.4 seconds of simulation, and in gate simulation of the synthesized and routed netlists from three random starts and from all ones (release run 9, ``runs/closure.rst``). They also pass in the four-state simulator on the RTL with the kit's memory models, run by hand on the testbench of release 1.0 (seed 1, 4 to 8 seconds a run); the repository has no target for that run. The figures are 22,558 slot cycles, a bin latency of 201 cycles in every run, and a profile latency of 4 cycles.
+On release 1.0, all eleven runs pass in the sign-off command's Verilator build, together in 25.4 seconds of simulation, and in gate simulation of the synthesized and routed netlists from three random starts and from all ones (release run 9, ``runs/closure.rst``). They also pass in the four-state simulator on the RTL with the kit's memory models, run by hand on the testbench of release 1.0 (seed 1, 4 to 8 seconds a run); the repository has no target for that run. The figures are 22,558 slot cycles, a bin latency of 201 cycles in every run, and a profile latency of 4 cycles.
 
 The reset sweep in ``core_reset`` failed on the RTL of commit dff34d3 at 3 of its 81 points. A midamble write refused for the enable ended without ``pslverr`` when the core reset fell in the last pclk cycle before ``pready``, because the bridge reset cleared ``response_error_q`` after the acknowledge and the confirmation state then took the cleared flag::
 
@@ -35,7 +39,82 @@ The reset sweep in ``core_reset`` failed on the RTL of commit dff34d3 at 3 of it
 
 Commit 492c735 loads ``response_error_q`` in ``C_EXECUTE`` alone and gives it no reset, like ``response_data_q``, and the run has passed since. The refused midamble read that has since joined the sweep fails on the RTL of dff34d3 as well.
 
-Coverage of the RTL by all runs is 99.1% of lines (1,748 of 1,763) and 98.8% of branches (798 of 808). Mutants: 27 of 30 drawn over all modules and 16 of 20 in control logic are caught, against bars of 26 and 14. Of the rest, four drawn over all modules are proved equivalent by the command, one of each draw is set aside by its rule for memory pins, and seven survive. These figures come from the coverage and mutants checks of runs 8 and 9, which gave the same draw and verdicts as a run on commit fecccd0 with the mutant tests alone.
+On release 1.0, coverage of the RTL by the eleven runs is 99.1% of lines (1,748 of 1,763) and 98.8% of branches (798 of 808). Mutants: 27 of 30 drawn over all modules and 16 of 20 in control logic are caught, against bars of 26 and 14. Of the rest, four drawn over all modules are proved equivalent by the command, one of each draw is set aside by its rule for memory pins, and seven survive. These figures come from the coverage and mutants checks of runs 8 and 9, which gave the same draw and verdicts as a run on commit fecccd0 with the mutant tests alone.
+
+Memory test run (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=memory_test`` runs the memory test that the integration notes give the chip (Memory test) on all nine ports, and checks the rules of the interface description's Memory test section and its rows for accesses that meet. The run has ten steps.
+
+====  ======================================================================================================
+step  what it does
+====  ======================================================================================================
+1     a core reset, and a MEMTEST write that sets TEST refused during the profile sweep after it
+2     PORT written alone with TEST clear, reserved bits, PORT above 8 refused, MEMTEST_DATA refused while TEST
+      is 0; the midamble spectra loaded through the window
+3     TEST refused with ENABLE set, and again while slot 0 runs with ENABLE already cleared
+4     TEST set while beats and returns stream; the last beats, the returns and midamble words read back
+      through the BIST inputs
+5     March C- on ports 0 to 8 with the backgrounds 0x00000000 and 0x55555555 (w1 writes the complement), every
+      read compared; then each memory written with its own signature in word 200 and every port read back, so
+      that a strobe reaching a second memory shows
+6     while TEST is 1, midamble accesses, a CTRL write that sets ENABLE and MEMTEST writes with PORT above 8
+      refused, a CTRL write with ENABLE clear accepted, and the word under a refused midamble write unchanged
+7     APB resets at 30 points 5 ns apart across a write and a read through the BIST inputs, each followed by a
+      read in the first cycle after the reset that must return the word as it then stands
+8     TEST cleared straight after a write through the BIST inputs; the sweep and the discard of the cut slot
+      checked, the midamble spectra loaded again, and slot 1 (six cells) compared with the model estimate by
+      estimate, with a bin latency of 201 cycles and NOISE equal to the model (0x898)
+9     APB reset sweeps across MEMTEST writes that set TEST and that clear it
+10    TEST set again with beats streaming, a core reset across a write through the BIST inputs, and accesses in
+      the first cycle after the reset (a MEMTEST write that sets TEST ends with ``pslverr``, MEMTEST reads 0,
+      MEMTEST_DATA is refused)
+====  ======================================================================================================
+
+A march read that differs fails the run with a message that names the port, the word, the march element, the word read and the word expected. Monitors run alongside the steps. While TEST is 1, ``rx_ready``, ``prof_ready`` and ``est_valid`` must be low. A beat and a return must be accepted during the write that sets TEST, and the read-back of step 4 shows that they reached their memories. After the clear, ``prof_ready`` must stay low for the 256 cycles of the sweep, STATUS.BUSY must be set and STATUS.PROFILE_READY low, and the rest of the cut slot must be discarded without a frame error.
+
+Each memory wrapper holds the assertion of the design review's E1, one for each port (``bist_enable_quiet`` in ``sram_sp_256x32``, ``a_bist_enable_quiet`` and ``b_bist_enable_quiet`` in ``sram_tp_256x32``). It fails when BIST_EN changes and that port's MEN or BIST_MEN is active in the cycle after the change. The assertion is part of the RTL, so it acts in every run of the patched copy. It does not look at the cycle before the change (see Known gaps).
+
+The patch changes one released run. ``apb_errors`` reads 0x010 as an unmapped address and expects ``pslverr``, but from release 1.1 that address is MEMTEST, so the patched run reads 0x018, which is still unmapped. With the released testbench unchanged, the patched RTL passes the other ten released runs, and ``apb_errors`` fails only at that read. The watchdog allows 2,000,000 clk cycles for ``memory_test`` and 400,000, as released, for every other run.
+
+``model/gen_cases.py`` writes the cases of the new run, ``tests/cases/memory_test_{cfg,rx,exp0,ret0,alt0}.hex``, each marked as generated. For this it gains ``run_memory_test`` and a ``sweep_before`` flag for a slot whose profile store starts from a sweep while the noise register keeps its value, as after a test. Running the generator again gives every released case byte for byte.
+
+Results of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the sign-off command's run tb-bench (design and bench checks on the patched copy), all twelve runs pass, with 22,558 slot cycles, a bin latency of 201 cycles in every run and a profile latency of 4 cycles, as on release 1.0. In ``memory_test``, 13 beats and 13 returns are accepted from the start of the streams up to the write that sets TEST, the last of each 168.8 ns before the write ends, and the march makes 46,080 accesses in 10,139.6 us with no error. The runs take 52.3 seconds, over the sign-off command's 40 seconds (see Known gaps).
+
+In the run tb-mut (design, bench, coverage and mutants checks on the patched copy), all twelve runs pass again. Coverage of the patched RTL is 99.2% of lines (1,834 of 1,849) and 98.8% of branches (839 of 849), and ``memory_test`` is covered in full. Mutants: 27 of 30 drawn over all modules and 16 of 20 in control logic are caught, against the same bars of 26 and 14. Four drawn over all modules are proved equivalent, one of each draw is set aside by its rule for memory pins, and seven survive, the same seven as on release 1.0 (see Known gaps). Two mutants fall in the new module. Mutant 10 inverts the write condition of the BIST data register (``memory_test`` line 171), and mutant 95 inverts the refusal condition (line 82). ``memory_test`` catches both.
+
+Not run for release 1.1: gate simulation of the ECO's netlists and the faults check of the ECO level, which belong to the sign-off of that level, and the twelve runs in the four-state simulator.
+
+Planted faults of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three faults of the ECO level (``tests/faults/eco1_*.patch``) apply to the patched copy in ``build/eco1/source/rtl``. The results below come from plain Verilator runs of ``test=memory_test`` with each fault applied, the E faults also with assertions off (``+verilator+noassert``). The sign-off's faults check of the ECO level, which lists the three with ``test=memory_test``, is run separately.
+
+============================  ==========================================  ==================================================================
+fault                         change                                      caught by
+============================  ==========================================  ==================================================================
+``eco1_bist_data_stuck``      bit 17 of the BIST write data of            the march: ``port 8 word 0 (march 00000000, up r1): read fffdffff,
+                              ``u_prof1`` port B held at 0 while port     expected ffffffff``
+                              B's BIST strobe is on
+``eco1_e1_no_wait``           E1's fix undone: TEST changes at the        the assertion ``dut.u_rx.bist_enable_quiet`` at 391.83 us; with
+                              edge after the core takes the write,        assertions off, the read-back of step 4: ``port 4 word 23 (beat 12
+                              without the wait                            before the test, antenna 1): read 00b00001, expected 044fb9ec``
+``eco1_e2_ready_in_test``     E2's fix undone: ``prof_ready`` without     the assertion ``dut.u_prof1.b_bist_enable_quiet`` at 391.875 us;
+                              its test term                               with assertions off, the stream monitor (``TEST is 1: rx_ready 0
+                                                                          prof_ready 1``) and NOISE read as 0x898 where its value before
+                                                                          the test, 0x5dc, is expected
+============================  ==========================================  ==================================================================
+
+Findings of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The testbench takes the cycle-level rules of the memory test from the interface description (Memory test, Accesses that meet): ``rx_ready`` and ``prof_ready`` low from the edge after the core takes a MEMTEST write that changes TEST (H+1), TEST changing at H+6, ``est_valid`` low during a test, SLOT_COUNT and STATUS kept through a test, BUSY set during the sweep after a clear, a clear always accepted, and the outcome of an APB reset that cuts a MEMTEST write.
+* Neither the interface description nor the specification says which smoothing shift applies to returns accepted after the sweep that follows a test. The RTL keeps the shift sampled at the last slot start. The case uses shift 0, so the run does not decide the question.
+* TEST and the BIST strobe flip-flops take the core reset although they drive macro pins. This is an exception to the rule of the design review's R15, and the specification states it (Memories, Memory test unit).
+* The patch re-aligns the connection lists of the instances that it changes in ``charente_ce.sv``. Apart from the new connections, the change is in white space only.
 
 Own checks
 ----------
@@ -62,10 +141,15 @@ check                     what it does                                          
                                                                                                    as the fast one, a memory missing
 ========================  =======================================================================  ===========================================
 
+On the patched RTL of release 1.1, ``make xcheck`` passes with its testbench unchanged: 652 clk and 245 pclk edges, and no unknown control output.
+
 Known gaps
 ----------
 
-Seven mutants of that run survive. Six are equivalent, because no input sequence from reset changes any output in any cycle. The seventh changes only a timing that the interface leaves open. Line numbers refer to the RTL of that run.
+Release 1.0
+~~~~~~~~~~~
+
+Seven mutants of runs 8 and 9 survive on the RTL of release 1.0. Six are equivalent, because no input sequence from reset changes any output in any cycle. The seventh changes only a timing that the interface leaves open. Line numbers refer to the RTL of release 1.0.
 
 * 5, ``request_sync`` stuck at 1 in the comparison of ``core_start`` (``apb_regs`` line 307). A request whose toggle takes ``request_q`` back to 0 then starts when ``request_sync`` is 0 and ``request_seen_q`` still 1, one clk edge earlier than in the RTL, and every other request starts as before. This moves ``pready`` of every second access that needs the core by at most one pclk cycle, and the interface gives no cycle count for such an access. Under a bridge reset, ``request_q`` is cleared by the same fall of ``pbridge_rst_n`` that ``u_cbridge_reset`` samples, so the cleared toggle leaves ``u_request_sync`` at the edge at which ``cbridge_rst_n`` asserts, and the early start is cleared before it acts. This survivor is argued, not equivalent.
 * 8, the clock of output-buffer entry 1's gate inverted (``estimate_out`` line 69). The entry then loads at the falling edge inside the cycle in which ``entry_write[1]`` is high, not at the rising edge that ends it. ``incoming`` comes from the ``sol_`` flip-flops (``ldl_solver`` lines 1026 to 1044), which change only at rising edges, so the entry takes the same word. No reader sees the half cycle. ``next_entry`` is used only while ``held_q`` is above 1 (line 88), and because ``write_pointer_q`` always equals ``read_next_q - 1 + held_q`` modulo 32 (lines 110 to 126), the entry being written is ``next_entry`` only while ``held_q`` is 1.
@@ -75,8 +159,46 @@ Seven mutants of that run survive. Six are equivalent, because no input sequence
 * 96, the condition of ``update_select_q`` inverted (``profile_smoother`` line 223). ``capture_select_q`` loads only at edges that follow a cycle with ``phase_q`` high (line 155), so it holds one value through each phase-low cycle and the phase-high cycle after it. ``update_select_q`` is read only through ``new_power``, which is stored only at the end of a phase-low cycle with ``update_valid_q`` high (lines 265 and 301). In that cycle the RTL holds the ``capture_select_q`` loaded at the edge before, and the mutant holds the same value, loaded one edge earlier.
 * 108, lane 0's ``valid_1`` without reset (``mac_lane`` line 112). ``valid_1`` is read only by ``valid_2`` (line 189), which the same reset holds at 0. The mutant's ``valid_1`` still loads ``issue`` at every edge, and ``issue`` is 0 throughout the reset (``ldl_solver`` line 932). The core reset is asserted and released on clk edges and spans at least two of them, so ``valid_1`` is 0 again before ``valid_2`` leaves reset.
 
-The sweep-end accesses in ``apb_errors`` check the response flag that commit 492c735 changed, which no mutant of this draw reaches. On a copy of ``apb_regs`` in which ``response_error_q`` loads in every state but ``C_EXECUTE``, as a mutant drawn before that commit did, the run fails with 25 errors: refused reads reported good with the previous response, and refused writes reported good.
+The sweep-end accesses in ``apb_errors`` check the response flag that commit 492c735 changed, which no mutant of the release 1.0 draw reaches. On a copy of ``apb_regs`` in which ``response_error_q`` loads in every state but ``C_EXECUTE``, as a mutant drawn before that commit did, the run fails with 25 errors: refused reads reported good with the previous response, and refused writes reported good.
 
 The interface gives no cycle count for an access that needs the core, so the testbench cannot judge when ``pready`` rises for one, and mutant 5 survives on this.
 
 Not reached or not tested: the 24-bit accumulator saturation and the reciprocal's clamp at 32768, which no input reaches (the largest sum is about 2^22 and the largest mantissa 32766); the test-mode reset path in the bench; the exact cycle of the noise sample boundary; SLOT_COUNT wrapping; the exact bound on the STATUS lag; a ``presetn`` reset alone against a performed request, which the ports cannot tell apart. The scan flush has no delays, covers shift only, and takes the SRAMs as stubs. The four-state check runs at RTL in functional mode only. A three-lane build is not supported, and its run fails.
+
+Release 1.1
+~~~~~~~~~~~
+
+The seven survivors of the run tb-mut are those of release 1.0 under new numbers, because the new module's mutants join the draw. Line numbers below refer to the patched RTL.
+
+====  ====  =========================================================================  ==================
+1.1   1.0   mutant                                                                     answer
+====  ====  =========================================================================  ==================
+5     5     ``request_sync`` stuck at 1 in ``core_start`` (``apb_regs`` line 323)      below
+8     8     clock of output-buffer entry 1's gate inverted (``estimate_out`` line 69)  as for release 1.0
+34    33    ``select_valid`` stuck at 1 (``system_builder`` line 449)                  as for release 1.0
+94    94    ``fetch_valid`` stuck at 1 (``block_normalizer`` line 214)                 as for release 1.0
+96    95    ``write_valid`` stuck at 1 for entry 22 (``system_builder`` line 565)      as for release 1.0
+97    96    condition of ``update_select_q`` inverted (``profile_smoother`` line 230)  below
+109   108   lane 0's ``valid_1`` without reset (``mac_lane`` line 112)                 as for release 1.0
+====  ====  =========================================================================  ==================
+
+Mutants 8, 34, 94, 96 and 109 lie in files that the patch leaves alone, and every line that their answers cite keeps its number, so the answers of release 1.0 hold as written.
+
+* 5, ``request_sync`` stuck at 1 in the comparison of ``core_start`` (``apb_regs`` line 323, line 307 in release 1.0). The patch changes neither the comparison nor the bridge's resets, so the answer of release 1.0 holds. The early start moves ``pready`` by at most one pclk cycle. For a MEMTEST write that changes TEST it moves only the edge at which the core takes the write, and the hold of the stream ports and the change of TEST six edges later count from that edge.
+* 97, the condition of ``update_select_q`` inverted (``profile_smoother`` line 230, line 223 in release 1.0). The answer of release 1.0 holds with every line 7 later. ``capture_select_q`` loads only at edges that follow a cycle with ``phase_q`` high (lines 162 to 168), and ``new_power`` is stored only at the end of a phase-low cycle with ``update_valid_q`` high (lines 272 and 308). The patch's hold term on ``ready_q`` and the restart of the sweep change neither ``phase_q``, ``capture_select_q`` nor ``update_select_q``.
+
+The E1 assertion checks only the cycle after BIST_EN changes. A strobe in the cycle before the change, which the macro samples at the edge at which BIST_EN changes, is not covered by the assertion. The RTL's wait of six edges keeps strobes out of both cycles (specification, Memory test unit).
+
+The twelve runs take longer than the 40 seconds that the sign-off command asks for, and this stays open. The bench check passes with the note "over 40 s makes gatesim and mutants slow".
+
+====================================  ========  ========
+runs                                  tb-bench  tb-mut
+====================================  ========  ========
+eleven released runs                  23.2 s
+``memory_test``                       29.1 s
+all twelve (``rtl_simulation_s``)     52.3 s    62.7 s
+====================================  ========  ========
+
+The run tb-mut ran on a loaded machine. ``memory_test`` simulates about 11 ms and takes 22 to 35 seconds of wall time from run to run. The march alone is 46,080 accesses of 220 ns (11 pclk cycles) each, back to back, 10,139.6 us of simulated time. The clock-domain bridge sets that time, not the testbench. A march with one background would still leave the runs at about 41 seconds, so the march is kept whole, as the integration notes give the test (Memory test).
+
+Every item that release 1.0 leaves not reached or not tested stays so in release 1.1.
