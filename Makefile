@@ -313,7 +313,11 @@ SIGNOFF_RECORD ?=
 
 # the floorplan targets are held on the legalized placement, since global placement may still
 # leave cells in the macros' halos
-ci: solver-table-check ci-bench ci-bench-eco1 ci-flow equivalence ci-early check-floorplan test-check-floorplan
+ci: solver-table-check ci-benches ci-flow equivalence ci-early check-floorplan test-check-floorplan
+
+# the two levels' bench, coverage and mutants side by side, each on half the cores, since the mutants take most of
+# the CI's time
+CI_BENCH_CORES ?= 7
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,coverage,mutants
@@ -698,3 +702,13 @@ runs/eco1.png: $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/layo
 	$(PYTHON) scripts/eco_picture.py --released $(FINAL_DEF) --eco $< --image $@ $(addprefix --lef ,$(CHECK_LEFS)) \
 	    > $(ECO_REPORTS)/eco_picture.txt || { cat $(ECO_REPORTS)/eco_picture.txt; exit 1; }
 	cat $(ECO_REPORTS)/eco_picture.txt
+
+.PHONY: ci-benches
+ci-benches: $(ECO_SOURCE)/applied
+	@mkdir -p build/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory ci-bench SIGNOFF_CORES=$(CI_BENCH_CORES) > build/signoff/ci-bench.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory ci-bench-eco1 SIGNOFF_CORES=$(CI_BENCH_CORES) > build/signoff/ci-bench-eco1.log 2>&1 & patched=$$!; \
+	wait $$released || status=1; wait $$patched || status=1; \
+	cat build/signoff/ci-bench.log build/signoff/ci-bench-eco1.log; exit $$status
+
