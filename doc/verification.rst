@@ -86,12 +86,12 @@ In the sign-off command's run tb-bench (design and bench checks on the patched c
 
 In the run tb-mut (design, bench, coverage and mutants checks on the patched copy), all twelve runs pass again. Coverage of the patched RTL is 99.2% of lines (1,834 of 1,849) and 98.8% of branches (839 of 849), and ``memory_test`` is covered in full. Mutants: 27 of 30 drawn over all modules and 16 of 20 in control logic are caught, against the same bars of 26 and 14. Four drawn over all modules are proved equivalent, one of each draw is set aside by its rule for memory pins, and seven survive, the same seven as on release 1.0 (see Known gaps). Two mutants fall in the new module. Mutant 10 inverts the write condition of the BIST data register (``memory_test`` line 171), and mutant 95 inverts the refusal condition (line 82). ``memory_test`` catches both.
 
-Not run for release 1.1: gate simulation of the ECO's netlists and the faults check of the ECO level, which belong to the sign-off of that level, and the twelve runs in the four-state simulator.
+The sign-off's faults check of the ECO level (run eco1-faults, ``--only lock,design,bench,faults``) planted the three faults below in copies of the project, and each failed ``test=memory_test`` (3 of 3 items passed). Gate simulation of the ECO's netlists belongs to the whole sign-off of the ECO level (``runs/eco1.rst``). The twelve runs were not run in the four-state simulator.
 
 Planted faults of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three faults of the ECO level (``tests/faults/eco1_*.patch``) apply to the patched copy in ``build/eco1/source/rtl``. The results below come from plain Verilator runs of ``test=memory_test`` with each fault applied, the E faults also with assertions off (``+verilator+noassert``). The sign-off's faults check of the ECO level, which lists the three with ``test=memory_test``, is run separately.
+The three faults of the ECO level (``tests/faults/eco1_*.patch``) apply to the patched copy in ``build/eco1/source/rtl``. The messages below come from plain Verilator runs of ``test=memory_test`` with each fault applied, the E faults also with assertions off (``+verilator+noassert``). The sign-off's faults check of the ECO level lists the three with ``test=memory_test`` and caught each (run eco1-faults).
 
 ============================  ==========================================  ==================================================================
 fault                         change                                      caught by
