@@ -68,9 +68,13 @@ set clock_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     dict set clock_pins [get_full_name $pin] $pin
 }
+# a macro's BIST clock pins count too wherever they are on clk, although the timer marks only the functional ones
+# as register clocks
 foreach name $macro_cells {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-        if {[get_property $pin is_register_clock]} { dict set clock_pins [get_full_name $pin] $pin }
+        if {[get_property $pin is_register_clock] || [string match *_BIST_CLK [get_property $pin lib_pin_name]]} {
+            dict set clock_pins [get_full_name $pin] $pin
+        }
     }
 }
 
