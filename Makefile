@@ -510,7 +510,8 @@ eco-patch: $(ECO_DATABASES)/1_patch.odb
 
 # the changed nets routed again
 $(ECO_STAMPS)/route: $(ECO_DATABASES)/1_patch.odb FORCE
-	$(call eco_stamp,$(ECO_DATABASES)/1_patch.odb flow/eco_route.tcl flow/fastroute.tcl flow/global_route.tcl tools/eco_route.tcl tools/route_layers.tcl)
+	$(call eco_stamp,$(ECO_DATABASES)/1_patch.odb flow/eco_route.tcl flow/clock_wires.tcl flow/fastroute.tcl \
+	    flow/global_route.tcl tools/eco_route.tcl tools/route_layers.tcl)
 
 $(ECO_DATABASES)/2_route.odb: $(ECO_STAMPS)/route
 	PATCHED_DATABASE=$(ECO_DATABASES)/1_patch.odb ROUTED_DATABASE=$@ $(ROUTER_RUN) flow/eco_route.tcl > $(ECO)/route.log 2>&1 \
@@ -533,7 +534,8 @@ ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 
 $(ECO_STAMPS)/repair: $(ECO_DATABASES)/2_route.odb FORCE
 	$(call eco_stamp,$(ECO_DATABASES)/2_route.odb $(RESULTS)/5_route.sdc $(ECO_CONSTRAINT_FILES) flow/config.mk \
-	    flow/eco_repair.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl,hold=$(ECO_HOLD_MARGIN))
+	    flow/eco_repair.tcl flow/clock_wires.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl \
+	    tools/eco_route.tcl,hold=$(ECO_HOLD_MARGIN))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/repair
 	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)

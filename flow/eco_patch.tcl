@@ -122,7 +122,15 @@ foreach entry $::eco_connections {
 puts "eco: [dict size $new_registers] registers and [llength $new_cells] cells added, [llength $::eco_connections] pins reconnected"
 
 # logic left without loads goes, back to the registers; registers and macros stay
+proc ::port_buffer {inst} {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set input [[$inst findITerm A] getNet]
+    return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
+}
 set removed {}
+set port_buffers {}
 while {[llength $released_nets]} {
     set net [$block findNet [lindex $released_nets 0]]
     set released_nets [lrange $released_nets 1 end]
@@ -140,6 +148,11 @@ while {[llength $released_nets]} {
     foreach driver $drivers {
         set master [$driver getMaster]
         if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]]} continue
+        # a port's buffer stays for the new logic, which reads the port behind it (below)
+        if {[::port_buffer $driver]} {
+            lappend port_buffers $driver
+            continue
+        }
         foreach iterm [$driver getITerms] {
             set input [$iterm getNet]
             if {$input ne "NULL" && [$iterm isInputSignal] && [$input getSigType] eq "SIGNAL"} {
@@ -153,10 +166,7 @@ while {[llength $released_nets]} {
         odb::dbNet_destroy $net
     }
 }
-puts "eco: [llength $removed] released cells without loads removed"
-set stream [open $::env(ECO_REPORTS)/removed.txt w]
-puts $stream [join [lsort $removed] \n]
-close $stream
+puts "eco: [llength $removed] released cells without loads removed, [llength $port_buffers] port buffers kept"
 
 # clock tree: the parents of the ungated leaves, where each new group of registers gets a leaf buffer of its own,
 # since the released leaves are full to the fanout limit of eight
@@ -419,6 +429,21 @@ foreach inst $new_insts {
     }
 }
 puts "eco: $moved_pins pins of new cells moved to the nearest net of their signal's buffer tree"
+
+# a kept port buffer that no new logic reads goes too
+foreach driver [lsort -unique $port_buffers] {
+    set output [[$driver findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    lappend removed "[$driver getName] ([[$driver getMaster] getName])"
+    odb::dbInst_destroy $driver
+    if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+    }
+}
+puts "eco: [llength $removed] released cells removed in all"
+set stream [open $::env(ECO_REPORTS)/removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
 
 # placement: new cells at their targets, legalized with every released cell locked
 foreach inst $new_insts {

@@ -106,6 +106,10 @@ foreach line $bypassed_cells {
 }
 close $stream
 
+# the clock wires as routed, which the repair's routing keeps
+source [file join [file dirname [info script]] clock_wires.tcl]
+set clock_wires [::clock_wire_lengths]
+
 # Slews over 0.75 ns leave the library's tables, where the flow's timer and sign-off's part by up to 0.8 ns on one
 # gate (a buf_2 into 0.53 pF of wire round the profile memories, then a nand2_1 of 1.3 or 2.1 ns). The repair holds
 # every net of the routed design under that, well inside the library's own limit of 2.5 ns.
@@ -138,11 +142,7 @@ if {[worst_slack -min -scene fast] < $::env(ECO_HOLD_MARGIN)} {
 # The repair's own routing rounds may stop with violations left in the crowded channels; the changed nets are
 # routed again until the detailed route ends clean.
 source $::env(ECO_ROUTE_HOOK)
-set result [::route_changed_nets]
-puts "eco: routed the repaired nets: $result"
-if {[dict get $result violations] > 0} {
-    error "eco: the detailed route after repair left violations"
-}
+set result [::route_keeping_clock_wires $clock_wires "repaired nets"]
 
 dict for {inst status} $released {
     $inst setPlacementStatus [lindex $status 0]

@@ -1,16 +1,14 @@
-# the nets that the patch changed are routed again; every other wire stays
+# the nets that the patch changed are routed again; other wires move only where the router makes way
 source $::env(ECO_ROUTE_HOOK)
 
 read_db $::env(PATCHED_DATABASE)
 source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route.tcl]
 
+source [file join [file dirname [info script]] clock_wires.tcl]
+
 # Global routing of the changed nets may leave edges over their adjusted capacity, which keeps spare tracks on each
-# layer; the detailed route has to end without a violation.
-set result [::route_changed_nets]
-puts "eco: routed the changed nets: $result"
-if {[dict get $result violations] > 0} {
-    error "eco: the detailed route of the changed nets left violations"
-}
+# layer; the detailed route has to end without a violation, and the released clock wires about as long as before.
+set result [::route_keeping_clock_wires [::clock_wire_lengths] "changed nets"]
 
 write_db $::env(ROUTED_DATABASE)
