@@ -387,7 +387,7 @@ The RTL and testbench of release 1.0 (``rtl/``, ``tb/``) are not changed and are
 1. The final database of release 1.0 is rebuilt from the frozen sources.
 2. The patched copy is synthesized with the synthesis script and constraints of release 1.0 (``make eco-synth``).
 3. The registers, macro pins and ports whose logic differs are found by evaluating both synthesized netlists on the same random values at every register output, port and macro output, 131,072 vectors in blocks of different densities of ones, so that decodes of a whole address or state are reached. Synthesis restructures logic across the whole block when one module changes, so the netlists cannot be compared gate by gate. The fan-in cone of each changed or new endpoint is taken from the patched netlist, reusing any logic of the released layout that computes the same function of the same registers, and makes up the patch (``flow/eco_patch.py``, ``build/eco1/reports/patch.txt``). A difference that the vectors missed would leave the layout unlike the patched netlist, which the sign-off's equivalence check of the final layout against that netlist would show.
-4. In the routed database of release 1.0 the filler cells are removed, the patch's cells are inserted, each changed register's data pin and each BIST pin takes its new logic in place of the tie cell that held it, and the released logic left without loads is removed (``flow/eco_patch.tcl``). The BIST clock pins join their port's functional clock net. The bit-mask pins, tied low in release 1.0, keep their tie cells, which are replaced in place by tie-high cells of the same size under the same names. The new cells start at the mean of the pins they connect to and are legalized in free rows with every released cell locked. A released signal that new logic reads is taken from the nearest net of its buffer tree, and never from a port's own net, which feeds its port buffer alone: a port buffer whose released loads all leave stays for the new logic, and goes only if no new logic reads that port.
+4. In the routed database of release 1.0 the filler cells are removed, the patch's cells are inserted, each changed register's data pin and each BIST pin takes its new logic in place of the tie cell that held it, and the released logic left without loads is removed (``flow/eco_patch.tcl``). The BIST clock pins join their port's functional clock net. The bit-mask pins, tied low in release 1.0, keep their tie cells, which are replaced in place by tie-high cells of the same size under the same names. The new cells start at the mean of the pins they connect to and are legalized in free rows with every released cell locked. A released signal that new logic reads is taken from the nearest net of its buffer tree, and not from a port's own net: a port buffer whose released loads all leave stays for the new logic, and goes only if no new logic reads that port, and a port whose net would feed new logic and no released buffer, inverter or delay cell gets a new buffer beside its pin. New logic that reads a port whose released cell is an inverter or a delay cell stays on the port net beside that cell; this holds the 72 scan enables of the new registers on ``scan_en``'s net, where the repair buffers them.
 5. The released clock leaves are full to the library's fanout limit of eight, so the new flip-flops get leaf buffers of their own, one for each group of up to eight, each placed beside the driver of the nearest parent net of the ungated clk leaves that has room. Each new flip-flop joins the clk scan chain of the nearest released flip-flop, right after it.
 6. The changed nets are routed incrementally, globally and then in detail (``flow/eco_route.tcl``). The router may move other wires to make way, clock wires among them; a released clock net that comes out more than 10% and 20 um longer than before loses its wire and is routed again ahead of all other nets (``flow/clock_wires.tcl``), since a long detour of a clock leaf can break the clock slew limit.
 7. Timing is repaired on parasitics scaled as sign-off scales them, as release 1.0's ECO repairs, with every released cell locked and kept at its size, so that only buffers join released nets, and fill is inserted again (``flow/eco_repair.tcl``). Where the rerouting has taken a register's clock past 2.65 ns, 50 ps under the insertion cap, the last delay cells at the root of the register tree come out first, as in release 1.0's own ECO. The repair's own routing keeps the released clock wires as step 6 does.

@@ -440,6 +440,41 @@ foreach driver [lsort -unique $port_buffers] {
         odb::dbNet_destroy $output
     }
 }
+# An input port whose own net would feed new logic and no released buffer, inverter or delay cell gets a new buffer
+# beside its pin, and the new logic reads behind it (pwdata[18], whose released inverter left with the old cone in
+# trial e4). New logic beside a released inverter or delay cell stays on the port net: giving scan_en's 72 new scan
+# enables a buffer of their own too (trial e6) left the repair's first routing round with a violation, after which
+# the repair put 1,885 cells back and ended with 273 pins over their limits.
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [lmap iterm [$net getITerms] {
+        expr {[info exists ::target([$iterm getInst])] && [$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    if {![llength $loads]} continue
+    set buffered_already 0
+    foreach iterm [$net getITerms] {
+        if {![info exists ::target([$iterm getInst])] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+            set buffered_already 1
+        }
+    }
+    if {$buffered_already} continue
+    incr port_buffer_count
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] eco1_port_buffer$port_buffer_count]
+    set buffered [odb::dbNet_create $block eco1_port_buffer${port_buffer_count}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set ::target($buffer) [::net_point $net]
+    lappend new_insts $buffer
+    puts "eco: new port buffer $port_buffer_count for [llength $loads] new loads of [$bterm getName]"
+}
+
 puts "eco: [llength $removed] released cells removed in all"
 set stream [open $::env(ECO_REPORTS)/removed.txt w]
 puts $stream [join [lsort $removed] \n]
