@@ -566,7 +566,7 @@ eco-check: $(ECO_RESULTS)/6_final.gds
 	$(ROUTER_RUN) flow/ci_checks.tcl > $(ECO)/checks.log 2>&1 || { tail -40 $(ECO)/checks.log; exit 1; }
 	@cat $(ECO_REPORTS)/checks.txt
 	@# the timer notes that paths end at the BIST enable pins, which are macro inputs that no path passes through
-	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log | grep -v 'STA-3441.*BIST_EN' \
+	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log | grep -v '$(ECO_EXPECTED_NOTE)' \
 	    | grep -iE 'warning|error'; then echo "eco: the constraints name something that is not in the design"; exit 1; fi
 
 eco: eco-final eco-frozen-check eco-check
