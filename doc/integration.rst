@@ -170,3 +170,25 @@ clk minimum period                   7.246        2.965
 ===================================  ===========  ===========
 
 ``flow/views_check.py`` holds the views against the final DEF: the abstract has the DEF's die and every port on its layer, each model has every port, setup and hold arcs on the stream inputs and clock-to-output arcs on the stream outputs, every fast figure of the clock tree, minimum period and clock-to-output is under nine tenths of the slow one, and both netlists hold the seven memories and no fill. The slow model's session also times the worst setup path on the written SPEF and again on a fresh extraction as the ECO makes it, and fails if the two differ by more than 1 ps. ``make test-views-check`` spoils one view at a time and expects the check to fail on each.
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make views`` also writes the same files for release 1.1's layout into ``build/eco1/views``, by the same scripts, and ``flow/views_check.py`` holds them against that layout's final DEF. Their abstract must equal release 1.0's apart from antenna figures, because the chip floorplan holds the 1.0 abstract; make fails otherwise. In run 12 (``runs/eco1.rst``) the two abstracts are equal but for the antenna figures of 13 pins: ``paddr[2]``, ``paddr[10]``, ``paddr[12]``, ``pwdata[1]``, ``pwdata[4]``, ``pwdata[10]``, ``pwdata[11]``, ``pwdata[12]``, ``pwdata[18]``, ``pwdata[31]``, ``scan_en``, ``est_ant`` and ``prdata[30]``, whose nets inside the block now reach other gates or were routed again. A chip that checks antennas across the block's edge reads the 1.1 values.
+
+The 1.1 models use the 1.1 constraints, which add the bounds on the BIST enable pins; those end on inner pins and, like the other such exceptions, are not carried into the models. Figures of run 12's views, at zero input slew and the least load of each table, beside release 1.0's:
+
+===================================  =====================  =====================
+figure (ns)                          slow, 1.0 / 1.1        fast, 1.0 / 1.1
+===================================  =====================  =====================
+clk tree, earliest to latest pin     0.703–2.411 /          0.325–1.120 /
+                                     0.706–2.434            0.327–1.145
+pclk tree, earliest to latest pin    0.747–0.778 /          0.354–0.371 /
+                                     0.754–0.788            0.358–0.376
+``est_valid`` clock-to-output        4.134 / 4.148          1.782 / 1.799
+``rx_valid`` setup                   -0.153 / 0.752         -0.195 / 0.100
+``rx_valid`` hold                    1.556 / 1.354          0.756 / 0.678
+clk minimum period                   7.246 / 7.306          2.965 / 2.978
+===================================  =====================  =====================
+
+The setup of ``rx_valid`` rose by 0.9 ns at the slow corner, because the intake's acceptance logic, which ``rx_valid`` enters, is among the cones that the patch changed (``rx_ready`` held low during a test, and the discard after it) and was placed and routed anew. The block's own constraints still hold: the sign-off of the ECO level times every input against its budget, and its slack check passed. The clk minimum period of the slow model, 7.306 ns, stays under 7.512 ns.

@@ -67,6 +67,8 @@ working register file      1604       0.413 ns (storage)
 
 The spread over the ten stages is 1.263 ns on run 8, from lane 1's accumulators to the reciprocal's rounding stage, so the check passes. It was 1.408 ns on run 5, and it failed on run 4 (1.523 ns, accumulators at -0.105 ns) and on run 3 (1.807 ns), whose ECOs kept less setup margin. The report also gives the spread over all twelve groups with the two register files counted, which is not judged: 3.927 ns on run 8, up to the reciprocal store's 4.040 ns, a write of the rounded reciprocal into one column's register with no logic between. Until the column counter joined the sequencer, where it belongs as the count of the column in progress, it was counted with the store, and the spread over all groups read 2.306 ns on run 5 (its worst path at 2.316 ns). The store's write paths are short by nature, and their slack says nothing about the balance of the chain that the schedule counts, so the judged spread leaves the register files out. The working register file's worst write path (0.413 ns) lies within the range of the ten stages and would not move the spread. The copies of clock gates beside the profile pair (``flow/gate_clones.tcl``) are listed with the registers in no stage. Note that the router's timer reads the same parasitics more pessimistically than the sign-off command, by 0.24 ns at the accumulators on run 8 (0.113 against 0.352 ns).
 
+On release 1.1's layout (run 12, ``runs/eco1.rst``) both checks pass as well. The register copies are those of release 1.0, read on the patched database before its route: at most 117 loads before and 62 after, with the worst copy at 0.739 ns (``u_solver.g_lane[1].b_operand[10]``). The spread over the ten stages is 1.329 ns, from the lane accumulators at 0.032 ns to the reciprocal's rounding stage at 1.361 ns, on the router's reading of sign-off's slow parasitics; the ECO's repair and the rerouting round the changed nets took 0.08 ns from the accumulators, and the sign-off's own setup slack of the whole block is +0.245 ns.
+
 Repair margins
 --------------
 

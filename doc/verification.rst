@@ -189,7 +189,7 @@ Mutants 8, 34, 94, 96 and 109 lie in files that the patch leaves alone, and ever
 
 The E1 assertion checks only the cycle after BIST_EN changes. A strobe in the cycle before the change, which the macro samples at the edge at which BIST_EN changes, is not covered by the assertion. The RTL's wait of six edges keeps strobes out of both cycles (specification, Memory test unit).
 
-The twelve runs take longer than the 40 seconds that the sign-off command asks for, and this stays open. The bench check passes with the note "over 40 s makes gatesim and mutants slow".
+The twelve runs took 52 to 65 s together in the runs above, which shared the machine with other work, and the bench check passed there with the note "over 40 s makes gatesim and mutants slow". In release run 12, alone on its cores, the sign-off command measured 27.0 s of simulation for the twelve runs (15.1 s for release 1.0's eleven) and made no such note, so the bar of 40 s is met there, with a margin that depends on the load.
 
 ====================================  ========  ========
 runs                                  tb-bench  tb-mut
