@@ -76,8 +76,6 @@ Trials e4 and e5
 
 In e4 the patch kept 36 released port buffers for the new logic and removed 978 released cells; 226 pins of new cells moved behind the buffers of their signals. The route of the changed nets left 966 tracks over the adjusted capacity on 872 gcell edges and no violation, and no released clock net came out more than 10% longer. The parent net ``clknet_7_52__f_clk`` of the profile pair's capture leaves grew from 1,541 um to 1,653 um (7%), which took the latest register to 2.861 ns, and the repair took two register-tree delay cells out (``clk_register_delay31457`` and ``clk_register_delay31456``).
 
-Trial e5 routed again first every released clock net that had grown by more than 25 um, whatever its length. ``clknet_7_52__f_clk`` then took a way of 802 um, shorter than release 1.0's, the latest register stayed at 2.635 ns and no delay cell came out. But the net now ran through the channel that the changed nets use, the repair's routing left violations round its new buffers in most rounds and put thousands of cells back, and after 43 rounds setup stood at -3.916 ns. The release keeps e4's rule, and the delay of that parent net is left to the removal of delay cells, as in e3.
-
 e4's repair, on the scaled parasitics::
 
       setup slack, slow                   -27.283    0.245 ns
@@ -89,6 +87,8 @@ e4's repair, on the scaled parasitics::
     clock:   memory clock pins 9 from 0.832 to 1.007 ns, lead on the mean 1.266 to 1.441 ns
 
 It adds 2,454 cells (72 registers, 923 patch cells, 9 clock leaf buffers and 1,450 repair buffers) and removes 980 released ones. A sign-off of e4 with ``--only electrical,clocks,frozen,goals,slack`` passed clocks (the worst clock pin slew back under the limit), frozen and slack (setup +0.293 ns, hold +0.097 ns), and failed ``port_buffers`` once more, on ``pwdata[18]``: release 1.0 buffered that port with an inverter, which the patch removed with the old cone, and an inverter is no buffer to read behind. A first start of the release run from commit fd0368c, which held e4's flow, was stopped at that.
+
+Trial e5 routed again first every released clock net that had grown by more than 25 um, whatever its length. ``clknet_7_52__f_clk`` then took a way of 802 um, shorter than release 1.0's, the latest register stayed at 2.635 ns and no delay cell came out. But the net now ran through the channel that the changed nets use, the repair's routing left violations round its new buffers in most rounds and put thousands of cells back, and after 43 rounds setup stood at -3.916 ns. The release keeps e4's rule, and the delay of that parent net is left to the removal of delay cells, as in e3.
 
 Trial e6
 --------
