@@ -695,6 +695,58 @@ $(ECO_VIEWS_WORK)/check.txt: $(ECO_STAMPS)/views
 
 views-eco1: $(ECO_VIEWS_WORK)/check.txt
 
+# the hand-off views at chip level: the block as a hard macro among port registers in a larger die, placed, routed
+# and timed at the slow and fast corners, each in its own session, against the port budgets
+include tools/chip_trial.mk
+
+.PHONY: chip-trial test-chip-trial-check
+CHIP_TRIAL ?= build/chip_trial
+CHIP_TRIAL_VIEWS ?= build/eco1/views
+CHIP_TRIAL_SDC := integration/chip_trial.sdc
+CHIP_TRIAL_BUDGETS := constraints/spectrum.sdc constraints/estimates.sdc constraints/profile.sdc constraints/apb.sdc
+CHIP_TRIAL_OUTPUT_DELAY ?= 1
+# the interface ignores paddr[1:0], so the models give them no arc
+CHIP_TRIAL_NO_ARC := 'paddr[0]' 'paddr[1]'
+CHIP_TRIAL_CHECK_ARGUMENTS = --corners $(SLOW_CORNER) $(FAST_CORNER) --lef $(CHIP_TRIAL_VIEWS)/$(DESIGN).lef \
+    --budgets $(CHIP_TRIAL_BUDGETS) --no-arc $(CHIP_TRIAL_NO_ARC)
+
+# reference of the port budgets from the block's own netlist and parasitics, then the top's port paths, at a corner
+define chip_trial_timing
+	CORNER=$(1) BLOCK_VIEWS=$(CHIP_TRIAL_VIEWS) LIB_FILES="$(2)" REPORT=$(CHIP_TRIAL)/timing/reference_$(1).txt \
+	$(ROUTER_RUN) integration/reference.tcl > $(CHIP_TRIAL)/timing/reference_$(1).log 2>&1 \
+	    || { tail -20 $(CHIP_TRIAL)/timing/reference_$(1).log; exit 1; }
+	CORNER=$(1) BLOCK_VIEWS=$(CHIP_TRIAL_VIEWS) DEF_FILE=$(CHIP_TRIAL)/layout/chip_trial.def SDC_FILE=$(CHIP_TRIAL_SDC) \
+	CORNER_SCALES="$(VIEWS_SCALES)" WORK=$(CHIP_TRIAL)/timing REPORT=$(CHIP_TRIAL)/timing/ports_$(1).txt \
+	$(ROUTER_RUN) integration/timing.tcl > $(CHIP_TRIAL)/timing/timing_$(1).log 2>&1 \
+	    || { tail -20 $(CHIP_TRIAL)/timing/timing_$(1).log; exit 1; }
+endef
+
+chip-trial:
+	@for view in $(DESIGN).lef $(DESIGN)_$(SLOW_CORNER).lib $(DESIGN)_$(FAST_CORNER).lib $(DESIGN).v $(DESIGN).sdc \
+	        $(DESIGN)_$(SLOW_CORNER).spef $(DESIGN)_$(FAST_CORNER).spef; do \
+	    test -f $(CHIP_TRIAL_VIEWS)/$$view || { echo "chip trial: no $$view in $(CHIP_TRIAL_VIEWS)"; exit 1; }; done
+	rm -rf $(CHIP_TRIAL)/synth $(CHIP_TRIAL)/layout $(CHIP_TRIAL)/timing
+	mkdir -p $(CHIP_TRIAL)/synth $(CHIP_TRIAL)/layout $(CHIP_TRIAL)/timing
+	SYNTH_TOP=chip_trial SYNTH_OUT=$(CHIP_TRIAL)/synth SYNTH_SOURCES=integration/chip_trial.sv SYNTH_SDC=$(CHIP_TRIAL_SDC) \
+	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_VIEWS=$(CHIP_TRIAL_VIEWS) \
+	$(CHIP_TRIAL_SYNTH_RUN) > $(CHIP_TRIAL)/synth/synth.log 2>&1 || { tail -20 $(CHIP_TRIAL)/synth/synth.log; exit 1; }
+	BLOCK_VIEWS=$(CHIP_TRIAL_VIEWS) NETLIST=$(CHIP_TRIAL)/synth/chip_trial.v SDC_FILE=$(CHIP_TRIAL_SDC) \
+	OUTPUT_DELAY=$(CHIP_TRIAL_OUTPUT_DELAY) REPORTS=$(CHIP_TRIAL)/layout DEF_FILE=$(CHIP_TRIAL)/layout/chip_trial.def \
+	NETLIST_OUT=$(CHIP_TRIAL)/layout/chip_trial.v \
+	$(ROUTER_RUN) integration/layout.tcl > $(CHIP_TRIAL)/layout/layout.log 2>&1 \
+	    || { tail -30 $(CHIP_TRIAL)/layout/layout.log; exit 1; }
+	@grep -h '^trial:' $(CHIP_TRIAL)/layout/layout.log
+	$(call chip_trial_timing,$(SLOW_CORNER),$(PLACE_SLOW_LIBS))
+	$(call chip_trial_timing,$(FAST_CORNER),$(VIEWS_FAST_LIBS))
+	$(PYTHON) integration/check_timing.py $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(CHIP_TRIAL)/timing/ports_$(corner).txt) \
+	    --references $(foreach corner,$(SLOW_CORNER) $(FAST_CORNER),$(CHIP_TRIAL)/timing/reference_$(corner).txt) \
+	    $(CHIP_TRIAL_CHECK_ARGUMENTS) --result $(CHIP_TRIAL)/timing/check.txt
+
+# the port check against the trial's reports spoiled one way at a time
+test-chip-trial-check:
+	integration/test_check_timing.sh $(CHIP_TRIAL)/timing $(CHIP_TRIAL)/check_test $(SLOW_CORNER) $(FAST_CORNER) \
+	    $(CHIP_TRIAL_CHECK_ARGUMENTS)
+
 # picture of the ECO's final layout with the cells that the ECO added
 .PHONY: eco-picture
 eco-picture: runs/eco1.png

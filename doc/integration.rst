@@ -192,3 +192,86 @@ clk minimum period                   7.246 / 7.306          2.965 / 2.978
 ===================================  =====================  =====================
 
 The setup of ``rx_valid`` rose by 0.9 ns at the slow corner, because the intake's acceptance logic, which ``rx_valid`` enters, is among the cones that the patch changed (``rx_ready`` held low during a test, and the discard after it) and was placed and routed anew. The block's own constraints still hold: the sign-off of the ECO level times every input against its budget, and its slack check passed. The clk minimum period of the slow model, 7.306 ns, stays under 7.512 ns.
+
+Trial at chip level
+-------------------
+
+The hand-off views of release 1.1 have been read at chip level by a trial top, ``chip_trial`` in ``integration/``, which ``make chip-trial`` synthesizes, lays out and times outside the block's own flow. ``CHIP_TRIAL_VIEWS`` names the views folder (``build/eco1/views`` by default) and ``CHIP_TRIAL`` the build folder (``build/chip_trial``). The top holds the block as a hard macro, read from its LEF and its slow and fast models, and one register on every bit of the stream and APB pins. Every input of the block is driven by a register, and every output is captured by one. ``clk``, ``pclk``, ``rst_n`` and ``presetn`` come straight from top ports, and so do ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``, so that every pin of the block is wired and routed. ``scan_en`` and ``test_mode`` are held at 0, and the resets and scan pins are not timed.
+
+The die is 2,447.04 by 1,718.22 um, with the block 120 um in from every edge, fixed on the Metal2 and Metal3 track grid, and a 20 um halo round it. Signals route on Metal2 to Metal5. The grid has Metal1 rails, TopMetal1 stripes over the rows in line with the block's own, and TopMetal2 stripes across the whole die. The TopMetal2 stripes lie where the block's IR-drop figure places them, one of each net every 151.2 um, with VDD 13.6 um above the block's south edge and VSS 75.6 um higher. Each crossing of a TopMetal2 stripe with a TopMetal1 pin of the block has a via, 290 for each net. No IR-drop analysis was run on this grid.
+
+Each corner is timed in a session of its own that reads that corner's models alone, on parasitics extracted from the routed top with the capacitance scaled as the block's sign-off scales it (1.12 at the slow corner, 0.88 at the fast one). The top's constraints, ``integration/chip_trial.sdc``, give the block's clocks, uncertainty and 5% derates. The derates are kept off the models' arcs, which were written under the block's own constraints with the same derates. Every stream and APB pin is read in two ways:
+
+- Slack, through the models' setup and hold checks at the inputs and their clock-to-output arcs at the outputs, as a chip reads them.
+- Budget margin, the top's own share of each path against the port budgets of the block's constraints (received spectrum, estimates, profile return and APB). At an input the data must reach the pin no later than the reference plus the maximum input delay and no earlier than the reference plus the minimum. At an output the top's register may need the data no earlier than the next reference edge less the maximum output delay, and may need it held no later than the reference less the minimum output delay. Clock uncertainty is left out of this reading, because the block's own timing has already taken it from the budgets.
+
+The reference is the clock arrival at the register that the delivered constraints name for the budgets, midway between early and late, timed on the delivered netlist and parasitics of the corner and counted from the block's clock pin (``integration/reference.tcl``). For release 1.1:
+
+========  ===============================================  ========  ========
+clock     reference register                               slow      fast
+========  ===============================================  ========  ========
+``clk``   ``u_builder.g_entry[44].g_complex.sum_q[31]``    2.210 ns  0.959 ns
+``pclk``  ``u_apb.hold_addr_q[9]``                         0.816 ns  0.382 ns
+========  ===============================================  ========  ========
+
+The clk figures are 0.082 ns and 0.059 ns below the stream-port means of release 1.0 in the table under Clocks, which this note does not give for release 1.1.
+
+``integration/check_timing.py`` fails on a negative slack or margin, on a pin of the LEF's stream and APB groups without a timed path (``paddr[1:0]`` excepted), on a missing corner, reference or end line, and on any line that it cannot read. ``make test-chip-trial-check`` spoils the trial's reports in eight ways (a negative slack, a late block clock, a cut report, an unknown line, a missing pin, a pin without a path, a missing corner and a missing reference) and passed, with the check failing on each.
+
+Results
+~~~~~~~
+
+``make chip-trial`` on the views of release 1.1 that run 12 wrote took 8 s with four threads and ended with ``check_timing: PASS``. The router reached all 245 signal pins of the block, on Metal2 along the north edge and on Metal3 along the east and west edges, with no routing violation. Worst figures in ns by group:
+
+=====================  ==========  =========  ==========  =========
+slack                  slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         3.610       0.981      5.976       0.275
+``rx_ready``           4.278       2.420      6.047       0.958
+``est_`` outputs       3.208       0.922      5.630       0.398
+``est_ready``          3.108       1.116      5.658       0.355
+``prof_`` inputs       4.367       1.034      6.246       0.285
+``prof_ready``         5.731       1.027      6.593       0.431
+APB inputs             10.334      1.537      15.855      0.543
+APB outputs            16.135      1.804      18.349      0.799
+=====================  ==========  =========  ==========  =========
+
+=====================  ==========  =========  ==========  =========
+budget margin          slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         1.501       0.316      2.495       0.083
+``rx_ready``           2.195       0.372      2.625       0.195
+``est_`` outputs       2.310       0.364      2.885       0.187
+``est_ready``          2.758       0.341      3.176       0.099
+``prof_`` inputs       2.647       0.303      3.401       0.085
+``prof_ready``         2.969       0.402      3.422       0.198
+APB inputs             8.632       0.220      9.581       0.027
+APB outputs            8.857       0.642      9.480       0.325
+=====================  ==========  =========  ==========  =========
+
+Every budget holds at both corners. The least margin is 0.027 ns, the hold of ``pwdata[8]`` at the fast corner.
+
+Clock latency and the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models describe the clock tree only by its earliest and latest pins (clk 0.706 to 2.434 ns at the slow corner, from the memories to the latest register), and the tree builder takes the block's insertion delay from them. In the trial the mean arrival at the top's clk registers came out 0.11 to 0.15 ns after the reference at the slow corner and within 0.03 ns of it at the fast one. The tree reaches those registers through a chain of about 17 buffers that the block's clock pin does not pass, so their own early and late clocks differ by about 0.25 ns at the slow corner. With minimum budgets of 0, the block may change an output as early as the reference's clock, while the top's register holds its data against its own late clock. In a first build without delay cells (``CHIP_TRIAL_OUTPUT_DELAY=0``) the hold budgets of ``rx_ready`` and 19 ``est_`` pins missed at the slow corner, by up to 0.182 ns at ``rx_ready``, although the models' hold slack on the same pins was 0.652 ns or more. The top therefore has a delay cell (``sg13g2_dlygate4sd3_1``) ahead of each of its 80 output registers:
+
+=========================  ===========================  ===========================  ===========================
+build                      slow output hold budget      fast output hold budget      slow output setup budget
+=========================  ===========================  ===========================  ===========================
+without delay cells        -0.182 ns (``rx_ready``)     0.004 ns (``rx_ready``)      2.779 ns
+with delay cells           0.364 ns (``est_``)          0.187 ns (``est_``)          2.195 ns (``rx_ready``)
+=========================  ===========================  ===========================  ===========================
+
+The same zero minimum budgets leave the inputs little room at the fast corner, where the top's margin is its register's clock-to-output and wire, less the spread of its own clock and any lead that its registers have on the reference. On release 1.0's views from the same run, the top's clk registers came out 0.057 ns before the reference at the fast corner, and the input hold budgets of 16 ``rx_`` pins missed there by up to 0.017 ns, with 0.183 ns or more of hold slack through the models. A chip whose port registers are balanced to the reference therefore keeps the minimum budgets at the fast corner by a few tens of picoseconds only, unless it spends some of the setup budget on delay, as the trial does at its outputs.
+
+Other findings on the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stream and APB pin has its checks or its clock-to-output arc, except ``paddr[1:0]``, which the block ignores and which have neither an arc nor an antenna gate area. ``scan_en`` and ``test_mode`` have no arc, because the models hold them by case analysis, and ``rst_n`` and ``presetn`` have setup arcs alone. None of these pins was timed in the trial.
+
+The LEF gives antenna figures for every other pin, and the router's check counted them. Seventeen inputs (ten ``prof_data``, four ``prof_bin`` and two ``prof_cell`` pins, and ``scan_in[0]``) bring a cumulative ratio above the rule's 200 on Metal4 or Metal5 from inside the block, up to 468 at ``prof_bin[3]``, so the chip must join a driver to them below those layers. Seven outputs (``est_ant``, ``est_bin[2]``, ``est_cell[1]``, ``est_data[4]`` and ``prdata[2]`` to ``prdata[4]``) give their driver's diffusion on Metal5 alone, and the router's check asked for a diode on each of their nets in the top. The router put one on each of the seven, 21 more at top input ports and jumpers on about a hundred nets, and its final check found no violation.
+
+The LEF has 29 TopMetal1 stripes of each net, VSS from 20.18 um and VDD from 57.98 um, 75.6 um apart for each net. Power and physical above gives one of each net every 151.2 um, which is the pitch of the chip's TopMetal2 stripes. The abstract is 2,207.04 by 1,477.98 um, the die of the final layout, and 0.96 um narrower than the outline of 2,208.00 um in the run records and limits.
+
+The trial leaves out IR drop, the GDS merge, DRC and LVS of the top, the kit's antenna deck, flat timing of the block's netlist and parasitics inside the top (only the reference registers were read from them), the typical corner, shift mode with the scan ports, and the resets.
