@@ -565,11 +565,23 @@ eco-check: $(ECO_RESULTS)/6_final.gds
 	NETLIST=$(ECO)/checks_final.v LIB_FILES="$(PLACE_SLOW_LIBS)" CHECK_REPORT=$(ECO_REPORTS)/checks.txt \
 	$(ROUTER_RUN) flow/ci_checks.tcl > $(ECO)/checks.log 2>&1 || { tail -40 $(ECO)/checks.log; exit 1; }
 	@cat $(ECO_REPORTS)/checks.txt
-	@# the timer notes that paths end at the BIST enable pins, which are macro inputs that no path passes through
-	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log | grep -v '$(ECO_EXPECTED_NOTE)' \
+	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log \
 	    | grep -iE 'warning|error'; then echo "eco: the constraints name something that is not in the design"; exit 1; fi
 
-eco: eco-final eco-frozen-check eco-check
+eco: eco-final eco-frozen-check eco-check eco-nets
+
+# cells that the ECO added and routed wire of the nets that it touched, by the group of nets that they serve
+.PHONY: eco-nets
+eco-nets: $(ECO_REPORTS)/eco_nets.txt
+
+$(ECO_REPORTS)/eco_nets.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_nets.tcl scripts/instance_names.tcl
+	DATABASE=$(RELEASED_FINAL).odb NAMES=$(ECO_REPORTS)/released_names.txt $(ROUTER_RUN) scripts/instance_names.tcl \
+	    > $(ECO_REPORTS)/released_names.log 2>&1 || { tail -20 $(ECO_REPORTS)/released_names.log; exit 1; }
+	DATABASE=$(ECO_RESULTS)/6_final.odb RELEASED_NAMES=$(ECO_REPORTS)/released_names.txt REPORT=$@.new \
+	DETAILS=$(ECO_REPORTS)/eco_nets_trees.txt $(ROUTER_RUN) scripts/eco_nets.tcl > $(ECO_REPORTS)/eco_nets.log 2>&1 \
+	    || { tail -20 $(ECO_REPORTS)/eco_nets.log; exit 1; }
+	mv $@.new $@
+	cat $@
 
 # the ECO level's [frozen] table follows the patch's list of removed cells; the committed copy must equal it
 ECO_FROZEN := signoff/charente_ce_eco1.frozen.toml

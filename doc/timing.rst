@@ -69,6 +69,27 @@ The spread over the ten stages is 1.263 ns on run 8, from lane 1's accumulators 
 
 On release 1.1's layout (run 12, ``runs/eco1.rst``) both checks pass as well. The register copies are those of release 1.0, read on the patched database before its route: at most 117 loads before and 62 after, with the worst copy at 0.739 ns (``u_solver.g_lane[1].b_operand[10]``). The spread over the ten stages is 1.329 ns, from the lane accumulators at 0.032 ns to the reciprocal's rounding stage at 1.361 ns, on the router's reading of sign-off's slow parasitics; the ECO's repair and the rerouting round the changed nets took 0.08 ns from the accumulators, and the sign-off's own setup slack of the whole block is +0.245 ns.
 
+Memory test enable (release 1.1)
+--------------------------------
+
+TEST drives the BIST enable pins of all nine memory ports, and the macros' Liberty gives these pins no check. Each pin therefore has a data check against the rising edge at the clock pin of its own port (``A_CLK`` or ``B_CLK``), with the largest setup and hold found in the tables of the strobe pins at the corner of the loaded Liberty: 0.974 and 0.939 ns at the slow corner, 0.689 and 0.677 ns at the typical one, and 0.505 and 0.493 ns at the fast one. The timer takes a data check as a zero-cycle check, so the constraints move one clock period from the setup margin to the hold margin. A change must then settle the strobe setup ahead of the macro's next edge, and must not arrive before the macro's own arrival of the launching edge plus the strobe hold.
+
+The check takes the place of a maximum delay of one period and a minimum delay of 1.0 ns, both counted from the launching edge. At the slow corner the minimum delay was met only because the register tree arrives about 1.3 ns after the memory branch, whereas the data check follows each macro's arrival. A path delay exception at the same pin would replace the data check, so neither bound is kept. The data check is the stricter of the two for setup at every corner. For hold it is stricter at the slow and typical corners. At the fast corner it asks for 0.92 to 1.00 ns after the edge, where the minimum delay asked for 1.0 ns at every pin, and 0.951 ns at ``u_mid2`` (latest clock arrival 0.408 ns, uncertainty 0.05 ns, hold 0.493 ns).
+
+Worst slacks over the nine pins, timed by the sign-off command on the layout of run 12 in the functional mode:
+
+=======  ====================  ====================  ======================  ======================
+corner   maximum delay         data check setup      minimum delay           data check hold
+=======  ====================  ====================  ======================  ======================
+slow     +1.792 ns (``u_rx``)  +1.319 ns (``u_rx``)  +2.665 ns (``u_mid2``)  +1.759 ns (``u_mid2``)
+typical  +3.976 ns (``u_rx``)  +3.520 ns (``u_rx``)  +1.287 ns (``u_mid2``)  +0.970 ns (``u_mid2``)
+fast     +5.217 ns (``u_rx``)  +4.799 ns (``u_rx``)  +0.517 ns (``u_mid2``)  +0.566 ns (``u_mid2``)
+=======  ====================  ====================  ======================  ======================
+
+The shift mode gives the same hold slacks and at least 43.8 ns of setup. The router's timer reads the same slacks within 2 ps on sign-off's parasitics. A session that loads several corners, as the flow's repair does, takes the slow margins at every corner. With them the fast corner keeps +0.120 ns of hold at ``u_mid2``, so a repair does not pad the TEST net.
+
+Note that neither timer follows the clear arc of a flip-flop unless told to, so the path from the core reset through the clear of TEST is timed by neither form. With clear arcs followed, in a session of the router's timer, that path meets the setup check by 0.052 ns at ``u_rx`` at the slow corner and the hold check by 1.145 ns at ``u_mid2`` at the fast corner.
+
 Repair margins
 --------------
 
