@@ -278,8 +278,8 @@ Test
 
 Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first global placement into eight chains: chains 0 to 6 on clk, chain 7 on pclk. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 20 MHz. The scan ports exist in the RTL, with ``scan_out`` tied low until stitching. The flip-flops that release 1.1 adds are scan flip-flops too, and the ECO puts each on the nearest clk chain (see Release 1.1 ECO).
 
-Memory test unit (release 1.1)
-------------------------------
+Memory test unit (releases 1.1 and 1.2)
+---------------------------------------
 
 ``memory_test`` gives APB access to every word of the nine memory ports through the macros' own BIST inputs, so that a march test reaches all seven memories and no functional path gains a multiplexer. What software sees is given in the interface description (Memory test). Release 1.0 has no such unit, and its wrappers tie the BIST inputs inactive.
 
@@ -302,28 +302,33 @@ TEST is allowed to rise under the same condition as a midamble access (no slot o
 BIST connections
 ~~~~~~~~~~~~~~~~
 
-Both wrappers bring the BIST inputs out as ports, and ``memory_test`` drives them from its own flip-flops, with nothing between a flip-flop and the pins but buffers.
+Both wrappers bring the BIST inputs out as ports. ``memory_test`` drives TEST and the strobes from its own flip-flops, and passes the direction, address and data through from the bridge's request flip-flops, with nothing between a flip-flop and the pins but buffers and, for BIST_REN, one inverter.
 
 ================================================================  ===============================================================
 macro pins                                                        driven by
 ================================================================  ===============================================================
 ``A_BIST_EN``, ``B_BIST_EN``                                      TEST, on all nine ports
 ``A_BIST_MEN``, ``B_BIST_MEN``                                    one strobe flip-flop per port, high only for the selected port
-``A_BIST_WEN``, ``A_BIST_REN``, ``B_BIST_WEN``, ``B_BIST_REN``    direction flip-flops shared by every port
-``A_BIST_ADDR``, ``B_BIST_ADDR``                                  address flip-flops shared by every port (the word index)
-``A_BIST_DIN``, ``B_BIST_DIN``                                    write data flip-flops shared by every port
+``A_BIST_WEN``, ``A_BIST_REN``, ``B_BIST_WEN``, ``B_BIST_REN``    the bridge's request direction and its inverse, on every port
+``A_BIST_ADDR``, ``B_BIST_ADDR``                                  the bridge's request address bits 7 to 0 (the word index), on
+                                                                  every port
+``A_BIST_DIN``, ``B_BIST_DIN``                                    the bridge's request data, on every port
 ``A_BIST_BM``, ``B_BIST_BM``                                      tied high, so a test write writes all 32 bits
 ``A_BIST_CLK``, ``B_BIST_CLK``                                    the clock net of the port's own functional clock pin
 ================================================================  ===============================================================
 
+The bridge loads its request address, data and direction at the edge at which the core starts the request and holds them until the acknowledge, so they are on the BIST pins a cycle before the strobe and stay there through the access. The macros read them only while BIST_MEN is active, so they may follow every other request as well. Release 1.1 copied them into flip-flops of its own, shared by every port, at the edge at which ``memory_test`` took the request. Release 1.2 drops those 42 flip-flops and their load enables, because each of their nets had to reach seven memories from one place anyway, and the bridge's flip-flops are as stable over the access.
+
 Each BIST clock pin is on the same net as its port's functional clock pin. The test therefore runs on clk with the functional insertion delay, the macro's clock select cannot glitch when BIST_EN switches it, and the Liberty arcs from the functional clock pin cover the read data in a test as in function. No new clock, clock tree or clock exception is needed.
 
-A test read is taken from the capture flip-flops that every port already has at its pins, one cycle after the read. The read access (5.1 to 5.4 ns at the slow corner) leaves no room for a multiplexer ahead of those flip-flops. The strobe is on the macro's inputs in the cycle after ``memory_test`` takes the request, the macro samples it at the next edge, the capture flip-flops take the word at the edge after, and a nine-way AND-OR selected by the read's port passes it to the bridge's response register at the edge after that. The bridge therefore moves from its execute state to its acknowledge state in four edges for a test read or write, against five for a midamble read.
+A test read is taken from the capture flip-flops that every port already has at its pins, one cycle after the read. The read access (5.1 to 5.4 ns at the slow corner) leaves no room for a multiplexer ahead of those flip-flops. The strobe is on the macro's inputs in the cycle after ``memory_test`` takes the request, the macro samples it at the next edge, the capture flip-flops take the word at the edge after, and the read word passes to the bridge's response register at the edge after that. The bridge therefore moves from its execute state to its acknowledge state in four edges for a test read or write, against five for a midamble read.
+
+The read word is merged along the memories rather than selected in one place. Each wrapper gates its capture flip-flops with its port's select (``select_q`` of ``memory_test``, one bit per port, set for a test read only) and ORs them into a 32-bit word that it takes from the wrapper before it and hands to the next, in floorplan order: ``u_rx`` (north-west corner), ``u_mid0`` to ``u_mid3`` (south edge, west to east), ``u_prof0`` and ``u_prof1`` (east), and from ``u_prof1`` to the bridge. Each wrapper keeps its merged word as a net (a ``keep`` attribute), so that synthesis builds one stage beside each memory and not one tree of all 288 bits. The path has no register, so the access keeps the cycle counts above. Release 1.1 gathered the 288 bits to one nine-way AND-OR, which the ECO placed between ``u_mid2`` and ``u_prof0``.
 
 Changing TEST
 ~~~~~~~~~~~~~
 
-The BIST_EN pins have no setup or hold check in the macros' Liberty, yet each switches every input and the clock select of its port. TEST therefore changes only at an edge after which no strobe of any port, functional or BIST, is on the pins for the next cycle. The wrappers hold this as a bench assertion, one per port, which ``test=memory_test`` exercises.
+The BIST_EN pins have no setup or hold check in the macros' Liberty, yet each switches every input and the clock select of its port. TEST therefore changes only at an edge with no strobe of any port, functional or BIST, on the pins in the cycle before it nor in the cycle after it. The wrappers hold both cycles as a bench assertion, one per port, which ``test=memory_test`` exercises.
 
 A MEMTEST write that changes TEST raises ``hold`` at the edge H at which ``memory_test`` takes it. ``hold`` takes ``rx_ready`` and ``prof_ready`` low from edge H+1, so the last beat and the last return can be accepted at H+1. The last strobes they cause are the intake's second word write, sampled by ``u_rx`` at H+4, and the smoother's port-B write of the return, sampled at H+5. TEST changes at H+6, so no strobe is on the pins in the cycle before the change nor in the cycle after it. The same wait comes before TEST falls, although no functional strobe can occur during a test. ``hold`` follows TEST after the change, so the stream ports stay held through the test and are given back at the edge at which TEST falls.
 
@@ -331,9 +336,9 @@ At the edge at which TEST falls, the smoother clears its sweep-done flag and the
 
 A core reset clears TEST and the BIST strobe flip-flops, which therefore take the core reset although they drive macro pins. The core reset is asserted on a clk edge (see Resets), so it clears them just after an edge as a clocked change would. A core reset during a test can come in the cycle after a BIST strobe, which the macro samples at the same edge, and the minimum delay below keeps the fall of TEST out of that sample. No functional strobe is on the pins during a test.
 
-The path to the BIST_EN pins is held by a maximum and a minimum delay in the constraints (``constraints/eco1/memory_test.sdc``), on every path that ends on those pins, the one through the clear of TEST included. Both are counted from the launching edge with the launch clock's latency included. The maximum delay is one clock period (7.512 ns in ``func``, 50 ns in ``shift``), so the new value settles at every pin before the macro's next clock edge, which arrives at least 0.83 ns after the ideal edge at the slow corner. That edge samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. The minimum delay keeps the change out of the hold window of the macro's edge at which TEST is launched, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). At the fast corner the latest macro clock arrival (under 0.5 ns) and the hold time of the macros' strobe pins (0.37 ns) add up to under 0.9 ns, so the minimum delay is 1.0 ns, kept at every corner. At the slow corner the same sum (1.0 ns and 0.93 ns) is met by the register tree's lead of about 1.3 ns over the memory clock branch, because TEST's clock arrives after 2.29 ns there.
+Each BIST_EN pin has a data check in the constraints (``constraints/eco1/memory_test.sdc``) against the rising edge at the clock pin of its own port, with the largest setup and hold of the macro's strobe pins at the corner of the loaded Liberty (timing notes, Memory test enable). A change of TEST must settle that setup ahead of the macro's next edge, which samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. It must also come after the macro's own arrival of the launching edge plus the strobe hold, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). The check follows each macro's clock arrival at every corner. Release 1.1 bounded the same paths by a maximum delay of one period and a minimum delay of 1.0 ns from the launching edge, whose minimum was met at the slow corner only by the register tree's lead of about 1.3 ns over the memory clock branch. The timers follow no clear arc by default, so the path from the core reset through the clear of TEST is timed by neither form.
 
-Every other new path is an ordinary clk path timed at 7.512 ns in ``func``, with no multicycle path. The address, data and direction flip-flops are shared by seven macros spread over the die, so their nets are the longest of the unit, and they have the whole cycle less the macro's setup.
+Every other new path is an ordinary clk path timed at 7.512 ns in ``func``, with no multicycle path. The bridge's address, data and direction flip-flops reach seven macros spread over the die, so their nets are the longest of the unit, and they have the whole cycle less the macro's setup. The read word's path crosses the die once, from ``u_rx`` to the bridge, through one stage of gates at each memory.
 
 Floorplan
 ---------

@@ -114,3 +114,7 @@ fails = "bench:run/test=memory_test"
 [[fault]]
 patch = "tests/faults/eco1_e2_ready_in_test.patch"
 fails = "bench:run/test=memory_test"
+
+[[fault]]
+patch = "tests/faults/eco1_e1_settle_short.patch"
+fails = "bench:run/test=memory_test"
