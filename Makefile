@@ -508,13 +508,18 @@ $(ECO_DATABASES)/1_patch.odb: $(ECO_STAMPS)/patch
 
 eco-patch: $(ECO_DATABASES)/1_patch.odb
 
-# the changed nets routed again
+# the changed nets buffered and routed again, the buffers on the repair's margin on slew and capacitance limits, which
+# the flow's configuration sets as SLEW_MARGIN and CAP_MARGIN
+ECO_LIMIT_MARGIN := 15
+
 $(ECO_STAMPS)/route: $(ECO_DATABASES)/1_patch.odb FORCE
-	$(call eco_stamp,$(ECO_DATABASES)/1_patch.odb flow/eco_route.tcl flow/clock_wires.tcl flow/fastroute.tcl \
-	    flow/global_route.tcl tools/eco_route.tcl tools/route_layers.tcl)
+	$(call eco_stamp,$(ECO_DATABASES)/1_patch.odb $(ECO_CONSTRAINT_FILES) flow/eco_route.tcl flow/eco_buffer.tcl \
+	    flow/clock_wires.tcl flow/fastroute.tcl flow/global_route.tcl tools/eco_route.tcl tools/route_layers.tcl,$(ECO_LIMIT_MARGIN))
 
 $(ECO_DATABASES)/2_route.odb: $(ECO_STAMPS)/route
-	PATCHED_DATABASE=$(ECO_DATABASES)/1_patch.odb ROUTED_DATABASE=$@ $(ROUTER_RUN) flow/eco_route.tcl > $(ECO)/route.log 2>&1 \
+	PATCHED_DATABASE=$(ECO_DATABASES)/1_patch.odb ROUTED_DATABASE=$@ LIB_FILES="$(PLACE_SLOW_LIBS)" SDC_FILE=$(ECO_SDC) \
+	ECO_NEW_REGISTERS=$(ECO_REPORTS)/new_registers.txt ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) \
+	$(ROUTER_RUN) flow/eco_route.tcl > $(ECO)/route.log 2>&1 \
 	    || { tail -30 $(ECO)/route.log; exit 1; }
 	@grep '^eco:' $(ECO)/route.log
 
@@ -568,7 +573,19 @@ eco-check: $(ECO_RESULTS)/6_final.gds
 	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log \
 	    | grep -iE 'warning|error'; then echo "eco: the constraints name something that is not in the design"; exit 1; fi
 
-eco: eco-final eco-frozen-check eco-check eco-nets
+eco: eco-final eco-frozen-check eco-check eco-nets eco-clock-wires
+
+# released clock nets that the ECO's routing has made more than 20 um longer
+.PHONY: eco-clock-wires
+eco-clock-wires: $(ECO_REPORTS)/clock_growth.txt
+
+$(ECO_REPORTS)/clock_growth.txt: $(ECO_RESULTS)/6_final.gds scripts/clock_lengths.tcl scripts/clock_growth.py
+	DATABASE=$(RELEASED_FINAL).odb LENGTHS=$(ECO_REPORTS)/clock_lengths_released.txt $(ROUTER_RUN) \
+	    scripts/clock_lengths.tcl > $(ECO_REPORTS)/clock_lengths.log 2>&1 || { tail -20 $(ECO_REPORTS)/clock_lengths.log; exit 1; }
+	DATABASE=$(ECO_RESULTS)/6_final.odb LENGTHS=$(ECO_REPORTS)/clock_lengths_eco.txt $(ROUTER_RUN) \
+	    scripts/clock_lengths.tcl >> $(ECO_REPORTS)/clock_lengths.log 2>&1 || { tail -20 $(ECO_REPORTS)/clock_lengths.log; exit 1; }
+	$(PYTHON) scripts/clock_growth.py --released $(ECO_REPORTS)/clock_lengths_released.txt \
+	    --changed $(ECO_REPORTS)/clock_lengths_eco.txt --over 20 --report $@
 
 # cells that the ECO added and routed wire of the nets that it touched, by the group of nets that they serve
 .PHONY: eco-nets

@@ -1,11 +1,13 @@
 # Released clock wires through an ECO's routing. The router may move a routed net to make way for the changed nets,
 # clock nets too, and a moved clock wire can come back much longer: in trial e3 and run 11 a gated leaf of three
 # registers went from 508 um to 900 um, in steps between Metal4 and Metal5, and its pins' slew rose from under 65 ps
-# to 224 ps at the typical corner, over the limit of 150 ps. Such a net is routed again, ahead of all others.
-# A long net that grows by a few percent stays as routed: the parent of the profile pair's capture leaves grows from
-# 1,541 um to 1,653 um round the pair's west end, and routed first (trial e5) it took a way of 802 um through the
-# channel that the changed nets use, after which the repair's routing failed round by round and setup ended 3.9 ns
-# short. Its delay is left to the removal of register-tree delay cells in the repair.
+# to 224 ps at the typical corner, over the limit of 150 ps. A released clock net that comes out more than 20 um
+# longer is routed again ahead of all other nets, on Metal4 and Metal5 alone. Among the changed nets it picks up
+# coupling as well as length: in trial e13 the parent of u_prof1's capture leaves, clknet_7_52__f_clk, grew by 70 um
+# (4.5%) round the profile pair's west end, its capacitance rose from 0.266 pF to 0.406 pF and those registers
+# arrived 0.2 ns later. Routed again first on all layers (trial e5) it had taken the changed nets' channel, and the
+# repair's routing failed round by round; routed first on the upper layers it took 799 um, with the channel left to
+# the changed nets.
 
 # wire length of every routed clock net, in database units
 proc ::clock_wire_lengths {} {
@@ -18,7 +20,7 @@ proc ::clock_wire_lengths {} {
     return $lengths
 }
 
-# the clock nets of the reference that have come out more than 10% and 20 um longer
+# the clock nets of the reference that have come out more than 20 um longer
 proc ::longer_clock_nets {reference} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +29,7 @@ proc ::longer_clock_nets {reference} {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
         set now [[$net getWire] getLength]
-        if {$now > 1.1 * $length && $now - $length > 20 * $dbu} {
+        if {$now - $length > 20 * $dbu} {
             lappend longer $net
             puts [format "clock wires: %s %.1f um against %.1f um" $name [expr {double($now) / $dbu}] \
                 [expr {double($length) / $dbu}]]
@@ -36,8 +38,9 @@ proc ::longer_clock_nets {reference} {
     return $longer
 }
 
-# the nets lose their wires and are routed again, first and giving way last
+# the nets lose their wires and are routed again on the upper layers, first and giving way last
 proc ::route_first {nets} {
+    ::keep_to_upper_layers $nets
     global_route -start_incremental
     foreach net $nets {
         odb::dbWire_destroy [$net getWire]
@@ -47,7 +50,8 @@ proc ::route_first {nets} {
 }
 
 # Routes the changed nets until the detailed route is clean and no clock net of the reference is much longer, for up
-# to three rounds; returns the last route's result.
+# to three rounds; returns the last route's result. A clock net still longer after the third round stays so and is
+# named in the log, and the clock checks of the repair and of sign-off judge its slew and arrival.
 proc ::route_keeping_clock_wires {reference what} {
     for {set round 1} {$round <= 3} {incr round} {
         set result [::route_changed_nets]
@@ -59,7 +63,10 @@ proc ::route_keeping_clock_wires {reference what} {
         if {![llength $longer]} {
             return $result
         }
-        ::route_first $longer
+        if {$round < 3} {
+            ::route_first $longer
+        }
     }
-    error "eco: clock nets still longer than before the route: [lmap net $longer { $net getName }]"
+    puts "eco: clock nets left longer than before the route: [lmap net $longer { $net getName }]"
+    return $result
 }

@@ -240,61 +240,111 @@ proc ::pin_point {iterm} {
     return [list $x $y]
 }
 
-# new cells start at the mean of the pins that they connect to, the released ones fixed and the new ones
-# refined over a few rounds
+# New cells go where their wires go: each at the median of the driver of every net that it reads and of the loads of
+# every net that it drives, the released pins fixed and the new ones refined over a few rounds. A driven net of more
+# than twelve loads counts as its loads' median, once for every eight loads, and a read one not at all, so that a
+# shared control signal does not gather the logic that it reaches into one place.
 set new_insts [concat [dict keys $new_registers] $new_cells]
-foreach inst $new_insts {
-    set ::target($inst) [list 0 0]
+
+proc ::median {values} {
+    set values [lsort -real $values]
+    set middle [expr {[llength $values] / 2}]
+    if {[llength $values] % 2} {
+        return [lindex $values $middle]
+    }
+    return [expr {round(([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0)}]
 }
+
+proc ::bterm_point {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::anchors {inst fixed_only} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        # a widely shared signal is read from the nearest net of its buffer tree below
+        if {[$iterm isInputSignal] && [llength [$net getITerms]] > 13} continue
+        set others {}
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst eq $inst || [$other isOutputSignal] == [$iterm isOutputSignal]} continue
+            if {$fixed_only && [info exists ::target($other_inst)]} continue
+            lappend others [::pin_point $other]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend others [::bterm_point $bterm]
+        }
+        # a wide driven net counts once for every eight loads, as its buffer tree will
+        if {[llength $others] > 12} {
+            set centre [list [::median [lmap point $others {lindex $point 0}]] \
+                [::median [lmap point $others {lindex $point 1}]]]
+            set others [lrepeat [expr {([llength $others] + 7) / 8}] $centre]
+        }
+        lappend points {*}$others
+    }
+    return $points
+}
+
 proc ::refine_targets {insts rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $insts {
-            set sum_x 0.0
-            set sum_y 0.0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-                set pins [$net getITerms]
-                if {[llength $pins] > 40} continue
-                foreach other $pins {
-                    if {[$other getInst] eq $inst} continue
-                    if {![[$other getInst] isPlaced] && ![info exists ::target([$other getInst])]} continue
-                    lassign [::pin_point $other] x y
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
-                    incr count
-                }
-                foreach bterm [$net getBTerms] {
-                    foreach bpin [$bterm getBPins] {
-                        set box [$bpin getBBox]
-                        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-                        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-                        incr count
-                    }
-                }
-            }
-            if {$count} {
-                set ::target($inst) [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+            set points [::anchors $inst 0]
+            if {[llength $points]} {
+                set ::target($inst) [list [::median [lmap point $points {lindex $point 0}]] \
+                    [::median [lmap point $points {lindex $point 1}]]]
             }
         }
     }
 }
+
+# first targets from the released pins alone, the die's centre for cells that reach none
+set die [$block getDieArea]
+foreach inst $new_insts {
+    set ::target($inst) [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+}
+set first {}
+foreach inst $new_insts {
+    set points [::anchors $inst 1]
+    if {[llength $points]} {
+        dict set first $inst [list [::median [lmap point $points {lindex $point 0}]] \
+            [::median [lmap point $points {lindex $point 1}]]]
+    }
+}
+dict for {inst point} $first {
+    set ::target($inst) $point
+}
 ::refine_targets $new_insts 30
 
-# new registers in groups of up to eight by place, each group on a new leaf buffer at its centre, driven from the
-# nearest parent net with room
+# new registers in groups of up to eight neighbours, each group on a new leaf buffer driven from the nearest parent
+# net with room
+# The leaf buffer stands beside the parent's driver, so that the parent's own wire, which its released leaves share,
+# hardly grows. The registers stay beside the memories and logic that they serve, and the leaf's own wire takes the
+# distance.
 set groups {}
 dict for {inst clock} $new_registers {
     dict lappend groups $clock $inst
 }
 set leaf_count 0
 dict for {clock members} $groups {
-    set members [lsort -command {apply {{a b} {
-        expr {[lindex $::target($a) 0] - [lindex $::target($b) 0]}
-    }}} $members]
-    for {set first 0} {$first < [llength $members]} {incr first 8} {
-        set group [lrange $members $first [expr {$first + 7}]]
+    while {[llength $members]} {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $members {
+            incr sum_x [lindex $::target($inst) 0]
+            incr sum_y [lindex $::target($inst) 1]
+        }
+        set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+        set seed [lindex [lsort -integer -decreasing -index 1 [lmap inst $members {
+            list $inst [::distance $centre $::target($inst)]
+        }]] 0 0]
+        set nearest [lsort -integer -index 1 [lmap inst $members {
+            list $inst [::distance $::target($seed) $::target($inst)]
+        }]]
+        set group [lmap entry [lrange $nearest 0 7] {lindex $entry 0}]
+        set members [lmap entry [lrange $nearest 8 end] {lindex $entry 0}]
         set sum_x 0
         set sum_y 0
         foreach inst $group {
@@ -324,16 +374,12 @@ dict for {clock members} $groups {
                 set entry
             }
         }]
+        # The leaf's own wire reaches registers a few hundred micrometres away, so the leaf buffer is the strongest
+        # of the tree's buffers; with the parent's buf_4, trial e11 had the new registers latest at 2.77 ns.
         incr leaf_count
-        # The leaf buffer stands beside the parent's driver, so that the parent's own wire, which its released
-        # leaves share, hardly grows.
-        # The group's registers move beside the leaf buffer too, so that their clock arrives as their neighbours'
-        # does; their data nets, which reach memories all over the block, take the distance instead.
+        set master sg13g2_buf_16
         set leaf [odb::dbInst_create $block [$db findMaster $master] eco1_clock_leaf$leaf_count]
         set ::target($leaf) [$parent_driver getLocation]
-        foreach inst $group {
-            set ::target($inst) [$parent_driver getLocation]
-        }
         lappend new_insts $leaf
         [$leaf findITerm A] connect $parent_net
         set leaf_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_net]
@@ -341,12 +387,68 @@ dict for {clock members} $groups {
         [$leaf findITerm X] connect $leaf_net
         foreach inst $group {
             [$inst findITerm CLK] connect $leaf_net
-            [$inst findITerm SCE] connect $scan_enable
         }
         puts "eco: leaf buffer $leaf_count ($master) for [llength $group] registers on [$parent_net getName],\
             [expr {$best_distance / $dbu}] um from the group"
     }
 }
+
+proc ::net_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return ""
+}
+
+# Scan enables come from the nearest net of the released scan enable tree that has scan_en's polarity and room under
+# the fanout limit, not from the port's own net, which feeds the tree's first inverter.
+set enable_nets {}
+set queue [list [list $scan_enable 0]]
+for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] net inverted
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            lappend queue [list [[$inst findITerm X] getNet] $inverted]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend queue [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        }
+    }
+    if {!$inverted && $index > 0} {
+        dict set enable_nets $net $loads
+    }
+}
+set enable_distances {}
+foreach inst [dict keys $new_registers] {
+    set best ""
+    dict for {net loads} $enable_nets {
+        if {$loads >= 8} continue
+        set point [::net_point $net]
+        set distance [::distance $::target($inst) $point]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no net of the scan enable tree has room for [$inst getName]"
+    }
+    [$inst findITerm SCE] connect $best
+    dict incr enable_nets $best
+    lappend enable_distances [expr {$best_distance / $dbu}]
+}
+puts "eco: [llength $enable_distances] scan enables from the released tree, at most\
+    [lindex [lsort -real $enable_distances] end] um away"
 
 # the logic follows the registers to their leaves
 ::refine_targets $new_cells 10
@@ -369,18 +471,6 @@ proc ::buffer_tree {net} {
     return $tree
 }
 
-proc ::net_point {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return ""
-}
 
 set moved_pins 0
 foreach inst $new_insts {

@@ -1,7 +1,11 @@
 # the nets that the patch changed are routed again; other wires move only where the router makes way
 source $::env(ECO_ROUTE_HOOK)
 
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
 read_db $::env(PATCHED_DATABASE)
+source [file join [file dirname [info script]] eco_buffer.tcl]
 source [file join [file dirname [info script]] fastroute.tcl]
 source [file join [file dirname [info script]] global_route.tcl]
 
