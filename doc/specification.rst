@@ -3,7 +3,7 @@ Charente-CE specification
 
 Charente-CE is the frequency-domain joint MMSE midamble channel estimator of the TD-SCDMA/GSM handset modem. For each of the 128 bins of a slot it builds a Hermitian system over up to eight cells from the cells' midamble spectra, summed over a cyclic nine-bin window, loads each diagonal with the noise figure over that cell's profile power, factors the system by LDL^H and solves it for both receive antennas. The estimates leave on a valid/ready stream to the joint detector and the tap denoiser, and the denoiser returns profile powers and a noise figure that the block smooths into its profile store.
 
-The block is hardened as one flat level, ``charente_ce``, on IHP SG13G2 at 133.12 MHz (7.512 ns, 104 times the 1.28 Mcps chip rate). Ports, registers and transfer rules are given in the interface description (Charente-CE interface). This document gives the arithmetic, the units, the schedule, the memories, clocking and reset, test, and the floorplan. Release 1.1 adds APB access to every memory word through the macros' BIST inputs, built as an ECO on the routed layout of release 1.0 (Memory test unit, Release 1.1 ECO).
+The block is hardened as one flat level, ``charente_ce``, on IHP SG13G2 at 133.12 MHz (7.512 ns, 104 times the 1.28 Mcps chip rate). Ports, registers and transfer rules are given in the interface description (Charente-CE interface). This document gives the arithmetic, the units, the schedule, the memories, clocking and reset, test, and the floorplan. Release 1.1 adds APB access to every memory word through the macros' BIST inputs, built as an ECO on the routed layout of release 1.0 (Memory test unit, ECO of releases 1.1 and 1.2). Release 1.2 has the same function, built again as an ECO with its wires planned from the data flow.
 
 Data flow
 ---------
@@ -276,7 +276,7 @@ Register groups with one write enable (register-file entries, window sums, outpu
 Test
 ----
 
-Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first global placement into eight chains: chains 0 to 6 on clk, chain 7 on pclk. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 20 MHz. The scan ports exist in the RTL, with ``scan_out`` tied low until stitching. The flip-flops that release 1.1 adds are scan flip-flops too, and the ECO puts each on the nearest clk chain (see Release 1.1 ECO).
+Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first global placement into eight chains: chains 0 to 6 on clk, chain 7 on pclk. No chain crosses a domain, and no chain ends on the first stage of a synchronizer. In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clocks run at 20 MHz. The scan ports exist in the RTL, with ``scan_out`` tied low until stitching. The flip-flops that release 1.1 adds are scan flip-flops too, and the ECO puts each on the nearest clk chain (see ECO of releases 1.1 and 1.2).
 
 Memory test unit (releases 1.1 and 1.2)
 ---------------------------------------
@@ -323,7 +323,7 @@ Each BIST clock pin is on the same net as its port's functional clock pin. The t
 
 A test read is taken from the capture flip-flops that every port already has at its pins, one cycle after the read. The read access (5.1 to 5.4 ns at the slow corner) leaves no room for a multiplexer ahead of those flip-flops. The strobe is on the macro's inputs in the cycle after ``memory_test`` takes the request, the macro samples it at the next edge, the capture flip-flops take the word at the edge after, and the read word passes to the bridge's response register at the edge after that. The bridge therefore moves from its execute state to its acknowledge state in four edges for a test read or write, against five for a midamble read.
 
-The read word is merged along the memories rather than selected in one place. Each wrapper gates its capture flip-flops with its port's select (``select_q`` of ``memory_test``, one bit per port, set for a test read only) and ORs them into a 32-bit word that it takes from the wrapper before it and hands to the next, in floorplan order: ``u_rx`` (north-west corner), ``u_mid0`` to ``u_mid3`` (south edge, west to east), ``u_prof0`` and ``u_prof1`` (east), and from ``u_prof1`` to the bridge. Each wrapper keeps its merged word as a net (a ``keep`` attribute), so that synthesis builds one stage beside each memory and not one tree of all 288 bits. The path has no register, so the access keeps the cycle counts above. Release 1.1 gathered the 288 bits to one nine-way AND-OR, which the ECO placed between ``u_mid2`` and ``u_prof0``.
+The read word is merged along the memories rather than selected in one place. Each wrapper gates its capture flip-flops with its port's select (``select_q`` of ``memory_test``, one bit per port, set for a test read only) and ORs them into a 32-bit word that it takes from the wrapper before it and hands to the next, in floorplan order: ``u_rx`` (north-west corner), ``u_mid0`` to ``u_mid3`` (south edge, west to east) and ``u_prof0`` (east, pins facing south), and from ``u_prof0`` to the bridge. ``u_prof1``, whose pins face north, starts a second word, which joins the first at ``u_prof0`` and so passes the pair's west end once. Each wrapper keeps its merged word as a net (a ``keep`` attribute), so that synthesis builds one stage beside each memory and not one tree of all 288 bits. The path has no register, so the access keeps the cycle counts above. Release 1.1 gathered the 288 bits to one nine-way AND-OR, which the ECO placed between ``u_mid2`` and ``u_prof0``.
 
 Changing TEST
 ~~~~~~~~~~~~~
@@ -382,24 +382,24 @@ The next layout would keep the output stage north of the pair. The router closes
 
 Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.
 
-Release 1.1 ECO
----------------
+ECO of releases 1.1 and 1.2
+---------------------------
 
-Release 1.1 is built as an ECO on the routed layout of release 1.0, because the chip floorplan already holds the 1.0 abstract. The outline, the pins and their order, and the macro places stay exactly as released, and release 1.0 stays buildable as it is.
+Releases 1.1 and 1.2 are built as ECOs on the routed layout of release 1.0, because the chip floorplan already holds the 1.0 abstract. The outline, the pins and their order, and the macro places stay exactly as released, and release 1.0 stays buildable as it is.
 
-The RTL and testbench of release 1.0 (``rtl/``, ``tb/``) are not changed and are held by the lock. Every RTL and testbench change of release 1.1 is in one patch, ``eco/memory_test.patch``, which make applies to a copy of both folders. Make then builds the ECO in these stages, with a database after each stage that changes the layout:
+The RTL and testbench of release 1.0 (``rtl/``, ``tb/``) are not changed and are held by the lock. Every RTL and testbench change of releases 1.1 and 1.2 is in one patch, ``eco/memory_test.patch``, which make applies to a copy of both folders. Make then builds the ECO in these stages, with a database after each stage that changes the layout:
 
 1. The final database of release 1.0 is rebuilt from the frozen sources.
 2. The patched copy is synthesized with the synthesis script and constraints of release 1.0 (``make eco-synth``).
 3. The registers, macro pins and ports whose logic differs are found by evaluating both synthesized netlists on the same random values at every register output, port and macro output, 131,072 vectors in blocks of different densities of ones, so that decodes of a whole address or state are reached. Synthesis restructures logic across the whole block when one module changes, so the netlists cannot be compared gate by gate. The fan-in cone of each changed or new endpoint is taken from the patched netlist, reusing any logic of the released layout that computes the same function of the same registers, and makes up the patch (``flow/eco_patch.py``, ``build/eco1/reports/patch.txt``). A difference that the vectors missed would leave the layout unlike the patched netlist, which the sign-off's equivalence check of the final layout against that netlist would show.
-4. In the routed database of release 1.0 the filler cells are removed, the patch's cells are inserted, each changed register's data pin and each BIST pin takes its new logic in place of the tie cell that held it, and the released logic left without loads is removed (``flow/eco_patch.tcl``). The BIST clock pins join their port's functional clock net. The bit-mask pins, tied low in release 1.0, keep their tie cells, which are replaced in place by tie-high cells of the same size under the same names. The new cells start at the mean of the pins they connect to and are legalized in free rows with every released cell locked. A released signal that new logic reads is taken from the nearest net of its buffer tree, and not from a port's own net: a port buffer whose released loads all leave stays for the new logic, and goes only if no new logic reads that port, and a port whose net would feed new logic and no released buffer, inverter or delay cell gets a new buffer beside its pin. New logic that reads a port whose released cell is an inverter or a delay cell stays on the port net beside that cell; this holds the 72 scan enables of the new registers on ``scan_en``'s net, where the repair buffers them.
-5. The released clock leaves are full to the library's fanout limit of eight, so the new flip-flops get leaf buffers of their own, one for each group of up to eight, each placed beside the driver of the nearest parent net of the ungated clk leaves that has room. Each new flip-flop joins the clk scan chain of the nearest released flip-flop, right after it.
-6. The changed nets are routed incrementally, globally and then in detail (``flow/eco_route.tcl``). The router may move other wires to make way, clock wires among them; a released clock net that comes out more than 10% and 20 um longer than before loses its wire and is routed again ahead of all other nets (``flow/clock_wires.tcl``), since a long detour of a clock leaf can break the clock slew limit.
+4. In the routed database of release 1.0 the filler cells are removed, the patch's cells are inserted, each changed register's data pin and each BIST pin takes its new logic in place of the tie cell that held it, and the released logic left without loads is removed (``flow/eco_patch.tcl``). The BIST clock pins join their port's functional clock net. The bit-mask pins, tied low in release 1.0, keep their tie cells, which are replaced in place by tie-high cells of the same size under the same names. Each new cell is placed where its wires go: at the median of the drivers of the nets that it reads and of the loads of the nets that it drives, with the released pins fixed and the new cells refined over 30 rounds. A driven net of more than twelve loads counts as its loads' median, once for every eight loads, and a read net of more than twelve loads not at all, so that a shared control signal does not pull the logic that it reaches into one place, and a register whose output fans out widely goes to its loads. Release 1.1 placed each new cell at the mean of all its pins, which gathered the unit into one cluster between ``u_mid2`` and ``u_prof0``. The cells are legalized in free rows with every released cell locked. A released signal that new logic reads is taken from the nearest net of its buffer tree, and not from a port's own net: a port buffer whose released loads all leave stays for the new logic, and goes only if no new logic reads that port, and a port whose net would feed new logic and no released buffer, inverter or delay cell gets a new buffer beside its pin.
+5. The released clock leaves are full to the library's fanout limit of eight, so the new flip-flops get leaf buffers of their own, one for each group of up to eight neighbours, each placed beside the driver of the nearest parent net of the ungated clk leaves that has room, so that the parent's released wire hardly grows. The flip-flops stay at their places and the leaf's own wire reaches them, so the leaf buffer is a ``sg13g2_buf_16``. Each new flip-flop takes its scan enable from the nearest net of the released scan enable tree that has ``scan_en``'s polarity and room under the fanout limit, and joins the clk scan chain of the nearest released flip-flop, right after it.
+6. The nets that a new cell drives or that reach a BIST pin are buffered for the library's limits along their Steiner trees, on wires estimated from placement, before they are routed (``flow/eco_buffer.tcl``). Released cells and every other net are held, the buffers are ``sg13g2_buf_4`` or stronger, and they take the slew and capacitance margins of the repair and its slew limit of 0.75 ns. The changed nets are then routed incrementally, globally and in detail (``flow/eco_route.tcl``). The router may move other wires to make way, clock wires among them; a released clock net that comes out more than 10% and 20 um longer than before loses its wire and is routed again ahead of all other nets (``flow/clock_wires.tcl``), since a long detour of a clock leaf can break the clock slew limit. A net still that much longer after three rounds stays as routed and is named in the log.
 7. Timing is repaired on parasitics scaled as sign-off scales them, as release 1.0's ECO repairs, with every released cell locked and kept at its size, so that only buffers join released nets, and fill is inserted again (``flow/eco_repair.tcl``). Where the rerouting has taken a register's clock past 2.65 ns, 50 ps under the insertion cap, the last delay cells at the root of the register tree come out first, as in release 1.0's own ECO. The repair's own routing keeps the released clock wires as step 6 does.
 8. The final reports and the GDS are written by the flow's own stages.
 
 The ECO is signed off as its own level, ``charente_ce_eco1`` (configuration ``signoff/charente_ce_eco1.toml``), with limits equal to those of release 1.0 (``signoff/charente_ce_eco1.limits.toml``, locked). The function changes no figure of the 1.0 targets, and the ECO must hold every one of them on the changed layout. Its ``[frozen]`` table (``signoff/charente_ce_eco1.frozen.toml``, written by ``make eco-frozen`` from the patch's list of removed cells) starts from the final database of release 1.0 and keeps the ports, pins, pin order, outline and the placement of every released cell. Fill is removed and inserted again, the tie cells that held the BIST inputs go, and the released cells of the changed registers' old fan-in cones go once nothing reads them, so the table lists them under ``except``, the removed logic cell by cell. ``make eco`` fails when the committed table no longer follows the patch.
 
-The patch's synthesized size is the number of cells that synthesis gives the patch: the new registers and the cells of the new and changed fan-in cones that the layout did not already hold, as ``flow/eco_patch.py`` counts them: 72 registers and 923 cells, 995 in all, for the RTL of the patch (``build/eco1/reports/patch.txt``). The patched RTL synthesizes to 75,931 cells, 426 more than release 1.0's 75,505, because the changed registers' old cones leave. The ECO's goal allows at most twice that number of added cells (``cells_added``), and no released cell may move (``cells_moved`` at 0).
+The patch's synthesized size is the number of cells that synthesis gives the patch: the new registers and the cells of the new and changed fan-in cones that the layout did not already hold, as ``flow/eco_patch.py`` counts them (``build/eco1/reports/patch.txt``). For release 1.1's RTL it was 72 registers and 923 cells, 995 in all, and the ECO's goal allows at most twice that number of added cells, 1,990 (``cells_added``), with no released cell moved (``cells_moved`` at 0). Release 1.2 keeps the goal of 1,990. Its RTL gives 30 registers and 910 cells, 940 in all, and the whole patched RTL synthesizes to 76,392 cells, against 75,505 for release 1.0.
 
 The ECO keeps the placement of release 1.0, so the output stage stays split by the profile pair, and the fix given in Placement of the units is left to the next layout that places the block again.

@@ -73,7 +73,7 @@ step  what it does
 
 A march read that differs fails the run with a message that names the port, the word, the march element, the word read and the word expected. Monitors run alongside the steps. While TEST is 1, ``rx_ready``, ``prof_ready`` and ``est_valid`` must be low. A beat and a return must be accepted during the write that sets TEST, and the read-back of step 4 shows that they reached their memories. After the clear, ``prof_ready`` must stay low for the 256 cycles of the sweep, STATUS.BUSY must be set and STATUS.PROFILE_READY low, and the rest of the cut slot must be discarded without a frame error.
 
-Each memory wrapper holds the assertion of the design review's E1, one for each port (``bist_enable_quiet`` in ``sram_sp_256x32``, ``a_bist_enable_quiet`` and ``b_bist_enable_quiet`` in ``sram_tp_256x32``). It fails when BIST_EN changes and that port's MEN or BIST_MEN is active in the cycle after the change. The assertion is part of the RTL, so it acts in every run of the patched copy. It does not look at the cycle before the change (see Known gaps).
+Each memory wrapper holds the assertion of the design review's E1, one for each port (``bist_enable_quiet`` in ``sram_sp_256x32``, ``a_bist_enable_quiet`` and ``b_bist_enable_quiet`` in ``sram_tp_256x32``). It fails when BIST_EN changes and that port's MEN or BIST_MEN is active in the cycle before the change or in the cycle after it. The assertion is part of the RTL, so it acts in every run of the patched copy. In release 1.1 it looked at the cycle after the change only.
 
 The patch changes one released run. ``apb_errors`` reads 0x010 as an unmapped address and expects ``pslverr``, but from release 1.1 that address is MEMTEST, so the patched run reads 0x018, which is still unmapped. With the released testbench unchanged, the patched RTL passes the other ten released runs, and ``apb_errors`` fails only at that read. The watchdog allows 2,000,000 clk cycles for ``memory_test`` and 400,000, as released, for every other run.
 
@@ -91,7 +91,7 @@ The sign-off's faults check of the ECO level (run eco1-faults, ``--only lock,des
 Planted faults of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three faults of the ECO level (``tests/faults/eco1_*.patch``) apply to the patched copy in ``build/eco1/source/rtl``. The messages below come from plain Verilator runs of ``test=memory_test`` with each fault applied, the E faults also with assertions off (``+verilator+noassert``). The sign-off's faults check of the ECO level lists the three with ``test=memory_test`` and caught each (run eco1-faults).
+The four faults of the ECO level (``tests/faults/eco1_*.patch``) apply to the patched copy in ``build/eco1/source/rtl``. The messages of the first three below come from plain Verilator runs of ``test=memory_test`` on release 1.1's patch with each fault applied, the E faults also with assertions off (``+verilator+noassert``), and that of the fourth from the sign-off's faults check on release 1.2's patch. The sign-off's faults check of the ECO level lists the four with ``test=memory_test`` and caught each on release 1.2's patch (4 of 4, 366 s, in a run with ``--only faults``).
 
 ============================  ==========================================  ==================================================================
 fault                         change                                      caught by
@@ -106,6 +106,11 @@ fault                         change                                      caught
                               its test term                               with assertions off, the stream monitor (``TEST is 1: rx_ready 0
                                                                           prof_ready 1``) and NOISE read as 0x898 where its value before
                                                                           the test, 0x5dc, is expected
+``eco1_e1_settle_short``      release 1.2: TEST changes one edge early    the assertion ``dut.u_prof1.b_bist_enable_quiet`` at 11,062.626 us,
+                              (five edges after the core takes the        at the fall of TEST after the march (in the sign-off's faults
+                              write), so the smoother's last port-B       check; not run with assertions off)
+                              write can sit in the cycle before the
+                              change
 ============================  ==========================================  ==================================================================
 
 Findings of release 1.1
@@ -186,8 +191,6 @@ Mutants 8, 34, 94, 96 and 109 lie in files that the patch leaves alone, and ever
 
 * 5, ``request_sync`` stuck at 1 in the comparison of ``core_start`` (``apb_regs`` line 323, line 307 in release 1.0). The patch changes neither the comparison nor the bridge's resets, so the answer of release 1.0 holds. The early start moves ``pready`` by at most one pclk cycle. For a MEMTEST write that changes TEST it moves only the edge at which the core takes the write, and the hold of the stream ports and the change of TEST six edges later count from that edge.
 * 97, the condition of ``update_select_q`` inverted (``profile_smoother`` line 230, line 223 in release 1.0). The answer of release 1.0 holds with every line 7 later. ``capture_select_q`` loads only at edges that follow a cycle with ``phase_q`` high (lines 162 to 168), and ``new_power`` is stored only at the end of a phase-low cycle with ``update_valid_q`` high (lines 272 and 308). The patch's hold term on ``ready_q`` and the restart of the sweep change neither ``phase_q``, ``capture_select_q`` nor ``update_select_q``.
-
-The E1 assertion checks only the cycle after BIST_EN changes. A strobe in the cycle before the change, which the macro samples at the edge at which BIST_EN changes, is not covered by the assertion. The RTL's wait of six edges keeps strobes out of both cycles (specification, Memory test unit).
 
 The twelve runs took 52 to 65 s together in the runs above, which shared the machine with other work, and the bench check passed there with the note "over 40 s makes gatesim and mutants slow". In release run 12, alone on its cores, the sign-off command measured 27.0 s of simulation for the twelve runs (15.1 s for release 1.0's eleven) and made no such note, so the bar of 40 s is met there, with a margin that depends on the load.
 
