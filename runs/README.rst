@@ -32,6 +32,12 @@ e6     11fe142  fd0368c  GDS        +0.250    0.00     +0.110    966 on 852     
 e7     11fe142  b144640  GDS        +0.206    0.00     +0.098    1,020 on 921            0      2.085        2.643
 e8     11fe142  b144640  route      --        --       --        --                      --     --           --
 12     11fe142  b144640  GDS        +0.206    0.00     +0.098    1,020 on 921            0      2.085        2.643
+e9     wt       wt       repair     --        --       --        1,925 on 1,610          0      --           --
+e10    wt       wt       route      --        --       --        --                      --     --           --
+e11    wt       wt       repair     +0.249    0.00     +0.053    1,370 on 1,127          0      --           2.665
+e12    wt       wt       repair     +0.255    0.00     +0.117    1,348 on 1,136          0      --           2.705
+e13    7da6619  wt       repair     +0.226    0.00     +0.108    1,233 on 1,028          0      --           2.743
+e14    7da6619  0eed29d  GDS        +0.316    0.00     +0.116    1,233 on 1,028          0      --           2.621
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
 Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.
@@ -39,6 +45,8 @@ Insertion is the latest clk arrival at a flip-flop or memory clock pin at the sl
 Runs 7 and 8 and trials t2 to t4 are the layouts of the RTL of commit 492c735 (``closure.rst``). Their setup and hold figures are the ECO's on the scaled parasitics, and their insertion the ECO's latest flip-flop on the same parasitics; for the trials, which stopped before the ECO, the figures are placed timing before repair and the tree's latest flip-flop. Run 7 split every output buffer entry across the profile pair and put its registers 0.3 ns over the insertion cap. Trials t2 and t3 held the output stage in a placement region north of the pair: t2 reached -3.045 ns before repair and was stopped, t3 overflowed global routing. Trial t4 gave the region every part of the core but the corner south of the pair, and global placement refused it, because the router closes a region to all other cells. Run 8 copies the clock gates instead and is the hand-off layout. Run 9 is the release run, ``make signoff views`` from a clean checkout of commit 176b6d5 (tag v1.0) with an empty build folder, and reproduced run 8's databases. Overflow was not counted for runs 7 and 8 in the way of the earlier rows: the global router's last report reads 11,882 tracks on 7,928 gcell edges for run 8 and 12,264 on 8,603 for run 5 by the same measure.
 
 Trials e1 to e8 and runs 10 to 12 are release 1.1: the memory test patch (``eco/memory_test.patch``, whose RTL has stayed that of commit 11fe142) put into release 1.0's final layout by the ECO flow (``eco1.rst``). Their RTL column names the patch. Their setup, hold and insertion figures are the ECO repair's, on the scaled parasitics, and their overflow is that of the global route of the changed nets, against capacity kept spare on every layer. e1 and e2 ran from the databases of run 9 in build folders of their own, with the flow of the commit given and the fixes of the next commit in the work tree, and e3 ran the flow of commit 19ae8c7. e4 to e8 ran from release 1.0 databases built anew, identical to run 11's. Run 10 was a release run, ``make signoff views`` from a clean checkout of commit 9142b1c with an empty build folder. It rebuilt release 1.0 and passed its sign-off, and built the ECO to a final DEF identical to e3's, but the machine stopped during the ECO level's sign-off, and its build folder was lost with the rest of that sign-off. Run 11 was ``make signoff views`` from a clean checkout of commit 1ebf8af, whose insertion delay check also counts the memories' BIST clock pins. Its release 1.0 databases equal those of a fresh build of commit 176b6d5 (tag v1.0), and release 1.0's sign-off passed again; the ECO level failed two checks, which trials e4 to e7 mended (``eco1.rst``). Trial e4 ran the flow of commit fd0368c; e5 and e6 ran it with one change each in the work tree (e5 routed again first every released clock net more than 25 um longer, e6 gave every port that new logic reads a new buffer), and e8 ran the flow of commit b144640 with the patch's nets buffered before the route. e5 and e6 show how the repair fares when its first routing round leaves a violation: it puts most of its buffers back and creeps on for dozens of rounds, and e6 ended with pins over their limits. e8 stopped in the route of the changed nets (``eco1.rst``). A first start of the release run from commit fd0368c was stopped when the sign-off of e4 found one more port without a buffer. Run 12 is the release run, ``make signoff views`` from a clean checkout of commit b144640 (tag v1.1) with an empty build folder.
+
+Trials e9 to e14 are release 1.2: the memory test access built again as an ECO on release 1.0's final database, with its wires planned from the data flow (``eco2.rst``). They ran from release 1.0 databases copied from run 12's build folder, with the patch and flow of the work tree (``wt``) between commits 2e6f541 and 0eed29d; e13 ran the patch of commit 7da6619 with the flow of the work tree, and e14 that patch with the flow of commit 0eed29d. Their figures are the ECO repair's on the scaled parasitics, and their overflow that of the route of the changed nets. e9 was stopped in the repair's second round and e10 in its route. e11 to e13 stopped after the repair, and e14 went on to GDS.
 
 Placed timing of run 2, at the slow corner with ideal clocks and wires estimated from placement, before any repair (the flow repairs setup only after the tree): WNS -0.548 ns, TNS -2.144 ns on 14 endpoints, all in the operand selection of the MAC lanes (``build/flow/reports/place_timing.txt``). The repair after the tree and at global route took the same paths to +0.018 ns at detailed route.
 
@@ -58,5 +66,6 @@ Records
 - ``extraction.rst``: why the flow's extraction read 0.5 ns better than sign-off's, runs 4 and 5 and their sign-off.
 - ``closure.rst``: the layouts of the RTL fix (runs 7 and 8, trials t2 to t4), the sign-off of run 8, the release bars and KLayout's extra decks.
 - ``eco1.rst``: release 1.1's ECO, trials e1 to e8, the cut-off run 10, run 11 and the release run 12 with its sign-off of both levels.
+- ``eco2.rst``: release 1.2's ECO, the table of its cells and wires by net group, trials e9 to e14 and the release run.
 
 The pictures ``routed.png`` and ``units.png`` are made by ``make routed-picture`` and ``make unit-picture`` from the final DEF of release 1.0 (run 8), and ``eco1.png`` by ``make eco-picture`` from the final DEF of release 1.1 (run 12), with the cells that the ECO added marked.

@@ -1,0 +1,123 @@
+ECO 2: the memory test access with its wires planned from the data flow
+========================================================================
+
+Release 1.2 has the function of release 1.1 at the same level, ``charente_ce_eco1``, with the same limits and goal, built again as an ECO on release 1.0's final database (specification, Memory test unit and ECO). Release 1.1 ended open on the goal ``cells_added``: its ECO added 2,362 cells against at most 1,990.
+
+The cause in release 1.1
+------------------------
+
+``make eco-nets`` counts the cells that the ECO added and the routed wire of the nets that it touched, by the group of nets that each buffer tree serves (``scripts/eco_nets.tcl``). A tree is a driver and every net behind its buffers, inverters and delay cells, and its group is decided by what it drives. Wire counts only the nets of a tree that have a pin of an added cell or of a BIST input, released wire of such a net included. On run 12's final database (release 1.1), against release 1.0's instance names:
+
+==============================  =====  =====  ==============  =========
+group                           trees  nets   repair buffers  wire (mm)
+==============================  =====  =====  ==============  =========
+BIST address                    8      99     91              44.4
+BIST data                       32     372    340             172.8
+BIST direction                  2      29     27              11.4
+BIST strobes                    9      26     17              11.1
+BIST_EN                         1      17     14              6.1
+BIST mask ties                  288    288    0               4.5
+read multiplexer inputs         288    506    86              176.8
+read multiplexer                331    492    158             81.1
+read path to the APB response   32     48     0               4.6
+scan enable                     1      2,504  12              4.7
+other patch nets                706    1,594  457             291.9
+released paths                  178    1,835  153             83.1
+total                                         1,355           892.5
+==============================  =====  =====  ==============  =========
+
+The other cells were 72 registers, 923 patch cells, 9 clock leaf buffers and 3 port buffers. The write side (address, data, direction, strobes and enable) took 489 buffers, the read multiplexer and its inputs 244, and the other patch logic 457, the largest group. Its largest trees were the APB side's load enable of the bridge's hold registers (89 loads, 37 buffers, 15 mm), a tie cell holding the reset pins of the 42 shared BIST flip-flops (5 mm, 7 buffers), and the 32 paths from ``pwdata`` to the hold registers, whose load multiplexers the patch made anew (about 1.5 mm each). Every new cell had started at the mean of all its pins, refined over 30 rounds with the other new cells, so the patch gathered into one cluster between ``u_mid2`` and ``u_prof0`` (``runs/eco1.png``), and each of these nets ran from its own place to that cluster and back.
+
+The shared address, data and direction flip-flops drove one net each to nine ports on seven memories, 5.4 mm of wire a net for the data, and needed 10.6 buffers a net. The read multiplexer took 288 capture flip-flop outputs to that cluster.
+
+Trials
+------
+
+Trials e9 to e13 were made from release 1.0's final database of run 12 (the build folder's release 1.0 stages were copied from run 12's and not rebuilt), with the flow and patch of the work tree at the time. Their figures are the repair stage's, on parasitics scaled as sign-off scales them, and the cell counts are those of ``scripts/eco_nets.tcl``.
+
+Trial e9 merged the read word along the memories (specification, Memory test unit), kept the shared BIST flip-flops, took the scan enables of the new registers from the released scan enable tree, and placed every new cell at the median of the drivers of the nets that it reads and the loads of the nets that it drives. Its patch held 72 registers and 1,000 cells. With an even number of points that median took the upper of the middle two, so cells with two anchors went to a corner of their box, and the route of the changed nets left 1,925 tracks over the adjusted capacity on 1,610 gcell edges (1,020 on 921 in release 1.1). The repair's first round inserted 1,357 buffers for the limits, took two register-tree delay cells out and left 127 routing violations, after which it put 3,445 cells back. e9 was stopped in the repair's second round. e10 added the buffering of the patch's nets before the route to e9 (798 buffers) and was stopped in its route, to take the fixes of e11.
+
+Trial e11 took the BIST direction, address and data straight from the bridge's request flip-flops (30 registers and 911 cells in the patch), used the mean of the middle two points for an even median, and buffered every net with a pin of a new cell or of a BIST input before the route (803 buffers). The route's clock wire rule stopped it: after three rounds ``clknet_leaf_3__000412_`` was still 496.6 um against 446.9 um, 11% longer. With the rule changed to name such a net and go on (``flow/clock_wires.tcl``), e11 ran to the end of the repair in twelve rounds:
+
+::
+
+      setup slack, slow                   -0.415    0.249 ns
+      hold slack, fast                      0.049    0.053 ns
+      hold slack, slow                      0.144    0.266 ns
+    clock:   flip-flops 13217 from 2.306 to 2.770 ns, mean 2.426 ns        (routed)
+    eco: 1 register tree delay cells taken out: clk_register_delay31457
+    clock:   flip-flops 13217 from 2.204 to 2.665 ns, mean 2.325 ns        (after the patch)
+
+It added 2,106 cells: 30 registers, 911 patch cells, 4 clock leaf buffers, 3 port buffers, 803 buffers before the route and 355 repair buffers. The latest registers were the new ones on ``eco1_clock_leaf1``, a ``sg13g2_buf_4`` beside its parent's driver whose own wire reached its eight registers with 0.255 pF (0.41 ns of slew, 0.40 ns of delay). Of the buffers placed before the route, 56 sat on released nets that had only gained a load beside their driver, the capture flip-flops of ``u_prof1`` among them, which the estimate from placement took over their limits.
+
+Trial e12 weighted a driven net of more than twelve loads once for every eight loads, so that a register whose output fans out widely goes to its loads (the port selects), made each new clock leaf buffer a ``sg13g2_buf_16``, and buffered before the route only the nets that a new cell drives or that reach a BIST input, with ``sg13g2_buf_4`` or stronger (627 buffers). The route took 27 minutes and left 1,348 tracks over the adjusted capacity on 1,136 edges. No released clock net came out more than 10% longer, but the parent of ``u_prof1``'s capture leaves, ``clknet_7_52__f_clk``, which runs round the profile pair's west end, grew by 62.5 um to 1,604 um, and its capacitance rose from 0.266 pF to 0.379 pF among the new wires there. The leaf behind it, ``clkbuf_leaf_394_clk``, then arrived 0.19 ns later, and the capture flip-flops of ``u_prof1`` were the latest registers at 2.851 ns before the repair took two register-tree delay cells out (2.705 ns after). The repair ran 23 rounds:
+
+::
+
+      setup slack, slow                   -3.437    0.255 ns
+      hold slack, fast                     -0.035    0.117 ns
+      hold slack, slow                      0.305    0.302 ns
+
+It added 1,995 cells, 5 over the goal: 30 registers, 911 patch cells, 4 clock leaf buffers, 3 port buffers, 627 buffers before the route and 420 repair buffers.
+
+=============================  ==========  ===============  ======
+group                          before the  repair, e12      wire
+                               route, e12                   (mm)
+=============================  ==========  ===============  ======
+BIST address                   73          15               40.7
+BIST data                      233         64               176.7
+BIST direction                 22          2                11.7
+BIST strobes                   9           3                5.8
+BIST_EN                        8           3                6.8
+read multiplexer inputs        0           98               162.7
+read multiplexer               82          3                113.6
+other patch nets               200         112              214.2
+released paths                 0           120              62.3
+=============================  ==========  ===============  ======
+
+The read word's path still crossed the profile pair's west end twice, into ``u_prof1``, whose pins face north, and back to ``u_prof0`` on the south face, 64 wires through the channel that ``clknet_7_52__f_clk`` and the BIST nets of ``u_prof1`` use.
+
+Trial e13 joined ``u_prof1``'s word to the row's at ``u_prof0`` (30 registers and 910 cells), so that it crosses the west end once. Its patch took 604 buffers before the route, and the route of the changed nets left 1,233 tracks over on 1,028 edges. The clock wire rule, then at more than 10% and 20 um, routed four gated solver leaves again over three rounds, and two came out longer than they went in: ``clknet_leaf_3__000412_`` ended at 711.9 um against 446.9 um and ``clknet_leaf_5__000396_`` at 582.4 um against 508.4 um. ``clknet_7_52__f_clk`` grew by 69.9 um (4.5%), under the rule, and its capacitance rose to 0.406 pF, so the capture flip-flops of ``u_prof1`` were the latest registers at 2.882 ns before the repair and at 2.743 ns after it had taken two register-tree delay cells out, over the cap of 2.7 ns. The repair ran 21 rounds, and 171 of its buffers went on released paths, most of them in lane 1 of the solver, whose gated leaves the route had lengthened:
+
+::
+
+      setup slack, slow                   -4.503    0.226 ns
+      hold slack, fast                     -0.076    0.108 ns
+      hold slack, slow                      0.298    0.294 ns
+
+e13 added 1,976 cells, under the goal: 30 registers, 910 patch cells, 4 clock leaf buffers, 3 port buffers, 604 buffers before the route and 425 repair buffers. Routed again first on Metal4 and Metal5 alone, in a session on e13's routed database, ``clknet_7_52__f_clk`` took 799 um, ``clknet_leaf_3__000412_`` 531 um, ``clknet_leaf_5__000396_`` 573 um and ``clknet_leaf_2__000448_`` 541 um, in 13 seconds and with no violation left. The rule now routes again every released clock net that comes out more than 20 um longer, on the upper layers alone (``flow/clock_wires.tcl``).
+
+Trial e14 is e13 with that rule. After the route of the changed nets it routed ``clknet_7_52__f_clk`` (1,586.5 um against 1,541.5 um) and two gated solver leaves again on the upper layers, and after three rounds two leaves stayed 25 to 38 um over their released lengths. The repair ran eleven rounds, took no register-tree delay cell out, and its own route left ``clknet_leaf_5__000396_`` at 998.2 um, which the rule brought back to 551.8 um:
+
+::
+
+      setup slack, slow                   -4.506    0.316 ns
+      hold slack, fast                     -0.074    0.116 ns
+      hold slack, slow                      0.299    0.282 ns
+    clock:   flip-flops 13217 from 2.308 to 2.618 ns, mean 2.426 ns        (routed)
+    clock:   flip-flops 13217 from 2.309 to 2.621 ns, mean 2.427 ns        (after the patch)
+    clock:   memory clock pins 9 from 0.832 to 1.005 ns, lead on the mean 1.422 to 1.595 ns
+
+e14 adds 1,975 cells, under the goal of 1,990: 30 registers, 910 patch cells, 4 clock leaf buffers, 3 port buffers, 604 buffers before the route and 424 repair buffers. ``make eco-clock-wires`` finds two released clock nets more than 20 um longer than in release 1.0, ``clknet_leaf_5__000396_`` (508.4 um to 551.8 um) and ``clknet_leaf_3__000412_`` (446.9 um to 486.5 um), both gated leaves of the solver. The release takes e14's flow.
+
+Buffers and wire by group, release 1.1 (run 12) against e14:
+
+=============================  ================  ==========================  =============
+group                          repair, 1.1       before route + repair, e14  wire (mm),
+                                                                             1.1 / e14
+=============================  ================  ==========================  =============
+BIST address                   91                73 + 4                      44.4 / 41.0
+BIST data                      340               236 + 64                    172.8 / 176.2
+BIST direction                 27                22 + 0                      11.4 / 10.6
+BIST strobes                   17                9 + 1                       11.1 / 5.5
+BIST_EN                        14                8 + 5                       6.1 / 6.4
+read multiplexer inputs        86                0 + 92                      176.8 / 157.3
+read multiplexer               158               71 + 7                      81.1 / 92.9
+read path to the APB response  0                 0 + 0                       4.6 / 0.5
+scan enable                    12                0 + 1                       4.7 / 3.7
+other patch nets               457               185 + 91                    291.9 / 214.7
+released paths                 153               0 + 159                     83.1 / 74.6
+total                          1,355             604 + 424                   892.5 / 787.8
+=============================  ================  ==========================  =============
+
+The write side still takes 422 buffers, because its nets reach seven memories from the bridge, which sits between ``u_mid3`` and ``u_prof0``, and each data net also keeps its released loads; dropping the 42 shared flip-flops saved their cells and enables, not wire. The read word's wires from the capture flip-flops are released nets that gained a load, and the repair buffers them where their new route needs it. The other patch logic went from 457 to 276 buffers once it stood beside the registers and memories that it serves.
