@@ -68,7 +68,7 @@ The bin latency and the slot figure come from the testbench runs ``test=latency1
 Power and physical
 ------------------
 
-The block's supply pins are its vertical TopMetal1 stripes, one of each net every 151.2 um, named VDD and VSS. The chip's horizontal TopMetal2 stripes are expected over them at a pitch of 151.2 um per net, and the block's IR-drop figure is computed with feed points at those crossings. The block's static drop is held within 3% of the supply on each net. In a hierarchy the drop of the chip's grid adds to the block's, so the chip must budget its own share. TopMetal2 is free over the block. Signals route on Metal1 to Metal5.
+The block's supply pins are its vertical TopMetal1 stripes, 29 of each net, one of each net every 75.6 um, named VDD and VSS. The chip's horizontal TopMetal2 stripes are expected over them at a pitch of 151.2 um per net, and the block's IR-drop figure is computed with feed points at those crossings. The block's static drop is held within 3% of the supply on each net. In a hierarchy the drop of the chip's grid adds to the block's, so the chip must budget its own share. TopMetal2 is free over the block. Signals route on Metal1 to Metal5.
 
 The sign-off command's power analysis of run 8 takes the activity of the testbench run ``test=workload`` over its whole length (0 to 725,077 ns, back-to-back slots at eight cells from 218,941 ns on, after the profile sweep and the midamble load) at the typical corner (1.20 V, 25 C). Activity comes from a simulation without cell delays, so glitch power is left out.
 
@@ -272,6 +272,6 @@ Every stream and APB pin has its checks or its clock-to-output arc, except ``pad
 
 The LEF gives antenna figures for every other pin, and the router's check counted them. Seventeen inputs (ten ``prof_data``, four ``prof_bin`` and two ``prof_cell`` pins, and ``scan_in[0]``) bring a cumulative ratio above the rule's 200 on Metal4 or Metal5 from inside the block, up to 468 at ``prof_bin[3]``, so the chip must join a driver to them below those layers. Seven outputs (``est_ant``, ``est_bin[2]``, ``est_cell[1]``, ``est_data[4]`` and ``prdata[2]`` to ``prdata[4]``) give their driver's diffusion on Metal5 alone, and the router's check asked for a diode on each of their nets in the top. The router put one on each of the seven, 21 more at top input ports and jumpers on about a hundred nets, and its final check found no violation.
 
-The LEF has 29 TopMetal1 stripes of each net, VSS from 20.18 um and VDD from 57.98 um, 75.6 um apart for each net. Power and physical above gives one of each net every 151.2 um, which is the pitch of the chip's TopMetal2 stripes. The abstract is 2,207.04 by 1,477.98 um, the die of the final layout, and 0.96 um narrower than the outline of 2,208.00 um in the run records and limits.
+The LEF has 29 TopMetal1 stripes of each net, VSS from 20.18 um and VDD from 57.98 um, 75.6 um apart for each net. Power and physical above gave one of each net every 151.2 um, the pitch of the chip's TopMetal2 stripes, until the trial showed the difference. The abstract is 2,207.04 by 1,477.98 um, the die of the final layout, and 0.96 um narrower than the outline of 2,208.00 um in the run records and limits.
 
 The trial leaves out IR drop, the GDS merge, DRC and LVS of the top, the kit's antenna deck, flat timing of the block's netlist and parasitics inside the top (only the reference registers were read from them), the typical corner, shift mode with the scan ports, and the resets.

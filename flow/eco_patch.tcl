@@ -318,11 +318,11 @@ dict for {inst point} $first {
 }
 ::refine_targets $new_insts 30
 
-# new registers in groups of up to eight neighbours, each group on a new leaf buffer driven from the nearest parent
-# net with room
-# The leaf buffer stands beside the parent's driver, so that the parent's own wire, which its released leaves share,
-# hardly grows. The registers stay beside the memories and logic that they serve, and the leaf's own wire takes the
-# distance.
+# new registers in groups of up to eight neighbours, each group on a new leaf buffer at the group's centre, driven
+# from the nearest parent net with room
+# The registers stay beside the memories and logic that they serve. A leaf buffer beside the parent's driver instead
+# (trial e14) left its own wire a few hundred micrometres long, and its far registers' clock slew at 184 ps at the
+# typical corner, over the limit of 150 ps.
 set groups {}
 dict for {inst clock} $new_registers {
     dict lappend groups $clock $inst
@@ -374,12 +374,9 @@ dict for {clock members} $groups {
                 set entry
             }
         }]
-        # The leaf's own wire reaches registers a few hundred micrometres away, so the leaf buffer is the strongest
-        # of the tree's buffers; with the parent's buf_4, trial e11 had the new registers latest at 2.77 ns.
         incr leaf_count
-        set master sg13g2_buf_16
         set leaf [odb::dbInst_create $block [$db findMaster $master] eco1_clock_leaf$leaf_count]
-        set ::target($leaf) [$parent_driver getLocation]
+        set ::target($leaf) $centre
         lappend new_insts $leaf
         [$leaf findITerm A] connect $parent_net
         set leaf_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_net]
