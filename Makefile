@@ -776,11 +776,12 @@ test-chip-trial-check:
 	integration/test_check_timing.sh $(CHIP_TRIAL)/timing $(CHIP_TRIAL)/check_test $(SLOW_CORNER) $(FAST_CORNER) \
 	    $(CHIP_TRIAL_CHECK_ARGUMENTS)
 
-# picture of the ECO's final layout with the cells that the ECO added
+# picture of the ECO's final layout with the cells that the ECO added; runs/eco1.png is release 1.1's, drawn by
+# the same target from commit b144640
 .PHONY: eco-picture
-eco-picture: runs/eco1.png
+eco-picture: runs/eco2.png
 
-runs/eco1.png: $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/layout_units.py
+runs/eco2.png: $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/layout_units.py
 	@mkdir -p $(ECO_REPORTS)
 	$(PYTHON) scripts/eco_picture.py --released $(FINAL_DEF) --eco $< --image $@ $(addprefix --lef ,$(CHECK_LEFS)) \
 	    > $(ECO_REPORTS)/eco_picture.txt || { cat $(ECO_REPORTS)/eco_picture.txt; exit 1; }

@@ -20,7 +20,8 @@ proc ::clock_wire_lengths {} {
     return $lengths
 }
 
-# the clock nets of the reference that have come out more than 20 um longer
+# the clock nets of the reference that have come out more than 20 um longer, leaving out the parents that now drive a
+# new leaf buffer, whose wire must reach it
 proc ::longer_clock_nets {reference} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -28,6 +29,7 @@ proc ::longer_clock_nets {reference} {
     dict for {name length} $reference {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        if {[lsearch -glob [lmap iterm [$net getITerms] {[$iterm getInst] getName}] eco1_*] >= 0} continue
         set now [[$net getWire] getLength]
         if {$now - $length > 20 * $dbu} {
             lappend longer $net

@@ -318,11 +318,13 @@ dict for {inst point} $first {
 }
 ::refine_targets $new_insts 30
 
-# new registers in groups of up to eight neighbours, each group on a new leaf buffer at the group's centre, driven
-# from the nearest parent net with room
-# The registers stay beside the memories and logic that they serve. A leaf buffer beside the parent's driver instead
-# (trial e14) left its own wire a few hundred micrometres long, and its far registers' clock slew at 184 ps at the
-# typical corner, over the limit of 150 ps.
+# new registers in groups of up to eight neighbours, each group on a new leaf buffer at the group's centre, fed by a
+# buffer beside the driver of the nearest parent net with room
+# The parent's released wire, which its released leaves share, then hardly grows, and the registers stay beside the
+# memories and logic that they serve. A leaf buffer beside the parent's driver alone (trial e14) left its own wire a
+# few hundred micrometres long and its far registers' clock slew at 184 ps at the typical corner, over the limit of
+# 150 ps; a leaf buffer at the centre on the parent's own net (trial e15) lengthened four released parents by up to
+# 314 um and took a register-tree delay cell out.
 set groups {}
 dict for {inst clock} $new_registers {
     dict lappend groups $clock $inst
@@ -375,10 +377,17 @@ dict for {clock members} $groups {
             }
         }]
         incr leaf_count
+        set feed [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco1_clock_leaf${leaf_count}_feed]
+        set ::target($feed) [$parent_driver getLocation]
+        lappend new_insts $feed
+        [$feed findITerm A] connect $parent_net
+        set feed_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_feed_net]
+        $feed_net setSigType CLOCK
+        [$feed findITerm X] connect $feed_net
         set leaf [odb::dbInst_create $block [$db findMaster $master] eco1_clock_leaf$leaf_count]
         set ::target($leaf) $centre
         lappend new_insts $leaf
-        [$leaf findITerm A] connect $parent_net
+        [$leaf findITerm A] connect $feed_net
         set leaf_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_net]
         $leaf_net setSigType CLOCK
         [$leaf findITerm X] connect $leaf_net
