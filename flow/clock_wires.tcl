@@ -54,6 +54,9 @@ proc ::route_first {nets} {
 # Routes the changed nets until the detailed route is clean and no clock net of the reference is much longer, for up
 # to three rounds; returns the last route's result. A clock net still longer after the third round stays so and is
 # named in the log, and the clock checks of the repair and of sign-off judge its slew and arrival.
+# The parent of u_prof1's capture leaves, whose registers are the block's latest, is routed again first after the
+# first route in any case: in trial e16 it came out under 20 um longer but among the changed nets, and those registers
+# arrived at 2.838 ns, where routed first on the upper layers in e14 they stayed at 2.621 ns.
 proc ::route_keeping_clock_wires {reference what} {
     for {set round 1} {$round <= 3} {incr round} {
         set result [::route_changed_nets]
@@ -62,6 +65,10 @@ proc ::route_keeping_clock_wires {reference what} {
             error "eco: the detailed route of the $what left violations"
         }
         set longer [::longer_clock_nets $reference]
+        set capture_parent [[ord::get_db_block] findNet clknet_7_52__f_clk]
+        if {$round == 1 && $capture_parent ne "NULL" && [lsearch -exact $longer $capture_parent] < 0} {
+            lappend longer $capture_parent
+        }
         if {![llength $longer]} {
             return $result
         }

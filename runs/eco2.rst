@@ -98,7 +98,9 @@ Trial e14 is e13 with that rule. After the route of the changed nets it routed `
     clock:   flip-flops 13217 from 2.309 to 2.621 ns, mean 2.427 ns        (after the patch)
     clock:   memory clock pins 9 from 0.832 to 1.005 ns, lead on the mean 1.422 to 1.595 ns
 
-e14 adds 1,975 cells, under the goal of 1,990: 30 registers, 910 patch cells, 4 clock leaf buffers, 3 port buffers, 604 buffers before the route and 424 repair buffers. ``make eco-clock-wires`` finds two released clock nets more than 20 um longer than in release 1.0, ``clknet_leaf_5__000396_`` (508.4 um to 551.8 um) and ``clknet_leaf_3__000412_`` (446.9 um to 486.5 um), both gated leaves of the solver. The release takes e14's flow.
+e14 adds 1,975 cells, under the goal of 1,990: 30 registers, 910 patch cells, 4 clock leaf buffers, 3 port buffers, 604 buffers before the route and 424 repair buffers. ``make eco-clock-wires`` finds two released clock nets more than 20 um longer than in release 1.0, ``clknet_leaf_5__000396_`` (508.4 um to 551.8 um) and ``clknet_leaf_3__000412_`` (446.9 um to 486.5 um), both gated leaves of the solver. A sign-off of e14 with ``--only frozen,goals,clocks,electrical,slack`` passed frozen (974 changes allowed, none outside them), electrical (19 of 19) and slack (39 of 39, setup +0.386 ns, hold +0.097 ns) and read ``cells_added`` at 1,975, but failed clocks: 184.28 ps of clock pin slew at the typical corner, against 150 ps, at ``u_memory_test.bist_men_q[7]`` and three more of the new registers. Their leaf buffer stood beside its parent's driver, and its own wire reached registers a few hundred micrometres away.
+
+Trial e15 put each new leaf buffer at the centre of its registers, on the parent's own net. The parents' wires then had to reach it, up to 314 um further (``clknet_7_18__f_clk``, 201.1 um to 515.1 um), and the clock wire rule spent its three rounds routing them again, so that four gated solver leaves stayed 23 to 99 um longer. The latest register came out at 2.733 ns after the route, the repair took ``clk_register_delay31457`` out, and setup ended at +0.047 ns. It added 1,858 cells, with 307 repair buffers. Trial e16 feeds each leaf buffer at the centre from a ``sg13g2_buf_8`` beside the parent's driver, so that the parent's released wire keeps a stub and the feed buffer's own wire, with one load, takes the distance, and the clock wire rule leaves out the parents that drive a new buffer. The release run was started from the commit of that flow (b1ee603) together with e16.
 
 Buffers and wire by group, release 1.1 (run 12) against e14:
 
