@@ -318,13 +318,14 @@ dict for {inst point} $first {
 }
 ::refine_targets $new_insts 30
 
-# new registers in groups of up to eight neighbours, each group on a new leaf buffer at the group's centre, fed by a
-# buffer beside the driver of the nearest parent net with room
-# The parent's released wire, which its released leaves share, then hardly grows, and the registers stay beside the
-# memories and logic that they serve. A leaf buffer beside the parent's driver alone (trial e14) left its own wire a
-# few hundred micrometres long and its far registers' clock slew at 184 ps at the typical corner, over the limit of
-# 150 ps; a leaf buffer at the centre on the parent's own net (trial e15) lengthened four released parents by up to
-# 314 um and took a register-tree delay cell out.
+# new registers in groups of up to eight within 150 um of one another, each group on a new leaf buffer at the group's
+# centre, fed by a buffer beside the driver of the nearest parent net with room
+# The parent's released wire, which its released leaves share, then hardly grows, the registers stay beside the
+# memories and logic that they serve, and the leaf's own wire stays short. A leaf buffer beside the parent's driver
+# alone (trial e14) left its own wire a few hundred micrometres long and its far registers' clock slew at 184 ps at
+# the typical corner, over the limit of 150 ps; a leaf buffer at the centre on the parent's own net (trial e15)
+# lengthened four released parents by up to 314 um; and groups of eight spread over the die (trial e17) gave a leaf
+# buffer 0.233 pF of wire and its registers a clock at 2.838 ns.
 set groups {}
 dict for {inst clock} $new_registers {
     dict lappend groups $clock $inst
@@ -345,8 +346,17 @@ dict for {clock members} $groups {
         set nearest [lsort -integer -index 1 [lmap inst $members {
             list $inst [::distance $::target($seed) $::target($inst)]
         }]]
-        set group [lmap entry [lrange $nearest 0 7] {lindex $entry 0}]
-        set members [lmap entry [lrange $nearest 8 end] {lindex $entry 0}]
+        set group {}
+        set rest {}
+        foreach entry $nearest {
+            lassign $entry inst distance
+            if {[llength $group] < 8 && $distance <= 150 * $dbu} {
+                lappend group $inst
+            } else {
+                lappend rest $inst
+            }
+        }
+        set members $rest
         set sum_x 0
         set sum_y 0
         foreach inst $group {
