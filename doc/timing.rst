@@ -69,6 +69,8 @@ The spread over the ten stages is 1.263 ns on run 8, from lane 1's accumulators 
 
 On release 1.1's layout (run 12, ``runs/eco1.rst``) both checks pass as well. The register copies are those of release 1.0, read on the patched database before its route: at most 117 loads before and 62 after, with the worst copy at 0.739 ns (``u_solver.g_lane[1].b_operand[10]``). The spread over the ten stages is 1.329 ns, from the lane accumulators at 0.032 ns to the reciprocal's rounding stage at 1.361 ns, on the router's reading of sign-off's slow parasitics; the ECO's repair and the rerouting round the changed nets took 0.08 ns from the accumulators, and the sign-off's own setup slack of the whole block is +0.245 ns.
 
+On release 1.2's layout (run 13, ``runs/eco2.rst``) both checks pass: at most 117 loads before and 62 after, worst copy 0.739 ns, and a spread of 1.300 ns over the ten stages, from the lane accumulators at 0.033 ns to the reciprocal's rounding stage at 1.333 ns.
+
 Memory test enable (release 1.1)
 --------------------------------
 

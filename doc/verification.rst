@@ -192,6 +192,11 @@ Mutants 8, 34, 94, 96 and 109 lie in files that the patch leaves alone, and ever
 * 5, ``request_sync`` stuck at 1 in the comparison of ``core_start`` (``apb_regs`` line 323, line 307 in release 1.0). The patch changes neither the comparison nor the bridge's resets, so the answer of release 1.0 holds. The early start moves ``pready`` by at most one pclk cycle. For a MEMTEST write that changes TEST it moves only the edge at which the core takes the write, and the hold of the stream ports and the change of TEST six edges later count from that edge.
 * 97, the condition of ``update_select_q`` inverted (``profile_smoother`` line 230, line 223 in release 1.0). The answer of release 1.0 holds with every line 7 later. ``capture_select_q`` loads only at edges that follow a cycle with ``phase_q`` high (lines 162 to 168), and ``new_power`` is stored only at the end of a phase-low cycle with ``update_valid_q`` high (lines 272 and 308). The patch's hold term on ``ready_q`` and the restart of the sweep change neither ``phase_q``, ``capture_select_q`` nor ``update_select_q``.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 changes the read path and drops the shared BIST flip-flops, so the draw changes. In the CI run of commit c520f54 (``make ci``, bench, coverage and mutants of both levels), coverage of the patched RTL is 99.18% of lines and 98.82% of branches, and 28 of 30 mutants drawn over all modules and 16 of 20 in control logic are caught. Six survive, all of them survivors of release 1.1 at the same lines: 6 (release 1.1's 5, ``request_sync`` stuck at 1 in ``core_start``, ``apb_regs`` line 323), 9 (release 1.1's 8, the clock of output-buffer entry 1's gate inverted), 94, 96, 97 and 109, so the answers above hold. Release 1.1's mutant 34 (``select_valid`` stuck at 1 in ``system_builder``) is not in this draw. Mutants 10 and 95 of release 1.1 were in ``memory_test``, and mutant 10's register is gone.
+
 The twelve runs took 52 to 65 s together in the runs above, which shared the machine with other work, and the bench check passed there with the note "over 40 s makes gatesim and mutants slow". In release run 12, alone on its cores, the sign-off command measured 27.0 s of simulation for the twelve runs (15.1 s for release 1.0's eleven) and made no such note, so the bar of 40 s is met there, with a margin that depends on the load.
 
 ====================================  ========  ========

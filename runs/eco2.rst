@@ -136,3 +136,17 @@ total                          1,355             604 + 424                   892
 =============================  ================  ==========================  =============
 
 The write side still takes 422 buffers, because its nets reach seven memories from the bridge, which sits between ``u_mid3`` and ``u_prof0``, and each data net also keeps its released loads; dropping the 42 shared flip-flops saved their cells and enables, not wire. The read word's wires from the capture flip-flops are released nets that gained a load, and the repair buffers them where their new route needs it. The other patch logic went from 457 to 276 buffers once it stood beside the registers and memories that it serves.
+
+Run 13
+------
+
+Run 13 is ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` from a clean checkout of commit cb99d7f with an empty build folder, started at 23:22. Its checkout was moved on to commit c520f54 at 23:40, while release 1.0's sign-off ran and before the ECO stage began; the two commits differ in the ECO level's frozen table and the run records alone. It ended at 00:30 with exit status 2. Its release 1.0 synthesis netlist, placed, routed and final databases and final DEF are identical to run 12's, and its ECO's final DEF is identical to e18's. Verdicts::
+
+    SIGNOFF PASS charente_ce: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF FAIL charente_ce_eco1 (not signed off): 25 passed; failed: gatesim, equiv, rtl, power, ir; not applicable: lock, rebuilt, levels, record
+
+The goals passed (7 of 7, ``cells_added`` 1,965), and so did frozen (1,965 added, 975 removed, 288 resized, 0 moved, 6,695 nets rerouted), slack (setup +0.250 ns slow, hold +0.101 ns fast, +0.199 ns typical, +0.300 ns slow), clocks (worst clock pin slew 112.5 ps), electrical, DRC, LVS, antenna, bench, coverage (99.18% of lines, 98.82% of branches), mutants (28 of 30 and 16 of 20) and faults (4 of 4). The project's own checks passed on the ECO layout: insertion delay 2.635 ns at the latest flip-flop on sign-off's slow parasitics, scan flush through all eight chains (13,318 flip-flops), the four-state reset check, register copies, stage slacks (spread 1.300 ns) and the floorplan (129 passed).
+
+The final layout does not implement the patched netlist. ``equiv`` finds 78 of 13,318 registers whose next state differs from the synthesized netlist: all 30 new registers of ``memory_test``, 46 of the bridge (``core_state``, CTRL, ``mapb_en``, ``read_wait_q``, the response data and error), the intake's state and the smoother's sweep flag. ``rtl`` finds the same against the RTL, with the nine BIST_MEN pins. Gate simulation of the final netlist fails in every run at the same point, an APB write of CTRL answered with ``pslverr`` at cycle 5,635 of ``test=workload``, as a write refused during a test would be, and the power and IR checks, which run that workload, stop there too. Since every new register's next-state function differs and registers are cut points of the comparison, a signal common to all their cones is wrong in the layout. Read on e18's identical database, the reset, scan enable and clock of ``test_q`` and the gates of its data cone match the patch (``build/eco1/patch/patch.tcl``) up to the buffers that the flow added. The cause was not found in this release. The trials e9 to e18 were not signed off for equivalence, so it is not known which change brought it: the patch's RTL, the placement, the scan enables from the released tree, or the buffering of the patch's nets before the route, whose buffers were renamed after ``repair_design``. Release 1.1's flow gave an equivalent layout in run 12.
+
+The views were not written, because ``make signoff`` failed before ``make views`` ran, so the chip-level trial of release 1.2's views was not made; it was run on release 1.1's views (``doc/integration.rst``).

@@ -21,7 +21,7 @@ KINDS = [
     ("patch logic", re.compile(r"eco1_cell"), 0x1f77b4),
     ("clock leaf buffers", re.compile(r"eco1_clock_leaf"), 0x2ca02c),
     ("port buffers", re.compile(r"eco1_port_buffer"), 0x9467bd),
-    ("buffers before routing", re.compile(r"eco1_net_buffer"), 0x8c564b),
+    ("pre-route buffers", re.compile(r"eco1_net_buffer"), 0x8c564b),
     ("added by repair", re.compile(r""), 0xff7f0e),
 ]
 RELEASED_COLOUR = 0xd9d9d9
