@@ -147,6 +147,6 @@ Run 13 is ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGN
 
 The goals passed (7 of 7, ``cells_added`` 1,965), and so did frozen (1,965 added, 975 removed, 288 resized, 0 moved, 6,695 nets rerouted), slack (setup +0.250 ns slow, hold +0.101 ns fast, +0.199 ns typical, +0.300 ns slow), clocks (worst clock pin slew 112.5 ps), electrical, DRC, LVS, antenna, bench, coverage (99.18% of lines, 98.82% of branches), mutants (28 of 30 and 16 of 20) and faults (4 of 4). The project's own checks passed on the ECO layout: insertion delay 2.635 ns at the latest flip-flop on sign-off's slow parasitics, scan flush through all eight chains (13,318 flip-flops), the four-state reset check, register copies, stage slacks (spread 1.300 ns) and the floorplan (129 passed).
 
-The final layout does not implement the patched netlist. ``equiv`` finds 78 of 13,318 registers whose next state differs from the synthesized netlist: all 30 new registers of ``memory_test``, 46 of the bridge (``core_state``, CTRL, ``mapb_en``, ``read_wait_q``, the response data and error), the intake's state and the smoother's sweep flag. ``rtl`` finds the same against the RTL, with the nine BIST_MEN pins. Gate simulation of the final netlist fails in every run at the same point, an APB write of CTRL answered with ``pslverr`` at cycle 5,635 of ``test=workload``, as a write refused during a test would be, and the power and IR checks, which run that workload, stop there too. Since every new register's next-state function differs and registers are cut points of the comparison, a signal common to all their cones is wrong in the layout. Read on e18's identical database, the reset, scan enable and clock of ``test_q`` and the gates of its data cone match the patch (``build/eco1/patch/patch.tcl``) up to the buffers that the flow added. The cause was not found in this release. The trials e9 to e18 were not signed off for equivalence, so it is not known which change brought it: the patch's RTL, the placement, the scan enables from the released tree, or the buffering of the patch's nets before the route, whose buffers were renamed after ``repair_design``. Release 1.1's flow gave an equivalent layout in run 12.
+The final layout does not implement the patched netlist. ``equiv`` finds 78 of 13,318 registers whose next state differs from the synthesized netlist: all 30 new registers of ``memory_test``, 46 of the bridge (``core_state``, CTRL, ``mapb_en``, ``read_wait_q``, the response data and error), the intake's state and the smoother's sweep flag. ``rtl`` finds the same against the RTL, with the nine BIST_MEN pins. Gate simulation of the final netlist fails in every run at the same point, an APB write of CTRL answered with ``pslverr`` at cycle 5,635 of ``test=workload``, as a write refused during a test would be, and the power and IR checks, which run that workload, stop there too. Since every new register's next-state function differs and registers are cut points of the comparison, a signal common to all their cones is wrong in the layout. Read on e18's identical database, the reset, scan enable and clock of ``test_q`` and the gates of its data cone match the patch (``build/eco1/patch/patch.tcl``) up to the buffers that the flow added. The cause was not found in this release. The trials e9 to e18 were not signed off for equivalence, so it is not known which change brought it: the patch's RTL, the placement, the scan enables from the released tree, or the buffering of the patch's nets before the route, whose buffers were renamed after ``repair_design``. Release 1.1's flow gave an equivalent layout in run 12. After run 13, the sign-off's equivalence check alone (``--only equiv``, 53 s) on a DEF of e18's patched database, before any buffering or routing, found the same 78 registers, and so did a copy of that stage with the new registers' scan enables on ``scan_en``'s net as in release 1.1. The fault is therefore in the patch itself, the cones that ``flow/eco_patch.py`` takes from the new RTL's netlist or the edits of ``flow/eco_patch.tcl`` other than the scan enables, and not in the buffering, routing or repair.
 
 The views were not written, because ``make signoff`` failed before ``make views`` ran, so the chip-level trial of release 1.2's views was not made; it was run on release 1.1's views (``doc/integration.rst``).
