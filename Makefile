@@ -497,7 +497,7 @@ $(ECO)/patch/patch.tcl: $(ECO_STAMPS)/difference
 # the patch in the released routed design: fill out, new cells placed beside the locked released ones, new
 # registers on the nearest clock leaf and scan chain, dead logic removed
 $(ECO_STAMPS)/patch: $(ECO)/patch/patch.tcl FORCE
-	$(call eco_stamp,$(ECO)/patch/patch.tcl $(RELEASED_FINAL).odb flow/eco_patch.tcl)
+	$(call eco_stamp,$(ECO)/patch/patch.tcl $(RELEASED_FINAL).odb flow/eco_patch.tcl flow/eco_patch_check.py)
 
 $(ECO_DATABASES)/1_patch.odb: $(ECO_STAMPS)/patch
 	mkdir -p $(ECO_DATABASES) $(ECO_REPORTS)
@@ -505,8 +505,19 @@ $(ECO_DATABASES)/1_patch.odb: $(ECO_STAMPS)/patch
 	PATCHED_DATABASE=$@ \
 	$(ROUTER_RUN) flow/eco_patch.tcl > $(ECO)/patch.log 2>&1 || { tail -30 $(ECO)/patch.log; exit 1; }
 	@grep '^eco:' $(ECO)/patch.log | grep -v 'clocked from\|in the scan chain'
+	DATABASE=$@ NETLIST=$(ECO)/patch/1_patch.v $(ROUTER_RUN) flow/write_netlist.tcl > $(ECO)/patch_netlist.log 2>&1 \
+	    || { tail -20 $(ECO)/patch_netlist.log; rm -f $@; exit 1; }
+	$(PYTHON) flow/eco_patch_check.py --patched $(ECO_SYNTH)/$(DESIGN).v --layout $(ECO)/patch/1_patch.v \
+	    $(ECO_PATCH_CHECK_ARGUMENTS) --report $(ECO_REPORTS)/patch_check.txt || { rm -f $@; exit 1; }
 
 eco-patch: $(ECO_DATABASES)/1_patch.odb
+
+# the patch check against the patched database's netlist spoiled one fault at a time
+.PHONY: test-eco-patch-check
+ECO_PATCH_CHECK_ARGUMENTS = --liberty $(ECO_FUNCTIONS) $(addprefix --lef ,$(ECO_LEFS)) --skip-port scan_out
+test-eco-patch-check: $(ECO_DATABASES)/1_patch.odb
+	flow/eco_patch_check_test.sh $(ECO_TRIAGE)/test_eco_patch_check $(ECO_SYNTH)/$(DESIGN).v $(ECO)/patch/1_patch.v \
+	    $(ECO_PATCH_CHECK_ARGUMENTS)
 
 # the changed nets buffered and routed again, the buffers on the repair's margin on slew and capacitance limits, which
 # the flow's configuration sets as SLEW_MARGIN and CAP_MARGIN
@@ -664,13 +675,16 @@ signoff-eco1: eco $(FLOORPLAN_DEF)
 	    $(ROUTER_RUN) scripts/register_copies.tcl > $(ECO_CHECKS)/register_copies.log 2>&1 || failed="$$failed register_copies"; \
 	SDC=$(ECO_SDC) ODB=$(ECO_DATABASES)/1_patch.odb scripts/test_register_copies.sh "$(ROUTER_RUN)" $(ECO_TRIAGE)/test_register_copies \
 	    > $(ECO_CHECKS)/test_register_copies.log 2>&1 || failed="$$failed test_register_copies"; \
+	flow/eco_patch_check_test.sh $(ECO_TRIAGE)/test_eco_patch_check $(ECO_SYNTH)/$(DESIGN).v $(ECO)/patch/1_patch.v \
+	    $(ECO_PATCH_CHECK_ARGUMENTS) > $(ECO_CHECKS)/test_eco_patch_check.log 2>&1 || failed="$$failed test_eco_patch_check"; \
+	cp $(ECO_REPORTS)/patch_check.txt $(ECO_CHECKS)/eco_patch_check.log; \
 	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) RESULT=$(ECO_CHECKS)/solver_stages.txt \
 	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(ECO_CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
 	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(ECO_TRIAGE)/test_solver_stages \
 	    > $(ECO_CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
 	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
 	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies solver_stages \
-	        test_solver_stages; do \
+	        test_solver_stages eco_patch_check test_eco_patch_check; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(ECO_CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

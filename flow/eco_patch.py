@@ -7,10 +7,13 @@ import random
 import re
 import sys
 
-# gates whose inputs may be exchanged, and groups of exchangeable pins in the and-or gates
-SYMMETRIC = re.compile(r"^sg13g2_(nand|nor|and|or|xor|xnor)\d")
+# gates whose inputs may be exchanged (not the ones with an inverted input, such as nand2b, whose pins differ), and
+# groups of exchangeable pins in the and-or gates
+SYMMETRIC = re.compile(r"^sg13g2_(nand|nor|and|or|xor|xnor)\d+_\d+$")
 GROUPED = re.compile(r"^sg13g2_[ao]\d+[ao]i?")
-SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl|s?lgcp)")
+# flip-flops, latches and clock gates; the hold delay cells (dlygate) pass their input on, as buffers do
+SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
+PASSING = re.compile(r"^sg13g2_(buf|dlygate4sd\d)_")
 TIE = {"sg13g2_tielo": "0", "sg13g2_tiehi": "1"}
 
 
@@ -150,7 +153,7 @@ class Design:
             return "storage"
         if master in TIE:
             return "tie"
-        if re.match(r"^sg13g2_buf_", master):
+        if PASSING.match(master):
             return "buffer"
         return "logic"
 
@@ -289,6 +292,20 @@ BLOCK = 16384
 VECTORS = BLOCK * len(DENSITIES)
 
 
+def random_word(leaf):
+    """the random values of a leaf (register output, macro output or input port), the same in every netlist"""
+    generator = random.Random(hashlib.sha1(leaf.encode()).hexdigest())
+    word = 0
+    for terms, inverted in DENSITIES:
+        block = (1 << BLOCK) - 1
+        for _ in range(terms):
+            block &= generator.getrandbits(BLOCK)
+        if inverted:
+            block ^= (1 << BLOCK) - 1
+        word = (word << BLOCK) | block
+    return word
+
+
 class Patch:
     """cells and connections that give the layout the patched logic"""
 
@@ -394,16 +411,7 @@ def main():
     # uniform values seldom hit, are reached too.
     def seed_words(leaf):
         if leaf not in random_words:
-            generator = random.Random(hashlib.sha1(leaf.encode()).hexdigest())
-            word = 0
-            for terms, inverted in DENSITIES:
-                block = (1 << BLOCK) - 1
-                for _ in range(terms):
-                    block &= generator.getrandbits(BLOCK)
-                if inverted:
-                    block ^= (1 << BLOCK) - 1
-                word = (word << BLOCK) | block
-            random_words[leaf] = word
+            random_words[leaf] = random_word(leaf)
         return random_words[leaf]
 
     common = [key for key in after if key in before]
