@@ -3,6 +3,7 @@
 other logic than the released one, and the cells that must join the layout to drive them."""
 import argparse
 import hashlib
+import io
 import random
 import re
 import sys
@@ -249,9 +250,10 @@ def read_functions(path):
     return functions
 
 
-def simulate(design, functions, nets, seed_words):
-    """values of the nets over random vectors, the same for every leaf of the same name in any design"""
-    values = {}
+def simulate(design, functions, nets, seed_words, preset=None):
+    """values of the nets over random vectors, the same for every leaf of the same name in any design; preset gives
+    some nets other values, as if other logic drove them"""
+    values = dict(preset or {})
     mask = (1 << VECTORS) - 1
     for net in nets:
         stack = [net]
@@ -376,6 +378,148 @@ class Patch:
 TIE_OF = {"0": "sg13g2_tielo", "1": "sg13g2_tiehi"}
 
 
+def passed(design, net):
+    """the net ahead of any buffers and hold delay cells that drive it"""
+    while True:
+        source = design.driver.get(net)
+        if not source or design.kind(source[0]) != "buffer":
+            return net
+        net = design.cells[source[0]][1]["A"]
+
+
+def fan_in(design, net, depth, limit):
+    """nets of the logic cone ahead of a net, nearest first, up to a depth of gates, buffers passed"""
+    found = []
+    level = [passed(design, net)]
+    seen = set(level)
+    for _ in range(depth):
+        following = []
+        for current in level:
+            found.append(current)
+            source = design.driver.get(current)
+            if not source or design.kind(source[0]) != "logic":
+                continue
+            master, connections = design.cells[source[0]]
+            for pin, net_in in sorted(connections.items()):
+                if design.pins[master][pin] == "OUTPUT":
+                    continue
+                net_in = passed(design, net_in)
+                if net_in not in seen:
+                    seen.add(net_in)
+                    following.append(net_in)
+        level = following
+        if len(found) >= limit:
+            break
+    return found[:limit]
+
+
+def fan_out(design, net, limit):
+    """the inputs of registers, clock gates and macros, and the output ports, that a net reaches through logic"""
+    reached = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if design.ports.get(current) == "output":
+            reached.add(("port", current))
+        for name, pin in design.loads.get(current, []):
+            if design.kind(name) == "storage":
+                reached.add((register_name(name), pin))
+                continue
+            master, connections = design.cells[name]
+            for out_pin, out_net in connections.items():
+                if design.pins[master][out_pin] == "OUTPUT":
+                    stack.append(out_net)
+        if len(reached) > limit:
+            return None
+    return reached
+
+
+def substitutions(patched, layout, functions, seed_words, changed, after, report):
+    """Released nets of the layout that, driven by a net of the patched logic instead, give several changed
+    endpoints their new function at once, so that the released logic behind them and its buffer tree stay: a
+    register bank's load enable that changes, where synthesis gave every register of the bank a new multiplexer
+    gate. A net qualifies where the vectors show that it mends two changed endpoints or more and changes no
+    endpoint that the patch leaves as it was; endpoints that it reaches and does not mend get their own cone."""
+    layout_endpoints = layout.endpoints()
+    registers = {register_name(n): n for n in layout.cells if layout.kind(n) == "storage"}
+    wanted = {}
+
+    def expected(key):
+        if key not in wanted:
+            wanted.update(simulate(patched, functions, [after[key]], seed_words))
+        return wanted[after[key]]
+
+    def patched_value(net):
+        if net not in wanted:
+            wanted.update(simulate(patched, functions, [net], seed_words))
+        return wanted[net]
+
+    candidates = {}
+    for key in sorted(changed):
+        register, pin = key
+        if register == "port" or pin in ("CLK", "SCE", "SCD") or key not in layout_endpoints:
+            continue
+        layout_net = layout_endpoints[key]
+        source = layout.driver.get(passed(layout, layout_net))
+        if not source or layout.kind(source[0]) != "logic":
+            continue
+        goal = expected(key)
+        for released_net in fan_in(layout, layout_net, 6, 40)[1:]:
+            source = layout.driver.get(released_net)
+            if not source or layout.kind(source[0]) != "logic":
+                continue
+            for patched_net in fan_in(patched, after[key], 6, 40):
+                if patched.signature(patched_net).startswith(("const:", "open:")):
+                    continue
+                value = simulate(layout, functions, [layout_net], seed_words,
+                                 {released_net: patched_value(patched_net)})[layout_net]
+                if value == goal:
+                    candidates.setdefault((released_net, patched.signature(patched_net)), (patched_net, set()))[1].add(key)
+                    break
+
+    chosen = {}
+    mended = set()
+    for (released_net, _), (patched_net, keys) in sorted(candidates.items(), key=lambda item: -len(item[1][1])):
+        keys = keys - mended
+        if len(keys) < 2 or released_net in chosen:
+            continue
+        reached = fan_out(layout, released_net, 4000)
+        if reached is None:
+            continue
+        reached = {key for key in reached if key[1] not in ("CLK", "SCE", "SCD") and key in layout_endpoints
+                   and key in after}
+        preset = {net: patched_value(other) for net, other in chosen.items()}
+        preset[released_net] = patched_value(patched_net)
+        values = simulate(layout, functions, [layout_endpoints[key] for key in reached], seed_words, preset)
+        mends = {key for key in reached if values[layout_endpoints[key]] == expected(key)}
+        breaks = {key for key in reached if key not in changed and key not in mends}
+        if breaks:
+            print(f"substitution refused {released_net} by {patched_net}: {len(breaks)} endpoints would change",
+                  file=report)
+            continue
+        chosen[released_net] = patched_net
+        mended |= {key for key in mends if key in changed}
+        print(f"substitution {released_net} by {patched_net}: {len(reached)} endpoints reached, "
+              f"{len([k for k in mends if k in changed])} changed ones mended", file=report)
+
+    # every endpoint that the nets reach, judged with all of them in place
+    preset = {net: patched_value(other) for net, other in chosen.items()}
+    reached = set()
+    for net in chosen:
+        reached |= {key for key in fan_out(layout, net, 4000) if key in layout_endpoints and key in after
+                    and key[1] not in ("CLK", "SCE", "SCD")}
+    values = simulate(layout, functions, [layout_endpoints[key] for key in reached], seed_words, preset)
+    mended = {key for key in reached if key in changed and values[layout_endpoints[key]] == expected(key)}
+    broken = {key for key in reached if key not in changed and values[layout_endpoints[key]] != expected(key)}
+    if broken:
+        raise SystemExit(f"eco patch: the substitutions together change {len(broken)} endpoints, such as {sorted(broken)[:3]}")
+    return chosen, mended
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="synthesized netlist of the released RTL")
@@ -463,8 +607,36 @@ def main():
             raise SystemExit(f"eco patch: new register {entry['name']} is clocked by {clock}")
         entry["clock"] = clock[5:]
 
+    substitution_report = io.StringIO()
+    chosen, mended = substitutions(patched, layout, functions, seed_words, changed, after, substitution_report)
+    # logic that a substituted net reaches computes something else from now on, and is not taken for the patch
+    for net in chosen:
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            source = layout.driver.get(current)
+            if source and layout.kind(source[0]) != "storage":
+                signature = layout.signature(current)
+                if patch.layout_signals.get(signature, {}).get("inst") == source[0]:
+                    del patch.layout_signals[signature]
+            for name, _ in layout.loads.get(current, []):
+                if layout.kind(name) == "storage":
+                    continue
+                master, outputs = layout.cells[name]
+                stack.extend(n for p, n in outputs.items() if pins[master][p] == "OUTPUT")
+
     connections = []
     reties = []
+    for net, patched_net in chosen.items():
+        reference = None
+        for name, pin in layout.loads.get(net, []):
+            if reference is None:
+                reference = patch.reference(patched_net)
+            connections.append({"inst": name, "pin": pin, "ref": reference})
     for entry in registers.values():
         for pin, net in patched.cells[entry["name"]][1].items():
             if pins[entry["master"]][pin] != "OUTPUT" and pin != "CLK":
@@ -472,6 +644,8 @@ def main():
     for register, pin in sorted(changed):
         if register == "port":
             raise SystemExit(f"eco patch: output port {pin} changes")
+        if (register, pin) in mended:
+            continue
         net = after[(register, pin)]
         if patched.signature(net) == "port:" + "clk" or patched.signature(net).startswith("port:") and pin.endswith("CLK"):
             # a clock pin of a macro joins the net of the macro's functional clock pin
@@ -520,7 +694,9 @@ def main():
     for cell in patch.cells:
         masters[cell["master"]] = masters.get(cell["master"], 0) + 1
     print(f"eco patch: {len(changed)} endpoints changed, {len(registers)} new registers, {len(patch.cells)} new cells, "
-          f"{len(connections)} pins reconnected, {len(reties)} tie cells of macro pins inverted in place", file=report)
+          f"{len(connections)} pins reconnected, {len(reties)} tie cells of macro pins inverted in place, "
+          f"{len(chosen)} released nets driven anew for {len(mended)} changed endpoints", file=report)
+    report.write(substitution_report.getvalue())
     for register, pin in sorted(changed):
         print("changed", register, pin, file=report)
     for register in sorted(registers):
