@@ -443,7 +443,8 @@ def substitutions(patched, layout, functions, seed_words, changed, after, report
     endpoints their new function at once, so that the released logic behind them and its buffer tree stay: a
     register bank's load enable that changes, where synthesis gave every register of the bank a new multiplexer
     gate. A net qualifies where the vectors show that it mends two changed endpoints or more and changes no
-    endpoint that the patch leaves as it was; endpoints that it reaches and does not mend get their own cone."""
+    endpoint that the patch leaves as it was; endpoints that it reaches and does not mend get their own cone. The
+    vectors decide which endpoints a net mends; only the equivalence check of the layout proves it."""
     layout_endpoints = layout.endpoints()
     registers = {register_name(n): n for n in layout.cells if layout.kind(n) == "storage"}
     wanted = {}
@@ -496,10 +497,12 @@ def substitutions(patched, layout, functions, seed_words, changed, after, report
         preset[released_net] = patched_value(patched_net)
         values = simulate(layout, functions, [layout_endpoints[key] for key in reached], seed_words, preset)
         mends = {key for key in reached if values[layout_endpoints[key]] == expected(key)}
-        breaks = {key for key in reached if key not in changed and key not in mends}
-        if breaks:
-            print(f"substitution refused {released_net} by {patched_net}: {len(breaks)} endpoints would change",
-                  file=report)
+        # An endpoint that the patch leaves as it was must not be reached at all: the vectors can show that it
+        # changes, but not that it stays (trial e20 changed u_apb.frame_error_q, which they did not show).
+        kept = {key for key in reached if key not in changed}
+        if kept:
+            print(f"substitution refused {released_net} by {patched_net}: it reaches {len(kept)} endpoints that "
+                  f"stay as they were, such as {sorted(kept)[0]}", file=report)
             continue
         chosen[released_net] = patched_net
         mended |= {key for key in mends if key in changed}
@@ -514,9 +517,9 @@ def substitutions(patched, layout, functions, seed_words, changed, after, report
                     and key[1] not in ("CLK", "SCE", "SCD")}
     values = simulate(layout, functions, [layout_endpoints[key] for key in reached], seed_words, preset)
     mended = {key for key in reached if key in changed and values[layout_endpoints[key]] == expected(key)}
-    broken = {key for key in reached if key not in changed and values[layout_endpoints[key]] != expected(key)}
+    broken = {key for key in reached if key not in changed}
     if broken:
-        raise SystemExit(f"eco patch: the substitutions together change {len(broken)} endpoints, such as {sorted(broken)[:3]}")
+        raise SystemExit(f"eco patch: the substitutions reach {len(broken)} endpoints that stay, such as {sorted(broken)[:3]}")
     return chosen, mended
 
 

@@ -546,11 +546,12 @@ foreach driver [lsort -unique $port_buffers] {
         odb::dbNet_destroy $output
     }
 }
-# An input port whose own net would feed new logic and no released buffer, inverter or delay cell gets a new buffer
-# beside its pin, and the new logic reads behind it (pwdata[18], whose released inverter left with the old cone in
-# trial e4). New logic beside a released inverter or delay cell stays on the port net: giving scan_en's 72 new scan
-# enables a buffer of their own too (trial e6) left the repair's first routing round with a violation, after which
-# the repair put 1,885 cells back and ended with 273 pins over their limits.
+# An input port whose own net would feed new logic and no released buffer gets a new buffer beside its pin, and the
+# new logic reads behind it (pwdata[18], whose released inverter left with the old cone in trial e4), since the
+# sign-off wants a buffer between a port and its logic. A released inverter or delay cell beside it does not count:
+# in trial e20 new gates stayed on paddr[2]'s net beside its released inverter, and the electrical check failed.
+# The new scan enables, for which trial e6 had found a port buffer on scan_en too many, come from the released
+# scan-enable tree and not from the port's net.
 set port_buffer_count 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
@@ -562,7 +563,7 @@ foreach bterm [$block getBTerms] {
     if {![llength $loads]} continue
     set buffered_already 0
     foreach iterm [$net getITerms] {
-        if {![info exists ::target([$iterm getInst])] && [regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+        if {![info exists ::target([$iterm getInst])] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
             set buffered_already 1
         }
     }
