@@ -386,11 +386,29 @@ dict for {clock members} $groups {
                 set entry
             }
         }]
+        # The feed buffer stands beside the parent's driver on that driver's own input net where it has room and
+        # the driver is a buffer, so that the feed takes the driver's place in the new leaf's path and the new
+        # registers arrive with the parent's released leaves. On the parent's own net the feed's delay came on top,
+        # and in trial e21 a group of eight arrived at 2.730 ns after the route, so that the repair took a
+        # register-tree delay cell out; from the driver's input net they came to 2.625 ns and none went (e22).
+        set feed_source $parent_net
+        if {[string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
+            set above [[$parent_driver findITerm A] getNet]
+            set above_loads 0
+            foreach iterm [$above getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr above_loads
+                }
+            }
+            if {$above_loads < 8 && [llength [$above getBTerms]] == 0} {
+                set feed_source $above
+            }
+        }
         incr leaf_count
         set feed [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco1_clock_leaf${leaf_count}_feed]
         set ::target($feed) [$parent_driver getLocation]
         lappend new_insts $feed
-        [$feed findITerm A] connect $parent_net
+        [$feed findITerm A] connect $feed_source
         set feed_net [odb::dbNet_create $block eco1_clock_leaf${leaf_count}_feed_net]
         $feed_net setSigType CLOCK
         [$feed findITerm X] connect $feed_net
@@ -405,7 +423,7 @@ dict for {clock members} $groups {
             [$inst findITerm CLK] connect $leaf_net
         }
         puts "eco: leaf buffer $leaf_count ($master) for [llength $group] registers on [$parent_net getName],\
-            [expr {$best_distance / $dbu}] um from the group"
+            [expr {$best_distance / $dbu}] um from the group, fed from [$feed_source getName]"
     }
 }
 
