@@ -150,3 +150,44 @@ The goals passed (7 of 7, ``cells_added`` 1,965), and so did frozen (1,965 added
 The final layout does not implement the patched netlist. ``equiv`` finds 78 of 13,318 registers whose next state differs from the synthesized netlist: all 30 new registers of ``memory_test``, 46 of the bridge (``core_state``, CTRL, ``mapb_en``, ``read_wait_q``, the response data and error), the intake's state and the smoother's sweep flag. ``rtl`` finds the same against the RTL, with the nine BIST_MEN pins. Gate simulation of the final netlist fails in every run at the same point, an APB write of CTRL answered with ``pslverr`` at cycle 5,635 of ``test=workload``, as a write refused during a test would be, and the power and IR checks, which run that workload, stop there too. Since every new register's next-state function differs and registers are cut points of the comparison, a signal common to all their cones is wrong in the layout. Read on e18's identical database, the reset, scan enable and clock of ``test_q`` and the gates of its data cone match the patch (``build/eco1/patch/patch.tcl``) up to the buffers that the flow added. The cause was not found in this release. The trials e9 to e18 were not signed off for equivalence, so it is not known which change brought it: the patch's RTL, the placement, the scan enables from the released tree, or the buffering of the patch's nets before the route, whose buffers were renamed after ``repair_design``. Release 1.1's flow gave an equivalent layout in run 12. After run 13, the sign-off's equivalence check alone (``--only equiv``, 53 s) on a DEF of e18's patched database, before any buffering or routing, found the same 78 registers, and so did a copy of that stage with the new registers' scan enables on ``scan_en``'s net as in release 1.1. The fault is therefore in the patch itself, the cones that ``flow/eco_patch.py`` takes from the new RTL's netlist or the edits of ``flow/eco_patch.tcl`` other than the scan enables, and not in the buffering, routing or repair.
 
 The views were not written, because ``make signoff`` failed before ``make views`` ran, so the chip-level trial of release 1.2's views was not made; it was run on release 1.1's views (``doc/integration.rst``).
+
+The equivalence fault
+---------------------
+
+The patch's gates were found by a hash of each gate's function and the hashes of its inputs (``flow/eco_patch.py``), in which the inputs of a symmetric gate may change places. The pattern that named the symmetric gates (``nand``, ``nor``, ``and``, ``or`` followed by a digit) also took ``nand2b``, ``nor2b`` and ``nand3b``, whose first input is inverted. So ``nand2b(A_N=core_state[1], B=core_state[0])`` of the patched netlist hashed as the released layout's ``nand2b(A_N=core_state[0], B=core_state[1])``, and the patch took that released gate, a different decode of the bridge's core state, for its own. Every new register and the bridge's registers that read the decode took the wrong function. Release 1.1's layout passed the equivalence check, so its patch took no gate by such a wrong hash; its patch was not read for it. The gates with an inverted input are now hashed pin by pin, and the hold delay cells, which the pattern for latches (``dl``) had also taken as storage, pass their input on as buffers do.
+
+A check of the patched database now runs before the route: ``flow/eco_patch_check.py`` simulates its netlist against the patched RTL's synthesized netlist on the patch's 131,072 random vectors, at every input of a register, clock gate or macro and every output port but the scan outputs (28,302 points, 12 s). On run 13's patched database it finds the same 78 registers as the sign-off's equivalence check; on the fixed patch, none, and the sign-off's ``--only equiv`` on a DEF of the fixed patched database passes (35 s). ``make test-eco-patch-check`` spoils the netlist twice (the inputs of a new ``nand2b`` exchanged, a new register's data input moved to another register's output), and the check fails on both (3 and 1 points differ).
+
+Trials e19 and e20
+------------------
+
+Trial e19 is e18's flow with the fixed patch: 30 registers and 912 cells, two more than e18's, which had taken two released gates by the wrong hash. Its repair's first round left 29 routing violations after ten iterations, and the router put 633 of the round's 983 changed cells back as they were, which left setup at -4.633 ns on 134 endpoints (the bridge's hold registers first); the second round inserted 241 buffers for them. e19 added 2,106 cells: 30 registers, 912 patch cells, 26 clock buffers, 3 port buffers, 604 buffers before the route and 531 repair buffers, 116 over the goal. The sign-off's equiv, rtl, gatesim, power, IR and frozen checks passed on it (``--only``, in a folder of its own), so the layout implements the patched netlist, but the repair's margin under the goal (415 cells after the 1,575 of the patch, clock, port and route buffers) had been spent by one unlucky round.
+
+The largest tree of the other patch nets was the load enable of the bridge's 44 hold registers: the patched RTL sends accesses to MEMTEST on to the core, so the enable changes, and synthesis gave each hold register a new multiplexer gate, which the patch built anew with an 89-load enable net (17 to 31 buffers in e18 and e19), while the released multiplexers and the released enable's buffer tree were removed as dead. The patch now looks, in each changed endpoint's released fan-in cone, for a released net that, driven by a net of the patched cone instead, gives two changed endpoints or more their new function on the vectors and changes no endpoint that stays as it was; it then drives that net's released loads from the patched net and keeps the logic behind it. In e20, six such nets mended 86 endpoints, all in the bridge: the APB read data register (32), the hold registers (43, whose released multiplexers and enable tree stay), CTRL (7), the read wait count, the request flag and one bit of the core state. Logic of the layout that a substituted net reaches is no longer taken by hash for other cones.
+
+Trial e20 has that patch: 30 registers and 736 cells, 469 pins reconnected, 690 released cells removed (975 in e18). It buffered 571 nets' trees before the route, whose first pass left 910 tracks over on 768 edges (1,290 on 1,089 in e19), and its repair ran with no round put back (the first round kept setup at +0.117 ns), took one register-tree delay cell out as e18's did (``clk_register_delay31457``), and ended at setup +0.244 ns and hold +0.117 ns fast on the router's extraction. The patch check passed before the route (0 of 28,302 points differ). e20 adds 1,720 cells: 30 registers, 736 patch cells, 24 clock buffers (12 leaf and 12 feed buffers), 1 port buffer, 571 buffers before the route and 358 repair buffers, 270 under the goal. ``make eco-clock-wires`` finds two released clock nets more than 20 um longer than in release 1.0, ``clknet_2_1__f__000375_`` (938.1 um to 1,030.8 um) and ``clknet_leaf_3__000412_`` (446.9 um to 497.0 um).
+
+Buffers and wire by group, e18 (run 13) against e20, before the route + repair:
+
+=============================  =============  =============  ===========
+group                          e18            e20            wire (mm),
+                                                             e18 / e20
+=============================  =============  =============  ===========
+BIST address                   73 + 5         74 + 3         41.6 / 39.3
+BIST data                      236 + 69       234 + 82       172.4 / 175.6
+BIST direction                 21 + 0         23 + 1         10.9 / 10.7
+BIST strobes                   9 + 3          9 + 2          5.9 / 5.9
+BIST_EN                        8 + 5          8 + 5          6.5 / 6.4
+read multiplexer inputs        0 + 92         0 + 90         158.0 / 155.5
+read multiplexer               71 + 7         72 + 8         93.3 / 93.1
+scan enable                    0 + 1          0 + 1          3.6 / 3.5
+other patch nets               187 + 81       151 + 27       215.4 / 121.8
+released paths                 0 + 128        0 + 139        74.7 / 68.8
+total                          605 + 391      571 + 358      787.2 / 685.5
+=============================  =============  =============  ===========
+
+The whole sign-off of e20 (``make signoff-eco1``) failed two items. ``equiv`` found ``u_apb.frame_error_q``'s next state different from the patched netlist: one of the six nets also reached that register, which the patch leaves as it was, and the vectors had shown no difference there; the patch check before the route, on the same vectors, had passed. A net is now driven anew only where every endpoint that it reaches is a changed one, since the vectors can show that an endpoint changes but not that it stays; in its place a net nearer the changed endpoints serves the same seven, so six nets still mend 86 endpoints. ``electrical`` found ``paddr[2]`` meeting new gates with no buffer between: its released inverter stayed for the logic that the nets driven anew keep, and the patch gave a port a buffer of its own only where no released buffer, inverter or delay cell stood on its net. A port that feeds new gates now gets a buffer unless a released buffer stands there (the new scan enables, for which trial e6 had found such a buffer on ``scan_en`` too many, come from the released tree). Every other check of e20's sign-off that had ended when it was read passed, among them slack, frozen, placement, routing, antenna, macros and bench.
+
+Trial e21 is e20 with both fixes: 30 registers, 736 cells, 469 pins reconnected, 689 released cells removed, port buffers for ``paddr[12]`` and ``paddr[2]``. The patch check passed (0 of 28,302 points differ), and so did the sign-off's equivalence check alone on a DEF of its patched database, before the route (``--only equiv``, 35 s: 13,318 registers, 80 outputs and 1,386 macro inputs proved equal).
+
+e21's route of the changed nets left 927 tracks over on 774 edges. After it, the latest registers were the new group of eight on ``clknet_9_8__f_clk``, whose leaf buffer at the group's centre is fed by a ``sg13g2_buf_8`` on the parent's own net 321 um away, at 2.730 ns, and the repair took ``clk_register_delay31457`` out, as in e18 and e20 (2.631 ns after it); setup ended at +0.210 ns and hold at +0.102 ns fast. Rerun from its patched database, e21's route gave a byte-identical routed database. The feed buffer's delay comes on top of the parent driver's for the new leaves, while the released leaves hang on the parent's net itself. Trial e22 puts each feed buffer beside the parent's driver on the driver's own input net, where that net has room under the fanout limit, so that the feed takes the driver's place in the new leaf's path: after the route the flip-flops arrived from 2.288 to 2.625 ns, the repair took no delay cell out, and setup ended at +0.228 ns and hold at +0.110 ns fast. (That build of e22 ran by mistake in the build folder of e21, when the frozen table was written while the change stood in the work tree; it was then rebuilt from its commit.)
