@@ -46,7 +46,7 @@ e18    7da6619  cb99d7f  GDS        +0.167    0.00     +0.112    --             
 e19    7da6619  44d7b62  GDS        --        --       --        1,290 on 1,089          0      --           --
 e20    7da6619  a467d06  GDS        +0.244    0.00     +0.117    910 on 768              0      --           2.635
 e21    7da6619  07588df  GDS        +0.210    0.00     +0.102    927 on 774              0      --           2.631
-e22    7da6619  16d13b7  GDS        +0.228    0.00     +0.110    --                      0      --           2.625
+e22    7da6619  16d13b7  GDS        +0.228    0.00     +0.110    969 on 813              0      --           2.625
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
 Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.

@@ -191,3 +191,26 @@ The whole sign-off of e20 (``make signoff-eco1``) failed two items. ``equiv`` fo
 Trial e21 is e20 with both fixes: 30 registers, 736 cells, 469 pins reconnected, 689 released cells removed, port buffers for ``paddr[12]`` and ``paddr[2]``. The patch check passed (0 of 28,302 points differ), and so did the sign-off's equivalence check alone on a DEF of its patched database, before the route (``--only equiv``, 35 s: 13,318 registers, 80 outputs and 1,386 macro inputs proved equal).
 
 e21's route of the changed nets left 927 tracks over on 774 edges. After it, the latest registers were the new group of eight on ``clknet_9_8__f_clk``, whose leaf buffer at the group's centre is fed by a ``sg13g2_buf_8`` on the parent's own net 321 um away, at 2.730 ns, and the repair took ``clk_register_delay31457`` out, as in e18 and e20 (2.631 ns after it); setup ended at +0.210 ns and hold at +0.102 ns fast. Rerun from its patched database, e21's route gave a byte-identical routed database. The feed buffer's delay comes on top of the parent driver's for the new leaves, while the released leaves hang on the parent's net itself. Trial e22 puts each feed buffer beside the parent's driver on the driver's own input net, where that net has room under the fanout limit, so that the feed takes the driver's place in the new leaf's path: after the route the flip-flops arrived from 2.288 to 2.625 ns, the repair took no delay cell out, and setup ended at +0.228 ns and hold at +0.110 ns fast. (That build of e22 ran by mistake in the build folder of e21, when the frozen table was written while the change stood in the work tree; it was then rebuilt from its commit.)
+
+e22's route of the changed nets left 969 tracks over on 813 edges, and its repair kept every round. e22 adds 1,685 cells, 305 under the goal: 30 registers, 736 patch cells, 24 clock buffers (12 leaf and 12 feed buffers), 2 port buffers, 571 buffers before the route and 322 repair buffers. ``make eco-clock-wires`` finds two released clock nets more than 20 um longer than in release 1.0: ``clknet_leaf_4__000368_``, a gated leaf of the solver, from 495.9 um to 621.1 um, which the clock wire rule routed again three times and left longer, and ``clknet_2_1__f__000363_`` from 783.6 um to 805.7 um. The frozen table was written again from e22's lists.
+
+Buffers and wire by group, e18 (run 13) against e22, before the route + repair:
+
+=============================  =============  =============  ===========
+group                          e18            e22            wire (mm),
+                                                             e18 / e22
+=============================  =============  =============  ===========
+BIST address                   73 + 5         74 + 2         41.6 / 39.6
+BIST data                      236 + 69       234 + 79       172.4 / 176.2
+BIST direction                 21 + 0         23 + 1         10.9 / 10.6
+BIST strobes                   9 + 3          9 + 2          5.9 / 5.6
+BIST_EN                        8 + 5          8 + 4          6.5 / 6.5
+read multiplexer inputs        0 + 92         0 + 90         158.0 / 156.3
+read multiplexer               71 + 7         72 + 7         93.3 / 93.1
+scan enable                    0 + 1          0 + 1          3.6 / 3.5
+other patch nets               187 + 81       151 + 27       215.4 / 121.7
+released paths                 0 + 128        0 + 109        74.7 / 57.1
+total                          605 + 391      571 + 322      787.2 / 675.1
+=============================  =============  =============  ===========
+
+Against release 1.1's repair alone (1,355 buffers, run 12), e22 places 893 buffers; the other patch nets, which took 457 repair buffers in release 1.1, take 178, and the write side (address, data, direction, strobes, BIST_EN) 436 against 489.
