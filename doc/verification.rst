@@ -144,9 +144,12 @@ check                     what it does                                          
 ``macro_crossings``       cross or detour round a macro (``make test-unit-picture``)                without lane 1
 ``views_check``           the hand-off views against the final DEF (``doc/integration.rst``)       a port or arc removed, the slow model copied
                                                                                                    as the fast one, a memory missing
+``eco_patch_check``       the ECO's patched database against the patched RTL's synthesized         run 13's patched database (78 points); the
+                          netlist on 131,072 random vectors, before the route                      inputs of a new nand2b exchanged; a new
+                          (``make test-eco-patch-check``)                                          register's data moved to another's output
 ========================  =======================================================================  ===========================================
 
-On the patched RTL of release 1.1, ``make xcheck`` passes with its testbench unchanged: 652 clk and 245 pclk edges, and no unknown control output.
+On the patched RTL of release 1.1, ``make xcheck`` passes with its testbench unchanged: 652 clk and 245 pclk edges, and no unknown control output. The ECO's patch check compares vectors, not functions: it found run 13's faulty patch, but passed trial e20's layout, in which one register that the patch leaves as it was had changed on inputs that the vectors did not reach; the sign-off's equivalence check found it (``runs/eco2.rst``). That check, not this one, proves a layout.
 
 Known gaps
 ----------
