@@ -193,10 +193,30 @@ clk minimum period                   7.246 / 7.306          2.965 / 2.978
 
 The setup of ``rx_valid`` rose by 0.9 ns at the slow corner, because the intake's acceptance logic, which ``rx_valid`` enters, is among the cones that the patch changed (``rx_ready`` held low during a test, and the discard after it) and was placed and routed anew. The block's own constraints still hold: the sign-off of the ECO level times every input against its budget, and its slack check passed. The clk minimum period of the slow model, 7.306 ns, stays under 7.512 ns.
 
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 replaces release 1.1 and has the same pins and function. ``make views`` writes its views into ``build/eco1/views`` as for release 1.1, each timing model in a session of its own. In run 14 (``runs/eco2.rst``) its abstract equals release 1.0's apart from the antenna figures of 14 pins: ``est_ant``, ``est_cell[2]``, ``est_data[1]``, ``est_data[31]``, ``paddr[2]``, ``paddr[12]``, ``prdata[4]``, ``prdata[30]``, ``pwdata[1]``, ``pwdata[10]``, ``pwdata[12]``, ``pwdata[23]``, ``pwdata[25]`` and ``pwdata[31]``. A chip that checks antennas across the block's edge reads the 1.2 values. Figures of run 14's views, read as for release 1.1 (the first entry of each table, rising edge):
+
+===================================  =====================  =====================
+figure (ns)                          slow, 1.1 / 1.2        fast, 1.1 / 1.2
+===================================  =====================  =====================
+clk tree, earliest to latest pin     0.706–2.434 /          0.327–1.145 /
+                                     0.705–2.414            0.327–1.093
+pclk tree, earliest to latest pin    0.754–0.788 /          0.358–0.376 /
+                                     0.756–0.768            0.358–0.364
+``est_valid`` clock-to-output        4.148 / 4.277          1.799 / 1.858
+``rx_valid`` setup                   0.752 / 0.010          0.100 / -0.142
+``rx_valid`` hold                    1.354 / 1.200          0.678 / 0.617
+clk minimum period                   7.306 / 7.284          2.978 / 2.981
+===================================  =====================  =====================
+
+The setup of ``rx_valid`` is back near release 1.0's (-0.153 ns slow), since release 1.2 places the intake's changed logic beside the registers that it serves. ``est_valid``'s clock-to-output rose by 0.13 ns at the slow corner, inside the output budget, which the ECO level's sign-off times. The clk minimum period of the slow model, 7.284 ns, stays under 7.512 ns.
+
 Trial at chip level
 -------------------
 
-The hand-off views of release 1.1 have been read at chip level by a trial top, ``chip_trial`` in ``integration/``, which ``make chip-trial`` synthesizes, lays out and times outside the block's own flow. ``CHIP_TRIAL_VIEWS`` names the views folder (``build/eco1/views`` by default) and ``CHIP_TRIAL`` the build folder (``build/chip_trial``). The top holds the block as a hard macro, read from its LEF and its slow and fast models, and one register on every bit of the stream and APB pins. Every input of the block is driven by a register, and every output is captured by one. ``clk``, ``pclk``, ``rst_n`` and ``presetn`` come straight from top ports, and so do ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``, so that every pin of the block is wired and routed. ``scan_en`` and ``test_mode`` are held at 0, and the resets and scan pins are not timed.
+The hand-off views of releases 1.1 and 1.2 have been read at chip level by a trial top, ``chip_trial`` in ``integration/``, which ``make chip-trial`` synthesizes, lays out and times outside the block's own flow. ``CHIP_TRIAL_VIEWS`` names the views folder (``build/eco1/views`` by default) and ``CHIP_TRIAL`` the build folder (``build/chip_trial``). The top holds the block as a hard macro, read from its LEF and its slow and fast models, and one register on every bit of the stream and APB pins. Every input of the block is driven by a register, and every output is captured by one. ``clk``, ``pclk``, ``rst_n`` and ``presetn`` come straight from top ports, and so do ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``, so that every pin of the block is wired and routed. ``scan_en`` and ``test_mode`` are held at 0, and the resets and scan pins are not timed.
 
 The die is 2,447.04 by 1,718.22 um, with the block 120 um in from every edge, fixed on the Metal2 and Metal3 track grid, and a 20 um halo round it. Signals route on Metal2 to Metal5. The grid has Metal1 rails, TopMetal1 stripes over the rows in line with the block's own, and TopMetal2 stripes across the whole die. The TopMetal2 stripes lie where the block's IR-drop figure places them, one of each net every 151.2 um, with VDD 13.6 um above the block's south edge and VSS 75.6 um higher. Each crossing of a TopMetal2 stripe with a TopMetal1 pin of the block has a via, 290 for each net. No IR-drop analysis was run on this grid.
 
@@ -250,6 +270,37 @@ APB outputs            8.857       0.642      9.480       0.325
 =====================  ==========  =========  ==========  =========
 
 Every budget holds at both corners. The least margin is 0.027 ns, the hold of ``pwdata[8]`` at the fast corner.
+
+Results on release 1.2's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make chip-trial`` on the views of run 14 (``CHIP_TRIAL_VIEWS`` naming that run's ``build/eco1/views``) reached all 245 signal pins with no routing violation and ended with ``check_timing: FAIL: 1 misses``: the input hold budget of ``rx_data[58]`` misses by 0.001 ns at the fast corner, while its hold slack through the models is 0.215 ns or more on every ``rx_`` input. The references are ``u_solver.g_entry[36].input_value[3]`` for clk (2.310 ns slow, 1.034 ns fast) and ``u_apb.prdata[6]`` for pclk (0.815 ns, 0.381 ns). The top's 141 clk port registers came out 0.058 ns before the reference at the fast corner (0.013 ns after it at the slow one), which is the lead that the finding below describes for release 1.0's views; the miss is the trial top's, whose input registers are not delayed, and the block's own sign-off times every input against its budget. The failing check stays as it is. Worst figures in ns by group:
+
+=====================  ==========  =========  ==========  =========
+slack                  slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         4.393       0.820      6.227       0.215
+``rx_ready``           4.634       2.133      6.145       0.882
+``est_`` outputs       3.099       1.067      5.584       0.449
+``est_ready``          3.380       0.961      5.783       0.298
+``prof_`` inputs       4.308       0.892      6.226       0.245
+``prof_ready``         5.639       1.114      6.553       0.467
+APB inputs             11.382      1.649      16.540      0.554
+APB outputs            16.222      1.763      18.373      0.784
+=====================  ==========  =========  ==========  =========
+
+=====================  ==========  =========  ==========  =========
+budget margin          slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         1.670       0.180      2.590       -0.001
+``rx_ready``           2.053       0.505      2.542       0.277
+``est_`` outputs       2.186       0.491      2.805       0.266
+``est_ready``          2.891       0.203      3.260       0.013
+``prof_`` inputs       2.731       0.183      3.462       0.016
+``prof_ready``         2.852       0.515      3.353       0.265
+APB inputs             8.573       0.226      9.564       0.030
+APB outputs            8.857       0.644      9.479       0.326
+=====================  ==========  =========  ==========  =========
 
 Clock latency and the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -393,7 +393,7 @@ The RTL and testbench of release 1.0 (``rtl/``, ``tb/``) are not changed and are
 2. The patched copy is synthesized with the synthesis script and constraints of release 1.0 (``make eco-synth``).
 3. The registers, macro pins and ports whose logic differs are found by evaluating both synthesized netlists on the same random values at every register output, port and macro output, 131,072 vectors in blocks of different densities of ones, so that decodes of a whole address or state are reached. Synthesis restructures logic across the whole block when one module changes, so the netlists cannot be compared gate by gate. The fan-in cone of each changed or new endpoint is taken from the patched netlist, reusing any logic of the released layout that computes the same function of the same registers, and makes up the patch (``flow/eco_patch.py``, ``build/eco1/reports/patch.txt``). Where a released net, driven by the patched logic of one of its fan-in nets instead, would give two changed endpoints or more their new function at once and change no other endpoint on the vectors, the patch drives that net's released loads anew and keeps the released logic behind it: a bank of registers whose load enable changes keeps its multiplexer gates and the enable's buffer tree, and only the enable is made anew (six such nets for release 1.2's RTL, mending 86 endpoints of the bridge, among them the 32 bits of its read data register and 43 of its 44 hold registers, for 176 cells fewer). Logic of the released layout is taken for a cone only where a hash of its gates and inputs is equal, and never from behind a net driven anew; in that hash, the inputs of a gate may change places only where the gate's function allows it (the inputs of nand2 or nor3, the pins of one and-term of a21oi), never at a gate with an inverted input such as nand2b. A difference that the vectors missed would leave the layout unlike the patched netlist, which the sign-off's equivalence check of the final layout against that netlist would show. Before the patched database is routed, ``flow/eco_patch_check.py`` simulates its netlist against the patched RTL's synthesized netlist on the same vectors, at every input of a register, clock gate or macro and every output port but the scan outputs, and a difference stops the flow (``build/eco1/reports/patch_check.txt``); ``make test-eco-patch-check`` shows it failing on two spoiled copies of that netlist. Random vectors prove nothing: the sign-off's equivalence check stays the proof, and this check finds a wrong patch in seconds instead of after the route.
 4. In the routed database of release 1.0 the filler cells are removed, the patch's cells are inserted, each changed register's data pin and each BIST pin takes its new logic in place of the tie cell that held it, and the released logic left without loads is removed (``flow/eco_patch.tcl``). The BIST clock pins join their port's functional clock net. The bit-mask pins, tied low in release 1.0, keep their tie cells, which are replaced in place by tie-high cells of the same size under the same names. Each new cell is placed where its wires go: at the median of the drivers of the nets that it reads and of the loads of the nets that it drives, with the released pins fixed and the new cells refined over 30 rounds. A driven net of more than twelve loads counts as its loads' median, once for every eight loads, and a read net of more than twelve loads not at all, so that a shared control signal does not pull the logic that it reaches into one place, and a register whose output fans out widely goes to its loads. Release 1.1 placed each new cell at the mean of all its pins, which gathered the unit into one cluster between ``u_mid2`` and ``u_prof0``. The cells are legalized in free rows with every released cell locked. A released signal that new logic reads is taken from the nearest net of its buffer tree, and not from a port's own net: a port buffer whose released loads all leave stays for the new logic, and goes only if no new logic reads that port, and a port whose net would feed new logic and no released buffer, inverter or delay cell gets a new buffer beside its pin.
-5. The released clock leaves are full to the library's fanout limit of eight, so the new flip-flops get leaf buffers of their own, one for each group of up to eight within 150 um of one another, each placed at the centre of its group and fed by a ``sg13g2_buf_8`` beside the driver of the nearest parent net of the ungated clk leaves that has room. The flip-flops stay beside the memories and logic that they serve, the parent's released wire hardly grows, and the feed buffer's own wire reaches the leaf buffer. Each new flip-flop takes its scan enable from the nearest net of the released scan enable tree that has ``scan_en``'s polarity and room under the fanout limit, and joins the clk scan chain of the nearest released flip-flop, right after it.
+5. The released clock leaves are full to the library's fanout limit of eight, so the new flip-flops get leaf buffers of their own, one for each group of up to eight within 150 um of one another, each placed at the centre of its group and fed by a ``sg13g2_buf_8`` beside the driver of the nearest parent net of the ungated clk leaves that has room. The feed buffer hangs on that driver's own input net where the net has room, so that it takes the driver's place in the new leaf's path and the new flip-flops arrive with the parent's released leaves, and on the parent's net otherwise. The flip-flops stay beside the memories and logic that they serve, the parent's released wire hardly grows, and the feed buffer's own wire reaches the leaf buffer. Each new flip-flop takes its scan enable from the nearest net of the released scan enable tree that has ``scan_en``'s polarity and room under the fanout limit, and joins the clk scan chain of the nearest released flip-flop, right after it.
 6. The nets that a new cell drives or that reach a BIST pin are buffered for the library's limits along their Steiner trees, on wires estimated from placement, before they are routed (``flow/eco_buffer.tcl``). Released cells and every other net are held, the buffers are ``sg13g2_buf_4`` or stronger, and they take the slew and capacitance margins of the repair and its slew limit of 0.75 ns. The changed nets are then routed incrementally, globally and in detail (``flow/eco_route.tcl``). The router may move other wires to make way, clock wires among them; a released clock net that comes out more than 20 um longer than before loses its wire and is routed again ahead of all other nets on Metal4 and Metal5 alone (``flow/clock_wires.tcl``), since a long detour of a clock leaf can break the clock slew limit, and a clock wire among the changed nets gains coupling as well as length. On the upper layers it leaves Metal2 and Metal3 to the changed nets. A net still that much longer after three rounds stays as routed and is named in the log. ``make eco-clock-wires`` lists every released clock net more than 20 um longer in the final layout than in release 1.0.
 7. Timing is repaired on parasitics scaled as sign-off scales them, as release 1.0's ECO repairs, with every released cell locked and kept at its size, so that only buffers join released nets, and fill is inserted again (``flow/eco_repair.tcl``). Where the rerouting has taken a register's clock past 2.65 ns, 50 ps under the insertion cap, the last delay cells at the root of the register tree come out first, as in release 1.0's own ECO. The repair's own routing keeps the released clock wires as step 6 does.
 8. The final reports and the GDS are written by the flow's own stages.

@@ -214,3 +214,37 @@ total                          605 + 391      571 + 322      787.2 / 675.1
 =============================  =============  =============  ===========
 
 Against release 1.1's repair alone (1,355 buffers, run 12), e22 places 893 buffers; the other patch nets, which took 457 repair buffers in release 1.1, take 178, and the write side (address, data, direction, strobes, BIST_EN) 436 against 489.
+
+Run 14: the release run
+-----------------------
+
+Run 14 is ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` from a clean checkout of commit 9a0fa6a (tag v1.2) with an empty build folder, from 03:04:53 to 04:11:46, exit status 0. Its release 1.0 synthesis netlist, placed, routed and final databases and final DEF are identical to run 13's, and so to run 12's; its ECO's final DEF is identical to e22's. Verdicts::
+
+    SIGNOFF PASS charente_ce: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+    SIGNOFF PASS charente_ce_eco1: 30 passed; not applicable: lock, rebuilt, levels, record
+
+Figures of the ECO level from the sign-off's report, beside release 1.0's from the same run:
+
+====================================  ===================  ===================
+figure                                release 1.0          release 1.2
+====================================  ===================  ===================
+setup, slow corner                    +0.352 ns            +0.267 ns
+hold, fast / typical / slow           +0.095 / +0.211 /    +0.103 / +0.198 /
+                                      +0.329 ns            +0.303 ns
+clock pin slew, worst                 64.6 ps              122.0 ps
+power, workload, typical corner       60.20 mW             61.56 mW
+IR drop, VDD / VSS                    0.071% / 0.082%      0.071% / 0.082%
+cells added, removed, moved, resized  --                   1,685, 689, 0, 288
+nets rerouted                         --                   5,882
+coverage, lines / branches            99.15% / 98.76%      99.18% / 98.82%
+mutants, all / control                27 of 30, 16 of 20   28 of 30, 16 of 20
+bench, RTL simulation                 11.6 s               21.5 s
+====================================  ===================  ===================
+
+The goals passed (7 of 7, ``cells_added`` 1,685 against 1,990), and so did equiv (13,318 registers, 80 outputs and 1,386 macro inputs), rtl, gatesim, frozen, faults (4 of 4), DRC (590 KLayout rules), LVS and antenna. The project's own checks passed on both levels: on the ECO level, insertion delay at every corner, utilization 64.90%, the floorplan (129 passed), IR feed points, scan flush through all eight chains (13,318 flip-flops), the four-state reset check, register copies (at most 117 loads before and 62 after), stage slacks (spread 1.271 ns over the ten stages), and the patch check (0 of 28,302 points differ) with its test; each check's own test passed too.
+
+Insertion delay on the sign-off's slow parasitics (``scripts/insertion_delay.tcl``): flip-flops 2.308 to 2.655 ns and memory clock pins 0.841 to 1.024 ns, with no register-tree delay cell taken out; typical 0.542 to 1.726 ns, fast 0.379 to 1.195 ns. The latest pin is a released register of the solver, ``u_solver.g_ym[0].stored_mantissa[2]``, at 2.655 ns against 2.639 ns in release 1.0, 5 ps over the aim of 2.65 ns and 45 ps under the cap of 2.7 ns. Traced stage by stage on both layouts, its clock path gained 1.5 ps to the first trunk buffer, 3.8 ps more on the trunk net ``clknet_1_0_0_clk``, 5.7 ps on the gated net ``clknet_0__000461_`` and 2.7 ps on its leaf, whose lengths did not change: the load of the new feed buffers and the coupling of the new wires beside the trunk, which were not separated further. Release 1.1 (run 12) read 2.679 ns, and run 13 2.635 ns with one delay cell out.
+
+Two released clock nets are more than 20 um longer than in release 1.0 (``make eco-clock-wires``): ``clknet_leaf_4__000368_`` from 495.9 um to 621.1 um and ``clknet_2_1__f__000363_`` from 783.6 um to 805.7 um.
+
+``make views`` wrote both levels' views and passed their checks; the ECO's LEF equals release 1.0's apart from the antenna figures of 14 pins (``doc/integration.rst``). The chip-level trial on these views is recorded in the integration notes: one input hold budget misses there by 1 ps at the fast corner.

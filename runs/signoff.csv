@@ -24,16 +24,16 @@ charente_ce_eco1,bench_busy_to_ns,724341
 charente_ce_eco1,bench_profile_latency,4
 charente_ce_eco1,bench_slot_cycles,22558
 charente_ce_eco1,bin_latency_spread,0
-charente_ce_eco1,cell_area_um2,1.64525e+06
+charente_ce_eco1,cell_area_um2,1.64091e+06
 charente_ce_eco1,core_area_um2,3.20612e+06
 charente_ce_eco1,die_area_um2,3.26196e+06
-charente_ce_eco1,excepted_endpoints,2818
-charente_ce_eco1,exceptions,20
-charente_ce_eco1,hold_slack_ns,0.095842
+charente_ce_eco1,excepted_endpoints,2782
+charente_ce_eco1,exceptions,18
+charente_ce_eco1,hold_slack_ns,0.103094
 charente_ce_eco1,max_delays_ns,57.512
 charente_ce_eco1,period_ns,7.512
-charente_ce_eco1,power_mw,61.0516
-charente_ce_eco1,setup_slack_ns,0.244511
-charente_ce_eco1,synth_cells,75924
-charente_ce_eco1,timed_endpoints,58057
-charente_ce_eco1,wire_length_um,7.40327e+06
+charente_ce_eco1,power_mw,61.5623
+charente_ce_eco1,setup_slack_ns,0.267174
+charente_ce_eco1,synth_cells,76385
+charente_ce_eco1,timed_endpoints,57889
+charente_ce_eco1,wire_length_um,7.33326e+06
