@@ -192,14 +192,8 @@ test-unit-picture: $(FINAL_DEF)
 
 # the whole sign-off of the routed layout and the project's own checks, each with its log in build/checks;
 # every check runs, and the target fails if any of them failed
-# the whole sign-off of both levels, release 1.0's and the ECO's, one after the other, each with the project's own
-# checks in its own folder; every check runs, and the target fails if any of them failed
-.PHONY: signoff-release signoff-eco1
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-release || failed="$$failed $(DESIGN)"; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed="$$failed $(DESIGN)_eco1"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+.PHONY: signoff-release
+signoff: signoff-release
 
 signoff-release: gds $(FLOORPLAN_DEF)
 	mkdir -p $(CHECKS)
@@ -315,9 +309,8 @@ SIGNOFF_RECORD ?=
 # leave cells in the macros' halos
 ci: solver-table-check ci-benches ci-flow equivalence ci-early check-floorplan test-check-floorplan
 
-# the two levels' bench, coverage and mutants side by side, each on half the cores, since the mutants take most of
-# the CI's time
-CI_BENCH_CORES ?= 7
+# bench, coverage and mutants on most of the cores, since the mutants take most of the CI's time
+CI_BENCH_CORES ?= 14
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/ci-bench --only lock,design,bench,coverage,mutants
@@ -420,323 +413,11 @@ $(VIEWS_WORK)/check.txt: $(STAMPS)/views
 	mv $@.new $@
 	@ls -l $(VIEWS)
 
-views: $(VIEWS_WORK)/check.txt views-eco1
+views: $(VIEWS_WORK)/check.txt
 
 # the views check against views spoiled one at a time
 test-views-check: $(VIEWS_WORK)/check.txt
 	flow/views_check_test.sh $(VIEWS) $(RESULTS)/6_final.def $(VIEWS_WORK)/check_test
-
-# release 1.1: memory test access as an ECO on the routed layout of release 1.0. The released RTL and bench stay as
-# they are; the patch is applied to a copy, which is synthesized with the same script and put into the routed
-# design stage by stage, with a database after each.
-ECO := build/eco1
-ECO_STAMPS := $(ECO)/stamps
-ECO_SOURCE := $(ECO)/source
-ECO_DESIGN := eco/design.json
-ECO_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_DATABASES := $(ECO)/databases
-ECO_REPORTS := $(ECO)/reports
-ECO_SDC := constraints/eco1/func.sdc
-ECO_CONSTRAINT_FILES = $(CONSTRAINT_FILES) $(wildcard constraints/eco1/*.sdc)
-
-define eco_stamp
-	@mkdir -p $(ECO_STAMPS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco stage $(notdir $@): inputs changed"; fi
-endef
-
-.PHONY: eco-source eco-synth eco-patch eco-route eco-repair eco-final eco eco-signoff
-
-$(ECO_STAMPS)/source: FORCE
-	$(call eco_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) eco/memory_test.patch)
-
-$(ECO_SOURCE)/applied: $(ECO_STAMPS)/source
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	patch -s -p1 -d $(ECO_SOURCE) < eco/memory_test.patch
-	touch $@
-
-eco-source: $(ECO_SOURCE)/applied
-
-# synthesis of the patched copy, with the released design's script and constraints
-ECO_SYNTH := $(ECO)/synth
-
-$(ECO_STAMPS)/synth: $(ECO_SOURCE)/applied FORCE
-	$(call eco_stamp,$(ECO_SOURCES) $(CONSTRAINT_FILES) tools/synth.tcl tools/tools.mk flow/synth_report.py,threads=$(SYNTH_THREADS))
-
-$(ECO_SYNTH)/$(DESIGN).v: $(ECO_STAMPS)/synth
-	rm -rf $(ECO_SYNTH).new && mkdir -p $(ECO_SYNTH).new $(ECO_REPORTS)
-	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(ECO_SYNTH).new SYNTH_SOURCES="$(ECO_SOURCES)" SYNTH_SDC=$(SDC) \
-	SYNTH_SDC_DIRS="$(SDC_DIRS)" SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_RUN) > $(ECO_SYNTH).new/synth.log 2>&1 \
-	    || { tail -20 $(ECO_SYNTH).new/synth.log; exit 1; }
-	rm -rf $(ECO_SYNTH) && mv $(ECO_SYNTH).new $(ECO_SYNTH)
-	$(PYTHON) flow/synth_report.py --cell-usage $(ECO_SYNTH)/cell_usage.txt --netlist $@ \
-	    --report $(ECO_REPORTS)/synth_area.txt --synchronizers $(ECO_SYNTH)/synchronizers.txt
-	@grep -E '^(cells|registers|area|worst slack|total negative)' $(ECO_SYNTH)/results.txt
-
-eco-synth: $(ECO_SYNTH)/$(DESIGN).v
-
-# the functional patch: registers and macro pins whose logic differs between the two synthesized netlists, and the
-# cells that give the layout the new logic
-RELEASED_FINAL := $(RESULTS)/6_final
-ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-    $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-ECO_FUNCTIONS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-
-$(ECO_STAMPS)/difference: $(ECO_SYNTH)/$(DESIGN).v $(RELEASED_FINAL).odb FORCE
-	$(call eco_stamp,$(SYNTH_OUT)/$(DESIGN).v $(ECO_SYNTH)/$(DESIGN).v $(RELEASED_FINAL).v flow/eco_patch.py)
-
-$(ECO)/patch/patch.tcl: $(ECO_STAMPS)/difference
-	mkdir -p $(ECO)/patch $(ECO_REPORTS)
-	$(PYTHON) flow/eco_patch.py --released $(SYNTH_OUT)/$(DESIGN).v --patched $(ECO_SYNTH)/$(DESIGN).v \
-	    --layout $(RELEASED_FINAL).v --liberty $(ECO_FUNCTIONS) $(addprefix --lef ,$(ECO_LEFS)) \
-	    --out $@.new --report $(ECO_REPORTS)/patch.txt
-	mv $@.new $@
-
-# the patch in the released routed design: fill out, new cells placed beside the locked released ones, new
-# registers on the nearest clock leaf and scan chain, dead logic removed
-$(ECO_STAMPS)/patch: $(ECO)/patch/patch.tcl FORCE
-	$(call eco_stamp,$(ECO)/patch/patch.tcl $(RELEASED_FINAL).odb flow/eco_patch.tcl flow/eco_patch_check.py)
-
-$(ECO_DATABASES)/1_patch.odb: $(ECO_STAMPS)/patch
-	mkdir -p $(ECO_DATABASES) $(ECO_REPORTS)
-	ECO_PATCH=$(ECO)/patch/patch.tcl START_DATABASE=$(RELEASED_FINAL).odb ECO_REPORTS=$(ECO_REPORTS) \
-	PATCHED_DATABASE=$@ \
-	$(ROUTER_RUN) flow/eco_patch.tcl > $(ECO)/patch.log 2>&1 || { tail -30 $(ECO)/patch.log; exit 1; }
-	@grep '^eco:' $(ECO)/patch.log | grep -v 'clocked from\|in the scan chain'
-	DATABASE=$@ NETLIST=$(ECO)/patch/1_patch.v $(ROUTER_RUN) flow/write_netlist.tcl > $(ECO)/patch_netlist.log 2>&1 \
-	    || { tail -20 $(ECO)/patch_netlist.log; rm -f $@; exit 1; }
-	$(PYTHON) flow/eco_patch_check.py --patched $(ECO_SYNTH)/$(DESIGN).v --layout $(ECO)/patch/1_patch.v \
-	    $(ECO_PATCH_CHECK_ARGUMENTS) --report $(ECO_REPORTS)/patch_check.txt || { rm -f $@; exit 1; }
-
-eco-patch: $(ECO_DATABASES)/1_patch.odb
-
-# the patch check against the patched database's netlist spoiled one fault at a time
-.PHONY: test-eco-patch-check
-ECO_PATCH_CHECK_ARGUMENTS = --liberty $(ECO_FUNCTIONS) $(addprefix --lef ,$(ECO_LEFS)) --skip-port scan_out
-test-eco-patch-check: $(ECO_DATABASES)/1_patch.odb
-	flow/eco_patch_check_test.sh $(ECO_TRIAGE)/test_eco_patch_check $(ECO_SYNTH)/$(DESIGN).v $(ECO)/patch/1_patch.v \
-	    $(ECO_PATCH_CHECK_ARGUMENTS)
-
-# the changed nets buffered and routed again, the buffers on the repair's margin on slew and capacitance limits, which
-# the flow's configuration sets as SLEW_MARGIN and CAP_MARGIN
-ECO_LIMIT_MARGIN := 15
-
-$(ECO_STAMPS)/route: $(ECO_DATABASES)/1_patch.odb FORCE
-	$(call eco_stamp,$(ECO_DATABASES)/1_patch.odb $(ECO_CONSTRAINT_FILES) flow/eco_route.tcl flow/eco_buffer.tcl \
-	    flow/clock_wires.tcl flow/fastroute.tcl flow/global_route.tcl tools/eco_route.tcl tools/route_layers.tcl,$(ECO_LIMIT_MARGIN))
-
-$(ECO_DATABASES)/2_route.odb: $(ECO_STAMPS)/route
-	PATCHED_DATABASE=$(ECO_DATABASES)/1_patch.odb ROUTED_DATABASE=$@ LIB_FILES="$(PLACE_SLOW_LIBS)" SDC_FILE=$(ECO_SDC) \
-	ECO_NEW_REGISTERS=$(ECO_REPORTS)/new_registers.txt ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN) \
-	$(ROUTER_RUN) flow/eco_route.tcl > $(ECO)/route.log 2>&1 \
-	    || { tail -30 $(ECO)/route.log; exit 1; }
-	@grep '^eco:' $(ECO)/route.log
-
-eco-route: $(ECO_DATABASES)/2_route.odb
-
-# repair on the sign-off-scaled parasitics, fill, final reports and GDS, by the flow's own stages in a work folder
-# of the ECO's, from the routed patch and the released design's constraints with the patch's own
-ECO_RESULTS := $(ECO)/orfs/results/ihp-sg13g2/$(DESIGN)/base
-# Hold is repaired with a margin of 0.05 ns, where release 1.0 kept 0.1 ns: the released paths meet hold with 0.087 ns
-# or more on this reading, and with 0.1 ns the repair padded 1,689 released scan paths that no change of the patch
-# had touched.
-ECO_HOLD_MARGIN := 0.05
-ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(CURDIR)/$(ECO)/orfs BUILD_FLOW=$(CURDIR)/$(BUILD) FLOW_VARIANT=base CONSTRAINTS_SDC=$(abspath $(ECO_SDC)) \
-    POST_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_repair.tcl ECO_NEW_REGISTERS=$(CURDIR)/$(ECO_REPORTS)/new_registers.txt \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REMOVED_DELAYS=$(CURDIR)/$(ECO_REPORTS)/removed_delays.txt
-
-$(ECO_STAMPS)/repair: $(ECO_DATABASES)/2_route.odb FORCE
-	$(call eco_stamp,$(ECO_DATABASES)/2_route.odb $(RESULTS)/5_route.sdc $(ECO_CONSTRAINT_FILES) flow/config.mk \
-	    flow/eco_repair.tcl flow/clock_wires.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl \
-	    tools/eco_route.tcl,hold=$(ECO_HOLD_MARGIN))
-
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/repair
-	rm -rf $(ECO)/orfs && mkdir -p $(ECO_RESULTS)
-	cp $(ECO_DATABASES)/2_route.odb $(ECO_RESULTS)/5_route.odb
-	{ cat $(RESULTS)/5_route.sdc; echo 'source $(abspath constraints/eco1/memory_test.sdc)'; } > $(ECO_RESULTS)/5_route.sdc
-	$(ECO_LAYOUT) do-6_1_fill do-6_1_fill.sdc > $(ECO)/repair.log 2>&1 || { tail -30 $(ECO)/repair.log; exit 1; }
-	cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_DATABASES)/3_repair.odb
-	@sed -n '/^extracted patched design/,/antenna/p' $(ECO)/repair.log
-
-eco-repair: $(ECO_RESULTS)/6_1_fill.odb
-
-$(ECO_STAMPS)/final: $(ECO_RESULTS)/6_1_fill.odb FORCE
-	$(call eco_stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_CONSTRAINT_FILES) flow/config.mk)
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
-	$(ECO_LAYOUT) do-6_final.sdc do-6_report > $(ECO)/final.log 2>&1 || { tail -30 $(ECO)/final.log; exit 1; }
-	$(ECO_LAYOUT) do-gds > $(ECO)/gds.log 2>&1 || { tail -30 $(ECO)/gds.log; exit 1; }
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_DATABASES)/4_final.odb
-
-eco-final: $(ECO_RESULTS)/6_final.gds
-
-# the CI flow's checks on the ECO's final layout: every endpoint constrained, the BIST enable pins among them
-.PHONY: eco-check
-eco-check: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(ECO_REPORTS)
-	TEST_INPUTS_FREE=1 DATABASE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) DEF_FILE=$(ECO)/checks_final.def \
-	NETLIST=$(ECO)/checks_final.v LIB_FILES="$(PLACE_SLOW_LIBS)" CHECK_REPORT=$(ECO_REPORTS)/checks.txt \
-	$(ROUTER_RUN) flow/ci_checks.tcl > $(ECO)/checks.log 2>&1 || { tail -40 $(ECO)/checks.log; exit 1; }
-	@cat $(ECO_REPORTS)/checks.txt
-	@if sed -n '/^ci: reading/,/^ci: constraints read/p' $(ECO)/checks.log \
-	    | grep -iE 'warning|error'; then echo "eco: the constraints name something that is not in the design"; exit 1; fi
-
-eco: eco-final eco-frozen-check eco-check eco-nets eco-clock-wires
-
-# released clock nets that the ECO's routing has made more than 20 um longer
-.PHONY: eco-clock-wires
-eco-clock-wires: $(ECO_REPORTS)/clock_growth.txt
-
-$(ECO_REPORTS)/clock_growth.txt: $(ECO_RESULTS)/6_final.gds scripts/clock_lengths.tcl scripts/clock_growth.py
-	DATABASE=$(RELEASED_FINAL).odb LENGTHS=$(ECO_REPORTS)/clock_lengths_released.txt $(ROUTER_RUN) \
-	    scripts/clock_lengths.tcl > $(ECO_REPORTS)/clock_lengths.log 2>&1 || { tail -20 $(ECO_REPORTS)/clock_lengths.log; exit 1; }
-	DATABASE=$(ECO_RESULTS)/6_final.odb LENGTHS=$(ECO_REPORTS)/clock_lengths_eco.txt $(ROUTER_RUN) \
-	    scripts/clock_lengths.tcl >> $(ECO_REPORTS)/clock_lengths.log 2>&1 || { tail -20 $(ECO_REPORTS)/clock_lengths.log; exit 1; }
-	$(PYTHON) scripts/clock_growth.py --released $(ECO_REPORTS)/clock_lengths_released.txt \
-	    --changed $(ECO_REPORTS)/clock_lengths_eco.txt --over 20 --report $@
-
-# cells that the ECO added and routed wire of the nets that it touched, by the group of nets that they serve
-.PHONY: eco-nets
-eco-nets: $(ECO_REPORTS)/eco_nets.txt
-
-$(ECO_REPORTS)/eco_nets.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_nets.tcl scripts/instance_names.tcl
-	DATABASE=$(RELEASED_FINAL).odb NAMES=$(ECO_REPORTS)/released_names.txt $(ROUTER_RUN) scripts/instance_names.tcl \
-	    > $(ECO_REPORTS)/released_names.log 2>&1 || { tail -20 $(ECO_REPORTS)/released_names.log; exit 1; }
-	DATABASE=$(ECO_RESULTS)/6_final.odb RELEASED_NAMES=$(ECO_REPORTS)/released_names.txt REPORT=$@.new \
-	DETAILS=$(ECO_REPORTS)/eco_nets_trees.txt $(ROUTER_RUN) scripts/eco_nets.tcl > $(ECO_REPORTS)/eco_nets.log 2>&1 \
-	    || { tail -20 $(ECO_REPORTS)/eco_nets.log; exit 1; }
-	mv $@.new $@
-	cat $@
-
-# the ECO level's [frozen] table follows the patch's list of removed cells; the committed copy must equal it
-ECO_FROZEN := signoff/charente_ce_eco1.frozen.toml
-
-.PHONY: eco-frozen eco-frozen-check
-eco-frozen: $(ECO_RESULTS)/6_1_fill.odb
-	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt $(ECO_REPORTS)/removed_delays.txt --out $(ECO_FROZEN)
-
-eco-frozen-check: $(ECO_RESULTS)/6_1_fill.odb
-	$(PYTHON) flow/eco_frozen.py --removed $(ECO_REPORTS)/removed.txt $(ECO_REPORTS)/removed_delays.txt \
-	    --out $(ECO_REPORTS)/frozen.toml
-	@cmp -s $(ECO_REPORTS)/frozen.toml $(ECO_FROZEN) \
-	    || { echo "eco: $(ECO_FROZEN) does not follow the patch; run make eco-frozen"; exit 1; }
-
-# the ECO level's sign-off and own checks, on the patched layout and the patched RTL
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
-ECO_CHECKS := $(ECO)/checks
-ECO_OWN := $(ECO)/own_checks
-ECO_TRIAGE := $(ECO)/triage
-ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
-ECO_SIGNOFF_PARASITICS := build/signoff/$(DESIGN)_eco1/parasitics
-ECO_SIGNOFF_SLOW_SPEF := $(ECO_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef
-ECO_SCAN_NETLIST := $(ECO_OWN)/$(DESIGN).routed.v
-ECO_CHECK_ARGUMENTS = --config flow/config.mk --cell-usage $(ECO_SYNTH)/cell_usage.txt --floorplan-def $(FLOORPLAN_DEF) \
-    $(addprefix --lef ,$(CHECK_LEFS)) --synchronizers $(ECO_SYNTH)/synchronizers.txt
-ECO_SCAN_FLUSH_ARGUMENTS = $(subst $(REPORTS)/scan_chains.txt,$(ECO_REPORTS)/scan_chains.txt,$(SCAN_FLUSH_ARGUMENTS))
-ECO_WRITE_SCAN_NETLIST = ( mkdir -p $(ECO_OWN) && test -f $(ECO_RESULTS)/6_final.v && cp $(ECO_RESULTS)/6_final.v $(ECO_SCAN_NETLIST) )
-
-$(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.gds ;
-
-signoff-eco1: eco $(FLOORPLAN_DEF)
-	mkdir -p $(ECO_CHECKS)
-	@failed=""; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) > $(ECO_CHECKS)/signoff.log 2>&1 || failed="$$failed signoff"; \
-	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) RESULT=$(ECO_CHECKS)/insertion_delay.txt \
-	    $(ROUTER_RUN) scripts/insertion_delay.tcl > $(ECO_CHECKS)/insertion_delay.log 2>&1 || failed="$$failed insertion_delay"; \
-	for pair in typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	    corner=$${pair%%:*}; \
-	    CORNER=$$corner SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_PARASITICS)/$${pair#*:}.spef \
-	        RESULT=$(ECO_CHECKS)/insertion_delay_$$corner.txt \
-	        $(ROUTER_RUN) scripts/insertion_delay.tcl > $(ECO_CHECKS)/insertion_delay_$$corner.log 2>&1 \
-	        || failed="$$failed insertion_delay_$$corner"; \
-	done; \
-	$(PYTHON) scripts/utilization.py $(ECO_FINAL_DEF) --result $(ECO_CHECKS)/utilization.txt \
-	    > $(ECO_CHECKS)/utilization.log 2>&1 || failed="$$failed utilization"; \
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_FINAL_DEF) $(ECO_CHECK_ARGUMENTS) \
-	    > $(ECO_CHECKS)/check_floorplan.log 2>&1 || failed="$$failed check_floorplan"; \
-	scripts/test_check_floorplan.sh $(ECO_FINAL_DEF) $(ECO_CHECK_ARGUMENTS) \
-	    > $(ECO_CHECKS)/test_check_floorplan.log 2>&1 || failed="$$failed test_check_floorplan"; \
-	{ $(PYTHON) scripts/ir_feed_points.py $(ECO_FINAL_DEF) -o $(ECO_CHECKS)/feed_points.toml \
-	    && diff -I '^#' $(SIGNOFF_FEED_POINTS) $(ECO_CHECKS)/feed_points.toml; } \
-	    > $(ECO_CHECKS)/ir_feed_points.log 2>&1 || failed="$$failed ir_feed_points"; \
-	{ $(ECO_WRITE_SCAN_NETLIST) && $(PYTHON) scripts/scan_flush.py --netlist $(ECO_SCAN_NETLIST) \
-	    --work $(ECO_OWN)/scan_flush --result $(ECO_CHECKS)/scan_flush.txt $(ECO_SCAN_FLUSH_ARGUMENTS); } \
-	    > $(ECO_CHECKS)/scan_flush.log 2>&1 || failed="$$failed scan_flush"; \
-	scripts/test_scan_flush.sh $(ECO_OWN)/scan_flush_test $(ECO_SCAN_NETLIST) $(ECO_SCAN_FLUSH_ARGUMENTS) \
-	    > $(ECO_CHECKS)/test_scan_flush.log 2>&1 || failed="$$failed test_scan_flush"; \
-	$(XCHECK_RUN) $(ECO_OWN)/xcheck $(ECO_SOURCE)/tb/charente_ce_xcheck_tb.sv $(ECO_SOURCES) \
-	    > $(ECO_CHECKS)/xcheck.log 2>&1 || failed="$$failed xcheck"; \
-	scripts/test_xcheck.sh "$(XCHECK_RUN)" $(ECO_OWN)/xcheck_test $(ECO_SOURCE)/tb/charente_ce_xcheck_tb.sv $(ECO_SOURCES) \
-	    > $(ECO_CHECKS)/test_xcheck.log 2>&1 || failed="$$failed test_xcheck"; \
-	SDC=$(ECO_SDC) ODB=$(ECO_DATABASES)/1_patch.odb RESULT=$(ECO_CHECKS)/register_copies.txt \
-	    $(ROUTER_RUN) scripts/register_copies.tcl > $(ECO_CHECKS)/register_copies.log 2>&1 || failed="$$failed register_copies"; \
-	SDC=$(ECO_SDC) ODB=$(ECO_DATABASES)/1_patch.odb scripts/test_register_copies.sh "$(ROUTER_RUN)" $(ECO_TRIAGE)/test_register_copies \
-	    > $(ECO_CHECKS)/test_register_copies.log 2>&1 || failed="$$failed test_register_copies"; \
-	flow/eco_patch_check_test.sh $(ECO_TRIAGE)/test_eco_patch_check $(ECO_SYNTH)/$(DESIGN).v $(ECO)/patch/1_patch.v \
-	    $(ECO_PATCH_CHECK_ARGUMENTS) > $(ECO_CHECKS)/test_eco_patch_check.log 2>&1 || failed="$$failed test_eco_patch_check"; \
-	cp $(ECO_REPORTS)/patch_check.txt $(ECO_CHECKS)/eco_patch_check.log; \
-	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) RESULT=$(ECO_CHECKS)/solver_stages.txt \
-	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(ECO_CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
-	SDC=$(ECO_SDC) DEF=$(ECO_FINAL_DEF) SPEF=$(ECO_SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(ECO_TRIAGE)/test_solver_stages \
-	    > $(ECO_CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
-	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
-	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies solver_stages \
-	        test_solver_stages eco_patch_check test_eco_patch_check; do \
-	    printf '%-22s %s\n' $$check "$$(tail -1 $(ECO_CHECKS)/$$check.log)"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-
-# the ECO level's bench, coverage and mutants on the patched copy of the RTL and bench
-ci-bench-eco1: $(ECO_SOURCE)/applied
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(SIGNOFF_CORES) --out build/signoff/ci-bench-eco1 \
-	    --only lock,design,bench,coverage,mutants
-
-# hand-off views of the ECO's layout, made as release 1.0's are, and its LEF held to 1.0's, which the chip already
-# places
-.PHONY: views-eco1
-ECO_VIEWS := $(ECO)/views
-ECO_VIEWS_WORK := $(ECO)/views_work
-ECO_VIEWS_LAYOUT := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
-ECO_VIEWS_ENVIRONMENT = DATABASE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) \
-    TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-
-define eco_views_timing
-	$(ECO_VIEWS_ENVIRONMENT) SPEF_FILE=$(ECO_VIEWS)/$(DESIGN)_$(1).spef LIB_FILES="$(2)" LIBRARY_NAME=$(DESIGN)_$(1) \
-	LIBERTY_FILE=$(ECO_VIEWS)/$(DESIGN)_$(1).lib $(3) \
-	$(ROUTER_RUN) flow/views_timing.tcl > $(ECO_VIEWS_WORK)/timing_$(1).log 2>&1 \
-	    || { tail -20 $(ECO_VIEWS_WORK)/timing_$(1).log; exit 1; }
-endef
-
-$(ECO_STAMPS)/views: $(ECO_RESULTS)/6_final.gds $(VIEWS_WORK)/check.txt FORCE
-	$(call eco_stamp,$(ECO_VIEWS_LAYOUT) $(ECO_CONSTRAINT_FILES) $(VIEWS_SCRIPTS),$(VIEWS_SCALES))
-
-$(ECO_VIEWS_WORK)/check.txt: $(ECO_STAMPS)/views
-	rm -rf $(ECO_VIEWS) $(ECO_VIEWS_WORK) && mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_WORK)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS)/$(DESIGN).gds
-	$(ECO_VIEWS_ENVIRONMENT) VIEWS_DIR=$(ECO_VIEWS) RULES_DIR=$(ECO_VIEWS_WORK) VIEWS_CORNER_SCALES="$(VIEWS_SCALES)" \
-	$(ROUTER_RUN) flow/views_layout.tcl > $(ECO_VIEWS_WORK)/layout.log 2>&1 || { tail -20 $(ECO_VIEWS_WORK)/layout.log; exit 1; }
-	$(call eco_views_timing,$(SLOW_CORNER),$(PLACE_SLOW_LIBS),CHECK_RULES=$(ECO_VIEWS_WORK)/rcx_$(SLOW_CORNER).rules CHECK_TOLERANCE=0.001)
-	$(call eco_views_timing,$(FAST_CORNER),$(VIEWS_FAST_LIBS))
-	$(ECO_VIEWS_ENVIRONMENT) SPEF_FILE=$(ECO_VIEWS)/$(DESIGN)_$(SLOW_CORNER).spef LIB_FILES="$(PLACE_SLOW_LIBS)" \
-	SDC_OUT=$(ECO_VIEWS)/$(DESIGN).sdc $(ROUTER_RUN) flow/views_sdc.tcl > $(ECO_VIEWS_WORK)/sdc.log 2>&1 \
-	    || { tail -20 $(ECO_VIEWS_WORK)/sdc.log; exit 1; }
-	@grep -h '^views:' $(ECO_VIEWS_WORK)/*.log | grep -v 'driver left out'
-	$(PYTHON) flow/views_check.py --views $(ECO_VIEWS) --def $(ECO_RESULTS)/6_final.def --result $@.new
-	mv $@.new $@
-	@ls -l $(ECO_VIEWS)
-	@grep -v ANTENNA $(VIEWS)/$(DESIGN).lef > $(ECO_VIEWS_WORK)/released.lef
-	@grep -v ANTENNA $(ECO_VIEWS)/$(DESIGN).lef > $(ECO_VIEWS_WORK)/patched.lef
-	@if diff $(ECO_VIEWS_WORK)/released.lef $(ECO_VIEWS_WORK)/patched.lef > $(ECO_VIEWS_WORK)/lef.diff; then \
-	    echo "views: the ECO's LEF equals release 1.0's apart from antenna figures"; \
-	    diff $(VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).lef > $(ECO_VIEWS_WORK)/antenna.diff \
-	        && echo "views: and the antenna figures are equal too" \
-	        || echo "views: antenna figures differ, see $(ECO_VIEWS_WORK)/antenna.diff"; \
-	else echo "views: the ECO's LEF differs from release 1.0's, see $(ECO_VIEWS_WORK)/lef.diff"; exit 1; fi
-
-views-eco1: $(ECO_VIEWS_WORK)/check.txt
 
 # the hand-off views at chip level: the block as a hard macro among port registers in a larger die, placed, routed
 # and timed at the slow and fast corners, each in its own session, against the port budgets
@@ -744,7 +425,7 @@ include tools/chip_trial.mk
 
 .PHONY: chip-trial test-chip-trial-check
 CHIP_TRIAL ?= build/chip_trial
-CHIP_TRIAL_VIEWS ?= build/eco1/views
+CHIP_TRIAL_VIEWS ?= $(VIEWS)
 CHIP_TRIAL_SDC := integration/chip_trial.sdc
 CHIP_TRIAL_BUDGETS := constraints/spectrum.sdc constraints/estimates.sdc constraints/profile.sdc constraints/apb.sdc
 CHIP_TRIAL_OUTPUT_DELAY ?= 1
@@ -790,23 +471,7 @@ test-chip-trial-check:
 	integration/test_check_timing.sh $(CHIP_TRIAL)/timing $(CHIP_TRIAL)/check_test $(SLOW_CORNER) $(FAST_CORNER) \
 	    $(CHIP_TRIAL_CHECK_ARGUMENTS)
 
-# picture of the ECO's final layout with the cells that the ECO added; runs/eco1.png is release 1.1's, drawn by
-# the same target from commit b144640
-.PHONY: eco-picture
-eco-picture: runs/eco2.png
-
-runs/eco2.png: $(ECO_FINAL_DEF) $(FINAL_DEF) scripts/eco_picture.py scripts/layout_units.py
-	@mkdir -p $(ECO_REPORTS)
-	$(PYTHON) scripts/eco_picture.py --released $(FINAL_DEF) --eco $< --image $@ $(addprefix --lef ,$(CHECK_LEFS)) \
-	    > $(ECO_REPORTS)/eco_picture.txt || { cat $(ECO_REPORTS)/eco_picture.txt; exit 1; }
-	cat $(ECO_REPORTS)/eco_picture.txt
-
 .PHONY: ci-benches
-ci-benches: $(ECO_SOURCE)/applied
+ci-benches:
 	@mkdir -p build/signoff
-	@status=0; \
-	$(MAKE) --no-print-directory ci-bench SIGNOFF_CORES=$(CI_BENCH_CORES) > build/signoff/ci-bench.log 2>&1 & released=$$!; \
-	$(MAKE) --no-print-directory ci-bench-eco1 SIGNOFF_CORES=$(CI_BENCH_CORES) > build/signoff/ci-bench-eco1.log 2>&1 & patched=$$!; \
-	wait $$released || status=1; wait $$patched || status=1; \
-	cat build/signoff/ci-bench.log build/signoff/ci-bench-eco1.log; exit $$status
-
+	$(MAKE) --no-print-directory ci-bench SIGNOFF_CORES=$(CI_BENCH_CORES)

@@ -18,6 +18,7 @@
     "rtl/ldl_solver.sv",
     "rtl/estimate_out.sv",
     "rtl/profile_smoother.sv",
+    "rtl/memory_test.sv",
     "rtl/charente_ce.sv"
   ],
   "inc": [],
@@ -45,7 +46,8 @@
       "+test=prof_collide",
       "+test=apb_errors",
       "+test=framing",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=memory_test"
     ]
   },
   "spec": "doc/specification.rst",

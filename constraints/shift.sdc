@@ -30,4 +30,5 @@ set_output_delay {*}$::pclk_reference -max [expr {0.4 * $::pclk_period}] $pclk_o
 set_output_delay {*}$::pclk_reference -min 0.0 $pclk_outputs
 
 source [file join $constraints resets.sdc]
+source [file join $constraints memory_test.sdc]
 source [file join $constraints crossings.sdc]

@@ -31,13 +31,25 @@ module apb_regs (
     output logic [2:0]  mapb_cell,
     output logic [6:0]  mapb_bin,
     output logic [31:0] mapb_wdata,
-    input  logic [31:0] mapb_rdata
+    input  logic [31:0] mapb_rdata,
+
+    output logic        memtest_request,
+    output logic        memtest_data,
+    output logic        memtest_write,
+    output logic [7:0]  memtest_addr,
+    output logic [31:0] memtest_wdata,
+    output logic        memtest_allowed,
+    input  logic        memtest_done,
+    input  logic        memtest_error,
+    input  logic [31:0] memtest_rdata,
+    input  logic        memtest_test
 );
 
     localparam logic [9:0] INDEX_CTRL = 10'd0;
     localparam logic [9:0] INDEX_STATUS = 10'd1;
     localparam logic [9:0] INDEX_NOISE = 10'd2;
     localparam logic [9:0] INDEX_SLOT_COUNT = 10'd3;
+    localparam logic [9:0] INDEX_MEMTEST = 10'd4;
 
     typedef enum logic [2:0] {
         P_IDLE,
@@ -102,6 +114,9 @@ module apb_regs (
     logic        status_write;
     logic [31:0] register_data;
     logic        register_error;
+    logic        memtest_window;
+    logic        memtest_access;
+    logic        ctrl_refused;
 
     // apb decode
     assign access = psel && penable;
@@ -118,7 +133,8 @@ module apb_regs (
                 INDEX_STATUS:     needs_core = pwrite;
                 INDEX_NOISE:      needs_core = !pwrite;
                 INDEX_SLOT_COUNT: needs_core = !pwrite;
-                default:          needs_core = 1'b0;
+                INDEX_MEMTEST:    needs_core = 1'b1;
+                default:          needs_core = apb_index[9:8] == 2'b01;
             endcase
         end
     end
@@ -310,7 +326,11 @@ module apb_regs (
     assign core_window = core_addr_q[10];
     assign core_index = core_addr_q[9:0];
     assign midamble_allowed = !core_busy && prof_init_done && !ctrl_enable;
-    assign ctrl_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_CTRL);
+    assign memtest_window = core_index[9:8] == 2'b01;
+    assign memtest_access = !core_window && (core_index == INDEX_MEMTEST || memtest_window);
+    assign ctrl_refused = memtest_test && core_wdata_q[0];
+    assign ctrl_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_CTRL)
+                     && !ctrl_refused;
     assign status_write = (core_state == C_EXECUTE) && !core_window && core_write_q && (core_index == INDEX_STATUS);
 
     // The APB side answers STATUS reads and writes to read-only registers, so they never reach the core.
@@ -320,6 +340,7 @@ module apb_regs (
         case (core_index)
             INDEX_CTRL: begin
                 register_data = {13'd0, ctrl_smooth, 5'd0, ctrl_count_m1, 7'd0, ctrl_enable};
+                register_error = core_write_q && ctrl_refused;
             end
             INDEX_STATUS: begin
                 register_data = 32'd0;
@@ -330,8 +351,17 @@ module apb_regs (
             INDEX_SLOT_COUNT: begin
                 register_data = {16'd0, slot_count_q};
             end
+            INDEX_MEMTEST: begin
+                register_data = memtest_rdata;
+                register_error = memtest_error;
+            end
             default: begin
-                register_error = 1'b1;
+                if (memtest_window) begin
+                    register_data = memtest_rdata;
+                    register_error = memtest_error;
+                end else begin
+                    register_error = 1'b1;
+                end
             end
         endcase
     end
@@ -354,8 +384,13 @@ module apb_regs (
                     end
                 end
 
+                // a memory test access waits for memory_test
                 C_EXECUTE: begin
-                    if (!core_window || !midamble_allowed) begin
+                    if (memtest_access) begin
+                        if (memtest_done) begin
+                            core_state <= C_ACKNOWLEDGE;
+                        end
+                    end else if (!core_window || !midamble_allowed || memtest_test) begin
                         core_state <= C_ACKNOWLEDGE;
                     end else begin
                         mapb_en <= 1'b1;
@@ -393,7 +428,7 @@ module apb_regs (
             core_write_q <= hold_write_q;
         end
         if (core_state == C_EXECUTE) begin
-            response_error_q <= core_window ? !midamble_allowed : register_error;
+            response_error_q <= core_window ? !midamble_allowed || memtest_test : register_error;
         end
         if (core_state == C_EXECUTE && !core_window) begin
             response_data_q <= register_data;
@@ -408,6 +443,14 @@ module apb_regs (
     assign mapb_cell = core_addr_q[9:7];
     assign mapb_bin = core_addr_q[6:0];
     assign mapb_wdata = core_wdata_q;
+
+    // memory test port
+    assign memtest_request = (core_state == C_EXECUTE) && memtest_access;
+    assign memtest_data = memtest_window;
+    assign memtest_write = core_write_q;
+    assign memtest_addr = core_addr_q[7:0];
+    assign memtest_wdata = core_wdata_q;
+    assign memtest_allowed = midamble_allowed;
 
     // control register
     always_ff @(posedge clk or negedge core_rst_n) begin

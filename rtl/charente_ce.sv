@@ -135,6 +135,30 @@ module charente_ce #(
     logic [6:0]    sol_bin;
     logic [3:0]    sol_count;
 
+    logic          memtest_request;
+    logic          memtest_data;
+    logic          memtest_write;
+    logic [7:0]    memtest_addr;
+    logic [31:0]   memtest_wdata;
+    logic          memtest_allowed;
+    logic          memtest_done;
+    logic          memtest_error;
+    logic [31:0]   memtest_rdata;
+    logic          memtest_test;
+    logic          memtest_hold;
+    logic          memtest_restart;
+    logic          bist_en;
+    logic [8:0]    bist_men;
+    logic          bist_wen;
+    logic          bist_ren;
+    logic [7:0]    bist_addr;
+    logic [31:0]   bist_wdata;
+    logic [8:0]    bist_select;
+    logic [31:0]   merge_rx;
+    logic [31:0]   merge_midamble;
+    logic [31:0]   merge_prof1;
+    logic [31:0]   memtest_read;
+
     // core reset, asserted and released on clk edges
     reset_sync #(
         .ASYNC_ASSERT (1'b0)
@@ -183,36 +207,46 @@ module charente_ce #(
 
     // apb slave and registers
     apb_regs u_apb (
-        .clk            (clk),
-        .core_rst_n     (core_rst_n),
-        .cbridge_rst_n  (cbridge_rst_n),
-        .pclk           (pclk),
-        .prst_n         (prst_n),
-        .pbridge_rst_n  (pbridge_rst_n),
-        .rst_n          (rst_n),
-        .test_mode      (test_mode),
-        .psel           (psel),
-        .penable        (penable),
-        .pwrite         (pwrite),
-        .paddr          (paddr),
-        .pwdata         (pwdata),
-        .prdata         (prdata),
-        .pready         (pready),
-        .pslverr        (pslverr),
-        .ctrl_enable    (ctrl_enable),
-        .ctrl_count_m1  (ctrl_count_m1),
-        .ctrl_smooth    (ctrl_smooth),
-        .core_busy      (core_busy),
-        .slot_done      (slot_done),
-        .prof_init_done (prof_init_done),
-        .frame_error    (frame_error),
-        .noise          (noise),
-        .mapb_en        (mapb_en),
-        .mapb_wr        (mapb_wr),
-        .mapb_cell      (mapb_cell),
-        .mapb_bin       (mapb_bin),
-        .mapb_wdata     (mapb_wdata),
-        .mapb_rdata     (mapb_rdata)
+        .clk             (clk),
+        .core_rst_n      (core_rst_n),
+        .cbridge_rst_n   (cbridge_rst_n),
+        .pclk            (pclk),
+        .prst_n          (prst_n),
+        .pbridge_rst_n   (pbridge_rst_n),
+        .rst_n           (rst_n),
+        .test_mode       (test_mode),
+        .psel            (psel),
+        .penable         (penable),
+        .pwrite          (pwrite),
+        .paddr           (paddr),
+        .pwdata          (pwdata),
+        .prdata          (prdata),
+        .pready          (pready),
+        .pslverr         (pslverr),
+        .ctrl_enable     (ctrl_enable),
+        .ctrl_count_m1   (ctrl_count_m1),
+        .ctrl_smooth     (ctrl_smooth),
+        .core_busy       (core_busy),
+        .slot_done       (slot_done),
+        .prof_init_done  (prof_init_done),
+        .frame_error     (frame_error),
+        .noise           (noise),
+        .mapb_en         (mapb_en),
+        .mapb_wr         (mapb_wr),
+        .mapb_cell       (mapb_cell),
+        .mapb_bin        (mapb_bin),
+        .mapb_wdata      (mapb_wdata),
+        .mapb_rdata      (mapb_rdata),
+        .memtest_request (memtest_request),
+        .memtest_data    (memtest_data),
+        .memtest_write   (memtest_write),
+        .memtest_addr    (memtest_addr),
+        .memtest_wdata   (memtest_wdata),
+        .memtest_allowed (memtest_allowed),
+        .memtest_done    (memtest_done),
+        .memtest_error   (memtest_error),
+        .memtest_rdata   (memtest_rdata),
+        .memtest_test    (memtest_test)
     );
 
     // slot sequence
@@ -248,52 +282,72 @@ module charente_ce #(
 
     // received spectrum
     rx_intake u_intake (
-        .clk         (clk),
-        .rst_n       (core_rst_n),
-        .rx_valid    (rx_valid),
-        .rx_ready    (rx_ready),
-        .rx_data     (rx_data),
-        .rx_last     (rx_last),
-        .rxm_men     (rxm_men),
-        .rxm_wen     (rxm_wen),
-        .rxm_ren     (rxm_ren),
-        .rxm_addr    (rxm_addr),
-        .rxm_wdata   (rxm_wdata),
-        .rxm_bmask   (rxm_bmask),
-        .rxm_rdata   (rxm_rdata),
-        .rxrd_en     (rxrd_en),
-        .rxrd_addr   (rxrd_addr),
-        .rxrd_data   (rxrd_data),
-        .slot_ready  (slot_ready),
-        .slot_taken  (slot_taken),
-        .rx_release  (rx_release),
-        .frame_error (frame_error)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .rx_valid        (rx_valid),
+        .rx_ready        (rx_ready),
+        .rx_data         (rx_data),
+        .rx_last         (rx_last),
+        .rxm_men         (rxm_men),
+        .rxm_wen         (rxm_wen),
+        .rxm_ren         (rxm_ren),
+        .rxm_addr        (rxm_addr),
+        .rxm_wdata       (rxm_wdata),
+        .rxm_bmask       (rxm_bmask),
+        .rxm_rdata       (rxm_rdata),
+        .rxrd_en         (rxrd_en),
+        .rxrd_addr       (rxrd_addr),
+        .rxrd_data       (rxrd_data),
+        .slot_ready      (slot_ready),
+        .slot_taken      (slot_taken),
+        .rx_release      (rx_release),
+        .frame_error     (frame_error),
+        .memtest_hold    (memtest_hold),
+        .memtest_restart (memtest_restart)
     );
 
     sram_sp_256x32 u_rx (
-        .clk   (clk),
-        .men   (rxm_men),
-        .wen   (rxm_wen),
-        .ren   (rxm_ren),
-        .addr  (rxm_addr),
-        .wdata (rxm_wdata),
-        .bmask (rxm_bmask),
-        .rdata (rxm_rdata)
+        .clk         (clk),
+        .men         (rxm_men),
+        .wen         (rxm_wen),
+        .ren         (rxm_ren),
+        .addr        (rxm_addr),
+        .wdata       (rxm_wdata),
+        .bmask       (rxm_bmask),
+        .rdata       (rxm_rdata),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men[4]),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_select (bist_select[4]),
+        .merge_in    (32'd0),
+        .merge_out   (merge_rx)
     );
 
     // midamble spectra
     midamble_store u_midamble (
-        .clk        (clk),
-        .rst_n      (core_rst_n),
-        .midrd_en   (midrd_en),
-        .midrd_addr (midrd_addr),
-        .midrd_data (midrd_data),
-        .mapb_en    (mapb_en),
-        .mapb_wr    (mapb_wr),
-        .mapb_cell  (mapb_cell),
-        .mapb_bin   (mapb_bin),
-        .mapb_wdata (mapb_wdata),
-        .mapb_rdata (mapb_rdata)
+        .clk         (clk),
+        .rst_n       (core_rst_n),
+        .midrd_en    (midrd_en),
+        .midrd_addr  (midrd_addr),
+        .midrd_data  (midrd_data),
+        .mapb_en     (mapb_en),
+        .mapb_wr     (mapb_wr),
+        .mapb_cell   (mapb_cell),
+        .mapb_bin    (mapb_bin),
+        .mapb_wdata  (mapb_wdata),
+        .mapb_rdata  (mapb_rdata),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men[3:0]),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_select (bist_select[3:0]),
+        .merge_in    (merge_rx),
+        .merge_out   (merge_midamble)
     );
 
     // window sums
@@ -340,41 +394,67 @@ module charente_ce #(
     );
 
     // profile memories, port a to the loader, port b to the smoother
-    // The loader only reads port A, so its write data and mask are tied low.
+    // The loader only reads port A, so its write data and mask are tied low. The memory test's read word comes along
+    // the south row into u_prof0, and u_prof1's joins it there: u_prof1's pins face north, so its word crosses the
+    // pair's west end once.
     sram_tp_256x32 u_prof0 (
-        .clk     (clk),
-        .a_men   (pa_men),
-        .a_wen   (pa_wen),
-        .a_ren   (pa_ren),
-        .a_addr  (pa_addr),
-        .a_wdata (32'd0),
-        .a_bmask (32'd0),
-        .a_rdata (pa0_rdata),
-        .b_men   (pb0_men),
-        .b_wen   (pb0_wen),
-        .b_ren   (pb0_ren),
-        .b_addr  (pb0_addr),
-        .b_wdata (pb0_wdata),
-        .b_bmask (pb0_bmask),
-        .b_rdata (pb0_rdata)
+        .clk           (clk),
+        .a_men         (pa_men),
+        .a_wen         (pa_wen),
+        .a_ren         (pa_ren),
+        .a_addr        (pa_addr),
+        .a_wdata       (32'd0),
+        .a_bmask       (32'd0),
+        .a_rdata       (pa0_rdata),
+        .b_men         (pb0_men),
+        .b_wen         (pb0_wen),
+        .b_ren         (pb0_ren),
+        .b_addr        (pb0_addr),
+        .b_wdata       (pb0_wdata),
+        .b_bmask       (pb0_bmask),
+        .b_rdata       (pb0_rdata),
+        .bist_en       (bist_en),
+        .a_bist_men    (bist_men[5]),
+        .b_bist_men    (bist_men[6]),
+        .bist_wen      (bist_wen),
+        .bist_ren      (bist_ren),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .a_bist_select (bist_select[5]),
+        .b_bist_select (bist_select[6]),
+        .merge_in      (merge_midamble),
+        .merge_branch  (merge_prof1),
+        .merge_out     (memtest_read)
     );
 
     sram_tp_256x32 u_prof1 (
-        .clk     (clk),
-        .a_men   (pa_men),
-        .a_wen   (pa_wen),
-        .a_ren   (pa_ren),
-        .a_addr  (pa_addr),
-        .a_wdata (32'd0),
-        .a_bmask (32'd0),
-        .a_rdata (pa1_rdata),
-        .b_men   (pb1_men),
-        .b_wen   (pb1_wen),
-        .b_ren   (pb1_ren),
-        .b_addr  (pb1_addr),
-        .b_wdata (pb1_wdata),
-        .b_bmask (pb1_bmask),
-        .b_rdata (pb1_rdata)
+        .clk           (clk),
+        .a_men         (pa_men),
+        .a_wen         (pa_wen),
+        .a_ren         (pa_ren),
+        .a_addr        (pa_addr),
+        .a_wdata       (32'd0),
+        .a_bmask       (32'd0),
+        .a_rdata       (pa1_rdata),
+        .b_men         (pb1_men),
+        .b_wen         (pb1_wen),
+        .b_ren         (pb1_ren),
+        .b_addr        (pb1_addr),
+        .b_wdata       (pb1_wdata),
+        .b_bmask       (pb1_bmask),
+        .b_rdata       (pb1_rdata),
+        .bist_en       (bist_en),
+        .a_bist_men    (bist_men[7]),
+        .b_bist_men    (bist_men[8]),
+        .bist_wen      (bist_wen),
+        .bist_ren      (bist_ren),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .a_bist_select (bist_select[7]),
+        .b_bist_select (bist_select[8]),
+        .merge_in      (32'd0),
+        .merge_branch  (32'd0),
+        .merge_out     (merge_prof1)
     );
 
     // normalization into the solver's idle bank
@@ -443,36 +523,64 @@ module charente_ce #(
 
     // profile returns
     profile_smoother u_smoother (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .prof_valid     (prof_valid),
-        .prof_ready     (prof_ready),
-        .prof_data      (prof_data),
-        .prof_cell      (prof_cell),
-        .prof_bin       (prof_bin),
-        .prof_noise     (prof_noise),
-        .pb0_men        (pb0_men),
-        .pb0_wen        (pb0_wen),
-        .pb0_ren        (pb0_ren),
-        .pb0_addr       (pb0_addr),
-        .pb0_wdata      (pb0_wdata),
-        .pb0_bmask      (pb0_bmask),
-        .pb0_rdata      (pb0_rdata),
-        .pb1_men        (pb1_men),
-        .pb1_wen        (pb1_wen),
-        .pb1_ren        (pb1_ren),
-        .pb1_addr       (pb1_addr),
-        .pb1_wdata      (pb1_wdata),
-        .pb1_bmask      (pb1_bmask),
-        .pb1_rdata      (pb1_rdata),
-        .pbw_en         (pbw_en),
-        .pbw_mem        (pbw_mem),
-        .pbw_addr       (pbw_addr),
-        .pbw_data       (pbw_data),
-        .pbw_mask       (pbw_mask),
-        .smooth_shift   (smooth_shift),
-        .noise          (noise),
-        .prof_init_done (prof_init_done)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .prof_valid      (prof_valid),
+        .prof_ready      (prof_ready),
+        .prof_data       (prof_data),
+        .prof_cell       (prof_cell),
+        .prof_bin        (prof_bin),
+        .prof_noise      (prof_noise),
+        .pb0_men         (pb0_men),
+        .pb0_wen         (pb0_wen),
+        .pb0_ren         (pb0_ren),
+        .pb0_addr        (pb0_addr),
+        .pb0_wdata       (pb0_wdata),
+        .pb0_bmask       (pb0_bmask),
+        .pb0_rdata       (pb0_rdata),
+        .pb1_men         (pb1_men),
+        .pb1_wen         (pb1_wen),
+        .pb1_ren         (pb1_ren),
+        .pb1_addr        (pb1_addr),
+        .pb1_wdata       (pb1_wdata),
+        .pb1_bmask       (pb1_bmask),
+        .pb1_rdata       (pb1_rdata),
+        .pbw_en          (pbw_en),
+        .pbw_mem         (pbw_mem),
+        .pbw_addr        (pbw_addr),
+        .pbw_data        (pbw_data),
+        .pbw_mask        (pbw_mask),
+        .smooth_shift    (smooth_shift),
+        .noise           (noise),
+        .prof_init_done  (prof_init_done),
+        .memtest_hold    (memtest_hold),
+        .memtest_restart (memtest_restart)
+    );
+
+    // memory test access through the bist ports
+    memory_test u_memory_test (
+        .clk           (clk),
+        .rst_n         (core_rst_n),
+        .request       (memtest_request),
+        .request_data  (memtest_data),
+        .request_write (memtest_write),
+        .request_addr  (memtest_addr),
+        .request_wdata (memtest_wdata),
+        .test_allowed  (memtest_allowed),
+        .done          (memtest_done),
+        .error         (memtest_error),
+        .rdata         (memtest_rdata),
+        .test          (memtest_test),
+        .hold          (memtest_hold),
+        .restart       (memtest_restart),
+        .bist_en       (bist_en),
+        .bist_men      (bist_men),
+        .bist_wen      (bist_wen),
+        .bist_ren      (bist_ren),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .bist_select   (bist_select),
+        .read_word     (memtest_read)
     );
 
     // scan chains are stitched in the layout

@@ -11,7 +11,17 @@ module midamble_store (
     input  logic [2:0]   mapb_cell,
     input  logic [6:0]   mapb_bin,
     input  logic [31:0]  mapb_wdata,
-    output logic [31:0]  mapb_rdata
+    output logic [31:0]  mapb_rdata,
+
+    input  logic         bist_en,
+    input  logic [3:0]   bist_men,
+    input  logic         bist_wen,
+    input  logic         bist_ren,
+    input  logic [7:0]   bist_addr,
+    input  logic [31:0]  bist_wdata,
+    input  logic [3:0]   bist_select,
+    input  logic [31:0]  merge_in,
+    output logic [31:0]  merge_out
 );
 
     logic [3:0]  apb_hit;
@@ -22,6 +32,7 @@ module midamble_store (
     logic [7:0]  mem_addr_q [4];
     logic [31:0] mem_wdata_q [4];
     logic [31:0] mem_rdata [4];
+    logic [31:0] merge [5];
 
     logic [1:0]  select_1_q;
     logic [1:0]  select_2_q;
@@ -52,49 +63,88 @@ module midamble_store (
         end
     end
 
-    // memories
+    // memories, in row order from the west end for the memory test read
+    assign merge[0] = merge_in;
+    assign merge_out = merge[4];
+
     sram_sp_256x32 u_mid0 (
-        .clk   (clk),
-        .men   (mem_men_q[0]),
-        .wen   (mem_wen_q[0]),
-        .ren   (mem_ren_q[0]),
-        .addr  (mem_addr_q[0]),
-        .wdata (mem_wdata_q[0]),
-        .bmask (32'hffff_ffff),
-        .rdata (mem_rdata[0])
+        .clk         (clk),
+        .men         (mem_men_q[0]),
+        .wen         (mem_wen_q[0]),
+        .ren         (mem_ren_q[0]),
+        .addr        (mem_addr_q[0]),
+        .wdata       (mem_wdata_q[0]),
+        .bmask       (32'hffff_ffff),
+        .rdata       (mem_rdata[0]),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men[0]),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_select (bist_select[0]),
+        .merge_in    (merge[0]),
+        .merge_out   (merge[1])
     );
 
     sram_sp_256x32 u_mid1 (
-        .clk   (clk),
-        .men   (mem_men_q[1]),
-        .wen   (mem_wen_q[1]),
-        .ren   (mem_ren_q[1]),
-        .addr  (mem_addr_q[1]),
-        .wdata (mem_wdata_q[1]),
-        .bmask (32'hffff_ffff),
-        .rdata (mem_rdata[1])
+        .clk         (clk),
+        .men         (mem_men_q[1]),
+        .wen         (mem_wen_q[1]),
+        .ren         (mem_ren_q[1]),
+        .addr        (mem_addr_q[1]),
+        .wdata       (mem_wdata_q[1]),
+        .bmask       (32'hffff_ffff),
+        .rdata       (mem_rdata[1]),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men[1]),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_select (bist_select[1]),
+        .merge_in    (merge[1]),
+        .merge_out   (merge[2])
     );
 
     sram_sp_256x32 u_mid2 (
-        .clk   (clk),
-        .men   (mem_men_q[2]),
-        .wen   (mem_wen_q[2]),
-        .ren   (mem_ren_q[2]),
-        .addr  (mem_addr_q[2]),
-        .wdata (mem_wdata_q[2]),
-        .bmask (32'hffff_ffff),
-        .rdata (mem_rdata[2])
+        .clk         (clk),
+        .men         (mem_men_q[2]),
+        .wen         (mem_wen_q[2]),
+        .ren         (mem_ren_q[2]),
+        .addr        (mem_addr_q[2]),
+        .wdata       (mem_wdata_q[2]),
+        .bmask       (32'hffff_ffff),
+        .rdata       (mem_rdata[2]),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men[2]),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_select (bist_select[2]),
+        .merge_in    (merge[2]),
+        .merge_out   (merge[3])
     );
 
     sram_sp_256x32 u_mid3 (
-        .clk   (clk),
-        .men   (mem_men_q[3]),
-        .wen   (mem_wen_q[3]),
-        .ren   (mem_ren_q[3]),
-        .addr  (mem_addr_q[3]),
-        .wdata (mem_wdata_q[3]),
-        .bmask (32'hffff_ffff),
-        .rdata (mem_rdata[3])
+        .clk         (clk),
+        .men         (mem_men_q[3]),
+        .wen         (mem_wen_q[3]),
+        .ren         (mem_ren_q[3]),
+        .addr        (mem_addr_q[3]),
+        .wdata       (mem_wdata_q[3]),
+        .bmask       (32'hffff_ffff),
+        .rdata       (mem_rdata[3]),
+        .bist_en     (bist_en),
+        .bist_men    (bist_men[3]),
+        .bist_wen    (bist_wen),
+        .bist_ren    (bist_ren),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_select (bist_select[3]),
+        .merge_in    (merge[3]),
+        .merge_out   (merge[4])
     );
 
     // builder read data

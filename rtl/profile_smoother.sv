@@ -33,7 +33,10 @@ module profile_smoother (
 
     input  logic [2:0]  smooth_shift,
     output logic [15:0] noise,
-    output logic        prof_init_done
+    output logic        prof_init_done,
+
+    input  logic        memtest_hold,
+    input  logic        memtest_restart
 );
 
     localparam logic [15:0] INITIAL_POWER = 16'd4096;
@@ -117,13 +120,14 @@ module profile_smoother (
             ready_q <= 1'b0;
         end else begin
             phase_q <= !phase_q;
-            ready_q <= !phase_q && sweep_done_q;
+            ready_q <= !phase_q && sweep_done_q && !memtest_hold;
         end
     end
 
     assign accept = prof_valid && ready_q;
 
-    // init sweep after every core reset
+    // init sweep after every core reset and every memory test
+    // A test starts only after a finished sweep, whose address has wrapped to 0, so the restart clears done alone.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active_q <= 1'b0;
@@ -139,6 +143,9 @@ module profile_smoother (
                     sweep_active_q <= 1'b0;
                     sweep_done_q <= 1'b1;
                 end
+            end
+            if (memtest_restart) begin
+                sweep_done_q <= 1'b0;
             end
         end
     end

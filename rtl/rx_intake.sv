@@ -22,7 +22,10 @@ module rx_intake (
     output logic        slot_ready,
     input  logic        slot_taken,
     input  logic        rx_release,
-    output logic        frame_error
+    output logic        frame_error,
+
+    input  logic        memtest_hold,
+    input  logic        memtest_restart
 );
 
     typedef enum logic [1:0] {
@@ -106,18 +109,18 @@ module rx_intake (
             bin_q <= 7'd0;
             error_q <= 1'b0;
         end else begin
-            state_q <= state_d;
+            state_q <= memtest_restart ? DISCARD : state_d;
             bin_q <= bin_d;
             error_q <= error_d;
         end
     end
 
-    // ready in every second cycle at most
+    // ready in every second cycle at most, and never while the memory test holds the ports
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
         end else begin
-            ready_q <= !ready_q && (state_d == DISCARD || state_d == FILL);
+            ready_q <= !ready_q && (state_d == DISCARD || state_d == FILL) && !memtest_hold;
         end
     end
 

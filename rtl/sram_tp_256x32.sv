@@ -13,7 +13,19 @@ module sram_tp_256x32 (
     input  logic [7:0]  b_addr,
     input  logic [31:0] b_wdata,
     input  logic [31:0] b_bmask,
-    output logic [31:0] b_rdata
+    output logic [31:0] b_rdata,
+    input  logic        bist_en,
+    input  logic        a_bist_men,
+    input  logic        b_bist_men,
+    input  logic        bist_wen,
+    input  logic        bist_ren,
+    input  logic [7:0]  bist_addr,
+    input  logic [31:0] bist_wdata,
+    input  logic        a_bist_select,
+    input  logic        b_bist_select,
+    input  logic [31:0] merge_in,
+    input  logic [31:0] merge_branch,
+    output logic [31:0] merge_out
 );
 
     logic [31:0] a_dout;
@@ -21,7 +33,7 @@ module sram_tp_256x32 (
     logic [31:0] a_capture_q;
     logic [31:0] b_capture_q;
 
-    // macro, both ports on clk, bist inputs inactive
+    // macro, both ports and both bist ports on clk, bist writes unmasked
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
         .A_MEN       (a_men),
@@ -32,14 +44,14 @@ module sram_tp_256x32 (
         .A_DLY       (1'b1),
         .A_DOUT      (a_dout),
         .A_BM        (a_bmask),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (8'd0),
-        .A_BIST_DIN  (32'd0),
-        .A_BIST_BM   (32'd0),
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (a_bist_men),
+        .A_BIST_WEN  (bist_wen),
+        .A_BIST_REN  (bist_ren),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_wdata),
+        .A_BIST_BM   (32'hffff_ffff),
         .B_CLK       (clk),
         .B_MEN       (b_men),
         .B_WEN       (b_wen),
@@ -49,14 +61,14 @@ module sram_tp_256x32 (
         .B_DLY       (1'b1),
         .B_DOUT      (b_dout),
         .B_BM        (b_bmask),
-        .B_BIST_CLK  (1'b0),
-        .B_BIST_EN   (1'b0),
-        .B_BIST_MEN  (1'b0),
-        .B_BIST_WEN  (1'b0),
-        .B_BIST_REN  (1'b0),
-        .B_BIST_ADDR (8'd0),
-        .B_BIST_DIN  (32'd0),
-        .B_BIST_BM   (32'd0)
+        .B_BIST_CLK  (clk),
+        .B_BIST_EN   (bist_en),
+        .B_BIST_MEN  (b_bist_men),
+        .B_BIST_WEN  (bist_wen),
+        .B_BIST_REN  (bist_ren),
+        .B_BIST_ADDR (bist_addr),
+        .B_BIST_DIN  (bist_wdata),
+        .B_BIST_BM   (32'hffff_ffff)
     );
 
     // read capture at the macro pins, no logic ahead
@@ -67,5 +79,26 @@ module sram_tp_256x32 (
 
     assign a_rdata = a_capture_q;
     assign b_rdata = b_capture_q;
+
+    // memory test read, merged into the word that passes the memories on its way to the APB response, with a
+    // second word that joins it here
+    // The merged word is kept as a net here, so that synthesis builds the gates of each bit beside this memory and
+    // not one tree of every memory's bits.
+    (* keep *) logic [31:0] merge;
+    assign merge = merge_in | merge_branch | ({32{a_bist_select}} & a_capture_q) | ({32{b_bist_select}} & b_capture_q);
+    assign merge_out = merge;
+
+    // BIST_EN changes at one edge and the macro samples it at the next. No strobe may be on either port's pins
+    // in the cycle before the change nor in the cycle between, because the enable switches every input and the
+    // clock select of the port.
+    a_bist_enable_quiet: assert property (
+        @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en)
+            |-> !a_men && !a_bist_men && !$past(a_men) && !$past(a_bist_men)
+    ) else $error("%m: BIST_EN changed next to a cycle with A_MEN or A_BIST_MEN active");
+
+    b_bist_enable_quiet: assert property (
+        @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en)
+            |-> !b_men && !b_bist_men && !$past(b_men) && !$past(b_bist_men)
+    ) else $error("%m: BIST_EN changed next to a cycle with B_MEN or B_BIST_MEN active");
 
 endmodule

@@ -120,3 +120,9 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 3264000
+
+# release 2.0: workload power at the typical corner at most 54.0 mW, 12% under release 1.2's 61.56 mW, from clock
+# gating of the register groups and units that hold their values in most cycles
+[[goal]]
+figure = "power_mw"
+max = 54.0

@@ -147,3 +147,20 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/s3_toggles_alone.patch"
 fails = "bench:run/test=core_reset"
+
+# memory test faults: a stuck bit of one port's test data, and the fixes of E1 and E2 undone
+[[fault]]
+patch = "tests/faults/m1_bist_data_stuck.patch"
+fails = "bench:run/test=memory_test"
+
+[[fault]]
+patch = "tests/faults/e1_no_wait.patch"
+fails = "bench:run/test=memory_test"
+
+[[fault]]
+patch = "tests/faults/e1_settle_short.patch"
+fails = "bench:run/test=memory_test"
+
+[[fault]]
+patch = "tests/faults/e2_ready_in_test.patch"
+fails = "bench:run/test=memory_test"

@@ -6,15 +6,19 @@ module charente_ce_tb;
     localparam int MAX_PROBES = 63;
     localparam int MAX_RETURNS = 2304;
     localparam int WATCHDOG_CYCLES = 400000;
+    localparam int MEMORY_TEST_WATCHDOG_CYCLES = 2000000;
     localparam int APB_TIMEOUT = 2000;
     localparam int RESET_POINTS = 81;
     localparam int SWEEP_FIRST = 228;
     localparam int SWEEP_POINTS = 28;
+    localparam int APB_RESET_POINTS = 30;
 
     localparam logic [12:0] CTRL = 13'h000;
     localparam logic [12:0] STATUS = 13'h004;
     localparam logic [12:0] NOISE = 13'h008;
     localparam logic [12:0] SLOT_COUNT = 13'h00C;
+    localparam logic [12:0] MEMTEST = 13'h010;
+    localparam logic [12:0] MEMTEST_DATA = 13'h400;
     localparam logic [12:0] MIDAMBLE = 13'h1000;
 
     // clocks
@@ -1281,7 +1285,7 @@ module charente_ce_tb;
         apb_write(mid_address(1, 7), mid_mem[128 + 7]);
 
         // unmapped addresses and read-only registers
-        apb_read(13'h010, data, 1'b1);
+        apb_read(13'h018, data, 1'b1);
         apb_write(13'h014, 32'hFFFF_FFFF, 1'b1);
         apb_read(13'h0FFC, data, 1'b1);
         apb_write(13'h0800, 32'h1, 1'b1);
@@ -1439,6 +1443,539 @@ module charente_ce_tb;
         apb_expect(SLOT_COUNT, nslots);
     endtask
 
+    // memory test access
+
+    function automatic logic [31:0] memtest_value(bit test, int port);
+        return {20'h0, 4'(port), 7'h0, test};
+    endfunction
+
+    function automatic logic [12:0] memtest_address(int word);
+        return MEMTEST_DATA + 13'(4 * word);
+    endfunction
+
+    // TEST is known to be 1 from the end of the write that sets it to the start of the write that clears it
+    bit test_window = 1'b0;
+    bit test_window_failed = 1'b0;
+    bit clear_watch = 1'b0;
+    realtime clear_setup = 0.0;
+    realtime clear_ready_time = 0.0;
+    realtime beat_accept_time = 0.0;
+    realtime return_accept_time = 0.0;
+
+    always @(posedge clk) begin
+        if (rx_valid && rx_ready === 1'b1)
+            beat_accept_time = $realtime;
+        if (prof_valid && prof_ready === 1'b1)
+            return_accept_time = $realtime;
+        if (test_window && !test_window_failed && (rx_ready !== 1'b0 || prof_ready !== 1'b0 || est_valid !== 1'b0)) begin
+            test_window_failed = 1'b1;
+            fail($sformatf("TEST is 1: rx_ready %b prof_ready %b est_valid %b (rx_valid %b prof_valid %b), expected all low",
+                           rx_ready, prof_ready, est_valid, rx_valid, prof_valid));
+        end
+
+        // the sweep that follows the clear takes 256 cycles from the clear's arrival in the core
+        if (clear_watch && prof_ready === 1'b1) begin
+            clear_watch = 1'b0;
+            if ($realtime < clear_setup + 256 * clk_period)
+                fail($sformatf("prof_ready high %0.1f ns after the setup of the write that cleared TEST, before a 256-cycle sweep",
+                               $realtime - clear_setup));
+            else if ($realtime > clear_ready_time + (256 + 16) * clk_period)
+                fail($sformatf("prof_ready first high %0.1f ns after the write that cleared TEST ended", $realtime - clear_ready_time));
+        end
+    end
+
+    task automatic memtest_write(bit test, int port, bit expect_error = 1'b0);
+        apb_write(MEMTEST, memtest_value(test, port), expect_error);
+    endtask
+
+    // a word through the BIST inputs, in the cycle after the last access ended
+    task automatic bist_access(bit write, int word, logic [31:0] wdata, output logic [31:0] rdata, output bit error);
+        apb(write, memtest_address(word), wdata, rdata, error, 1'b1);
+    endtask
+
+    task automatic bist_write(int port, int word, logic [31:0] data);
+        logic [31:0] ignored;
+        bit error;
+        bist_access(1'b1, word, data, ignored, error);
+        if (error)
+            fail($sformatf("memory test: write of port %0d word %0d ended with pslverr", port, word));
+    endtask
+
+    task automatic bist_expect(int port, int word, logic [31:0] expected, string what);
+        logic [31:0] data;
+        bit error;
+        bist_access(1'b0, word, 32'h0, data, error);
+        if (error)
+            fail($sformatf("memory test: read of port %0d word %0d (%s) ended with pslverr", port, word, what));
+        else if (data !== expected)
+            fail($sformatf("memory test: port %0d word %0d (%s): read %08h, expected %08h", port, word, what, data, expected));
+    endtask
+
+    // March C- over the 256 words of one port; w1 writes the complement of the background
+    task automatic march(int port, logic [31:0] background);
+        logic [31:0] zero;
+        logic [31:0] one;
+        string name;
+        zero = background;
+        one = ~background;
+        name = $sformatf("march %08h", background);
+
+        for (int word = 0; word < 256; word++)
+            bist_write(port, word, zero);
+        for (int word = 0; word < 256; word++) begin
+            bist_expect(port, word, zero, {name, ", up r0"});
+            bist_write(port, word, one);
+        end
+        for (int word = 0; word < 256; word++) begin
+            bist_expect(port, word, one, {name, ", up r1"});
+            bist_write(port, word, zero);
+        end
+        for (int word = 255; word >= 0; word--) begin
+            bist_expect(port, word, zero, {name, ", down r0"});
+            bist_write(port, word, one);
+        end
+        for (int word = 255; word >= 0; word--) begin
+            bist_expect(port, word, one, {name, ", down r1"});
+            bist_write(port, word, zero);
+        end
+        for (int word = 0; word < 256; word++)
+            bist_expect(port, word, zero, {name, ", r0"});
+    endtask
+
+    // the store as slot 0 leaves it: with a smoothing shift of 0 each power is the last one returned
+    task automatic profile_after_slot(int slot, output logic [15:0] power [0:7][0:127]);
+        for (int c = 0; c < 8; c++)
+            for (int k = 0; k < 128; k++)
+                power[c][k] = 16'd4096;
+        for (int i = 0; i < MAX_RETURNS; i++) begin
+            logic [63:0] entry;
+            entry = ret0[i];
+            if (entry_kind(entry) == 0)
+                break;
+            if (entry_slot(entry) == slot && !entry[31])
+                power[entry[30:28]][entry_bin(entry)] = entry[15:0];
+        end
+    endtask
+
+    function automatic logic [31:0] profile_word(logic [15:0] power [0:7][0:127], int memory, int word);
+        int even;
+        even = 4 * memory + 2 * (word / 128);
+        return {power[even + 1][word % 128], power[even][word % 128]};
+    endfunction
+
+    // APB reset `offset` after the setup of an access begins; returns at the first edge after it is released
+    task automatic apb_reset_into_access(real offset);
+        wait (psel);
+        #(offset);
+        presetn = 1'b0;
+        repeat (2) @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+        @(posedge pclk);
+    endtask
+
+    // An APB reset falls at points 5 ns apart across a MEMTEST write that sets TEST, and after each point that set
+    // it, at points 5 ns apart across the write that clears it, so that some points meet the wait before TEST
+    // changes. Either value may be
+    // left, and the ports must follow the one that was.
+    task automatic set_cut_by_apb_reset();
+        logic [31:0] value;
+        logic [31:0] ignored;
+        bit error;
+        int kept = 0;
+        int taken = 0;
+        int cleared = 0;
+        bit verbose;
+        verbose = $test$plusargs("verbose");
+        for (int point = 0; point < APB_RESET_POINTS; point++) begin
+            memtest_write(1'b0, 3);
+            fork
+                apb(1'b1, MEMTEST, memtest_value(1'b1, 5), ignored, error);
+                apb_reset_into_access(30.0 + 5.0 * point);
+            join
+            apb_abort = 1'b0;
+            apb(1'b0, MEMTEST, 0, value, error);
+            if (error)
+                fail("MEMTEST read in the first cycle after an APB reset ended with pslverr");
+            if (verbose)
+                $display("APB reset %0.1f ns into a write setting TEST: MEMTEST %08h", 30.0 + 5.0 * point, value);
+            if (value === memtest_value(1'b1, 5)) begin
+                taken++;
+                test_window = 1'b1;
+                apb_read(memtest_address(1), ignored);
+                wait_clk(8);
+                test_window = 1'b0;
+                fork
+                    apb(1'b1, MEMTEST, memtest_value(1'b0, 3), ignored, error);
+                    apb_reset_into_access(50.0 + 5.0 * taken);
+                join
+                apb_abort = 1'b0;
+                apb(1'b0, MEMTEST, 0, value, error);
+                if (error)
+                    fail("MEMTEST read in the first cycle after an APB reset ended with pslverr");
+                if (verbose)
+                    $display("APB reset %0.1f ns into a write clearing TEST: MEMTEST %08h", 50.0 + 5.0 * taken, value);
+                if (value === memtest_value(1'b1, 5)) begin
+                    test_window = 1'b1;
+                    apb_read(memtest_address(1), ignored);
+                    wait_clk(8);
+                    test_window = 1'b0;
+                    memtest_write(1'b0, 3);
+                end else if (value === memtest_value(1'b0, 3)) begin
+                    cleared++;
+                    apb_read(memtest_address(1), ignored, 1'b1);
+                end else begin
+                    fail($sformatf("MEMTEST %08h after an APB reset cut a write of %08h over %08h", value,
+                                   memtest_value(1'b0, 3), memtest_value(1'b1, 5)));
+                end
+                wait_profile_ready();
+            end else if (value === memtest_value(1'b0, 3)) begin
+                kept++;
+                apb_read(memtest_address(1), ignored, 1'b1);
+                fork : ready_back
+                    wait (prof_ready === 1'b1);
+                    begin
+                        wait_clk(8);
+                        fail($sformatf("APB reset %0.1f ns into a write that set TEST: MEMTEST kept 0 and prof_ready stayed low",
+                                       30.0 + 5.0 * point));
+                    end
+                join_any
+                disable ready_back;
+            end else begin
+                fail($sformatf("MEMTEST %08h after an APB reset cut a write of %08h over %08h", value,
+                               memtest_value(1'b1, 5), memtest_value(1'b0, 3)));
+            end
+        end
+        $display("APB reset across a write setting TEST: %0d points left TEST clear, %0d set it, and of those %0d cleared it in a cut clear",
+                 kept, taken, cleared);
+    endtask
+
+    // An APB reset falls at points 5 ns apart across a write and a read through the BIST inputs of port 7, so
+    // that some point meets the access to the macro. The write may or may not have been performed, and the next
+    // read, in the first cycle after the reset, must return the word as it then stands.
+    task automatic access_cut_by_apb_reset();
+        logic [31:0] old;
+        logic [31:0] fresh;
+        logic [31:0] data;
+        logic [31:0] ignored;
+        bit error;
+        int performed = 0;
+        memtest_write(1'b1, 7);
+        for (int point = 0; point < APB_RESET_POINTS; point++) begin
+            for (int write = 1; write >= 0; write--) begin
+                old = {16'(point), 16'h0F0F};
+                fresh = ~old;
+                bist_write(7, 30 + point, old);
+                fork
+                    apb(1'(write), memtest_address(30 + point), fresh, ignored, error, 1'b1);
+                    apb_reset_into_access(30.0 + 5.0 * point);
+                join
+                apb_abort = 1'b0;
+                apb(1'b0, memtest_address(30 + point), 0, data, error);
+                if (error)
+                    fail($sformatf("memory test: read in the first cycle after an APB reset %0.1f ns into a %0s ended with pslverr",
+                                   30.0 + 5.0 * point, write != 0 ? "write" : "read"));
+                else if (data !== old && !(write != 0 && data === fresh))
+                    fail($sformatf("memory test: word %08h after an APB reset %0.1f ns into a %0s of %08h over %08h",
+                                   data, 30.0 + 5.0 * point, write != 0 ? "write" : "read", fresh, old));
+                else if (write != 0 && data === fresh)
+                    performed++;
+            end
+        end
+        apb_expect(MEMTEST, memtest_value(1'b1, 7));
+        $display("APB reset across writes through the BIST inputs: %0d of %0d performed", performed, APB_RESET_POINTS);
+    endtask
+
+    task automatic run_memory_test();
+        logic [31:0] data;
+        logic [31:0] noise_before;
+        logic [31:0] ctrl_before;
+        logic [63:0] junk [1:128];
+        logic [15:0] power [0:7][0:127];
+        logic [31:0] ignored;
+        bit error;
+        int beats_from;
+        int returns_from;
+        int beats;
+        int returns;
+        realtime set_setup;
+        realtime set_ready;
+        realtime march_from;
+        int march_errors;
+        bit first_error;
+        string when;
+        int sample_words [4] = '{0, 77, 133, 255};
+        int memory_ports [7] = '{0, 1, 2, 3, 4, 6, 7};
+
+        if (slot_smooth[0] != 0)
+            fail("memory_test case: slot 0 must use a smoothing shift of 0");
+
+        // refused during the sweep after a core reset
+        reset_both();
+        memtest_write(1'b1, 0, 1'b1);
+        apb_expect(MEMTEST, 32'h0);
+        apb_expect(STATUS, 32'h0, 32'h4);
+        wait_profile_ready();
+
+        // TEST clear: PORT alone, reserved bits, a port above 8, no window access
+        apb_write(MEMTEST, 32'hFFFF_F2FE);
+        apb_expect(MEMTEST, memtest_value(1'b0, 2));
+        memtest_write(1'b0, 9, 1'b1);
+        memtest_write(1'b1, 15, 1'b1);
+        apb_expect(MEMTEST, memtest_value(1'b0, 2));
+        load_midamble();
+        memtest_write(1'b0, 0);
+        apb_write(memtest_address(130), ~mid_mem[128 + 2], 1'b1);
+        apb_read(memtest_address(130), data, 1'b1);
+        apb_expect(mid_address(1, 2), mid_mem[128 + 2]);
+
+        // refused with the enable set
+        set_ctrl(1'b1, slot_count[0], slot_smooth[0]);
+        memtest_write(1'b1, 4, 1'b1);
+        apb_expect(MEMTEST, memtest_value(1'b0, 0));
+        apb_read(memtest_address(0), data, 1'b1);
+
+        // refused while a slot runs with the enable already cleared
+        prepare_slot(0);
+        send_flush();
+        send_slot(0, 1'b1);
+        wait_bin_done(0, 4);
+        set_ctrl(1'b0, slot_count[0], slot_smooth[0]);
+        apb_expect(STATUS, 32'h6, 32'h7);
+        memtest_write(1'b1, 4, 1'b1);
+        apb_expect(MEMTEST, memtest_value(1'b0, 0));
+        apb_read(memtest_address(0), data, 1'b1);
+        memtest_write(1'b0, 6);
+        apb_expect(MEMTEST, memtest_value(1'b0, 6));
+        apb_expect(STATUS, 32'h6, 32'h7);
+        wait_slot_done(0);
+        wait_idle();
+        apb_expect(SLOT_COUNT, 1);
+        if (ret_presenting || entry_kind(ret_entry(ret_idx)) != 2 || entry_slot(ret_entry(ret_idx)) != 1)
+            fail($sformatf("memory_test: returns of slot 0 left unsent from entry %0d", ret_idx));
+        apb_read(NOISE, noise_before);
+        apb_read(CTRL, ctrl_before);
+
+        // TEST set with beats and returns streaming, so that both are accepted just before it
+        for (int k = 1; k <= 128; k++) begin
+            junk[k] = {$urandom, $urandom};
+            push_beat(junk[k], k == 128, -1, k);
+        end
+        beats_from = rx_accepted_junk;
+        returns_from = ret_idx;
+        prep_slot = 1;
+        wait_clk(12);
+        @(posedge pclk);
+        set_setup = $realtime;
+        memtest_write(1'b1, 4);
+        set_ready = $realtime;
+        test_window = 1'b1;
+        beats = rx_accepted_junk - beats_from;
+        returns = ret_idx - returns_from;
+        $display("TEST set: %0d beats and %0d returns accepted since the stream started, the last %0.1f and %0.1f ns before the write ended",
+                 beats, returns, set_ready - beat_accept_time, set_ready - return_accept_time);
+        if (beat_accept_time <= set_setup || return_accept_time <= set_setup)
+            fail("no beat or no return accepted during the write that set TEST: the streams did not meet it");
+        if (returns >= 16)
+            fail($sformatf("%0d returns accepted before TEST rose; the case holds 16 that leave the store unchanged", returns));
+        apb_expect(MEMTEST, memtest_value(1'b1, 4));
+        apb_read(memtest_address(0), data);
+        apb_expect(NOISE, noise_before);
+        apb_expect(SLOT_COUNT, 1);
+        apb_expect(STATUS, 32'h4, 32'h107);
+
+        // a beat and a return accepted just before TEST rose have reached their memories
+        for (int k = (beats > 4 ? beats - 4 : 1); k <= beats; k++) begin
+            bist_expect(4, 2 * (k - 1), junk[k][31:0], $sformatf("beat %0d before the test, antenna 0", k));
+            bist_expect(4, 2 * (k - 1) + 1, junk[k][63:32], $sformatf("beat %0d before the test, antenna 1", k));
+        end
+        if (beats < 128) begin
+            bist_expect(4, 2 * beats, rx_mem[beats][31:0], "bin of slot 0 behind the last beat, antenna 0");
+            bist_expect(4, 2 * beats + 1, rx_mem[beats][63:32], "bin of slot 0 behind the last beat, antenna 1");
+        end
+        profile_after_slot(0, power);
+        for (int j = 0; j < returns; j++) begin
+            logic [63:0] entry;
+            entry = ret0[returns_from + j];
+            power[entry[30:28]][entry_bin(entry)] = entry[15:0];
+        end
+        for (int memory = 0; memory < 2; memory++) begin
+            for (int port = 5 + 2 * memory; port <= 6 + 2 * memory; port++) begin
+                memtest_write(1'b1, port);
+                for (int j = 0; j <= returns && j < 16; j++) begin
+                    logic [63:0] entry;
+                    int word;
+                    entry = ret0[returns_from + j];
+                    if (int'(entry[30:28]) / 4 != memory)
+                        continue;
+                    when = j < returns ? "before" : "pending across";
+                    word = 128 * ((int'(entry[30:28]) / 2) % 2) + entry_bin(entry);
+                    bist_expect(port, word, profile_word(power, memory, word),
+                                $sformatf("return %0d %s the test, cell %0d bin %0d", j, when,
+                                          entry[30:28], entry_bin(entry)));
+                end
+            end
+        end
+
+        // midamble words as loaded through the window
+        for (int memory = 0; memory < 4; memory++) begin
+            memtest_write(1'b1, memory);
+            foreach (sample_words[i])
+                bist_expect(memory, sample_words[i], mid_mem[(2 * memory + sample_words[i] / 128) * 128 + sample_words[i] % 128],
+                            "midamble as loaded");
+        end
+
+        // march on every port
+        march_from = $realtime;
+        march_errors = errors;
+        for (int port = 0; port < 9; port++) begin
+            memtest_write(1'b1, port);
+            march(port, 32'h0000_0000);
+            march(port, 32'h5555_5555);
+        end
+        $display("march C- on 9 ports, 2 backgrounds: %0d accesses in %0.1f us, %0d errors",
+                 9 * 2 * 10 * 256, ($realtime - march_from) / 1000.0, errors - march_errors);
+
+        // each write reaches its own memory alone
+        foreach (memory_ports[i]) begin
+            memtest_write(1'b1, memory_ports[i]);
+            bist_write(memory_ports[i], 200, 32'hC0DE_0000 | 32'(memory_ports[i]));
+        end
+        for (int port = 0; port < 9; port++) begin
+            memtest_write(1'b1, port);
+            bist_expect(port, 200, 32'hC0DE_0000 | 32'(port == 5 ? 6 : port == 8 ? 7 : port), "own signature");
+            bist_expect(port, 199, 32'h5555_5555, "beside the signature");
+        end
+
+        // refused while TEST is 1
+        memtest_write(1'b1, 1);
+        bist_write(1, 137, 32'h1357_9BDF);
+        apb_write(mid_address(3, 9), 32'hDEAD_BEEF, 1'b1);
+        apb_read(mid_address(3, 9), data, 1'b1);
+        bist_expect(1, 137, 32'h1357_9BDF, "cell 3 bin 9 after a refused window write");
+        apb_write(CTRL, ctrl_value(1'b1, 8, 0), 1'b1);
+        apb_expect(CTRL, ctrl_before);
+        apb_write(CTRL, ctrl_value(1'b0, 5, 3));
+        apb_expect(CTRL, ctrl_value(1'b0, 5, 3));
+        memtest_write(1'b1, 9, 1'b1);
+        memtest_write(1'b0, 12, 1'b1);
+        apb_expect(MEMTEST, memtest_value(1'b1, 1));
+        bist_expect(1, 137, 32'h1357_9BDF, "after refused MEMTEST writes");
+        apb_expect(NOISE, noise_before);
+        apb_expect(SLOT_COUNT, 1);
+        apb_expect(STATUS, 32'h4, 32'h107);
+
+        // APB reset across a write and a read through the BIST inputs
+        access_cut_by_apb_reset();
+        memtest_write(1'b1, 8);
+        bist_write(8, 50, 32'h0F0F_1234);
+        fork
+            apb(1'b1, memtest_address(50), 32'hA5A5_5A5A, ignored, error);
+            begin
+                wait (psel && penable);
+                #2.0;
+                presetn = 1'b0;
+                repeat (3) @(posedge pclk);
+                @(negedge pclk);
+                presetn = 1'b1;
+                @(posedge pclk);
+            end
+        join
+        apb_abort = 1'b0;
+        apb(1'b0, memtest_address(50), 0, data, error);
+        if (error)
+            fail("memory test: read in the first cycle after the APB reset ended with pslverr");
+        if (data !== 32'h0F0F_1234 && data !== 32'hA5A5_5A5A)
+            fail($sformatf("memory test: word %08h after an APB reset cut its write", data));
+        apb_expect(MEMTEST, memtest_value(1'b1, 8));
+        apb_expect(CTRL, ctrl_value(1'b0, 5, 3));
+        wait_clk(300);
+        bist_expect(8, 50, data, "after the APB reset, 300 cycles on");
+        fork
+            apb(1'b0, memtest_address(51), 0, ignored, error);
+            begin
+                wait (psel && penable);
+                #1.0;
+                presetn = 1'b0;
+                #3.0;
+                presetn = 1'b1;
+                @(posedge pclk);
+            end
+        join
+        apb_abort = 1'b0;
+        apb(1'b0, memtest_address(50), 0, ignored, error);
+        if (error)
+            fail("memory test: read in the first cycle after a short APB reset ended with pslverr");
+        else if (ignored !== data)
+            fail($sformatf("memory test: read %08h in the first cycle after a short APB reset, expected %08h", ignored, data));
+        apb_expect(MEMTEST, memtest_value(1'b1, 8));
+
+        // TEST cleared right behind a write through the BIST inputs
+        bist_write(8, 60, 32'h2468_ACE0);
+        test_window = 1'b0;
+        clear_setup = $realtime + 1.0;
+        clear_watch = 1'b1;
+        apb(1'b1, MEMTEST, memtest_value(1'b0, 8), ignored, error, 1'b1);
+        clear_ready_time = $realtime;
+        if (error)
+            fail("write that clears TEST ended with pslverr");
+        settle();
+        apb_expect(STATUS, 32'h2, 32'h6);
+        apb_expect(NOISE, noise_before);
+        apb_expect(MEMTEST, memtest_value(1'b0, 8));
+        apb_read(memtest_address(60), data, 1'b1);
+        memtest_write(1'b1, 8, 1'b1);
+        apb_expect(STATUS, 32'h2, 32'h6);
+        apb_expect(MEMTEST, memtest_value(1'b0, 8));
+
+        // the rest of the cut slot is discarded without error, then a slot against the model
+        wait_rx_drained();
+        wait_profile_ready();
+        if (clear_watch)
+            fail("prof_ready never high after the sweep that followed the clear");
+        apb_expect(STATUS, 32'h4, 32'h107);
+        prepare_slot(1);
+        load_midamble();
+        set_ctrl(1'b1, slot_count[1], slot_smooth[1]);
+        send_slot(1, 1'b1);
+        wait_slot_done(1);
+        settle();
+        apb_expect(STATUS, 32'h4, 32'h107);
+        apb_expect(SLOT_COUNT, 2);
+        apb_expect(NOISE, cfg[6]);
+
+        // set again with the streams running, then a core reset across a write through the BIST inputs
+        set_ctrl(1'b0, 8, 0);
+        wait_idle();
+        set_cut_by_apb_reset();
+        send_junk(128, 128);
+        prep_slot = 2;
+        wait_clk(9);
+        memtest_write(1'b1, 3);
+        test_window = 1'b1;
+        bist_write(3, 9, 32'h8888_1111);
+        fork
+            apb(1'b1, memtest_address(10), 32'h7777_2222, ignored, error);
+            begin
+                wait (psel && penable);
+                #1.0;
+                test_window = 1'b0;
+                pulse_core_reset(4);
+            end
+        join
+        apb(1'b1, MEMTEST, memtest_value(1'b1, 2), ignored, first_error, 1'b1);
+        if (!error)
+            fail("memory test: write cut by a core reset ended without pslverr");
+        if (!first_error)
+            fail("MEMTEST write setting TEST in the first cycle after a core reset ended without pslverr");
+        apb_read(memtest_address(9), data, 1'b1);
+        wait_profile_ready();
+        apb_expect(MEMTEST, 32'h0);
+        apb_expect(CTRL, 32'h0);
+        apb_read(memtest_address(9), data, 1'b1);
+        wait_rx_drained();
+    endtask
+
     // set-up
 
     task automatic read_cases();
@@ -1530,8 +2067,13 @@ module charente_ce_tb;
     endtask
 
     initial begin : watchdog
-        wait_clk(WATCHDOG_CYCLES);
-        fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+        string name;
+        int limit;
+        limit = WATCHDOG_CYCLES;
+        if ($value$plusargs("test=%s", name) && name == "memory_test")
+            limit = MEMORY_TEST_WATCHDOG_CYCLES;
+        wait_clk(limit);
+        fail($sformatf("watchdog: run still going after %0d cycles", limit));
         $display("BENCH FAIL");
         $error("charente_ce_tb: watchdog");
         $finish;
@@ -1553,6 +2095,7 @@ module charente_ce_tb;
             "apb_errors": run_apb_errors();
             "framing": run_framing();
             "extremes": run_extremes();
+            "memory_test": run_memory_test();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 

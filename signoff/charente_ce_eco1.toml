@@ -1,120 +1,0 @@
-include = [
-    "signoff/charente_ce_eco1.limits.toml",
-    "signoff/charente_ce.feed_points.toml",
-    "signoff/charente_ce_eco1.frozen.toml",
-]
-design = "eco/design.json"
-
-# the patched RTL synthesized anew, and the released layout with the patch in it
-[files]
-synth = "build/eco1/synth/charente_ce.v"
-def = "build/eco1/orfs/results/ihp-sg13g2/charente_ce/base/6_final.def"
-gds = "build/eco1/orfs/results/ihp-sg13g2/charente_ce/base/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/eco1/func.sdc"]
-vars = { TEST_INPUTS_FREE = "0" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/eco1/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
-
-[power]
-workload = "test=workload"
-
-# KLayout's extra rule decks run on one core each and take hours on this block (deck 0 about four hours on run 8's
-# GDS, where all of them passed apart from this run), and a release run of a design over 10,000 cells leaves them
-# out too; the main deck still runs
-[decks]
-extra_rules = false
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "rst_n and presetn are asynchronous pins; each domain takes them only through its own two-stage reset synchronizer (u_core_reset, u_cbridge_reset, u_apb_reset, u_pbridge_reset, u_apb.u_core_up)"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode every reset synchronizer passes its pin straight through, so the scan shift controls the resets from the pins; both clocks run at one period there"
-
-# clk side of the bridge reset takes the pclk side's
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_pbridge_reset.stage2_q"]
-reason = "the pclk bridge reset enters clk only through the two stages of u_cbridge_reset, so a presetn pulse of any length clears the core's toggles"
-
-# apb request and acknowledge
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.request_q"]
-reason = "APB request toggle, through u_apb.u_request_sync into clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.acknowledge_q"]
-reason = "core acknowledge toggle, through u_apb.u_acknowledge_sync into pclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.hold_addr_q", "u_apb.hold_wdata_q", "u_apb.hold_write_q"]
-reason = "held address, data and direction of a request, stable until the acknowledge returns; the core captures them on core_start, which follows u_apb.u_request_sync. The cell count, smoothing shift and enable reach CTRL this way"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.response_data_q", "u_apb.response_error_q"]
-reason = "response held by the core from before the acknowledge toggles until the next request; prdata and pslverr take it after u_apb.u_acknowledge_sync"
-
-# status
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.status_busy_q", "u_apb.status_ready_q", "u_apb.frame_error_q"]
-reason = "single-bit status levels for STATUS, each through its own two-stage synchronizer into pclk"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]"]
-reason = "registers are 32-bit words at byte addresses, and the interface ignores the two low address bits"
-
-# The patch may add at most twice the cells that synthesis gives its new and changed registers' fan-in cones
-# (specification, Release 1.1 ECO), and moves no released cell.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1990
-
-# memory test faults: a stuck bit of one port's test data, and the fixes of E1 and E2 undone in the patched copy
-[[fault]]
-patch = "tests/faults/eco1_bist_data_stuck.patch"
-fails = "bench:run/test=memory_test"
-
-[[fault]]
-patch = "tests/faults/eco1_e1_no_wait.patch"
-fails = "bench:run/test=memory_test"
-
-[[fault]]
-patch = "tests/faults/eco1_e2_ready_in_test.patch"
-fails = "bench:run/test=memory_test"
-
-[[fault]]
-patch = "tests/faults/eco1_e1_settle_short.patch"
-fails = "bench:run/test=memory_test"
