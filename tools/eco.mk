@@ -1,3 +1,3 @@
-# release 1.1 ECO: the router's own rerouting of the nets that the patch changed
+# ECO flow: the router's own rerouting of the nets that a patch changed
 export ECO_ROUTE_HOOK := $(CURDIR)/tools/eco_route.tcl
 
