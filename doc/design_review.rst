@@ -113,12 +113,12 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
      - After the ECO the nine BIST enable pins are driven by TEST instead of tie cells. The macros' Liberty gives them no setup or hold check, so the timer does not take them as endpoints and times no path to them, although each pin switches every input and the clock select of its port. The flow's check of unconstrained endpoints cannot show this, because the pins are not endpoints at all. On the ECO's final layout with the constraints of release 1.0 it reports none. The intake writes ``u_rx`` for every accepted beat whatever ENABLE is, so a beat accepted as TEST is set could meet a half-switched macro.
      - minor
      - TEST changes only at an edge with no strobe of any port on the pins in the cycle before it or in the cycle after it. If ``memory_test`` takes the MEMTEST write at edge H, ``rx_ready`` and ``prof_ready`` are low from H+1, and TEST changes six edges later, at H+6, one edge after the last memory write of a beat or return accepted up to H+1 (specification, Memory test unit). ``rx_ready`` and ``prof_ready`` stay low while TEST is 1. Each BIST enable pin has a data check against the clock pin of its own port with the strobe pins' setup and hold, with its reason (from release 1.2; release 1.1 used a maximum and a minimum delay from the launching edge).
-     - the wrappers' assertion on every port, which checks the cycle before and the cycle after each change of BIST_EN (the cycle after alone in release 1.1), exercised by ``test=memory_test`` with a beat and a return offered as TEST is set; faults ``eco1_e1_no_wait.patch`` and ``eco1_e1_settle_short.patch`` (one cycle less of wait, which leaves the smoother's last port-B write in the cycle before the change); the data checks in ``constraints/eco1/memory_test.sdc``, which the sign-off's slack check of the ECO level times in both modes
+     - the wrappers' assertion on every port, which checks the cycle before and the cycle after each change of BIST_EN (the cycle after alone in release 1.1), exercised by ``test=memory_test`` with a beat and a return offered as TEST is set; faults ``e1_no_wait.patch`` and ``e1_settle_short.patch`` (one cycle less of wait, which leaves the smoother's last port-B write in the cycle before the change); the data checks in ``constraints/memory_test.sdc``, which the sign-off's slack check of the ECO level times in both modes
    * - E2
      - With TEST at 1 the denoiser returns a power for cell 4, bin 10. ``prof_ready`` has no test term, so the return is accepted, the macro ignores the smoother's read and write on ``u_prof1`` port B, and the power is lost without notice. A noise return is applied and survives the sweep after the test.
      - minor
      - ``prof_ready`` is low while TEST is 1 and during the sweep that follows the test. The noise register keeps its value through the test.
-     - ``test=memory_test``, which offers returns during a test and compares the first slot after the test with the model; fault ``eco1_e2_ready_in_test.patch``
+     - ``test=memory_test``, which offers returns during a test and compares the first slot after the test with the model; fault ``e2_ready_in_test.patch``
    * - E3
      - The final database of release 1.0 is filled, so with every 1.0 cell locked the legalizer finds no site for the new flip-flops and the read path.
      - minor

@@ -336,7 +336,7 @@ At the edge at which TEST falls, the smoother clears its sweep-done flag and the
 
 A core reset clears TEST and the BIST strobe flip-flops, which therefore take the core reset although they drive macro pins. The core reset is asserted on a clk edge (see Resets), so it clears them just after an edge as a clocked change would. A core reset during a test can come in the cycle after a BIST strobe, which the macro samples at the same edge, and the minimum delay below keeps the fall of TEST out of that sample. No functional strobe is on the pins during a test.
 
-Each BIST_EN pin has a data check in the constraints (``constraints/eco1/memory_test.sdc``) against the rising edge at the clock pin of its own port, with the largest setup and hold of the macro's strobe pins at the corner of the loaded Liberty (timing notes, Memory test enable). A change of TEST must settle that setup ahead of the macro's next edge, which samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. It must also come after the macro's own arrival of the launching edge plus the strobe hold, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). The check follows each macro's clock arrival at every corner. Release 1.1 bounded the same paths by a maximum delay of one period and a minimum delay of 1.0 ns from the launching edge, whose minimum was met at the slow corner only by the register tree's lead of about 1.3 ns over the memory clock branch. The timers follow no clear arc by default, so the path from the core reset through the clear of TEST is timed by neither form.
+Each BIST_EN pin has a data check in the constraints (``constraints/memory_test.sdc``) against the rising edge at the clock pin of its own port, with the largest setup and hold of the macro's strobe pins at the corner of the loaded Liberty (timing notes, Memory test enable). A change of TEST must settle that setup ahead of the macro's next edge, which samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. It must also come after the macro's own arrival of the launching edge plus the strobe hold, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). The check follows each macro's clock arrival at every corner. Release 1.1 bounded the same paths by a maximum delay of one period and a minimum delay of 1.0 ns from the launching edge, whose minimum was met at the slow corner only by the register tree's lead of about 1.3 ns over the memory clock branch. The timers follow no clear arc by default, so the path from the core reset through the clear of TEST is timed by neither form.
 
 Every other new path is an ordinary clk path timed at 7.512 ns in ``func``, with no multicycle path. The bridge's address, data and direction flip-flops reach seven macros spread over the die, so their nets are the longest of the unit, and they have the whole cycle less the macro's setup. The read word's path crosses the die once, from ``u_rx`` to the bridge, through one stage of gates at each memory.
 

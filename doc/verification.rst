@@ -91,22 +91,22 @@ The sign-off's faults check of the ECO level (run eco1-faults, ``--only lock,des
 Planted faults of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four faults of the ECO level (``tests/faults/eco1_*.patch``) apply to the patched copy in ``build/eco1/source/rtl``. The messages of the first three below come from plain Verilator runs of ``test=memory_test`` on release 1.1's patch with each fault applied, the E faults also with assertions off (``+verilator+noassert``), and that of the fourth from the sign-off's faults check on release 1.2's patch. The sign-off's faults check of the ECO level lists the four with ``test=memory_test`` and caught each on release 1.2's patch (4 of 4, 366 s, in a run with ``--only faults``).
+The four faults of the memory test (``tests/faults/m1_bist_data_stuck.patch``, ``e1_*`` and ``e2_*``) applied in releases 1.1 and 1.2 to the patched copy in ``build/eco1/source/rtl``, and from release 2.0 to ``rtl/``, where the memory test now stands, as faults of the main level. The messages of the first three below come from plain Verilator runs of ``test=memory_test`` on release 1.1's patch with each fault applied, the E faults also with assertions off (``+verilator+noassert``), and that of the fourth from the sign-off's faults check on release 1.2's patch. The sign-off's faults check of the ECO level lists the four with ``test=memory_test`` and caught each on release 1.2's patch (4 of 4, 366 s, in a run with ``--only faults``).
 
 ============================  ==========================================  ==================================================================
 fault                         change                                      caught by
 ============================  ==========================================  ==================================================================
-``eco1_bist_data_stuck``      bit 17 of the BIST write data of            the march: ``port 8 word 0 (march 00000000, up r1): read fffdffff,
+``m1_bist_data_stuck``        bit 17 of the BIST write data of            the march: ``port 8 word 0 (march 00000000, up r1): read fffdffff,
                               ``u_prof1`` port B held at 0 while port     expected ffffffff``
                               B's BIST strobe is on
-``eco1_e1_no_wait``           E1's fix undone: TEST changes at the        the assertion ``dut.u_rx.bist_enable_quiet`` at 391.83 us; with
+``e1_no_wait``                E1's fix undone: TEST changes at the        the assertion ``dut.u_rx.bist_enable_quiet`` at 391.83 us; with
                               edge after the core takes the write,        assertions off, the read-back of step 4: ``port 4 word 23 (beat 12
                               without the wait                            before the test, antenna 1): read 00b00001, expected 044fb9ec``
-``eco1_e2_ready_in_test``     E2's fix undone: ``prof_ready`` without     the assertion ``dut.u_prof1.b_bist_enable_quiet`` at 391.875 us;
+``e2_ready_in_test``          E2's fix undone: ``prof_ready`` without     the assertion ``dut.u_prof1.b_bist_enable_quiet`` at 391.875 us;
                               its test term                               with assertions off, the stream monitor (``TEST is 1: rx_ready 0
                                                                           prof_ready 1``) and NOISE read as 0x898 where its value before
                                                                           the test, 0x5dc, is expected
-``eco1_e1_settle_short``      release 1.2: TEST changes one edge early    the assertion ``dut.u_prof1.b_bist_enable_quiet`` at 11,062.626 us,
+``e1_settle_short``           release 1.2: TEST changes one edge early    the assertion ``dut.u_prof1.b_bist_enable_quiet`` at 11,062.626 us,
                               (five edges after the core takes the        at the fall of TEST after the march (in the sign-off's faults
                               write), so the smoother's last port-B       check; not run with assertions off)
                               write can sit in the cycle before the
