@@ -475,3 +475,22 @@ test-chip-trial-check:
 ci-benches:
 	@mkdir -p build/signoff
 	$(MAKE) --no-print-directory ci-bench SIGNOFF_CORES=$(CI_BENCH_CORES)
+
+# power analysis of a release 1.2 run (doc/power.rst): load duties from a simulation of the workload on the RTL in
+# POWER_SOURCE, then the tables from the run's instance power, routed netlist and sign-off report in POWER_RUN
+.PHONY: power-table
+POWER_RUN ?= build
+POWER_SOURCE ?= .
+POWER_WORK := build/power
+POWER_INSTANCES = $(POWER_RUN)/signoff/charente_ce_eco1/power/instances.tsv
+POWER_TABLE_ARGUMENTS = --netlist $(POWER_RUN)/eco1/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.v \
+    --report $(POWER_RUN)/signoff/charente_ce_eco1/report.json \
+    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    --duty $(POWER_WORK)/duty/duty.tsv --run "run 14"
+
+power-table:
+	$(PYTHON) scripts/power_duty.py --design $(POWER_SOURCE)/design.json --source $(POWER_SOURCE) \
+	    --build $(POWER_WORK)/duty --output $(POWER_WORK)/duty/duty.tsv --threads 4
+	$(PYTHON) scripts/power_table.py --instances $(POWER_INSTANCES) $(POWER_TABLE_ARGUMENTS) --output doc/power_tables.rst \
+	    --group-list $(POWER_WORK)/duty/groups.tsv
+	POWER_TEST_DIR=$(POWER_WORK)/test scripts/test_power_table.sh $(POWER_INSTANCES) $(POWER_TABLE_ARGUMENTS)
