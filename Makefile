@@ -230,13 +230,20 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	    $(ROUTER_RUN) scripts/register_copies.tcl > $(CHECKS)/register_copies.log 2>&1 || failed="$$failed register_copies"; \
 	ODB=$(RESULTS)/3_place.odb scripts/test_register_copies.sh "$(ROUTER_RUN)" $(TRIAGE)/test_register_copies \
 	    > $(CHECKS)/test_register_copies.log 2>&1 || failed="$$failed test_register_copies"; \
+	scripts/lockstep.sh build/lockstep > $(CHECKS)/lockstep.log 2>&1 || failed="$$failed lockstep"; \
+	scripts/test_lockstep.sh build/lockstep_test > $(CHECKS)/test_lockstep.log 2>&1 || failed="$$failed test_lockstep"; \
+	scripts/gating_bench.sh build/gating_bench > $(CHECKS)/gating_bench.log 2>&1 || failed="$$failed gating_bench"; \
+	$(XCHECK_RUN) $(OWN)/reset_xcheck tb/charente_ce_reset_xcheck_tb.sv $(SOURCES) \
+	    > $(CHECKS)/reset_xcheck.log 2>&1 || failed="$$failed reset_xcheck"; \
+	scripts/test_reset_xcheck.sh "$(XCHECK_RUN)" $(OWN)/reset_xcheck_test tb/charente_ce_reset_xcheck_tb.sv $(SOURCES) \
+	    > $(CHECKS)/test_reset_xcheck.log 2>&1 || failed="$$failed test_reset_xcheck"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(CHECKS)/solver_stages.txt \
 	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages \
 	    > $(CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
 	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
-	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies solver_stages \
-	        test_solver_stages; do \
+	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies lockstep test_lockstep \
+	        gating_bench reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -307,7 +314,8 @@ SIGNOFF_RECORD ?=
 
 # the floorplan targets are held on the legalized placement, since global placement may still
 # leave cells in the macros' halos
-ci: solver-table-check ci-benches ci-flow equivalence ci-early check-floorplan test-check-floorplan
+ci: solver-table-check ci-benches lockstep gating-bench reset-xcheck ci-flow equivalence ci-early check-floorplan \
+    test-check-floorplan
 
 # bench, coverage and mutants on most of the cores, since the mutants take most of the CI's time
 CI_BENCH_CORES ?= 14
@@ -494,3 +502,25 @@ power-table:
 	$(PYTHON) scripts/power_table.py --instances $(POWER_INSTANCES) $(POWER_TABLE_ARGUMENTS) --output doc/power_tables.rst \
 	    --group-list $(POWER_WORK)/duty/groups.tsv
 	POWER_TEST_DIR=$(POWER_WORK)/test scripts/test_power_table.sh $(POWER_INSTANCES) $(POWER_TABLE_ARGUMENTS)
+
+# release 2.0 against release 1.2 in every cycle: the locked bench's runs with the committed copy of release 1.2's
+# RTL bound beside the design, the gating bench's runs, and the four-state reset check of the macro strobes
+.PHONY: lockstep test-lockstep gating-bench reset-xcheck test-reset-xcheck reference-rtl-check
+lockstep:
+	scripts/lockstep.sh build/lockstep
+
+test-lockstep:
+	scripts/test_lockstep.sh build/lockstep_test
+
+gating-bench:
+	scripts/gating_bench.sh build/gating_bench
+
+reset-xcheck:
+	$(XCHECK_RUN) $(OWN)/reset_xcheck tb/charente_ce_reset_xcheck_tb.sv $(SOURCES)
+
+test-reset-xcheck:
+	scripts/test_reset_xcheck.sh "$(XCHECK_RUN)" $(OWN)/reset_xcheck_test tb/charente_ce_reset_xcheck_tb.sv $(SOURCES)
+
+# the committed copy of release 1.2's RTL against its generator, from the fold commit in the repository's history
+reference-rtl-check:
+	$(PYTHON) scripts/reference_rtl.py --commit 4fa4763 --check

@@ -626,6 +626,36 @@ def run_extremes():
     return run
 
 
+def run_output_stall(mid):
+    rng = random.Random(1100)
+    run = Run("output_stall", 0, mid, smooth=2)
+    run.slots.append(Slot(8, received(rng, mid, 8)))
+    run.slots.append(Slot(8, received(rng, mid, 8)))
+    add(run, Return(BEFORE_SLOT, 0, 400, noise=True))
+
+    # returns stop short of the next slot's start, whose estimates show them
+    returns_after_bins(run, rng, 0, range(0, 120, 2), power_values)
+    return run
+
+
+def run_idle_gap(mid):
+    rng = random.Random(1200)
+    run = Run("idle_gap", 0, mid, smooth=1)
+    run.slots.append(Slot(8, received(rng, mid, 8)))
+    run.slots.append(Slot(5, received(rng, mid, 5), smooth=3))
+    after = Slot(8, received(rng, mid, 8))
+    after.reset_before = True
+    run.slots.append(after)
+    add(run, Return(BEFORE_SLOT, 0, 700, noise=True))
+    returns_after_bins(run, rng, 0, range(0, 128, 3), power_values)
+
+    # returns for the slot after the core reset reach the store only after its sweep
+    add(run, Return(BEFORE_SLOT, 2, 2600, noise=True))
+    for k in range(0, 128, 5):
+        add(run, Return(BEFORE_SLOT, 2, rng.choice([30, 900, 20000]), cell=rng.randrange(8), bin=k))
+    return run
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     write_schedule()
@@ -644,6 +674,8 @@ def main():
         run_framing(mid),
         run_extremes(),
         run_memory_test(mid),
+        run_output_stall(mid),
+        run_idle_gap(mid),
     ]
     write_midamble(1, next(run.mid for run in runs if run.name == "extremes"))
     for run in runs:
