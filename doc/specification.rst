@@ -271,7 +271,91 @@ The clk side takes the APB reset through the pclk-side bridge reset, which stays
 Clock gates
 ~~~~~~~~~~~
 
-Register groups with one write enable (register-file entries, window sums, output buffer entries) are clocked through ``clock_gate`` (``sg13g2_slgcp_1``), whose test input is ``scan_en``.
+Every clock gate is a ``clock_gate`` (``sg13g2_slgcp_1``) whose test input is ``scan_en``, so in shift mode every flip-flop sees every edge. A flip-flop has at most one gate in its clock path. A unit gate serves only the unit's flip-flops that have no group gate of their own, and no gated clock drives another gate. Every gate of the clk domain is also open while ``core_rst_n`` is low, so during a core reset each flip-flop sees the edges that it sees ungated, and the flip-flops without reset that drive macro inputs load their inactive values. The enables in the tables below are therefore ORed with ``!core_rst_n``. Each enable comes from a flip-flop, or from a few gates on flip-flops, because its setup is checked at the gate's own clock pin, earlier than at the flip-flops it serves.
+
+Unit enables
+^^^^^^^^^^^^
+
+Slot control derives the enables of the builder, the loader, the normalizer and the output stage from the frame timer, each as a flip-flop of its own. An enable that is high in a cycle lets the unit's clock through at the edge that ends that cycle. Offsets are cycles of the frame timer, offset 0 being the cycle in which ``frame_start`` is high (see Offsets).
+
+==============  =====================  =================  =========  ===========  ======================================================
+unit            enable                 frames             high from  high until   work of the unit in the frame
+==============  =====================  =================  =========  ===========  ======================================================
+builder         ``builder_enable``     prefix frames      0          214          run triggered at 46, 32 and 18, last window-sum write 165 cycles later
+builder         ``builder_enable``     bin frames 0-126   68         186          run triggered at 70, last window-sum write at 183
+loader          ``loader_enable``      bin frames         0          19           ``frame_start`` sampled at 0, port-A reads at 1 and 2, last load written at 16
+normalizer      ``normalizer_enable``  bin frames         0          37           ``frame_start`` sampled at 0, bank writes 22 to 34, ``solv_start`` at 35
+output stage    ``output_enable``      bin frames         0          201          reservation at 0, estimates of the bin from the solver at 143 to 199
+==============  =====================  =================  =========  ===========  ======================================================
+
+In bin frames the builder's window opens two cycles before its run trigger and closes three cycles after its last write. The loader's closes three cycles after its last write, and the windows of the normalizer and the output stage two cycles after their last event. Windows that end after offset 169 run on into the next frame, and an opening restarts a window that is still running. Each unit works at fixed offsets from the start of its own frame, so a frame that waits for room in the output buffer stretches the gap between frames but moves no work out of its window. Bin frame 127 opens no builder window, because the builder has no run there. The output window of bin 127 continues into the prefix frames of a following slot. While no slot is in flight (profile sweep, midamble load, memory test and idle time) no frame starts, and every unit enable is low once the windows of the last frames have run out.
+
+The output stage's gate is open while ``output_enable`` or ``valid_q`` is high. ``valid_q`` is high whenever the buffer holds an estimate, so estimates held back by a low ``est_ready`` leave as they would with an ungated unit, also after the last bin of a slot.
+
+The builder's frame offset, frame flags and latched bin (19 flip-flops) stay on clk, because the run trigger is decoded from the offset while the rest of the builder is stopped.
+
+Gates
+^^^^^
+
+=======================================  ====================================================  ==================================================================================================================  =====
+gate                                     enable                                                flip-flops                                                                                                          bits
+=======================================  ====================================================  ==================================================================================================================  =====
+``u_builder.u_unit_gate``                ``builder_enable``                                    sequencer, memory requests, arrival pipes, product counter, operand select, products, terms, old sums, write stage  579
+``u_normalizer.u_unit_gate``             ``normalizer_enable``                                 every flip-flop of the normalizer                                                                                   977
+``u_loader.u_unit_gate``                 ``loader_enable``                                     frame offset, port-A strobes and address, bypass, feed, ``u_recip``, noise sample, noise product                    385
+``u_loader.g_hold_gate[h].u_gate``       first (h = 0) or second (h = 1) port-A word arriving  ``hold_first``, ``hold_second``                                                                                     112
+``u_loader.g_load[c].u_gate``            ``scaled_valid`` for cell c                           ``g_load[c].value``, 35 bits each                                                                                   280
+``u_output.u_unit_gate``                 ``output_enable`` or ``valid_q``                      ``write_pointer_q``, ``read_next_q``, ``held_q``, ``committed_q``, ``room_q``                                       23
+``u_smoother.u_phase_gate``              ``phase_q``                                           return capture, noise terms, ``update_valid_q``, ``update_pick_q``                                                  72
+``u_smoother.u_noise_gate``              noise return applied                                  ``noise_q``                                                                                                         16
+``u_smoother.u_update_gate``             power return captured                                 ``update_cell_q``, ``update_bin_q``, ``update_mask_q``, ``update_select_q``, ``update_high_q``, ``update_low_q``    48
+``u_smoother.g_word[p].u_gate``          sweep, or port-B write to memory p                    ``word_q``, ``upper_q``, ``lower_q``, 18 bits each                                                                  36
+``u_smoother.u_notice_gate``             port-B write                                          ``notice_mem_q``, ``notice_addr_q``, ``notice_word_q``, ``notice_upper_q``                                          26
+``u_intake.u_beat_gate``                 ``ready_q``                                           ``beat_q``, ``beat_bin_q``                                                                                          71
+``u_intake.u_port_gate``                 builder read or intake write                          ``mem_addr_q``, ``mem_wdata_q``                                                                                     40
+``u_midamble.g_port[m].u_address_gate``  builder read, or APB access to memory m               ``addr_q``, 8 bits each                                                                                             32
+``u_midamble.g_port[m].u_data_gate``     APB write to memory m                                 ``wdata_q``, 32 bits each                                                                                           128
+``u_rx.u_capture_gate``                  ``read_q``                                            ``capture_q``                                                                                                       32
+``u_midamble.u_mid0..3.u_capture_gate``   ``read_q``                                            ``capture_q``, 32 bits each                                                                                         128
+``u_prof0..1.u_a_capture_gate``           ``a_read_q``                                          ``a_capture_q``, 32 bits each                                                                                       64
+``u_prof0..1.u_b_capture_gate``           ``b_read_q``                                          ``b_capture_q``, 32 bits each                                                                                       64
+``u_memory_test.u_unit_gate``            request, or state not idle                            every flip-flop of the memory test unit                                                                             30
+``u_apb.u_slot_count_gate``              ``slot_done``                                         ``slot_count_q``                                                                                                    16
+``u_builder.g_entry[e].u_gate``          write of window sum e                                 window sums                                                                                                         3,448
+``u_builder.g_operand_gate[g].u_gate``   operand arrival                                       midamble and received-spectrum operands                                                                             320
+``u_output.gen_entry[i].u_gate``         write of buffer entry i                               output buffer entries                                                                                               1,376
+=======================================  ====================================================  ==================================================================================================================  =====
+
+Each read-capture gate is enabled by a flip-flop at the wrapper (``read_q``, ``a_read_q``, ``b_read_q``) that registers the port's read strobe, MEN and REN or BIST_MEN and BIST_REN. Slot control holds 20 flip-flops for its enables (builder countdown, age of the latest bin frame, four enables). Bit counts are those of the synthesized netlist.
+
+Equality with ungated clocks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No port or macro pin may differ from the ungated design in any cycle. Each gate keeps that in one of the following ways.
+
+* Unit gates of the builder, loader and normalizer. Each window covers every edge at which the unit's control registers change in the frame, so a closed unit holds its valids, strobes and counters at the idle values that it would keep ungated. Its data registers hold stale values that are read only with a valid flag, and the flag is set only inside a later window after the data are loaded again. The loader and normalizer see only the starts of bin frames. The registers that a prefix frame's start would load are loaded again at the next bin frame's start before any use, and the frozen offsets (20 and 38) match no offset that the units decode. The normalizer's ``rf_wr_index``, ``rf_wr_data`` and ``rf_wr_bank`` stay frozen between bank writes, and the solver samples them only with ``rf_wr_en``. The loader's port-A strobes and address change only at edges inside its window.
+* Output stage. Its pointers and counts change only on a reservation, a solver estimate (kept or dropped) or a pop. Reservations and solver estimates fall inside the window, and a pop needs ``valid_q``. In every cycle in which the gate is closed the ungated unit would load the values it holds.
+* Gates that keep the load enable in the data path (``g_word``, ``u_port_gate``, ``u_address_gate``, ``u_data_gate``). These flip-flops drive macro inputs. The gate is open in every cycle in which the load enable is high and the flip-flops load exactly the values of the ungated design. They also hold through a core reset, which opens the gate while the load enable is low.
+* Gates that replace the load enable (``g_hold_gate``, ``g_load``, ``u_phase_gate``, ``u_noise_gate``, ``u_update_gate``, ``u_notice_gate``, ``u_beat_gate``, ``u_slot_count_gate``, ``u_unit_gate`` of the memory test unit, and the window-sum, operand and output-buffer gates). The gate is open in exactly the cycles of the load enable, and during a core reset. Flip-flops with a reset are held by it then. Those without a reset load a value during the reset that is overwritten before it is read: held words before the feed, loads before the normalizer's diagonal fetch of the same bin frame, captured returns before their valid flag, the beat before its write, window sums by the first pass of the next slot, and buffer entries before the read pointer reaches them. The memory test unit holds every flip-flop in its idle state without a request, because its strobes fall in the cycle after they are set.
+* Read captures. A macro output changes only at an edge at which its port reads (MEN and REN, or BIST_MEN and BIST_REN while BIST_EN is high), so a capture clocked in the cycle after each read strobe holds the same word as one clocked at every edge, for functional and memory test reads alike.
+
+Ungated groups
+^^^^^^^^^^^^^^
+
+=======================================================  ====  ==============================================================================================
+flip-flops                                               bits  reason
+=======================================================  ====  ==============================================================================================
+``u_output``: ``port_q``, ``valid_q``                    44    drive the ``est_`` ports and load in every cycle
+``u_apb``, clk side                                      94    request, acknowledge and status flip-flops of the crossing, held request and response, control
+``u_apb``, pclk side                                     85    pclk domain and crossing
+``u_smoother``: port-B strobes and addresses             22    strobes load every cycle, addresses on every ``phase_q`` edge
+``u_smoother``: phase, ready, sweep, write notice valid  13    load every cycle, ``prof_ready`` among them
+``u_builder``: frame offset and flags                    19    count to the run trigger while the builder is stopped
+``u_slot``                                               57    frame timer, sequence and the unit enables
+``u_midamble``: strobes and APB read select              18    load every cycle
+``u_intake``: framing, ready and strobes                 16    load every cycle, ``rx_ready`` among them
+read-strobe copies in the wrappers                       9     load every cycle
+=======================================================  ====  ==============================================================================================
 
 Test
 ----

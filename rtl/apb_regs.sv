@@ -7,6 +7,7 @@ module apb_regs (
     input  logic        pbridge_rst_n,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
 
     input  logic        psel,
     input  logic        penable,
@@ -93,6 +94,7 @@ module apb_regs (
 
     logic        frame_error_q;
     logic [15:0] slot_count_q;
+    logic        slot_count_clock;
     logic        status_busy_q;
     logic        status_ready_q;
     logic        busy_p;
@@ -465,11 +467,10 @@ module apb_regs (
         end
     end
 
-    // status sources and slot counter
+    // status sources
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             frame_error_q <= 1'b0;
-            slot_count_q <= 16'd0;
             status_busy_q <= 1'b0;
             status_ready_q <= 1'b0;
         end else begin
@@ -478,11 +479,24 @@ module apb_regs (
             end else if (status_write && core_wdata_q[8]) begin
                 frame_error_q <= 1'b0;
             end
-            if (slot_done) begin
-                slot_count_q <= slot_count_q + 16'd1;
-            end
             status_busy_q <= core_busy || !prof_init_done;
             status_ready_q <= prof_init_done;
+        end
+    end
+
+    // slot counter
+    clock_gate u_slot_count_gate (
+        .clk         (clk),
+        .enable      (slot_done || !core_rst_n),
+        .test_enable (scan_en),
+        .gclk        (slot_count_clock)
+    );
+
+    always_ff @(posedge slot_count_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            slot_count_q <= 16'd0;
+        end else begin
+            slot_count_q <= slot_count_q + 16'd1;
         end
     end
 

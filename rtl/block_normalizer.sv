@@ -1,6 +1,8 @@
 module block_normalizer (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          scan_en,
+    input  logic          unit_enable,
 
     input  logic          frame_start,
     input  logic          frame_prefix,
@@ -100,8 +102,18 @@ module block_normalizer (
     logic [15:0] saturated_i [4];
     logic [15:0] saturated_q [4];
 
+    logic        unit_clock;
+
+    // unit clock
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (unit_clock)
+    );
+
     // frame offset
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             offset <= 8'hff;
             frame_active <= 1'b0;
@@ -120,7 +132,7 @@ module block_normalizer (
     end
 
     // read sequence, first pass groups 2 to 12 then 0 and 1, second pass 0 to 12
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= 1'b0;
             select_shift <= 1'b0;
@@ -148,7 +160,7 @@ module block_normalizer (
     end
 
     // entry fetch and clearing
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         for (int n = 0; n < 4; n++) begin
             fetch_i[n] <= '0;
             fetch_q[n] <= '0;
@@ -165,7 +177,7 @@ module block_normalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid <= 1'b0;
             fetch_shift <= 1'b0;
@@ -191,7 +203,7 @@ module block_normalizer (
     end
 
     // diagonal loading
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         for (int n = 0; n < 4; n++) begin
             loaded_q[n] <= fetch_q[n];
             if (fetch_diagonal && !fetch_cleared[n]) begin
@@ -202,7 +214,7 @@ module block_normalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             loaded_valid <= 1'b0;
             loaded_shift <= 1'b0;
@@ -229,7 +241,7 @@ module block_normalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             exponent_bits <= '0;
         end else if (loaded_valid && !loaded_shift) begin
@@ -251,7 +263,7 @@ module block_normalizer (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             shift_floor <= 5'd0;
             round_enable <= 1'b0;
@@ -268,14 +280,14 @@ module block_normalizer (
     // shift
     // Every part lies within 2**(s+14), so after the floor shift by s-1 it fits 16 bits and the rounding
     // below can work on the low 17 bits alone.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         for (int n = 0; n < 4; n++) begin
             shifted_i[n] <= 17'(loaded_i[n] >>> shift_floor);
             shifted_q[n] <= 17'(loaded_q[n] >>> shift_floor);
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             shifted_valid <= 1'b0;
             shifted_diagonal <= 1'b0;
@@ -315,7 +327,7 @@ module block_normalizer (
     end
 
     // bank writes
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             rf_wr_en <= 4'd0;
             rf_wr_bank <= 1'b0;
@@ -338,7 +350,7 @@ module block_normalizer (
     end
 
     // solver start
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             solv_start <= 1'b0;
             solv_bank <= 1'b0;

@@ -73,6 +73,10 @@ module charente_ce #(
     logic          frame_first;
     logic [6:0]    frame_bin;
     logic [3:0]    frame_count;
+    logic          builder_enable;
+    logic          loader_enable;
+    logic          normalizer_enable;
+    logic          output_enable;
 
     logic          rxm_men;
     logic          rxm_wen;
@@ -215,6 +219,7 @@ module charente_ce #(
         .pbridge_rst_n   (pbridge_rst_n),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
+        .scan_en         (scan_en),
         .psel            (psel),
         .penable         (penable),
         .pwrite          (pwrite),
@@ -253,37 +258,42 @@ module charente_ce #(
     slot_ctrl #(
         .LANES (LANES)
     ) u_slot (
-        .clk            (clk),
-        .rst_n          (core_rst_n),
-        .slot_ready     (slot_ready),
-        .slot_taken     (slot_taken),
-        .rx_free        (rx_free),
-        .rx_release     (rx_release),
-        .prof_init_done (prof_init_done),
-        .ctrl_enable    (ctrl_enable),
-        .ctrl_count_m1  (ctrl_count_m1),
-        .ctrl_smooth    (ctrl_smooth),
-        .smooth_shift   (smooth_shift),
-        .out_room       (out_room),
-        .out_reserve    (out_reserve),
-        .est_valid      (est_valid),
-        .est_ready      (est_ready),
-        .est_cell       (est_cell),
-        .est_ant        (est_ant),
-        .est_bin        (est_bin),
-        .frame_start    (frame_start),
-        .frame_prefix   (frame_prefix),
-        .frame_first    (frame_first),
-        .frame_bin      (frame_bin),
-        .frame_count    (frame_count),
-        .core_busy      (core_busy),
-        .slot_done      (slot_done)
+        .clk               (clk),
+        .rst_n             (core_rst_n),
+        .slot_ready        (slot_ready),
+        .slot_taken        (slot_taken),
+        .rx_free           (rx_free),
+        .rx_release        (rx_release),
+        .prof_init_done    (prof_init_done),
+        .ctrl_enable       (ctrl_enable),
+        .ctrl_count_m1     (ctrl_count_m1),
+        .ctrl_smooth       (ctrl_smooth),
+        .smooth_shift      (smooth_shift),
+        .out_room          (out_room),
+        .out_reserve       (out_reserve),
+        .est_valid         (est_valid),
+        .est_ready         (est_ready),
+        .est_cell          (est_cell),
+        .est_ant           (est_ant),
+        .est_bin           (est_bin),
+        .frame_start       (frame_start),
+        .frame_prefix      (frame_prefix),
+        .frame_first       (frame_first),
+        .frame_bin         (frame_bin),
+        .frame_count       (frame_count),
+        .builder_enable    (builder_enable),
+        .loader_enable     (loader_enable),
+        .normalizer_enable (normalizer_enable),
+        .output_enable     (output_enable),
+        .core_busy         (core_busy),
+        .slot_done         (slot_done)
     );
 
     // received spectrum
     rx_intake u_intake (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .rx_valid        (rx_valid),
         .rx_ready        (rx_ready),
         .rx_data         (rx_data),
@@ -308,6 +318,8 @@ module charente_ce #(
 
     sram_sp_256x32 u_rx (
         .clk         (clk),
+        .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .men         (rxm_men),
         .wen         (rxm_wen),
         .ren         (rxm_ren),
@@ -330,6 +342,7 @@ module charente_ce #(
     midamble_store u_midamble (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .midrd_en    (midrd_en),
         .midrd_addr  (midrd_addr),
         .midrd_data  (midrd_data),
@@ -357,6 +370,7 @@ module charente_ce #(
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
+        .unit_enable  (builder_enable),
         .frame_start  (frame_start),
         .frame_prefix (frame_prefix),
         .frame_first  (frame_first),
@@ -375,6 +389,8 @@ module charente_ce #(
     diag_loader u_loader (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .unit_enable  (loader_enable),
         .frame_start  (frame_start),
         .frame_prefix (frame_prefix),
         .frame_bin    (frame_bin),
@@ -399,6 +415,8 @@ module charente_ce #(
     // pair's west end once.
     sram_tp_256x32 u_prof0 (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .a_men         (pa_men),
         .a_wen         (pa_wen),
         .a_ren         (pa_ren),
@@ -429,6 +447,8 @@ module charente_ce #(
 
     sram_tp_256x32 u_prof1 (
         .clk           (clk),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .a_men         (pa_men),
         .a_wen         (pa_wen),
         .a_ren         (pa_ren),
@@ -461,6 +481,8 @@ module charente_ce #(
     block_normalizer u_normalizer (
         .clk          (clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .unit_enable  (normalizer_enable),
         .frame_start  (frame_start),
         .frame_prefix (frame_prefix),
         .frame_bin    (frame_bin),
@@ -505,6 +527,7 @@ module charente_ce #(
         .clk         (clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
+        .unit_enable (output_enable),
         .sol_valid   (sol_valid),
         .sol_data    (sol_data),
         .sol_cell    (sol_cell),
@@ -525,6 +548,7 @@ module charente_ce #(
     profile_smoother u_smoother (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .prof_valid      (prof_valid),
         .prof_ready      (prof_ready),
         .prof_data       (prof_data),
@@ -561,6 +585,7 @@ module charente_ce #(
     memory_test u_memory_test (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .request       (memtest_request),
         .request_data  (memtest_data),
         .request_write (memtest_write),

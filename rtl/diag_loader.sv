@@ -1,6 +1,8 @@
 module diag_loader (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          scan_en,
+    input  logic          unit_enable,
 
     input  logic          frame_start,
     input  logic          frame_prefix,
@@ -41,6 +43,8 @@ module diag_loader (
     logic [31:0] merged0;
     logic [31:0] merged1;
 
+    logic [1:0]  hold_write;
+    logic [1:0]  hold_clock;
     logic [47:0] hold_first;
     logic [63:0] hold_second;
 
@@ -62,8 +66,19 @@ module diag_loader (
     logic [30:0] scaled;
     logic [34:0] load_value;
 
+    logic        unit_clock;
+
+    // Unit clock, which also runs the reciprocal. A core reset opens it, so that the port-A strobes, which have no
+    // reset, fall during the reset.
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (unit_clock)
+    );
+
     // frame offset
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             offset <= 8'hff;
             frame_active <= 1'b0;
@@ -81,7 +96,7 @@ module diag_loader (
 
     // port A reads of the four words of bin k
     // These flops drive the macro pins directly and have no reset, so a reset never cuts an access.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         pa_men <= 1'b0;
         pa_ren <= 1'b0;
         if (frame_start && !frame_prefix) begin
@@ -98,7 +113,7 @@ module diag_loader (
     assign pa_wen = 1'b0;
 
     // bypass from a port-B write on the read edge
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             bypass_hit0[0] <= 1'b0;
             bypass_hit1[0] <= 1'b0;
@@ -116,7 +131,7 @@ module diag_loader (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         bypass_data[0] <= pbw_data;
         bypass_mask[0] <= pbw_mask;
         bypass_data[1] <= bypass_data[0];
@@ -135,13 +150,24 @@ module diag_loader (
     end
 
     // words held for the reciprocal, cells 1, 4, 5 then 2, 3, 6, 7
-    always_ff @(posedge clk) begin
-        if (arrive_valid[1] && !arrive_second[1]) begin
-            hold_first <= {merged1, merged0[31:16]};
-        end
-        if (arrive_valid[1] && arrive_second[1]) begin
-            hold_second <= {merged1, merged0};
-        end
+    assign hold_write[0] = arrive_valid[1] && !arrive_second[1];
+    assign hold_write[1] = arrive_valid[1] && arrive_second[1];
+
+    for (genvar h = 0; h < 2; h++) begin : g_hold_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (hold_write[h] || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (hold_clock[h])
+        );
+    end
+
+    always_ff @(posedge hold_clock[0]) begin
+        hold_first <= {merged1, merged0[31:16]};
+    end
+
+    always_ff @(posedge hold_clock[1]) begin
+        hold_second <= {merged1, merged0};
     end
 
     // reciprocal feed, one cell a cycle from cell 0
@@ -157,7 +183,7 @@ module diag_loader (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             feed_valid <= 1'b0;
             feed_cell <= 3'd0;
@@ -178,7 +204,7 @@ module diag_loader (
     end
 
     recip_unit u_recip (
-        .clk          (clk),
+        .clk          (unit_clock),
         .rst_n        (rst_n),
         .in_valid     (feed_valid),
         .in_value     (feed_value),
@@ -188,7 +214,7 @@ module diag_loader (
     );
 
     // noise sample
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             noise_sample <= 16'd0;
         end else if (frame_active && offset == 8'(NOISE_SAMPLE)) begin
@@ -197,7 +223,7 @@ module diag_loader (
     end
 
     // noise product
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             recip_cell <= 3'd0;
             scaled_valid <= 1'b0;
@@ -215,7 +241,7 @@ module diag_loader (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         scaled <= 31'(32'(noise_sample) * 32'(recip_mantissa));
     end
 
@@ -223,12 +249,18 @@ module diag_loader (
     assign load_value = {scaled, 4'd0} >> scaled_shift;
 
     for (genvar c = 0; c < 8; c++) begin : g_load
+        logic        load_clock;
         logic [34:0] value;
 
-        always_ff @(posedge clk) begin
-            if (scaled_valid && scaled_cell == 3'(c)) begin
-                value <= load_value;
-            end
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((scaled_valid && scaled_cell == 3'(c)) || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (load_clock)
+        );
+
+        always_ff @(posedge load_clock) begin
+            value <= load_value;
         end
 
         assign loads[35 * c +: 35] = value;

@@ -2,6 +2,7 @@ module estimate_out (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        unit_enable,
 
     input  logic        sol_valid,
     input  logic [31:0] sol_data,
@@ -50,6 +51,8 @@ module estimate_out (
     logic [5:0]       held_stay;
     logic [5:0]       committed_stay;
 
+    logic             unit_clock;
+
     // estimates of cells at or above the bin's count are dropped
     assign keep = {1'b0, sol_cell} < sol_count;
     assign push = sol_valid && keep;
@@ -68,7 +71,7 @@ module estimate_out (
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (entry_write[i]),
+            .enable      (entry_write[i] || !rst_n),
             .test_enable (scan_en),
             .gclk        (entry_clk[i])
         );
@@ -104,10 +107,19 @@ module estimate_out (
         end
     end
 
+    // The pointers and counts change only on a push, a dropped estimate, a reservation or a pop. The first three
+    // fall in the bin window, and a pop needs valid_q, which stays high while any estimate waits for est_ready.
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable || valid_q || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (unit_clock)
+    );
+
     // pointers and fill level
     assign held_stay = held_q + 6'(push);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer_q <= 5'd0;
             read_next_q <= 5'd1;
@@ -129,7 +141,7 @@ module estimate_out (
     // reservation at once, a kept one when it leaves the port.
     assign committed_stay = committed_q + (out_reserve ? BIN_ENTRIES : 6'd0) - 6'(sol_valid && !keep);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             committed_q <= 6'd0;
             room_q <= 1'b1;

@@ -1,6 +1,7 @@
 module memory_test (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         request,
     input  logic         request_data,
@@ -59,6 +60,9 @@ module memory_test (
     logic           change;
     logic [8:0]     port_hit;
 
+    logic           busy;
+    logic           unit_clock;
+
     // request decode
     assign port_field = request_wdata[11:8];
     assign test_field = request_wdata[0];
@@ -78,9 +82,20 @@ module memory_test (
         end
     end
 
+    // In the idle state without a request every flip-flop below holds, the strobes included, because they fall
+    // back to zero in the cycle after the one in which they are set.
+    assign busy = request || (state_q != M_IDLE);
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (busy || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (unit_clock)
+    );
+
     // The strobes and TEST drive macro pins and still take the core reset, because that reset asserts on a clk
     // edge and clears them as an edge would.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             state_q <= M_IDLE;
             count_q <= 3'd0;

@@ -1,6 +1,7 @@
 module midamble_store (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         midrd_en,
     input  logic [7:0]   midrd_addr,
@@ -25,12 +26,16 @@ module midamble_store (
 );
 
     logic [3:0]  apb_hit;
+    logic [3:0]  address_write;
+    logic [3:0]  address_clock;
+    logic [3:0]  data_write;
+    logic [3:0]  data_clock;
 
     logic [3:0]  mem_men_q;
     logic [3:0]  mem_wen_q;
     logic [3:0]  mem_ren_q;
-    logic [7:0]  mem_addr_q [4];
-    logic [31:0] mem_wdata_q [4];
+    logic [7:0]  mem_addr [4];
+    logic [31:0] mem_wdata [4];
     logic [31:0] mem_rdata [4];
     logic [31:0] merge [5];
 
@@ -52,15 +57,48 @@ module midamble_store (
             mem_men_q[m] <= midrd_en || apb_hit[m];
             mem_wen_q[m] <= !midrd_en && apb_hit[m] && mapb_wr;
             mem_ren_q[m] <= midrd_en || (apb_hit[m] && !mapb_wr);
+        end
+    end
+
+    // Address and write data drive macro pins and must hold while the core reset opens their gates, so they keep
+    // their load enables.
+    for (genvar m = 0; m < 4; m++) begin : g_port
+        logic [7:0]  addr_q;
+        logic [31:0] wdata_q;
+
+        assign address_write[m] = midrd_en || apb_hit[m];
+        assign data_write[m] = apb_hit[m] && mapb_wr;
+
+        clock_gate u_address_gate (
+            .clk         (clk),
+            .enable      (address_write[m] || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (address_clock[m])
+        );
+
+        clock_gate u_data_gate (
+            .clk         (clk),
+            .enable      (data_write[m] || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (data_clock[m])
+        );
+
+        always_ff @(posedge address_clock[m]) begin
             if (midrd_en) begin
-                mem_addr_q[m] <= midrd_addr;
+                addr_q <= midrd_addr;
             end else if (apb_hit[m]) begin
-                mem_addr_q[m] <= {mapb_cell[0], mapb_bin};
-            end
-            if (apb_hit[m] && mapb_wr) begin
-                mem_wdata_q[m] <= mapb_wdata;
+                addr_q <= {mapb_cell[0], mapb_bin};
             end
         end
+
+        always_ff @(posedge data_clock[m]) begin
+            if (data_write[m]) begin
+                wdata_q <= mapb_wdata;
+            end
+        end
+
+        assign mem_addr[m] = addr_q;
+        assign mem_wdata[m] = wdata_q;
     end
 
     // memories, in row order from the west end for the memory test read
@@ -69,11 +107,13 @@ module midamble_store (
 
     sram_sp_256x32 u_mid0 (
         .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .men         (mem_men_q[0]),
         .wen         (mem_wen_q[0]),
         .ren         (mem_ren_q[0]),
-        .addr        (mem_addr_q[0]),
-        .wdata       (mem_wdata_q[0]),
+        .addr        (mem_addr[0]),
+        .wdata       (mem_wdata[0]),
         .bmask       (32'hffff_ffff),
         .rdata       (mem_rdata[0]),
         .bist_en     (bist_en),
@@ -89,11 +129,13 @@ module midamble_store (
 
     sram_sp_256x32 u_mid1 (
         .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .men         (mem_men_q[1]),
         .wen         (mem_wen_q[1]),
         .ren         (mem_ren_q[1]),
-        .addr        (mem_addr_q[1]),
-        .wdata       (mem_wdata_q[1]),
+        .addr        (mem_addr[1]),
+        .wdata       (mem_wdata[1]),
         .bmask       (32'hffff_ffff),
         .rdata       (mem_rdata[1]),
         .bist_en     (bist_en),
@@ -109,11 +151,13 @@ module midamble_store (
 
     sram_sp_256x32 u_mid2 (
         .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .men         (mem_men_q[2]),
         .wen         (mem_wen_q[2]),
         .ren         (mem_ren_q[2]),
-        .addr        (mem_addr_q[2]),
-        .wdata       (mem_wdata_q[2]),
+        .addr        (mem_addr[2]),
+        .wdata       (mem_wdata[2]),
         .bmask       (32'hffff_ffff),
         .rdata       (mem_rdata[2]),
         .bist_en     (bist_en),
@@ -129,11 +173,13 @@ module midamble_store (
 
     sram_sp_256x32 u_mid3 (
         .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .men         (mem_men_q[3]),
         .wen         (mem_wen_q[3]),
         .ren         (mem_ren_q[3]),
-        .addr        (mem_addr_q[3]),
-        .wdata       (mem_wdata_q[3]),
+        .addr        (mem_addr[3]),
+        .wdata       (mem_wdata[3]),
         .bmask       (32'hffff_ffff),
         .rdata       (mem_rdata[3]),
         .bist_en     (bist_en),

@@ -1,6 +1,7 @@
 module profile_smoother (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        prof_valid,
     output logic        prof_ready,
@@ -90,6 +91,16 @@ module profile_smoother (
     logic [15:0] notice_word_q;
     logic        notice_upper_q;
 
+    logic        phase_clock;
+    logic        noise_write;
+    logic        noise_clock;
+    logic        update_write;
+    logic        update_clock;
+    logic [1:0]  word_write;
+    logic [1:0]  word_clock;
+    logic        notice_write;
+    logic        notice_clock;
+
     // The update P + ((R - P) >>> S) is built as P - (P >> S) + (R >> S) - (R mod 2**S < P mod 2**S), which is
     // equal. Every term of R and S is registered ahead, so one adder tree follows the late stored power P.
     function automatic logic [15:0] shift_right(input logic [15:0] value, input logic [7:0] select);
@@ -126,6 +137,15 @@ module profile_smoother (
 
     assign accept = prof_valid && ready_q;
 
+    // The return capture, the noise terms, the update valid and the picks load only at edges with phase_q high,
+    // so they share one gate on phase_q.
+    clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      (phase_q || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (phase_clock)
+    );
+
     // init sweep after every core reset and every memory test
     // A test starts only after a finished sweep, whose address has wrapped to 0, so the restart clears done alone.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -151,7 +171,7 @@ module profile_smoother (
     end
 
     // return capture, with the smoothing shift in force at acceptance
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge phase_clock or negedge rst_n) begin
         if (!rst_n) begin
             capture_valid_q <= 1'b0;
             capture_noise_q <= 1'b0;
@@ -159,7 +179,7 @@ module profile_smoother (
             capture_bin_q <= 7'd0;
             capture_select_q <= 8'd1;
             capture_mask_q <= 7'd0;
-        end else if (phase_q) begin
+        end else begin
             capture_valid_q <= accept;
             capture_noise_q <= prof_noise;
             capture_cell_q <= prof_cell;
@@ -169,37 +189,42 @@ module profile_smoother (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (phase_q) begin
-            capture_data_q <= prof_data;
-        end
+    always_ff @(posedge phase_clock) begin
+        capture_data_q <= prof_data;
     end
 
     // noise register, its own terms taken at the acceptance edge
-    always_ff @(posedge clk) begin
-        if (phase_q) begin
-            noise_shifted_q <= noise_q >> smooth_shift;
-            noise_low_q <= noise_q[6:0] & 7'((8'd1 << smooth_shift) - 8'd1);
-        end
+    always_ff @(posedge phase_clock) begin
+        noise_shifted_q <= noise_q >> smooth_shift;
+        noise_low_q <= noise_q[6:0] & 7'((8'd1 << smooth_shift) - 8'd1);
     end
 
     assign capture_high = shift_right(capture_data_q, capture_select_q);
     assign new_noise = smooth(noise_q, noise_shifted_q, noise_low_q, capture_high,
                               capture_data_q[6:0] & capture_mask_q);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign noise_write = !phase_q && capture_valid_q && capture_noise_q;
+
+    clock_gate u_noise_gate (
+        .clk         (clk),
+        .enable      (noise_write || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (noise_clock)
+    );
+
+    always_ff @(posedge noise_clock or negedge rst_n) begin
         if (!rst_n) begin
             noise_q <= INITIAL_NOISE;
-        end else if (!phase_q && capture_valid_q && capture_noise_q) begin
+        end else begin
             noise_q <= new_noise;
         end
     end
 
     // power update stage, two cycles behind the capture
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge phase_clock or negedge rst_n) begin
         if (!rst_n) begin
             update_valid_q <= 1'b0;
-        end else if (phase_q) begin
+        end else begin
             update_valid_q <= capture_valid_q && !capture_noise_q;
         end
     end
@@ -209,10 +234,10 @@ module profile_smoother (
     assign forward = update_valid_q && capture_cell_q == update_cell_q && capture_bin_q == update_bin_q;
 
     // read data of the update's cell, as one-hot picks
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge phase_clock or negedge rst_n) begin
         if (!rst_n) begin
             update_pick_q <= 5'd0;
-        end else if (phase_q) begin
+        end else begin
             update_pick_q[0] <= !forward && capture_cell_q[2] == 1'b0 && capture_cell_q[0] == 1'b0;
             update_pick_q[1] <= !forward && capture_cell_q[2] == 1'b0 && capture_cell_q[0] == 1'b1;
             update_pick_q[2] <= !forward && capture_cell_q[2] == 1'b1 && capture_cell_q[0] == 1'b0;
@@ -221,13 +246,22 @@ module profile_smoother (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign update_write = phase_q && capture_valid_q && !capture_noise_q;
+
+    clock_gate u_update_gate (
+        .clk         (clk),
+        .enable      (update_write || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (update_clock)
+    );
+
+    always_ff @(posedge update_clock or negedge rst_n) begin
         if (!rst_n) begin
             update_cell_q <= 3'd0;
             update_bin_q <= 7'd0;
             update_mask_q <= 7'd0;
             update_select_q <= 8'd1;
-        end else if (phase_q && capture_valid_q && !capture_noise_q) begin
+        end else begin
             update_cell_q <= capture_cell_q;
             update_bin_q <= capture_bin_q;
             update_mask_q <= capture_mask_q;
@@ -235,11 +269,9 @@ module profile_smoother (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (phase_q && capture_valid_q && !capture_noise_q) begin
-            update_high_q <= capture_high;
-            update_low_q <= capture_data_q[6:0] & capture_mask_q;
-        end
+    always_ff @(posedge update_clock) begin
+        update_high_q <= capture_high;
+        update_low_q <= capture_data_q[6:0] & capture_mask_q;
     end
 
     assign old_power = ({16{update_pick_q[0]}} & pb0_rdata[15:0])
@@ -261,9 +293,6 @@ module profile_smoother (
                 port_men_q[p] <= 1'b1;
                 port_wen_q[p] <= 1'b1;
                 port_addr_q[p] <= sweep_addr_q;
-                port_word_q[p] <= INITIAL_POWER;
-                port_upper_q[p] <= 1'b1;
-                port_lower_q[p] <= 1'b1;
             end else if (phase_q) begin
                 port_men_q[p] <= accept && !prof_noise && prof_cell[2] == 1'(p);
                 port_ren_q[p] <= accept && !prof_noise && prof_cell[2] == 1'(p);
@@ -273,12 +302,42 @@ module profile_smoother (
                     port_men_q[p] <= 1'b1;
                     port_wen_q[p] <= 1'b1;
                     port_addr_q[p] <= {update_cell_q[1], update_bin_q};
-                    port_word_q[p] <= new_power;
-                    port_upper_q[p] <= update_cell_q[0];
-                    port_lower_q[p] <= !update_cell_q[0];
                 end
             end
         end
+    end
+
+    // Write word and mask of each port, loaded by the sweep and by writes. They drive macro pins and load nothing
+    // while the core reset opens their gate, so they keep their load enable.
+    for (genvar p = 0; p < 2; p++) begin : g_word
+        logic [15:0] word_q;
+        logic        upper_q;
+        logic        lower_q;
+
+        assign word_write[p] = sweep_active_q || (!phase_q && update_valid_q && update_cell_q[2] == 1'(p));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (word_write[p] || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (word_clock[p])
+        );
+
+        always_ff @(posedge word_clock[p]) begin
+            if (sweep_active_q) begin
+                word_q <= INITIAL_POWER;
+                upper_q <= 1'b1;
+                lower_q <= 1'b1;
+            end else if (word_write[p]) begin
+                word_q <= new_power;
+                upper_q <= update_cell_q[0];
+                lower_q <= !update_cell_q[0];
+            end
+        end
+
+        assign port_word_q[p] = word_q;
+        assign port_upper_q[p] = upper_q;
+        assign port_lower_q[p] = lower_q;
     end
 
     assign pb0_men = port_men_q[0];
@@ -296,21 +355,34 @@ module profile_smoother (
     assign pb1_bmask = {{16{port_upper_q[1]}}, {16{port_lower_q[1]}}};
 
     // write notice for the loader bypass, loaded with the port b write flip-flops
+    assign notice_write = !phase_q && update_valid_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             notice_en_q <= 1'b0;
+        end else begin
+            notice_en_q <= notice_write;
+        end
+    end
+
+    clock_gate u_notice_gate (
+        .clk         (clk),
+        .enable      (notice_write || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (notice_clock)
+    );
+
+    always_ff @(posedge notice_clock or negedge rst_n) begin
+        if (!rst_n) begin
             notice_mem_q <= 1'b0;
             notice_addr_q <= 8'd0;
             notice_word_q <= 16'd0;
             notice_upper_q <= 1'b0;
         end else begin
-            notice_en_q <= !phase_q && update_valid_q;
-            if (!phase_q && update_valid_q) begin
-                notice_mem_q <= update_cell_q[2];
-                notice_addr_q <= {update_cell_q[1], update_bin_q};
-                notice_word_q <= new_power;
-                notice_upper_q <= update_cell_q[0];
-            end
+            notice_mem_q <= update_cell_q[2];
+            notice_addr_q <= {update_cell_q[1], update_bin_q};
+            notice_word_q <= new_power;
+            notice_upper_q <= update_cell_q[0];
         end
     end
 

@@ -1,6 +1,7 @@
 module rx_intake (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        rx_valid,
     output logic        rx_ready,
@@ -56,6 +57,10 @@ module rx_intake (
     logic        mem_ren_q;
     logic [7:0]  mem_addr_q;
     logic [31:0] mem_wdata_q;
+
+    logic        beat_clock;
+    logic        port_write;
+    logic        port_clock;
 
     assign transfer = rx_valid && ready_q;
 
@@ -126,11 +131,16 @@ module rx_intake (
 
     // The beat register loads in every ready cycle, so rx_valid reaches only the control flip-flops. A load
     // without a transfer is never written, and a taken beat stays for its two writes.
-    always_ff @(posedge clk) begin
-        if (ready_q) begin
-            beat_q <= rx_data;
-            beat_bin_q <= bin_q;
-        end
+    clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (ready_q || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+        beat_q <= rx_data;
+        beat_bin_q <= bin_q;
     end
 
     // two word writes per beat, antenna 0 first
@@ -152,6 +162,20 @@ module rx_intake (
         mem_men_q <= rxrd_en || write_request;
         mem_wen_q <= !rxrd_en && write_request;
         mem_ren_q <= rxrd_en;
+    end
+
+    // Address and data drive macro pins and must hold while the core reset opens their gate, so they keep their
+    // load enables.
+    assign port_write = rxrd_en || write_request;
+
+    clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (port_write || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (port_clock)
+    );
+
+    always_ff @(posedge port_clock) begin
         if (rxrd_en) begin
             mem_addr_q <= rxrd_addr;
         end else if (write_request) begin

@@ -1,5 +1,7 @@
 module sram_sp_256x32 (
     input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -19,6 +21,8 @@ module sram_sp_256x32 (
 );
 
     logic [31:0] dout;
+    logic        read_q;
+    logic        capture_clock;
     logic [31:0] capture_q;
 
     // macro, bist port on the functional clock, bist writes unmasked
@@ -42,9 +46,22 @@ module sram_sp_256x32 (
         .A_BIST_BM   (32'hffff_ffff)
     );
 
+    // The output changes only after a read, functional or BIST, so the capture is clocked in the cycle after
+    // each read strobe.
+    always_ff @(posedge clk) begin
+        read_q <= (men && ren) || (bist_men && bist_ren);
+    end
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_q || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (capture_clock)
+    );
+
     // The read access takes most of the cycle at the slow corner, so the macro output goes straight into these
     // flip-flops with no logic ahead of them.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge capture_clock) begin
         capture_q <= dout;
     end
 

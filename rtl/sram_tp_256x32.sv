@@ -1,5 +1,7 @@
 module sram_tp_256x32 (
     input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        a_men,
     input  logic        a_wen,
     input  logic        a_ren,
@@ -30,6 +32,10 @@ module sram_tp_256x32 (
 
     logic [31:0] a_dout;
     logic [31:0] b_dout;
+    logic        a_read_q;
+    logic        b_read_q;
+    logic        a_capture_clock;
+    logic        b_capture_clock;
     logic [31:0] a_capture_q;
     logic [31:0] b_capture_q;
 
@@ -71,9 +77,33 @@ module sram_tp_256x32 (
         .B_BIST_BM   (32'hffff_ffff)
     );
 
-    // read capture at the macro pins, no logic ahead
+    // Each output changes only after a read of its port, functional or BIST, so each capture is clocked in the
+    // cycle after its port's read strobe.
     always_ff @(posedge clk) begin
+        a_read_q <= (a_men && a_ren) || (a_bist_men && bist_ren);
+        b_read_q <= (b_men && b_ren) || (b_bist_men && bist_ren);
+    end
+
+    clock_gate u_a_capture_gate (
+        .clk         (clk),
+        .enable      (a_read_q || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (a_capture_clock)
+    );
+
+    clock_gate u_b_capture_gate (
+        .clk         (clk),
+        .enable      (b_read_q || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (b_capture_clock)
+    );
+
+    // read capture at the macro pins, no logic ahead
+    always_ff @(posedge a_capture_clock) begin
         a_capture_q <= a_dout;
+    end
+
+    always_ff @(posedge b_capture_clock) begin
         b_capture_q <= b_dout;
     end
 

@@ -4,6 +4,7 @@ module system_builder #(
     input  logic          clk,
     input  logic          rst_n,
     input  logic          scan_en,
+    input  logic          unit_enable,
 
     input  logic          frame_start,
     input  logic          frame_prefix,
@@ -192,6 +193,17 @@ module system_builder #(
     logic [ENTRIES-1:0] entry_write;
     logic [ENTRIES-1:0] entry_clock;
 
+    logic        unit_clock;
+
+    // The frame offset below stays on clk, so that it counts to the run trigger while the rest of the unit is
+    // stopped. Every other flip-flop without a gate of its own runs from the unit clock.
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (unit_clock)
+    );
+
     // frame offset
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -248,7 +260,7 @@ module system_builder #(
     // block sequencer
     assign block_start = sequencing && (phase == 6'd0) && (passes_left != 2'd0);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             sequencing <= 1'b0;
             phase <= 6'd0;
@@ -311,7 +323,7 @@ module system_builder #(
     end
 
     // memory requests
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             midrd_en <= 1'b0;
             midrd_addr <= 8'd0;
@@ -343,7 +355,7 @@ module system_builder #(
     end
 
     // read data arrival, three cycles after the request
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             midamble_valid_pipe <= 3'd0;
             midamble_odd_pipe <= 3'd0;
@@ -370,7 +382,7 @@ module system_builder #(
     for (genvar g = 0; g < 4; g++) begin : g_operand_gate
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (operand_write[g]),
+            .enable      (operand_write[g] || !rst_n),
             .test_enable (scan_en),
             .gclk        (operand_clock[g])
         );
@@ -403,7 +415,7 @@ module system_builder #(
     end
 
     // product counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             product_active <= 1'b0;
             product <= 6'd0;
@@ -434,7 +446,7 @@ module system_builder #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         a_i <= midamble[cells[6:4]][15:0];
         a_q <= midamble[cells[6:4]][31:16];
         if (cells[3]) begin
@@ -446,7 +458,7 @@ module system_builder #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= 1'b0;
             select_index <= 6'd0;
@@ -465,7 +477,7 @@ module system_builder #(
     // partial products
     // Each product is taken in two halves of the second operand, low byte unsigned, so the multiplier
     // stage holds half a tree and the halves are added with the complex terms in the next stage.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         ii_high <= $signed(a_i) * $signed(b_i[15:8]);
         ii_low <= $signed(a_i) * $signed({1'b0, b_i[7:0]});
         qq_high <= $signed(a_q) * $signed(b_q[15:8]);
@@ -476,7 +488,7 @@ module system_builder #(
         iq_low <= $signed(a_i) * $signed({1'b0, b_q[7:0]});
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             multiply_valid <= 1'b0;
             multiply_index <= 6'd0;
@@ -513,7 +525,7 @@ module system_builder #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         if (multiply_subtract) begin
             term_i <= ~row_ii + ~low_ii + ~row_qq + ~low_qq + 33'sd4;
         end else begin
@@ -523,7 +535,7 @@ module system_builder #(
     end
 
     // old sum, or zero for the first pass of a slot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         old_i <= '0;
         old_q <= '0;
         for (int e = 0; e < ENTRIES; e++) begin
@@ -534,7 +546,7 @@ module system_builder #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             add_valid <= 1'b0;
             add_index <= 6'd0;
@@ -545,12 +557,12 @@ module system_builder #(
     end
 
     // accumulate
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clock) begin
         write_i <= old_i + 36'(term_i);
         write_q <= old_q + 36'(term_q);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clock or negedge rst_n) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
             write_index <= 6'd0;
@@ -566,7 +578,7 @@ module system_builder #(
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (entry_write[e]),
+            .enable      (entry_write[e] || !rst_n),
             .test_enable (scan_en),
             .gclk        (entry_clock[e])
         );
