@@ -505,12 +505,17 @@ power-table:
 
 # release 2.0 against release 1.2 in every cycle: the locked bench's runs with the committed copy of release 1.2's
 # RTL bound beside the design, the gating bench's runs, and the four-state reset check of the macro strobes
-.PHONY: lockstep test-lockstep gating-bench reset-xcheck test-reset-xcheck reference-rtl-check
+.PHONY: lockstep test-lockstep lockstep-reset gating-bench reset-xcheck test-reset-xcheck reference-rtl-check
 lockstep:
 	scripts/lockstep.sh build/lockstep
 
 test-lockstep:
 	scripts/test_lockstep.sh build/lockstep_test
+
+# the runs through a core reset from an all-ones start, in which a strobe without reset that a closed gate kept
+# from its inactive value stays at 1
+lockstep-reset:
+	LOCKSTEP_STARTS=ones LOCKSTEP_RUNS="workload core_reset" scripts/lockstep.sh build/lockstep_reset
 
 gating-bench:
 	scripts/gating_bench.sh build/gating_bench

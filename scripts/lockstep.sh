@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/lockstep.sh [WORK [RTL_FILE...]]
-# The locked testbench on the design with release 1.2 bound beside it, every run of design.json from a zero start
-# and from two random starts. RTL_FILE defaults to design.json's list. LOCKSTEP_RUNS and LOCKSTEP_STARTS narrow
-# the runs (test names) and starts (zero, random1, random2); LOCKSTEP_JOBS runs at a time (3).
+# The locked testbench on the design with release 1.2 bound beside it, every run of design.json from a zero start,
+# an all-ones start and two random starts. RTL_FILE defaults to design.json's list. LOCKSTEP_RUNS and LOCKSTEP_STARTS narrow
+# the runs (test names) and starts (zero, ones, random1, random2); LOCKSTEP_JOBS runs at a time (3).
 set -uo pipefail
 
 work=${1:-build/lockstep}
@@ -12,7 +12,7 @@ if [ ${#rtl[@]} -eq 0 ]; then
     mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 fi
 jobs=${LOCKSTEP_JOBS:-3}
-starts=${LOCKSTEP_STARTS:-"zero random1 random2"}
+starts=${LOCKSTEP_STARTS:-"zero ones random1 random2"}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 reference=(tests/fixtures/release_1_2/*.sv)
@@ -68,6 +68,7 @@ run_one() {
     IFS=$'\t' read -r label start plusargs <<< "$1"
     case $start in
         zero) options="+verilator+rand+reset+0" ;;
+        ones) options="+verilator+rand+reset+1" ;;
         random*) options="+verilator+rand+reset+2 +verilator+seed+${start#random} +random_start" ;;
     esac
     local began=$(date +%s)

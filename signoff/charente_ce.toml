@@ -171,3 +171,14 @@ fails = "bench:run/test=memory_test"
 [[fault]]
 patch = "tests/faults/e2_ready_in_test.patch"
 fails = "bench:run/test=memory_test"
+
+# release 2.0 gating faults: the fixes of P1 and P3 undone
+[[fault]]
+patch = "tests/faults/p1_output_window_only.patch"
+command = "make gating-bench"
+says = "test=output_stall FAIL"
+
+[[fault]]
+patch = "tests/faults/p3_loader_gate_closed_in_reset.patch"
+command = "make lockstep-reset"
+says = "lockstep: FAIL"
