@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3. Each finding whose fix lives in the RTL also has planted faults: patches in ``tests/faults/`` that undo the fix in a copy of the RTL, listed under ``[[fault]]`` in the sign-off configuration with the bench run that must fail, and named here by file.
 
-The plan's section on the memory test access of release 1.1 was reviewed the same way, against the requirements and the rest of the plan, and added the minor cases E1 to E3.
+The plan's section on the memory test access of release 1.1 was reviewed the same way, against the requirements and the rest of the plan, and added the minor cases E1 to E3. Its section on the power recovery of release 2.0 was reviewed against the released design in operation, at resets and mode changes, and against the budgets, and added the cases P1 to P7.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +124,38 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
      - minor
      - The ECO removes the filler cells first and fills again at the end. The frozen check does not count the new fill as a change, so the ECO level's ``[frozen]`` table does not list fill. It lists under ``except``, with the reason, the removed tie cells of the BIST inputs (one name pattern for each wrapper), and by name the released cells of the changed registers' old fan-in cones and any delay cell at the root of the register tree that the repair takes out.
      - the ECO level's ``frozen`` check, with ``cells_moved`` at zero for every other cell of release 1.0
+   * - P1
+     - At eight cells the joint detector drops ``est_ready`` after the 10th estimate of a bin and raises it 20 cycles later. The output stage's scheduled enable has closed meanwhile, so its read pointer and tags stop, and after bin 127 of the last slot ``est_valid`` stays high with a stale word.
+     - serious
+     - A unit that holds data for a port with backpressure keeps its clock while it holds any: the output stage's gate is open while its bin window or ``valid_q`` is high.
+     - the gating bench's ``test=output_stall``, which holds ``est_ready`` low across a bin's whole window, after the 10th estimate of a bin and of bin 127, and after the last bin of the run, compared with the model; ``make lockstep``; fault ``p1_output_window_only.patch``, caught by ``test=output_stall``
+   * - P2
+     - The register-file entries belong to the solver, whose enable closes after bin 127. The normalizer writes bin 0's system into the idle bank before the solver's window opens, so with the solver's enable on the entry gates bin 0 of every slot is factored from the previous slot's entries.
+     - serious
+     - A group gate's enable is the OR of the enables of every unit that writes the group. The input bank's gates follow the normalizer's writes and the working bank's the solver's start and results, each apart from any unit window.
+     - the gating bench's ``test=idle_gap``, with the first bin of a slot after 6,000 idle cycles and after a core reset, compared with the model; ``make lockstep``; fault ``p2_input_bank_on_solver_window.patch``, caught by ``test=idle_gap``
+   * - P3
+     - The loader's read strobe for ``u_prof0`` has no reset and powers up at 1. With the loader's clock stopped through the reset, port A reads in every cycle and the macro pin differs from release 1.2.
+     - serious
+     - Every gate of the clk domain is open while the synchronized core reset is asserted.
+     - ``make lockstep``, whose runs start from zeros, all ones and two random states and compare every macro input pin from the third edge of a reset on; ``make reset-xcheck``, a four-state run in which every macro strobe must be known and low from the reset to the sweep; fault ``p3_loader_gate_closed_in_reset.patch``, caught by ``make lockstep-reset`` (all-ones start) and not by the four-state run, whose simulator takes an edge of an unknown gated clock as an edge
+   * - P4
+     - The gating rules allowed a returned word to be usable within 6 cycles, where release 1.2 gives 4, which the bench measures.
+     - minor
+     - A return is readable by the loader 4 cycles after its acceptance, as in release 1.2. The smoother's port-B registers and ``prof_ready`` keep their release 1.2 load enables.
+     - the bench's ``profile_latency`` figure (4 cycles) and ``test=prof_collide``
+   * - P5
+     - ``prof_ready`` gated by an enable that is open whenever its port can transfer closes after the first acceptance and never opens again.
+     - minor
+     - A flip-flop that drives an output port stays ungated or is gated only by its own load enable of release 1.2.
+     - ``make lockstep``; every output port's flip-flop is listed as ungated or on its release 1.2 load enable in the specification (Clock gates)
+   * - P6
+     - The plan counted all 13,318 flip-flops as seeing every edge (35.5 mW, more than the flip-flops take). The ungated ones take about 14 mW at their clock pins, and gating them through the idle third alone gives under 5 mW.
+     - minor
+     - The power analysis (``doc/power.rst``) estimates each measure from run 14's instance power and the workload's duties before any RTL change: 24.7 mW in all against the 7.56 mW needed.
+     - the sign-off's ``power_mw`` of the release run
+   * - P7
+     - New scan chains make ``scan_out`` show other flip-flops than release 1.2 in ``func`` mode.
+     - minor
+     - The cycle-for-cycle rule covers the functional ports and the macro pins, not ``scan_out``.
+     - ``make lockstep``, which leaves ``scan_out`` out; the scan flush through every chain

@@ -357,6 +357,83 @@ flip-flops                                               bits  reason
 read-strobe copies in the wrappers                       9     load every cycle
 =======================================================  ====  ==============================================================================================
 
+Solver clock gates
+~~~~~~~~~~~~~~~~~~
+
+The solver stops the clock of every register group that holds its value in most cycles. A group with a load enable of its own is gated by that enable. The lane and reciprocal pipelines are gated stage by stage, each stage on the valid op of the stage before it. The sequencer, which changes in every cycle of a bin, is gated by the solver window. Every enable is ORed with the asserted core reset (the solver's ``rst_n``, which is ``core_rst_n``), so that every gate is open while the reset is asserted, and every gate has ``scan_en`` on its test input. No register has more than one gate in its clock path. ``mac_lane`` takes the ungated ``clk`` and gates its own stages, and ``recip_unit``, which has no gate inside, takes the gated clock of ``u_recip_gate``.
+
+Solver window
+^^^^^^^^^^^^^
+
+The solver's unit enable is derived inside the solver from ``solv_start``::
+
+    unit_enable = solv_start || window_open || !rst_n
+
+``window_open`` is a flip-flop on the ungated clock. It is set by ``solv_start`` and cleared at the edge at which ``control_step`` returns from T-1 (169) to 0, because it registers the decode ``control_step != 0 && control_step != T-1`` one cycle ahead. The window is therefore open for exactly T cycles, from the cycle of ``solv_start``, whose edge loads the step counters, through step 169, whose edge returns them to 0.
+
+=======  =================================================  =================================================================
+unit     opens                                              closes
+=======  =================================================  =================================================================
+solver   offset ``NORM_DONE`` (35) of bin frame k, in the   after offset ``NORM_DONE`` + T - 1 (204) counted from offset 0 of
+         cycle of ``solv_start``, 0 cycles before the       bin frame k, which is offset 34 of frame k+1 when that frame
+         first load                                         follows at once, 0 cycles after the last load
+=======  =================================================  =================================================================
+
+The lanes drain inside the window. The last op of the schedule is at step 155 in lane 0 and 154 in lane 1, its finished sum is in ``acc_valid`` at step 162, and the last estimate (cell 0, antenna 1) is in ``sol_valid`` at step 164. After that only the step counters change. In a slot the windows of bin frames 0 to 127 join into one, from offset 35 of bin frame 0 to T cycles after the start of bin 127. The solver is stopped from then until bin 0 of the next slot starts, which covers the prefix frames, the profile sweep, midamble loads and every wait for a slot. It is also stopped in the gaps that backpressure adds between bin frames, from T cycles after one ``solv_start`` to the next.
+
+Gates
+^^^^^
+
+Instances are under ``u_solver``, and lane gates are repeated for each lane n. The reset term is left out of the enables below.
+
+======================================  ================================================  =================================================================  ===========
+gate                                    enable                                            registers                                                          flip-flops
+======================================  ================================================  =================================================================  ===========
+``u_control_gate``                      ``unit_enable``                                   ``control_step``, ``output_select``, ``sol_valid``,                18
+                                                                                          ``start_delayed``, ``recip_column``
+``g_lane[n].u_step_gate``               ``unit_enable``                                   ``step``, ``op_early``, ``op``, ``issue``                          71 a lane
+``u_tag_gate``                          ``solv_start``                                    ``bin_held``, ``count_held``                                       11
+``u_output_gate``                       ``output_select[4]``                              ``sol_data``, ``sol_cell``, ``sol_ant``, ``sol_bin``,              47
+                                                                                          ``sol_count``
+``u_recip_gate``                        ``pivot_request``, ``recip_pending`` or           every register of ``u_recip``                                      151
+                                        ``recip_valid``
+``g_lane[n].u_operand_gate``            ``op_valid`` (``op[30]``)                         ``a_operand``, ``b_operand``, ``scale``, ``shift``, ``kind``,      96 a lane
+                                                                                          ``flags``, ``tag``
+``g_lane[n].u_lane.u_products_gate``    ``issue``                                         stage 1: ``product_rr``, ``product_ii``, ``product_ri``,           160 a lane
+                                                                                          ``product_ir``, ``scale_1``, ``shift_1`` and the op fields
+                                                                                          ``kind_1``, ``first_1``, ``last_1``, ``slot_1``, ``tag_1``
+``g_lane[n].u_lane.u_sums_gate``        ``valid_1``                                       stage 2: ``value_real_2``, ``value_imag_2``, ``scale_2`` and the   88 a lane
+                                                                                          op fields of stage 2
+``g_lane[n].u_lane.u_scaling_gate``     ``valid_2``                                       stage 3: ``delta_real_3``, ``delta_imag_3`` and the op fields of    54 a lane
+                                                                                          stage 3
+``g_lane[n].u_lane.g_acc[s].u_gate``    ``accumulate && slot_3 == s``                     ``acc_real[s]``, ``acc_imag[s]``                                   48 a slot
+``g_lane[n].u_lane.u_result_gate``      ``finished``                                      ``acc_tag``, ``final_slot``, ``pivot_data``                        24 a lane
+``g_entry[e].u_input_gate``             ``input_write``, unchanged                        ``input_value`` of entry e, written by the normalizer              1,536 in all
+``g_entry[e].u_working_gate``           ``working_write``, unchanged                      ``working_value`` of entry e                                       1,536 in all
+``g_ym[c].u_gate``                      ``recip_valid && recip_column == c``, unchanged   ``stored_mantissa``, ``stored_shift`` of column c                  20 a column
+======================================  ================================================  =================================================================  ===========
+
+In ``mac_lane``, ``accumulate`` is ``valid_3 && kind_3 != SCALING`` and ``finished`` is ``accumulate && last_3``, the next value of ``acc_valid``. In the solver, ``pivot_request`` is ``start_delayed`` or, in any lane, ``acc_valid`` with a diagonal tag (``acc_tag[6:5]`` = 1), and ``recip_pending`` holds it for the three cycles after. The 20 new gates serve 1,405 flip-flops, and the three register files keep their 112 gates with the reset term added. The input bank's enable comes from the normalizer alone and is independent of the solver window, because the normalizer writes bin 0 of a slot before the window opens.
+
+Every enable is the output of a flip-flop or a few gates from flip-flops. ``solv_start`` comes from the normalizer's flip-flop, ``window_open``, ``op_valid``, ``issue``, ``valid_1``, ``valid_2`` and ``output_select[4]`` are flip-flops, and the accumulator, result and reciprocal enables are ANDs and ORs of stage flags. The only decode of a step counter, ``window_open``, is registered a cycle ahead. No gate adds logic to a data path, and the accumulator slots and the estimate registers lose the feedback multiplexer that held them.
+
+Twelve flip-flops stay on the ungated clock: ``window_open`` and ``recip_pending``, which make enables, and ``valid_1``, ``valid_2``, ``valid_3`` and ``acc_valid`` of each lane, which must load their 0 after every op and are too few for a gate of their own.
+
+Why the gated registers match
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Unit gates. Outside the window every register behind ``u_control_gate`` and ``u_step_gate`` holds its reset value, and that is also the value it would load there: with ``solv_start`` low and the step counters at 0, ``op_early`` loads 0, ``op``, ``issue`` and ``sol_valid`` copy 0, ``output_select`` loads 0 and ``start_delayed`` copies ``solv_start``. ``recip_column`` changes only with ``solv_start`` and ``recip_valid``, and every reciprocal of a bin returns inside its window. Each of these registers has an asynchronous reset, so they hold these values from the reset on.
+
+Bin tags and estimate registers. The enable is the group's own load enable, so the registers hold the same values in every cycle. This matters for the estimate registers in particular, because ``est_data`` shows them while the output port register is empty.
+
+Lane stages. A stage loads only in the cycle in which the stage before it holds a valid op, so every valid op finds in each stage the values it would find ungated, and between ops a stage keeps its last op instead of loading the bubble. Nothing reads a stage without a valid op in it. Results leave only with ``scale_valid`` or ``acc_valid``, a finished pivot only with ``acc_valid``, and an op reads a lane's own stage 2 (``scale_next``) or stage 3 (``scale_data``) only when that stage holds the scaling that the op names, 3 or 4 steps earlier in the schedule. An op reads its lane's accumulator only 5 steps after the op that finished that sum, so ``acc_tag``, ``final_slot`` and ``pivot_data`` need to load only with ``finished``. The operand registers load in the cycle in which ``op_valid`` is high, from the working bank, the reciprocal store and the lane's own results, which are exact then. ``shift`` and ``scale`` may hold the values of an earlier bin for an op that does not use them, as they may ungated.
+
+Accumulator slots. The enable is the slot's own load condition, so the slots hold the same sums. While the reset is asserted the open gate loads the accumulators instead of holding them. No one reads those values, because every sum starts from its first term's ``init``, which the schedule sets for each slot before any other term of the bin, and the accumulators hold arbitrary values after power-up in the same way.
+
+Reciprocal. The reciprocal's pipeline carries a pivot from ``in_valid`` (``pivot_valid``) to ``out_valid`` four cycles later, and its data stages and output registers are read only with ``out_valid``, by the store's gates and by an op with the pivot flag, which the schedule issues in the cycle of ``recip_valid``. The gate is open in the cycle of every pivot and in the four cycles after it, the last one for ``valid_pipe`` to shift its 1 out. ``pivot_request`` includes every cycle of ``pivot_valid``: a lane's term of ``pivot_valid`` needs ``acc_valid`` and a diagonal tag, and the tag is ``acc_tag`` in that cycle, because no scaling op writes a diagonal. While the gate is closed, ``valid_pipe`` holds zeros, which is what it would load.
+
+Register files. The input bank, the working bank and the reciprocal store keep their enables, so they match in every cycle outside a reset. While the reset is asserted their gates are open, and they load the normalizer's write data, the solver's result data and the reset output of the reciprocal. No one reads them before they are written again: the normalizer writes all 52 input entries of bin 0 before the first ``solv_start`` after the reset, which copies all of them into the working bank, and the reciprocal of each column is stored before any op of the bin scales by it.
+
 Test
 ----
 

@@ -673,18 +673,61 @@ module ldl_solver #(
     logic [7:0]  control_step;
     logic [4:0]  output_select;
 
-    // bin tags
+    logic        window_open;
+    logic        unit_enable;
+    logic        control_clock;
+    logic        tag_clock;
+    logic        output_clock;
+    logic        lane_pivot_done [LANES];
+    logic        pivot_request;
+    logic [2:0]  recip_pending;
+    logic        recip_enable;
+    logic        recip_clock;
+
+    // solver window
+    // It opens in the cycle of solv_start and closes after the last step of the bin, when the step counters
+    // return to 0. The lanes and the output select have drained by then, and the registers behind the unit
+    // gates hold their reset values, which they would also load while the solver waits.
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_open <= 1'b0;
+        end else begin
+            window_open <= solv_start || ((control_step != 8'd0) && (control_step != 8'(INTERVAL - 1)));
+        end
+    end
+
+    assign unit_enable = solv_start || window_open || !rst_n;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gclk        (control_clock)
+    );
+
+    // bin tags
+    clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (solv_start || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock or negedge rst_n) begin
         if (!rst_n) begin
             bin_held <= 7'd0;
             count_held <= 4'd0;
+        end else begin
+            bin_held <= solv_bin;
+            count_held <= solv_count;
+        end
+    end
+
+    always_ff @(posedge control_clock or negedge rst_n) begin
+        if (!rst_n) begin
             start_delayed <= 1'b0;
         end else begin
             start_delayed <= solv_start;
-            if (solv_start) begin
-                bin_held <= solv_bin;
-                count_held <= solv_count;
-            end
         end
     end
 
@@ -726,7 +769,7 @@ module ldl_solver #(
 
         clock_gate u_input_gate (
             .clk         (clk),
-            .enable      (input_write),
+            .enable      (input_write || !rst_n),
             .test_enable (scan_en),
             .gclk        (input_clock)
         );
@@ -757,7 +800,7 @@ module ldl_solver #(
 
         clock_gate u_working_gate (
             .clk         (clk),
-            .enable      (working_write),
+            .enable      (working_write || !rst_n),
             .test_enable (scan_en),
             .gclk        (working_clock)
         );
@@ -783,8 +826,36 @@ module ldl_solver #(
         assign off_view[entry] = 32'd0;
     end
 
+    // reciprocal clock, from a pivot's arrival until its result has left
+    // Scaled results never go to a diagonal, so a lane's pivot always comes with acc_valid and a diagonal tag.
+    always_comb begin
+        pivot_request = start_delayed;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_pivot_done[lane]) begin
+                pivot_request = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recip_pending <= 3'd0;
+        end else begin
+            recip_pending <= {recip_pending[1:0], pivot_request};
+        end
+    end
+
+    assign recip_enable = pivot_request || (recip_pending != 3'd0) || recip_valid || !rst_n;
+
+    clock_gate u_recip_gate (
+        .clk         (clk),
+        .enable      (recip_enable),
+        .test_enable (scan_en),
+        .gclk        (recip_clock)
+    );
+
     recip_unit u_recip (
-        .clk          (clk),
+        .clk          (recip_clock),
         .rst_n        (rst_n),
         .in_valid     (pivot_valid),
         .in_value     (pivot_value),
@@ -794,7 +865,7 @@ module ldl_solver #(
     );
 
     // reciprocal store, one column per result
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             recip_column <= 3'd0;
         end else if (solv_start) begin
@@ -811,7 +882,7 @@ module ldl_solver #(
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (recip_valid && (recip_column == 3'(column))),
+            .enable      ((recip_valid && (recip_column == 3'(column))) || !rst_n),
             .test_enable (scan_en),
             .gclk        (entry_clock)
         );
@@ -827,6 +898,8 @@ module ldl_solver #(
 
     // lanes with their own step, select and operand registers
     for (genvar n = 0; n < LANES; n++) begin : g_lane
+        logic                step_clock;
+        logic                operand_clock;
         logic [7:0]          step;
         logic [OP_WIDTH-1:0] op_early;
         logic [OP_WIDTH-1:0] op;
@@ -864,8 +937,15 @@ module ldl_solver #(
         logic        acc_valid;
         logic [6:0]  acc_tag;
 
+        clock_gate u_step_gate (
+            .clk         (clk),
+            .enable      (unit_enable),
+            .test_enable (scan_en),
+            .gclk        (step_clock)
+        );
+
         // step counter copy
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge step_clock or negedge rst_n) begin
             if (!rst_n) begin
                 step <= 8'd0;
             end else if (solv_start) begin
@@ -879,12 +959,14 @@ module ldl_solver #(
 
         // select register copy
         // The table is registered twice to keep its decoding apart from the operand selection.
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge step_clock or negedge rst_n) begin
             if (!rst_n) begin
                 op_early <= '0;
                 op <= '0;
+                issue <= 1'b0;
             end else begin
                 op <= op_early;
+                issue <= op_valid;
                 if (solv_start || (step != 8'd0)) begin
                     op_early <= schedule_entry(n, step);
                 end else begin
@@ -926,22 +1008,28 @@ module ldl_solver #(
             b_next = ((op_b[6:5] == 2'd3) && !op_b[3]) ? b_own : b_stored;
         end
 
-        // operand registers
-        always_ff @(posedge clk or negedge rst_n) begin
+        // operand registers, loaded for valid ops only
+        // The multipliers then hold still between ops.
+        clock_gate u_operand_gate (
+            .clk         (clk),
+            .enable      (op_valid || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (operand_clock)
+        );
+
+        always_ff @(posedge operand_clock or negedge rst_n) begin
             if (!rst_n) begin
-                issue <= 1'b0;
                 kind <= 2'd0;
                 flags <= 3'd0;
                 tag <= 7'd0;
             end else begin
-                issue <= op_valid;
                 kind <= op_kind;
                 flags <= {op_first, op_last, op_slot};
                 tag <= op_dest;
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge operand_clock) begin
             a_operand <= a_next;
             scale <= diag_view[op_column];
         end
@@ -949,7 +1037,7 @@ module ldl_solver #(
         // pivot broadcast copy
         // A scaling by the newest pivot takes the reciprocal straight into the lane's own operand register in
         // the one cycle the reciprocal output is valid.
-        always_ff @(posedge clk) begin
+        always_ff @(posedge operand_clock) begin
             if (op_pivot) begin
                 b_operand <= {16'd0, recip_mantissa};
                 shift <= recip_shift;
@@ -972,6 +1060,7 @@ module ldl_solver #(
         mac_lane u_lane (
             .clk            (clk),
             .rst_n          (rst_n),
+            .scan_en        (scan_en),
             .issue          (issue),
             .kind           (kind),
             .first          (flags[2]),
@@ -995,13 +1084,14 @@ module ldl_solver #(
 
         // one result a cycle, kept apart by the schedule
         assign lane_acc_valid[n] = acc_valid;
+        assign lane_pivot_done[n] = acc_valid && (acc_tag[6:5] == 2'd1);
         assign lane_result_valid[n] = scale_valid || acc_valid;
         assign lane_result_tag[n] = scale_valid ? scale_tag : acc_tag;
         assign lane_result_data[n] = scale_valid ? lane_scale_data[n] : lane_acc_data[n];
     end
 
     // estimate sequence
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             control_step <= 8'd0;
         end else if (solv_start) begin
@@ -1013,7 +1103,7 @@ module ldl_solver #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             output_select <= 5'd0;
         end else if (control_step != 8'd0) begin
@@ -1023,23 +1113,36 @@ module ldl_solver #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clock or negedge rst_n) begin
         if (!rst_n) begin
             sol_valid <= 1'b0;
+        end else begin
+            sol_valid <= output_select[4];
+        end
+    end
+
+    // estimate registers, loaded with each estimate
+    // est_data shows them while the output port register is empty, so the gate opens for their own load alone.
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (output_select[4] || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (output_clock)
+    );
+
+    always_ff @(posedge output_clock or negedge rst_n) begin
+        if (!rst_n) begin
             sol_data <= 32'd0;
             sol_cell <= 3'd0;
             sol_ant <= 1'b0;
             sol_bin <= 7'd0;
             sol_count <= 4'd0;
         end else begin
-            sol_valid <= output_select[4];
-            if (output_select[4]) begin
-                sol_data <= rhs_view[{output_select[0], output_select[3:1]}];
-                sol_cell <= output_select[3:1];
-                sol_ant <= output_select[0];
-                sol_bin <= bin_held;
-                sol_count <= count_held;
-            end
+            sol_data <= rhs_view[{output_select[0], output_select[3:1]}];
+            sol_cell <= output_select[3:1];
+            sol_ant <= output_select[0];
+            sol_bin <= bin_held;
+            sol_count <= count_held;
         end
     end
 

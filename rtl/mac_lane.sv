@@ -1,6 +1,7 @@
 module mac_lane (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        issue,
     input  logic [1:0]  kind,
     input  logic        first,
@@ -91,6 +92,13 @@ module mac_lane (
     logic signed [23:0] acc_imag [2];
     logic               final_slot;
 
+    logic               accumulate;
+    logic               finished;
+    logic               products_clock;
+    logic               sums_clock;
+    logic               scaling_clock;
+    logic               result_clock;
+
     // saturation by the sign bits, which keeps a comparator chain off the stage
     function automatic logic signed [15:0] saturate_16(input logic signed [31:0] value);
         if (value[31:15] == {17{value[31]}}) begin
@@ -106,19 +114,56 @@ module mac_lane (
         return value[24] ? 24'sh800000 : 24'sh7fffff;
     endfunction
 
-    // partial products
-    // A scaling multiplies by the reciprocal mantissa in b_operand[15:0], which never exceeds 32766 and so
-    // enters the signed multipliers as a positive operand.
+    // valid pipeline
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_1 <= 1'b0;
+            valid_2 <= 1'b0;
+            valid_3 <= 1'b0;
+            acc_valid <= 1'b0;
+        end else begin
+            valid_1 <= issue;
+            valid_2 <= valid_1;
+            valid_3 <= valid_2;
+            acc_valid <= finished;
+        end
+    end
+
+    // stage clocks
+    // Each stage loads only behind a valid op, and nothing reads a stage that holds none, so the stages keep
+    // their last op through the bubbles. Every gate is open while the core reset is asserted.
+    clock_gate u_products_gate (
+        .clk         (clk),
+        .enable      (issue || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (products_clock)
+    );
+
+    clock_gate u_sums_gate (
+        .clk         (clk),
+        .enable      (valid_1 || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (sums_clock)
+    );
+
+    clock_gate u_scaling_gate (
+        .clk         (clk),
+        .enable      (valid_2 || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (scaling_clock)
+    );
+
+    // partial products
+    // A scaling multiplies by the reciprocal mantissa in b_operand[15:0], which never exceeds 32766 and so
+    // enters the signed multipliers as a positive operand.
+    always_ff @(posedge products_clock or negedge rst_n) begin
+        if (!rst_n) begin
             kind_1 <= FACTOR;
             first_1 <= 1'b0;
             last_1 <= 1'b0;
             slot_1 <= 1'b0;
             tag_1 <= 7'd0;
         end else begin
-            valid_1 <= issue;
             kind_1 <= kind;
             first_1 <= first;
             last_1 <= last;
@@ -127,7 +172,7 @@ module mac_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge products_clock) begin
         scale_1 <= scale;
         shift_1 <= shift;
         product_rr <= $signed(a_operand[15:0]) * $signed(b_operand[15:0]);
@@ -177,16 +222,14 @@ module mac_lane (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sums_clock or negedge rst_n) begin
         if (!rst_n) begin
-            valid_2 <= 1'b0;
             kind_2 <= FACTOR;
             first_2 <= 1'b0;
             last_2 <= 1'b0;
             slot_2 <= 1'b0;
             tag_2 <= 7'd0;
         end else begin
-            valid_2 <= valid_1;
             kind_2 <= kind_1;
             first_2 <= first_1;
             last_2 <= last_1;
@@ -195,7 +238,7 @@ module mac_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sums_clock) begin
         scale_2 <= scale_1;
         value_real_2 <= value_real;
         value_imag_2 <= value_imag;
@@ -226,16 +269,14 @@ module mac_lane (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scaling_clock or negedge rst_n) begin
         if (!rst_n) begin
-            valid_3 <= 1'b0;
             kind_3 <= FACTOR;
             first_3 <= 1'b0;
             last_3 <= 1'b0;
             slot_3 <= 1'b0;
             tag_3 <= 7'd0;
         end else begin
-            valid_3 <= valid_2;
             kind_3 <= kind_2;
             first_3 <= first_2;
             last_3 <= last_2;
@@ -244,7 +285,7 @@ module mac_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scaling_clock) begin
         delta_real_3 <= delta_real;
         delta_imag_3 <= delta_imag;
     end
@@ -278,26 +319,47 @@ module mac_lane (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_3 && (kind_3 != SCALING)) begin
-            acc_real[slot_3] <= next_real;
-            acc_imag[slot_3] <= next_imag;
+    assign accumulate = valid_3 && (kind_3 != SCALING);
+    assign finished = accumulate && last_3;
+
+    // one clock gate per accumulator slot
+    // An accumulator is read only after its sum has started from the first term's init, so the loads that the
+    // open gate allows during a reset are never seen.
+    for (genvar s = 0; s < 2; s++) begin : g_acc
+        logic acc_clock;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      ((accumulate && (slot_3 == 1'(s))) || !rst_n),
+            .test_enable (scan_en),
+            .gclk        (acc_clock)
+        );
+
+        always_ff @(posedge acc_clock) begin
+            acc_real[s] <= next_real;
+            acc_imag[s] <= next_imag;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // finished sum, its tag and pivot
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (finished || !rst_n),
+        .test_enable (scan_en),
+        .gclk        (result_clock)
+    );
+
+    always_ff @(posedge result_clock or negedge rst_n) begin
         if (!rst_n) begin
-            acc_valid <= 1'b0;
             acc_tag <= 7'd0;
             final_slot <= 1'b0;
         end else begin
-            acc_valid <= valid_3 && (kind_3 != SCALING) && last_3;
             acc_tag <= tag_3;
             final_slot <= slot_3;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge result_clock) begin
         pivot_data <= pivot_next;
     end
 

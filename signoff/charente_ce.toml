@@ -172,11 +172,16 @@ fails = "bench:run/test=memory_test"
 patch = "tests/faults/e2_ready_in_test.patch"
 fails = "bench:run/test=memory_test"
 
-# release 2.0 gating faults: the fixes of P1 and P3 undone
+# release 2.0 gating faults: the fixes of P1, P2 and P3 undone
 [[fault]]
 patch = "tests/faults/p1_output_window_only.patch"
 command = "make gating-bench"
 says = "test=output_stall FAIL"
+
+[[fault]]
+patch = "tests/faults/p2_input_bank_on_solver_window.patch"
+command = "make gating-bench"
+says = "test=idle_gap FAIL"
 
 [[fault]]
 patch = "tests/faults/p3_loader_gate_closed_in_reset.patch"
