@@ -90,11 +90,11 @@ $(FLOORPLAN_DEF): $(RESULTS)/2_floorplan.odb
 
 # global placement, with the scan chains stitched after a first placement
 $(STAMPS)/globalplace: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/first_place.tcl flow/scan_stitch.tcl)
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/first_place.tcl flow/place_guides.tcl flow/clear_guides.tcl flow/scan_stitch.tcl)
 
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/globalplace
 	mkdir -p $(REPORTS)
-	rm -f $(RESULTS)/3_*
+	rm -f $(RESULTS)/3_* $(STAMPS)/place
 	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(BUILD)/globalplace.log 2>&1 \
 	    || { tail -30 $(BUILD)/globalplace.log; exit 1; }
 	@cat $(REPORTS)/scan_chains.txt
@@ -153,6 +153,15 @@ $(REPORTS)/placed.png: $(PLACE_OUT)/$(DESIGN).def flow/picture.tcl
 	    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	    || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# picture of the placed layout by unit, with the unit table
+.PHONY: placed-unit-picture
+placed-unit-picture: $(REPORTS)/placed_units.png
+
+$(REPORTS)/placed_units.png: $(PLACE_OUT)/$(DESIGN).def scripts/unit_picture.py scripts/layout_units.py
+	$(PYTHON) scripts/unit_picture.py --placed --def $< --image $@ $(addprefix --lef ,$(CHECK_LEFS)) \
+	    > $(REPORTS)/placed_units.txt || { cat $(REPORTS)/placed_units.txt; exit 1; }
+	cat $(REPORTS)/placed_units.txt
 
 # picture of the routed layout, small enough to keep with the run records
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -230,6 +239,10 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	    $(ROUTER_RUN) scripts/register_copies.tcl > $(CHECKS)/register_copies.log 2>&1 || failed="$$failed register_copies"; \
 	ODB=$(RESULTS)/3_place.odb scripts/test_register_copies.sh "$(ROUTER_RUN)" $(TRIAGE)/test_register_copies \
 	    > $(CHECKS)/test_register_copies.log 2>&1 || failed="$$failed test_register_copies"; \
+	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(CHECKS)/gate_enables.txt \
+	    $(ROUTER_RUN) scripts/gate_enables.tcl > $(CHECKS)/gate_enables.log 2>&1 || failed="$$failed gate_enables"; \
+	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_gate_enables.sh "$(ROUTER_RUN)" $(TRIAGE)/test_gate_enables \
+	    > $(CHECKS)/test_gate_enables.log 2>&1 || failed="$$failed test_gate_enables"; \
 	scripts/lockstep.sh build/lockstep > $(CHECKS)/lockstep.log 2>&1 || failed="$$failed lockstep"; \
 	scripts/test_lockstep.sh build/lockstep_test > $(CHECKS)/test_lockstep.log 2>&1 || failed="$$failed test_lockstep"; \
 	scripts/gating_bench.sh build/gating_bench > $(CHECKS)/gating_bench.log 2>&1 || failed="$$failed gating_bench"; \
@@ -242,8 +255,8 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages \
 	    > $(CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
 	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
-	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies lockstep test_lockstep \
-	        gating_bench reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
+	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies gate_enables test_gate_enables \
+	        lockstep test_lockstep gating_bench reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -252,7 +265,7 @@ SIGNOFF_FEED_POINTS := signoff/$(DESIGN).feed_points.toml
 # register copies on the placed layout and the solver's stage slacks on the routed one
 TRIAGE := build/triage
 
-.PHONY: register-copies test-register-copies solver-stages test-solver-stages
+.PHONY: register-copies test-register-copies solver-stages test-solver-stages gate-enables test-gate-enables
 register-copies: $(RESULTS)/3_place.odb
 	ODB=$< RESULT=$(TRIAGE)/register_copies.txt $(ROUTER_RUN) scripts/register_copies.tcl
 
@@ -264,6 +277,13 @@ solver-stages: $(FINAL_DEF)
 
 test-solver-stages: $(FINAL_DEF)
 	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages
+
+# the clock gate enables' setup at the gates' own clock pins, on the routed layout
+gate-enables: $(FINAL_DEF)
+	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) RESULT=$(TRIAGE)/gate_enables.txt $(ROUTER_RUN) scripts/gate_enables.tcl
+
+test-gate-enables: $(FINAL_DEF)
+	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_gate_enables.sh "$(ROUTER_RUN)" $(TRIAGE)/test_gate_enables
 
 # the insertion delay is read on sign-off's own parasitics of the slow corner
 SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
@@ -380,7 +400,7 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEWS_LAYOUT := $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 VIEWS_SCRIPTS := flow/views_layout.tcl flow/views_cuts.tcl flow/views_timing.tcl flow/views_sdc.tcl \
-    flow/views_check.py flow/scale_rules.py tools/routed_repair.tcl
+    flow/views_check.py flow/scale_rules.py tools/routed_repair.tcl scripts/abstract_check.py scripts/abstract_reference.txt
 
 # corners and the capacitance scale of each, as sign-off extracts them
 SLOW_CORNER := slow_1p08V_125C
@@ -418,14 +438,19 @@ $(VIEWS_WORK)/check.txt: $(STAMPS)/views
 	    || { tail -20 $(VIEWS_WORK)/sdc.log; exit 1; }
 	@grep -h '^views:' $(VIEWS_WORK)/*.log | grep -v 'driver left out'
 	$(PYTHON) flow/views_check.py --views $(VIEWS) --def $(RESULTS)/6_final.def --result $@.new
+	$(PYTHON) scripts/abstract_check.py --lef $(VIEWS)/$(DESIGN).lef --result $(VIEWS_WORK)/abstract_check.txt
 	mv $@.new $@
 	@ls -l $(VIEWS)
 
 views: $(VIEWS_WORK)/check.txt
 
-# the views check against views spoiled one at a time
+# the views check against views spoiled one at a time, and the abstract check against spoiled abstracts
+.PHONY: test-abstract-check
 test-views-check: $(VIEWS_WORK)/check.txt
 	flow/views_check_test.sh $(VIEWS) $(RESULTS)/6_final.def $(VIEWS_WORK)/check_test
+
+test-abstract-check: $(VIEWS_WORK)/check.txt
+	scripts/test_abstract_check.sh $(VIEWS)/$(DESIGN).lef $(VIEWS_WORK)/abstract_test
 
 # the hand-off views at chip level: the block as a hard macro among port registers in a larger die, placed, routed
 # and timed at the slow and fast corners, each in its own session, against the port budgets
@@ -529,3 +554,60 @@ test-reset-xcheck:
 # the committed copy of release 1.2's RTL against its generator, from the fold commit in the repository's history
 reference-rtl-check:
 	$(PYTHON) scripts/reference_rtl.py --commit 4fa4763 --check
+
+# Power estimates of a stage's layout (POWER_STAGE place, cts, route or final) at the typical corner, on the
+# workload's activity. The bench runs on the synthesized netlist with cell models from the typical Liberty, and
+# Verilator writes the toggles of every net as SAIF, which the simulator does not; layout nets of the same name take
+# them, and the clock trees pass them on to the cells that the layout adds. OpenROAD reports the power, because the
+# router's own report gives the flip-flops about 40% less for the same toggles than OpenROAD, which the sign-off uses.
+.PHONY: power-activity power-estimate power-signoff clock-wire
+POWER := $(BUILD)/power
+POWER_STAGE ?= place
+POWER_DEFS := place:$(PLACE_OUT)/$(DESIGN).def cts:$(RESULTS)/4_cts.def route:$(RESULTS)/5_route.def \
+    final:$(RESULTS)/6_final.def
+POWER_DEF = $(patsubst $(POWER_STAGE):%,%,$(filter $(POWER_STAGE):%,$(POWER_DEFS)))
+POWER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(TYPICAL_CORNER).lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(TYPICAL_CORNER).lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(TYPICAL_CORNER).lib
+SRAM_MODELS = $(foreach file,1P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist 2P_256x32_c2_bm_bist \
+    2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/RM_IHPSG13_$(file).v)
+POWER_SIMULATION = tb/charente_ce_tb.sv tb/sg13g2_slgcp_1.v flow/power_activity.sv flow/power_activity.py
+
+$(STAMPS)/power_activity: $(SYNTH_OUT)/$(DESIGN).v FORCE
+	$(call stamp,$(SYNTH_OUT)/$(DESIGN).v $(POWER_SIMULATION))
+
+$(POWER)/activity.txt: $(STAMPS)/power_activity
+	rm -rf $(POWER)/simulation && mkdir -p $(POWER)/simulation
+	yosys -q -p "read_liberty -ignore_miss_func $(word 1,$(POWER_LIBS)); write_verilog -noattr $(POWER)/simulation/cells.v"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+	    --trace-saif --trace-underscore --trace-depth 3 -j $(ROUTER_THREADS) --Mdir $(POWER)/simulation/obj \
+	    --top-module power_activity -o workload -Itb $(POWER)/simulation/cells.v tb/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	    $(SYNTH_OUT)/$(DESIGN).v tb/charente_ce_tb.sv flow/power_activity.sv > $(POWER)/simulation/build.log 2>&1 \
+	    || { tail -20 $(POWER)/simulation/build.log; exit 1; }
+	$(POWER)/simulation/obj/workload +test=workload +saif=$(POWER)/simulation/workload.saif \
+	    > $(POWER)/simulation/workload.log 2>&1 || { tail -20 $(POWER)/simulation/workload.log; exit 1; }
+	@grep -q 'BENCH PASS' $(POWER)/simulation/workload.log || { echo "power: the workload failed on the netlist"; exit 1; }
+	$(PYTHON) flow/power_activity.py $(POWER)/simulation/workload.saif --scope power_activity/bench/dut --out $@
+
+power-activity: $(POWER)/activity.txt
+
+power-estimate: $(POWER)/activity.txt
+	@test -f "$(POWER_DEF)" || { echo "power: no DEF for the stage '$(POWER_STAGE)'"; exit 1; }
+	LIB_FILES="$(POWER_LIBS)" LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_LEFS)" DEF_FILE=$(POWER_DEF) \
+	SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ACTIVITY=$< \
+	REPORT=$(POWER)/$(POWER_STAGE).txt openroad -no_init -no_splash -exit -threads $(ROUTER_THREADS) \
+	    flow/power_estimate.tcl > $(POWER)/$(POWER_STAGE).log 2>&1 || { tail -20 $(POWER)/$(POWER_STAGE).log; exit 1; }
+	@grep '^power:' $(POWER)/$(POWER_STAGE).log
+	@cat $(POWER)/$(POWER_STAGE).txt
+
+# the sign-off's own power check on a routed stage's DEF; it refuses a layout without routes
+power-signoff:
+	signoff run $(SIGNOFF_CONFIG) -D layout_def=$(POWER_DEF) --only power -j $(SIGNOFF_CORES) \
+	    --out build/signoff/power-$(POWER_STAGE)
+
+# routed clock wire, and the share of it behind each unit's clock gates
+clock-wire: $(RESULTS)/6_final.odb
+	@mkdir -p $(REPORTS)
+	DATABASE=$< REPORT=$(REPORTS)/clock_wire.txt $(ROUTER_RUN) scripts/clock_wire_by_gate.tcl > $(BUILD)/clock_wire.log 2>&1 \
+	    || { tail -20 $(BUILD)/clock_wire.log; exit 1; }
+	@cat $(REPORTS)/clock_wire.txt

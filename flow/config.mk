@@ -48,6 +48,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)first_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)clear_guides.tcl
 export SCAN_SYNCHRONIZERS = $(BUILD_FLOW)/synth/synchronizers.txt
 export SCAN_REPORT = $(BUILD_FLOW)/reports/scan_chains.txt
 export HOLD_SLACK_MARGIN = 0.1

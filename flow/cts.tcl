@@ -1,20 +1,22 @@
 source [file join [file dirname [info script]] clock_report.tcl]
 
 # early memory branch
-# Every memory gets a chain of sg13g2_buf_16 from the clock port, all chains of one depth and routed on Metal4 and
-# Metal5, so the memories are clocked well ahead of the register tree. The lead gives the read paths their time and
-# covers most of the macros' hold.
+# Every memory gets a chain of buffers from the clock port, all chains of one depth and routed on Metal4 and Metal5,
+# so the memories are clocked well ahead of the register tree. The lead gives the read paths their time and covers
+# most of the macros' hold. The chains see every edge and drive a few memory clock pins, so they take sg13g2_buf_8,
+# which cost 0.4 mW less than sg13g2_buf_16 on the workload for about 0.1 ns of the lead.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 set memory_net [$block findNet clk_memory]
 set stage_length 700.0
 set leaf_offset 25.0
+set ::memory_buffer sg13g2_buf_8
 
 proc ::memory_stage {name x y input} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::memory_buffer] $name]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -93,7 +95,61 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
-set arrivals [::report_clock_arrivals "tree built"]
+::report_clock_arrivals "tree built"
+
+# clock leaves
+# Every tree buffer that drives flip-flop clock pins alone takes the smallest buffer whose flip-flops still see a
+# slew under the aim and arrive within the tree's spread as built. The tree builder sizes the leaves for its own
+# balance, and about one leaf in eight comes out larger than its load needs. The aim at the slow corner on placement
+# wires keeps the routed clock pins near 65 ps at the typical corner; a lower aim costs more power than the smaller
+# leaves save.
+set leaf_slew_aim 0.10
+set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_pins [all_registers -clock clk -edge_triggered -clock_pins]
+set spread [lmap pin $clock_pins { get_property $pin arrival_max_rise }]
+set earliest [tcl::mathfunc::min {*}$spread]
+set latest [tcl::mathfunc::max {*}$spread]
+set resized {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $leaf_sizes $master] < 0 || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![[$load getMaster] isSequential] || [[$load getMaster] getName] eq "sg13g2_slgcp_1"
+            || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            set sinks {}
+            break
+        }
+        lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    }
+    if {![llength $sinks]} continue
+
+    set chosen $master
+    foreach size $leaf_sizes {
+        replace_cell $inst $size
+        set slews [lmap pin $sinks { get_property $pin slew_max }]
+        set times [lmap pin $sinks { get_property $pin arrival_max_rise }]
+        if {[tcl::mathfunc::max {*}$slews] <= $leaf_slew_aim && [tcl::mathfunc::max {*}$times] <= $latest
+            && [tcl::mathfunc::min {*}$times] >= $earliest} {
+            set chosen $size
+            break
+        }
+    }
+    replace_cell $inst $chosen
+    if {$chosen ne $master} {
+        dict lappend resized "$master to $chosen" [$inst getName]
+    }
+}
+dict for {change names} $resized {
+    puts [format "clock: %4d leaves from %s" [llength $names] $change]
+}
+detailed_placement
+estimate_parasitics -placement
+set arrivals [::report_clock_arrivals "leaves sized"]
 
 # register tree delay
 # Delay cells at the root of the register tree hold it back until the memories lead its mean by about 1.3 ns, as far

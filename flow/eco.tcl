@@ -105,6 +105,35 @@ set_max_transition 0.75 [current_design]
 
 # fillers come out so that repair has room, and go back after the last route
 remove_fillers
+
+# clock leaf slews
+# A leaf whose routed wire leaves a flip-flop's clock pin above 0.1 ns at the slow corner takes the next larger buffer.
+# That is about 65 ps at the typical corner, where sign-off reads the clock slew, and the tree was sized for it on
+# placement wires.
+set leaf_slew_aim 0.1
+set slow_leaves {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] <= $leaf_slew_aim} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 16} {
+        dict set slow_leaves [get_full_name [get_cells -of_objects $driver]] sg13g2_buf_[expr {2 * $size}]
+    }
+}
+if {[dict size $slow_leaves]} {
+    source [file join [file dirname [info script]] fastroute.tcl]
+    source [file join [file dirname [info script]] global_route.tcl]
+    global_route -start_incremental
+    dict for {leaf size} $slow_leaves {
+        replace_cell [get_cells $leaf] $size
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route
+    ::extract_for_timing $::rules(slow)
+    puts "eco: [dict size $slow_leaves] clock leaves upsized for their routed slew: [dict keys $slow_leaves]"
+}
+
 ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(slow)
 
 # hold at the fast corner, on its own smaller capacitance
@@ -126,6 +155,12 @@ foreach label {"setup slack, slow" "total negative setup slack, slow" "hold slac
     puts $stream [format "  %-34s %8.3f %8.3f ns" $label $first $second]
 }
 puts $stream [format "  antenna violations %d" [check_antennas]]
+
+# clock gate enables, checked at each gate's own clock pin
+set enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == GATE"]
+set enable_slacks [lsort -real [lmap pin $enables { get_property $pin slack_max }]]
+puts $stream [format "  clock gate enables %d, worst setup slack, slow %8.3f ns" [llength $enables] \
+    [lindex $enable_slacks 0]]
 close $stream
 puts [exec cat $::env(REPORTS_DIR)/eco.rpt]
 ::report_clock_arrivals "after the ECO"

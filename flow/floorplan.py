@@ -8,6 +8,10 @@ from pathlib import Path
 
 UTILIZATION = 0.53
 ASPECT = 1.5
+
+# The chip holds release 1.2's abstract, whose core was sized at 53% for release 1.0's netlist. The core keeps that
+# size whatever the synthesized area, and the size from the utilization is only reported.
+RELEASED_CORE = (2191.68, 1462.86)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 MANUFACTURING_GRID = 0.005
@@ -106,20 +110,22 @@ def main():
     if macro_count != 7:
         sys.exit(f"floorplan: the netlist holds {macro_count} memory macros, not 7")
 
-    # outline from the utilization and the aspect ratio
+    # outline from the utilization and the aspect ratio, for the report
     core_area = (cell_area + macro_area) / UTILIZATION
-    width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
-    height = snap(width / ASPECT, ROW_HEIGHT)
+    sized_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH)
+    sized_height = snap(sized_width / ASPECT, ROW_HEIGHT)
+    width, height = RELEASED_CORE
+    if any(abs(size / step - round(size / step)) > 1e-6 for size, step in ((width, SITE_WIDTH), (height, ROW_HEIGHT))):
+        sys.exit(f"floorplan: the released core {width} x {height} um is off the site grid")
 
     # the macro arrangement sets a floor under the outline
     row_length = 4 * single["width"] + 3 * MID_GAP
     least_width = max(3 * single["width"] + 2 * MID_GAP, single["width"] + double["width"] + 2 * USEFUL_ROW)
     least_height = 2 * single["height"] + 2 * double["height"] + PAIR_GAP + 4 * USEFUL_ROW
-    bound = "utilization"
     if width < least_width or height < least_height:
-        width = snap(max(least_width, least_height * ASPECT), SITE_WIDTH)
-        height = snap(width / ASPECT, ROW_HEIGHT)
-        bound = "macros"
+        sys.exit(f"floorplan: the released core {width} x {height} um is smaller than the macros need"
+                 f" ({least_width:.2f} x {least_height:.2f} um)")
+    bound = "release"
     narrow = width < max(NARROW_CORE, row_length)
 
     core = [MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height]
@@ -160,7 +166,7 @@ def main():
 
     fmt = lambda box: " ".join(f"{value:.3f}" for value in box)
     (out / "floorplan.mk").write_text(
-        "# written by flow/floorplan.py from the synthesized area\n"
+        "# written by flow/floorplan.py from the released core\n"
         f"export DIE_AREA = {fmt(die)}\n"
         f"export CORE_AREA = {fmt(core)}\n"
         f"export MACRO_PLACE_HALO = {HALO:g} {HALO:g}\n"
@@ -168,7 +174,7 @@ def main():
         f"export USEFUL_ROW = {USEFUL_ROW:g}\n")
 
     lines = [
-        "# written by flow/floorplan.py from the synthesized area",
+        "# written by flow/floorplan.py from the released core",
         f"set ::halo {HALO}",
         f"set ::useful_row {USEFUL_ROW}",
         f"set ::pin_margin {PIN_MARGIN}",
@@ -216,8 +222,8 @@ def main():
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
 
     print(f"standard cells {cell_area:,.0f} um2, macros {macro_area:,.0f} um2")
-    print(f"core at {UTILIZATION:.0%}: {core_area:,.0f} um2, {ASPECT:g}:1 gives {width:.2f} x {height:.2f} um"
-          f" (set by {bound}), utilization {utilization:.1%}")
+    print(f"core at {UTILIZATION:.0%}: {core_area:,.0f} um2, {ASPECT:g}:1 gives {sized_width:.2f} x {sized_height:.2f} um")
+    print(f"core held at the released {width:.2f} x {height:.2f} um, utilization {utilization:.1%}")
     print(f"die {die[2]:.2f} x {die[3]:.2f} um, margin {MARGIN_X:.2f} um east-west and {MARGIN_Y:.2f} um north-south")
     print(f"midamble row needs {row_length:.2f} um: "
           + ("u_mid3 moves to the north-east corner" if narrow else "all four along the south edge"))

@@ -10,7 +10,7 @@ from collections import Counter, defaultdict
 UNITS = [
     "lane 0", "lane 1", "register file", "sequencer", "solver reciprocal",
     "builder", "normalizer", "loader", "smoother", "intake", "output", "APB",
-    "slot control", "midamble store", "memory wrappers", "reset synchronizers",
+    "slot control", "midamble store", "memory test", "memory wrappers", "reset synchronizers",
     "clock tree", "added by the layout",
 ]
 
@@ -28,6 +28,7 @@ PREFIXES = [
     (r"u_apb\.", "APB"),
     (r"u_slot\.", "slot control"),
     (r"u_midamble\.", "midamble store"),
+    (r"u_memory_test\.", "memory test"),
     (r"u_(rx|prof0|prof1)\.", "memory wrappers"),
     (r"u_\w+_reset/(rebuffer|fanout|load_slew)", "added by the layout"),
     (r"u_\w+_reset/", "reset synchronizers"),

@@ -30,6 +30,7 @@ COLOURS = {
     "APB": 0xbcbd22,
     "slot control": 0xdbdb8d,
     "midamble store": 0xc49c94,
+    "memory test": 0x7f7f7f,
     "memory wrappers": 0xf7b6d2,
     "reset synchronizers": 0x000000,
     "clock tree": 0x606060,
@@ -62,6 +63,7 @@ parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--lef", action="append", default=[], help="cell and macro LEF (default: the kit's)")
 parser.add_argument("--image", help="PNG to write")
 parser.add_argument("--width", type=int, default=760, help="picture width in pixels")
+parser.add_argument("--placed", action="store_true", help="the DEF is a placed layout, without a clock tree")
 arguments = parser.parse_args()
 
 masters = read_lef(TOOL, arguments.lef or default_lefs())
@@ -73,7 +75,7 @@ members = defaultdict(list)
 for cell in layout.cells.values():
     if cell.unit != "macro":
         members[cell.shown].append(cell)
-missing = [unit for unit in UNITS if not members[unit]]
+missing = [unit for unit in UNITS if not members[unit] and not (arguments.placed and unit == "clock tree")]
 if missing:
     fail(TOOL, f"no cells in {', '.join(missing)}; is {arguments.def_file} the final DEF of charente_ce?")
 unknown = [unit for unit in members if unit not in COLOURS]
@@ -84,6 +86,8 @@ print(f"{'unit':20} {'cells':>6} {'area um2':>10}  {'bounding box um':>27}  {'mi
       f"{'centroid um':>13}  region")
 for unit in UNITS + (["unassigned"] if unassigned else []):
     cells = members[unit]
+    if not cells:
+        continue
     area = sum(masters[cell.master].width * masters[cell.master].height for cell in cells)
     xs = [cell.centre()[0] for cell in cells]
     ys = [cell.centre()[1] for cell in cells]
@@ -136,7 +140,8 @@ for number, unit in enumerate(shown + ["macro"]):
     place = db.DTrans(db.DVector(legend_left + 16 * scale, y + 5 * scale))
     top.shapes(label).insert(text(unit, place, db.HAlign.HAlignLeft))
 caption = db.DTrans(db.DVector(legend_left, bottom + 2 * scale))
-top.shapes(label).insert(text("drawn by make unit-picture", caption, db.HAlign.HAlignLeft))
+target = "placed-unit-picture" if arguments.placed else "unit-picture"
+top.shapes(label).insert(text(f"make {target}", caption, db.HAlign.HAlignLeft))
 
 view = lay.LayoutView()
 view.show_layout(picture, False)

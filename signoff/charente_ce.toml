@@ -1,9 +1,13 @@
 include = ["signoff/charente_ce.limits.toml", "signoff/charente_ce.feed_points.toml"]
 design = "design.json"
 
+# the layout's DEF, which make power-signoff points at another stage's routed DEF
+[vars]
+layout_def = "build/flow/orfs/results/ihp-sg13g2/charente_ce/base/6_final.def"
+
 [files]
 synth = "build/flow/synth/charente_ce.v"
-def = "build/flow/orfs/results/ihp-sg13g2/charente_ce/base/6_final.def"
+def = "$layout_def"
 gds = "build/flow/orfs/results/ihp-sg13g2/charente_ce/base/6_final.gds"
 
 [[mode]]
