@@ -406,7 +406,7 @@ gate                                    enable                                  
                                                                                           op fields of stage 2
 ``g_lane[n].u_lane.u_scaling_gate``     ``valid_2``                                       stage 3: ``delta_real_3``, ``delta_imag_3`` and the op fields of    54 a lane
                                                                                           stage 3
-``g_lane[n].u_lane.g_acc[s].u_gate``    ``accumulate && slot_3 == s``                     ``acc_real[s]``, ``acc_imag[s]``                                   48 a slot
+``g_lane[n].u_lane.g_acc[s].u_gate``    ``accumulate && slot_3 == s``                     ``g_acc[s].acc_real``, ``g_acc[s].acc_imag``                       48 a slot
 ``g_lane[n].u_lane.u_result_gate``      ``finished``                                      ``acc_tag``, ``final_slot``, ``pivot_data``                        24 a lane
 ``g_entry[e].u_input_gate``             ``input_write``, unchanged                        ``input_value`` of entry e, written by the normalizer              1,536 in all
 ``g_entry[e].u_working_gate``           ``working_write``, unchanged                      ``working_value`` of entry e                                       1,536 in all

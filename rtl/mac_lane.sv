@@ -88,8 +88,8 @@ module mac_lane (
     logic signed [23:0] next_imag;
     logic signed [15:0] pivot_saturated;
     logic [15:0]        pivot_next;
-    logic signed [23:0] acc_real [2];
-    logic signed [23:0] acc_imag [2];
+    logic signed [23:0] slot_real [2];
+    logic signed [23:0] slot_imag [2];
     logic               final_slot;
 
     logic               accumulate;
@@ -298,8 +298,8 @@ module mac_lane (
 
     // saturating accumulate
     always_comb begin
-        base_real = acc_real[slot_3];
-        base_imag = acc_imag[slot_3];
+        base_real = slot_real[slot_3];
+        base_imag = slot_imag[slot_3];
         if (first_3) begin
             base_real = 24'($signed(init[15:0]));
             base_imag = 24'($signed(init[31:16]));
@@ -325,8 +325,12 @@ module mac_lane (
     // one clock gate per accumulator slot
     // An accumulator is read only after its sum has started from the first term's init, so the loads that the
     // open gate allows during a reset are never seen.
+    // Each slot's sum is a register of its own, because an array written on two gated clocks reads as a
+    // memory to formal tools.
     for (genvar s = 0; s < 2; s++) begin : g_acc
-        logic acc_clock;
+        logic               acc_clock;
+        logic signed [23:0] acc_real;
+        logic signed [23:0] acc_imag;
 
         clock_gate u_gate (
             .clk         (clk),
@@ -336,9 +340,12 @@ module mac_lane (
         );
 
         always_ff @(posedge acc_clock) begin
-            acc_real[s] <= next_real;
-            acc_imag[s] <= next_imag;
+            acc_real <= next_real;
+            acc_imag <= next_imag;
         end
+
+        assign slot_real[s] = acc_real;
+        assign slot_imag[s] = acc_imag;
     end
 
     // finished sum, its tag and pivot
@@ -364,6 +371,6 @@ module mac_lane (
     end
 
     // finished accumulation
-    assign acc_data = {saturate_16(32'(acc_imag[final_slot])), saturate_16(32'(acc_real[final_slot]))};
+    assign acc_data = {saturate_16(32'(slot_imag[final_slot])), saturate_16(32'(slot_real[final_slot]))};
 
 endmodule

@@ -38,7 +38,7 @@ set stages {
     "lane products"              {^u_solver\.g_lane\[\d+\]\.u_lane\.(product_[a-z]+|[a-z_]+_1)(\[|\$)}
     "lane sums and rounding"     {^u_solver\.g_lane\[\d+\]\.u_lane\.[a-z_]+_2(\[|\$)}
     "lane scaling"               {^u_solver\.g_lane\[\d+\]\.u_lane\.[a-z_]+_3(\[|\$)}
-    "lane accumulators"          {^u_solver\.g_lane\[\d+\]\.u_lane\.(acc_real|acc_imag|acc_valid|acc_tag|final_slot|pivot_data)(\[|\$)}
+    "lane accumulators"          {^u_solver\.g_lane\[\d+\]\.u_lane\.(g_acc\[\d\]\.)?(acc_real|acc_imag|acc_valid|acc_tag|final_slot|pivot_data)(\[|\$)}
     "reciprocal seed"            {^u_solver\.u_recip\.[a-z_]+_1(\[|\$)}
     "reciprocal error"           {^u_solver\.u_recip\.[a-z_]+_2(\[|\$)}
     "reciprocal product"         {^u_solver\.u_recip\.[a-z_]+_3(\[|\$)}
