@@ -528,6 +528,27 @@ power-table:
 	    --group-list $(POWER_WORK)/duty/groups.tsv
 	POWER_TEST_DIR=$(POWER_WORK)/test scripts/test_power_table.sh $(POWER_INSTANCES) $(POWER_TABLE_ARGUMENTS)
 
+# the same tables for this build's own sign-off, with load duties from the workload on this checkout's RTL
+.PHONY: power-measured
+POWER_MEASURED_RUN ?= release 2.0
+POWER_MEASURED_WORK := build/power_measured
+# register groups of release 1.2 that release 2.0's RTL names anew
+POWER_RENAMES := --rename 'u_solver.g_lane[*].u_lane.acc_real[*]' 'u_solver.g_lane[*].u_lane.g_acc[*].acc_real' \
+    --rename 'u_solver.g_lane[*].u_lane.acc_imag[*]' 'u_solver.g_lane[*].u_lane.g_acc[*].acc_imag' \
+    --rename 'u_midamble.mem_wdata_q[*]' 'u_midamble.g_port[*].wdata_q'
+
+power-measured:
+	$(PYTHON) scripts/power_duty.py --design design.json --source . \
+	    --build $(POWER_MEASURED_WORK)/duty --output $(POWER_MEASURED_WORK)/duty/duty.tsv --threads 4
+	$(PYTHON) scripts/power_table.py --instances build/signoff/$(DESIGN)/power/instances.tsv \
+	    --netlist $(RESULTS)/6_final.v --report build/signoff/$(DESIGN)/report.json \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --duty $(POWER_MEASURED_WORK)/duty/duty.tsv \
+	    --run "$(POWER_MEASURED_RUN)" --output doc/power_tables_2_0.rst --group-list $(POWER_MEASURED_WORK)/groups.tsv
+	$(PYTHON) scripts/power_compare.py --before doc/power_tables.rst --after doc/power_tables_2_0.rst \
+	    --after-groups $(POWER_MEASURED_WORK)/groups.tsv $(POWER_RENAMES) --output doc/power_compare.rst
+	scripts/test_power_compare.sh doc/power_tables.rst doc/power_tables_2_0.rst $(POWER_MEASURED_WORK)/groups.tsv \
+	    $(POWER_MEASURED_WORK)/compare_test $(POWER_RENAMES)
+
 # release 2.0 against release 1.2 in every cycle: the locked bench's runs with the committed copy of release 1.2's
 # RTL bound beside the design, the gating bench's runs, and the four-state reset check of the macro strobes
 .PHONY: lockstep test-lockstep lockstep-reset gating-bench reset-xcheck test-reset-xcheck reference-rtl-check
@@ -595,7 +616,7 @@ power-estimate: $(POWER)/activity.txt
 	@test -f "$(POWER_DEF)" || { echo "power: no DEF for the stage '$(POWER_STAGE)'"; exit 1; }
 	LIB_FILES="$(POWER_LIBS)" LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHECK_LEFS)" DEF_FILE=$(POWER_DEF) \
 	SDC_FILE=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ACTIVITY=$< \
-	REPORT=$(POWER)/$(POWER_STAGE).txt openroad -no_init -no_splash -exit -threads $(ROUTER_THREADS) \
+	REPORT=$(POWER)/$(POWER_STAGE).txt $(ROUTER_RUN) \
 	    flow/power_estimate.tcl > $(POWER)/$(POWER_STAGE).log 2>&1 || { tail -20 $(POWER)/$(POWER_STAGE).log; exit 1; }
 	@grep '^power:' $(POWER)/$(POWER_STAGE).log
 	@cat $(POWER)/$(POWER_STAGE).txt

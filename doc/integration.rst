@@ -213,6 +213,28 @@ clk minimum period                   7.306 / 7.284          2.978 / 2.981
 
 The setup of ``rx_valid`` is back near release 1.0's (-0.153 ns slow), since release 1.2 places the intake's changed logic beside the registers that it serves. ``est_valid``'s clock-to-output rose by 0.13 ns at the slow corner, inside the output budget, which the ECO level's sign-off times. The clk minimum period of the slow model, 7.284 ns, stays under 7.512 ns.
 
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 replaces release 1.2 with the same pins and function and a new layout inside the same outline. ``make views`` writes its views into ``build/flow/views`` as for release 1.0, each timing model in a session of its own, and ``scripts/abstract_check.py`` then holds the LEF to release 1.2's outline, pin names, order, shapes, layers and directions; on trial g6's views it passes with 247 pins of 303 shapes on a die of 2,207.04 by 1,477.98 um. The antenna figures of the pins come from the new layout and were not compared with release 1.2's, so a chip that checks antennas across the block's edge must read the 2.0 values. Figures of trial g6's views, read as for release 1.2 (the first entry of each table, rising edge):
+
+===================================  =====================  =====================
+figure (ns)                          slow, 1.2 / 2.0        fast, 1.2 / 2.0
+===================================  =====================  =====================
+clk tree, earliest to latest pin     0.705–2.414 /          0.327–1.093 /
+                                     0.769–2.252            0.328–0.955
+pclk tree, earliest to latest pin    0.756–0.768 /          0.358–0.364 /
+                                     0.896–1.002            0.417–0.485
+``est_valid`` clock-to-output        4.277 / 3.035          1.858 / 1.221
+``rx_valid`` setup                   0.010 / 0.313          -0.142 / 0.139
+``rx_valid`` hold                    1.200 / 1.257          0.617 / 0.501
+clk minimum period                   7.284 / 7.107          2.981 / 2.879
+===================================  =====================  =====================
+
+The clk tree ends 0.16 ns earlier at the slow corner, since the gated tree of release 2.0 is built afresh and the latest flip-flop arrives at 2.458 ns on the sign-off's parasitics against 2.655 ns. The pclk tree starts 0.14 ns later at the slow corner, a difference that was not traced to its cause. ``est_valid`` leaves 1.2 ns earlier, with the output stage now wholly beside the ``est_`` pins north of the profile pair. A chip balanced to release 1.2's clk latency sees the block's registers up to 0.16 ns earlier than before, and must balance again to the 2.0 figures (Clocks).
+
+Release 2.0's workload power is 38.63 mW at the typical corner (trial g6, clock network 10.10 mW, flip-flops 17.30 mW, combinational logic 10.56 mW, memories 0.66 mW), against 61.56 mW for release 1.2; ``doc/power.rst`` gives it by unit and register group. The static drop is 0.126% on VDD and 0.069% on VSS with the same feed points.
+
 Trial at chip level
 -------------------
 
@@ -300,6 +322,37 @@ budget margin          slow setup  slow hold  fast setup  fast hold
 ``prof_ready``         2.852       0.515      3.353       0.265
 APB inputs             8.573       0.226      9.564       0.030
 APB outputs            8.857       0.644      9.479       0.326
+=====================  ==========  =========  ==========  =========
+
+Results on release 2.0's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make chip-trial`` on trial g6's views reached all 245 signal pins with no routing violation and ended with ``check_timing: FAIL: 7 misses``, all of them input hold budgets at the fast corner by 3 ps at most: ``prof_valid``, ``prof_data[11]`` and ``pwdata[5]``, ``pwdata[6]``, ``pwdata[7]``, ``pwdata[10]`` and ``pwdata[11]``. The hold slack through the models is 0.177 ns or more on every input. The references are ``u_solver.g_lane[1].u_lane.product_ii[22]`` for clk (2.183 ns slow, 0.919 ns fast) and ``u_apb.hold_wdata_q[22]`` for pclk (1.034 ns, 0.497 ns). The top's 82 pclk port registers came out 0.110 ns before the pclk reference at the fast corner and its 141 clk port registers 0.064 ns before the clk reference, the lead described below, and the block's own sign-off times every input against its budget. As for release 1.2, the miss is the trial top's and the failing check stays as it is. Worst figures in ns by group:
+
+=====================  ==========  =========  ==========  =========
+slack                  slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         3.515       0.695      5.871       0.213
+``rx_`` outputs        3.888       2.691      5.900       1.081
+``est_`` inputs        3.812       1.127      5.926       0.378
+``est_`` outputs       5.092       1.218      6.402       0.485
+``prof_`` inputs       4.449       0.857      6.287       0.248
+``prof_`` outputs      5.422       1.331      6.490       0.539
+APB inputs             14.795      0.758      17.824      0.177
+APB outputs            16.660      1.535      18.513      0.710
+=====================  ==========  =========  ==========  =========
+
+=====================  ==========  =========  ==========  =========
+budget margin          slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         1.789       0.119      2.613       0.001
+``rx_`` outputs        1.832       0.757      2.469       0.373
+``est_`` inputs        2.913       0.198      3.238       0.036
+``est_`` outputs       2.190       0.580      2.880       0.289
+``prof_`` inputs       2.735       0.133      3.442       -0.003
+``prof_`` outputs      2.796       0.590      3.334       0.299
+APB inputs             8.602       0.228      9.610       -0.003
+APB outputs            8.852       0.622      9.456       0.356
 =====================  ==========  =========  ==========  =========
 
 Clock latency and the budgets

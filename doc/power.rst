@@ -169,6 +169,37 @@ The five measures reach the goal with a wide margin by these estimates. Should t
 * gate the lanes' stage registers with their stage valids, which are high in about half of the cycles against a window of 65 %,
 * let the tree builder merge the trunk above the gated leaves, whose 5.55 mW stays as it is in every estimate above.
 
+Release 2.0
+-----------
+
+Release 2.0 applies the five measures by the gating rules: the unit enables of the builder, loader, normalizer, output stage and solver, group gates on the load enables of the loader, smoother, intake, midamble store, memory test unit, slot counter and the solver's registers, the read captures on a registered copy of their port's read strobe, the lanes' stage registers gated on the valid op of the stage before, so that the multipliers' operands hold between ops, and the clock leaves sized for their load (specification, Clock gates, Solver clock gates and Layout of release 2.0). It adds 61 gates to the 200 of release 1.2's RTL and gives every one of them the reset term, so the synthesized netlist holds 261. The layout copies gates across the memories and for flip-flops spread widely, so the routed layout holds 562, against 268 in run 14.
+
+The sign-off's power check of trial g6 reads 38.63 mW on the workload at the typical corner, against 61.56 mW for release 1.2 and the goal of 54.0 mW. The tables below come from trial g6's instance table and routed netlist by the generator of this document, with the load duties measured on release 2.0's RTL (``make power-measured``).
+
+.. include:: power_compare.rst
+   :start-after: .. start kinds
+   :end-before: .. end kinds
+
+The saving of 22.93 mW lies between the estimate of all five measures (24.72 mW) and its conservative figure (20.79 mW). The flip-flops save 16.46 mW, most of it in the units that the enables stop: the normalizer and the loader keep a quarter and a twentieth of their power, and the lanes 60%. The clock network saves 5.46 mW. The leaves of ungated flip-flops fall from 7.76 to 0.60 mW, the trunk above the gates from 5.55 to 4.27 mW and the memory branch on ``sg13g2_buf_8`` from 1.18 to 0.74 mW, while the gates and the trunk and leaves behind them grow from 0.89 to 4.30 mW, because they now toggle whenever their units work. Combinational power falls by 1.02 mW, close to the 1.39 mW estimated for the held multiplier operands.
+
+.. include:: power_compare.rst
+   :start-after: .. start units
+   :end-before: .. end units
+
+.. include:: power_compare.rst
+   :start-after: .. start groups
+   :end-before: .. end groups
+
+A gated flip-flop keeps power of its own while its clock is stopped, from changes at its data and scan inputs. The builder's window sums and the register file's working bank, gated since release 1.0 and loading in about 1% of the cycles, still take 5.0 mW of internal power, the largest share of the flip-flops' 17.30 mW. Their inputs change in most cycles, so isolating those inputs would be the next measure if more power had to go.
+
+.. include:: power_tables_2_0.rst
+   :start-after: .. start clock
+   :end-before: .. end clock
+
+.. include:: power_tables_2_0.rst
+   :start-after: .. start units
+   :end-before: .. end units
+
 Regenerating the tables
 -----------------------
 
@@ -187,4 +218,4 @@ Here SOURCE holds release 1.2's RTL and testbench as folded into ``rtl/`` and ``
         --duty BUILD/duty/duty.tsv --run "run 14" \
         --output doc/power_tables.rst --group-list BUILD/duty/groups.tsv
 
-RUN is the build folder of run 14. The generator fails when the instance table is missing, when a row cannot be read or its total is not the sum of its parts, when the rows do not add up to the report's ``power_mw`` within 0.005 mW, when a netlist cell has no row, when a flip-flop has no clock from a port, and when a register group has no duty. ``scripts/test_power_table.sh`` takes the instance table and the other arguments of the generator, checks that it passes, and checks that it fails on a copy with an unreadable row, a copy with a leaf left out, a copy with an unbalanced row and a missing table.
+RUN is the build folder of run 14. ``make power-measured POWER_MEASURED_RUN="run 15"`` writes release 2.0's tables into ``doc/power_tables_2_0.rst`` in the same way, from the instance table, routed netlist and sign-off report of the build folder's own sign-off and from a duty run on the checkout, and then writes the comparison of both releases into ``doc/power_compare.rst`` with ``scripts/power_compare.py``. That script names every register group of release 1.2 that it lists by its name in release 2.0, where the RTL changed it, and fails when a table section, a figure or a group is missing (``scripts/test_power_compare.sh``). The generator fails when the instance table is missing, when a row cannot be read or its total is not the sum of its parts, when the rows do not add up to the report's ``power_mw`` within 0.005 mW, when a netlist cell has no row, when a flip-flop has no clock from a port, and when a register group has no duty. ``scripts/test_power_table.sh`` takes the instance table and the other arguments of the generator, checks that it passes, and checks that it fails on a copy with an unreadable row, a copy with a leaf left out, a copy with an unbalanced row and a missing table.

@@ -521,7 +521,7 @@ The west edge carries the ``rx_`` pins below ``u_rx``. The east edge carries the
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``runs/units.png`` shows the final layout of run 8 with every standard cell coloured by its unit, drawn by ``make unit-picture``, which also prints each unit's cells, area, extent and centroid. Cells that synthesis named only by number take the unit of the registers they feed. The builder fills the south-west between the midamble row and the core's middle, with the normalizer north of it and the intake against the west edge under ``u_rx``. The solver's reciprocal lies east of ``u_rx``. The working register file takes the centre, west of the profile pair, with lane 0 north-west of it and lane 1 north-east of it, above the pair. The loader, smoother, APB slave and slot control lie south of the pair, above ``u_mid3``. The output stage lies along the east edge in two parts, one north of the pair beside the ``est_`` pins and one south of it.
+``make unit-picture`` draws the final layout with every standard cell coloured by its unit and prints each unit's cells, area, extent and centroid. Cells that synthesis named only by number take the unit of the registers they feed. This section describes release 1.0's layout (run 8, whose picture is ``runs/units.png`` at commit 176b6d5), which releases 1.1 and 1.2 keep, and Layout of release 2.0 below describes the new one. In run 8 the builder fills the south-west between the midamble row and the core's middle, with the normalizer north of it and the intake against the west edge under ``u_rx``. The solver's reciprocal lies east of ``u_rx``. The working register file takes the centre, west of the profile pair, with lane 0 north-west of it and lane 1 north-east of it, above the pair. The loader, smoother, APB slave and slot control lie south of the pair, above ``u_mid3``. The output stage lies along the east edge in two parts, one north of the pair beside the ``est_`` pins and one south of it.
 
 =================  ======  =========  ===============  ============
 unit               cells   area um2   centroid um      region
@@ -540,6 +540,19 @@ The profile pair stands against the east edge and blocks Metal1 to Metal4, so a 
 Every clock gate with registers on both sides of the pair gets a copy on the far side before the tree is built (``flow/gate_clones.tcl``), so that no gated clock crosses the pair. Run 7, the first layout after the APB fix, had no such copies: each output buffer entry had 23 registers south of the pair and 20 north of it, its gated clock was routed 4.3 mm round the pair, and the latest register stood at 2.99 ns against the cap of 2.7 ns. On run 8 the copies serve 850 registers behind 68 gates.
 
 The next layout would keep the output stage north of the pair. The router closes a placement region to every cell outside it, so a region that held only the output stage's registers and gates (the select logic carries synthesis numbers, not the unit's name) pushed the other units out of the north-east corner, drew 2,615 nets across the region's edge and overflowed global routing (trials t2 and t3 in the run records). The fix is to synthesize the output stage with its hierarchy kept, so that its select logic can join its region, and to size the region for the whole unit. Moving the pair 60 um west of the east edge would open a channel of vertical tracks between its two sides as well, at the cost of the east edge's rows beside it. The capture flip-flops of ``u_prof1`` would get a guide at its north face, because the read leaves about 1.2 ns after the 5.4 ns access while the captured word has a whole cycle to reach the loader or the smoother.
+
+Layout of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 places and routes the block anew from its own synthesis. The core, die, pins and macro places stay those of release 1.2, so the chip takes its abstract without change: the floorplan holds the core at 2,191.68 by 1,462.86 um, where the cell area alone would give 2,192.16 by 1,462.86 um at 53% utilization, and ``scripts/abstract_check.py`` compares the LEF that ``make views`` writes with release 1.2's outline, pins, pin order, layers and directions (``scripts/abstract_reference.txt``), antenna figures aside.
+
+Before the first global placement, ``flow/place_guides.tcl`` sets inclusive placement regions, which hold their members and leave the room open to other cells, and ``flow/clear_guides.tcl`` removes them after the last. Each memory's read-capture flip-flops stand in a strip in front of its pin face, at half density, because the read leaves about 1.2 ns of the cycle after the 5.4 ns access while the captured word has a whole cycle to reach its loads; for ``u_prof1`` that is its north face. The output stage, found by name with the unnamed logic that serves it alone, stands north of the profile pair against the east edge beside the ``est_`` pins, in a region sized for the whole unit at 55% density. An exclusive region had closed the north-east corner to every other cell in trial t3 and overflowed global routing.
+
+``flow/gate_clones.tcl`` moves every clock gate to the middle of the flip-flops that it serves, before the tree is built. A gate whose flip-flops lie on opposite sides of a memory, or of memories standing within two halos of one another, gets a copy that takes the smaller side, and a group whose flip-flops spread over more than 1,000 um (width plus height) is halved at its median across its longer side until each part is within that span or has fewer than 16 flip-flops. Each copy has the same clock, enable and test inputs as its gate. The register file's entries spread over about a millimetre, because every bit feeds operand selects all over the solver, and one gate in their middle built a gated tree of 0.44 ns on one stage and put flip-flops at 2.758 ns (trial g2). A span of 1,000 um took the latest flip-flop to 2.531 ns with 253 copies, against 2.632 ns and 2.505 ns for 400 and 700 um, which cost 3.2 and 1.4 mW more in clock power (trials g3 to g5).
+
+After the tree is built, ``flow/cts.tcl`` gives every tree buffer that drives flip-flop clock pins alone the smallest buffer whose flip-flops still see a slew of at most 0.10 ns at the slow corner on placement wires and arrive within the spread of the tree as built, because the tree builder sizes the leaves for its own balance and about one leaf in eight comes out larger than its load needs. The memory branch takes ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``: its chains see every edge and drive a few memory clock pins, and the smaller buffer saves about 0.4 mW for about 0.1 ns of the memories' lead. Every gate enable is timed at the gate's own clock pin, which the tree reaches earlier than the flip-flops behind it, and ``make gate-enables`` reports the worst of them on the routed layout.
+
+The unit placement of release 2.0 is that of ``runs/units.png``. The output stage lies wholly north of the pair (2,882 cells, none south of it), and the loader, smoother, slot control and memory test unit south-east, as planned. The lanes have changed sides: lane 0 lies north of the pair and lane 1 north-west, with the register file in the centre. ``make macro-crossings`` counts 102 nets that cross the pair, 98 of them round its west end and 3 over it on Metal5, against 87 in run 8. Nearly all are ``u_prof1``'s captured words on their way from its north face to the loader, the smoother and the APB slave south of the pair, which the guide accepts, since the captured word has a whole cycle; the longest is 2,090 um for a half-perimeter of 698 um.
 
 Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.
 
@@ -563,4 +576,4 @@ The ECO is signed off as its own level, ``charente_ce_eco1`` (configuration ``si
 
 The patch's synthesized size is the number of cells that synthesis gives the patch: the new registers and the cells of the new and changed fan-in cones that the layout did not already hold, as ``flow/eco_patch.py`` counts them (``build/eco1/reports/patch.txt``). For release 1.1's RTL it was 72 registers and 923 cells, 995 in all, and the ECO's goal allows at most twice that number of added cells, 1,990 (``cells_added``), with no released cell moved (``cells_moved`` at 0). Release 1.2 keeps the goal of 1,990. Its RTL gives 30 registers and 736 cells, 766 in all, with the six released nets driven anew (912 cells with every changed endpoint's whole cone, and 910 before the fix of the hash of gates with an inverted input), and the whole patched RTL synthesizes to 76,392 cells, against 75,505 for release 1.0.
 
-The ECO keeps the placement of release 1.0, so the output stage stays split by the profile pair, and the fix given in Placement of the units is left to the next layout that places the block again.
+The ECO keeps the placement of release 1.0, so the output stage stays split by the profile pair in releases 1.1 and 1.2. Release 2.0, which places the block again, keeps the output stage north of the pair and guides ``u_prof1``'s capture flip-flops to its north face (Layout of release 2.0).

@@ -71,6 +71,8 @@ On release 1.1's layout (run 12, ``runs/eco1.rst``) both checks pass as well. Th
 
 On release 1.2's layout (run 13, ``runs/eco2.rst``) both checks pass: at most 117 loads before and 62 after, worst copy 0.739 ns, and a spread of 1.300 ns over the ten stages, from the lane accumulators at 0.033 ns to the reciprocal's rounding stage at 1.333 ns.
 
+Release 2.0 is placed and routed anew, so both checks read a new layout (trial g6, ``runs/gating.rst``). The register copies have at most 116 loads before and 67 after (``b_operand[16]``), with the worst copy at 0.414 ns (``u_solver.g_lane[1].b_operand[7]``), and of the registers over 32 loads without a copy only the builder's ``multiply_swap`` (190 loads, 0.665 ns) starts one of the 200 worst placed paths (worst slack 0.391 ns). The spread over the ten stages is 1.113 ns, from the operand registers at 0.312 ns to the sequencer at 1.425 ns, and over all twelve groups 2.174 ns, up to the reciprocal store's gates at 2.486 ns. The stage gates of the lanes now stand in the clock paths, and the accumulator slots are the registers ``g_acc[s].acc_real`` and ``g_acc[s].acc_imag``, which the accumulator stage takes by name.
+
 Memory test enable (release 1.1)
 --------------------------------
 

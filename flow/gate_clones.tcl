@@ -1,8 +1,8 @@
 # Every clock gate moves to the middle of the flip-flops that it serves. A gate whose flip-flops lie on opposite
 # sides of a memory, or of memories that stand within two halos of one another, gets a copy that takes the smaller
-# side, and a group spread over more than the span limit gets a copy for each half. A gated clock for both sides of the profile pair was routed round the
-# pair's west end: on one layout, 4.3 mm for each output buffer entry, which put those registers 0.7 ns behind the
-# rest of the tree.
+# side, and a group spread over more than the span limit gets a copy for each half. A gated clock for both sides of
+# the profile pair was routed round the pair's west end: on one layout, 4.3 mm for each output buffer entry, which
+# put those registers 0.7 ns behind the rest of the tree.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(MACRO_HALO) * $units)}]

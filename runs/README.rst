@@ -48,6 +48,12 @@ e20    7da6619  a467d06  GDS        +0.244    0.00     +0.117    910 on 768     
 e21    7da6619  07588df  GDS        +0.210    0.00     +0.102    927 on 774              0      --           2.631
 e22    7da6619  16d13b7  GDS        +0.228    0.00     +0.110    969 on 813              0      --           2.625
 14     7da6619  9a0fa6a  GDS        +0.228    0.00     +0.110    969 on 813              0      2.081        2.625
+g1     2c9ba86  wt       GDS        +0.167    0.00     +0.117    --                      --     --           2.555
+g2     2c9ba86  wt       GDS        +0.328    0.00     +0.113    --                      --     --           2.758
+g3     2c9ba86  wt       GDS        +0.491    0.00     +0.122    --                      --     --           2.632
+g4     2c9ba86  wt       GDS        +0.269    0.00     +0.120    --                      --     --           2.505
+g5     2c9ba86  f931d79  GDS        +0.306    0.00     +0.108    --                      --     --           2.531
+g6     268a797  f931d79  GDS        +0.442    0.00     +0.111    --                      0      2.076        2.458
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
 Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.
@@ -57,6 +63,8 @@ Runs 7 and 8 and trials t2 to t4 are the layouts of the RTL of commit 492c735 (`
 Trials e1 to e8 and runs 10 to 12 are release 1.1: the memory test patch (``eco/memory_test.patch``, whose RTL has stayed that of commit 11fe142) put into release 1.0's final layout by the ECO flow (``eco1.rst``). Their RTL column names the patch. Their setup, hold and insertion figures are the ECO repair's, on the scaled parasitics, and their overflow is that of the global route of the changed nets, against capacity kept spare on every layer. e1 and e2 ran from the databases of run 9 in build folders of their own, with the flow of the commit given and the fixes of the next commit in the work tree, and e3 ran the flow of commit 19ae8c7. e4 to e8 ran from release 1.0 databases built anew, identical to run 11's. Run 10 was a release run, ``make signoff views`` from a clean checkout of commit 9142b1c with an empty build folder. It rebuilt release 1.0 and passed its sign-off, and built the ECO to a final DEF identical to e3's, but the machine stopped during the ECO level's sign-off, and its build folder was lost with the rest of that sign-off. Run 11 was ``make signoff views`` from a clean checkout of commit 1ebf8af, whose insertion delay check also counts the memories' BIST clock pins. Its release 1.0 databases equal those of a fresh build of commit 176b6d5 (tag v1.0), and release 1.0's sign-off passed again; the ECO level failed two checks, which trials e4 to e7 mended (``eco1.rst``). Trial e4 ran the flow of commit fd0368c; e5 and e6 ran it with one change each in the work tree (e5 routed again first every released clock net more than 25 um longer, e6 gave every port that new logic reads a new buffer), and e8 ran the flow of commit b144640 with the patch's nets buffered before the route. e5 and e6 show how the repair fares when its first routing round leaves a violation: it puts most of its buffers back and creeps on for dozens of rounds, and e6 ended with pins over their limits. e8 stopped in the route of the changed nets (``eco1.rst``). A first start of the release run from commit fd0368c was stopped when the sign-off of e4 found one more port without a buffer. Run 12 is the release run, ``make signoff views`` from a clean checkout of commit b144640 (tag v1.1) with an empty build folder.
 
 Trials e9 to e14 are release 1.2: the memory test access built again as an ECO on release 1.0's final database, with its wires planned from the data flow (``eco2.rst``). They ran from release 1.0 databases copied from run 12's build folder, with the patch and flow of the work tree (``wt``) between commits 2e6f541 and 0eed29d; e13 ran the patch of commit 7da6619 with the flow of the work tree, and e14 that patch with the flow of commit 0eed29d. Their figures are the ECO repair's on the scaled parasitics, and their overflow that of the route of the changed nets. e9 was stopped in the repair's second round and e10 in its route. e11 to e13 and e17 stopped after the repair, and e14 to e16 and e18 went on to GDS. Run 13 is ``make signoff views`` from a clean checkout of commit cb99d7f, moved on to c520f54 (the frozen table and records alone differ) before its ECO stage began; release 1.0 passed its sign-off again and the ECO level failed on equivalence (``eco2.rst``). Trials e19 to e22 ran in run 13's build folder for release 1.0, with the flow of the commit given: e19 with the fixed hash of gates with an inverted input (its whole cones added 2,106 cells), e20 with released nets driven anew, e21 with that rule narrowed and ports' buffers mended after e20's sign-off failed equiv and electrical, and e22 with the new clock leaves fed from the input net of their parent's driver (``eco2.rst``). e19's setup and hold figures were not kept. Run 14 is the release run, ``make signoff views`` from a clean checkout of commit 9a0fa6a (tag v1.2) with an empty build folder: it rebuilt release 1.0 identical to run 13, and the ECO identical to e22, and both levels passed their sign-off.
+
+Trials f1 to f3 and g1 to g6 are release 2.0, a new layout of the gated RTL (``gating.rst``). f1 to f3 ran on release 1.2's RTL as folded at commit 4fa4763 and are not in the table, since their figures were lost with their build folders apart from trial f3's power and drop. g1 to g5 ran on the RTL of commit 2c9ba86 with the flow of the work tree (``wt``), g5's being the flow of commit f931d79. Their setup, hold and insertion figures are the sign-off's on its own parasitics (slack check, and the insertion delay check on its slow SPEF), and g6 passed every layout check of the sign-off. DRC was run on g6 alone, and overflow was not counted for these trials.
 
 Placed timing of run 2, at the slow corner with ideal clocks and wires estimated from placement, before any repair (the flow repairs setup only after the tree): WNS -0.548 ns, TNS -2.144 ns on 14 endpoints, all in the operand selection of the MAC lanes (``build/flow/reports/place_timing.txt``). The repair after the tree and at global route took the same paths to +0.018 ns at detailed route.
 
@@ -77,5 +85,6 @@ Records
 - ``closure.rst``: the layouts of the RTL fix (runs 7 and 8, trials t2 to t4), the sign-off of run 8, the release bars and KLayout's extra decks.
 - ``eco1.rst``: release 1.1's ECO, trials e1 to e8, the cut-off run 10, run 11 and the release run 12 with its sign-off of both levels.
 - ``eco2.rst``: release 1.2's ECO, the table of its cells and wires by net group, trials e9 to e22, run 13 and its equivalence fault, and the release run 14.
+- ``gating.rst``: release 2.0's layouts, trials f1 to f3 and g1 to g6, and the sign-off of trial g6.
 
 The pictures ``routed.png`` and ``units.png`` are made by ``make routed-picture`` and ``make unit-picture`` from the final DEF of release 1.0 (run 8), ``eco1.png`` by ``make eco-picture`` at commit b144640 from the final DEF of release 1.1 (run 12), and ``eco2.png`` by ``make eco-picture`` from the final DEF of trial e18, identical to run 13's, with the cells that the ECO added marked.
