@@ -121,6 +121,60 @@ Findings of release 1.1
 * TEST and the BIST strobe flip-flops take the core reset although they drive macro pins. This is an exception to the rule of the design review's R15, and the specification states it (Memories, Memory test unit).
 * The patch re-aligns the connection lists of the instances that it changes in ``charente_ce.sv``. Apart from the new connections, the change is in white space only.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 must equal release 1.2 at every functional port and macro pin in every cycle in ``func``, through resets of either domain. The equivalence tool was not tried on the two RTLs, so a bench of its own shows the equality, by simulation and not by proof. ``scripts/reference_rtl.py`` writes a copy of release 1.2's RTL (commit 4fa4763) with every module renamed ``r12_`` into ``tests/fixtures/release_1_2/`` (``make reference-rtl-check`` fails when the copy differs from its source). ``tb/lockstep_check.sv`` binds that copy into the locked testbench beside the design, drives it from the same inputs, and compares every functional output and every input pin of the seven macros half a nanosecond after every clk and pclk edge, from the third edge of a reset on. ``make lockstep`` runs each of the twelve locked runs from a zero start, an all-ones start and two random starts, 48 runs that take about five minutes on three jobs, and every one passes on the RTL of commit 268a797. The locked runs include core and APB resets in the middle of traffic (``core_reset``, ``apb_reset``), so resets of either domain are covered. ``make test-lockstep`` shows the comparison failing on a copy of the design with one midamble address bit inverted.
+
+The lockstep leaves out scan mode and ``scan_out`` (finding P7), inputs that no locked run applies, and the design's internal registers, which may differ wherever no port or macro pin shows it.
+
+The gating testbench (``tb/charente_ce_gating_tb.sv``, listed as an extra bench of the sign-off) adds the cases of findings P1 and P2, with every estimate compared with the model:
+
+==================  ============================================================================================
+run                 what it does
+==================  ============================================================================================
+``output_stall``    eight cells, two slots back to back, ``est_ready`` low across the whole output window of
+                    bin 9, after the 10th estimate of bin 40 for 20 cycles, after the 10th estimate of slot 0's
+                    bin 127 with slot 1 waiting, and before the last bin of the run, then quiet after the last
+                    estimate with ``est_valid`` low
+``idle_gap``        slot 0, 6,000 idle cycles, slot 1 with another count and shift, a core reset while idle and
+                    slot 2 after it, the first bin of each slot compared like any other
+==================  ============================================================================================
+
+The four-state reset check (``tb/charente_ce_reset_xcheck_tb.sv``, ``make reset-xcheck``) starts every flip-flop unknown, holds both resets, and requires every macro strobe to be known and inactive from the third clk edge of the reset up to the profile sweep (finding P3). ``make test-reset-xcheck`` shows it failing on a strobe that keeps its value through the reset.
+
+Planted faults of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=============================================  ===========================================================  ===============================
+fault                                          change                                                       caught by
+=============================================  ===========================================================  ===============================
+``p1_output_window_only.patch``                the output stage's gate on its bin window alone              ``output_stall`` of the gating
+                                                                                                            bench
+``p2_input_bank_on_solver_window.patch``       the input bank's gates on the solver's window                ``idle_gap`` of the gating bench
+``p3_loader_gate_closed_in_reset.patch``       the loader's unit gate closed during the core reset          ``make lockstep-reset``, the
+                                                                                                            lockstep's runs from all ones
+=============================================  ===========================================================  ===============================
+
+The four-state reset check passes the P3 fault, because the simulator passes an edge through a clock gate whose enable is still unknown, so the loader's strobe loads its reset value there. The lockstep from an all-ones start catches it, since the strobe then starts at 1 and the gate stays closed. The faults of releases 1.0 to 1.2 apply to ``rtl/`` as it stands; two were rebased where the fold of the memory test moved their context (``r6_return_every_cycle`` and ``s1_ready_after_acceptance``), and none needed a change for the gating. The sign-off's faults check caught all 22 on the RTL of commit 2c9ba86 (22 of 22, 896 s, in a run with ``--only design,bench,coverage,mutants,faults``).
+
+Results of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
+
+In the sign-off's function checks on the RTL of commit 268a797 (``--only design,bench,coverage,mutants``), the twelve locked runs and the two gating runs pass, with 22,558 slot cycles, a bin latency of 201 cycles in every run and a profile latency of 4 cycles, as in release 1.2, and 31.9 s of RTL simulation for the locked runs on a shared machine. Coverage by the locked bench alone is 99.1% of lines and 98.4% of branches.
+
+The gating testbench has a third run, ``short_slots``, for a survivor of the first draw: seven slots whose ``rx_last`` comes on beat 64, 96, 112, 120, 124, 126 or 127, each a bin that differs from 127 in one bit, must each be dropped with STATUS.FRAME_ERROR, BUSY clear and no estimate, and a whole slot straight after the last of them must start at bin 0 and give the model's estimates (cases ``tests/cases/short_slots_*``, written by ``model/gen_cases.py``). It catches mutant 13 (``bin_q[4]`` stuck at 1 in the ``rx_last`` check of ``rx_intake`` line 82, which took a slot of 112 beats as whole), which no locked run reaches.
+
+Mutants, in the run with the gating bench (``--only design,bench,coverage,mutants`` on the RTL of commit 268a797, with the new run): 28 of 30 drawn over all modules and 17 of 20 in control logic are caught, against bars of 26 and 14, and 27 and 17 by the locked bench alone, which is what binds at a release. Three drawn over all modules are proved equivalent and one in control logic is set aside by its rule for memory pins. Before commit 268a797 the prover could not model the lanes' accumulator arrays, no survivor was tried, and the locked bench caught 25 and 16. Five survive. Each was run as a mutant through 36 runs of the lockstep (the twelve locked runs from three starts) and through the gating bench, and every run passed, so none changes a port or macro pin in those runs. Line numbers refer to the RTL of commit 268a797.
+
+* 5, ``request_sync`` stuck at 1 in ``core_start`` (``apb_regs`` line 325). The request path and the bridge's resets are those of release 1.2, so the answer of release 1.0 holds: the early start moves ``pready`` of every second access that needs the core by at most one pclk cycle, which the interface leaves open.
+* 8, the clock of output-buffer entry 1's gate inverted (``estimate_out`` line 72). The answer of release 1.0 holds. The entry loads at the falling edge inside the cycle in which its write enable is high, and ``incoming`` comes from the solver's ``sol_`` flip-flops, which now sit behind ``u_output_gate`` and still change only at rising edges. The gate is also open through the core reset, when the entry loads at falling edges as well, but no entry is read before it has been written after the reset.
+* 90, lane 1's ``valid_1`` stuck at 1 in the enable of the stage-2 gate (``mac_lane`` line 144). Stage 2 then loads at every edge, as the ungated stage of release 1.2 did. ``valid_2`` is on the free clock (lines 118 to 130), stage 3 loads only behind ``valid_2`` (its gate at line 151), and the solver selects the stage's combinational ``scale_next`` (``ldl_solver`` lines 988 to 1006) only in a step whose schedule places a scaling op in stage 2, when ``valid_2`` is high. Nothing reads stage 2 in a cycle without a valid op, so the mutant is equivalent.
+* 96, ``write_valid`` stuck at 1 in the write enable of window-sum entry 22 (``system_builder`` line 577). ``write_index`` follows ``product`` through the pipeline and holds 0 from reset and 52, which selects no entry, between passes. The builder's window closes three cycles after its last window-sum write (specification, Unit enables), one cycle after which ``write_index`` has already taken the index of the idle ``product``, so it holds 52 while the unit is stopped, and the answer of release 1.0 holds: ``write_index`` is 22 only in cycles in which ``write_valid`` is high.
+* 109, the builder's ``rx_last_request`` without reset (``system_builder`` line 326). The flip-flop loads 0 at every edge of the builder's clock unless a read request is made in that cycle (line 336), and the builder's gate is open through the core reset, in which no request is made, so it is 0 from the first edge of every reset, as with the reset. The core reset spans at least two clk edges.
+
+The locked runs took 28.0 s of RTL simulation together in that run, with the machine shared.
+
 Own checks
 ----------
 
@@ -147,6 +201,16 @@ check                     what it does                                          
 ``eco_patch_check``       the ECO's patched database against the patched RTL's synthesized         run 13's patched database (78 points); the
                           netlist on 131,072 random vectors, before the route                      inputs of a new nand2b exchanged; a new
                           (``make test-eco-patch-check``)                                          register's data moved to another's output
+``lockstep``              release 2.0 against release 1.2's RTL at every functional output and     one midamble address bit inverted
+                          macro input pin, 48 runs (``make test-lockstep``)
+``reset_xcheck``          every macro strobe known and inactive through the core reset, four       a strobe held through the reset
+                          states (``make test-reset-xcheck``)
+``gate_enables``          setup of every clock gate enable at the gate's clock pin on the routed   constraints that spoil it
+                          layout (``make test-gate-enables``)
+``abstract_check``        the LEF of ``make views`` against release 1.2's outline, pins, order,    seven spoiled abstracts
+                          layers and directions (``make test-abstract-check``)
+``power_table``,          the power tables' generators (``doc/power.rst``)                          an unreadable row, a leaf left out, an
+``power_compare``                                                                                  unbalanced row, a missing table or group
 ========================  =======================================================================  ===========================================
 
 On the patched RTL of release 1.1, ``make xcheck`` passes with its testbench unchanged: 652 clk and 245 pclk edges, and no unknown control output. The ECO's patch check compares vectors, not functions: it found run 13's faulty patch, but passed trial e20's layout, in which one register that the patch leaves as it was had changed on inputs that the vectors did not reach; the sign-off's equivalence check found it (``runs/eco2.rst``). That check, not this one, proves a layout.
@@ -213,3 +277,8 @@ all twelve (``rtl_simulation_s``)     52.3 s    62.7 s
 The run tb-mut ran on a loaded machine. ``memory_test`` simulates about 11 ms and takes 22 to 35 seconds of wall time from run to run. The march alone is 46,080 accesses of 220 ns (11 pclk cycles) each, back to back, 10,139.6 us of simulated time. The clock-domain bridge sets that time, not the testbench. A march with one background would still leave the runs at about 41 seconds, so the march is kept whole, as the integration notes give the test (Memory test).
 
 Every item that release 1.0 leaves not reached or not tested stays so in release 1.1.
+
+Release 2.0
+~~~~~~~~~~~
+
+The equality with release 1.2 is shown by simulation over the locked runs and the gating runs and was not proved; the equivalence tool was not tried on the two RTLs. The lockstep compares ports and macro pins only, leaves out scan mode and ``scan_out``, and sees only the inputs that the locked runs apply. The four-state reset check passes the P3 fault, which only the lockstep from an all-ones start catches, and it requires only the macro strobes to be known, as in release 1.2, where each port's direction, address and data pins (114 bits) stay unknown until the port's first access. The gating testbench's runs count for the mutants check but not at a release, where the locked bench alone catches 27 of 30 and 17 of 20. The short-slot run checks each dropped slot's STATUS after the slot, not the cycle in which FRAME_ERROR rises. The lockstep, the gating bench and the power activity run in Verilator and were not tried in the four-state simulator.

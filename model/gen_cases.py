@@ -656,6 +656,13 @@ def run_idle_gap(mid):
     return run
 
 
+def run_short_slots(mid):
+    rng = random.Random(1300)
+    run = Run("short_slots", 0, mid, smooth=0)
+    run.slots.append(Slot(4, received(rng, mid, 4)))
+    return run
+
+
 def main():
     OUT.mkdir(parents=True, exist_ok=True)
     write_schedule()
@@ -676,6 +683,7 @@ def main():
         run_memory_test(mid),
         run_output_stall(mid),
         run_idle_gap(mid),
+        run_short_slots(mid),
     ]
     write_midamble(1, next(run.mid for run in runs if run.name == "extremes"))
     for run in runs:

@@ -35,11 +35,12 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 workload = "test=workload"
 
 # the design review's P1 and P2: est_ready low across a bin's output window and after a slot's last bin, and the
-# first bin of a slot after an idle gap and after a core reset
+# first bin of a slot after an idle gap and after a core reset; then slots ended by an early rx_last on each bin
+# that differs from 127 in one bit, and a whole slot behind them
 [[extra_bench]]
 top = "charente_ce_gating_tb"
 files = ["tb/charente_ce_gating_tb.sv"]
-plusargs = ["+test=output_stall", "+test=idle_gap"]
+plusargs = ["+test=output_stall", "+test=idle_gap", "+test=short_slots"]
 
 # KLayout's extra rule decks run on one core each and take hours on this block (deck 0 about four hours on run 8's
 # GDS, where all of them passed apart from this run), and a release run of a design over 10,000 cells leaves them

@@ -137,6 +137,8 @@ module charente_ce_gating_tb;
     int stalled_cycles = 0;
     bit quiet_watch = 1'b0;
     int quiet_violations = 0;
+    bit dropped_watch = 1'b0;
+    int dropped_violations = 0;
 
     typedef struct {
         logic [63:0] data;
@@ -232,6 +234,13 @@ module charente_ce_gating_tb;
             if (quiet_violations == 1)
                 fail($sformatf("est_valid %b after the last estimate of the run (bin %0d cell %0d antenna %0d, est_ready %b)",
                                est_valid, est_bin, est_cell, est_ant, est_ready));
+        end
+
+        if (dropped_watch && est_valid !== 1'b0) begin
+            dropped_violations++;
+            if (dropped_violations == 1)
+                fail($sformatf("est_valid %b while only dropped slots were sent (bin %0d cell %0d antenna %0d)",
+                               est_valid, est_bin, est_cell, est_ant));
         end
 
         // est_ready: low through a stall, else high
@@ -440,6 +449,16 @@ module charente_ce_gating_tb;
             push_beat(rx_mem[slot * 128 + k], k == 127);
     endtask
 
+    task automatic wait_rx_drained(int limit = 5000);
+        int waited = 0;
+        while (rx_queue.size() > 0 && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (rx_queue.size() > 0)
+            fail($sformatf("%0d beats still waiting for rx_ready after %0d cycles", rx_queue.size(), limit));
+    endtask
+
     task automatic wait_slot_done(int slot, int limit = 150000);
         int waited = 0;
         while (slots_done <= slot && waited < limit) begin
@@ -561,6 +580,44 @@ module charente_ce_gating_tb;
         apb_expect(NOISE, cfg[6]);
     endtask
 
+    // Slots whose rx_last comes on a beat whose bin differs from 127 in one bit, each of which must be dropped
+    // with FRAME_ERROR and no estimate, then a whole slot straight behind the last of them, which must start at
+    // bin 0 and give the model's estimates.
+    task automatic run_short_slots();
+        int lengths [7] = '{64, 96, 112, 120, 124, 126, 127};
+        logic [31:0] data;
+        bit error;
+
+        start_common();
+        wait_rx_drained();
+        dropped_watch = 1'b1;
+        foreach (lengths[i]) begin
+            for (int k = 0; k < lengths[i]; k++)
+                push_beat({$urandom, $urandom}, k == lengths[i] - 1);
+            wait_rx_drained();
+            wait_clk(20);
+            repeat (4) @(posedge pclk);
+            apb(1'b0, STATUS, 32'h0, data, error);
+            if (error || (data & 32'h107) != 32'h104)
+                fail($sformatf("rx_last on beat %0d (bin %0d): STATUS %08h pslverr %0d, expected FRAME_ERROR and PROFILE_READY set, BUSY clear",
+                               lengths[i], lengths[i] - 1, data, error));
+            apb_write(STATUS, 32'h100);
+            apb_expect(STATUS, 32'h4, 32'h107);
+        end
+        if (estimates_seen != 0)
+            fail($sformatf("%0d estimates out for dropped slots", estimates_seen));
+        dropped_watch = 1'b0;
+        $display("%0d slots with an early rx_last checked for FRAME_ERROR", $size(lengths));
+
+        send_slot(0);
+        wait_slot_done(0);
+        quiet_after_last();
+        check_returns_done();
+        apb_expect(STATUS, 32'h4, 32'h107);
+        apb_expect(SLOT_COUNT, 1);
+        apb_expect(NOISE, cfg[6]);
+    endtask
+
     // set-up
 
     task automatic read_cases();
@@ -604,6 +661,7 @@ module charente_ce_gating_tb;
         case (test_name)
             "output_stall": run_output_stall();
             "idle_gap": run_idle_gap();
+            "short_slots": run_short_slots();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
