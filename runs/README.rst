@@ -54,6 +54,7 @@ g3     2c9ba86  wt       GDS        +0.491    0.00     +0.122    --             
 g4     2c9ba86  wt       GDS        +0.269    0.00     +0.120    --                      --     --           2.505
 g5     2c9ba86  f931d79  GDS        +0.306    0.00     +0.108    --                      --     --           2.531
 g6     268a797  f931d79  GDS        +0.442    0.00     +0.111    --                      0      2.076        2.458
+15     268a797  ab37772  GDS        +0.442    0.00     +0.111    --                      0      2.076        2.458
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
 Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.
@@ -64,7 +65,7 @@ Trials e1 to e8 and runs 10 to 12 are release 1.1: the memory test patch (``eco/
 
 Trials e9 to e14 are release 1.2: the memory test access built again as an ECO on release 1.0's final database, with its wires planned from the data flow (``eco2.rst``). They ran from release 1.0 databases copied from run 12's build folder, with the patch and flow of the work tree (``wt``) between commits 2e6f541 and 0eed29d; e13 ran the patch of commit 7da6619 with the flow of the work tree, and e14 that patch with the flow of commit 0eed29d. Their figures are the ECO repair's on the scaled parasitics, and their overflow that of the route of the changed nets. e9 was stopped in the repair's second round and e10 in its route. e11 to e13 and e17 stopped after the repair, and e14 to e16 and e18 went on to GDS. Run 13 is ``make signoff views`` from a clean checkout of commit cb99d7f, moved on to c520f54 (the frozen table and records alone differ) before its ECO stage began; release 1.0 passed its sign-off again and the ECO level failed on equivalence (``eco2.rst``). Trials e19 to e22 ran in run 13's build folder for release 1.0, with the flow of the commit given: e19 with the fixed hash of gates with an inverted input (its whole cones added 2,106 cells), e20 with released nets driven anew, e21 with that rule narrowed and ports' buffers mended after e20's sign-off failed equiv and electrical, and e22 with the new clock leaves fed from the input net of their parent's driver (``eco2.rst``). e19's setup and hold figures were not kept. Run 14 is the release run, ``make signoff views`` from a clean checkout of commit 9a0fa6a (tag v1.2) with an empty build folder: it rebuilt release 1.0 identical to run 13, and the ECO identical to e22, and both levels passed their sign-off.
 
-Trials f1 to f3 and g1 to g6 are release 2.0, a new layout of the gated RTL (``gating.rst``). f1 to f3 ran on release 1.2's RTL as folded at commit 4fa4763 and are not in the table, since their figures were lost with their build folders apart from trial f3's power and drop. g1 to g5 ran on the RTL of commit 2c9ba86 with the flow of the work tree (``wt``), g5's being the flow of commit f931d79. Their setup, hold and insertion figures are the sign-off's on its own parasitics (slack check, and the insertion delay check on its slow SPEF), and g6 passed every layout check of the sign-off. DRC was run on g6 alone, and overflow was not counted for these trials.
+Trials f1 to f3 and g1 to g6 are release 2.0, a new layout of the gated RTL (``gating.rst``). f1 to f3 ran on release 1.2's RTL as folded at commit 4fa4763 and are not in the table, since their figures were lost with their build folders apart from trial f3's power and drop. g1 to g5 ran on the RTL of commit 2c9ba86 with the flow of the work tree (``wt``), g5's being the flow of commit f931d79. Their setup, hold and insertion figures are the sign-off's on its own parasitics (slack check, and the insertion delay check on its slow SPEF), and g6 passed every layout check of the sign-off. Run 15 is the release run of release 2.0, ``make signoff views`` from a clean checkout of commit ab37772 (tag v2.0) with an empty build folder; its netlist, placed and routed databases and final DEF are identical to g6's. DRC was run on g6 alone, and overflow was not counted for these trials.
 
 Placed timing of run 2, at the slow corner with ideal clocks and wires estimated from placement, before any repair (the flow repairs setup only after the tree): WNS -0.548 ns, TNS -2.144 ns on 14 endpoints, all in the operand selection of the MAC lanes (``build/flow/reports/place_timing.txt``). The repair after the tree and at global route took the same paths to +0.018 ns at detailed route.
 

@@ -50,3 +50,17 @@ The sign-off ran every layout check on g6 (``--only`` without the function check
 The own checks on g6's final DEF and the sign-off's slow SPEF passed: insertion 2.186 to 2.458 ns at flip-flops and 0.879 to 1.159 ns at the memories, a spread of 1.113 ns over the solver's ten stages, 562 gate enables with a worst setup slack of 1.309 ns, and register copies of at most 116 loads before and 67 after. ``make unit-picture`` drew ``runs/units.png``: the output stage lies wholly north of the profile pair, and 102 nets go round the pair, nearly all of them ``u_prof1``'s captured words on their way south. The drop on VDD is higher than release 1.2's 0.071%, at a trunk buffer of the clock tree east of the register file (``clkbuf_2_1_0_clk``), and stays far under the limit of 3%.
 
 Power by unit and group against release 1.2 is in ``doc/power.rst``. The gated flip-flops' own internal power, 5.0 mW in the builder's window sums and the working register bank, is what the layout leaves, and no further measure was needed.
+
+Release run 15
+--------------
+
+Run 15 is ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` from a clean clone of commit ab37772 (tag v2.0) with an empty build folder, 45 minutes in all, beside a CI run (``.ci/run`` on the same commit, passed in 14 minutes). Its synthesis netlist, placed and routed databases and final DEF are identical to trial g6's, so every figure of g6 above holds for it. The sign-off ended::
+
+    SIGNOFF PASS charente_ce: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+with the faults check at 22 of 22 and the record written to ``runs/signoff.csv``. The lock comparison is not applicable outside the project's folder; ``signoff lock`` in it passes. Every own check passed (insertion delay at the three corners, 129 floorplan checks, IR feed points, scan flush of 8 chains, both four-state checks, register copies, gate enables, 48 lockstep runs, 3 gating runs, solver stages) except two self-tests of the checks, which make the target fail:
+
+- ``test_gate_enables`` (2 passed, 1 failed): the case with spoiled constraints meant to make an enable late no longer fails the check, since the enables of release 2.0 keep 1.3 ns of slack, so that case does not show the check failing.
+- ``test_reset_xcheck``: it spoils ``diag_loader.sv`` by a pattern of release 1.2's text, which the gated loader no longer holds, so it stops before its run.
+
+Both stay as failing tests and are open. The views were not written in this run, because make stops at the failed target; trial g6's views, from the same final database, are those described in the integration notes.
