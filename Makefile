@@ -334,8 +334,17 @@ SIGNOFF_RECORD ?=
 
 # the floorplan targets are held on the legalized placement, since global placement may still
 # leave cells in the macros' halos
-ci: solver-table-check ci-benches lockstep gating-bench reset-xcheck ci-flow equivalence ci-early check-floorplan \
-    test-check-floorplan
+ci: spoil-dry-run solver-table-check ci-benches lockstep gating-bench reset-xcheck ci-flow equivalence ci-early \
+    check-floorplan test-check-floorplan
+
+# every planted fault's patch and every self-test's spoil applied to a copy of the RTL, with nothing run, so that
+# an RTL change that leaves one behind fails at its landing
+.PHONY: spoil-dry-run test-spoil-dry-run
+spoil-dry-run:
+	$(PYTHON) scripts/dry_run.py
+
+test-spoil-dry-run:
+	scripts/test_dry_run.sh build/dry_run_test
 
 # bench, coverage and mutants on most of the cores, since the mutants take most of the CI's time
 CI_BENCH_CORES ?= 14

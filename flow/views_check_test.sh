@@ -14,6 +14,7 @@ passed=0
 
 # copy of the views, every file linked but the one that a case spoils
 fresh() {
+    unchanged=""
     rm -rf "$work/case"
     mkdir -p "$work/case"
     for file in "$views"/*; do
@@ -26,11 +27,22 @@ spoil() {
     shift
     rm "$work/case/$file"
     "$@" < "$views/$file" > "$work/case/$file"
+    check_spoiled "$views/$file" "$work/case/$file"
+}
+
+# a spoil that no longer matches leaves the view as written, and its case fails
+check_spoiled() {
+    if cmp -s "$1" "$2"; then
+        unchanged=$2
+    fi
 }
 
 expect() {
     local name=$1 fault=$2
-    if python3 "$here/views_check.py" --views "$work/case" --def "$def" > "$work/$name.log" 2>&1; then
+    if [ -n "$unchanged" ]; then
+        echo "views_check_test: $name: the spoil left $unchanged as written"
+        failed=$((failed + 1))
+    elif python3 "$here/views_check.py" --views "$work/case" --def "$def" > "$work/$name.log" 2>&1; then
         echo "views_check_test: $name: the check passed a spoiled view"
         failed=$((failed + 1))
     elif ! grep -q -- "$fault" "$work/$name.log"; then
@@ -78,6 +90,7 @@ expect liberty_setup "rx_valid lacks a setup or hold arc"
 fresh
 rm "$work/case/$fast"
 sed 's/nom_voltage : 1.08;/nom_voltage : 1.32;/' "$views/$slow" > "$work/case/$fast"
+check_spoiled "$views/$slow" "$work/case/$fast"
 expect slow_as_fast "clock-to-output .* ns fast, not under"
 
 # fast view with the slow minimum periods, as a session with both corners loaded writes it
@@ -88,6 +101,7 @@ awk 'FNR == 1 { file++ }
     inside && /values\(/ { if (file == 1) period[++slow] = $0; else $0 = period[++fast] }
     inside && /^      }$/ { inside = 0 }
     file == 2 { print }' "$views/$slow" "$views/$fast" > "$work/case/$fast"
+check_spoiled "$views/$fast" "$work/case/$fast"
 expect mixed_corners "minimum_period .* ns fast, not under"
 
 # Liberty cut short

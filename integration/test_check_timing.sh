@@ -21,6 +21,14 @@ rm -rf "$work"
 mkdir -p "$work"
 failed=0
 
+# a case's copies equal to the trial's reports
+unchanged() {
+    local file
+    for file in "$timing"/ports_*.txt "$timing"/reference_*.txt; do
+        cmp -s "$file" "$1/$(basename "$file")" || return 1
+    done
+}
+
 # copy the trial's reports, let the spoil edit them, and run the check on what is left
 run_case() {
     local name=$1 expect=$2 spoil=$3
@@ -29,6 +37,11 @@ run_case() {
     mkdir -p "$case"
     cp "$timing"/ports_*.txt "$timing"/reference_*.txt "$case"/
     (cd "$case" && eval "$spoil")
+    if [ "$expect" = fail ] && unchanged "$case"; then
+        echo "WRONG: $name: the spoil left every report as the trial wrote it"
+        failed=1
+        return
+    fi
     local reports=() references=()
     for corner in "$slow" "$fast"; do
         [ -f "$case/ports_$corner.txt" ] && reports+=("$case/ports_$corner.txt")

@@ -19,9 +19,13 @@ run() {
     python3 "$here/abstract_check.py" --lef "$1" > "$2" 2>&1
 }
 
+# a spoil that no longer matches leaves the abstract as written, and its case fails
 expect() {
     local name=$1 fault=$2
-    if run "$work/$name.lef" "$work/$name.log"; then
+    if cmp -s "$lef" "$work/$name.lef"; then
+        echo "test_abstract_check: $name: the spoil left the abstract as written"
+        failed=$((failed + 1))
+    elif run "$work/$name.lef" "$work/$name.log"; then
         echo "test_abstract_check: $name: the check passed a spoiled abstract"
         failed=$((failed + 1))
     elif ! grep -q -- "$fault" "$work/$name.log"; then
@@ -42,7 +46,10 @@ else
     failed=$((failed + 1))
 fi
 sed -E 's/^(\s*ANTENNA\S+ )[0-9.]+/\1 1.000000/' "$lef" > "$work/antenna.lef"
-if run "$work/antenna.lef" "$work/antenna.log"; then
+if cmp -s "$lef" "$work/antenna.lef"; then
+    echo "test_abstract_check: antenna: no antenna figure was changed"
+    failed=$((failed + 1))
+elif run "$work/antenna.lef" "$work/antenna.log"; then
     passed=$((passed + 1))
 else
     echo "test_abstract_check: antenna: the check fails on changed antenna figures"

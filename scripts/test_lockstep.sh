@@ -9,32 +9,14 @@ rm -rf "$work"
 mkdir -p "$work/rtl"
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 
-# bit 0 of A_ADDR inverted between the single-port wrapper and its macro
-patched=()
-for file in "${rtl[@]}"; do
-    if [ "$(basename "$file")" = sram_sp_256x32.sv ]; then
-        python3 - "$file" "$work/rtl/sram_sp_256x32.sv" <<'PY'
-import re
-import sys
-source, target = sys.argv[1:]
-text = open(source).read()
-text, count = re.subn(r"\.A_ADDR(\s*)\(addr\)", r".A_ADDR\1({addr[7:1], ~addr[0]})", text)
-if count != 1:
-    sys.exit("test: the A_ADDR connection was not found in sram_sp_256x32.sv")
-open(target, "w").write(text)
-PY
-        [ $? -eq 0 ] || exit 1
-        patched+=("$work/rtl/sram_sp_256x32.sv")
-    else
-        patched+=("$file")
-    fi
-done
-if [ ! -f "$work/rtl/sram_sp_256x32.sv" ]; then
-    echo "test: sram_sp_256x32.sv is not among the RTL files"
+# address bit 0 inverted at the single-port macros
+if ! python3 scripts/spoil.py tests/spoils/lockstep_address_bit.toml --out "$work/rtl" "${rtl[@]}" > "$work/files.txt"; then
+    echo "test: FAIL: the address spoil no longer applies to the RTL"
     exit 1
 fi
+mapfile -t spoiled < "$work/files.txt"
 
-LOCKSTEP_RUNS=latency4 LOCKSTEP_STARTS="zero random1" scripts/lockstep.sh "$work/address" "${patched[@]}" \
+LOCKSTEP_RUNS=latency4 LOCKSTEP_STARTS="zero random1" scripts/lockstep.sh "$work/address" "${spoiled[@]}" \
     > "$work/address.log" 2>&1
 status=$?
 cat "$work/address.log"

@@ -33,6 +33,15 @@ expect_fail() {
     fi
 }
 
+# a spoil that no longer matches leaves its copy as given, and its case fails
+check_spoiled() {
+    if cmp -s "$1" "$2"; then
+        echo "test_power_compare: $2 equals $1, the spoil no longer applies"
+        failed=$((failed + 1))
+        return 1
+    fi
+}
+
 if run "$before" "$after" "$groups"; then
     passed=$((passed + 1))
 else
@@ -42,7 +51,8 @@ else
 fi
 
 sed '/^\.\. start units/,/^\.\. end units/d' "$after" > "$work/no_units.rst"
-expect_fail "no units section" "no section 'units'" "$before" "$work/no_units.rst" "$groups"
+check_spoiled "$after" "$work/no_units.rst" \
+    && expect_fail "no units section" "no section 'units'" "$before" "$work/no_units.rst" "$groups"
 
 python3 - "$after" "$work/unreadable.rst" <<'PY'
 import re
@@ -52,10 +62,12 @@ spoiled = re.sub(r"^(flip-flops .*?)(\S+)$", lambda match: match.group(1) + "?" 
                  flags=re.M)
 open(sys.argv[2], "w").write(spoiled)
 PY
-expect_fail "unreadable figure" "is not a number" "$before" "$work/unreadable.rst" "$groups"
+check_spoiled "$after" "$work/unreadable.rst" \
+    && expect_fail "unreadable figure" "is not a number" "$before" "$work/unreadable.rst" "$groups"
 
 grep -v 'working_value' "$groups" > "$work/lost_group.tsv"
-expect_fail "group missing" "has no group" "$before" "$after" "$work/lost_group.tsv"
+check_spoiled "$groups" "$work/lost_group.tsv" \
+    && expect_fail "group missing" "has no group" "$before" "$after" "$work/lost_group.tsv"
 
 expect_fail "missing table" "missing" "$before" "$work/absent.rst" "$groups"
 

@@ -22,6 +22,14 @@ expect_failure() {
     fi
 }
 
+# a spoil that no longer matches leaves its copy as the run wrote it
+check_spoiled() {
+    if cmp -s "$instances" "$1"; then
+        echo "test: FAIL: the spoil left $1 equal to $instances"
+        exit 1
+    fi
+}
+
 arguments=("$@")
 python3 scripts/power_table.py --instances "$instances" "${arguments[@]}" --output "$work/clean.rst" \
     > "$work/clean.log" 2>&1
@@ -35,15 +43,18 @@ fi
 # a power field replaced by text in the first flip-flop row
 awk -F'\t' 'BEGIN { OFS = "\t" } !done && $2 ~ /^sg13g2_sdf/ { $3 = "n/a"; done = 1 } { print }' "$instances" \
     > "$work/unreadable.tsv"
+check_spoiled "$work/unreadable.tsv"
 expect_failure unreadable "$work/unreadable.tsv" "is not a number"
 
 # the first leaf of the ungated clk tree left out, so that the rows no longer add up to the run's total
 awk -F'\t' '!done && $1 ~ /^clkbuf_leaf_[0-9]+_clk$/ { done = 1; next } { print }' "$instances" > "$work/short.tsv"
+check_spoiled "$work/short.tsv"
 expect_failure short "$work/short.tsv" "rows add up to"
 
 # a row whose total is not the sum of its parts
 awk -F'\t' 'BEGIN { OFS = "\t" } !done && $2 ~ /^sg13g2_sdf/ { $6 = $6 * 2; done = 1 } { print }' "$instances" \
     > "$work/unbalanced.tsv"
+check_spoiled "$work/unbalanced.tsv"
 expect_failure unbalanced "$work/unbalanced.tsv" "is not the sum of its parts"
 
 expect_failure missing "$work/no_such.tsv" "no instance table"

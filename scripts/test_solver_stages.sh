@@ -22,13 +22,24 @@ run() {
     fi
 }
 
+# a spoil that no longer matches leaves its copy as the layout has it
+check_spoiled() {
+    if cmp -s "$1" "$2"; then
+        echo "test: FAIL: the spoil left $2 equal to $1"
+        rm -f "$2"
+        exit 1
+    fi
+}
+
 run missing_spef "SPEF: cannot read" SPEF="$work/no_such.spef"
 
 awk '/^\*D_NET/ { count++ } !(count >= 1000 && count < 1100)' "$SPEF" > "$work/short.spef" || exit 1
+check_spoiled "$SPEF" "$work/short.spef"
 run short_spef "driven nets have no parasitics" SPEF="$work/short.spef"
 rm -f "$work/short.spef"
 
 sed 's/u_solver\.u_recip\./u_solver.u_inverse./g' "$DEF" > "$work/renamed.def" || exit 1
+check_spoiled "$DEF" "$work/renamed.def"
 run renamed "no register matches the stage reciprocal seed, reciprocal error, reciprocal product, reciprocal rounding" \
     DEF="$work/renamed.def" ODB=
 rm -f "$work/renamed.def"

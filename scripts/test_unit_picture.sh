@@ -21,6 +21,14 @@ expect_fail() {
     fi
 }
 
+# a spoil that no longer matches leaves its copy as the layout has it
+check_spoiled() {
+    if cmp -s "$final" "$1"; then
+        echo "test: FAIL: the spoil left $1 equal to $final"
+        failed=1
+    fi
+}
+
 python3 scripts/unit_picture.py --def "$final" > "$work/clean.log" 2>&1
 status=$?
 grep 'standard cells' "$work/clean.log"
@@ -34,10 +42,12 @@ expect_fail "$work/missing_crossings.log" "no DEF at" python3 scripts/macro_cros
 
 # every unit prefix renamed, as in a layout of another design
 sed 's/\([ (]\)u_/\1x_/g' "$final" > "$work/other.def"
+check_spoiled "$work/other.def"
 expect_fail "$work/other.log" "belongs to no unit" python3 scripts/unit_picture.py --def "$work/other.def"
 
 # lane 1 renamed into the sequencer's scope
 sed 's/u_solver\.g_lane\\\[1\\\]/u_solver.g_spare\\[1\\]/g' "$final" > "$work/no_lane.def"
+check_spoiled "$work/no_lane.def"
 expect_fail "$work/no_lane.log" "no cells in lane 1" python3 scripts/unit_picture.py --def "$work/no_lane.def"
 expect_fail "$work/no_lane_crossings.log" "no cells in lane 1" \
     python3 scripts/macro_crossings.py --def "$work/no_lane.def"

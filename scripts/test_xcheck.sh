@@ -18,32 +18,14 @@ if [ $status -ne 0 ]; then
     exit 1
 fi
 
-# valid_q of the output stage keeps its asynchronous reset but is no longer cleared by it
-patched=()
-for file in "$@"; do
-    if [ "$(basename "$file")" = estimate_out.sv ]; then
-        python3 - "$file" "$work/rtl/estimate_out.sv" <<'PY'
-import re
-import sys
-source, target = sys.argv[1:]
-text = open(source).read()
-text, count = re.subn(r"(if \(!rst_n\) begin\s*\n)\s*valid_q <= 1'b0;\n", r"\1", text, count=1)
-if count != 1:
-    sys.exit("test: the reset of valid_q was not found in estimate_out.sv")
-open(target, "w").write(text)
-PY
-        [ $? -eq 0 ] || exit 1
-        patched+=("$work/rtl/estimate_out.sv")
-    else
-        patched+=("$file")
-    fi
-done
-if [ ! -f "$work/rtl/estimate_out.sv" ]; then
-    echo "test: estimate_out.sv is not among the RTL files"
+# est_valid flip-flop without reset value
+if ! python3 scripts/spoil.py tests/spoils/xcheck_est_valid_reset.toml --out "$work/rtl" "$@" > "$work/files.txt"; then
+    echo "test: FAIL: the reset spoil of est_valid no longer applies to the RTL"
     exit 1
 fi
+mapfile -t spoiled < "$work/files.txt"
 
-$runner "$work/no_reset" "$testbench" "${patched[@]}" > "$work/no_reset.log" 2>&1
+$runner "$work/no_reset" "$testbench" "${spoiled[@]}" > "$work/no_reset.log" 2>&1
 status=$?
 grep -m3 'est_valid' "$work/no_reset.log"
 tail -1 "$work/no_reset.log"
