@@ -138,7 +138,7 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
      - The loader's read strobe for ``u_prof0`` has no reset and powers up at 1. With the loader's clock stopped through the reset, port A reads in every cycle and the macro pin differs from release 1.2.
      - serious
      - Every gate of the clk domain is open while the synchronized core reset is asserted.
-     - ``make lockstep``, whose runs start from zeros, all ones and two random states and compare every macro input pin from the third edge of a reset on; ``make reset-xcheck``, a four-state run in which every macro strobe must be known and low from the reset to the sweep; fault ``p3_loader_gate_closed_in_reset.patch``, caught by ``make lockstep-reset`` (all-ones start) and not by the four-state run, whose simulator takes an edge of an unknown gated clock as an edge
+     - ``make lockstep``, whose runs start from zeros, all ones and two random states and compare every macro input pin from the third edge of a reset on; ``make reset-xcheck``, a four-state run in which every macro strobe must be known and low from the reset to the sweep, and the enable of every clock gate on clk known and 1 while ``core_rst_n`` is low; fault ``p3_loader_gate_closed_in_reset.patch``, caught by ``make reset-xcheck`` (the loader's unit gate closed through the reset) and by ``make lockstep-reset`` (all-ones start)
    * - P4
      - The gating rules allowed a returned word to be usable within 6 cycles, where release 1.2 gives 4, which the bench measures.
      - minor

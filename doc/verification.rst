@@ -141,7 +141,9 @@ run                 what it does
                     slot 2 after it, the first bin of each slot compared like any other
 ==================  ============================================================================================
 
-The four-state reset check (``tb/charente_ce_reset_xcheck_tb.sv``, ``make reset-xcheck``) starts every flip-flop unknown, holds both resets, and requires every macro strobe to be known and inactive from the third clk edge of the reset up to the profile sweep (finding P3). ``make test-reset-xcheck`` shows it failing on a strobe that keeps its value through the reset.
+The four-state reset check (``tb/charente_ce_reset_xcheck_tb.sv``, ``make reset-xcheck``) starts every flip-flop unknown and holds both resets (finding P3). From the third clk edge of the reset it requires every macro strobe to be known and inactive up to the profile sweep, and the enable of every clock gate on clk to be known and 1 for as long as ``core_rst_n`` is low. A checker module is bound into every ``clock_gate`` instance, so no list of gates is kept. It reads the enable 1 ns after each rising and each falling edge of clk, once with the gate's latch closed and once with it open. A gate whose clock differs from clk at any of these points is left out and counted, and the run fails when no gate is checked.
+
+``make test-reset-xcheck`` shows the check failing on a profile read strobe of the loader that keeps its unknown start through the reset, on the normalizer's unit gate without its reset term, and on a missing RTL file. The spoils (``tests/spoils/reset_xcheck_*.toml``) are taken from the current RTL text, and a spoil that no longer matches it fails the self-test.
 
 Planted faults of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -152,11 +154,29 @@ fault                                          change                           
 ``p1_output_window_only.patch``                the output stage's gate on its bin window alone              ``output_stall`` of the gating
                                                                                                             bench
 ``p2_input_bank_on_solver_window.patch``       the input bank's gates on the solver's window                ``idle_gap`` of the gating bench
-``p3_loader_gate_closed_in_reset.patch``       the loader's unit gate closed during the core reset          ``make lockstep-reset``, the
+``p3_loader_gate_closed_in_reset.patch``       the loader's unit gate closed during the core reset          ``make reset-xcheck``, and
+                                                                                                            ``make lockstep-reset``, the
                                                                                                             lockstep's runs from all ones
 =============================================  ===========================================================  ===============================
 
-The four-state reset check passes the P3 fault, because the simulator passes an edge through a clock gate whose enable is still unknown, so the loader's strobe loads its reset value there. The lockstep from an all-ones start catches it, since the strobe then starts at 1 and the gate stays closed. The faults of releases 1.0 to 1.2 apply to ``rtl/`` as it stands; two were rebased where the fold of the memory test moved their context (``r6_return_every_cycle`` and ``s1_ready_after_acceptance``), and none needed a change for the gating. The sign-off's faults check caught all 22 on the RTL of commit 2c9ba86 (22 of 22, 896 s, in a run with ``--only design,bench,coverage,mutants,faults``).
+The strobes alone do not show the P3 fault, because the simulator passes an edge through a clock gate whose latch is still unknown, so the loader's strobe loads its inactive value there. The four-state reset check catches it by the gate's enable, and the lockstep from an all-ones start catches it by the strobe, which then starts at 1 and stays there behind the closed gate. The sign-off's faults check therefore lists the patch twice, once for each command. The faults of releases 1.0 to 1.2 apply to ``rtl/`` as it stands; two were rebased where the fold of the memory test moved their context (``r6_return_every_cycle`` and ``s1_ready_after_acceptance``), and none needed a change for the gating. The sign-off's faults check caught all 22 on the RTL of commit 2c9ba86 (22 of 22, 896 s, in a run with ``--only design,bench,coverage,mutants,faults``).
+
+Results of the four-state reset check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The figures below come from ``make reset-xcheck`` on the RTL of commit e3318d1, and from the same target in a copy of the project with ``p3_loader_gate_closed_in_reset.patch`` applied (``patch -p1``). The 261 checked gates are as many as the synthesized netlist holds. The run time is the wall time of the make target, the simulator's build included.
+
+=====================  ===============  ============  ========  ==========================================================
+RTL                    gates checked    cycles of     run time  outcome
+                                        the reset
+=====================  ===============  ============  ========  ==========================================================
+commit e3318d1         261, none left   15            0.4 s     ``xcheck: PASS``
+                       out
+with the P3 patch      261, none left   15            0.4 s     ``xcheck: u_loader.u_unit_gate enable = 0 during the core
+                       out                                      reset, first at 19.780 ns, not 1 in 30 of 30 samples``
+=====================  ===============  ============  ========  ==========================================================
+
+In both runs the macro strobes are checked in 17 clk cycles up to the sweep and the control outputs in 660. The sign-off's faults check, run on a copy of the configuration that held only the two entries of the P3 patch, passed both (280 s, nearly all of it in the lockstep). Its other faults were not run after this change. ``make test-reset-xcheck`` took 1.3 s for its four runs.
 
 Results of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -203,8 +223,8 @@ check                     what it does                                          
                           (``make test-eco-patch-check``)                                          register's data moved to another's output
 ``lockstep``              release 2.0 against release 1.2's RTL at every functional output and     one midamble address bit inverted
                           macro input pin, 48 runs (``make test-lockstep``)
-``reset_xcheck``          every macro strobe known and inactive through the core reset, four       a strobe held through the reset
-                          states (``make test-reset-xcheck``)
+``reset_xcheck``          every macro strobe known and inactive and every clock gate on clk        a strobe held through the reset, the
+                          open through the core reset, four states (``make test-reset-xcheck``)    normalizer's gate without its reset term
 ``gate_enables``          setup of every clock gate enable at the gate's clock pin on the routed   constraints that spoil it
                           layout (``make test-gate-enables``)
 ``abstract_check``        the LEF of ``make views`` against release 1.2's outline, pins, order,    seven spoiled abstracts

@@ -1,63 +1,58 @@
 #!/usr/bin/env bash
 # usage: scripts/test_reset_xcheck.sh RUNNER WORK TESTBENCH RTL_FILE...
-# The reset X check must pass on the RTL, and fail on a copy whose loader holds its profile read strobes while
-# the core reset is asserted, as a stopped clock would, and on a missing file.
+# The four-state reset check must pass on the RTL, and fail on each spoil below with its own line, and on a missing
+# file.
 set -uo pipefail
 
 runner=$1
 work=$2
 testbench=$3
 shift 3
-mkdir -p "$work/rtl"
+mkdir -p "$work"
 
 $runner "$work/clean" "$testbench" "$@" > "$work/clean.log" 2>&1
 status=$?
+grep '^xcheck: .*clock gate enables' "$work/clean.log"
 tail -1 "$work/clean.log"
 if [ $status -ne 0 ]; then
     echo "test: the reset X check fails on the RTL"
     exit 1
 fi
 
-# the port-A strobe flip-flops of the loader take no edge while rst_n is low
-patched=()
-for file in "$@"; do
-    if [ "$(basename "$file")" = diag_loader.sv ]; then
-        python3 - "$file" "$work/rtl/diag_loader.sv" <<'PY'
-import re
-import sys
-source, target = sys.argv[1:]
-text = open(source).read()
-text, count = re.subn(r"always_ff @\(posedge clk\) begin(\s*\n\s*pa_men <= 1'b0;)", r"always_ff @(posedge clk) if (rst_n) begin\1",
-                      text, count=1)
-if count != 1:
-    sys.exit("test: the port-A strobe flip-flops were not found in diag_loader.sv")
-open(target, "w").write(text)
-PY
-        [ $? -eq 0 ] || exit 1
-        patched+=("$work/rtl/diag_loader.sv")
-    else
-        patched+=("$file")
+# A spoil that no longer matches the RTL fails the test, since the check would then go untested.
+spoiled_run() {
+    local name=$1
+    local expected=$2
+    shift 2
+    if ! python3 scripts/spoil.py "tests/spoils/$name.toml" --out "$work/$name/rtl" "$@" > "$work/$name.files"; then
+        echo "test: FAIL: the spoil $name no longer applies to the RTL"
+        return 1
     fi
-done
-if [ ! -f "$work/rtl/diag_loader.sv" ]; then
-    echo "test: diag_loader.sv is not among the RTL files"
-    exit 1
-fi
+    local spoiled
+    mapfile -t spoiled < "$work/$name.files"
 
-$runner "$work/held_strobe" "$testbench" "${patched[@]}" > "$work/held_strobe.log" 2>&1
-status=$?
-grep -m3 'A_MEN' "$work/held_strobe.log"
-tail -1 "$work/held_strobe.log"
-if [ $status -eq 0 ] || ! grep -q '^xcheck: u_prof[01]\.u_macro\.A_MEN = x during the core reset' "$work/held_strobe.log"; then
-    echo "test: the reset X check passes a profile read strobe that keeps its power-up value through the reset"
-    exit 1
-fi
+    $runner "$work/$name" "$testbench" "${spoiled[@]}" > "$work/$name.log" 2>&1
+    local status=$?
+    grep -m3 "$expected" "$work/$name.log"
+    tail -1 "$work/$name.log"
+    if [ $status -eq 0 ] || ! grep -q "$expected" "$work/$name.log"; then
+        echo "test: the reset X check does not fail the spoil $name with a line matching '$expected'"
+        return 1
+    fi
+}
 
-$runner "$work/missing" "$testbench" "$@" "$work/rtl/no_such.sv" > "$work/missing.log" 2>&1
+# port-A strobes of the loader held through the reset
+spoiled_run reset_xcheck_loader_strobe '^xcheck: u_prof[01]\.u_macro\.A_MEN = x during the core reset' "$@" || exit 1
+
+# normalizer gate closed during the reset
+spoiled_run reset_xcheck_normalizer_gate '^xcheck: u_normalizer\.u_unit_gate enable = [0x] during the core reset' "$@" \
+    || exit 1
+
+$runner "$work/missing" "$testbench" "$@" "$work/no_such.sv" > "$work/missing.log" 2>&1
 status=$?
 tail -1 "$work/missing.log"
 if [ $status -eq 0 ]; then
     echo "test: the reset X check passes with a missing RTL file"
     exit 1
 fi
-echo "test: the reset X check passes the RTL and fails a read strobe held through the reset and a missing file"
+echo "test: the reset X check passes the RTL and fails a read strobe held through the reset, a clock gate closed in it and a missing file"

@@ -192,3 +192,9 @@ says = "test=idle_gap FAIL"
 patch = "tests/faults/p3_loader_gate_closed_in_reset.patch"
 command = "make lockstep-reset"
 says = "lockstep: FAIL"
+
+[[fault]]
+name = "p3_loader_gate_closed_in_reset_xcheck"
+patch = "tests/faults/p3_loader_gate_closed_in_reset.patch"
+command = "make reset-xcheck"
+says = "xcheck: u_loader.u_unit_gate enable = 0 during the core reset"

@@ -132,10 +132,78 @@ module charente_ce_reset_xcheck_tb;
     bit sweep_seen = 1'b0;
     int prof_ready_edges = 0;
 
-    function automatic void report(string message);
+    function automatic void fail(string message);
         faults++;
         if (faults <= 20)
-            $display("xcheck: %s at %0.3f ns", message, $realtime);
+            $display("xcheck: %s", message);
+    endfunction
+
+    function automatic void report(string message);
+        fail($sformatf("%s at %0.3f ns", message, $realtime));
+    endfunction
+
+    // clock gates
+    // A checker bound into every clock_gate instance hands over the gate's clock and enable 1 ns after each clk edge.
+    // A gate whose clock ever differs from clk there is left out.
+    string gate_name [$];
+    bit gate_other_clock [$];
+    int gate_checks [$];
+    int gate_closed [$];
+    string gate_first_closed [$];
+    bit gates_watched = 1'b0;
+    int gate_cycles = 0;
+
+    function automatic int add_gate(string scope);
+        string prefix = "charente_ce_reset_xcheck_tb.dut.";
+        string suffix = ".u_reset_check";
+        string name = scope;
+        if (scope.len() > prefix.len() + suffix.len() && scope.substr(0, prefix.len() - 1) == prefix)
+            name = scope.substr(prefix.len(), scope.len() - suffix.len() - 1);
+        gate_name.push_back(name);
+        gate_other_clock.push_back(1'b0);
+        gate_checks.push_back(0);
+        gate_closed.push_back(0);
+        gate_first_closed.push_back("");
+        return gate_name.size() - 1;
+    endfunction
+
+    // the gate's latch must pass clk through the whole core reset
+    function automatic void check_gate(int gate, logic gate_clock, logic enable);
+        if (gate_clock !== clk)
+            gate_other_clock[gate] = 1'b1;
+        if (gates_watched && dut.core_rst_n === 1'b0) begin
+            gate_checks[gate]++;
+            if (enable !== 1'b1) begin
+                if (gate_closed[gate] == 0)
+                    gate_first_closed[gate] = $sformatf("%b during the core reset, first at %0.3f ns", enable, $realtime);
+                gate_closed[gate]++;
+            end
+        end
+    endfunction
+
+    function automatic void check_gates_at_end();
+        int checked = 0;
+        int left_out = 0;
+        foreach (gate_name[gate]) begin
+            if (gate_other_clock[gate]) begin
+                left_out++;
+                $display("xcheck: %s left out, its clock is not clk", gate_name[gate]);
+            end else begin
+                checked++;
+                if (gate_closed[gate] > 0)
+                    fail($sformatf("%s enable = %s, not 1 in %0d of %0d samples", gate_name[gate],
+                                   gate_first_closed[gate], gate_closed[gate], gate_checks[gate]));
+                else if (gate_checks[gate] != 2 * gate_cycles)
+                    fail($sformatf("%s enable sampled %0d times in %0d cycles of the core reset", gate_name[gate],
+                                   gate_checks[gate], gate_cycles));
+            end
+        end
+        $display("xcheck: %0d clock gate enables on clk checked at both clk edges in %0d cycles of the core reset, %0d gates on other clocks left out",
+                 checked, gate_cycles, left_out);
+        if (checked == 0 || gate_cycles == 0)
+            fail("no clock gate enable checked during the core reset");
+        else if (gate_cycles < RESET_CYCLES - SETTLE_CYCLES)
+            fail($sformatf("clock gate enables checked in only %0d cycles of the core reset", gate_cycles));
     endfunction
 
     function automatic int unknown_bits(logic [113:0] value);
@@ -185,6 +253,8 @@ module charente_ce_reset_xcheck_tb;
     // macro pins from the third clk edge with rst_n low until the sweep starts, with clk high
     always @(posedge clk) begin
         #1.0;
+        if (gates_watched && dut.core_rst_n === 1'b0)
+            gate_cycles++;
         if (pins_watched) begin
             if (rst_n === 1'b1 && sweep_starts()) begin
                 pins_watched = 1'b0;
@@ -232,6 +302,7 @@ module charente_ce_reset_xcheck_tb;
         // edge, and flip-flops without a reset load at the third.
         repeat (SETTLE_CYCLES) @(posedge clk);
         pins_watched = 1'b1;
+        gates_watched = 1'b1;
         outputs_watched = 1'b1;
         repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
         #1.0;
@@ -255,6 +326,7 @@ module charente_ce_reset_xcheck_tb;
                  pin_checks, output_checks);
         $display("xcheck: at most %0d of 114 direction, address, data and mask pin bits of a port unknown before the sweep",
                  loaded_unknown);
+        check_gates_at_end();
         if (prof_ready_edges == 0)
             report("prof_ready never rose after the reset");
         if (pin_checks < RESET_CYCLES - SETTLE_CYCLES)
@@ -267,3 +339,24 @@ module charente_ce_reset_xcheck_tb;
     end
 
 endmodule
+
+module clock_gate_reset_check (
+    input logic clk,
+    input logic enable
+);
+
+    int gate;
+
+    initial gate = charente_ce_reset_xcheck_tb.add_gate($sformatf("%m"));
+
+    always @(charente_ce_reset_xcheck_tb.clk) begin
+        #1.0;
+        charente_ce_reset_xcheck_tb.check_gate(gate, clk, enable);
+    end
+
+endmodule
+
+bind clock_gate clock_gate_reset_check u_reset_check (
+    .clk    (clk),
+    .enable (enable)
+);
