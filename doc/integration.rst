@@ -26,14 +26,16 @@ fast     1.036–1.220 ns   0.378–0.460 ns  mean 1.018 ns          1.480 ns
 
 The figure to balance the neighbours against is the mean arrival at the stream-port registers of the corner, which the port budgets count from. Every one of the 205 registers at the stream ports lies within 0.101 ns of it at the slow corner and within 0.061 ns at the others (sign-off's port skew). The cap is met with 58 ps to spare at the slow corner, and the latest pin is a capture register of a profile memory, not a port register. The modem integration may rely on the stream-port means of the table to within the port skew, and on the cap at the slow corner. A later layout that needs more room takes it from the root delay cells, at the cost of the memories' hold margin. The port budgets are counted from the mean clock arrival at the block's registers:
 
-==============  ==========  ==========
-ports           input max   output max
-==============  ==========  ==========
-``rx_*``        3.0 ns      3.0 ns
-``prof_*``      3.8 ns      3.8 ns
-``est_*``       3.4 ns      3.4 ns
-APB (pclk)      10 ns       10 ns
-==============  ==========  ==========
+==============  ==========  ==========  ==========  ==========
+ports           input max   input min   output max  output min
+==============  ==========  ==========  ==========  ==========
+``rx_*``        3.0 ns      -0.15 ns    3.0 ns      0
+``prof_*``      3.8 ns      -0.15 ns    3.8 ns      0
+``est_*``       3.4 ns      -0.15 ns    3.4 ns      0
+APB (pclk)      10 ns       -0.15 ns    10 ns       0
+==============  ==========  ==========  ==========  ==========
+
+From release 2.0.1 every stream and APB input, ``est_ready`` included, may change up to 0.15 ns before the mean register arrival of its clock at every corner, and the block holds its data against that (releases 1.0 to 2.0: 0). The chip's port registers may therefore be clocked up to 0.15 ns before the block's reference, less their own clock-to-output and wire, without a hold miss at the block's inputs. The chip-level trials of releases 1.2 and 2.0 found the trial top's registers up to 0.064 ns (clk) and 0.110 ns (pclk) early at the fast corner.
 
 Resets
 ------
