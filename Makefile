@@ -137,7 +137,7 @@ $(1): $(4)
 endef
 
 .PHONY: cts route eco final gds
-$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts_prepare.tcl flow/gate_clones.tcl flow/cts.tcl flow/clock_report.tcl tools/route_layers.tcl,$(RESULTS)/4_cts.odb,do-cts,$(RESULTS)/4_cts.def))
+$(eval $(call layout_stage,cts,$(RESULTS)/3_place.odb,flow/cts_prepare.tcl flow/gate_clones.tcl flow/cts.tcl flow/reset_clear.tcl flow/clock_report.tcl tools/route_layers.tcl,$(RESULTS)/4_cts.odb,do-cts,$(RESULTS)/4_cts.def))
 $(eval $(call layout_stage,route,$(RESULTS)/4_cts.odb,flow/global_route.tcl tools/route_layers.tcl,$(RESULTS)/5_route.odb,do-route,$(RESULTS)/5_route.def))
 $(eval $(call layout_stage,eco,$(RESULTS)/5_route.odb,flow/eco.tcl flow/scale_rules.py flow/clock_report.tcl tools/routed_repair.tcl,$(RESULTS)/6_1_fill.odb,do-6_1_fill do-6_1_fill.sdc,$(RESULTS)/6_1_fill.def))
 $(eval $(call layout_stage,final,$(RESULTS)/6_1_fill.odb,,$(RESULTS)/6_final.odb,do-6_final.sdc do-6_report))
@@ -243,6 +243,14 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	    $(ROUTER_RUN) scripts/gate_enables.tcl > $(CHECKS)/gate_enables.log 2>&1 || failed="$$failed gate_enables"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_gate_enables.sh "$(ROUTER_RUN)" $(TRIAGE)/test_gate_enables \
 	    > $(CHECKS)/test_gate_enables.log 2>&1 || failed="$$failed test_gate_enables"; \
+	for pair in slow:$(SLOW_CORNER) fast:$(FAST_CORNER); do \
+	    corner=$${pair%%:*}; \
+	    CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef RESULT=$(CHECKS)/clear_path_$$corner.txt \
+	        $(ROUTER_RUN) scripts/clear_path.tcl > $(CHECKS)/clear_path_$$corner.log 2>&1 || failed="$$failed clear_path_$$corner"; \
+	    CORNER=$$corner DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef \
+	        scripts/test_clear_path.sh "$(ROUTER_RUN)" $(TRIAGE)/test_clear_path_$$corner \
+	        > $(CHECKS)/test_clear_path_$$corner.log 2>&1 || failed="$$failed test_clear_path_$$corner"; \
+	done; \
 	scripts/lockstep.sh build/lockstep > $(CHECKS)/lockstep.log 2>&1 || failed="$$failed lockstep"; \
 	scripts/test_lockstep.sh build/lockstep_test > $(CHECKS)/test_lockstep.log 2>&1 || failed="$$failed test_lockstep"; \
 	scripts/gating_bench.sh build/gating_bench > $(CHECKS)/gating_bench.log 2>&1 || failed="$$failed gating_bench"; \
@@ -256,6 +264,7 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	    > $(CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
 	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
 	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies gate_enables test_gate_enables \
+	        clear_path_slow test_clear_path_slow clear_path_fast test_clear_path_fast \
 	        lockstep test_lockstep gating_bench reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -284,6 +293,27 @@ gate-enables: $(FINAL_DEF)
 
 test-gate-enables: $(FINAL_DEF)
 	DEF=$< SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_gate_enables.sh "$(ROUTER_RUN)" $(TRIAGE)/test_gate_enables
+
+# the core reset through the clear of TEST and the BIST strobes to the BIST pins, with clear arcs followed, at the
+# slow and fast corners; both corners run before the target fails
+.PHONY: clear-path test-clear-path
+clear-path: $(FINAL_DEF)
+	@failed=""; \
+	for pair in slow:$(SLOW_CORNER) fast:$(FAST_CORNER); do \
+	    corner=$${pair%%:*}; \
+	    CORNER=$$corner DEF=$< SPEF=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef RESULT=$(TRIAGE)/clear_path_$$corner.txt \
+	        $(ROUTER_RUN) scripts/clear_path.tcl || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clear-path failed:$$failed"; exit 1; fi
+
+test-clear-path: $(FINAL_DEF)
+	@failed=""; \
+	for pair in slow:$(SLOW_CORNER) fast:$(FAST_CORNER); do \
+	    corner=$${pair%%:*}; \
+	    CORNER=$$corner DEF=$< SPEF=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef \
+	        scripts/test_clear_path.sh "$(ROUTER_RUN)" $(TRIAGE)/test_clear_path_$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-clear-path failed:$$failed"; exit 1; fi
 
 # the insertion delay is read on sign-off's own parasitics of the slow corner
 SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics

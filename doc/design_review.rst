@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3. Each finding whose fix lives in the RTL also has planted faults: patches in ``tests/faults/`` that undo the fix in a copy of the RTL, listed under ``[[fault]]`` in the sign-off configuration with the bench run that must fail, and named here by file.
 
-The plan's section on the memory test access of release 1.1 was reviewed the same way, against the requirements and the rest of the plan, and added the minor cases E1 to E3. Its section on the power recovery of release 2.0 was reviewed against the released design in operation, at resets and mode changes, and against the budgets, and added the cases P1 to P7.
+The plan's section on the memory test access of release 1.1 was reviewed the same way, against the requirements and the rest of the plan, and added the minor cases E1 to E3. Its section on the power recovery of release 2.0 was reviewed against the released design in operation, at resets and mode changes, and against the budgets, and added the cases P1 to P7. The sections on releases 2.0.1 and 2.1 were reviewed against the requirements and the released design, and added the cases G1 to G8, of which G2 to G4 concern release 2.0.1 and are listed here.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,18 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
      - minor
      - The cycle-for-cycle rule covers the functional ports and the macro pins, not ``scan_out``.
      - ``make lockstep``, which leaves ``scan_out`` out; the scan flush through every chain
+   * - G2
+     - A core reset during a memory test clears TEST and the BIST strobe flip-flops, and the BIST pins must settle before the macros' next edge. Neither timer follows a clear arc, so both sign-offs pass while the path is untimed. On release 2.0.1's first layout, with every gate enable on the reset, the clear of TEST sat behind 22 buffers and the test-mode mux of the reset tree, and the path missed setup by 3.078 ns at ``u_rx`` at the slow corner.
+     - serious
+     - An own check in ``make signoff`` times the path with clear arcs followed at the slow and fast corners (``scripts/clear_path.tcl``). The flow gives the ten cleared flip-flops two copies of the synchronizer's test-mode mux, fed by its last flip-flop directly (``flow/reset_clear.tcl``), since repair does not see the path. Release 2.0.1's layout then meets it by 0.089 ns at the slow corner.
+     - ``make clear-path`` and ``make test-clear-path`` in the release run, which fail on a negative slack, a missing path or input and on spoiled constraints
+   * - G3
+     - Run 15's CI passed while a self-test's spoil no longer matched the RTL, and ``make signoff`` then stopped before writing the views. A later RTL change can leave a planted fault's patch or a spoil behind in the same way.
+     - serious
+     - Each self-test takes its spoil from the current design (spoils of the RTL stand in ``tests/spoils/``, and the gate enable check's late case is derived from the measured slack), and a spoil that does not apply fails its self-test. ``make ci`` applies every planted fault's patch and every spoil to a copy without running them.
+     - ``make spoil-dry-run`` in ``make ci``, and its self-test on a patch and a spoil made not to apply
+   * - G4
+     - ``est_ready`` and the other stream and APB inputs had a minimum input delay of 0. The chip-level trial of release 2.0 found the top's port registers up to 0.064 ns (clk) and 0.110 ns (pclk) early at the fast corner, and seven input hold budgets missed by up to 3 ps.
+     - minor
+     - Every input of the ``rx_``, ``prof_`` and ``est_`` streams and of APB has a minimum input delay of -0.15 ns at every corner, and the flow's hold repair meets it.
+     - the sign-off's hold check at the fast and slow corners; ``make chip-trial``, whose port check reads the new budgets from the constraints

@@ -497,7 +497,7 @@ At the edge at which TEST falls, the smoother clears its sweep-done flag and the
 
 A core reset clears TEST and the BIST strobe flip-flops, which therefore take the core reset although they drive macro pins. The core reset is asserted on a clk edge (see Resets), so it clears them just after an edge as a clocked change would. A core reset during a test can come in the cycle after a BIST strobe, which the macro samples at the same edge, and the minimum delay below keeps the fall of TEST out of that sample. No functional strobe is on the pins during a test.
 
-Each BIST_EN pin has a data check in the constraints (``constraints/memory_test.sdc``) against the rising edge at the clock pin of its own port, with the largest setup and hold of the macro's strobe pins at the corner of the loaded Liberty (timing notes, Memory test enable). A change of TEST must settle that setup ahead of the macro's next edge, which samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. It must also come after the macro's own arrival of the launching edge plus the strobe hold, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). The check follows each macro's clock arrival at every corner. Release 1.1 bounded the same paths by a maximum delay of one period and a minimum delay of 1.0 ns from the launching edge, whose minimum was met at the slow corner only by the register tree's lead of about 1.3 ns over the memory clock branch. The timers follow no clear arc by default, so the path from the core reset through the clear of TEST is timed by neither form.
+Each BIST_EN pin has a data check in the constraints (``constraints/memory_test.sdc``) against the rising edge at the clock pin of its own port, with the largest setup and hold of the macro's strobe pins at the corner of the loaded Liberty (timing notes, Memory test enable). A change of TEST must settle that setup ahead of the macro's next edge, which samples no strobe, so the switch is complete a whole cycle before the first edge that can sample a strobe through the new selection. It must also come after the macro's own arrival of the launching edge plus the strobe hold, because that edge can sample a strobe through the old selection (the last BIST access before a core reset). The check follows each macro's clock arrival at every corner. Release 1.1 bounded the same paths by a maximum delay of one period and a minimum delay of 1.0 ns from the launching edge, whose minimum was met at the slow corner only by the register tree's lead of about 1.3 ns over the memory clock branch. The timers follow no clear arc by default, so the path from the core reset through the clear of TEST is timed by neither form. From release 2.0.1 an own check times it with clear arcs followed at the slow and fast corners (timing notes, Memory test enable), against the same data checks.
 
 Every other new path is an ordinary clk path timed at 7.512 ns in ``func``, with no multicycle path. The bridge's address, data and direction flip-flops reach seven macros spread over the die, so their nets are the longest of the unit, and they have the whole cycle less the macro's setup. The read word's path crosses the die once, from ``u_rx`` to the bridge, through one stage of gates at each memory.
 
@@ -553,6 +553,8 @@ Before the first global placement, ``flow/place_guides.tcl`` sets inclusive plac
 After the tree is built, ``flow/cts.tcl`` gives every tree buffer that drives flip-flop clock pins alone the smallest buffer whose flip-flops still see a slew of at most 0.10 ns at the slow corner on placement wires and arrive within the spread of the tree as built, because the tree builder sizes the leaves for its own balance and about one leaf in eight comes out larger than its load needs. The memory branch takes ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``: its chains see every edge and drive a few memory clock pins, and the smaller buffer saves about 0.4 mW for about 0.1 ns of the memories' lead. Every gate enable is timed at the gate's own clock pin, which the tree reaches earlier than the flip-flops behind it, and ``make gate-enables`` reports the worst of them on the routed layout.
 
 The unit placement of release 2.0 is that of ``runs/units.png``. The output stage lies wholly north of the pair (2,882 cells, none south of it), and the loader, smoother, slot control and memory test unit south-east, as planned. The lanes have changed sides: lane 0 lies north of the pair and lane 1 north-west, with the register file in the centre. ``make macro-crossings`` counts 102 nets that cross the pair, 98 of them round its west end and 3 over it on Metal5, against 87 in run 8. Nearly all are ``u_prof1``'s captured words on their way from its north face to the loader, the smoother and the APB slave south of the pair, which the guide accepts, since the captured word has a whole cycle; the longest is 2,090 um for a half-perimeter of 698 um.
+
+Release 2.0.1 keeps this layout's scripts with one addition. After the repair of the built tree, ``flow/reset_clear.tcl`` gives TEST and the nine BIST strobe flip-flops copies of the core reset synchronizer's test-mode multiplexer, eight clears at most on each, placed among them and fed by the synchronizer's last flip-flop directly. Every clock gate enable takes the core reset from release 2.0 on, so repair buffers that flip-flop's output for the gates' logic, and the clears of these flip-flops ended behind 22 buffers, where the core reset's path through them to the BIST pins missed its data check by 3 ns. Repair does not see that path, since the timers follow no clear arc, so the copies and their nets are kept from later repair. The block's other flip-flops keep the reset tree as repaired.
 
 Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.
 

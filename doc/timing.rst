@@ -94,6 +94,23 @@ The shift mode gives the same hold slacks and at least 43.8 ns of setup. The rou
 
 Note that neither timer follows the clear arc of a flip-flop unless told to, so the path from the core reset through the clear of TEST is timed by neither form. With clear arcs followed, in a session of the router's timer, that path meets the setup check by 0.052 ns at ``u_rx`` at the slow corner and the hold check by 1.145 ns at ``u_mid2`` at the fast corner.
 
+From release 2.0.1 the path is timed by a check of the project's own, ``scripts/clear_path.tcl``, which ``make clear-path`` and ``make signoff`` run at the slow and the fast corner. It reads the final DEF with the sign-off command's parasitics of one corner (``CORNER=slow`` or ``fast``) and the functional constraints, in a session of the router's timer with clear arcs followed. The start is the last flip-flop of the core reset synchronizer (``u_core_reset``). The check finds every flip-flop that drives a macro BIST pin and whose clear pin that flip-flop reaches, which must include TEST, and every BIST pin behind those flip-flops. On release 2.0.1's layout these are TEST and the nine strobe flip-flops, and the 18 BIST_EN and BIST_MEN pins. For each pin it takes the worst setup and hold path through a clear pin. It fails on a negative slack, on a pin without such a path, on a worst path that passes no clear arc, and on an input that cannot be read or parasitics that leave a driven net without values.
+
+On the first layout built for release 2.0.1 (trial h1, ``runs/release_2_0_1.rst``) the path missed setup by 3.078 ns at ``u_rx``'s BIST_EN at the slow corner, and 15 of the 18 pins missed. Release 2.0 gives every clock gate enable the core reset, so the synchronizer's last flip-flop drives the enable logic of 261 gates, and repair had put 13 buffers ahead of the test-mode multiplexer and 9 more between it and the clear of TEST, which it does not see. The flow therefore takes these clears off the reset tree after the repair of the built tree (``flow/reset_clear.tcl``): two copies of the synchronizer's test-mode multiplexer, fed by the synchronizer's last flip-flop and by the multiplexer's own select and test reset, stand beside TEST and the nine BIST strobe flip-flops and drive their clears, five on each, within the cell library's fanout of eight. The copies and their nets are kept from later repair. With the first copy driving all ten clears, the sign-off's fanout check failed (trial h2).
+
+Worst slacks over the 18 pins on release 2.0.1's routed layout (trial h3), from ``make signoff`` with the sign-off command's parasitics:
+
+=======  ===================================  =======================================
+corner   setup                                hold
+=======  ===================================  =======================================
+slow     +0.089 ns (``u_rx``, ``A_BIST_EN``)  +2.061 ns (``u_prof0``, ``B_BIST_MEN``)
+fast     +4.196 ns (``u_rx``, ``A_BIST_EN``)  +0.794 ns (``u_prof0``, ``B_BIST_MEN``)
+=======  ===================================  =======================================
+
+At the slow corner the clear now reaches TEST at 3.476 ns, 1.1 ns after the clock reaches the flip-flop, and TEST changes at 3.868 ns. The rest of the path is the functional net of TEST, which repair gave a hold delay cell of 0.885 ns at its driver, for the memories near the memory test unit, and six buffers and inverters across the die to ``u_rx``, 3.12 ns in all. The other BIST_EN pins keep 0.54 to 1.18 ns and the BIST_MEN pins 2.38 ns or more. The hold delay on the shared net is the cause that release 2.1 must remove to meet 6.975 ns.
+
+``scripts/test_clear_path.sh`` (``make test-clear-path``) runs the check on the layout under test and then on five inputs spoiled from that run, each of which must fail with its own message. The setup or the hold uncertainty is raised by the clean slack, where it is positive, plus 0.1 ns, and the slack must then come out 0.1 ns under the lower of the clean slack and zero. The worst setup pin is put under a false path. The constraints turn the clear arcs off, which leaves no path. The SPEF is missing. All five fail as required at both corners.
+
 Repair margins
 --------------
 

@@ -176,7 +176,7 @@ with the P3 patch      261, none left   15            0.4 s     ``xcheck: u_load
                        out                                      reset, first at 19.780 ns, not 1 in 30 of 30 samples``
 =====================  ===============  ============  ========  ==========================================================
 
-In both runs the macro strobes are checked in 17 clk cycles up to the sweep and the control outputs in 660. The sign-off's faults check, run on a copy of the configuration that held only the two entries of the P3 patch, passed both (280 s, nearly all of it in the lockstep). Its other faults were not run after this change. ``make test-reset-xcheck`` took 1.3 s for its four runs.
+In both runs the macro strobes are checked in 17 clk cycles up to the sweep and the control outputs in 660. The sign-off's faults check, run on a copy of the configuration that held only the two entries of the P3 patch, passed both (280 s, nearly all of it in the lockstep), and the whole faults check of trial h3's sign-off passed 23 of 23 (``runs/release_2_0_1.rst``). ``make test-reset-xcheck`` took 1.3 s for its four runs.
 
 Results of release 2.0
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -225,8 +225,14 @@ check                     what it does                                          
                           macro input pin, 48 runs (``make test-lockstep``)
 ``reset_xcheck``          every macro strobe known and inactive and every clock gate on clk        a strobe held through the reset, the
                           open through the core reset, four states (``make test-reset-xcheck``)    normalizer's gate without its reset term
-``gate_enables``          setup of every clock gate enable at the gate's clock pin on the routed   constraints that spoil it
-                          layout (``make test-gate-enables``)
+``gate_enables``          setup of every clock gate enable at the gate's clock pin on the routed   constraints whose uncertainty exceeds the
+                          layout (``make test-gate-enables``)                                      measured worst slack by 0.1 ns, a false path
+``clear_path``            the core reset through the clears of TEST and the BIST strobes to the    uncertainty raised past the measured setup
+                          BIST pins, clear arcs followed, slow and fast (``make                    or hold slack, a false path, clear arcs
+                          test-clear-path``)                                                       off, a missing SPEF
+``spoil-dry-run``         every planted fault's patch and every self-test's spoil applies to a     a patch and a spoil made not to apply, no
+                          copy of the current design, in ``make ci``                               patch, no spoil
+                          (``make test-spoil-dry-run``)
 ``abstract_check``        the LEF of ``make views`` against release 1.2's outline, pins, order,    seven spoiled abstracts
                           layers and directions (``make test-abstract-check``)
 ``power_table``,          the power tables' generators (``doc/power.rst``)                          an unreadable row, a leaf left out, an

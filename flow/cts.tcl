@@ -197,6 +197,7 @@ file delete $report
     {report_checks -path_delay max -scene slow -group_path_count 3 -fields {slew cap fanout} -digits 3}
 
 repair_timing_helper
+source [file join [file dirname [info script]] reset_clear.tcl]
 detailed_placement
 estimate_parasitics -placement
 ::report_clock_arrivals "tree repaired"
