@@ -554,7 +554,7 @@ After the tree is built, ``flow/cts.tcl`` gives every tree buffer that drives fl
 
 The unit placement of release 2.0 is that of ``runs/units.png``. The output stage lies wholly north of the pair (2,882 cells, none south of it), and the loader, smoother, slot control and memory test unit south-east, as planned. The lanes have changed sides: lane 0 lies north of the pair and lane 1 north-west, with the register file in the centre. ``make macro-crossings`` counts 102 nets that cross the pair, 98 of them round its west end and 3 over it on Metal5, against 87 in run 8. Nearly all are ``u_prof1``'s captured words on their way from its north face to the loader, the smoother and the APB slave south of the pair, which the guide accepts, since the captured word has a whole cycle; the longest is 2,090 um for a half-perimeter of 698 um.
 
-Release 2.0.1 keeps this layout's scripts with one addition. After the repair of the built tree, ``flow/reset_clear.tcl`` gives TEST and the nine BIST strobe flip-flops copies of the core reset synchronizer's test-mode multiplexer, eight clears at most on each, placed among them and fed by the synchronizer's last flip-flop directly. Every clock gate enable takes the core reset from release 2.0 on, so repair buffers that flip-flop's output for the gates' logic, and the clears of these flip-flops ended behind 22 buffers, where the core reset's path through them to the BIST pins missed its data check by 3 ns. Repair does not see that path, since the timers follow no clear arc, so the copies and their nets are kept from later repair. The block's other flip-flops keep the reset tree as repaired.
+Release 2.0.1 keeps this layout's scripts with one addition. After the repair of the built tree, ``flow/reset_clear.tcl`` gives TEST and the nine BIST strobe flip-flops copies of the core reset synchronizer's test-mode multiplexer, eight clears at most on each, placed among them and fed by the synchronizer's last flip-flop directly. The multiplexer drives the whole reset tree, which from release 2.0 also feeds every clock gate enable, and on the first layout of release 2.0.1 it stood about 1,000 um from the synchronizer, with the clears of these flip-flops behind 22 buffers in all, where the core reset's path through them to the BIST pins missed its data check by 3 ns. Repair does not see that path, since the timers follow no clear arc, so the copies and their nets are kept from later repair. The block's other flip-flops keep the reset tree as repaired.
 
 Signals route on Metal1 to Metal5. The grid uses horizontal Metal5 and vertical TopMetal1 stripes, and its Metal5 stripes cross the macros' Metal4 supply pins. TopMetal2 is left to the chip. The block's supply pins are its TopMetal1 stripes, 75.6 um apart. Static IR drop is analysed with feed points where the chip's horizontal TopMetal2 stripes would cross them: one stripe of each net every 151.2 um, VDD 13.6 um above the die's south edge and VSS half a pitch above it. ``scripts/ir_feed_points.py`` writes these points for the layout's outline. The limit is 3% of the supply on each net, and the chip's own drop comes on top of it.
 

@@ -96,7 +96,7 @@ Note that neither timer follows the clear arc of a flip-flop unless told to, so 
 
 From release 2.0.1 the path is timed by a check of the project's own, ``scripts/clear_path.tcl``, which ``make clear-path`` and ``make signoff`` run at the slow and the fast corner. It reads the final DEF with the sign-off command's parasitics of one corner (``CORNER=slow`` or ``fast``) and the functional constraints, in a session of the router's timer with clear arcs followed. The start is the last flip-flop of the core reset synchronizer (``u_core_reset``). The check finds every flip-flop that drives a macro BIST pin and whose clear pin that flip-flop reaches, which must include TEST, and every BIST pin behind those flip-flops. On release 2.0.1's layout these are TEST and the nine strobe flip-flops, and the 18 BIST_EN and BIST_MEN pins. For each pin it takes the worst setup and hold path through a clear pin. It fails on a negative slack, on a pin without such a path, on a worst path that passes no clear arc, and on an input that cannot be read or parasitics that leave a driven net without values.
 
-On the first layout built for release 2.0.1 (trial h1, ``runs/release_2_0_1.rst``) the path missed setup by 3.078 ns at ``u_rx``'s BIST_EN at the slow corner, and 15 of the 18 pins missed. Release 2.0 gives every clock gate enable the core reset, so the synchronizer's last flip-flop drives the enable logic of 261 gates, and repair had put 13 buffers ahead of the test-mode multiplexer and 9 more between it and the clear of TEST, which it does not see. The flow therefore takes these clears off the reset tree after the repair of the built tree (``flow/reset_clear.tcl``): two copies of the synchronizer's test-mode multiplexer, fed by the synchronizer's last flip-flop and by the multiplexer's own select and test reset, stand beside TEST and the nine BIST strobe flip-flops and drive their clears, five on each, within the cell library's fanout of eight. The copies and their nets are kept from later repair. With the first copy driving all ten clears, the sign-off's fanout check failed (trial h2).
+On the first layout built for release 2.0.1 (trial h1, ``runs/release_2_0_1.rst``) the path missed setup by 3.078 ns at ``u_rx``'s BIST_EN at the slow corner, and 15 of the 18 pins missed. The test-mode multiplexer of the synchronizer drives the whole reset tree, which from release 2.0 also feeds 261 clock gate enables. Placement put it near the tree's centre, about 1,000 um from the synchronizer's flip-flop, and repair, which does not see the path, had put 13 buffers on that wire and 9 more between the multiplexer and the clear of TEST. The flow therefore takes these clears off the reset tree after the repair of the built tree (``flow/reset_clear.tcl``): two copies of the synchronizer's test-mode multiplexer, fed by the synchronizer's last flip-flop and by the multiplexer's own select and test reset, stand beside TEST and the nine BIST strobe flip-flops and drive their clears, five on each, within the cell library's fanout of eight. The copies and their nets are kept from later repair. With the first copy driving all ten clears, the sign-off's fanout check failed (trial h2).
 
 Worst slacks over the 18 pins on release 2.0.1's routed layout (trial h3), from ``make signoff`` with the sign-off command's parasitics:
 

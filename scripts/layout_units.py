@@ -32,6 +32,7 @@ PREFIXES = [
     (r"u_(rx|prof0|prof1)\.", "memory wrappers"),
     (r"u_\w+_reset/(rebuffer|fanout|load_slew)", "added by the layout"),
     (r"u_\w+_reset/", "reset synchronizers"),
+    (r"core_reset_clear_mux_", "reset synchronizers"),
     (r"(clkbuf|clk_memory|clk_register_delay)", "clock tree"),
     (r"(rebuffer|hold|remap|load_slew|fanout|max_cap|input|output)\d|ANTENNA_", "added by the layout"),
 ]
