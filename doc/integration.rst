@@ -237,6 +237,26 @@ The clk tree ends 0.16 ns earlier at the slow corner, since the gated tree of re
 
 Release 2.0's workload power is 38.63 mW at the typical corner (trial g6, clock network 10.10 mW, flip-flops 17.30 mW, combinational logic 10.56 mW, memories 0.66 mW), against 61.56 mW for release 1.2; ``doc/power.rst`` gives it by unit and register group. The static drop is 0.126% on VDD and 0.069% on VSS with the same feed points.
 
+Views of release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 keeps release 2.0's pins, function and outline, and its layout is built anew with the minimum input delays of -0.15 ns and the copies of the reset multiplexer beside the memory test flip-flops. Release run 16 (``runs/release_2_0_1.rst``) writes its views in the same ``make signoff views`` that signs it off, and ``scripts/abstract_check.py`` passes on its LEF with 247 pins of 303 shapes. Figures of run 16's views, read as for release 2.0:
+
+===================================  =====================  =====================
+figure (ns)                          slow, 2.0 / 2.0.1      fast, 2.0 / 2.0.1
+===================================  =====================  =====================
+clk tree, earliest to latest pin     0.769–2.252 /          0.328–0.955 /
+                                     0.777–2.259            0.330–0.979
+pclk tree, earliest to latest pin    0.896–1.002 /          0.417–0.485 /
+                                     0.838–0.924            0.383–0.423
+``est_valid`` clock-to-output        3.035 / 3.009          1.221 / 1.226
+``rx_valid`` setup                   0.313 / 0.332          0.139 / 0.130
+``rx_valid`` hold                    1.257 / 1.299          0.501 / 0.527
+clk minimum period                   7.107 / 7.307          2.879 / 2.957
+===================================  =====================  =====================
+
+The clk tree is within 0.03 ns of release 2.0's, and the pclk tree starts 0.06 ns earlier at the slow corner. The clk minimum period of the slow model rose by 0.2 ns with the lower setup slack of the new layout (+0.237 ns against +0.442 ns), and stays under 7.512 ns. The models' hold arcs on the stream and APB inputs now include the minimum input delay of -0.15 ns, which the layout meets at every corner. Workload power is 38.65 mW at the typical corner and the static drop 0.126% on VDD and 0.074% on VSS.
+
 Trial at chip level
 -------------------
 
@@ -356,6 +376,39 @@ budget margin          slow setup  slow hold  fast setup  fast hold
 APB inputs             8.602       0.228      9.610       -0.003
 APB outputs            8.852       0.622      9.456       0.356
 =====================  ==========  =========  ==========  =========
+
+Results on release 2.0.1's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port check now reads the minimum input delay of -0.15 ns from the constraints, so an input's hold budget margin is the time by which the top's data changes after the reference less 0.15 ns. ``make chip-trial`` on run 16's views reached all 245 signal pins with no routing violation and ended with ``check_timing: PASS``. The references are ``u_solver.g_entry[31].working_value[16]`` for clk (2.199 ns slow, 0.930 ns fast, 0.016 and 0.011 ns later than release 2.0's) and ``u_apb.hold_addr_q[4]`` for pclk (0.967 ns, 0.430 ns, 0.067 ns earlier at both corners). The top's 141 clk port registers came out 0.066 ns (slow) and 0.068 ns (fast) before the clk reference, and its 82 pclk port registers 0.047 ns and 0.081 ns before the pclk reference, inside the new budgets. Worst figures in ns by group:
+
+=====================  ==========  =========  ==========  =========
+slack                  slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         3.410       1.156      5.826       0.397
+``rx_`` outputs        3.600       2.930      5.819       1.143
+``est_`` inputs        3.695       1.228      5.870       0.413
+``est_`` outputs       5.105       1.293      6.385       0.519
+``prof_`` inputs       4.506       1.188      6.240       0.412
+``prof_`` outputs      5.377       1.370      6.483       0.542
+APB inputs             14.624      1.142      17.728      0.356
+APB outputs            16.635      1.590      18.528      0.711
+=====================  ==========  =========  ==========  =========
+
+=====================  ==========  =========  ==========  =========
+budget margin          slow setup  slow hold  fast setup  fast hold
+=====================  ==========  =========  ==========  =========
+``rx_`` inputs         1.833       0.257      2.629       0.152
+``rx_`` outputs        1.825       0.763      2.478       0.361
+``est_`` inputs        2.906       0.337      3.242       0.183
+``est_`` outputs       2.184       0.584      2.877       0.285
+``prof_`` inputs       2.740       0.280      3.458       0.160
+``prof_`` outputs      2.784       0.603      3.343       0.288
+APB inputs             8.791       0.373      9.642       0.174
+APB outputs            8.849       0.631      9.477       0.326
+=====================  ==========  =========  ==========  =========
+
+The least input hold budget margin is 0.152 ns (``rx_data[54]``, fast corner), where release 2.0's views missed by up to 3 ps under the minimum budget of 0.
 
 Clock latency and the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

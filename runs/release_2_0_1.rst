@@ -48,3 +48,29 @@ slow view
 ======================  ============  ============  ============
 
 The worst setup path of h3 runs from lane 1's sequencer (``op[16]``) through the operand selects to ``b_operand[27]``, the operand register stage, which the solver stage check also puts lowest (+0.102 ns). The clear path's margin of 0.089 ns is the TEST net's own: repair placed a hold delay cell of 0.885 ns at TEST's driver, for the memories beside the memory test unit, and the far memory ``u_rx`` pays it too.
+
+Release run 16
+--------------
+
+Run 16 is ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` from a clean clone of commit 13f433b (tag v2.0.1) with an empty build folder. It took 47.6 minutes and ended with exit status 0, with the views written in the same run. Its synthesis netlist, placed and routed databases and final DEF and database are identical to trial h3's, and so are its LEF, Liberty views and netlist. They are not run 15's: the netlist gains the two multiplexer copies and the layout was built again from synthesis, so that LVS compares 399,879 instances against run 15's 400,186. The sign-off ended::
+
+    SIGNOFF PASS charente_ce: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+with the faults check at 23 of 23 and the record written to ``runs/signoff.csv``. The lock comparison is not applicable outside the project's folder; ``signoff lock`` in it passes. Every own check and self-test passed:
+
+======================  ======================================================================
+check                   result
+======================  ======================================================================
+insertion delay         slow 2.207 to 2.463 ns at flip-flops, 0.888 to 1.158 ns at macros
+floorplan               129 passed
+scan flush              8 of 8 chains, 13,351 scan flip-flops
+four-state checks       both pass, 261 gate enables checked through the reset
+register copies         at most 116 loads before and 67 after
+gate enables            562 gates, worst +0.821 ns
+clear path              setup +0.089 ns slow, +4.196 ns fast; hold +2.061 ns slow, +0.794 ns fast
+lockstep, gating bench  48 and 3 runs pass
+solver stages           spread 1.242 ns over the ten stages
+self-tests              all pass (gate enables 3 of 3, clear path 6 of 6 at each corner)
+======================  ======================================================================
+
+``scripts/abstract_check.py`` passed on run 16's LEF (247 pins with 303 shapes, 2,207.04 by 1,477.98 um), and ``make chip-trial`` in the same clone, on run 16's views, ended with ``check_timing: PASS`` (``doc/integration.rst``, Results on release 2.0.1's views).
