@@ -671,3 +671,41 @@ clock-wire: $(RESULTS)/6_final.odb
 	DATABASE=$< REPORT=$(REPORTS)/clock_wire.txt $(ROUTER_RUN) scripts/clock_wire_by_gate.tcl > $(BUILD)/clock_wire.log 2>&1 \
 	    || { tail -20 $(BUILD)/clock_wire.log; exit 1; }
 	@cat $(REPORTS)/clock_wire.txt
+
+# Release 2.1's starting point: the final layout timed at the faster clock on sign-off's parasitics, setup and hold at
+# the slow and fast corners with the released clock as a control, the failing endpoints by class, the reset clear
+# path, the slow view's minimum period and the synthesized area. The constraints are copied with only the clk period
+# changed, since they source their parts from their own folder. The reset clear path check may fail here, so its exit
+# status is not taken; the table reads its figures from its log and fails when they are missing.
+.PHONY: speed-grade-analysis
+SPEED_GRADE_PERIOD := 6.975
+SPEED_GRADE_RELEASE_PERIOD := 7.512
+SPEED_GRADE_WORK ?= build/speed_grade
+SPEED_GRADE_SDC := $(SPEED_GRADE_WORK)/constraints/func.sdc
+
+speed-grade-analysis: $(FINAL_DEF)
+	rm -rf $(SPEED_GRADE_WORK) && mkdir -p $(SPEED_GRADE_WORK)/constraints
+	cp constraints/*.sdc $(SPEED_GRADE_WORK)/constraints/
+	sed -i 's/^set ::clk_period $(SPEED_GRADE_RELEASE_PERIOD)$$/set ::clk_period $(SPEED_GRADE_PERIOD)/' $(SPEED_GRADE_SDC)
+	@grep -qx 'set ::clk_period $(SPEED_GRADE_PERIOD)' $(SPEED_GRADE_SDC) \
+	    || { echo "speed grade: no clk period of $(SPEED_GRADE_RELEASE_PERIOD) ns in $(SDC) to change"; exit 1; }
+	@for pair in slow:$(SLOW_CORNER) fast:$(FAST_CORNER); do \
+	    corner=$${pair%%:*}; spef=$(SIGNOFF_PARASITICS)/$${pair#*:}.spef; \
+	    for period in $(SPEED_GRADE_RELEASE_PERIOD) $(SPEED_GRADE_PERIOD); do \
+	        sdc=$(SDC); if [ $$period != $(SPEED_GRADE_RELEASE_PERIOD) ]; then sdc=$(SPEED_GRADE_SDC); fi; \
+	        out=$(SPEED_GRADE_WORK)/$${corner}_$$period; mkdir -p $$out; \
+	        CORNER=$$corner PERIOD=$$period SDC=$$sdc DEF=$< SPEF=$$spef OUT=$$out \
+	            $(ROUTER_RUN) scripts/speed_grade_analysis.tcl > $$out/timing.log 2>&1 \
+	            || { tail -5 $$out/timing.log; exit 1; }; \
+	        grep -h '^setup:\|^hold:' $$out/timing.log | sed "s/^/$$corner $$period ns: /"; \
+	        CORNER=$$corner SDC=$$sdc DEF=$< SPEF=$$spef RESULT=$$out/clear_path.txt \
+	            $(ROUTER_RUN) scripts/clear_path.tcl > $$out/clear_path.log 2>&1; \
+	        CORNER=$$corner PERIOD=$$period SDC=$$sdc DEF=$< SPEF=$$spef OUT=$$out CLEAR_PATH_LOG=$$out/clear_path.log \
+	            $(ROUTER_RUN) scripts/speed_grade_analysis.tcl > $$out/clear_shape.log 2>&1 \
+	            || { tail -5 $$out/clear_shape.log; exit 1; }; \
+	    done; \
+	done
+	$(PYTHON) scripts/speed_grade_table.py --work $(SPEED_GRADE_WORK) --period $(SPEED_GRADE_PERIOD) \
+	    --release-period $(SPEED_GRADE_RELEASE_PERIOD) --signoff-log $(CHECKS)/signoff.log \
+	    --liberty $(VIEWS)/$(DESIGN)_$(SLOW_CORNER).lib --synth-area $(REPORTS)/synth_area.txt \
+	    --output $(SPEED_GRADE_WORK)/table.txt
