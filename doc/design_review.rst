@@ -55,10 +55,10 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
      - An own script measures the insertion delay to every flip-flop and macro clock pin at the slow corner.
      - ``scripts/insertion_delay.tcl``: 3.575 ns on the first routed layout, 2.662 ns on run 3 (``runs/final.rst``), 2.670 ns on run 5 (``runs/extraction.rst``), 2.99 ns on run 7 with the output buffer split by the profile pair and 2.642 ns on run 8 with its clock gates copied (``runs/closure.rst``)
    * - R9
-     - The locked cell ceiling is twice the planned count.
-     - raised as serious
-     - The ceiling was first left as it stood, a bound on synthesis settings, with LANES chosen by the count against 32,000. After the first synthesis the estimate was corrected to about 76,000 synthesized cells at two lanes, and the ceiling became 152,000, twice that (specification, Units).
-     - trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
+     - The plan's window sums, register files and multipliers do not fit the requirements' about 32,000 standard cells as placed.
+     - serious
+     - None that meets it. The requirements give about 32,000 standard cells as placed, and the size check allows 48,000 synthesized. At two lanes the block synthesizes to 74,412 cells and places to 92,883 (release 2.0), so the figure is missed and stands on the pending list (specification, Units).
+     - the sign-off's size check, which fails; trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - R10
      - The latency figures were defined at internal events.
      - minor

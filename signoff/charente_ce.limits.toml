@@ -2,10 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# The estimate of about 32,000 standard cells was corrected after the first synthesis at the smallest lane count to
-# about 76,000, most of them the window sums, register files and multipliers. The ceiling is twice that, and the
-# size check allows 1.5 times the ceiling.
-cells = 152000
+# about 32,000 standard cells as placed, as the requirements give the block; the size check allows 1.5 times this
+cells = 32000
 
 [limits]
 ir_drop_pct = 3.0
