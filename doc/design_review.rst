@@ -112,8 +112,8 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
    * - E1
      - After the ECO the nine BIST enable pins are driven by TEST instead of tie cells. The macros' Liberty gives them no setup or hold check, so the timer does not take them as endpoints and times no path to them, although each pin switches every input and the clock select of its port. The flow's check of unconstrained endpoints cannot show this, because the pins are not endpoints at all. On the ECO's final layout with the constraints of release 1.0 it reports none. The intake writes ``u_rx`` for every accepted beat whatever ENABLE is, so a beat accepted as TEST is set could meet a half-switched macro.
      - minor
-     - TEST changes only at an edge with no strobe of any port on the pins in the cycle before it or in the cycle after it. If ``memory_test`` takes the MEMTEST write at edge H, ``rx_ready`` and ``prof_ready`` are low from H+1, and TEST changes six edges later, at H+6, one edge after the last memory write of a beat or return accepted up to H+1 (specification, Memory test unit). ``rx_ready`` and ``prof_ready`` stay low while TEST is 1. Each BIST enable pin has a data check against the clock pin of its own port with the strobe pins' setup and hold, with its reason (from release 1.2; release 1.1 used a maximum and a minimum delay from the launching edge).
-     - the wrappers' assertion on every port, which checks the cycle before and the cycle after each change of BIST_EN (the cycle after alone in release 1.1), exercised by ``test=memory_test`` with a beat and a return offered as TEST is set; faults ``e1_no_wait.patch`` and ``e1_settle_short.patch`` (one cycle less of wait, which leaves the smoother's last port-B write in the cycle before the change); the data checks in ``constraints/memory_test.sdc``, which the sign-off's slack check of the ECO level times in both modes
+     - TEST changes only at an edge with no strobe of any port on the pins in the cycle before it or in the cycle after it, except when the core reset clears it, which may follow a strobe by one cycle and is kept out of the macro's sample of that strobe by the data check's minimum delay. If ``memory_test`` takes the MEMTEST write at edge H, ``rx_ready`` and ``prof_ready`` are low from H+1, and TEST changes six edges later, at H+6, one edge after the last memory write of a beat or return accepted up to H+1 (specification, Memory test unit). ``rx_ready`` and ``prof_ready`` stay low while TEST is 1. Each BIST enable pin has a data check against the clock pin of its own port with the strobe pins' setup and hold, with its reason (from release 1.2; release 1.1 used a maximum and a minimum delay from the launching edge).
+     - the wrappers' assertion on every port, which checks the cycle before and the cycle after each change of BIST_EN, the cycle after alone for a change under the core reset, exercised by ``test=memory_test`` with a beat and a return offered as TEST is set; faults ``e1_no_wait.patch`` and ``e1_settle_short.patch`` (one cycle less of wait, which leaves the smoother's last port-B write in the cycle before the change); a core reset swept across a MEMTEST_DATA write and read on every port (``make memtest-reset``); the data checks in ``constraints/memory_test.sdc``, which the sign-off's slack check of the ECO level times in both modes
    * - E2
      - With TEST at 1 the denoiser returns a power for cell 4, bin 10. ``prof_ready`` has no test term, so the return is accepted, the macro ignores the smoother's read and write on ``u_prof1`` port B, and the power is lost without notice. A noise return is applied and survives the sweep after the test.
      - minor

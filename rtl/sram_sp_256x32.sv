@@ -76,10 +76,11 @@ module sram_sp_256x32 (
 
     // BIST_EN changes at one edge and the macro samples it at the next. No strobe may be on the pins in the
     // cycle before the change nor in the cycle between, because the enable switches every input and the clock
-    // select of the macro.
+    // select of the macro. The core reset may clear TEST in the cycle after a strobe, which the macro samples
+    // at the edge at which the reset clears it, so a change under the reset is checked for the cycle between only.
     bist_enable_quiet: assert property (
         @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en)
-            |-> !men && !bist_men && !$past(men) && !$past(bist_men)
+            |-> !men && !bist_men && (!rst_n || !$past(men) && !$past(bist_men))
     ) else $error("%m: BIST_EN changed next to a cycle with MEN or BIST_MEN active");
 
 endmodule

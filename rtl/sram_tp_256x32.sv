@@ -120,15 +120,16 @@ module sram_tp_256x32 (
 
     // BIST_EN changes at one edge and the macro samples it at the next. No strobe may be on either port's pins
     // in the cycle before the change nor in the cycle between, because the enable switches every input and the
-    // clock select of the port.
+    // clock select of the port. The core reset may clear TEST in the cycle after a strobe, which the port samples
+    // at the edge at which the reset clears it, so a change under the reset is checked for the cycle between only.
     a_bist_enable_quiet: assert property (
         @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en)
-            |-> !a_men && !a_bist_men && !$past(a_men) && !$past(a_bist_men)
+            |-> !a_men && !a_bist_men && (!rst_n || !$past(a_men) && !$past(a_bist_men))
     ) else $error("%m: BIST_EN changed next to a cycle with A_MEN or A_BIST_MEN active");
 
     b_bist_enable_quiet: assert property (
         @(posedge clk) !$isunknown($past(bist_en)) && $changed(bist_en)
-            |-> !b_men && !b_bist_men && !$past(b_men) && !$past(b_bist_men)
+            |-> !b_men && !b_bist_men && (!rst_n || !$past(b_men) && !$past(b_bist_men))
     ) else $error("%m: BIST_EN changed next to a cycle with B_MEN or B_BIST_MEN active");
 
 endmodule
