@@ -254,6 +254,14 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	scripts/lockstep.sh build/lockstep > $(CHECKS)/lockstep.log 2>&1 || failed="$$failed lockstep"; \
 	scripts/test_lockstep.sh build/lockstep_test > $(CHECKS)/test_lockstep.log 2>&1 || failed="$$failed test_lockstep"; \
 	scripts/gating_bench.sh build/gating_bench > $(CHECKS)/gating_bench.log 2>&1 || failed="$$failed gating_bench"; \
+	scripts/test_channel_bench.sh build/channel_bench_test > $(CHECKS)/test_channel_bench.log 2>&1 \
+	    || failed="$$failed test_channel_bench"; \
+	scripts/model_check.sh build/model_check > $(CHECKS)/model_check.log 2>&1 || failed="$$failed model_check"; \
+	scripts/test_model_check.sh build/model_check_test > $(CHECKS)/test_model_check.log 2>&1 \
+	    || failed="$$failed test_model_check"; \
+	scripts/memtest_reset.sh build/memtest_reset > $(CHECKS)/memtest_reset.log 2>&1 || failed="$$failed memtest_reset"; \
+	scripts/test_memtest_reset.sh build/memtest_reset_test > $(CHECKS)/test_memtest_reset.log 2>&1 \
+	    || failed="$$failed test_memtest_reset"; \
 	$(XCHECK_RUN) $(OWN)/reset_xcheck tb/charente_ce_reset_xcheck_tb.sv $(SOURCES) \
 	    > $(CHECKS)/reset_xcheck.log 2>&1 || failed="$$failed reset_xcheck"; \
 	scripts/test_reset_xcheck.sh "$(XCHECK_RUN)" $(OWN)/reset_xcheck_test tb/charente_ce_reset_xcheck_tb.sv $(SOURCES) \
@@ -265,7 +273,8 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
 	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies gate_enables test_gate_enables \
 	        clear_path_slow test_clear_path_slow clear_path_fast test_clear_path_fast \
-	        lockstep test_lockstep gating_bench reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
+	        lockstep test_lockstep gating_bench test_channel_bench model_check test_model_check memtest_reset \
+	        test_memtest_reset reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
 	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -364,8 +373,8 @@ SIGNOFF_RECORD ?=
 
 # the floorplan targets are held on the legalized placement, since global placement may still
 # leave cells in the macros' halos
-ci: spoil-dry-run solver-table-check ci-benches lockstep gating-bench reset-xcheck ci-flow equivalence ci-early \
-    check-floorplan test-check-floorplan
+ci: spoil-dry-run solver-table-check model-check ci-benches lockstep gating-bench test-channel-bench memtest-reset \
+    reset-xcheck ci-flow equivalence ci-early check-floorplan test-check-floorplan
 
 # every planted fault's patch and every self-test's spoil applied to a copy of the RTL, with nothing run, so that
 # an RTL change that leaves one behind fails at its landing
@@ -591,6 +600,7 @@ power-measured:
 # release 2.0 against release 1.2 in every cycle: the locked bench's runs with the committed copy of release 1.2's
 # RTL bound beside the design, the gating bench's runs, and the four-state reset check of the macro strobes
 .PHONY: lockstep test-lockstep lockstep-reset gating-bench reset-xcheck test-reset-xcheck reference-rtl-check
+.PHONY: test-channel-bench model-check test-model-check memtest-reset test-memtest-reset
 lockstep:
 	scripts/lockstep.sh build/lockstep
 
@@ -604,6 +614,24 @@ lockstep-reset:
 
 gating-bench:
 	scripts/gating_bench.sh build/gating_bench
+
+# the gating bench's slots of shifted midambles against the conjugated Gram products and a changed channel
+test-channel-bench:
+	scripts/test_channel_bench.sh build/channel_bench_test
+
+# the model's self-test and the committed cases against the generator
+model-check:
+	scripts/model_check.sh build/model_check
+
+test-model-check:
+	scripts/test_model_check.sh build/model_check_test
+
+# a core reset swept across a memory test access on every port, with the wrappers' assertions on
+memtest-reset:
+	scripts/memtest_reset.sh build/memtest_reset
+
+test-memtest-reset:
+	scripts/test_memtest_reset.sh build/memtest_reset_test
 
 reset-xcheck:
 	$(XCHECK_RUN) $(OWN)/reset_xcheck tb/charente_ce_reset_xcheck_tb.sv $(SOURCES)

@@ -37,10 +37,10 @@ Window sums
 For bin k, with n running over the nine bins ``(k-4) mod 128`` to ``(k+4) mod 128``:
 
 * ``G[i][i] = sum(mI[i][n]**2 + mQ[i][n]**2)``, unsigned, 35 bits.
-* ``G[i][j] = sum(m[i][n] * conj(m[j][n]))`` for i > j, each part signed, 36 bits. In parts: I is ``mI[i]mI[j] + mQ[i]mQ[j]``, Q is ``mQ[i]mI[j] - mI[i]mQ[j]``.
+* ``G[i][j] = sum(conj(m[i][n]) * m[j][n])`` for i > j, each part signed, 36 bits. In parts: I is ``mI[i]mI[j] + mQ[i]mQ[j]``, Q is ``mI[i]mQ[j] - mQ[i]mI[j]``.
 * ``B[a][i] = sum(conj(m[i][n]) * r[a][n])``, each part signed, 36 bits. I is ``mI[i]rI + mQ[i]rQ``, Q is ``mI[i]rQ - mQ[i]rI``.
 
-These widths hold every sum of nine terms exactly, so the running update (add the entering bin, subtract the leaving bin) equals the direct nine-term sum at every bin, and no sum saturates.
+G is the Hermitian matrix of the normal equations ``G h = B`` for channels h that are flat over the window, with G[i][j] the entry below the diagonal, so the solver takes it as ``a[i][j]``. The widths hold every sum of nine terms exactly, so the running update (add the entering bin, subtract the leaving bin) equals the direct nine-term sum at every bin, and no sum saturates.
 
 Reciprocal
 ~~~~~~~~~~

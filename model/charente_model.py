@@ -1,3 +1,5 @@
+import cmath
+import math
 import random
 
 CELLS = 8
@@ -6,6 +8,10 @@ WINDOW = 4
 PROFILE_INIT = 4096
 NOISE_INIT = 64
 CLEARED_DIAGONAL = 16384
+
+# worst estimate error against the drawn channels in the self-test
+SOLVER_TOLERANCE = 0.01
+SLOT_TOLERANCE = 0.02
 
 
 def rshr(value, bits):
@@ -63,7 +69,7 @@ def products(mid, rx, n):
     off = {}
     for i in range(CELLS):
         for j in range(i):
-            off[i, j] = cmul(mid[i][n], conj(mid[j][n]))
+            off[i, j] = cmul(conj(mid[i][n]), mid[j][n])
     rhs = [[cmul(conj(mid[i][n]), rx[a][n]) for i in range(CELLS)] for a in range(2)]
     return diagonal, off, rhs
 
@@ -254,6 +260,22 @@ def random_system(rng, cells):
     return mid, rx
 
 
+def shifted_system(rng, count, shift=16):
+    """Midambles as cyclic shifts of one code, flat channels below 1 in magnitude, and received spectra."""
+    code = [cmath.rect(rng.uniform(2000, 3500), rng.uniform(-math.pi, math.pi)) for n in range(BINS)]
+    spectra = [[code[n] * cmath.exp(-2j * math.pi * n * shift * c / BINS) for n in range(BINS)] for c in range(CELLS)]
+    mid = [[(round(v.real), round(v.imag)) for v in spectra[c]] for c in range(CELLS)]
+    h = [[cmath.rect(rng.uniform(0, 0.95), rng.uniform(-math.pi, math.pi)) for c in range(count)] for a in range(2)]
+    rx = []
+    for a in range(2):
+        row = []
+        for n in range(BINS):
+            value = sum(complex(*mid[c][n]) * h[a][c] for c in range(count))
+            row.append((round(value.real + rng.uniform(-20, 20)), round(value.imag + rng.uniform(-20, 20))))
+        rx.append(row)
+    return mid, rx, h
+
+
 def self_test():
     import numpy
 
@@ -276,20 +298,22 @@ def self_test():
     assert worst < 2.0 ** -13, worst
     print(f"recip: worst relative error {worst:.2e}")
 
-    # solver against a floating-point solve
+    # solver on normal equations built from drawn channels
+    # Nine random bins leave systems of more than four cells too ill-conditioned for 16-bit factors, so larger
+    # counts are covered by the shifted midambles below.
     worst = 0.0
     for trial in range(200):
-        count = rng.randint(1, CELLS)
-        h = [[complex(rng.uniform(-1, 1), rng.uniform(-1, 1)) for c in range(CELLS)] for a in range(2)]
+        count = rng.randint(1, 4)
+        h = [[complex(rng.uniform(-1, 1), rng.uniform(-1, 1)) for c in range(count)] for a in range(2)]
         matrix = numpy.zeros((CELLS, CELLS), dtype=complex)
         vectors = numpy.zeros((2, CELLS), dtype=complex)
-        for n in range(9):
-            spectra = numpy.array([complex(rng.gauss(0, 300), rng.gauss(0, 300)) for c in range(CELLS)])
-            matrix += numpy.outer(spectra, spectra.conj())
+        for n in range(2 * WINDOW + 1):
+            spectra = numpy.array([complex(rng.gauss(0, 1500), rng.gauss(0, 1500)) for c in range(CELLS)])
+            matrix += numpy.outer(spectra.conj(), spectra)
             for a in range(2):
-                received = sum(spectra[c] * h[a][c] for c in range(count)) + complex(rng.gauss(0, 20), rng.gauss(0, 20))
+                received = sum(spectra[c] * h[a][c] for c in range(count)) + complex(rng.gauss(0, 2), rng.gauss(0, 2))
                 vectors[a] += spectra.conj() * received
-        matrix += numpy.eye(CELLS) * 4e6
+        matrix += numpy.eye(CELLS) * 36
         matrix_i = numpy.round(matrix.real).astype(numpy.int64)
         matrix_q = numpy.round(matrix.imag).astype(numpy.int64)
         sums = (
@@ -299,18 +323,22 @@ def self_test():
         )
         a_diag, a_off, b, _ = normalize(sums, [0] * CELLS, count)
         x = solve(a_diag, a_off, b)
-        full = numpy.zeros((CELLS, CELLS), dtype=complex)
-        for i in range(CELLS):
-            full[i, i] = a_diag[i]
-            for j in range(i):
-                full[i, j] = complex(*a_off[i, j])
-                full[j, i] = full[i, j].conjugate()
         for a in range(2):
-            exact = numpy.linalg.solve(full, numpy.array([complex(*v) for v in b[a]])) * 4096
-            for i in range(CELLS):
-                worst = max(worst, abs(exact[i].real - x[a][i][0]), abs(exact[i].imag - x[a][i][1]))
-    assert worst <= 4, worst
-    print(f"solver: worst error {worst:.2f} LSB of Q4.12 against a floating-point solve")
+            for c in range(count):
+                worst = max(worst, abs(complex(*x[a][c]) / 4096 - h[a][c]))
+    assert worst <= SOLVER_TOLERANCE, worst
+    print(f"solver: worst error {worst:.4f} against the drawn channels")
+
+    # whole slots of cyclically shifted midambles against the drawn channels
+    for count in (2, CELLS):
+        mid, rx, h = shifted_system(rng, count)
+        profile = [[65535] * BINS for c in range(CELLS)]
+        worst = 0.0
+        for k, cell, antenna, word in estimate_slot(mid, rx, profile, 1, count):
+            value = complex(signed16(word), signed16(word >> 16)) / 4096
+            worst = max(worst, abs(value - h[antenna][cell]))
+        assert worst <= SLOT_TOLERANCE, (count, worst)
+        print(f"slot of {count} shifted cells: worst error {worst:.4f} against the drawn channels")
 
     # cleared cells do not depend on stale spectra
     mid, rx = random_system(rng, CELLS)

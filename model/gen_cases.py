@@ -1,3 +1,4 @@
+import argparse
 import cmath
 import math
 import pathlib
@@ -79,6 +80,8 @@ class Run:
         # returns by phase; entries of both phases are equal where no lead is involved
         self.returns = [[], []]
         self.probes = [{}, {}]
+        # drawn channels by antenna and cell, for runs that check the estimates against them
+        self.channels = None
 
 
 # spectra
@@ -298,6 +301,15 @@ def write_run(run):
 def write_midamble(mid_id, mid):
     words = [((mid[c][n][1] & 0xFFFF) << 16) | (mid[c][n][0] & 0xFFFF) for c in range(model.CELLS) for n in range(model.BINS)]
     write_words(OUT / f"mid{mid_id}.hex", words, 8)
+
+
+def write_channels(run):
+    """Drawn channel of every cell and antenna in Q4.12, {Q, I} as est_data, word cell * 2 + antenna."""
+    words = [0] * (2 * model.CELLS)
+    for antenna in range(2):
+        for cell, value in enumerate(run.channels[antenna]):
+            words[cell * 2 + antenna] = model.pack((round(value.real * 4096), round(value.imag * 4096)))
+    write_words(OUT / f"{run.name}_channels.hex", words, 8)
 
 
 def write_schedule():
@@ -663,7 +675,25 @@ def run_short_slots(mid):
     return run
 
 
+def run_channels(count, mid_id):
+    mid, rx, channels = model.shifted_system(random.Random(1400 + count), count)
+    run = Run(f"channels{count}", mid_id, mid, smooth=0)
+    run.channels = channels
+    run.slots.append(Slot(count, rx))
+
+    # a loading of about 16 on every diagonal
+    add(run, Return(BEFORE_SLOT, 0, 1, noise=True))
+    for cell in range(model.CELLS):
+        for k in range(model.BINS):
+            add(run, Return(BEFORE_SLOT, 0, 0xFFFF, cell=cell, bin=k))
+    return run
+
+
 def main():
+    global OUT
+    parser = argparse.ArgumentParser(description="writes every run's case files")
+    parser.add_argument("--out", type=pathlib.Path, default=OUT, help="folder for the case files")
+    OUT = parser.parse_args().out
     OUT.mkdir(parents=True, exist_ok=True)
     write_schedule()
     mid = normal_midamble(random.Random(7))
@@ -684,9 +714,14 @@ def main():
         run_output_stall(mid),
         run_idle_gap(mid),
         run_short_slots(mid),
+        run_channels(2, 2),
+        run_channels(8, 3),
     ]
     write_midamble(1, next(run.mid for run in runs if run.name == "extremes"))
     for run in runs:
+        if run.channels is not None:
+            write_midamble(run.mid_id, run.mid)
+            write_channels(run)
         write_run(run)
         print(f"{run.name}: {len(run.slots)} slots, {len(run.returns[0])} returns")
 

@@ -147,7 +147,6 @@ module system_builder #(
 
     logic        select_valid;
     logic [5:0]  select_index;
-    logic        select_rhs;
     logic        select_subtract;
     logic        select_fresh;
     logic [15:0] a_i;
@@ -462,13 +461,11 @@ module system_builder #(
         if (!rst_n) begin
             select_valid <= 1'b0;
             select_index <= 6'd0;
-            select_rhs <= 1'b0;
             select_subtract <= 1'b0;
             select_fresh <= 1'b0;
         end else begin
             select_valid <= product_active;
             select_index <= product;
-            select_rhs <= cells[3];
             select_subtract <= product_subtract;
             select_fresh <= product_fresh;
         end
@@ -498,15 +495,15 @@ module system_builder #(
         end else begin
             multiply_valid <= select_valid;
             multiply_index <= select_index;
-            multiply_swap <= select_rhs ^ select_subtract;
+            multiply_swap <= !select_subtract;
             multiply_subtract <= select_subtract;
             multiply_fresh <= select_fresh;
         end
     end
 
     // signed complex terms
-    // The right-hand side takes conj(m) * r, so its imaginary part swaps the order of the cross products,
-    // and a subtraction swaps it back. The real part of a subtraction is negated row by row.
+    // Every product is conj(a) * b, the row's midamble conjugated, so its imaginary part swaps the order of the
+    // cross products, and a subtraction swaps it back. The real part of a subtraction is negated row by row.
     always_comb begin
         row_ii = {{1{ii_high[23]}}, ii_high, 8'd0};
         row_qq = {{1{qq_high[23]}}, qq_high, 8'd0};

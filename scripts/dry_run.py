@@ -132,7 +132,10 @@ def main():
     failures = []
     try:
         with open(args.design) as stream:
-            design_files = json.load(stream)["files"]
+            design = json.load(stream)
+        design_files = design["files"]
+        # the model's self-test has spoils too
+        spoiled_files = design_files + [design["model"]]
         configs = args.config or sorted(glob.glob("signoff/*.toml"))
         entries = faults(configs)
     except (OSError, KeyError, ValueError, DryRunError) as error:
@@ -165,7 +168,7 @@ def main():
     spoils = sorted(glob.glob(os.path.join(args.spoils, "*.toml")))
     for spoil_path in spoils:
         try:
-            copies = try_spoil(spoil_path, design_files)
+            copies = try_spoil(spoil_path, spoiled_files)
         except (OSError, spoil.SpoilError) as error:
             print(f"FAIL spoil {spoil_path}: {str(error).removeprefix(spoil_path + ': ')}")
             failures.append(spoil_path)

@@ -36,11 +36,12 @@ workload = "test=workload"
 
 # the design review's P1 and P2: est_ready low across a bin's output window and after a slot's last bin, and the
 # first bin of a slot after an idle gap and after a core reset; then slots ended by an early rx_last on each bin
-# that differs from 127 in one bit, and a whole slot behind them
+# that differs from 127 in one bit, and a whole slot behind them; then a slot of two and one of eight cells whose
+# midambles are cyclic shifts of one code, with every estimate checked against the drawn channels too
 [[extra_bench]]
 top = "charente_ce_gating_tb"
 files = ["tb/charente_ce_gating_tb.sv"]
-plusargs = ["+test=output_stall", "+test=idle_gap", "+test=short_slots"]
+plusargs = ["+test=output_stall", "+test=idle_gap", "+test=short_slots", "+test=channels2", "+test=channels8"]
 
 # KLayout's extra rule decks run on one core each and take hours on this block (deck 0 about four hours on run 8's
 # GDS, where all of them passed apart from this run), and a release run of a design over 10,000 cells leaves them

@@ -9,6 +9,10 @@ module charente_ce_gating_tb;
     localparam int APB_TIMEOUT = 2000;
     localparam int IDLE_GAP_CYCLES = 6000;
     localparam int QUIET_CYCLES = 1000;
+    localparam int CHANNEL_LINES = 10;
+
+    // noise of +-20 on spectra of 2,000 to 3,500 gives errors of about 0.005
+    localparam real CHANNEL_TOLERANCE = 0.02;
 
     localparam logic [12:0] CTRL = 13'h000;
     localparam logic [12:0] STATUS = 13'h004;
@@ -106,6 +110,7 @@ module charente_ce_gating_tb;
     logic [63:0] rx_mem [0:MAX_SLOTS*128-1];
     logic [31:0] exp0 [0:MAX_SLOTS*2048-1];
     logic [63:0] ret0 [0:MAX_RETURNS-1];
+    logic [31:0] channel_mem [0:15];
 
     int nslots;
     int slot_count [0:MAX_SLOTS-1];
@@ -139,6 +144,10 @@ module charente_ce_gating_tb;
     int quiet_violations = 0;
     bit dropped_watch = 1'b0;
     int dropped_violations = 0;
+    bit channel_watch = 1'b0;
+    int channel_checked = 0;
+    int channel_errors = 0;
+    real channel_worst = 0.0;
 
     typedef struct {
         logic [63:0] data;
@@ -298,6 +307,8 @@ module charente_ce_gating_tb;
         if (est_data !== expected)
             fail($sformatf("slot %0d bin %0d cell %0d antenna %0d: estimate %08h, model %08h",
                            cur_slot, cur_bin, expected_cell, expected_ant, est_data, expected));
+        if (channel_watch)
+            check_channel(expected_cell, expected_ant);
         estimates_seen++;
         cur_idx++;
 
@@ -320,6 +331,33 @@ module charente_ce_gating_tb;
             slots_done++;
         end
     endtask
+
+    function automatic real q12(logic [15:0] part);
+        return $itor($signed(part)) / 4096.0;
+    endfunction
+
+    // distance of an estimate from the drawn channel of its cell and antenna, both {Q, I} in Q4.12
+    function automatic void check_channel(int cell_number, int antenna_number);
+        logic [31:0] drawn;
+        real error_i;
+        real error_q;
+        real distance;
+
+        drawn = channel_mem[cell_number * 2 + antenna_number];
+        error_i = q12(est_data[15:0]) - q12(drawn[15:0]);
+        error_q = q12(est_data[31:16]) - q12(drawn[31:16]);
+        distance = $sqrt(error_i * error_i + error_q * error_q);
+        channel_checked++;
+        if (distance > channel_worst)
+            channel_worst = distance;
+        if (distance > CHANNEL_TOLERANCE) begin
+            channel_errors++;
+            if (channel_errors <= CHANNEL_LINES)
+                $display("channel: bin %0d cell %0d antenna %0d: estimate I %0.4f Q %0.4f, drawn I %0.4f Q %0.4f, error %0.4f",
+                         cur_bin, cell_number, antenna_number, q12(est_data[15:0]), q12(est_data[31:16]),
+                         q12(drawn[15:0]), q12(drawn[31:16]), distance);
+        end
+    endfunction
 
     // APB master
 
@@ -618,6 +656,39 @@ module charente_ce_gating_tb;
         apb_expect(NOISE, cfg[6]);
     endtask
 
+    // One slot of midambles that are cyclic shifts of one code, through channels that are flat over the window.
+    // Besides matching the model, every estimate must lie within CHANNEL_TOLERANCE of the drawn channel.
+    task automatic run_channels();
+        string path;
+        int handle;
+        int expected;
+
+        path = {"tests/cases/", test_name, "_channels.hex"};
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail($sformatf("no case file %s", path));
+            return;
+        end
+        $fclose(handle);
+        $readmemh(path, channel_mem);
+
+        channel_watch = 1'b1;
+        start_common();
+        send_slot(0);
+        wait_slot_done(0);
+        quiet_after_last();
+        channel_watch = 1'b0;
+        check_returns_done();
+        apb_expect(SLOT_COUNT, 1);
+        apb_expect(NOISE, cfg[6]);
+
+        expected = 128 * 2 * slot_count[0];
+        $display("channels: %0d estimates, worst error %0.4f against the drawn channels, %0d beyond %0.2f",
+                 channel_checked, channel_worst, channel_errors, CHANNEL_TOLERANCE);
+        if (channel_checked != expected)
+            fail($sformatf("%0d estimates checked against the drawn channels, expected %0d", channel_checked, expected));
+    endtask
+
     // set-up
 
     task automatic read_cases();
@@ -662,18 +733,22 @@ module charente_ce_gating_tb;
             "output_stall": run_output_stall();
             "idle_gap": run_idle_gap();
             "short_slots": run_short_slots();
+            "channels2", "channels8": run_channels();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
 
         if (cur_slot != nslots || cur_idx != 0)
             fail($sformatf("%0d of %0d slots of estimates received", cur_slot, nslots));
         $display("%0d estimates in %0d slots compared with the model", estimates_seen, slots_done);
-        if (errors == 0)
+        if (errors == 0 && channel_errors == 0)
             $display("BENCH PASS");
         else begin
             $display("%0d errors", errors);
+            if (channel_errors != 0)
+                $display("%0d estimates beyond the channel tolerance", channel_errors);
             $display("BENCH FAIL");
-            $error("charente_ce_gating_tb: %0d errors", errors);
+            $error("charente_ce_gating_tb: %0d errors, %0d estimates beyond the channel tolerance", errors,
+                   channel_errors);
         end
         $finish;
     end
