@@ -122,7 +122,7 @@ MEMTEST writes that set or clear TEST                   2         12, or 13 at s
 MEMTEST writes that select a port                       8         10
 ======================================================  ========  ========================================
 
-A MEMTEST_DATA access has ``pready`` high in the tenth pclk cycle of its access phase, counting the first access cycle as one. The request toggle leaves at the end of the first access cycle and takes nine clk cycles to come back as an acknowledge: three edges through the core's synchronizer and the edge that starts the request, four in the memory test unit (strobe, macro sample, capture, answer) and one to toggle the acknowledge. That is 60 to 68 ns, which always falls between the third and fourth pclk edges after the toggle, so the count is the same at every phase of the two clocks. The acknowledge then takes two pclk synchronizer stages, the comparison flip-flop and the confirmation before ``pready``. A MEMTEST write that changes TEST takes four clk cycles more, because TEST changes six edges after the unit takes the write, and a write that only selects a port takes two fewer. The test takes 46,090 accesses and about 507,000 pclk cycles, 10.14 ms at 50 MHz, plus whatever time the processor spends between accesses.
+A MEMTEST_DATA access has ``pready`` high in the tenth pclk cycle of its access phase, counting the first access cycle as one. The request toggle leaves at the end of the first access cycle and takes nine clk cycles to come back as an acknowledge: three edges through the core's synchronizer and the edge that starts the request, four in the memory test unit (strobe, macro sample, capture, answer) and one to toggle the acknowledge. That is 60 to 68 ns, which always falls between the third and fourth pclk edges after the toggle, so the count is the same at every phase of the two clocks. The acknowledge then takes two pclk synchronizer stages, the comparison flip-flop and the confirmation before ``pready``. A MEMTEST write that changes TEST takes four clk cycles more, because TEST changes six edges after the unit takes the write, and a write that only selects a port takes two fewer. An access that needs the core and falls in the first few pclk cycles after either reset ends can take up to three pclk cycles more, because it waits until the bridge has left its reset. Its request leaves at the end of its first access cycle but not before the sixth rising pclk edge after ``presetn``, or ``rst_n``, rises. A MEMTEST_DATA read whose first access cycle is the first pclk cycle after an APB reset ends therefore takes 14 pclk cycles, and one set up in that cycle takes 13. The test takes 46,090 accesses and about 507,000 pclk cycles, 10.14 ms at 50 MHz, plus whatever time the processor spends between accesses.
 
 Each port's BIST path covers every bit of every word of that port: the array as that port reaches it, its decoder, write and read circuits, the BIST input flip-flops, the port's capture flip-flops and the read multiplexer. The two ports of a profile memory reach one array, which is thus tested from each port. Every access runs at the clk period, but consecutive accesses are about 29 clk cycles apart, so faults that show only in back-to-back accesses at clk rate are not targeted, and the test has no retention pause. The macro's functional input selection (its functional address, data and strobe pins) is not covered by the memory test. It is covered only by the functional tests and, for the midamble memories, by the midamble window.
 

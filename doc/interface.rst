@@ -56,7 +56,7 @@ A slot is 128 beats, bin 0 first, with ``rx_last`` high on the 128th beat and lo
 =======================================================  ============================================================
 case                                                     outcome
 =======================================================  ============================================================
-``rx_last`` on beat 128                                  the slot is taken and processed if the enable is set, and dropped without error if it is clear
+``rx_last`` on beat 128                                  the slot is taken, and processed if the enable is set when it starts, or dropped without error if the enable is clear in a cycle in which it waits with no earlier slot's frames running (see the specification's Schedule)
 ``rx_last`` early (on beat 1 to 127)                     the slot is dropped, ``STATUS.FRAME_ERROR`` is set, and the next beat starts a new slot at bin 0
 ``rx_last`` late or missing (low on beat 128)            the slot is dropped, ``STATUS.FRAME_ERROR`` is set, and beats are discarded up to and including the next ``rx_last``
 first beats after a core reset                           discarded up to and including the first ``rx_last``, without error
@@ -71,7 +71,7 @@ For each bin the block sends two estimates (antenna 0, then antenna 1) for each 
 Profile return
 ~~~~~~~~~~~~~~
 
-``prof_ready`` is high only in every second cycle, after the profile sweep that follows every core reset (256 cycles), and never during a core reset. From release 1.1 it is also low throughout a memory test and during the sweep that follows it (see Memory test). A returned power updates the store as the specification's Profile smoothing section gives, and a returned noise figure updates the noise register.
+``prof_ready`` is high in every second cycle, on one phase of a free-running bit, except during a core reset, the profile sweep after it (256 cycles) and a memory test with the sweep that follows it (see Memory test). A returned power updates the store as the specification's Profile smoothing section gives, and a returned noise figure updates the noise register.
 
 =======================================================  ============================================================
 case                                                     outcome
@@ -97,7 +97,7 @@ address      name            access  reset        fields
 0x000        CTRL            RW      0            [0] ENABLE, [10:8] COUNT_M1 (cell count minus 1), [18:16] SMOOTH_SHIFT
 0x004        STATUS          RO/W1C  see below    [0] CORE_RESET, [1] BUSY, [2] PROFILE_READY, [8] FRAME_ERROR (write 1 to clear)
 0x008        NOISE           RO      64           [15:0] noise register
-0x00C        SLOT_COUNT      RO      0            [15:0] slots completed since the core reset, wrapping
+0x00C        SLOT_COUNT      RO      0            [15:0] slots processed since the core reset, each counted when its last estimate is transferred, wrapping. A dropped slot is not counted.
 0x010        MEMTEST         RW      0            release 1.1: [0] TEST (memory test access on), [11:8] PORT (memory port, 0 to 8)
 0x400        MEMTEST_DATA    RW      none         release 1.1: word w of the port that PORT selects at 0x400 + 4 * w (w = 0 to 255, up to 0x7FC), 32 bits
 0x1000       MIDAMBLE        RW      none         one word per cell and bin, at 0x1000 + 4 * (128 * cell + bin), {Q[31:16], I[15:0]}
@@ -107,7 +107,7 @@ CTRL, the write-one-to-clear of STATUS, NOISE, SLOT_COUNT, MEMTEST, MEMTEST_DATA
 
 CTRL and MEMTEST are cleared by the core reset alone, and an APB reset leaves both as they are. MEMTEST_DATA and the midamble window are memory contents and have no reset. A read of MEMTEST returns both fields.
 
-CTRL fields take effect at the next slot start, when the slot control samples them. STATUS.CORE_RESET is 1 while the core is in reset, STATUS.BUSY while a slot is in progress or the profile sweep runs, STATUS.PROFILE_READY once the sweep after the last core reset, or from release 1.1 after the last memory test, has ended, and STATUS.FRAME_ERROR once a slot has been dropped for a framing error. The STATUS bits come through two-stage synchronizers and lag the core by up to three pclk cycles.
+CTRL fields take effect at the next slot start, when the slot control samples them. Until the first slot start after a core reset the smoothing shift is 0. STATUS.CORE_RESET is 1 while the core is in reset, STATUS.BUSY while a slot is in progress, from its start to the transfer of its last estimate, or the profile sweep runs, STATUS.PROFILE_READY once the sweep after the last core reset, or from release 1.1 after the last memory test, has ended, and STATUS.FRAME_ERROR once a slot has been dropped for a framing error since the last core reset or write-one-to-clear. A complete slot that has not started does not set BUSY, and an APB reset leaves FRAME_ERROR as it is. The STATUS bits come through two-stage synchronizers and lag the core by up to three pclk cycles.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ Accesses that meet
 =====================================================================  ============================================================
 case                                                                   outcome
 =====================================================================  ============================================================
-an access that needs the core while the core is in reset               ends at once with ``pslverr``, and changes nothing
+an access that needs the core while the core is in reset               ends with ``pslverr`` in its second access cycle, as a STATUS read does, and changes nothing
 a midamble read or write while BUSY or ENABLE is set                   ends with ``pslverr``, and changes nothing
 a CTRL write while a slot runs                                         accepted; applies from the next slot start
 a core reset while an access waits for the core                        the access ends with ``pslverr``; a write may or may not have been performed, and no request is performed after the reset
@@ -160,7 +160,7 @@ PORT    memory port
 A MEMTEST write with PORT above 8 ends with ``pslverr`` and changes neither field. Every other MEMTEST write that leaves TEST as it is changes PORT alone and is accepted, so a test moves from port to port without leaving test access.
 
 Starting a test
-    A MEMTEST write that sets TEST is accepted only while CTRL.ENABLE is clear, no slot is in progress (BUSY clear) and the profile sweep has ended, and ends with ``pslverr`` otherwise. If the core takes an accepted write at clk edge H, ``rx_ready`` and ``prof_ready`` are low from edge H+1, and TEST rises at edge H+6, once every beat and return accepted up to H+1 has been written to its memory. A beat of a slot being filled and a return accepted before the ready fell are therefore in the memories when the test starts, and can be read back (a beat of bin b as words 2b and 2b+1 of PORT 4, antenna 0 first). The write ends after TEST is in force, so the next access already finds the ports in test.
+    A MEMTEST write that sets TEST is accepted only while CTRL.ENABLE is clear, no slot is in progress (BUSY clear) and the profile sweep has ended, and ends with ``pslverr`` otherwise. If the core takes an accepted write at clk edge H, ``rx_ready`` and ``prof_ready`` are low from edge H+1, and TEST rises at edge H+6, once every beat and return accepted up to H+1 has been written to its memory. A beat of a slot being filled and a return accepted before the ready fell are therefore in the memories when the test starts, and can be read back (a beat of bin b as words 2b and 2b+1 of PORT 4, antenna 0 first). The other words of PORT 4 are undefined. The write ends after TEST is in force, so the next access already finds the ports in test.
 
 During a test
     ``rx_ready`` and ``prof_ready`` are low, so no beat and no return is accepted, and a beat or return offered stays waiting on its stream until the test has ended. ``est_valid`` is low, because no slot runs. A CTRL write that sets ENABLE and every midamble window access end with ``pslverr``. The noise register, SLOT_COUNT and STATUS keep their values.

@@ -113,7 +113,7 @@ The estimate of cell i and antenna a is ``x[i]``, Q4.12, sent as ``{Q, I}`` on `
 Profile smoothing
 ~~~~~~~~~~~~~~~~~
 
-A returned power R for cell c and bin n updates the store as ``P = P + ((R - P) >>> S)``, where S is the smoothing shift (0 to 7) and ``>>>`` is the arithmetic shift of the 17-bit signed difference. A returned noise figure updates the noise register in the same way. After every core reset all 256 words of both profile memories hold 4096 in both halves, and the noise register holds 64.
+A returned power R for cell c and bin n updates the store as ``P = P + ((R - P) >>> S)``, where S is the smoothing shift (0 to 7) and ``>>>`` is the arithmetic shift of the 17-bit signed difference. A returned noise figure updates the noise register in the same way. A return, power or noise, takes the shift in force at the edge at which it is accepted, so one accepted at the edge at which a slot start samples a new shift takes the old one. After every core reset all 256 words of both profile memories hold 4096 in both halves, and the noise register holds 64.
 
 Units
 -----
@@ -161,7 +161,7 @@ The solver's lane schedule is a fixed table for lane and reciprocal depths of 4,
 
 The solver takes exactly T cycles for a bin, so its bin k runs from offset ``NORM_DONE`` of frame k to offset ``NORM_DONE`` of frame k+1. Frames follow each other without a gap while the slot runs. A frame starts only when the output buffer has room for the estimates of the bin it starts (see Output buffer), so backpressure on ``est_`` stretches the gap between frames and changes no offset inside a frame.
 
-A slot starts at the first cycle at which the slot is complete in the received-spectrum memory, the enable is set, the profile sweep has ended, the output buffer has room, and the builder has done its last read of the previous slot. The cell count and smoothing shift are sampled at that cycle. The count travels with each bin as a tag to the output stage.
+A slot that is complete in the received-spectrum memory waits until the slot control is idle, which is once the last bin frame of the previous slot has ended. It is dropped, without error, at the first idle cycle at which the enable is clear. Otherwise it starts at the first idle cycle at which the enable is set, the profile sweep has ended and the output buffer has room. The cell count and smoothing shift are sampled at that cycle, and the count travels with each bin as a tag to the output stage.
 
 Offsets
 ~~~~~~~
@@ -176,7 +176,7 @@ constant                       meaning
 ``SLOT_START``                 first prefix frame's offset 0
 ``RX_READ_LAST``               offset, in a frame, of the builder's last received-spectrum read (the read of the entering bin, antenna 1)
 ``PROF_READ``                  offset, in bin frame k, of the loader's port-A read of the word of cells 0 and 1 of bin k (the other words follow at +0 and +1, see Diagonal loader)
-``NOISE_SAMPLE``               offset, in bin frame k, at which the loader samples the noise register
+``NOISE_SAMPLE``               offset, in bin frame k, at the end of which the loader samples the noise register, so a noise figure accepted two or more edges before that end is used for bin k
 ``NORM_DONE``                  offset, in bin frame k, at which the solver starts bin k
 ``EST_LAST``                   cycles from the solver's start of a bin to the cycle in which its last estimate (cell 0, antenna 1) is on the port with ``est_valid`` high
 =============================  ===========================================================
@@ -220,7 +220,7 @@ The output buffer holds 32 estimates with their tags. A frame starts only when a
 Profile memories and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port A of each profile memory belongs to the loader and port B to the smoother. ``prof_ready`` is high only in every second cycle, on one phase of a free-running bit, so returns are accepted on edges of one parity. A return accepted at edge E is read on port B at edge E+1 and written, with the bit mask selecting its half, at edge E+4. Port B therefore reads only on edges of one parity and writes only on the other, whatever the gaps between returns.
+Port A of each profile memory belongs to the loader and port B to the smoother. ``prof_ready`` is high in every second cycle, on one phase of a free-running bit, except during a core reset, the sweep after it and a memory test with its sweep, so returns are accepted on edges of one parity. A return accepted at edge E is read on port B at edge E+1 and written, with the bit mask selecting its half, at edge E+4. Port B therefore reads only on edges of one parity and writes only on the other, whatever the gaps between returns.
 
 A return accepted at edge E+2 to the same cell and bin as the return accepted at E reads the word before E's write, so the smoother takes E's new value in place of the read data. A port-A read at edge E+4 of the word being written takes the new value from a bypass. The profile latency, the smallest lead from a return's acceptance to the loader's read of that word at which the bin uses the new power, is therefore 4 cycles, within the specification's 6. A noise figure accepted at edge E is in the noise register from edge E+1.
 
