@@ -270,13 +270,17 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	    $(ROUTER_RUN) scripts/solver_stages.tcl > $(CHECKS)/solver_stages.log 2>&1 || failed="$$failed solver_stages"; \
 	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_SLOW_SPEF) scripts/test_solver_stages.sh "$(ROUTER_RUN)" $(TRIAGE)/test_solver_stages \
 	    > $(CHECKS)/test_solver_stages.log 2>&1 || failed="$$failed test_solver_stages"; \
-	for check in signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan test_check_floorplan ir_feed_points \
-	        scan_flush test_scan_flush xcheck test_xcheck register_copies test_register_copies gate_enables test_gate_enables \
-	        clear_path_slow test_clear_path_slow clear_path_fast test_clear_path_fast \
-	        lockstep test_lockstep gating_bench test_channel_bench model_check test_model_check memtest_reset \
-	        test_memtest_reset reset_xcheck test_reset_xcheck solver_stages test_solver_stages; do \
-	    printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	scripts/test_own_verdict.sh build/own_verdict_test > $(CHECKS)/test_own_verdict.log 2>&1 \
+	    || failed="$$failed test_own_verdict"; \
+	for check in $(OWN_CHECK_NAMES); do printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
+	$(PYTHON) scripts/own_verdict.py --pending signoff/pending --checks "$(OWN_CHECK_NAMES)" --failed "$$failed"
+
+# every check of make signoff by the name of its log; a failure that signoff/pending lists as own:NAME is open
+OWN_CHECK_NAMES := signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan \
+    test_check_floorplan ir_feed_points scan_flush test_scan_flush xcheck test_xcheck register_copies \
+    test_register_copies gate_enables test_gate_enables clear_path_slow test_clear_path_slow clear_path_fast \
+    test_clear_path_fast lockstep test_lockstep gating_bench test_channel_bench model_check test_model_check \
+    memtest_reset test_memtest_reset reset_xcheck test_reset_xcheck solver_stages test_solver_stages test_own_verdict
 
 SIGNOFF_FEED_POINTS := signoff/$(DESIGN).feed_points.toml
 
