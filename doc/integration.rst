@@ -257,6 +257,11 @@ clk minimum period                   7.107 / 7.307          2.879 / 2.957
 
 The clk tree is within 0.03 ns of release 2.0's, and the pclk tree starts 0.06 ns earlier at the slow corner. The clk minimum period of the slow model rose by 0.2 ns with the lower setup slack of the new layout (+0.237 ns against +0.442 ns), and stays under 7.512 ns. The models' hold arcs on the stream and APB inputs now include the minimum input delay of -0.15 ns, which the layout meets at every corner. Workload power is 38.65 mW at the typical corner and the static drop 0.126% on VDD and 0.074% on VSS.
 
+Views of release 2.0.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.2 keeps release 2.0.1's pins, outline and constraints, and its layout is built anew from a new synthesis (trial j1, ``runs/release_2_0_2.rst``). Its estimates with two or more cells are those of the normal equations and differ from every earlier release's. On j1's views the clk tree runs from 0.770 to 2.279 ns at the slow corner and from 0.330 to 0.998 ns at the fast one, and the pclk tree from 0.892 to 0.976 ns and from 0.408 to 0.463 ns. The clk minimum period of the slow model is 7.286 ns (3.074 ns fast). The reference arrivals are 2.197 ns (slow) and 0.966 ns (fast) for clk at ``u_builder.g_entry[47].g_complex.sum_q[23]``, and 1.012 ns and 0.454 ns for pclk at ``u_apb.hold_addr_q[7]``, up to 0.045 ns later than release 2.0.1's (pclk, slow). ``make chip-trial`` on j1's views ends with ``check_timing: PASS``, with the worst hold budget margin 0.112 ns at ``rx_data[57]`` (fast) and the worst setup budget margin 1.860 ns at ``rx_data[7]`` (slow). Workload power is 38.80 mW at the typical corner and the static drop 0.060% on VDD and 0.052% on VSS.
+
 Trial at chip level
 -------------------
 

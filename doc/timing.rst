@@ -73,6 +73,27 @@ On release 1.2's layout (run 13, ``runs/eco2.rst``) both checks pass: at most 11
 
 Release 2.0 is placed and routed anew, so both checks read a new layout (trial g6, ``runs/gating.rst``). The register copies have at most 116 loads before and 67 after (``b_operand[16]``), with the worst copy at 0.414 ns (``u_solver.g_lane[1].b_operand[7]``), and of the registers over 32 loads without a copy only the builder's ``multiply_swap`` (190 loads, 0.665 ns) starts one of the 200 worst placed paths (worst slack 0.391 ns). The spread over the ten stages is 1.113 ns, from the operand registers at 0.312 ns to the sequencer at 1.425 ns, and over all twelve groups 2.174 ns, up to the reciprocal store's gates at 2.486 ns. The stage gates of the lanes now stand in the clock paths, and the accumulator slots are the registers ``g_acc[s].acc_real`` and ``g_acc[s].acc_imag``, which the accumulator stage takes by name.
 
+Release 2.0.2 is placed and routed anew from a new synthesis, and its stage slacks miss the bound (trial j1, ``runs/release_2_0_2.rst``):
+
+=========================  =========  ===========
+stage                      endpoints  worst slack
+=========================  =========  ===========
+sequencer                  156        2.529 ns
+operand registers          194        0.606 ns
+lane products              322        0.059 ns
+lane sums and rounding     178        0.213 ns
+lane scaling               110        0.029 ns
+lane accumulators          240        0.165 ns
+reciprocal seed            33         0.174 ns
+reciprocal error           38         0.105 ns
+reciprocal product         53         0.043 ns
+reciprocal rounding        24         1.568 ns
+reciprocal store           168        2.793 ns (storage)
+working register file      1649       0.692 ns (storage)
+=========================  =========  ===========
+
+The spread over the ten stages is 2.500 ns, against the bound of 1.5 ns. The sequencer's worst endpoint is ``op_early`` behind 11 cells from ``step``, and every path into its registers has 2.5 ns or more. On release 2.0.1's layout the sequencer's worst endpoint was ``step`` at about 1.3 ns, through a chain of 14 buffers that repair had built on the normalizer's start net (the same RTL laid out again, flow parasitics). Without that chain the sequencer stage holds about 2.5 ns more logic time than the lanes and the reciprocal, which no placement or sizing of the lanes makes up, so the bound needs logic moved between stages and stands open. The register copies have at most 104 loads before and 53 after, with the worst copy at 0.206 ns (``u_solver.g_lane[0].b_operand[8]``).
+
 Memory test enable (release 1.1)
 --------------------------------
 

@@ -73,7 +73,7 @@ step  what it does
 
 A march read that differs fails the run with a message that names the port, the word, the march element, the word read and the word expected. Monitors run alongside the steps. While TEST is 1, ``rx_ready``, ``prof_ready`` and ``est_valid`` must be low. A beat and a return must be accepted during the write that sets TEST, and the read-back of step 4 shows that they reached their memories. After the clear, ``prof_ready`` must stay low for the 256 cycles of the sweep, STATUS.BUSY must be set and STATUS.PROFILE_READY low, and the rest of the cut slot must be discarded without a frame error.
 
-Each memory wrapper holds the assertion of the design review's E1, one for each port (``bist_enable_quiet`` in ``sram_sp_256x32``, ``a_bist_enable_quiet`` and ``b_bist_enable_quiet`` in ``sram_tp_256x32``). It fails when BIST_EN changes and that port's MEN or BIST_MEN is active in the cycle before the change or in the cycle after it. The assertion is part of the RTL, so it acts in every run of the patched copy. In release 1.1 it looked at the cycle after the change only.
+Each memory wrapper holds the assertion of the design review's E1, one for each port (``bist_enable_quiet`` in ``sram_sp_256x32``, ``a_bist_enable_quiet`` and ``b_bist_enable_quiet`` in ``sram_tp_256x32``). It fails when BIST_EN changes and that port's MEN or BIST_MEN is active in the cycle before the change or in the cycle after it, and for a change while the wrapper's core reset is asserted, in the cycle after it only. The assertion is part of the RTL, so it acts in every run of the patched copy. In release 1.1 it looked at the cycle after the change only.
 
 The patch changes one released run. ``apb_errors`` reads 0x010 as an unmapped address and expects ``pslverr``, but from release 1.1 that address is MEMTEST, so the patched run reads 0x018, which is still unmapped. With the released testbench unchanged, the patched RTL passes the other ten released runs, and ``apb_errors`` fails only at that read. The watchdog allows 2,000,000 clk cycles for ``memory_test`` and 400,000, as released, for every other run.
 
@@ -195,6 +195,29 @@ Mutants, in the run with the gating bench (``--only design,bench,coverage,mutant
 
 The locked runs took 28.0 s of RTL simulation together in that run, with the machine shared.
 
+Release 2.0.2
+~~~~~~~~~~~~~
+
+The window sums take the Gram products as ``conj(m[i]) m[j]`` (specification, Window sums), so the block solves the normal equations ``G h = B``. The model's self-test builds received spectra from channels that it draws, forms the normal equations from them, and compares the solver's estimates with the drawn channels, not with a solve of the same matrix: random spectra over nine bins at one to four cells must come within 0.01 (worst 0.0029), and whole slots of two and eight cells whose midambles are cyclic shifts of one code within 0.02 (worst 0.0048 and 0.0053). Larger counts are left to the shifted midambles, because nine random bins leave systems of five or more cells too ill-conditioned for the solver's 16-bit factors (0.14 at eight cells). ``make model-check`` runs the self-test and writes every case file again, and fails where a committed case differs. ``make test-model-check`` shows it failing on the model with the former products, whose slot of two cells is off by 0.55, on one expected estimate changed and on a missing model file.
+
+The gating testbench has two runs of shifted midambles, which check every estimate bit for bit against the model and also against the drawn channel of its cell and antenna:
+
+==================  ============================================================================================
+run                 what it does
+==================  ============================================================================================
+``channels2``       one slot of two cells whose midambles are one code (magnitude 2,000 to 3,500, random phase)
+                    shifted by 16 chips a cell, flat channels below 0.95 in magnitude, noise of +-20 on the
+                    received spectra, a noise return of 1 and profile returns of 65535 (loading about 16), every
+                    estimate within 0.02 of its channel
+``channels8``       the same with eight cells
+==================  ============================================================================================
+
+On the design the worst distance from the drawn channels is 0.0046 at two cells and 0.0055 at eight. With the former products (``tests/spoils/channels_gram_conjugate.toml``) it is 0.63 and 1.57, and 383 of 512 and 2,035 of 2,048 estimates lie beyond 0.02, while the model of the former products agrees with that RTL bit for bit. ``make test-channel-bench`` shows both runs failing on that spoil, on a channel word moved by 1/16 with the model comparison passing, and on a missing channel file.
+
+The copy of release 1.2's RTL that the lockstep runs carries the same correction: ``scripts/reference_rtl.py`` replaces release 1.2's line that selects the swap of the cross products, and fails unless it matches exactly once. The lockstep therefore compares the design with release 1.2 as corrected. Release 1.2 as released differs from the design at ``est_data`` in every slot of two or more cells, and agrees with it everywhere else.
+
+A core reset may end a test in the cycle after a BIST strobe. The memory test reset testbench (``tb/charente_ce_memtest_reset_tb.sv``, ``make memtest-reset``) sweeps it across one MEMTEST_DATA write and one read on each of the nine ports, with the wrappers' assertions on. For each offset from three cycles before to sixteen after the strobe's sample, ``rst_n`` falls so that the reset takes effect at that offset and stays low four clk cycles. After each reset the access must have ended, STATUS must reach PROFILE_READY, MEMTEST must read 0 and be writable, and the word must read back as expected. A sweep in which no reset lands on a strobe's sample fails. On the design the 360 resets pass, 18 of them at a strobe's sample, with no assertion. ``make test-memtest-reset`` shows the sweep failing on the wrappers with the former terms (10 firings on the single-port wrappers, 8 on both ports of the two-port ones, each one edge after the reset at the sample) and on a missing file. The fault ``e1_settle_short`` still fails ``test=memory_test`` at the assertion ``u_prof1.b_bist_enable_quiet`` at 11,062.626 us, in a Verilator run with assertions on.
+
 Own checks
 ----------
 
@@ -221,8 +244,14 @@ check                     what it does                                          
 ``eco_patch_check``       the ECO's patched database against the patched RTL's synthesized         run 13's patched database (78 points); the
                           netlist on 131,072 random vectors, before the route                      inputs of a new nand2b exchanged; a new
                           (``make test-eco-patch-check``)                                          register's data moved to another's output
-``lockstep``              release 2.0 against release 1.2's RTL at every functional output and     one midamble address bit inverted
-                          macro input pin, 48 runs (``make test-lockstep``)
+``lockstep``              the design against release 1.2's RTL with the Gram correction, at every   one midamble address bit inverted
+                          functional output and macro input pin, 48 runs (``make test-lockstep``)
+``model_check``           the model's self-test against drawn channels, and the committed cases    the former Gram products, a changed
+                          against the generator (``make test-model-check``)                        expected estimate, a missing model file
+``channel runs``          the gating bench's shifted midambles against the drawn channels          the former Gram products, a moved channel,
+                          (``make test-channel-bench``)                                            a missing channel file
+``memtest_reset``         a core reset swept across a memory test access on every port, with the   the assertions' former terms, a missing
+                          wrappers' assertions on (``make test-memtest-reset``)                    file
 ``reset_xcheck``          every macro strobe known and inactive and every clock gate on clk        a strobe held through the reset, the
                           open through the core reset, four states (``make test-reset-xcheck``)    normalizer's gate without its reset term
 ``gate_enables``          setup of every clock gate enable at the gate's clock pin on the routed   constraints whose uncertainty exceeds the
@@ -308,3 +337,8 @@ Release 2.0
 ~~~~~~~~~~~
 
 The equality with release 1.2 is shown by simulation over the locked runs and the gating runs and was not proved; the equivalence tool was not tried on the two RTLs. The lockstep compares ports and macro pins only, leaves out scan mode and ``scan_out``, and sees only the inputs that the locked runs apply. The four-state reset check passes the P3 fault, which only the lockstep from an all-ones start catches, and it requires only the macro strobes to be known, as in release 1.2, where each port's direction, address and data pins (114 bits) stay unknown until the port's first access. The gating testbench's runs count for the mutants check but not at a release, where the locked bench alone catches 27 of 30 and 17 of 20. The short-slot run checks each dropped slot's STATUS after the slot, not the cycle in which FRAME_ERROR rises. The lockstep, the gating bench and the power activity run in Verilator and were not tried in the four-state simulator.
+
+Release 2.0.2
+~~~~~~~~~~~~~
+
+The estimates are checked against drawn channels only for midambles shifted by 16 chips a cell at two and eight cells, and for random spectra at one to four cells in the model's self-test. The lockstep compares the design with a copy of release 1.2 that carries the Gram correction, not with release 1.2 as released. The memory test reset sweep lets ``rst_n`` fall at a falling clk edge only, and starts three cycles before the strobe's sample, since an earlier reset takes effect before the memory test unit takes the request. It runs in Verilator and was not tried in the four-state simulator.
