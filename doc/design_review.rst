@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3. Each finding whose fix lives in the RTL also has planted faults: patches in ``tests/faults/`` that undo the fix in a copy of the RTL, listed under ``[[fault]]`` in the sign-off configuration with the bench run that must fail, and named here by file.
+The plan was reviewed against the requirements by working concrete cases through it. Each finding is listed with the case that fails, its severity, the fix taken into the specification, and the testbench run or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``). A second reading of the plan added the cases S1 to S3, and S4 is a fault of the plan's arithmetic found in release 2.0.1. Each finding whose fix lives in the RTL also has planted faults: patches in ``tests/faults/`` that undo the fix in a copy of the RTL, listed under ``[[fault]]`` in the sign-off configuration with the bench run that must fail, and named here by file.
 
 The plan's section on the memory test access of release 1.1 was reviewed the same way, against the requirements and the rest of the plan, and added the minor cases E1 to E3. Its section on the power recovery of release 2.0 was reviewed against the released design in operation, at resets and mode changes, and against the budgets, and added the cases P1 to P7. The sections on releases 2.0.1 and 2.1 were reviewed against the requirements and the released design, and added the cases G1 to G8, of which G2 to G4 concern release 2.0.1 and are listed here.
 
@@ -57,7 +57,7 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
    * - R9
      - The plan's window sums, register files and multipliers do not fit the requirements' about 32,000 standard cells as placed.
      - serious
-     - None that meets it. The requirements give about 32,000 standard cells as placed, and the size check allows 48,000 synthesized. At two lanes the block synthesizes to 74,412 cells and places to 92,883 (release 2.0), so the figure is missed and stands on the pending list (specification, Units).
+     - None that meets it. The requirements give about 32,000 standard cells as placed, and the size check allows 48,000 synthesized. At two lanes the block synthesizes to 75,351 cells (70,190 without buffers and ties) and places to 98,066 (release 2.0.2, trial j1), so the figure is missed and stands on the pending list (specification, Units).
      - the sign-off's size check, which fails; trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - R10
      - The latency figures were defined at internal events.
@@ -109,6 +109,11 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
      - serious
      - The APB side sees the bridge reset through an asynchronously asserted synchronizer, so any pulse holds it for at least one pclk edge, and a waiting access that sees it ends with ``pslverr`` before a toggle comparison can report it done.
      - ``test=core_reset``, whose core resets fall at 81 points 2.5 ns apart across a CTRL read and a refused midamble write; faults ``s3_toggles_alone.patch`` and ``s3_plain_bridge_sync.patch``, both caught by ``test=core_reset``
+   * - S4
+     - Two cells whose midambles are cyclic shifts of one code have complex cross-correlations over the window. The plan's window sums took ``m[i] conj(m[j])`` below the diagonal, the conjugate of the normal equations' matrix, so the block solved the conjugate system and its estimates with two or more cells were off by up to 0.63 at two cells and 1.57 at eight.
+     - serious
+     - The window sums take ``conj(m[i]) m[j]`` below the diagonal, as the right-hand side takes ``conj(m[i]) r`` (specification, Window sums), in the builder, the model and the specification alike (release 2.0.2).
+     - the model's self-test against drawn channels (``make test-model-check``); ``test=channels2`` and ``test=channels8`` of the gating bench, which judge every estimate against the drawn channel (``make test-channel-bench``)
    * - E1
      - After the ECO the nine BIST enable pins are driven by TEST instead of tie cells. The macros' Liberty gives them no setup or hold check, so the timer does not take them as endpoints and times no path to them, although each pin switches every input and the clock select of its port. The flow's check of unconstrained endpoints cannot show this, because the pins are not endpoints at all. On the ECO's final layout with the constraints of release 1.0 it reports none. The intake writes ``u_rx`` for every accepted beat whatever ENABLE is, so a beat accepted as TEST is set could meet a half-switched macro.
      - minor

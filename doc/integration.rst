@@ -260,7 +260,7 @@ The clk tree is within 0.03 ns of release 2.0's, and the pclk tree starts 0.06 n
 Views of release 2.0.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0.2 keeps release 2.0.1's pins, outline and constraints, and its layout is built anew from a new synthesis (trial j1, ``runs/release_2_0_2.rst``). Its estimates with two or more cells are those of the normal equations and differ from every earlier release's. On j1's views the clk tree runs from 0.770 to 2.279 ns at the slow corner and from 0.330 to 0.998 ns at the fast one, and the pclk tree from 0.892 to 0.976 ns and from 0.408 to 0.463 ns. The clk minimum period of the slow model is 7.286 ns (3.074 ns fast). The reference arrivals are 2.197 ns (slow) and 0.966 ns (fast) for clk at ``u_builder.g_entry[47].g_complex.sum_q[23]``, and 1.012 ns and 0.454 ns for pclk at ``u_apb.hold_addr_q[7]``, up to 0.045 ns later than release 2.0.1's (pclk, slow). ``make chip-trial`` on j1's views ends with ``check_timing: PASS``, with the worst hold budget margin 0.112 ns at ``rx_data[57]`` (fast) and the worst setup budget margin 1.860 ns at ``rx_data[7]`` (slow). Workload power is 38.80 mW at the typical corner and the static drop 0.060% on VDD and 0.052% on VSS.
+Release 2.0.2 keeps release 2.0.1's pins, outline and constraints, and its layout is built anew from a new synthesis (trial j1, whose views release run 17 repeats exactly but for the GDS header's dates, ``runs/release_2_0_2.rst``). Its estimates with two or more cells are those of the normal equations and differ from every earlier release's. On j1's views the clk tree runs from 0.770 to 2.279 ns at the slow corner and from 0.330 to 0.998 ns at the fast one, and the pclk tree from 0.892 to 0.976 ns and from 0.408 to 0.463 ns. The clk minimum period of the slow model is 7.286 ns (3.074 ns fast). The reference arrivals are 2.197 ns (slow) and 0.966 ns (fast) for clk at ``u_builder.g_entry[47].g_complex.sum_q[23]``, and 1.012 ns and 0.454 ns for pclk at ``u_apb.hold_addr_q[7]``, up to 0.045 ns later than release 2.0.1's (pclk, slow). ``make chip-trial`` on j1's views ends with ``check_timing: PASS``, with the worst hold budget margin 0.112 ns at ``rx_data[57]`` (fast) and the worst setup budget margin 1.860 ns at ``rx_data[7]`` (slow). Workload power is 38.80 mW at the typical corner and the static drop 0.060% on VDD and 0.052% on VSS.
 
 Trial at chip level
 -------------------

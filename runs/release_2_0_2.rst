@@ -75,3 +75,17 @@ Views and chip trial
 ``make views chip-trial`` on j1: the views check and the abstract check pass (247 pins, 303 shapes, 2207.04 by 1477.98 um), the slow view's clk minimum period is 7.286 ns, and the chip trial passes, with its worst hold budget margin 0.112 ns at ``rx_data[57]`` (fast) and worst setup budget margin 1.860 ns at ``rx_data[7]`` (slow).
 
 Not checked on j1: KLayout's extra rule decks and density, as in every release since 1.0.
+
+Release run 17
+--------------
+
+A clean clone of commit 6efdb3b with an empty build folder under ``/var/cache``, ``make signoff views NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_RECORD=--record``, exited 0 after 58.3 minutes::
+
+    PASS  faults       23 of 23 items passed, 743 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN charente_ce (not signed off): 28 passed; open: size; not applicable: lock, frozen, rebuilt, levels, record
+    open: solver_stages (spread 2.500 ns over the ten solver stages (at most 1.5 ns) ...)
+    own checks: PASS 32 passed, 1 open
+
+The lock check has nothing to compare with outside the project's home, as in run 16; ``signoff lock`` in the project passes. The synthesis netlist, the placed and final databases, the final DEF and every view but the GDS are byte for byte those of j1, and the GDS differs in the dates of its library and structure records alone. Every figure above is therefore run 17's as well. ``make chip-trial`` in the same clone on run 17's views ends with ``check_timing: PASS`` and the same margins as on j1. The record renews ``runs/signoff.csv``.
+
