@@ -218,6 +218,8 @@ The copy of release 1.2's RTL that the lockstep runs carries the same correction
 
 A core reset may end a test in the cycle after a BIST strobe. The memory test reset testbench (``tb/charente_ce_memtest_reset_tb.sv``, ``make memtest-reset``) sweeps it across one MEMTEST_DATA write and one read on each of the nine ports, with the wrappers' assertions on. For each offset from three cycles before to sixteen after the strobe's sample, ``rst_n`` falls so that the reset takes effect at that offset and stays low four clk cycles. After each reset the access must have ended, STATUS must reach PROFILE_READY, MEMTEST must read 0 and be writable, and the word must read back as expected. A sweep in which no reset lands on a strobe's sample fails. On the design the 360 resets pass, 18 of them at a strobe's sample, with no assertion. ``make test-memtest-reset`` shows the sweep failing on the wrappers with the former terms (10 firings on the single-port wrappers, 8 on both ports of the two-port ones, each one edge after the reset at the sample) and on a missing file. The fault ``e1_settle_short`` still fails ``test=memory_test`` at the assertion ``u_prof1.b_bist_enable_quiet`` at 11,062.626 us, in a Verilator run with assertions on.
 
+In release run 17 (``runs/release_2_0_2.rst``) the twelve locked runs and the five gating runs pass, coverage is 99.1% of lines and 98.4% of branches, and 27 of 30 mutants drawn over all modules and 17 of 20 in control logic are caught by the locked bench (28 and 17 with the gating bench). The five survivors are those of release 2.0 above, two of them in ``system_builder`` one line or three higher (``write_valid`` at line 574, ``rx_last_request`` at line 325), and their answers hold. The faults check catches all 23 planted faults.
+
 Own checks
 ----------
 

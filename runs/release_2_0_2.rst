@@ -87,5 +87,5 @@ A clean clone of commit 6efdb3b with an empty build folder under ``/var/cache``,
     open: solver_stages (spread 2.500 ns over the ten solver stages (at most 1.5 ns) ...)
     own checks: PASS 32 passed, 1 open
 
-The lock check has nothing to compare with outside the project's home, as in run 16; ``signoff lock`` in the project passes. The synthesis netlist, the placed and final databases, the final DEF and every view but the GDS are byte for byte those of j1, and the GDS differs in the dates of its library and structure records alone. Every figure above is therefore run 17's as well. ``make chip-trial`` in the same clone on run 17's views ends with ``check_timing: PASS`` and the same margins as on j1. The record renews ``runs/signoff.csv``.
+The lock check has nothing to compare with outside the project's home, as in run 16; ``signoff lock`` in the project passes. The synthesis netlist, the placed and final databases, the final DEF and every view but the GDS are byte for byte those of j1, and the GDS differs in the dates of its library and structure records alone. Every figure above is therefore run 17's as well. ``make chip-trial`` in the same clone on run 17's views ends with ``check_timing: PASS`` and the same margins as on j1. The record renews ``runs/signoff.csv``. The bench check measured 38.6 s of RTL simulation for the locked runs (j1: 31.4 s), under the command's 40 s with little to spare.
 
