@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Verdict of the project's own checks in make signoff, with the misses that signoff/pending lists as own:CHECK."""
+"""Verdict of the project's own checks in make signoff, with the misses that signoff/pending lists under a key
+without a colon."""
 import argparse
 import re
 import sys
 
-ROW = re.compile(r"^own:(\S+)\s+(\S.*)$")
+ROW = re.compile(r"^([^\s:]+)\s+(\S.*)$")
 
 
 def main():
@@ -24,9 +25,14 @@ def main():
     try:
         with open(args.pending) as stream:
             for line in stream:
-                if not line.startswith("own:"):
+                line = line.rstrip("\n")
+                if not line.strip() or line.startswith("#"):
                     continue
-                match = ROW.match(line.rstrip("\n"))
+                key = line.split()[0]
+                # a key with a colon is an item of the sign-off, and * its row for any item
+                if ":" in key or key == "*":
+                    continue
+                match = ROW.match(line)
                 if not match:
                     print(f"own checks: FAIL unreadable row in {args.pending}: {line.strip()}")
                     return 1
@@ -50,8 +56,10 @@ def main():
     if faults:
         print(f"own checks: FAIL {'; '.join(faults)}")
         return 1
-    state = f", {len(open_checks)} open" if open_checks else ""
-    print(f"own checks: PASS {len(checks) - len(open_checks)} passed{state}")
+    if open_checks:
+        print(f"own checks: OPEN {len(checks) - len(open_checks)} passed, {len(open_checks)} open: {' '.join(open_checks)}")
+    else:
+        print(f"own checks: PASS {len(checks)} passed")
     return 0
 
 

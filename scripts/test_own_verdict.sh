@@ -1,17 +1,17 @@
 #!/usr/bin/env bash
 # usage: scripts/test_own_verdict.sh [WORK]
-# The own checks' verdict must pass with no failure and with a listed miss, and fail on an unlisted failure, a
-# listed check that passed, a listed name that is no check, an unreadable row and a missing list.
+# The own checks' verdict must pass with no failure, be open with a listed miss, and fail on an unlisted failure,
+# a listed check that passed, a listed name that is no check, an unreadable row and a missing list.
 set -uo pipefail
 
 work=${1:-build/own_verdict_test}
 rm -rf "$work"
 mkdir -p "$work"
 checks="alpha beta gamma"
-printf 'charente_ce:size    a miss of the sign-off\n' > "$work/none"
-printf 'own:beta    beta misses its bound\n' > "$work/beta"
-printf 'own:delta    no such check\n' > "$work/delta"
-printf 'own:beta\n' > "$work/unreadable"
+printf '*    any item\ncharente_ce:size    a miss of the sign-off\n' > "$work/none"
+printf '*    any item\ncharente_ce:size    a miss of the sign-off\nbeta    beta misses its bound\n' > "$work/beta"
+printf 'delta    no such check\n' > "$work/delta"
+printf 'beta\n' > "$work/unreadable"
 failed=0
 
 # expect STATUS TEXT PENDING FAILED
@@ -28,7 +28,7 @@ expect() {
 }
 
 expect 0 "PASS 3 passed" "$work/none" ""
-expect 0 "PASS 2 passed, 1 open" "$work/beta" "beta"
+expect 0 "OPEN 2 passed, 1 open: beta" "$work/beta" "beta"
 expect 1 "failed: gamma" "$work/beta" "beta gamma"
 expect 1 "failed: beta" "$work/none" "beta"
 expect 1 "beta is listed open but passed" "$work/beta" ""
@@ -41,4 +41,4 @@ if [ $failed -ne 0 ]; then
     echo "test_own_verdict: FAIL $failed cases"
     exit 1
 fi
-echo "test_own_verdict: PASS, a listed miss is open, and an unlisted failure, a stale or foreign row, an unreadable row and a missing list fail"
+echo "test_own_verdict: PASS, no failure passes, a listed miss is open, and an unlisted failure, a stale or foreign row, an unreadable row and a missing list fail"
