@@ -161,7 +161,7 @@ The solver's lane schedule is a fixed table for lane and reciprocal depths of 4,
 
 The solver takes exactly T cycles for a bin, so its bin k runs from offset ``NORM_DONE`` of frame k to offset ``NORM_DONE`` of frame k+1. Frames follow each other without a gap while the slot runs. A frame starts only when the output buffer has room for the estimates of the bin it starts (see Output buffer), so backpressure on ``est_`` stretches the gap between frames and changes no offset inside a frame.
 
-A slot that is complete in the received-spectrum memory waits until the slot control is idle, which is once the last bin frame of the previous slot has ended. It is dropped, without error, at the first idle cycle at which the enable is clear. Otherwise it starts at the first idle cycle at which the enable is set, the profile sweep has ended and the output buffer has room. The cell count and smoothing shift are sampled at that cycle, and the count travels with each bin as a tag to the output stage.
+A slot that is complete in the received-spectrum memory waits until the slot control is idle, which is once the last bin frame of the previous slot has ended. It is dropped, without error, at the first idle cycle at which the enable is clear. Otherwise it starts at the first idle cycle at which the enable is set, the profile sweep has ended and the output buffer has room. The cell count and smoothing shift are sampled at the edge that ends that cycle, the start cycle, and the first prefix frame's offset 0 is the next cycle (cycle ``SLOT_START - 1`` is the start cycle of a slot that starts at once). The count travels with each bin as a tag to the output stage.
 
 Offsets
 ~~~~~~~
