@@ -8,7 +8,7 @@ ANTENNAS = 2
 SLOTS = 2
 RECIPROCAL_DEPTH = 4
 FIRST_ISSUE = 2
-ISSUE_DELAY = 3
+ISSUE_DELAY = 2
 STUCK_CYCLE = 400
 
 # cycles from the issue of an op's last term to the write of its result

@@ -27,7 +27,8 @@ module recip_unit (
     logic [15:0] seed_2;
     logic [3:0]  shift_2;
 
-    logic [32:0] refined_3;
+    logic [24:0] upper_3;
+    logic [23:0] lower_3;
     logic [15:0] addend_3;
     logic [3:0]  shift_3;
 
@@ -154,15 +155,17 @@ module recip_unit (
         shift_2 <= shift_1;
     end
 
-    // newton product
+    // newton product, as two partial products on the upper and lower bits of the error
+    // Their sum is left to the rounding stage, whose adder then takes the product's last addition.
     always_ff @(posedge clk) begin
-        refined_3 <= seed_2 * error_2;
+        upper_3 <= seed_2 * error_2[16:8];
+        lower_3 <= seed_2 * error_2[7:0];
         addend_3 <= exact_2 ? seed_2 : 16'd0;
         shift_3 <= shift_2;
     end
 
     // rounding
-    assign refined = 17'((refined_3 + 33'(addend_3) + 33'd32768) >> 16);
+    assign refined = 17'(({upper_3, 8'd0} + 33'(lower_3) + 33'(addend_3) + 33'd32768) >> 16);
 
     // limit to 2**15
     always_comb begin

@@ -27,7 +27,7 @@ UNITS = {
     "lanes": "s.g_lane[0].issue | s.g_lane[1].issue | s.g_lane[0].u_lane.valid_1 | s.g_lane[1].u_lane.valid_1"
              " | s.g_lane[0].u_lane.valid_2 | s.g_lane[1].u_lane.valid_2 | s.g_lane[0].u_lane.valid_3"
              " | s.g_lane[1].u_lane.valid_3 | s.g_lane[0].u_lane.acc_valid | s.g_lane[1].u_lane.acc_valid"
-             " | s.g_lane[0].op[30] | s.g_lane[1].op[30] | s.g_lane[0].op_early[30] | s.g_lane[1].op_early[30]",
+             " | s.g_lane[0].op[30] | s.g_lane[1].op[30]",
     "output": "o.valid_q | (o.held_q != 0) | o.sol_valid",
     "intake": "i.ready_q | i.write_first_q | i.write_second_q | i.mem_men_q",
     "smoother": "m.capture_valid_q | m.update_valid_q | m.sweep_active_q | m.notice_en_q | (|m.port_men_q)",

@@ -55,9 +55,9 @@ MULTIPLIERS = {
     "lane 0 real scale": [r"^u_solver\.g_lane\[0\]\.u_lane\.delta_(real|imag)_3$"],
     "lane 1 real scale": [r"^u_solver\.g_lane\[1\]\.u_lane\.delta_(real|imag)_3$"],
     "solver reciprocal error": [r"^u_solver\.u_recip\.(error_2|exact_2)$"],
-    "solver reciprocal refine": [r"^u_solver\.u_recip\.refined_3$"],
+    "solver reciprocal refine": [r"^u_solver\.u_recip\.(refined_3|upper_3|lower_3)$"],
     "loader reciprocal error": [r"^u_loader\.u_recip\.(error_2|exact_2)$"],
-    "loader reciprocal refine": [r"^u_loader\.u_recip\.refined_3$"],
+    "loader reciprocal refine": [r"^u_loader\.u_recip\.(refined_3|upper_3|lower_3)$"],
     "loader noise product": [r"^u_loader\.scaled$"],
 }
 OPERANDS = {

@@ -54,7 +54,7 @@ source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # registers that the RTL copies once per lane
-set copied_names {step op_early op b_operand shift}
+set copied_names {step op b_operand shift}
 
 set registers {}
 foreach cell [all_registers -cells] {

@@ -1,7 +1,7 @@
 # pipeline stages of the solver by instance name; an endpoint is the D pin of a flip-flop or the GATE pin of a
 # clock gate
 set stages {
-    "sequencer"                  {^u_solver\.(g_lane\[\d+\]\.(step|op_early|op)|control_step|output_select|recip_column)\[}
+    "sequencer"                  {^u_solver\.(g_lane\[\d+\]\.(step|op)|control_step|output_select|recip_column)\[}
     "operand registers"          {^u_solver\.g_lane\[\d+\]\.(a_operand|b_operand|scale|shift|issue|kind|flags|tag)(\[|\$)}
     "lane products"              {^u_solver\.g_lane\[\d+\]\.u_lane\.(product_[a-z]+|[a-z_]+_1)(\[|\$)}
     "lane sums and rounding"     {^u_solver\.g_lane\[\d+\]\.u_lane\.[a-z_]+_2(\[|\$)}

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: ODB=PLACED.odb scripts/test_register_copies.sh "ROUTER_RUN" WORK
-# The register copy list must pass on the placed layout and fail on a copy of it in which every step, op_early
-# and op register of the lanes above lane 0 is merged into its lane-0 copy, as synthesis would merge registers
+# The register copy list must pass on the placed layout and fail on a copy of it in which every step and op
+# register of the lanes above lane 0 is merged into its lane-0 copy, as synthesis would merge registers
 # that are equal from reset, and on a missing database.
 set -uo pipefail
 
@@ -25,7 +25,7 @@ set kept {}
 set merged {}
 foreach instance [$block getInsts] {
     set name [$instance getName]
-    if {![regexp {^u_solver\.g_lane\\?\[([0-9]+)\\?\]\.(step|op_early|op)\\?\[([0-9]+)\\?\]} $name -> lane register bit]} continue
+    if {![regexp {^u_solver\.g_lane\\?\[([0-9]+)\\?\]\.(step|op)\\?\[([0-9]+)\\?\]} $name -> lane register bit]} continue
     if {$lane == 0} {
         dict set kept "$register $bit" $instance
     } else {
@@ -61,7 +61,7 @@ ODB="$work/merged.odb" RESULT="$work/merged.txt" $runner scripts/register_copies
 status=$?
 rm -f "$work/merged.odb"
 tail -1 "$work/merged.log"
-if [ $status -eq 0 ] || ! tail -1 "$work/merged.txt" | grep -q 'FAIL: no copies of step, op_early, op were found'; then
+if [ $status -eq 0 ] || ! tail -1 "$work/merged.txt" | grep -q 'FAIL: no copies of step, op were found'; then
     echo "test: the register copy list passes a layout whose lane registers are merged"
     exit 1
 fi
