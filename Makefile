@@ -275,7 +275,7 @@ signoff-release: gds $(FLOORPLAN_DEF)
 	for check in $(OWN_CHECK_NAMES); do printf '%-22s %s\n' $$check "$$(tail -1 $(CHECKS)/$$check.log)"; done; \
 	$(PYTHON) scripts/own_verdict.py --pending signoff/pending --checks "$(OWN_CHECK_NAMES)" --failed "$$failed"
 
-# every check of make signoff by the name of its log; a failure that signoff/pending lists as own:NAME is open
+# every check of make signoff by the name of its log; a failure that signoff/pending lists under its name, without a colon, is open
 OWN_CHECK_NAMES := signoff insertion_delay insertion_delay_typ insertion_delay_fast utilization check_floorplan \
     test_check_floorplan ir_feed_points scan_flush test_scan_flush xcheck test_xcheck register_copies \
     test_register_copies gate_enables test_gate_enables clear_path_slow test_clear_path_slow clear_path_fast \

@@ -302,7 +302,7 @@ gate                                     enable                                 
 =======================================  ====================================================  ==================================================================================================================  =====
 ``u_builder.u_unit_gate``                ``builder_enable``                                    sequencer, memory requests, arrival pipes, product counter, operand select, products, terms, old sums, write stage  579
 ``u_normalizer.u_unit_gate``             ``normalizer_enable``                                 every flip-flop of the normalizer                                                                                   977
-``u_loader.u_unit_gate``                 ``loader_enable``                                     frame offset, port-A strobes and address, bypass, feed, ``u_recip``, noise sample, noise product                    385
+``u_loader.u_unit_gate``                 ``loader_enable``                                     frame offset, port-A strobes and address, bypass, feed, ``u_recip``, noise sample, noise product                    401
 ``u_loader.g_hold_gate[h].u_gate``       first (h = 0) or second (h = 1) port-A word arriving  ``hold_first``, ``hold_second``                                                                                     112
 ``u_loader.g_load[c].u_gate``            ``scaled_valid`` for cell c                           ``g_load[c].value``, 35 bits each                                                                                   280
 ``u_output.u_unit_gate``                 ``output_enable`` or ``valid_q``                      ``write_pointer_q``, ``read_next_q``, ``held_q``, ``committed_q``, ``room_q``                                       23
@@ -391,11 +391,11 @@ gate                                    enable                                  
 ======================================  ================================================  =================================================================  ===========
 ``u_control_gate``                      ``unit_enable``                                   ``control_step``, ``output_select``, ``sol_valid``,                18
                                                                                           ``start_delayed``, ``recip_column``
-``g_lane[n].u_step_gate``               ``unit_enable``                                   ``step``, ``op_early``, ``op``, ``issue``                          71 a lane
+``g_lane[n].u_step_gate``               ``unit_enable``                                   ``step``, ``op``, ``issue``                                        40 a lane
 ``u_tag_gate``                          ``solv_start``                                    ``bin_held``, ``count_held``                                       11
 ``u_output_gate``                       ``output_select[4]``                              ``sol_data``, ``sol_cell``, ``sol_ant``, ``sol_bin``,              47
                                                                                           ``sol_count``
-``u_recip_gate``                        ``pivot_request``, ``recip_pending`` or           every register of ``u_recip``                                      151
+``u_recip_gate``                        ``pivot_request``, ``recip_pending`` or           every register of ``u_recip``                                      167
                                         ``recip_valid``
 ``g_lane[n].u_operand_gate``            ``op_valid`` (``op[30]``)                         ``a_operand``, ``b_operand``, ``scale``, ``shift``, ``kind``,      96 a lane
                                                                                           ``flags``, ``tag``
@@ -413,7 +413,7 @@ gate                                    enable                                  
 ``g_ym[c].u_gate``                      ``recip_valid && recip_column == c``, unchanged   ``stored_mantissa``, ``stored_shift`` of column c                  20 a column
 ======================================  ================================================  =================================================================  ===========
 
-In ``mac_lane``, ``accumulate`` is ``valid_3 && kind_3 != SCALING`` and ``finished`` is ``accumulate && last_3``, the next value of ``acc_valid``. In the solver, ``pivot_request`` is ``start_delayed`` or, in any lane, ``acc_valid`` with a diagonal tag (``acc_tag[6:5]`` = 1), and ``recip_pending`` holds it for the three cycles after. The 20 new gates serve 1,405 flip-flops, and the three register files keep their 112 gates with the reset term added. The input bank's enable comes from the normalizer alone and is independent of the solver window, because the normalizer writes bin 0 of a slot before the window opens.
+In ``mac_lane``, ``accumulate`` is ``valid_3 && kind_3 != SCALING`` and ``finished`` is ``accumulate && last_3``, the next value of ``acc_valid``. In the solver, ``pivot_request`` is ``start_delayed`` or, in any lane, ``acc_valid`` with a diagonal tag (``acc_tag[6:5]`` = 1), and ``recip_pending`` holds it for the three cycles after. The 20 new gates serve 1,359 flip-flops, and the three register files keep their 112 gates with the reset term added. The input bank's enable comes from the normalizer alone and is independent of the solver window, because the normalizer writes bin 0 of a slot before the window opens.
 
 Every enable is the output of a flip-flop or a few gates from flip-flops. ``solv_start`` comes from the normalizer's flip-flop, ``window_open``, ``op_valid``, ``issue``, ``valid_1``, ``valid_2`` and ``output_select[4]`` are flip-flops, and the accumulator, result and reciprocal enables are ANDs and ORs of stage flags. The only decode of a step counter, ``window_open``, is registered a cycle ahead. No gate adds logic to a data path, and the accumulator slots and the estimate registers lose the feedback multiplexer that held them.
 
@@ -422,7 +422,7 @@ Twelve flip-flops stay on the ungated clock: ``window_open`` and ``recip_pending
 Why the gated registers match
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Unit gates. Outside the window every register behind ``u_control_gate`` and ``u_step_gate`` holds its reset value, and that is also the value it would load there: with ``solv_start`` low and the step counters at 0, ``op_early`` loads 0, ``op``, ``issue`` and ``sol_valid`` copy 0, ``output_select`` loads 0 and ``start_delayed`` copies ``solv_start``. ``recip_column`` changes only with ``solv_start`` and ``recip_valid``, and every reciprocal of a bin returns inside its window. Each of these registers has an asynchronous reset, so they hold these values from the reset on.
+Unit gates. Outside the window every register behind ``u_control_gate`` and ``u_step_gate`` holds its reset value, and that is also the value it would load there: with ``solv_start`` low and the step counters at 0, ``op`` loads 0, ``issue`` and ``sol_valid`` copy 0, ``output_select`` loads 0 and ``start_delayed`` copies ``solv_start``. ``recip_column`` changes only with ``solv_start`` and ``recip_valid``, and every reciprocal of a bin returns inside its window. Each of these registers has an asynchronous reset, so they hold these values from the reset on.
 
 Bin tags and estimate registers. The enable is the group's own load enable, so the registers hold the same values in every cycle. This matters for the estimate registers in particular, because ``est_data`` shows them while the output port register is empty.
 

@@ -30,7 +30,7 @@ Stage slacks
 =========================  =================================================================
 stage                      registers
 =========================  =================================================================
-sequencer                  ``step``, ``op_early`` and ``op`` of each lane, ``control_step``, ``output_select``, the column counter ``recip_column``
+sequencer                  ``step`` and ``op`` of each lane, ``control_step``, ``output_select``, the column counter ``recip_column``
 operand registers          ``a_operand``, ``b_operand``, ``scale``, ``shift`` and the op fields of each lane
 lane products              the four partial products and stage 1 of each MAC lane
 lane sums and rounding     stage 2 of each MAC lane (``value_*_2``, ``scale_2``)
@@ -38,7 +38,7 @@ lane scaling               stage 3 of each MAC lane (``delta_*_3``)
 lane accumulators          ``acc_real``, ``acc_imag``, ``pivot_data`` and the result flags
 reciprocal seed            stage 1 of the solver's reciprocal (``normal_1``, ``seed_1``)
 reciprocal error           stage 2 (``error_2``, ``seed_2``)
-reciprocal product         stage 3 (``refined_3``)
+reciprocal product         stage 3 (``upper_3``, ``lower_3``, ``addend_3``)
 reciprocal rounding        ``out_mantissa``, ``out_shift`` and the valid pipeline
 reciprocal store           the reciprocal mantissa and shift of each column and their clock gates
 working register file      ``working_value`` of every entry and its clock gate

@@ -134,6 +134,30 @@ if {[dict size $slow_leaves]} {
     puts "eco: [dict size $slow_leaves] clock leaves upsized for their routed slew: [dict keys $slow_leaves]"
 }
 
+# BIST enable hold
+# With both corners loaded the constraints give the BIST enable pins the slow corner's strobe hold at the fast corner
+# too, 0.446 ns over its own. Repair then strings delay cells on TEST, which the core reset's clear path to the far
+# memories has to cross, and which no timer here sees. Repair takes the fast corner's own margin, as sign-off, one
+# corner at a time, does. At the slow corner these pins keep about 2 ns of hold.
+# The margins are read from the constraints' own table, since the stage's SDC holds only the values it resolved to.
+set stream [open [file join [file dirname $::env(CONSTRAINTS_SDC)] memory_test.sdc]]
+set text [read $stream]
+close $stream
+if {![regexp {\nset strobe_margins \{([^\n]*)\}} $text -> strobe_margins]
+        || ![dict exists $strobe_margins slow] || ![dict exists $strobe_margins fast]} {
+    error "eco: no strobe margins of the slow and fast corners in the memory test constraints"
+}
+set bist_period [get_property [get_clocks clk] period]
+proc ::bist_enable_hold {margin period} {
+    foreach pin [get_pins {*/A_BIST_EN */B_BIST_EN}] {
+        set clock_pin [get_pins [string map {_BIST_EN _CLK} [get_full_name $pin]]]
+        set_data_check -rise_from $clock_pin -to $pin -hold [expr {$margin + $period}]
+    }
+}
+set fast_hold [lindex [dict get $strobe_margins fast] 1]
+set loaded_hold [expr {max($fast_hold, [lindex [dict get $strobe_margins slow] 1])}]
+::bist_enable_hold $fast_hold $bist_period
+
 ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(slow)
 
 # hold at the fast corner, on its own smaller capacitance
@@ -141,6 +165,7 @@ if {[dict size $slow_leaves]} {
 if {[worst_slack -min -scene fast] < $::env(ECO_HOLD_MARGIN)} {
     ::repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_LIMIT_MARGIN) $::rules(fast)
 }
+::bist_enable_hold $loaded_hold $bist_period
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
@@ -163,6 +188,13 @@ puts $stream [format "  clock gate enables %d, worst setup slack, slow %8.3f ns"
     [lindex $enable_slacks 0]]
 close $stream
 puts [exec cat $::env(REPORTS_DIR)/eco.rpt]
+
+# the core reset through the clears of TEST and the BIST strobes, as the project's own check times it
+::extract_for_timing $::rules(slow)
+set ::sta_preset_clear_arcs_enabled 1
+report_checks -path_delay max -scene slow -from [get_cells u_core_reset/stage2_q*] \
+    -to [get_pins {*/A_BIST_* */B_BIST_*}] -format end -group_path_count 5 -digits 3
+set ::sta_preset_clear_arcs_enabled 0
 ::report_clock_arrivals "after the ECO"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
