@@ -57,7 +57,7 @@ The plan's section on the memory test access of release 1.1 was reviewed the sam
    * - R9
      - The plan's window sums, register files and multipliers do not fit the requirements' about 32,000 standard cells as placed.
      - serious
-     - None that meets it. The requirements give about 32,000 standard cells as placed, and the size check allows 48,000 synthesized. At two lanes the block synthesizes to 75,351 cells (70,190 without buffers and ties) and places to 98,066 (release 2.0.2, trial j1), so the figure is missed and stands on the pending list (specification, Units).
+     - None that meets it. The requirements give about 32,000 standard cells as placed, and the size check allows 48,000 synthesized. At two lanes the block synthesizes to 75,125 cells (69,613 without buffers and ties) and places to 95,657 (release 2.0.3, run 18), so the figure is missed and stands on the pending list (specification, Units).
      - the sign-off's size check, which fails; trial synthesis of the solver at three lanes (153 cycles a bin, about 59,100 cells)
    * - R10
      - The latency figures were defined at internal events.

@@ -144,7 +144,7 @@ module                    clock  contents
 
 LANES is a parameter of ``charente_ce`` and is set to 2. It sets the frame length T (170 cycles) and the number of prefix frames F (3).
 
-The plan allowed 2 or 3 lanes, to be chosen by the cell count nearest the requirements' figure of about 32,000 standard cells as placed once the schedule meets the slot. At two lanes the block synthesizes to 75,351 cells (70,190 without buffers and ties) and places to 98,066 standard cells (release 2.0.2, trial j1), most of them in the window sums, register files and multipliers, so it misses that figure, against which the size check allows 48,000. The solver alone grows from about 40,500 cells at two lanes to about 59,100 at three (trial synthesis of the solver at the slow corner). The three-lane schedule also needs 153 cycles a bin, not 120, so the slot control and builder timing written for 120 would have to change. Two lanes is therefore the value, and a three-lane build is not supported.
+The plan allowed 2 or 3 lanes, to be chosen by the cell count nearest the requirements' figure of about 32,000 standard cells as placed once the schedule meets the slot. At two lanes the block synthesizes to 75,125 cells (69,613 without buffers and ties) and places to 95,657 standard cells (release 2.0.3, run 18), most of them in the window sums, register files and multipliers, so it misses that figure, against which the size check allows 48,000. The solver alone grows from about 40,500 cells at two lanes to about 59,100 at three (trial synthesis of the solver at the slow corner). The three-lane schedule also needs 153 cycles a bin, not 120, so the slot control and builder timing written for 120 would have to change. Two lanes is therefore the value, and a three-lane build is not supported.
 
 Schedule
 --------

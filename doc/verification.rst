@@ -220,6 +220,17 @@ A core reset may end a test in the cycle after a BIST strobe. The memory test re
 
 In release run 17 (``runs/release_2_0_2.rst``) the twelve locked runs and the five gating runs pass, coverage is 99.1% of lines and 98.4% of branches, and 27 of 30 mutants drawn over all modules and 17 of 20 in control logic are caught by the locked bench (28 and 17 with the gating bench). The five survivors are those of release 2.0 above, two of them in ``system_builder`` one line or three higher (``write_valid`` at line 574, ``rx_last_request`` at line 325), and their answers hold. The faults check catches all 23 planted faults.
 
+Release 2.0.3
+~~~~~~~~~~~~~
+
+Release 2.0.3 changes the solver's sequencer (one select register a lane, loaded from the schedule table, with the ops issued two cycles after their step) and the reciprocal's Newton product (two partial products whose sum joins the rounding stage). ``make lockstep`` passes its 48 runs on it, every functional port and macro pin equal in every cycle to release 1.2 with the Gram correction.
+
+In release run 18 (``runs/release_2_0_3.rst``) the twelve locked runs and the five gating runs pass, with the worst estimates 0.0046 (two cells) and 0.0055 (eight cells) from the drawn channels, and coverage is 99.1% of lines (1,893 of 1,910) and 98.4% of branches (836 of 850). The mutants check catches 27 of 30 drawn over all modules (26 by the locked bench, 86.7%) and 17 of 20 in control logic, against bars of 85% and 70%; three more drawn over all modules were proved equivalent, and one in control logic was set aside by its rule for memory pins. Compared by name with release 2.0.2's five survivors, survivors 5, 8, 90, 96 and 109 are the same mutants at the same lines, and their answers above hold. One survivor is new:
+
+* 11, bit 4 of the sum ``{upper_3, 8'd0} + lower_3 + addend_3`` stuck at 1 in the loader's reciprocal (``recip_unit`` line 168). The rounding stage adds 32,768 to that sum and keeps bits 16 and up. Setting bit 4 of a sum changes no other bit of it, and adding 32,768, whose bits 0 to 14 are zero, carries nothing out of bits 0 to 14, so bits 15 and up of the result are the same with and without the mutant, and so is ``refined``. The mutant is equivalent by this argument. The sign-off's prover did not prove it, and no other prover was run on it.
+
+The faults check catches all 23 planted faults. The locked runs took 71.6 s of RTL simulation together in run 18, with the sign-off's other checks on the same cores; the bench check alone on the same machine took 61 s, and 63 s on release 2.0.2's RTL, so the machine and not the change sets this figure above the command's 40 s.
+
 Own checks
 ----------
 

@@ -64,6 +64,7 @@ j1     f829d6a  f829d6a  GDS        +0.295    0.00     +0.124    --             
 17     f829d6a  6efdb3b  GDS        +0.295    0.00     +0.124    --                      0      2.103        2.466
 k1     7d5345f  7d5345f  GDS        +0.355    0.00     +0.136    --                      0      --           --
 k2     7d5345f  2281cad  GDS        +0.359    0.00     +0.107    --                      0      --           --
+18     7d5345f  18fe146  GDS        +0.359    0.00     +0.107    --                      0      2.084        2.570
 =====  =======  =======  =========  ========  =======  ========  ======================  =====  ===========  ===========
 
 Insertion is the latest clk arrival at a flip-flop or memory clock pin at the slow corner on the flow's SPEF (the specification's cap is 2.7 ns); on sign-off's slow parasitics it reads about 0.2 ns later (2.688 ns for run 2, 2.662 ns for run 3). Run 0 was the flow's first routed layout, with the 32-level tree. Run 1 had the shallow tree, the clock pin near the middle of the north edge and the first memory branch, from tree scripts that were committed later in a changed form (fe39f65). Trial t1 held the register tree back for a longer memory lead and was routed and repaired in a separate flow variant, without final reports or GDS. Run 2 is the layout of the final RTL (that of commit dff34d3), with the repair margins for sign-off; on sign-off's own parasitics its insertion delay is 2.688 ns. Run 3 is the routed design of run 2 with the ECO that holds every net under a slew of 0.75 ns. Runs 4 and 5 repeat run 3 bit for bit up to routing and differ in the ECO, which reads and repairs the routed design on parasitics scaled as sign-off scales them (cuts at the technology LEF's resistances, capacitance times 1.12 at the slow corner and 0.88 at the fast one). Their setup, hold and insertion figures are the ECO's, on those parasitics, and their insertion delay on the written slow parasitics is 2.700 ns (run 4) and 2.672 ns (run 5). Run 4 passed the whole sign-off. Run 5 has the larger setup margin that the block's Liberty view needs for its minimum period, and is the hand-off layout. Run 6 is ``make signoff views`` from a clean checkout of commit 6e589c5 with an empty build folder: its synthesis netlist, placed, routed and final databases and final DEF are identical to run 5's, and its whole sign-off passed.
@@ -108,3 +109,5 @@ Trial j1 is release 2.0.2, laid out from a new synthesis of the RTL of commit f8
 Trial h1's flow figures were overwritten by the next trial in the same build folder; its sign-off gave setup +0.333 ns and hold +0.120 ns (``release_2_0_1.rst``). Trials h2 and h3 are the flow's ECO figures. Trial s1 was built and repaired at a clk period of 6.975 ns, and its flow figures are at that period.
 
 Trials k1 and k2 give the sign-off's setup and hold on its own parasitics. Trial k2 reran only the ECO stage of k1's layout (``solver_stages.rst``).
+
+Run 18 is the release run of release 2.0.3, ``make signoff views`` from a clean checkout of commit 18fe146 (tag v2.0.3) with an empty build folder and the thread counts pinned; its figures are the sign-off's on its own parasitics and equal trial k2's (``release_2_0_3.rst``).

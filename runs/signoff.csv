@@ -5,19 +5,19 @@ charente_ce,bench_busy_to_ns,724341
 charente_ce,bench_profile_latency,4
 charente_ce,bench_slot_cycles,22558
 charente_ce,bin_latency_spread,0
-charente_ce,cell_area_um2,1.66342e+06
+charente_ce,cell_area_um2,1.64386e+06
 charente_ce,core_area_um2,3.20612e+06
 charente_ce,die_area_um2,3.26196e+06
-charente_ce,excepted_endpoints,3970
+charente_ce,excepted_endpoints,3744
 charente_ce,exceptions,18
-charente_ce,hold_slack_ns,0.123969
+charente_ce,hold_slack_ns,0.106504
 charente_ce,max_delays_ns,57.512
 charente_ce,period_ns,7.512
-charente_ce,power_mw,38.7986
-charente_ce,setup_slack_ns,0.294756
-charente_ce,synth_cells,75351
-charente_ce,timed_endpoints,58662
-charente_ce,wire_length_um,7.03188e+06
+charente_ce,power_mw,37.6943
+charente_ce,setup_slack_ns,0.358543
+charente_ce,synth_cells,75125
+charente_ce,timed_endpoints,58315
+charente_ce,wire_length_um,6.84159e+06
 charente_ce_eco1,bench_bin_latency,201
 charente_ce_eco1,bench_busy_from_ns,218941
 charente_ce_eco1,bench_busy_to_ns,724341

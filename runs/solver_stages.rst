@@ -46,4 +46,4 @@ coverage, mutants              99.1% / 98.4%, 27/17    99.1% / 98.4%, 27/17
 bench, RTL simulation          31.4 s                  26.8 s
 =============================  ======================  ======================
 
-The sequencer's worst endpoint on k2 is ``control_step[1]`` behind buffers of the normalizer's start net (1.412 ns); its own table path is about 1.44 ns, so the bound holds without that chain, with about 0.15 ns to spare. Not done: a release run from a clean checkout, the views and the chip trial on this layout, and a check that the five mutant survivors are those of release 2.0.2.
+The sequencer's worst endpoint on k2 is ``control_step[1]`` behind buffers of the normalizer's start net (1.412 ns); its own table path is about 1.44 ns, so the bound holds without that chain, with about 0.15 ns to spare. Not done: a release run from a clean checkout, the views and the chip trial on this layout, and a check that the five mutant survivors are those of release 2.0.2. Release run 18 of commit 18fe146 made them (``release_2_0_3.rst``).
