@@ -56,6 +56,18 @@ The record of release 2.0.2 moved in three figures, which the record check faile
 
 The latest flip-flop arrives 0.104 ns later than on release 2.0.2 (2.570 ns, a register of the solver's working bank), within the cap of 2.7 ns and the guard of 2.65 ns.
 
+Sign-off at the records' commit
+-------------------------------
+
+After run 18 the clone took the commit of these records (3c28e5c, which changes only the README, the documents and the files under ``runs/``, ``runs/signoff.csv`` among them), and ``make signoff NUM_CORES=8 SYNTH_THREADS=8 ROUTER_THREADS=8 SIGNOFF_CORES=8`` ran in its build folder without the record option (20:12 to 21:53). Synthesis ran again, because the picture's make had left a netlist of another thread count, and gave run 18's netlist, so no layout stage ran. The record check compared with the renewed record::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN charente_ce (not signed off): 29 passed; open: size; not applicable: lock, frozen, rebuilt, levels
+    solver_stages          solver_stages: PASS: spread 1.327 ns over 10 stages (limit 1.5 ns), from 0.085 ns (reciprocal error) to 1.412 ns (sequencer)
+    own checks: PASS 33 passed
+
+make exited 0. The bench check measured 51.4 s of RTL simulation in this run.
+
 Bench time
 ----------
 
